@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who read only the requirements and the plan. Each finding below was
+worked through as a concrete case, and the plan was changed before the RTL
+was written. The last column names the test or run that covers the fix.
+Bench runs are those of ``tb/falcon_rpl_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 1518-byte copy with ``out_ready`` low for one cycle. The output stage
+       used a registered ready, loaded the next beat over the unaccepted one,
+       and later presented a taken beat again.
+     - serious
+     - ``out_ready`` selects the load of the egress output registers and the
+       FIFO pop through a buffer tree beside the east pins. A registered copy
+       returns the credits.
+     - Bench run ``test=backpressure`` (random and long low ``out_ready``,
+       every beat checked once and in order). Placed timing of the
+       ``out_ready`` paths at SS in ``runs/``.
+   * - R2
+     - 64-byte packets with two copies sliced to 32 bytes, all starting in
+       bank 0. Bank 0 needed a write and two reads every two cycles, so
+       ingress and egress fell to 0.67 beat per cycle.
+     - serious
+     - Beat ``k`` is stored in bank ``(sb + k) mod 4``, with ``sb`` the
+       writer's beat count at the packet's first beat, carried in the
+       descriptor. Each bank has its own write queue.
+     - Bench run ``test=workload``, phases of 32-byte and 64-byte packets
+       with short copies, held to the specification's throughput goals.
+   * - R3
+     - 32-byte copies with a 4-byte tag removed at offset 12. Each output
+       beat needed three pieces over two lanes, so copies ran at 0.67 beat
+       per cycle. Offset 1 with span 33 needs three different beats.
+     - serious
+     - Each copy starts at a slot boundary of the window. The kept bytes
+       before the strip go unrotated through a third lane, and the two
+       rotating lanes carry the rest in the same cycle.
+     - Bench run ``test=corners`` (offset 12 span 4, offset 1 span 33, offset
+       127 span 64) and the strip phases of ``test=workload``.
+   * - R4
+     - A credit taken at the read request returned only after 9 to 10
+       cycles. With 8 credits the scheduler sent 8 beats every 9 cycles.
+     - serious
+     - The egress FIFO and the credits are sized to the loop written out
+       edge by edge in the specification, section Credit loop: 12 credits
+       for a 9-cycle loop.
+     - Bench run ``test=workload``: no idle egress cycle in the window.
+   * - R5
+     - A 1518-byte packet with one copy sliced to 64 bytes, followed by
+       short packets with four copies. The last copy walked ten links to
+       free the tail and the scheduler waited 10 to 20 cycles.
+     - serious
+     - The chain is released by a separate walker through a 4-entry queue,
+       in link-RAM cycles left free. The scheduler starts the next copy at
+       once.
+     - Bench runs ``test=workload`` (long packets sliced to 64 between
+       short multi-copy packets) and ``test=longslice``. Every run ends with
+       FREE_CELLS = 256.
+   * - R6
+     - While a release walk held the link RAM, a 257-byte packet was written
+       and its descriptor pushed before its link writes. The scheduler read
+       the third cell's link before it was written.
+     - serious
+     - A descriptor is pushed only after the packet's last beat and last
+       link word are written.
+     - Bench run ``test=longslice`` (a long truncated packet followed at once by
+       a three-cell packet).
+   * - R7
+     - After a core reset alone, the core's copies of the profiles and slice
+       lengths were reset while the APB registers kept their values. A
+       counter read during the core reset never completed.
+     - serious
+     - Each domain's reset state is synchronized into the other. A counter
+       read during a core reset ends with ``apb_pslverr``. After a core
+       reset the configuration is sent again, and the readies stay low
+       until it lands. After an APB reset the reset values are sent.
+     - Bench runs ``test=core_reset`` and ``test=apb_reset``, each with an
+       access in the first cycle after the reset ends.
+   * - R8
+     - ``core_rst_n`` fell just before an edge with ``in_valid`` and
+       ``in_ready`` high. The ready came from a synchronously reset
+       register, so a beat was accepted and then dropped.
+     - serious
+     - ``in_ready``, ``cl_ready`` and ``apb_pready`` are ANDed with their
+       domain's asynchronously asserting reset after their register.
+     - Bench assertions in ``test=core_reset`` and ``test=apb_reset`` that
+       no ready is high while its reset is asserted.
+   * - R9
+     - The size estimate left out hold buffers on the 1,434 macro inputs,
+       scan hold buffers and a reset gate on every flop, which put the block
+       at 56,000 to 67,000 instances.
+     - serious for the size target
+     - Only control state is reset. The macros are clocked about 50 ps early
+       so that their inputs need no hold buffers. Cells are counted by unit
+       and kind at the first synthesis and placement before
+       ``WINDOW_BYTES`` is set.
+     - Cell counts in ``runs/``, and the hold-buffer count after the clock
+       tree.

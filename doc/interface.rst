@@ -1,0 +1,202 @@
+Falcon-RPL interface
+====================
+
+This page gives what you see at the ports and registers of ``falcon_rpl``,
+fully enough to build a testbench from. The copy rules (strip, slice and
+output length) are in :doc:`specification`, section Copy rules, and apply
+unchanged here.
+
+Ports
+-----
+
+================  =====  =====  =========  =======================================
+Port              Dir    Bits   Clock      Meaning
+================  =====  =====  =========  =======================================
+``core_clk``      in     1                 900 MHz core clock
+``core_rst_n``    in     1      async      core reset, active low
+``in_valid``      in     1      core_clk   ingress beat valid
+``in_ready``      out    1      core_clk   ingress beat accepted at this edge
+``in_data``       in     256    core_clk   beat, byte 0 on bits 7:0
+``in_last``       in     1      core_clk   last beat of a packet
+``in_bytes``      in     6      core_clk   valid bytes in the beat, 1 to 32
+``cl_valid``      in     1      core_clk   copy-list entry valid
+``cl_ready``      out    1      core_clk   entry accepted at this edge
+``cl_port``       in     3      core_clk   tool port, 0 to 7
+``cl_slice``      in     14     core_clk   slice length, 0 selects the port's
+``cl_profile``    in     3      core_clk   strip profile, 0 to 7
+``cl_last``       in     1      core_clk   last entry of a packet's list
+``out_valid``     out    1      core_clk   egress beat valid
+``out_ready``     in     1      core_clk   beat taken at this edge
+``out_data``      out    256    core_clk   beat, bytes at and above
+                                           ``out_bytes`` are 0
+``out_bytes``     out    6      core_clk   valid bytes, 1 to 32
+``out_last``      out    1      core_clk   last beat of a copy
+``out_port``      out    3      core_clk   tool port of the copy
+``apb_clk``       in     1                 100 MHz register clock
+``apb_rst_n``     in     1      async      register reset, active low
+``apb_psel``      in     1      apb_clk    APB3 select
+``apb_penable``   in     1      apb_clk    APB3 enable
+``apb_pwrite``    in     1      apb_clk    APB3 write
+``apb_paddr``     in     12     apb_clk    byte address, bits 1:0 ignored
+``apb_pwdata``    in     32     apb_clk    write data
+``apb_prdata``    out    32     apb_clk    read data
+``apb_pready``    out    1      apb_clk    transfer ends at this edge
+``apb_pslverr``   out    1      apb_clk    transfer ends with an error
+``scan_en``       in     1      both       scan shift enable, 0 in use
+``test_mode``     in     1      static     test mode, 0 in use
+``scan_in``       in     32               scan chain inputs
+``scan_out``      out    32               scan chain outputs
+================  =====  =====  =========  =======================================
+
+Every input drives a register, and every output comes from a register, with
+two exceptions. ``out_ready`` selects the load of the egress output
+registers in the same cycle. ``in_ready``, ``cl_ready`` and ``apb_pready`` pass
+one AND gate with their domain's synchronized reset after their register.
+
+Ingress
+-------
+
+A beat is transferred at each ``core_clk`` edge at which ``in_valid`` and
+``in_ready`` are both high. A packet is 1 to 16,383 bytes, sent as beats of
+32 bytes with ``in_bytes`` = 32, except the last beat, which carries
+``in_last`` and 1 to 32 bytes. Bytes of the last beat at and above
+``in_bytes`` are ignored. The sender may raise or lower ``in_valid`` at any
+edge.
+
+Copy list
+~~~~~~~~~
+
+Every packet has a copy list of 1 to 8 entries, the last one marked by
+``cl_last``. The n-th list belongs to the n-th packet. Lists may be sent
+before, during or after their packets, and the block holds 16 entries. A
+finished packet whose list is not complete waits for it, and ``in_ready`` can
+then fall at a later packet's last beat.
+
+Egress
+------
+
+The block sends one copy for each list entry, in the order in which the
+packets were accepted and, within a packet, in list order. A copy is
+``ceil(N / 32)`` beats with no other copy's beat between them. A copy with
+``N = 0`` sends nothing.
+
+``out_valid`` stays high with ``out_data``, ``out_bytes``, ``out_last`` and
+``out_port`` unchanged until the beat is taken. ``out_ready`` may change at
+any edge. With ``out_ready`` held high, the block sends one beat in every
+cycle for as long as copies are queued.
+
+Throughput
+~~~~~~~~~~
+
+With ``out_ready`` high, the block takes one ingress beat and sends one
+egress beat in every cycle, as long as the copies of the accepted packets
+need as many egress beats as the packets bring, every list arrives no later
+than its packet, and every packet has at least as many beats as copies. This holds for every
+packet length, including 32-byte and 64-byte packets with several short
+copies, and for every strip profile.
+
+Latency
+~~~~~~~
+
+Without contention, the first beat of a copy is at the port 6 cycles after
+its first read request is registered at the bank arbiter. The bound is 7.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers. Fields not listed read 0 and ignore
+writes. Every register not listed, and every write to a read-only register,
+ends with ``apb_pslverr`` and reads 0.
+
+============  ===========  ====  ==========  ======================================
+Address       Name         Acc.  Reset       Fields
+============  ===========  ====  ==========  ======================================
+0x000-0x01C   PROFILE[i]   RW    0           6:0 OFFSET (0 to 127), 14:8 SPAN (0 to
+                                             64)
+0x020-0x03C   SLICE[p]     RW    0           13:0 LENGTH, 0 means no limit
+0x040         STATUS       RO                0 CORE_RESET, 1 CONFIG_BUSY
+0x100         PACKETS      RO    0           packets accepted
+0x104         COPIES       RO    0           copies whose last beat was sent
+0x108         BEATS        RO    0           egress beats sent
+0x10C         EMPTY        RO    0           copies with ``N = 0``
+0x110         FREE_CELLS   RO    256         free cells of the buffer
+0x120-0x13C   PORT_COPIES  RO    0           copies sent to port p
+============  ===========  ====  ==========  ======================================
+
+``PROFILE[i]`` is at ``4 i`` and ``SLICE[p]`` at ``0x020 + 4 p``. A write of a
+SPAN above 64 ends with ``apb_pslverr`` and changes nothing. The counters
+count in the core domain, wrap at 2^32 and clear on a core reset.
+
+Access timing
+~~~~~~~~~~~~~
+
+=======================  =====================================================
+Access                   Completion
+=======================  =====================================================
+read of PROFILE, SLICE,  first access cycle (no wait state)
+STATUS, unmapped
+write of PROFILE, SLICE  first access cycle when CONFIG_BUSY is 0, otherwise
+                         when the transfer in flight ends
+read of a counter        after the core's snapshot returns, about four
+                         ``apb_clk`` cycles; at once with ``apb_pslverr`` and
+                         zero data when the core is in reset
+=======================  =====================================================
+
+When STATUS reads CONFIG_BUSY = 0, the core holds every configuration value
+written before that read.
+
+Requests that meet
+------------------
+
+===============================  ==============================================
+Case                             Outcome
+===============================  ==============================================
+bank read and write in one       The read is done. The write waits in the write
+cycle                            queue. Only ``in_ready`` can show it.
+link read and link write         The read is done and the write waits. A read
+                                 never targets a link word with a write
+                                 pending, so its data is never stale.
+configuration write while        Copies whose packets ended before the value
+copies are queued                landed keep the old value. Packets whose last
+                                 beat is accepted after CONFIG_BUSY has read 0
+                                 use the new one. In between the order is free.
+counter read and counter         The snapshot holds every increment up to the
+increment                        cycle in which the core takes it. An increment
+                                 in that cycle is either in or out (free).
+APB access during APB reset      No access completes while ``apb_rst_n`` is low
+                                 or until its synchronizer releases. An access
+                                 that is held then completes normally.
+configuration write during       Completes at once, and the value is sent when
+core reset                       the core leaves reset.
+counter read during core reset   Ends with ``apb_pslverr`` and zero data.
+ingress beat or list entry at    Not accepted: the ready is low from the
+the edge at which the core       asserting edge of ``core_rst_n``.
+reset is asserted
+egress during core reset         ``out_valid`` is low from the first
+                                 ``core_clk`` edge of the reset. A copy cut
+                                 by the reset has no ``out_last``.
+===============================  ==============================================
+
+Reset of one domain alone
+-------------------------
+
+==============  =============================================================
+Event           What you see
+==============  =============================================================
+core reset      Every packet, list and copy held by the core is dropped and
+                the counters clear. After ``core_rst_n`` rises, ``in_ready``
+                and ``cl_ready`` stay low until the register file has sent
+                the configuration again (a few ``apb_clk`` cycles). The
+                first beat and entry accepted then start a new packet and a
+                new list. FREE_CELLS reads 256.
+APB reset       The registers return to 0. ``in_ready`` and ``cl_ready``
+                are low while the APB side is in reset and until the reset
+                values have landed in the core. Copies already queued keep
+                running with the values they were built with.
+==============  =============================================================
+
+Idle state
+----------
+
+After all accepted packets have been sent and the block is idle, FREE_CELLS
+reads 256.

@@ -1,0 +1,730 @@
+Falcon-RPL specification
+========================
+
+Falcon-RPL is one replication slice of a packet broker. It accepts packets
+and their copy lists from the filter stage on the west edge, stores each
+packet once in a 32 KB cell buffer, and sends one copy for each entry of the
+copy list to the MAC cluster on the east edge. A copy can have one header
+span removed and can be truncated at a slice length. The block runs at
+900 MHz at the SS corner (0.63 V, 100 C) on ASAP7, with RVT and LVT cells
+only.
+
+This document is the plan that the RTL, the testbench and the flow are built
+from. What you see at the ports and registers is defined in
+:doc:`interface`. The review of this plan is kept in :doc:`design_review`.
+
+Terms
+-----
+
+A *beat* is 32 bytes, the width of every data port and of every bank word. A
+*cell* is 128 bytes, four beats. The buffer holds 256 cells, numbered 0 to
+255. Byte 0 of a beat travels on bits 7:0.
+
+A *copy* is one entry of a packet's copy list. Its *source* is the stored
+packet and its *output* is the byte stream sent on the egress port.
+
+Copy rules
+----------
+
+For a packet of ``L`` bytes (1 to 16,383) and a copy whose profile gives an
+offset ``o`` (0 to 127) and a span ``s`` (0 to 64), and whose slice length is
+``n``:
+
+=====================  ====================================================
+Value                  Rule
+=====================  ====================================================
+effective span ``se``  ``min(s, L - o)`` when ``o < L``, otherwise 0
+slice ``ne``           ``n`` from the copy list when it is not 0, otherwise
+                       the port's SLICE register; 0 there means no limit
+output length ``N``    ``L - se``, then limited to ``ne`` when ``ne`` is
+                       not 0
+=====================  ====================================================
+
+Output byte ``i`` is source byte ``i`` when ``i < o``, and source byte
+``i + se`` otherwise. The strip is therefore removed first and the slice
+length counts output bytes. A copy with ``N = 0`` (for example a 10-byte
+packet with offset 0 and span 64) sends no beat. It still counts as done for
+the packet's reference count and increments the EMPTY counter.
+
+The output is sent as ``ceil(N / 32)`` beats. Every beat but the last carries
+32 bytes. ``out_bytes`` gives the number of valid bytes (1 to 32) and the
+bytes above it are 0. ``out_port`` gives the copy's tool port on every beat.
+
+The profile and slice values that a copy uses are resolved when its
+descriptor is built, right after the packet's last beat is accepted. A later
+register write does not change a copy that is already queued.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   in_*  ->  rpl_ingress  ->  write queue  ->  rpl_cell_buffer (4 banks, link RAM)
+   cl_*  ->  copy-list FIFO      |                     |
+                 descriptors  -> rpl_copy_queue        v
+                                   |              rpl_read_lanes (3 lanes)
+                                   v                   |
+   rpl_cell_alloc  <->  rpl_scheduler  -> requests     v
+                                                  rpl_realigner (window)
+                                                       |
+                                                  rpl_egress  ->  out_*
+   apb_*  ->  rpl_regs  (apb_clk)  -- configuration and counters -- core
+
+Storage
+-------
+
+=================  ======================  =====  ==========================
+Store              Macro                   Count  Contents
+=================  ======================  =====  ==========================
+bank 0 to 3        ``fakeram_256x128``     8      bytes 0 to 15 (low) and
+                                                  16 to 31 (high) of a beat
+link RAM           ``fakeram7_256x32``     1      one link word for each cell
+copy queue         ``fakeregfile_128x64``  2      bits 63:0 and 127:64 of a
+                                                  descriptor
+=================  ======================  =====  ==========================
+
+Every macro sits behind ``rpl_sram_sp`` (single port) or
+``rpl_regfile_1r1w``. A read returns its data one cycle after the request
+edge, and the wrappers register it beside the macro, so read data is used two
+cycles after the request is registered.
+
+Cell placement
+~~~~~~~~~~~~~~
+
+Beat ``k`` of a packet lies in bank ``(sb + k) mod 4`` at the address of its
+cell, which is cell ``k div 4`` of the packet's chain. ``sb``, the start bank,
+is the writer's count of accepted beats, modulo 4, at the packet's first
+beat. Consecutive beats therefore use the banks in turn across packet
+boundaries, and a copy reads its beats in turn as well.
+
+Link word
+~~~~~~~~~
+
+==========  ==========================================================
+Bits        Field
+==========  ==========================================================
+7:0         next cell of the chain (0 in the last cell)
+15:8        bytes held by this cell (1 to 128)
+16          last cell of the packet
+31:17       0
+==========  ==========================================================
+
+Every cell of a packet gets its link word, the last cell too. The writer
+writes a cell's word when the next cell is taken, or at the packet's last
+beat.
+
+Descriptor
+~~~~~~~~~~
+
+One descriptor is pushed for each copy. Fields are resolved by the writer so
+that the scheduler can start a copy without arithmetic on its critical path.
+
+==========  ===================  =============================================
+Bits        Field                Meaning
+==========  ===================  =============================================
+7:0         ``head``             cell 0 of the chain
+15:8        ``cell1``            cell 1 (valid when the packet has 2 cells)
+23:16       ``cell2``            cell 2 (valid when the packet has 3 cells)
+25:24       ``start_bank``       ``sb``
+39:26       ``length``           ``L``
+53:40       ``out_length``       ``N``
+60:54       ``offset``           ``o``, or 0 when ``se`` is 0
+67:61       ``span``             ``se``
+70:68       ``port``             tool port
+78:71       ``cells``            cells in the chain, ``ceil(L / 128)``
+79          ``last_copy``        last entry of the packet's copy list
+93:80       ``src_end``          source bytes the copy needs: ``N`` when
+                                 ``N <= o`` or ``se = 0``, else ``N + se``
+127:94      0
+==========  ===================  =============================================
+
+Bits 63:0 go to the low register file and 127:64 to the high one.
+
+Reference counts and release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocator keeps a 4-bit reference count for each possible head cell, in
+flops. The writer sets ``count[head]`` to the number of copies in the same
+cycle in which it pushes the packet's first descriptor. The scheduler
+decrements it when a copy ends (a copy with ``N = 0`` ends at once). When the
+decrement reaches 0, the scheduler releases the head cell itself and, for a
+packet of more than one cell, pushes ``(cell1, cells - 1)`` into a 4-entry
+release queue. The release walker frees ``cell1`` and reads link words to
+find and free the remaining cells, using link-RAM cycles that the scheduler
+and the writer leave free. The scheduler starts its next copy at once. It
+waits only when the release queue is full.
+
+A cell is freed only after the last read request of its last copy has been
+issued. Reads are always granted in the cycle in which they are issued, so a
+freed cell that is taken again at once is written after every earlier read.
+
+Free cells
+~~~~~~~~~~
+
+The allocator keeps a 256-bit free map and one prefetched free cell, which the
+writer takes without waiting. Each cycle it searches for the lowest free cell
+other than the prefetched one, so the writer can take one cell in every
+cycle. It frees up to two cells a cycle (the scheduler's and the walker's).
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the edge at which the scheduler's read request for the first beat
+of a copy is registered at the bank arbiter.
+
+=====  ===============================================  =====================
+Cycle  Work                                             Unit
+=====  ===============================================  =====================
+0      bank arbitration, address and chip enable to     ``rpl_cell_buffer``
+       the macro
+1      macro read, read data registered beside the      ``rpl_cell_buffer``
+       macro
+2      4:1 bank select for each of three lanes, lane    ``rpl_read_lanes``
+       register
+3      lane rotate, window write                        ``rpl_realigner``
+4      window slot select, output beat register         ``rpl_realigner``
+5      egress FIFO bypass, egress output register       ``rpl_egress``
+=====  ===============================================  =====================
+
+The first beat of a copy is on ``out_*`` 6 cycles after cycle 0, with
+``out_valid`` high after the sixth edge. This holds for every copy,
+including one whose strip starts in its first beat, because all pieces of an
+output beat are read in the same cycle. The required bound is 7 cycles.
+
+Credit loop
+~~~~~~~~~~~
+
+The scheduler holds one credit for each entry of the egress FIFO and the
+output register together. A step of the scheduler takes as many credits as
+the output beats it completes (0, 1 or 2). A credit returns one cycle after
+the beat leaves the port. Written out edge by edge for a single beat:
+
+=====  ==========================================================
+Edge   Event
+=====  ==========================================================
+0      request registered, credit taken
+1-5    macro, lane, window and output beat stages
+6      beat in the egress output register, ``out_valid`` high
+7      transfer edge (``out_ready`` high)
+8      credit return registered in the egress unit
+9      credit counter in the scheduler incremented
+=====  ==========================================================
+
+A credit is therefore reused 9 cycles after it was taken. The FIFO holds 11
+beats and the output register one more, 12 credits in all, which leaves three
+credits of margin for the cycles in which a step completes two beats. With
+``out_ready`` held high, no output cycle is lost to credits.
+
+Realigner
+---------
+
+Source window
+~~~~~~~~~~~~~
+
+The window is a circular buffer of ``WINDOW_BYTES`` bytes, divided into
+32-byte slots. Each copy starts at a slot boundary, because an output beat
+never mixes copies. The output side therefore always reads one whole slot,
+and the realignment is done on the write side. ``WINDOW_BYTES`` must be a
+multiple of 32, so 64 and 96 are the values in the accepted range of 48 to
+96. It is 64 unless the cell count calls for 96 (see `Size`_).
+
+Steps
+~~~~~
+
+The scheduler sends one *step* per cycle. A step brings up to three pieces.
+Each piece is a run of bytes from one source beat:
+
+* piece 0, on lane 0: the kept bytes before the strip, ``p = o mod 32``
+  bytes, written unrotated into the slot at the window's write position
+  (which is then slot-aligned);
+* piece 1, on lane 1: bytes ``a`` to ``b - 1`` of its beat;
+* piece 2, on lane 2: bytes 0 to ``c - 1`` of the beat after piece 1's.
+
+Pieces 1 and 2 are written right after piece 0 in the window. Both are
+rotated by the same amount, ``(wp + p - a) mod 32``, where ``wp`` is the
+write position, so the realigner needs one rotation value for a step.
+
+For a copy with ``se > 0`` and ``N > o``, the steps are:
+
+1. one step for each source beat wholly before the offset (``32k + 32 <= o``),
+   32 bytes on lane 1, unrotated;
+2. the strip step: piece 0 from beat ``o div 32`` when ``p > 0``, piece 1
+   from beat ``A = (o + se) div 32`` from byte ``(o + se) mod 32``, and piece
+   2 from beat ``A + 1`` only when piece 0 and piece 1 together bring fewer
+   than 32 bytes;
+3. one step for each later beat, on lane 1.
+
+Without a strip (``se = 0``), or when the copy ends before the offset
+(``N <= o``), every step is one beat on lane 1. In every case the last step
+ends at source byte ``src_end``, so pieces are cut at the copy's end. Beats
+that lie wholly inside the strip are never read, and neither is any beat
+after ``src_end``. Piece 0 and piece 1 can come from the same beat (offset 12,
+span 4): the bank is read once and both lanes take it.
+
+Every step but the last completes exactly one slot: the strip step brings
+between 32 and 63 bytes and every other step 32. The last step completes one
+or two slots, the second holding the copy's final partial beat. The window
+outputs one completed slot per cycle.
+
+Window occupancy
+~~~~~~~~~~~~~~~~
+
+The realigner never stalls, because the egress FIFO has room for every beat
+that the scheduler has credits for. The scheduler keeps an exact copy of the
+window's slot count, advanced at issue time instead of three cycles later. A
+step is issued only if, after the window's output at the same edge, the
+completed slots, the open partial slot and the slots the step writes fit in
+``WINDOW_BYTES / 32`` slots.
+
+At 64 bytes this holds one cycle back only a strip step of more than 32
+bytes that follows a copy whose last step completed two slots. That copy's
+final beat is output during the held cycle, so the egress stream has no gap.
+At 96 bytes no step is held back.
+
+Scheduler
+---------
+
+The scheduler pops descriptors in order through a prefetch buffer, so it can
+start a new copy in every cycle. For each copy it walks the cell chain. Cells
+0 to 2 come from the descriptor. For cell ``k >= 3`` it reads the link word
+of cell ``k - 1`` as soon as that cell's number is known, which is at least
+six steps ahead of its first use.
+
+A step is issued when the next descriptor or the current copy has one, the
+window has room, the credits cover the beats it completes, and (for a step
+that needs it) the next cell's number has arrived. Issue does not depend on
+the banks, because reads win every bank.
+
+Arbitration
+-----------
+
+=====================  =====================================================
+Resource               Order of priority
+=====================  =====================================================
+bank 0 to 3            scheduler read, then writer
+link RAM               scheduler read, then writer, then release walker
+free map               the writer's take and both releases in one cycle
+reference count        the writer's set and the scheduler's decrement in one
+                       cycle, on different head cells
+copy queue             one push and one pop in one cycle
+=====================  =====================================================
+
+A bank read and a write to the same bank in one cycle cannot both happen. The
+write waits in the write queue. A read never meets a pending write to the
+same beat, because a descriptor is pushed only after its packet's beats and
+link words are all written.
+
+Write queue
+~~~~~~~~~~~
+
+The writer keeps a queue of two entries for each bank, eight beats in all.
+Because consecutive beats go to consecutive banks, each bank's queue fills at
+most once in four cycles at full rate. An entry is written to its bank in
+the first cycle in which the scheduler does not read that bank. ``in_ready``
+is low for the next cycle when the queue of the next beat's bank will still be
+full, when no free cell is prefetched at a cell boundary, when a packet's last
+beat would arrive while two finished packets still wait to push their
+descriptors, or when ``cfg_valid`` is low.
+
+Descriptor push
+~~~~~~~~~~~~~~~
+
+When a packet's last beat is accepted, it joins a queue of two finished
+packets. The oldest finished packet pushes its descriptors, one a cycle, once
+its beats and its last link word are written and its copy list is complete.
+The writer accepts the next packets' beats meanwhile. The copy-list FIFO
+holds 16 entries, and ``cl_ready`` is low when it is full.
+
+Clocks and resets
+-----------------
+
+=============  ========  ========  =========================================
+Clock          Period    Mode      Registers
+=============  ========  ========  =========================================
+``core_clk``   1.111 ns  func      every unit but the APB register file
+``apb_clk``    10 ns     func      ``rpl_regs`` APB side
+both           10 ns     shift     scan chains
+=============  ========  ========  =========================================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. The two
+clocks are asynchronous.
+
+Each domain has an active-low reset port. ``rpl_reset_sync`` asserts its
+output asynchronously and releases it after two edges of its own clock. In
+``test_mode`` the port drives the output directly. Control registers take the
+synchronized reset synchronously. Datapath registers (bank data, lanes,
+window, FIFO data) have no reset.
+
+``in_ready``, ``cl_ready`` and ``apb_pready`` are ANDed with their own
+domain's synchronized reset after their register. No transfer is accepted at
+an edge at which the reset is asserted.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ============================================================
+Event           Behaviour
+==============  ============================================================
+core reset      Every queue, cell and copy in progress is dropped, counters
+                clear, and the free map shows all 256 cells free. A copy in
+                progress on egress ends without ``out_last``. ``in_ready``
+                and ``cl_ready`` stay low after the release until the
+                register file has sent the configuration again. The first
+                beat and list entry accepted after that start a new packet
+                and a new list.
+APB reset       The registers return to their reset values and the core sees
+                that the APB side is in reset. The core then holds
+                ``in_ready`` and ``cl_ready`` low, and keeps queued copies
+                running. After the release the reset values are sent, and
+                ingress resumes once they have landed.
+==============  ============================================================
+
+Crossings
+---------
+
+Every crossing uses ``rpl_sync`` (two flops) on a level signal, and held data
+that does not change while its request is high.
+
+================  =========  =================  ============================
+Signal            From       Scheme             Use
+================  =========  =================  ============================
+``core_rst_n``    port       reset              ``rpl_reset_sync`` in core
+``apb_rst_n``     port       reset              ``rpl_reset_sync`` in APB
+core in reset     core       synchronizer       APB side: counter reads end
+                                                with an error, transfers wait
+APB in reset      APB        synchronizer       core holds ingress
+config request    APB        synchronizer       four-phase handshake
+config ack        core       synchronizer       four-phase handshake
+config data       APB        qualified          224 bits held while the
+                                                request is high
+snapshot request  APB        synchronizer       four-phase handshake, with a
+                                                4-bit counter index held
+snapshot ack      core       synchronizer       four-phase handshake
+snapshot data     core       qualified          32 bits held while the ack is
+                                                high
+================  =========  =================  ============================
+
+The four-phase handshake keeps each side's request or acknowledge as a level,
+so a reset of either side returns both to 0 without a lost or doubled
+transfer.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side raises the request whenever its registers differ from what the
+core last took, or after the core or the APB side leaves reset. The core
+copies all 224 configuration bits when its synchronized request rises and then
+raises its acknowledge. An APB write to a configuration register waits
+(``apb_pready`` low) while a transfer is in flight, so the held data never
+changes under a request. During a core reset writes complete at once and are
+sent after the reset.
+
+Counter snapshot
+~~~~~~~~~~~~~~~~
+
+A counter read raises the snapshot request with the counter's index. The
+core copies that counter into a holding register when the synchronized
+request rises and raises its acknowledge. The APB side completes the read
+with the held value when it sees the acknowledge. If the core is in reset
+when the read starts, or enters reset while it waits, the read completes with
+``apb_pslverr`` and zero data.
+
+Test
+----
+
+Full scan uses 32 chains of at most 500 flops. Chains never mix clock
+domains. The flow swaps flops for ``SDFHx*`` and stitches the chains by
+location. Reset synchronizer flops are not scanned. ``scan_en`` is the test
+enable of every clock gate, and ``test_mode`` bypasses both reset
+synchronizers. In the RTL, ``scan_out`` is driven low. The flow connects the
+chains to the scan ports.
+
+Wrappers
+--------
+
+==================  ============================================================
+Wrapper             Contents
+==================  ============================================================
+``rpl_sram_sp``     one ``fakeram_256x128`` or ``fakeram7_256x32`` by parameter
+``rpl_regfile_1r1w``  one ``fakeregfile_128x64``, full write mask
+``rpl_clock_gate``  ``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``
+``rpl_sync``        two flops, parameterized width
+``rpl_reset_sync``  two flops with asynchronous reset, test bypass
+==================  ============================================================
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load as a group under one enable are clock-gated: window
+slots, egress FIFO entries, write queue entries, descriptor prefetch entries,
+the configuration shadow and the snapshot holding register.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 3:2 rectangle, long side east-west. Its area is the
+synthesized cell area plus the macro area, divided by 0.46:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + 12\,150\ \mu m^2}{0.46}, \qquad
+   W = \sqrt{1.5\,A_{core}}, \qquad H = W / 1.5
+
+The macro area is 8 x 16.72 x 84.0 plus 8.36 x 42.0 plus 2 x 8.36 x 33.6,
+that is 12,149 square microns. ``flow/floorplan.py`` computes the outline
+from the synthesis report, and the outline is fixed at RTL freeze.
+
+Macros
+~~~~~~
+
+The eight bank macros stand in one row along the south edge. Each bank's two
+macros face their pins (on the macro's west edge in R0) toward a 14 micron
+channel between them: the low half is placed MY and the high half R0. A bank
+is 2 x 16.72 + 14 = 47.44 microns wide, and neighbouring banks abut, so the
+row is 189.8 microns wide, centred east-west. The link RAM and the two
+register files stand along the north edge, west of the centre, placed MY so
+that their pins face east toward the scheduler.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The ingress writer and write queue sit in the north-west beside the west
+pins. The scheduler and allocator sit in the north centre beside the queue
+macros. The read lanes sit above the eastern banks, and the realigner and
+egress stage in the north-east against the east pins. The register file sits
+near the APB pins in the north centre.
+
+Pins
+~~~~
+
+``in_*`` and ``cl_*`` are on the west edge and ``out_*`` on the east edge,
+both above the macro row, in the order of ``flow/pins/west.txt`` and
+``flow/pins/east.txt``. The APB, clock, reset and test ports are on the north
+edge. The east-edge order is a hand-off view.
+
+Power
+~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and an M8 and M9
+mesh that carries power only. Signals and clocks use M2 to M7. The
+macros block M1 to M4 so that buses cross them on M5 to M7.
+
+Clock
+~~~~~
+
+``core_clk`` enters at the north edge near the centre. The macros' clock
+pins are taken off the macro tree and hung on the register tree where they
+are clocked about 50 ps ahead of the registers that launch their inputs.
+The inputs have about a nanosecond of setup slack, and the early clock meets
+their 50 ps hold without a buffer on each of the 1,434 inputs.
+
+Size
+----
+
+The planned size is about 50,000 placed instances. Cells are counted at the
+first synthesis and the first placement, by unit and by kind, and
+``WINDOW_BYTES`` is then set to the value in range whose placed count is
+nearest 50,000. The counts and the choice are recorded in ``runs/``.
+
+Unit interfaces
+---------------
+
+All units but the APB side of ``rpl_regs`` run on ``core_clk`` and take
+``rst_n``, the synchronized core reset, synchronously. A *pulse* is high for
+one cycle. Per-bank and per-lane buses are flat, element 0 in the low bits.
+Cycle numbers refer to the pipeline table.
+
+rpl_ingress
+~~~~~~~~~~~
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``in_*``, ``cl_*``     port   ingress and copy-list ports; ``in_ready_q`` and
+                              ``cl_ready_q`` are the registers before the reset
+                              gate in the top
+``cfg_valid``          in     configuration has landed since the last reset
+``cfg_offset[55:0]``   in     profile offsets, 7 bits each, profile 0 low
+``cfg_span[55:0]``     in     profile spans, 7 bits each
+``cfg_slice[111:0]``   in     port slice lengths, 14 bits each
+``alloc_valid``        in     a prefetched free cell is available
+``alloc_cell[7:0]``    in     the prefetched cell
+``alloc_take``         out    pulse: the writer takes it
+``rc_set``             out    pulse: set a reference count
+``rc_cell[7:0]``       out    head cell
+``rc_count[3:0]``      out    number of copies, 1 to 8
+``wq_valid[3:0]``      out    bank b's write queue has an entry
+``wq_cell[31:0]``      out    cell (bank address) of its oldest entry
+``wq_data[1023:0]``    out    beat of its oldest entry
+``wq_done[3:0]``       in     pulse: bank b wrote that entry this cycle
+``lw_valid``           out    link write request
+``lw_cell[7:0]``       out    cell whose link word is written
+``lw_data[31:0]``      out    link word
+``lw_done``            in     pulse: the link word was written this cycle
+``dq_valid``           out    descriptor push request
+``dq_data[127:0]``     out    descriptor
+``dq_ready``           in     the copy queue takes it at this edge
+``ev_packet``          out    pulse: a packet's last beat was accepted
+=====================  =====  ==================================================
+
+rpl_cell_alloc
+~~~~~~~~~~~~~~
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``alloc_*``            out    as above
+``alloc_take``         in
+``free0_valid``,       in     release from the scheduler
+``free0_cell[7:0]``
+``free1_valid``,       in     release from the release walker
+``free1_cell[7:0]``
+``rc_set``,            in     from the writer
+``rc_cell``,
+``rc_count``
+``dec_valid``          in     pulse: decrement ``count[dec_cell]``
+``dec_cell[7:0]``      in
+``dec_zero``           out    same cycle: the decrement reaches 0
+``free_cells[8:0]``    out    number of free cells, the prefetched one included
+=====================  =====  ==================================================
+
+rpl_copy_queue
+~~~~~~~~~~~~~~
+
+A 128-entry FIFO in the two register files, with a show-ahead output buffer
+of two entries so that ``pop_valid`` can stay high for back-to-back pops.
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``push_valid``,        in     from the writer (``dq_*``)
+``push_data[127:0]``
+``push_ready``         out    not full
+``pop_valid``          out    ``pop_data`` holds the oldest descriptor
+``pop_data[127:0]``    out
+``pop_ready``          in     the scheduler takes it at this edge
+=====================  =====  ==================================================
+
+rpl_scheduler
+~~~~~~~~~~~~~
+
+The request and step outputs are registers. The cycle in which they are
+first high is cycle 0.
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``pop_*``              in/out from the copy queue
+``rq_valid[2:0]``      out    lane L reads a beat
+``rq_bank[5:0]``       out    bank of lane L, 2 bits each
+``rq_cell[23:0]``      out    cell of lane L, 8 bits each
+``st_valid``           out    a step is issued
+``st_first``           out    first step of a copy
+``st_last``            out    last step of a copy
+``st_p[5:0]``          out    piece 0 bytes, 0 to 31
+``st_a[4:0]``          out    first byte of piece 1
+``st_q[5:0]``          out    piece 1 bytes, 0 to 32
+``st_c[5:0]``          out    piece 2 bytes, 0 to 32
+``st_port[2:0]``       out    tool port
+``sl_valid``           out    link read request (scheduler)
+``sl_cell[7:0]``       out
+``sl_rdata_valid``     in     pulse: link word of the last granted request
+``sl_rdata[31:0]``     in
+``wl_valid``           out    link read request (release walker)
+``wl_cell[7:0]``       out
+``wl_ready``           in     granted this cycle
+``wl_rdata_valid``     in     pulse: link word of the walker's request
+``wl_rdata[31:0]``     in
+``dec_*``              out/in reference count decrement
+``free0_*``            out    cell release
+``free1_*``            out    cell release by the walker
+``credit_return``      in     pulse from the egress unit
+``ev_empty``           out    pulse: a copy with ``N = 0`` was dropped
+=====================  =====  ==================================================
+
+The scheduler's link read always wins the link RAM, so it needs no ready.
+
+rpl_cell_buffer
+~~~~~~~~~~~~~~~
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``rq_*``               in     cycle 0 requests; a bank is read when any lane
+                              names it
+``wq_*``               in/out write queue (a bank writes when it is not read)
+``rd_data[1023:0]``    out    bank read data, registered, valid in cycle 2
+``sl_*``, ``wl_*``     in/out link reads, data registered two cycles after
+                              the grant
+``lw_*``               in/out link write, granted when no read uses the link
+                              RAM
+=====================  =====  ==================================================
+
+rpl_read_lanes
+~~~~~~~~~~~~~~
+
+Selects, for each lane, the bank that the lane's request named two cycles
+earlier, and registers it. It delays the step fields by three cycles to meet
+the lane data.
+
+=========================  =====  ==============================================
+Signal                     Dir    Meaning
+=========================  =====  ==============================================
+``rq_valid``, ``rq_bank``  in     cycle 0
+``st_*``                   in     cycle 0
+``rd_data[1023:0]``        in     cycle 2
+``lane_data[767:0]``       out    cycle 3, lane 0 low
+``ln_*``                   out    ``st_*`` delayed to cycle 3
+=========================  =====  ==============================================
+
+rpl_realigner
+~~~~~~~~~~~~~
+
+Keeps the window write position ``wp``, slot-aligns it at ``first``, writes the
+step's pieces, and marks a slot complete when its byte 31 is written or when it
+holds the end of a copy. It outputs the oldest complete slot each cycle.
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``lane_data``, ``ln_*``  in   cycle 3
+``bt_valid``           out    cycle 5: an output beat is registered
+``bt_data[255:0]``     out    bytes at and above ``bt_bytes`` are 0
+``bt_bytes[5:0]``      out    1 to 32
+``bt_last``            out    last beat of a copy
+``bt_port[2:0]``       out
+=====================  =====  ==================================================
+
+rpl_egress
+~~~~~~~~~~
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``bt_*``               in     from the realigner, never refused
+``out_*``              port   egress port; ``out_ready`` drives the output
+                              register's load and the FIFO pop
+``credit_return``      out    pulse, registered, one per beat transferred
+``ev_beat``            out    pulse: a beat was transferred
+``ev_copy``            out    pulse: a beat with ``out_last`` was transferred
+``ev_port[2:0]``       out    port of that beat
+=====================  =====  ==================================================
+
+rpl_regs
+~~~~~~~~
+
+=======================  =====  ============================================
+Signal                   Dir    Meaning
+=======================  =====  ============================================
+``apb_*``                port   APB3 slave; ``apb_pready`` is gated inside
+``apb_rst_sync_n``       in     synchronized APB reset
+``core_rst_sync_n``      in     synchronized core reset
+``scan_en``              in     clock gate test enable
+``cfg_*``                out    core domain configuration, as for the writer
+``ev_*``                 in     counter events (packet, beat, copy with port,
+                                empty)
+``free_cells[8:0]``      in     shown in the FREE_CELLS register
+=======================  =====  ============================================

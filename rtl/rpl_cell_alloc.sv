@@ -1,0 +1,152 @@
+// Cell allocator and reference counts
+
+module rpl_cell_alloc (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  output logic       alloc_valid,
+  output logic [7:0] alloc_cell,
+  input  logic       alloc_take,
+
+  input  logic       free0_valid,
+  input  logic [7:0] free0_cell,
+  input  logic       free1_valid,
+  input  logic [7:0] free1_cell,
+
+  input  logic       rc_set,
+  input  logic [7:0] rc_cell,
+  input  logic [3:0] rc_count,
+  input  logic       dec_valid,
+  input  logic [7:0] dec_cell,
+  output logic       dec_zero,
+
+  output logic [8:0] free_cells
+);
+
+  // Free map excludes the prefetched cells
+  logic [255:0] free_map;
+
+  // Find the lowest set bit of a 16-bit group
+  function automatic logic [3:0] lowest_index(input logic [15:0] bits);
+    lowest_index = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_index = 4'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0] lowest_onehot(input logic [15:0] bits);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      lowest_onehot[i] = bits[i] && !seen;
+      seen = seen || bits[i];
+    end
+  endfunction
+
+  // Search the map in two levels
+  logic [15:0]      group_any;
+  logic [15:0][3:0] group_low;
+  logic [15:0]      group_first;
+  logic [255:0]     found_onehot;
+  logic [3:0]       found_group;
+  logic             found_valid;
+  logic [7:0]       found_cell;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |free_map[g*16 +: 16];
+      group_low[g] = lowest_index(free_map[g*16 +: 16]);
+    end
+    group_first = lowest_onehot(group_any);
+    for (int g = 0; g < 16; g++) begin
+      found_onehot[g*16 +: 16] = group_first[g] ? lowest_onehot(free_map[g*16 +: 16]) : 16'd0;
+    end
+    found_group = lowest_index(group_any);
+    found_valid = |group_any;
+    found_cell = {found_group, group_low[found_group]};
+  end
+
+  // Prefetch two cells, output from entry 0
+  // The refill depends only on the entry count, so a take does not reach the
+  // free map in the same cycle.
+  logic [1:0] prefetch_count;
+  logic [7:0] prefetch0;
+  logic [7:0] prefetch1;
+  logic       refill;
+
+  assign refill = prefetch_count != 2'd2 && found_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_count <= 2'd0;
+    end else begin
+      prefetch_count <= prefetch_count + 2'(refill) - 2'(alloc_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_count == 2'd2 && alloc_take) begin
+      prefetch0 <= prefetch1;
+    end else if (refill && (prefetch_count == 2'd0 || alloc_take)) begin
+      prefetch0 <= found_cell;
+    end
+    if (refill && prefetch_count == 2'd1 && !alloc_take) begin
+      prefetch1 <= found_cell;
+    end
+  end
+
+  assign alloc_valid = prefetch_count != 2'd0;
+  assign alloc_cell = prefetch0;
+
+  // Update the free map
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        if (refill && found_onehot[i]) begin
+          free_map[i] <= 1'b0;
+        end else if ((free0_valid && free0_cell == 8'(i)) || (free1_valid && free1_cell == 8'(i))) begin
+          free_map[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Count free cells, the prefetched ones included
+  logic [8:0] free_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 9'd256;
+    end else begin
+      free_count <= free_count + 9'(free0_valid) + 9'(free1_valid) - 9'(alloc_take);
+    end
+  end
+
+  assign free_cells = free_count;
+
+  // Keep reference counts of head cells
+  // The counts have no reset, because the writer sets a count before any
+  // decrement of it.
+  logic [255:0][3:0] ref_count;
+  logic [3:0]        dec_current;
+  logic [3:0]        dec_next;
+
+  assign dec_current = ref_count[dec_cell];
+  assign dec_next = dec_current - 4'd1;
+  assign dec_zero = dec_valid && dec_current == 4'd1;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 256; i++) begin
+      if (rc_set && rc_cell == 8'(i)) begin
+        ref_count[i] <= rc_count;
+      end else if (dec_valid && dec_cell == 8'(i)) begin
+        ref_count[i] <= dec_next;
+      end
+    end
+  end
+
+endmodule

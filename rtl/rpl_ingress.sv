@@ -1,0 +1,735 @@
+// Ingress writer and descriptor builder
+
+module rpl_ingress (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic          in_valid,
+  input  logic [255:0]  in_data,
+  input  logic          in_last,
+  input  logic [5:0]    in_bytes,
+  output logic          in_ready_q,
+
+  input  logic          cl_valid,
+  input  logic [2:0]    cl_port,
+  input  logic [13:0]   cl_slice,
+  input  logic [2:0]    cl_profile,
+  input  logic          cl_last,
+  output logic          cl_ready_q,
+
+  input  logic          cfg_valid,
+  input  logic [55:0]   cfg_offset,
+  input  logic [55:0]   cfg_span,
+  input  logic [111:0]  cfg_slice,
+
+  input  logic          alloc_valid,
+  input  logic [7:0]    alloc_cell,
+  output logic          alloc_take,
+
+  output logic          rc_set,
+  output logic [7:0]    rc_cell,
+  output logic [3:0]    rc_count,
+
+  output logic [3:0]    wq_valid,
+  output logic [31:0]   wq_cell,
+  output logic [1023:0] wq_data,
+  input  logic [3:0]    wq_done,
+
+  output logic          lw_valid,
+  output logic [7:0]    lw_cell,
+  output logic [31:0]   lw_data,
+  input  logic          lw_done,
+
+  output logic          dq_valid,
+  output logic [127:0]  dq_data,
+  input  logic          dq_ready,
+
+  output logic          ev_packet
+);
+
+  // Take beats into the port and holding registers
+  // The port register loads whenever in_ready is high. A beat that cannot be
+  // written at once moves to the holding register, so two beats can wait.
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic         beat_last;
+  logic [5:0]   beat_bytes;
+  logic         hold_valid;
+  logic [255:0] hold_data;
+  logic         hold_last;
+  logic [5:0]   hold_bytes;
+  logic         write_beat;
+  logic         write_beat_port;
+  logic         write_beat_hold;
+  logic         hold_load;
+  logic         beat_gclk;
+  logic         hold_gclk;
+
+  assign write_beat_hold = write_beat && hold_valid;
+  assign write_beat_port = write_beat && !hold_valid;
+  assign hold_load = in_ready_q && beat_valid && !write_beat_port;
+
+  rpl_clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (in_ready_q),
+    .scan_en (scan_en),
+    .gclk    (beat_gclk)
+  );
+
+  rpl_clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_gclk)
+  );
+
+  always_ff @(posedge beat_gclk) begin
+    beat_data <= in_data;
+    beat_last <= in_last;
+    beat_bytes <= in_bytes;
+  end
+
+  always_ff @(posedge hold_gclk) begin
+    hold_data <= beat_data;
+    hold_last <= beat_last;
+    hold_bytes <= beat_bytes;
+  end
+
+  // Track the waiting beats and the ready
+  // The ready is registered, so it assumes that a beat arrives whenever it is high.
+  logic [1:0] beats_waiting;
+
+  assign beats_waiting = 2'(beat_valid) + 2'(hold_valid) + 2'(in_ready_q) - 2'(write_beat);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      hold_valid <= 1'b0;
+      in_ready_q <= 1'b0;
+    end else begin
+      beat_valid <= in_ready_q ? in_valid : beat_valid && !write_beat_port;
+      hold_valid <= (hold_valid && !write_beat_hold) || hold_load;
+      in_ready_q <= cfg_valid && beats_waiting <= 2'd1;
+    end
+  end
+
+  // Pick the oldest waiting beat
+  logic         head_valid;
+  logic [255:0] head_data;
+  logic         head_last;
+  logic [5:0]   head_bytes;
+
+  assign head_valid = hold_valid || beat_valid;
+  assign head_data = hold_valid ? hold_data : beat_data;
+  assign head_last = hold_valid ? hold_last : beat_last;
+  assign head_bytes = hold_valid ? hold_bytes : beat_bytes;
+
+  // Register the copy-list entry
+  logic        entry_valid;
+  logic [2:0]  entry_port;
+  logic [13:0] entry_slice;
+  logic [2:0]  entry_profile;
+  logic        entry_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= cl_valid && cl_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_port <= cl_port;
+    entry_slice <= cl_slice;
+    entry_profile <= cl_profile;
+    entry_last <= cl_last;
+  end
+
+  // Store entries in order
+  logic [15:0][2:0]  list_port;
+  logic [15:0][13:0] list_slice;
+  logic [15:0][2:0]  list_profile;
+  logic [3:0]        list_write;
+  logic [3:0]        list_read;
+  logic [4:0]        list_count;
+  logic [4:0]        list_count_next;
+  logic              list_pop;
+
+  assign list_count_next = list_count + 5'(entry_valid) - 5'(list_pop);
+
+  always_ff @(posedge clk) begin
+    if (entry_valid) begin
+      list_port[list_write] <= entry_port;
+      list_slice[list_write] <= entry_slice;
+      list_profile[list_write] <= entry_profile;
+    end
+  end
+
+  // Leave room for an entry in flight, as the ready is registered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_write <= 4'd0;
+      list_read <= 4'd0;
+      list_count <= 5'd0;
+      cl_ready_q <= 1'b0;
+    end else begin
+      list_write <= list_write + 4'(entry_valid);
+      list_read <= list_read + 4'(list_pop);
+      list_count <= list_count_next;
+      cl_ready_q <= cfg_valid && 6'(list_count_next) + 6'(cl_ready_q) <= 6'd15;
+    end
+  end
+
+  // Count the entries of each complete list
+  logic [3:0]       list_length;
+  logic [15:0][3:0] lengths;
+  logic [3:0]       lengths_write;
+  logic [3:0]       lengths_read;
+  logic [4:0]       lengths_count;
+  logic             lengths_push;
+  logic             lengths_pop;
+
+  assign lengths_push = entry_valid && entry_last;
+
+  always_ff @(posedge clk) begin
+    if (lengths_push) begin
+      lengths[lengths_write] <= list_length + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_length <= 4'd0;
+      lengths_write <= 4'd0;
+      lengths_read <= 4'd0;
+      lengths_count <= 5'd0;
+    end else begin
+      if (entry_valid) begin
+        list_length <= entry_last ? 4'd0 : list_length + 4'd1;
+      end
+      lengths_write <= lengths_write + 4'(lengths_push);
+      lengths_read <= lengths_read + 4'(lengths_pop);
+      lengths_count <= lengths_count + 5'(lengths_push) - 5'(lengths_pop);
+    end
+  end
+
+  // Packet state
+  logic       packet_open;
+  logic [8:0] beat_index;
+  logic [1:0] bank_pointer;
+  logic [7:0] current_cell;
+  logic [7:0] head_cell;
+  logic [7:0] cell1;
+  logic [7:0] cell2;
+  logic [1:0] start_bank;
+
+  // Open a cell every fourth beat and at every packet start
+  logic       boundary;
+  logic [6:0] cell_index;
+  logic [7:0] beat_cell;
+
+  assign boundary = beat_index[1:0] == 2'd0;
+  assign cell_index = beat_index[8:2];
+  assign beat_cell = boundary ? alloc_cell : current_cell;
+
+  // Check room for every write of the beat
+  logic [3:0][1:0] queue_count;
+  logic [2:0]      link_count;
+  logic [1:0]      finished_count;
+  logic            finish_pop;
+  logic            issue;
+  logic            link_previous;
+  logic            queue_room;
+  logic            link_room;
+  logic            finish_room;
+
+  assign link_previous = boundary && packet_open;
+  assign queue_room = queue_count[bank_pointer] != 2'd2;
+  assign link_room = 4'(link_count) + 4'(link_previous) + 4'(head_last) <= 4'd4;
+  assign finish_room = (finished_count != 2'd2 || finish_pop) && lengths_count != 5'd0;
+
+  assign write_beat = head_valid
+                && (!boundary || alloc_valid)
+                && queue_room
+                && link_room
+                && (!head_last || finish_room);
+
+  assign alloc_take = write_beat && boundary;
+  assign lengths_pop = write_beat && head_last;
+
+  // Compute the packet length, cell count and last cell bytes
+  logic [13:0] packet_length;
+  logic [7:0]  packet_cells;
+  logic [7:0]  last_cell_bytes;
+
+  assign packet_length = {beat_index, 5'd0} + 14'(head_bytes);
+  assign packet_cells = 8'(cell_index) + 8'd1;
+  assign last_cell_bytes = {1'b0, beat_index[1:0], 5'd0} + 8'(head_bytes);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+      beat_index <= 9'd0;
+      bank_pointer <= 2'd0;
+      ev_packet <= 1'b0;
+    end else begin
+      if (write_beat) begin
+        packet_open <= !head_last;
+        beat_index <= head_last ? 9'd0 : beat_index + 9'd1;
+        bank_pointer <= bank_pointer + 2'd1;
+      end
+      ev_packet <= write_beat && head_last;
+    end
+  end
+
+  // Record the cells of the chain
+  always_ff @(posedge clk) begin
+    if (write_beat && boundary) begin
+      current_cell <= alloc_cell;
+      if (!packet_open) begin
+        head_cell <= alloc_cell;
+        start_bank <= bank_pointer;
+      end
+      if (cell_index == 7'd1) begin
+        cell1 <= alloc_cell;
+      end
+      if (cell_index == 7'd2) begin
+        cell2 <= alloc_cell;
+      end
+    end
+  end
+
+  // Queue the beat for its bank, two entries per bank
+  logic [3:0]             queue_push;
+  logic [3:0]             queue_write;
+  logic [3:0]             queue_read;
+  logic [3:0][1:0]        queue_count_next;
+  logic [3:0][1:0][255:0] queue_data;
+  logic [3:0][1:0][7:0]   queue_cell;
+
+  for (genvar b = 0; b < 4; b++) begin : g_queue
+    assign queue_push[b] = write_beat && bank_pointer == 2'(b);
+    assign queue_count_next[b] = queue_count[b] + 2'(queue_push[b]) - 2'(wq_done[b]);
+
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic         entry_gclk;
+      logic [255:0] entry_data;
+      logic [7:0]   entry_cell;
+
+      rpl_clock_gate u_gate (
+        .clk     (clk),
+        .en      (queue_push[b] && queue_write[b] == 1'(e)),
+        .scan_en (scan_en),
+        .gclk    (entry_gclk)
+      );
+
+      always_ff @(posedge entry_gclk) begin
+        entry_data <= head_data;
+        entry_cell <= beat_cell;
+      end
+
+      assign queue_data[b][e] = entry_data;
+      assign queue_cell[b][e] = entry_cell;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_write[b] <= 1'b0;
+        queue_read[b] <= 1'b0;
+        queue_count[b] <= 2'd0;
+      end else begin
+        queue_write[b] <= queue_write[b] ^ queue_push[b];
+        queue_read[b] <= queue_read[b] ^ wq_done[b];
+        queue_count[b] <= queue_count_next[b];
+      end
+    end
+
+    assign wq_valid[b] = queue_count[b] != 2'd0;
+    assign wq_cell[b*8 +: 8] = queue_cell[b][queue_read[b]];
+    assign wq_data[b*256 +: 256] = queue_data[b][queue_read[b]];
+  end
+
+  // Queue the link words, four entries
+  // A last beat that opens a cell writes two link words, the previous cell's
+  // and its own.
+  logic [3:0][7:0]  link_cell;
+  logic [3:0][16:0] link_word;
+  logic [1:0]       link_write;
+  logic [1:0]       link_read;
+  logic [2:0]       link_count_next;
+  logic             link_push_previous;
+  logic             link_push_last;
+  logic [16:0]      previous_word;
+  logic [16:0]      last_word;
+
+  assign link_push_previous = write_beat && link_previous;
+  assign link_push_last = write_beat && head_last;
+  assign link_count_next = link_count + 3'(link_push_previous) + 3'(link_push_last) - 3'(lw_done);
+  assign previous_word = {1'b0, 8'd128, alloc_cell};
+  assign last_word = {1'b1, last_cell_bytes, 8'd0};
+
+  for (genvar e = 0; e < 4; e++) begin : g_link
+    logic        take_previous;
+    logic        take_last;
+    logic        entry_gclk;
+    logic [7:0]  entry_cell;
+    logic [16:0] entry_word;
+
+    assign take_previous = link_previous && link_write == 2'(e);
+    assign take_last = head_last && link_write + 2'(link_previous) == 2'(e);
+
+    rpl_clock_gate u_gate (
+      .clk     (clk),
+      .en      (write_beat && (take_previous || take_last)),
+      .scan_en (scan_en),
+      .gclk    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      entry_cell <= take_previous ? current_cell : beat_cell;
+      entry_word <= take_previous ? previous_word : last_word;
+    end
+
+    assign link_cell[e] = entry_cell;
+    assign link_word[e] = entry_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_write <= 2'd0;
+      link_read <= 2'd0;
+      link_count <= 3'd0;
+    end else begin
+      link_write <= link_write + 2'(link_push_previous) + 2'(link_push_last);
+      link_read <= link_read + 2'(lw_done);
+      link_count <= link_count_next;
+    end
+  end
+
+  assign lw_valid = link_count != 3'd0;
+  assign lw_cell = link_cell[link_read];
+  assign lw_data = {15'd0, link_word[link_read]};
+
+  // Finished packets, oldest in entry 0
+  typedef struct packed {
+    logic [7:0]  head;
+    logic [7:0]  cell1;
+    logic [7:0]  cell2;
+    logic [1:0]  start_bank;
+    logic [13:0] length;
+    logic [7:0]  cells;
+    logic [3:0]  copies;
+  } packet_t;
+
+  // Writes still ahead of a packet's last writes, two bits for each bank
+  // queue and three for the link FIFO
+  typedef logic [10:0] pending_t;
+
+  function automatic pending_t count_down(input pending_t pending, input logic [3:0] queue_done, input logic link_done);
+    count_down = pending;
+    for (int b = 0; b < 4; b++) begin
+      if (queue_done[b] && pending[b*2 +: 2] != 2'd0) begin
+        count_down[b*2 +: 2] = pending[b*2 +: 2] - 2'd1;
+      end
+    end
+    if (link_done && pending[10:8] != 3'd0) begin
+      count_down[10:8] = pending[10:8] - 3'd1;
+    end
+  endfunction
+
+  packet_t  finished_first;
+  packet_t  finished_second;
+  pending_t finished_pending [2];
+  pending_t finished_pending_next [2];
+  logic     finish_push;
+  packet_t  new_packet;
+  pending_t new_pending;
+
+  assign finish_push = write_beat && head_last;
+
+  assign new_packet.head = packet_open ? head_cell : alloc_cell;
+  assign new_packet.cell1 = boundary && cell_index == 7'd1 ? alloc_cell : cell1;
+  assign new_packet.cell2 = boundary && cell_index == 7'd2 ? alloc_cell : cell2;
+  assign new_packet.start_bank = packet_open ? start_bank : bank_pointer;
+  assign new_packet.length = packet_length;
+  assign new_packet.cells = packet_cells;
+  assign new_packet.copies = lengths[lengths_read];
+  assign new_pending = {link_count_next, queue_count_next};
+
+  assign finished_pending_next[0] = count_down(finished_pending[0], wq_done, lw_done);
+  assign finished_pending_next[1] = count_down(finished_pending[1], wq_done, lw_done);
+
+  // Count the finished packets
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished_count <= 2'd0;
+    end else begin
+      finished_count <= finished_count + 2'(finish_push) - 2'(finish_pop);
+    end
+  end
+
+  // Load entry 0 on a shift or on a push into it, entry 1 on other pushes
+  logic     push_into_first;
+  logic     load_first;
+  logic     load_second;
+  logic     first_gclk;
+  logic     second_gclk;
+
+  assign push_into_first = finished_count == 2'd0 || (finished_count == 2'd1 && finish_pop);
+  assign load_first = finish_pop || (finish_push && push_into_first);
+  assign load_second = finish_push && !push_into_first;
+
+  rpl_clock_gate u_first_gate (
+    .clk     (clk),
+    .en      (load_first),
+    .scan_en (scan_en),
+    .gclk    (first_gclk)
+  );
+
+  rpl_clock_gate u_second_gate (
+    .clk     (clk),
+    .en      (load_second),
+    .scan_en (scan_en),
+    .gclk    (second_gclk)
+  );
+
+  always_ff @(posedge first_gclk) begin
+    finished_first <= finish_push && push_into_first ? new_packet : finished_second;
+  end
+
+  always_ff @(posedge second_gclk) begin
+    finished_second <= new_packet;
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish_push && push_into_first) begin
+      finished_pending[0] <= new_pending;
+    end else if (finish_pop) begin
+      finished_pending[0] <= finished_pending_next[1];
+    end else begin
+      finished_pending[0] <= finished_pending_next[0];
+    end
+    if (load_second) begin
+      finished_pending[1] <= new_pending;
+    end else begin
+      finished_pending[1] <= finished_pending_next[1];
+    end
+  end
+
+  // Count the copies of entry 0 still to issue
+  logic [3:0] copies_left;
+  logic       issue_last;
+
+  assign issue_last = copies_left == 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copies_left <= 4'd0;
+    end else if (finish_pop) begin
+      copies_left <= finished_count == 2'd2 ? finished_second.copies : new_packet.copies;
+    end else if (finish_push && finished_count == 2'd0) begin
+      copies_left <= new_packet.copies;
+    end else if (issue) begin
+      copies_left <= copies_left - 4'd1;
+    end
+  end
+
+  // Build descriptors in three stages
+  // Each descriptor carries its packet's pending writes and is pushed only when
+  // they are all done, so the build can start before the last writes land.
+  logic     advance;
+  logic     copy_started;
+  logic     out_valid;
+  pending_t out_pending;
+
+  assign advance = !out_valid || (dq_valid && dq_ready);
+  assign issue = advance && finished_count != 2'd0 && list_count != 5'd0;
+  assign list_pop = issue;
+  assign finish_pop = issue && issue_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_started <= 1'b0;
+    end else if (issue) begin
+      copy_started <= !issue_last;
+    end
+  end
+
+  // Gate the stage registers together
+  logic stage_gclk;
+
+  rpl_clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (advance),
+    .scan_en (scan_en),
+    .gclk    (stage_gclk)
+  );
+
+  // Resolve the profile and slice
+  logic        stage1_valid;
+  packet_t     stage1_packet;
+  pending_t    stage1_pending;
+  logic        stage1_first;
+  logic        stage1_last;
+  logic [2:0]  stage1_port;
+  logic [6:0]  stage1_offset;
+  logic [6:0]  stage1_span;
+  logic [13:0] stage1_slice;
+  logic [2:0]  pick_port;
+  logic [2:0]  pick_profile;
+  logic [13:0] pick_slice;
+
+  assign pick_port = list_port[list_read];
+  assign pick_profile = list_profile[list_read];
+  assign pick_slice = list_slice[list_read];
+
+  always_ff @(posedge stage_gclk) begin
+    stage1_packet <= finished_first;
+    stage1_first <= !copy_started;
+    stage1_last <= issue_last;
+    stage1_port <= pick_port;
+    stage1_offset <= cfg_offset[pick_profile*7 +: 7];
+    stage1_span <= cfg_span[pick_profile*7 +: 7];
+    stage1_slice <= pick_slice != 14'd0 ? pick_slice : cfg_slice[pick_port*14 +: 14];
+  end
+
+  // Find the effective span and the unsliced length
+  logic        stage2_valid;
+  packet_t     stage2_packet;
+  pending_t    stage2_pending;
+  logic        stage2_first;
+  logic        stage2_last;
+  logic [2:0]  stage2_port;
+  logic [6:0]  stage2_offset;
+  logic [6:0]  stage2_strip;
+  logic [13:0] stage2_slice;
+  logic [13:0] stage2_full_length;
+  logic        offset_inside;
+  logic [13:0] after_offset;
+  logic        span_past_end;
+  logic [13:0] length_less_span;
+
+  assign offset_inside = stage1_packet.length > 14'(stage1_offset);
+  assign after_offset = stage1_packet.length - 14'(stage1_offset);
+  assign span_past_end = after_offset < 14'(stage1_span);
+  assign length_less_span = stage1_packet.length - 14'(stage1_span);
+
+  always_ff @(posedge stage_gclk) begin
+    stage2_packet <= stage1_packet;
+    stage2_first <= stage1_first;
+    stage2_last <= stage1_last;
+    stage2_port <= stage1_port;
+    stage2_offset <= stage1_offset;
+    stage2_slice <= stage1_slice;
+    if (!offset_inside) begin
+      stage2_strip <= 7'd0;
+      stage2_full_length <= stage1_packet.length;
+    end else if (span_past_end) begin
+      stage2_strip <= after_offset[6:0];
+      stage2_full_length <= 14'(stage1_offset);
+    end else begin
+      stage2_strip <= stage1_span;
+      stage2_full_length <= length_less_span;
+    end
+  end
+
+  // Apply the slice and find the source end
+  logic        out_first;
+  logic [3:0]  out_copies;
+  logic [7:0]  out_head;
+  logic [7:0]  out_cell1;
+  logic [7:0]  out_cell2;
+  logic [1:0]  out_start_bank;
+  logic [13:0] out_length;
+  logic [13:0] out_output_length;
+  logic [6:0]  out_offset;
+  logic [6:0]  out_span;
+  logic [2:0]  out_port;
+  logic [7:0]  out_cells;
+  logic        out_last_copy;
+  logic [13:0] out_source_end;
+  logic        no_strip;
+  logic        slice_limits;
+  logic        slice_before_offset;
+  logic        full_before_offset;
+  logic [13:0] slice_with_strip;
+
+  assign no_strip = stage2_strip == 7'd0;
+  assign slice_limits = stage2_slice != 14'd0 && stage2_slice < stage2_full_length;
+  assign slice_before_offset = stage2_slice <= 14'(stage2_offset);
+  assign full_before_offset = stage2_full_length <= 14'(stage2_offset);
+  assign slice_with_strip = stage2_slice + 14'(stage2_strip);
+
+  always_ff @(posedge stage_gclk) begin
+    out_first <= stage2_first;
+    out_copies <= stage2_packet.copies;
+    out_head <= stage2_packet.head;
+    out_cell1 <= stage2_packet.cell1;
+    out_cell2 <= stage2_packet.cell2;
+    out_start_bank <= stage2_packet.start_bank;
+    out_length <= stage2_packet.length;
+    out_offset <= no_strip ? 7'd0 : stage2_offset;
+    out_span <= stage2_strip;
+    out_port <= stage2_port;
+    out_cells <= stage2_packet.cells;
+    out_last_copy <= stage2_last;
+    if (slice_limits) begin
+      out_output_length <= stage2_slice;
+      out_source_end <= no_strip || slice_before_offset ? stage2_slice : slice_with_strip;
+    end else begin
+      out_output_length <= stage2_full_length;
+      out_source_end <= no_strip || full_before_offset ? stage2_full_length : stage2_packet.length;
+    end
+  end
+
+  // Move the valids and pending writes along
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      stage1_valid <= issue;
+      stage2_valid <= stage1_valid;
+      out_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      stage1_pending <= finished_pending_next[0];
+      stage2_pending <= count_down(stage1_pending, wq_done, lw_done);
+      out_pending <= count_down(stage2_pending, wq_done, lw_done);
+    end else begin
+      stage1_pending <= count_down(stage1_pending, wq_done, lw_done);
+      stage2_pending <= count_down(stage2_pending, wq_done, lw_done);
+      out_pending <= count_down(out_pending, wq_done, lw_done);
+    end
+  end
+
+  assign dq_valid = out_valid && out_pending == '0;
+
+  assign dq_data = {
+    34'd0,
+    out_source_end,
+    out_last_copy,
+    out_cells,
+    out_port,
+    out_span,
+    out_offset,
+    out_output_length,
+    out_length,
+    out_start_bank,
+    out_cell2,
+    out_cell1,
+    out_head
+  };
+
+  // Set the reference count with the first descriptor
+  assign rc_set = dq_valid && dq_ready && out_first;
+  assign rc_cell = out_head;
+  assign rc_count = out_copies;
+
+endmodule

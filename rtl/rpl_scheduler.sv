@@ -1,0 +1,777 @@
+// Copy scheduler
+
+module rpl_scheduler #(
+  parameter int WINDOW_BYTES = 64
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         pop_valid,
+  input  logic [127:0] pop_data,
+  output logic         pop_ready,
+
+  output logic [2:0]   rq_valid,
+  output logic [5:0]   rq_bank,
+  output logic [23:0]  rq_cell,
+  output logic         st_valid,
+  output logic         st_first,
+  output logic         st_last,
+  output logic [5:0]   st_p,
+  output logic [4:0]   st_a,
+  output logic [5:0]   st_q,
+  output logic [5:0]   st_c,
+  output logic [2:0]   st_port,
+
+  output logic         sl_valid,
+  output logic [7:0]   sl_cell,
+  input  logic         sl_rdata_valid,
+  input  logic [31:0]  sl_rdata,
+
+  output logic         wl_valid,
+  output logic [7:0]   wl_cell,
+  input  logic         wl_ready,
+  input  logic         wl_rdata_valid,
+  input  logic [31:0]  wl_rdata,
+
+  output logic         dec_valid,
+  output logic [7:0]   dec_cell,
+  input  logic         dec_zero,
+
+  output logic         free0_valid,
+  output logic [7:0]   free0_cell,
+  output logic         free1_valid,
+  output logic [7:0]   free1_cell,
+
+  input  logic         credit_return,
+  output logic         ev_empty
+);
+
+  localparam int SLOTS = WINDOW_BYTES / 32;
+  localparam logic [3:0] CREDITS = 4'd12;
+
+  // Descriptor after the first decode stage
+  typedef struct packed {
+    logic [7:0] head;
+    logic [7:0] cell1;
+    logic [7:0] cell2;
+    logic [1:0] start_bank;
+    logic [2:0] port;
+    logic [7:0] tail_cells;
+    logic       multi;
+    logic       empty;
+    logic       strip;
+    logic [6:0] offset;
+    logic [7:0] strip_end;
+    logic [8:0] last_beat;
+    logic [8:0] beat_before_last;
+    logic [5:0] last_count;
+    logic       end_at_a;
+    logic       end_at_a1;
+    logic       end_at_a2;
+    logic [5:0] piece1_to_beat;
+    logic [5:0] piece1_to_end;
+    logic [5:0] pieces_to_beat;
+    logic [5:0] pieces_to_end;
+    logic       last_splits;
+    logic [6:0] link_reads;
+  } decoded_t;
+
+  // Copy ready to start, with its first step resolved
+  typedef struct packed {
+    logic [7:0]  head;
+    logic [7:0]  cell1;
+    logic [7:0]  cell2;
+    logic [1:0]  start_bank;
+    logic [2:0]  port;
+    logic [7:0]  tail_cells;
+    logic        multi;
+    logic [6:0]  link_reads;
+    logic        first_pre;
+    logic        first_strip;
+    logic        first_later;
+    logic        first_last;
+    logic        first_writes_two;
+    logic        first_completes_two;
+    logic [1:0]  pre_last_beat;
+    logic [2:0]  strip_lanes;
+    logic [5:0]  strip_bank;
+    logic [23:0] strip_cell;
+    logic [4:0]  strip_p;
+    logic [4:0]  strip_a;
+    logic [5:0]  strip_q;
+    logic [5:0]  strip_c;
+    logic        strip_last;
+    logic        strip_writes_two;
+    logic        strip_completes_two;
+    logic [2:0]  later_beat;
+    logic [1:0]  later_bank;
+    logic        later_one_step;
+    logic        later_writes_two;
+    logic        later_last_completes_two;
+    logic [8:0]  beat_before_last;
+    logic [5:0]  last_count;
+  } copy_t;
+
+  // Decode a popped descriptor
+  // The strip step's byte counts are computed here for both cases of where the
+  // copy ends, so that the second stage only selects.
+  function automatic decoded_t decode(input logic [127:0] descriptor);
+    decoded_t    result;
+    logic [13:0] out_length;
+    logic [6:0]  span;
+    logic [7:0]  cells;
+    logic [13:0] source_end;
+    logic [13:0] end_byte;
+    logic [13:0] end_byte_before;
+    logic [4:0]  kept;
+    logic [2:0]  strip_beat;
+    logic [4:0]  strip_byte;
+    logic [5:0]  spill_end;
+    logic [6:0]  last_cell;
+
+    out_length = descriptor[53:40];
+    span = descriptor[67:61];
+    cells = descriptor[78:71];
+    source_end = descriptor[93:80];
+    end_byte = source_end - 14'd1;
+    end_byte_before = source_end - 14'd33;
+
+    result.head = descriptor[7:0];
+    result.cell1 = descriptor[15:8];
+    result.cell2 = descriptor[23:16];
+    result.start_bank = descriptor[25:24];
+    result.port = descriptor[70:68];
+    result.tail_cells = cells - 8'd1;
+    result.multi = cells[7:1] != 7'd0;
+    result.empty = out_length == 14'd0;
+    result.offset = descriptor[60:54];
+    result.strip = span != 7'd0 && out_length > {7'd0, result.offset};
+    result.strip_end = {1'b0, result.offset} + {1'b0, span};
+    result.last_beat = end_byte[13:5];
+    result.beat_before_last = end_byte_before[13:5];
+    result.last_count = {1'b0, end_byte[4:0]} + 6'd1;
+
+    kept = result.offset[4:0];
+    strip_beat = result.strip_end[7:5];
+    strip_byte = result.strip_end[4:0];
+    result.end_at_a = result.last_beat == {6'd0, strip_beat};
+    result.end_at_a1 = result.last_beat == 9'(strip_beat) + 9'd1;
+    result.end_at_a2 = result.last_beat == 9'(strip_beat) + 9'd2;
+
+    // Count piece 1 to its beat end or the copy end
+    result.piece1_to_beat = 6'd32 - {1'b0, strip_byte};
+    result.piece1_to_end = result.last_count - {1'b0, strip_byte};
+    result.pieces_to_beat = {1'b0, kept} + 6'd32 - {1'b0, strip_byte};
+    result.pieces_to_end = {1'b0, kept} + result.last_count - {1'b0, strip_byte};
+
+    // Check whether the last beat overflows the open slot
+    spill_end = {1'b0, result.pieces_to_beat[4:0]} + {1'b0, end_byte[4:0]};
+    result.last_splits = spill_end[5];
+
+    // Count link reads for cells 3 and up
+    last_cell = result.last_beat[8:2];
+    result.link_reads = last_cell > 7'd2 ? last_cell - 7'd2 : 7'd0;
+    return result;
+  endfunction
+
+  // Resolve the steps of a decoded copy
+  function automatic copy_t prepare(input decoded_t entry);
+    copy_t      result;
+    logic [1:0] pre_beats;
+    logic [2:0] strip_beat;
+    logic       piece2_used;
+    logic [4:0] spill;
+
+    pre_beats = entry.offset[6:5];
+    strip_beat = entry.strip_end[7:5];
+
+    // Cut the strip step pieces at the copy end
+    piece2_used = !entry.end_at_a && !entry.pieces_to_beat[5];
+    result.strip_lanes = {piece2_used, 1'b1, entry.offset[4:0] != 5'd0};
+    result.strip_bank = {entry.start_bank + strip_beat[1:0] + 2'd1,
+                         entry.start_bank + strip_beat[1:0],
+                         entry.start_bank + pre_beats};
+    result.strip_cell = {strip_beat >= 3'd3 ? entry.cell1 : entry.head,
+                         strip_beat >= 3'd4 ? entry.cell1 : entry.head,
+                         entry.head};
+    result.strip_p = entry.offset[4:0];
+    result.strip_a = entry.strip_end[4:0];
+    result.strip_q = entry.end_at_a ? entry.piece1_to_end : entry.piece1_to_beat;
+    result.strip_c = !piece2_used ? 6'd0 : entry.end_at_a1 ? entry.last_count : 6'd32;
+    result.strip_last = entry.end_at_a || (piece2_used && entry.end_at_a1);
+
+    // Count slots the strip step writes
+    if (entry.end_at_a) begin
+      result.strip_writes_two = entry.pieces_to_end[5] && entry.pieces_to_end[4:0] != 5'd0;
+    end else if (!piece2_used) begin
+      result.strip_writes_two = entry.pieces_to_beat[4:0] != 5'd0;
+    end else begin
+      result.strip_writes_two = !entry.end_at_a1 || entry.last_splits;
+    end
+    result.strip_completes_two = result.strip_last && result.strip_writes_two;
+
+    // Start the later beats after the strip
+    spill = entry.strip ? entry.pieces_to_beat[4:0] : 5'd0;
+    result.later_writes_two = spill != 5'd0;
+    result.later_last_completes_two = entry.strip && entry.last_splits;
+    if (entry.strip) begin
+      result.later_beat = piece2_used ? strip_beat + 3'd2 : strip_beat + 3'd1;
+      result.later_one_step = piece2_used ? entry.end_at_a2 : entry.end_at_a1;
+    end else begin
+      result.later_beat = 3'd0;
+      result.later_one_step = entry.last_beat == 9'd0;
+    end
+    result.later_bank = entry.start_bank + result.later_beat[1:0];
+    result.beat_before_last = entry.beat_before_last;
+    result.last_count = entry.last_count;
+
+    // Select the first step
+    result.first_later = !entry.strip;
+    result.first_pre = entry.strip && pre_beats != 2'd0;
+    result.first_strip = entry.strip && pre_beats == 2'd0;
+    result.pre_last_beat = pre_beats - 2'd1;
+    if (result.first_later) begin
+      result.first_last = result.later_one_step;
+      result.first_writes_two = result.later_one_step ? result.later_last_completes_two
+                                                      : result.later_writes_two;
+      result.first_completes_two = result.later_one_step && result.later_last_completes_two;
+    end else if (result.first_strip) begin
+      result.first_last = result.strip_last;
+      result.first_writes_two = result.strip_writes_two;
+      result.first_completes_two = result.strip_completes_two;
+    end else begin
+      result.first_last = 1'b0;
+      result.first_writes_two = 1'b0;
+      result.first_completes_two = 1'b0;
+    end
+
+    result.head = entry.head;
+    result.cell1 = entry.cell1;
+    result.cell2 = entry.cell2;
+    result.start_bank = entry.start_bank;
+    result.port = entry.port;
+    result.tail_cells = entry.tail_cells;
+    result.multi = entry.multi;
+    result.link_reads = entry.link_reads;
+    return result;
+  endfunction
+
+  // Stage handshakes
+  logic       issue;
+  logic       copy_done;
+  logic       active_valid;
+  logic       active_open;
+  logic       next_valid;
+  logic       next_free;
+  logic       next_load;
+  logic       active_load;
+  logic       finish_valid;
+  logic       drop_valid;
+  logic [2:0] release_claims;
+
+  // Decode into prefetch entries, head first
+  decoded_t   incoming;
+  decoded_t   entry0;
+  decoded_t   entry1;
+  logic [1:0] entry_count;
+  logic       pop_take;
+
+  assign incoming = decode(pop_data);
+  assign pop_take = pop_valid && pop_ready;
+
+  // Drop an empty copy at the head
+  logic drop_room;
+  logic drop_now;
+
+  assign drop_room = (!drop_valid || !finish_valid) && (!entry0.multi || release_claims <= 3'd2);
+  assign drop_now = entry_count != 2'd0 && entry0.empty && drop_room;
+
+  // Pick the entry for the next copy, skipping a dropped head
+  decoded_t source;
+  logic     source_valid;
+
+  assign source = entry0.empty ? entry1 : entry0;
+  assign source_valid = entry0.empty ? drop_now && entry_count == 2'd2 && !entry1.empty
+                                      : entry_count != 2'd0;
+
+  assign next_free = !next_valid || active_open;
+  assign next_load = next_free && source_valid;
+
+  // Shift the prefetch entries
+  logic [1:0] entry_pops;
+  logic [1:0] entry_remain;
+  logic [1:0] entry_count_next;
+  logic       load0;
+  logic       load1;
+  logic       gclk_entry0;
+  logic       gclk_entry1;
+
+  assign entry_pops = 2'(drop_now) + 2'(next_load);
+  assign entry_remain = entry_count - entry_pops;
+  assign entry_count_next = entry_remain + 2'(pop_take);
+  assign load0 = entry_remain == 2'd0 ? pop_take : entry_pops != 2'd0;
+  assign load1 = entry_remain == 2'd1 && pop_take;
+
+  rpl_clock_gate u_gate_entry0 (
+    .clk     (clk),
+    .en      (load0),
+    .scan_en (scan_en),
+    .gclk    (gclk_entry0)
+  );
+
+  rpl_clock_gate u_gate_entry1 (
+    .clk     (clk),
+    .en      (load1),
+    .scan_en (scan_en),
+    .gclk    (gclk_entry1)
+  );
+
+  always_ff @(posedge gclk_entry0) begin
+    entry0 <= entry_remain == 2'd0 ? incoming : entry1;
+  end
+
+  always_ff @(posedge gclk_entry1) begin
+    entry1 <= incoming;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_count <= 2'd0;
+      pop_ready <= 1'b0;
+    end else begin
+      entry_count <= entry_count_next;
+      pop_ready <= entry_count_next != 2'd2;
+    end
+  end
+
+  // Load the next copy
+  copy_t next;
+  logic  gclk_next;
+
+  rpl_clock_gate u_gate_next (
+    .clk     (clk),
+    .en      (next_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_next)
+  );
+
+  always_ff @(posedge gclk_next) begin
+    next <= prepare(source);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= next_load || (next_valid && !active_open);
+    end
+  end
+
+  // Load the active copy
+  copy_t active;
+  logic  gclk_active;
+
+  assign active_open = !active_valid || copy_done;
+  assign active_load = active_open && next_valid;
+
+  rpl_clock_gate u_gate_active (
+    .clk     (clk),
+    .en      (active_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_active)
+  );
+
+  always_ff @(posedge gclk_active) begin
+    active <= next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_valid <= 1'b0;
+    end else begin
+      active_valid <= active_load || (active_valid && !copy_done);
+    end
+  end
+
+  // Pending step state
+  logic       phase_pre;
+  logic       phase_strip;
+  logic       phase_later;
+  logic       pending_first;
+  logic       pending_last;
+  logic       pending_writes_two;
+  logic       pending_completes_two;
+  logic [8:0] run_beat;
+  logic [1:0] run_bank;
+  logic [1:0] run_index;
+  logic [7:0] run_cell;
+  logic       run_cell_valid;
+
+  // Chain cells 3 and up
+  logic [7:0] chain0;
+  logic [7:0] chain1;
+  logic [1:0] chain_count;
+  logic [7:0] chain_tail;
+  logic [6:0] reads_left;
+  logic       read_in_flight;
+  logic       chain_pop;
+  logic       cell_change;
+  logic       refill;
+
+  // Decide the issue of the pending step
+  logic [3:0] credits;
+  logic [2:0] window_count;
+  logic [2:0] window_after_output;
+  logic       window_ok;
+  logic       credit_ok;
+  logic       finish_ok;
+
+  assign window_after_output = window_count - 3'(window_count != 3'd0);
+  assign window_ok = window_after_output + (pending_writes_two ? 3'd2 : 3'd1) <= 3'(SLOTS);
+  assign credit_ok = pending_completes_two ? credits[3:1] != 3'd0 : credits != 4'd0;
+  assign finish_ok = !pending_last || !active.multi || release_claims != 3'd4;
+  assign issue = active_valid && run_cell_valid && window_ok && credit_ok && finish_ok;
+  assign copy_done = issue && pending_last;
+
+  // Track credits and the window slot count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDITS;
+      window_count <= 3'd0;
+    end else begin
+      credits <= credits - (issue ? (pending_completes_two ? 4'd2 : 4'd1) : 4'd0) + 4'(credit_return);
+      window_count <= window_after_output + (issue ? (pending_completes_two ? 3'd2 : 3'd1) : 3'd0);
+    end
+  end
+
+  // Step through the phases of the active copy
+  logic last_next;
+
+  assign cell_change = issue && phase_later && run_beat[1:0] == 2'd3;
+  assign last_next = run_beat == active.beat_before_last;
+  assign refill = !run_cell_valid && chain_count != 2'd0 && !active_load;
+  assign chain_pop = (cell_change && run_index[1] && chain_count != 2'd0) || refill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_pre <= 1'b0;
+      phase_strip <= 1'b0;
+      phase_later <= 1'b0;
+      pending_first <= 1'b0;
+      pending_last <= 1'b0;
+      pending_writes_two <= 1'b0;
+      pending_completes_two <= 1'b0;
+      run_cell_valid <= 1'b0;
+    end else if (active_load) begin
+      phase_pre <= next.first_pre;
+      phase_strip <= next.first_strip;
+      phase_later <= next.first_later;
+      pending_first <= 1'b1;
+      pending_last <= next.first_last;
+      pending_writes_two <= next.first_writes_two;
+      pending_completes_two <= next.first_completes_two;
+      run_cell_valid <= 1'b1;
+    end else if (issue) begin
+      pending_first <= 1'b0;
+      if (phase_pre) begin
+        if (run_beat[1:0] == active.pre_last_beat) begin
+          phase_pre <= 1'b0;
+          phase_strip <= 1'b1;
+          pending_last <= active.strip_last;
+          pending_writes_two <= active.strip_writes_two;
+          pending_completes_two <= active.strip_completes_two;
+        end
+      end else if (phase_strip) begin
+        phase_strip <= 1'b0;
+        phase_later <= 1'b1;
+        pending_last <= active.later_one_step;
+        pending_writes_two <= active.later_one_step ? active.later_last_completes_two
+                                                    : active.later_writes_two;
+        pending_completes_two <= active.later_one_step && active.later_last_completes_two;
+      end else begin
+        pending_last <= last_next;
+        pending_writes_two <= last_next ? active.later_last_completes_two : active.later_writes_two;
+        pending_completes_two <= last_next && active.later_last_completes_two;
+        if (cell_change && run_index[1]) begin
+          run_cell_valid <= chain_count != 2'd0;
+        end
+      end
+    end else if (refill) begin
+      run_cell_valid <= 1'b1;
+    end
+  end
+
+  // Advance beat, bank and cell
+  always_ff @(posedge clk) begin
+    if (active_load) begin
+      run_beat <= 9'd0;
+      run_bank <= next.start_bank;
+      run_index <= 2'd0;
+      run_cell <= next.head;
+    end else if (issue && phase_strip) begin
+      run_beat <= {6'd0, active.later_beat};
+      run_bank <= active.later_bank;
+      run_index <= {1'b0, active.later_beat[2]};
+      run_cell <= active.later_beat[2] ? active.cell1 : active.head;
+    end else if (issue) begin
+      run_beat <= run_beat + 9'd1;
+      run_bank <= run_bank + 2'd1;
+      if (cell_change) begin
+        run_index <= run_index + 2'(run_index != 2'd3);
+        case (run_index)
+          2'd0: run_cell <= active.cell1;
+          2'd1: run_cell <= active.cell2;
+          default: run_cell <= chain0;
+        endcase
+      end
+    end else if (refill) begin
+      run_cell <= chain0;
+    end
+  end
+
+  // Read links ahead of the step that needs them
+  // A read is issued only while the chain buffer has room for its data, and only
+  // for a cell the copy reaches, so no read is left in flight at the end of a copy.
+  logic       read_waiting;
+  logic       read_room;
+  logic       read_more;
+  logic [7:0] tail_now;
+
+  assign tail_now = sl_rdata_valid ? sl_rdata[7:0] : chain_tail;
+  assign read_waiting = read_in_flight && !sl_rdata_valid;
+  assign read_room = 2'(chain_count) + 2'(sl_rdata_valid) <= 2'd1;
+  assign read_more = active_valid && reads_left != 7'd0 && !read_waiting && read_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sl_valid <= 1'b0;
+      read_in_flight <= 1'b0;
+      reads_left <= 7'd0;
+    end else if (active_load) begin
+      sl_valid <= next.link_reads != 7'd0;
+      read_in_flight <= next.link_reads != 7'd0;
+      reads_left <= next.link_reads - 7'(next.link_reads != 7'd0);
+    end else begin
+      sl_valid <= read_more;
+      read_in_flight <= read_more || read_waiting;
+      reads_left <= reads_left - 7'(read_more);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active_load) begin
+      sl_cell <= next.cell2;
+    end else if (read_more) begin
+      sl_cell <= tail_now;
+    end
+    if (sl_rdata_valid) begin
+      chain_tail <= sl_rdata[7:0];
+    end
+  end
+
+  // Buffer the arriving chain cells
+  logic [1:0] chain_remain;
+
+  assign chain_remain = chain_count - 2'(chain_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_count <= 2'd0;
+    end else if (active_load) begin
+      chain_count <= 2'd0;
+    end else begin
+      chain_count <= chain_remain + 2'(sl_rdata_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_pop) begin
+      chain0 <= chain_remain == 2'd0 ? sl_rdata[7:0] : chain1;
+    end else if (chain_count == 2'd0) begin
+      chain0 <= sl_rdata[7:0];
+    end
+    if (sl_rdata_valid) begin
+      chain1 <= sl_rdata[7:0];
+    end
+  end
+
+  // Register the step and its read requests
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_valid <= 3'd0;
+      st_valid <= 1'b0;
+    end else begin
+      rq_valid <= !issue ? 3'd0 : phase_strip ? active.strip_lanes : 3'b010;
+      st_valid <= issue;
+    end
+  end
+
+  // The step fields load every cycle, without the issue as an enable, because the
+  // pending step changes only when one issues and the issue has a large fanout.
+  always_ff @(posedge clk) begin
+    rq_bank <= phase_strip ? active.strip_bank
+                           : {active.strip_bank[5:4], run_bank, active.strip_bank[1:0]};
+    rq_cell <= phase_strip ? active.strip_cell
+                           : {active.strip_cell[23:16], run_cell, active.strip_cell[7:0]};
+    st_first <= pending_first;
+    st_last <= pending_last;
+    st_p <= phase_strip ? {1'b0, active.strip_p} : 6'd0;
+    st_a <= phase_strip ? active.strip_a : 5'd0;
+    st_q <= phase_strip ? active.strip_q : pending_last ? active.last_count : 6'd32;
+    st_c <= phase_strip ? active.strip_c : 6'd0;
+    st_port <= active.port;
+  end
+
+  // Hold copy ends and dropped copies for the decrement
+  // A finished copy always takes the decrement port in the next cycle. A dropped
+  // copy waits while finishes keep arriving.
+  logic [7:0] finish_head;
+  logic [7:0] finish_cell1;
+  logic [7:0] finish_tail_cells;
+  logic       finish_multi;
+  logic [7:0] drop_head;
+  logic [7:0] drop_cell1;
+  logic [7:0] drop_tail_cells;
+  logic       drop_multi;
+  logic       serve_drop;
+  logic [7:0] serve_cell1;
+  logic [7:0] serve_tail_cells;
+  logic       serve_multi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_valid <= 1'b0;
+      drop_valid <= 1'b0;
+      ev_empty <= 1'b0;
+    end else begin
+      finish_valid <= copy_done;
+      drop_valid <= drop_now || (drop_valid && finish_valid);
+      ev_empty <= serve_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finish_head <= active.head;
+    finish_cell1 <= active.cell1;
+    finish_tail_cells <= active.tail_cells;
+    finish_multi <= active.multi;
+    if (drop_now) begin
+      drop_head <= entry0.head;
+      drop_cell1 <= entry0.cell1;
+      drop_tail_cells <= entry0.tail_cells;
+      drop_multi <= entry0.multi;
+    end
+  end
+
+  assign serve_drop = drop_valid && !finish_valid;
+  assign dec_valid = finish_valid || drop_valid;
+  assign dec_cell = finish_valid ? finish_head : drop_head;
+  assign serve_cell1 = finish_valid ? finish_cell1 : drop_cell1;
+  assign serve_tail_cells = finish_valid ? finish_tail_cells : drop_tail_cells;
+  assign serve_multi = finish_valid ? finish_multi : drop_multi;
+
+  // Release the head cell
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free0_valid <= 1'b0;
+    end else begin
+      free0_valid <= dec_valid && dec_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free0_cell <= dec_cell;
+  end
+
+  // Queue chain tails for the walker
+  logic [7:0] release_cell [4];
+  logic [7:0] release_count [4];
+  logic [1:0] release_write;
+  logic [1:0] release_read;
+  logic [2:0] release_used;
+  logic       release_push;
+  logic       release_take;
+  logic       walk_busy;
+
+  assign release_push = dec_valid && dec_zero && serve_multi;
+  assign release_take = !walk_busy && release_used != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_write <= 2'd0;
+      release_read <= 2'd0;
+      release_used <= 3'd0;
+    end else begin
+      release_write <= release_write + 2'(release_push);
+      release_read <= release_read + 2'(release_take);
+      release_used <= release_used + 3'(release_push) - 3'(release_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_push) begin
+      release_cell[release_write] <= serve_cell1;
+      release_count[release_write] <= serve_tail_cells;
+    end
+  end
+
+  // Count queue entries and pending pushes that may need one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_claims <= 3'd0;
+    end else begin
+      release_claims <= release_claims
+              + 3'(copy_done && active.multi)
+              + 3'(drop_now && entry0.multi)
+              - 3'(dec_valid && serve_multi && !dec_zero)
+              - 3'(release_take);
+    end
+  end
+
+  // Walk a released chain tail
+  // A cell is freed only when the link read of that cell is granted, because a
+  // freed cell can be taken again and its link word rewritten at once.
+  logic [7:0] walk_left;
+  logic [7:0] taken_cell;
+  logic [7:0] taken_count;
+
+  assign taken_cell = release_cell[release_read];
+  assign taken_count = release_count[release_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_busy <= 1'b0;
+      wl_valid <= 1'b0;
+      free1_valid <= 1'b0;
+    end else if (release_take) begin
+      walk_busy <= taken_count != 8'd1;
+      wl_valid <= taken_count != 8'd1;
+      free1_valid <= taken_count == 8'd1;
+    end else if (wl_valid) begin
+      wl_valid <= !wl_ready;
+      free1_valid <= wl_ready;
+    end else if (walk_busy && wl_rdata_valid) begin
+      walk_busy <= walk_left != 8'd2;
+      wl_valid <= walk_left != 8'd2;
+      free1_valid <= walk_left == 8'd2;
+    end else begin
+      free1_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_take) begin
+      wl_cell <= taken_cell;
+      walk_left <= taken_count;
+      free1_cell <= taken_cell;
+    end else if (wl_valid) begin
+      free1_cell <= wl_cell;
+    end else if (walk_busy && wl_rdata_valid) begin
+      wl_cell <= wl_rdata[7:0];
+      walk_left <= walk_left - 8'd1;
+      free1_cell <= wl_rdata[7:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,1210 @@
+// Falcon-RPL testbench
+
+`timescale 1ns / 1ps
+
+module falcon_rpl_tb;
+
+  // Vector file layout
+  localparam int MAX_WORDS = 65536;
+  localparam int MAX_SEGMENTS = 8;
+  localparam logic [31:0] MAGIC = 32'hFA1C0001;
+
+  localparam int PREFIX_ONLY = 1;
+  localparam int WRITE_CONFIG = 2;
+  localparam int FILL = 4;
+  localparam int APB_RESET = 8;
+  localparam int HOLD_OUTPUT = 16;
+  localparam int CONFIG_IN_RESET = 32;
+
+  // Register map
+  localparam logic [11:0] PROFILE_BASE = 12'h000;
+  localparam logic [11:0] SLICE_BASE = 12'h020;
+  localparam logic [11:0] STATUS = 12'h040;
+  localparam logic [11:0] PACKETS = 12'h100;
+  localparam logic [11:0] COPIES = 12'h104;
+  localparam logic [11:0] BEATS = 12'h108;
+  localparam logic [11:0] EMPTY = 12'h10C;
+  localparam logic [11:0] FREE_CELLS = 12'h110;
+  localparam logic [11:0] PORT_COPIES_BASE = 12'h120;
+
+  localparam int STALL_LIMIT = 40000;
+  localparam int APB_WAIT_LIMIT = 40;
+
+  // Ports
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [255:0] in_data = '0;
+  logic         in_last = 1'b0;
+  logic [5:0]   in_bytes = '0;
+  logic         cl_valid = 1'b0;
+  logic         cl_ready;
+  logic [2:0]   cl_port = '0;
+  logic [13:0]  cl_slice = '0;
+  logic [2:0]   cl_profile = '0;
+  logic         cl_last = 1'b0;
+  logic         out_valid;
+  logic         out_ready = 1'b0;
+  logic [255:0] out_data;
+  logic [5:0]   out_bytes;
+  logic         out_last;
+  logic [2:0]   out_port;
+  logic         apb_clk = 1'b0;
+  logic         apb_rst_n = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+
+  falcon_rpl dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .in_last     (in_last),
+    .in_bytes    (in_bytes),
+    .cl_valid    (cl_valid),
+    .cl_ready    (cl_ready),
+    .cl_port     (cl_port),
+    .cl_slice    (cl_slice),
+    .cl_profile  (cl_profile),
+    .cl_last     (cl_last),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .out_bytes   (out_bytes),
+    .out_last    (out_last),
+    .out_port    (out_port),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  real core_period = 1.111;
+  real core_drive = 0.25;
+  int in_gap_percent = 0;
+  int cl_gap_percent = 0;
+  int out_random = 0;
+  int late_lists = 0;
+  int snapshot_checks = 0;
+
+  // Vectors
+  logic [63:0] vectors [MAX_WORDS];
+  logic [31:0] run_seed = '0;
+  int segment_count = 0;
+  int seg_packets [MAX_SEGMENTS];
+  int seg_entries [MAX_SEGMENTS];
+  int seg_beats [MAX_SEGMENTS];
+  int seg_flags [MAX_SEGMENTS];
+  int seg_window_packet [MAX_SEGMENTS];
+  int seg_window_cycles [MAX_SEGMENTS];
+  int seg_trigger [MAX_SEGMENTS];
+  int seg_packet_base [MAX_SEGMENTS];
+  int seg_entry_base [MAX_SEGMENTS];
+  int seg_beat_base [MAX_SEGMENTS];
+  logic [31:0] seg_config [MAX_SEGMENTS][16];
+  logic [31:0] expected_counters [12];
+  logic [31:0] register_shadow [16];
+
+  // Bench view of the counters, cleared with the core
+  longint core_cycle = 0;
+  longint last_progress = 0;
+  int count_packets = 0;
+  int count_beats = 0;
+  int count_copies = 0;
+  int count_port [8];
+
+  // Ingress driver state
+  logic in_run = 1'b0;
+  int in_segment = 0;
+  int in_packet = 0;
+  int in_beat = 0;
+  int in_segment_beats = 0;
+  int in_segment_cells = 0;
+  int in_segment_copies = 0;
+  int in_pid = 0;
+  int in_length = 0;
+  logic in_window_first = 1'b0;
+  logic [31:0] in_rng = 32'h1234_5678;
+
+  // Copy-list driver state
+  logic cl_run = 1'b0;
+  int cl_segment = 0;
+  int cl_entry = 0;
+  int cl_list = 0;
+  int cl_policy = 0;
+  longint cl_release = 0;
+  logic cl_list_open = 1'b0;
+  logic [31:0] cl_rng = 32'h0BAD_F00D;
+
+  // Egress state
+  logic out_hold = 1'b0;
+  int out_low_left = 0;
+  logic [31:0] out_rng = 32'h2468_ACE1;
+  int exp_segment = 0;
+  int exp_index = 0;
+  logic pending_valid = 1'b0;
+  logic [255:0] pending_data = '0;
+  logic [5:0] pending_bytes = '0;
+  logic pending_last = 1'b0;
+  logic [2:0] pending_port = '0;
+
+  // Window measurement
+  int window_pid = 0;
+  int window_cycles = 0;
+  int window_left = 0;
+  logic window_started = 1'b0;
+  logic window_done = 1'b0;
+  int window_ingress = 0;
+  int window_egress = 0;
+
+  // Reset tracking
+  int core_edges = 0;
+  int apb_edges = 0;
+  int core_reset_edges = 0;
+  int apb_reset_core_edges = 0;
+  int apb_reset_apb_edges = 0;
+
+  // APB results
+  logic [31:0] apb_data = '0;
+  logic apb_error = 1'b0;
+  int apb_waits = 0;
+  logic [31:0] main_rng = 32'h1357_9BDF;
+
+  // Common helpers
+
+  // Report the first failure only, since the time step runs on after $finish
+  logic failed = 1'b0;
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (time %0t ps, core cycle %0d)", reason, $time, core_cycle);
+      $finish;
+    end
+  endtask
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] x;
+    x = state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  function automatic logic [7:0] pattern_byte(input logic [31:0] pid, input logic [31:0] index);
+    logic [31:0] x;
+    x = (run_seed * 32'h9E3779B1) ^ (pid * 32'h85EBCA77) ^ (index * 32'hC2B2AE3D);
+    x = x ^ (x >> 15);
+    x = x * 32'h2C1B3C6D;
+    x = x ^ (x >> 13);
+    return x[7:0];
+  endfunction
+
+  function automatic logic [255:0] ingress_beat(input int pid, input int beat);
+    logic [255:0] data;
+    for (int lane = 0; lane < 32; lane++) begin
+      data[8*lane +: 8] = pattern_byte(pid, 32 * beat + lane);
+    end
+    return data;
+  endfunction
+
+  function automatic logic [11:0] config_address(input int index);
+    return index < 8 ? PROFILE_BASE + 12'(4 * index) : SLICE_BASE + 12'(4 * (index - 8));
+  endfunction
+
+  function automatic logic ingress_finished();
+    return in_packet >= seg_packets[in_segment];
+  endfunction
+
+  function automatic logic lists_finished();
+    return cl_entry >= seg_entries[cl_segment];
+  endfunction
+
+  // Load the vector file
+  task automatic load_vectors();
+    string path;
+    int word;
+
+    path = {"tests/cases/", test_name, ".hex"};
+    for (int index = 0; index < MAX_WORDS; index++) begin
+      vectors[index] = '0;
+    end
+    $readmemh(path, vectors);
+    if (vectors[0][63:32] != MAGIC) begin
+      fail($sformatf("%s is missing or has no vector header", path));
+    end
+    run_seed = vectors[0][31:0];
+    segment_count = int'(vectors[1]);
+    if (segment_count < 1 || segment_count > MAX_SEGMENTS) begin
+      fail($sformatf("%s: bad segment count %0d", path, segment_count));
+    end
+
+    word = 2;
+    for (int s = 0; s < segment_count; s++) begin
+      seg_packets[s] = int'(vectors[word][15:0]);
+      seg_entries[s] = int'(vectors[word][31:16]);
+      seg_beats[s] = int'(vectors[word][55:32]);
+      seg_flags[s] = int'(vectors[word][63:56]);
+      seg_window_packet[s] = int'(vectors[word + 1][15:0]);
+      seg_window_cycles[s] = int'(vectors[word + 1][31:16]);
+      seg_trigger[s] = int'(vectors[word + 1][47:32]);
+      word += 2;
+      for (int index = 0; index < 16; index++) begin
+        seg_config[s][index] = vectors[word + index][31:0];
+      end
+      word += 16;
+      seg_packet_base[s] = word;
+      word += seg_packets[s];
+      seg_entry_base[s] = word;
+      word += seg_entries[s];
+      seg_beat_base[s] = word;
+      word += seg_beats[s];
+      $display("segment %0d: %0d packets, %0d list entries, %0d egress beats, flags %02x",
+               s, seg_packets[s], seg_entries[s], seg_beats[s], seg_flags[s]);
+    end
+    for (int index = 0; index < 12; index++) begin
+      expected_counters[index] = vectors[word + index][31:0];
+    end
+    if (word + 12 > MAX_WORDS) begin
+      fail($sformatf("%s: longer than the vector memory", path));
+    end
+  endtask
+
+  // Core clock, period from +period_ns
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      $display("core_clk period %0.3f ns", core_period);
+    end
+    core_drive = core_period / 4.0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // APB clock, 100 MHz, unrelated phase
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  // Count core cycles
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // Ingress driver
+  initial begin
+    for (int port = 0; port < 8; port++) begin
+      count_port[port] = 0;
+    end
+    forever begin
+      @(posedge core_clk);
+
+      // Account for the beat taken at this edge
+      if (in_valid && in_ready) begin
+        last_progress = core_cycle;
+        in_segment_beats++;
+        if (in_beat % 4 == 0) begin
+          in_segment_cells++;
+        end
+        if (in_last) begin
+          count_packets++;
+          in_packet++;
+          in_beat = 0;
+        end else begin
+          in_beat++;
+        end
+      end
+
+      #(core_drive);
+
+      // Offer the next beat
+      in_rng = xorshift(in_rng);
+      if (in_run && !ingress_finished() && (in_rng % 100 >= in_gap_percent)) begin
+        in_pid = int'(vectors[seg_packet_base[in_segment] + in_packet][15:0]);
+        in_length = int'(vectors[seg_packet_base[in_segment] + in_packet][29:16]);
+        in_valid = 1'b1;
+        in_data = ingress_beat(in_pid, in_beat);
+        in_last = (32 * (in_beat + 1) >= in_length);
+        in_bytes = in_last ? 6'(in_length - 32 * in_beat) : 6'd32;
+        in_window_first = (in_pid == window_pid && in_beat == 0);
+      end else begin
+        in_window_first = 1'b0;
+        in_valid = 1'b0;
+        in_data = '0;
+        in_last = 1'b0;
+        in_bytes = '0;
+      end
+    end
+  end
+
+  // Copy-list driver
+  initial begin
+    forever begin
+      @(posedge core_clk);
+
+      // Account for the entry taken at this edge
+      if (cl_valid && cl_ready) begin
+        last_progress = core_cycle;
+        in_segment_copies++;
+        cl_entry++;
+        if (cl_last) begin
+          cl_list++;
+          cl_list_open = 1'b0;
+        end
+      end
+
+      #(core_drive);
+
+      // Choose when the next list may start: before, during or after its packet
+      if (cl_run && !lists_finished() && !cl_list_open) begin
+        cl_rng = xorshift(cl_rng);
+        cl_policy = late_lists != 0 ? int'(cl_rng % 3) : 0;
+        cl_release = core_cycle + longint'(cl_rng[12:8]);
+        cl_list_open = 1'b1;
+      end
+
+      cl_rng = xorshift(cl_rng);
+      if (cl_run && !lists_finished() && list_may_start() && (cl_rng % 100 >= cl_gap_percent)) begin
+        cl_valid = 1'b1;
+        cl_port = vectors[seg_entry_base[cl_segment] + cl_entry][2:0];
+        cl_slice = vectors[seg_entry_base[cl_segment] + cl_entry][16:3];
+        cl_profile = vectors[seg_entry_base[cl_segment] + cl_entry][19:17];
+        cl_last = vectors[seg_entry_base[cl_segment] + cl_entry][20];
+      end else begin
+        cl_valid = 1'b0;
+        cl_port = '0;
+        cl_slice = '0;
+        cl_profile = '0;
+        cl_last = 1'b0;
+      end
+    end
+  end
+
+  function automatic logic list_may_start();
+    if (cl_policy == 0) begin
+      return 1'b1;
+    end
+    if (in_segment != cl_segment) begin
+      return 1'b0;
+    end
+    if (cl_policy == 1) begin
+      return in_packet > cl_list || (in_packet == cl_list && in_beat > 0);
+    end
+    return in_packet > cl_list && core_cycle >= cl_release;
+  endfunction
+
+  // Egress ready
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #(core_drive);
+      out_rng = xorshift(out_rng);
+      if (out_hold) begin
+        out_ready = 1'b0;
+      end else if (out_random == 0) begin
+        out_ready = 1'b1;
+      end else if (out_low_left > 0) begin
+        out_low_left--;
+        out_ready = 1'b0;
+      end else if (out_rng % 400 == 0) begin
+        out_low_left = 30 + int'((out_rng >> 9) % 300);
+        out_ready = 1'b0;
+      end else begin
+        out_ready = ((out_rng >> 12) % 100) < 70;
+      end
+    end
+  end
+
+  // Egress monitor and scoreboard
+  task automatic skip_empty_segments();
+    while (exp_segment < segment_count && exp_index >= seg_beats[exp_segment]) begin
+      exp_segment++;
+      exp_index = 0;
+    end
+  endtask
+
+  task automatic check_beat();
+    logic [63:0] word;
+    int pid;
+    int nbytes;
+    int source1;
+    int length1;
+    int source2;
+    logic [2:0] port;
+    logic last;
+    logic [7:0] expected;
+
+    skip_empty_segments();
+    if (exp_segment >= segment_count) begin
+      fail($sformatf("egress beat with none expected: port %0d, %0d bytes, last %0d",
+                     out_port, out_bytes, out_last));
+    end
+    word = vectors[seg_beat_base[exp_segment] + exp_index];
+    pid = int'(word[15:0]);
+    port = word[18:16];
+    nbytes = int'(word[24:19]) == 0 ? 32 : int'(word[24:19]);
+    last = word[25];
+    source1 = int'(word[39:26]);
+    length1 = int'(word[45:40]);
+    source2 = int'(word[59:46]);
+
+    if (out_port != port || out_bytes != 6'(nbytes) || out_last != last) begin
+      fail($sformatf("segment %0d beat %0d (packet %0d): port %0d bytes %0d last %0d, expected port %0d bytes %0d last %0d",
+                     exp_segment, exp_index, pid, out_port, out_bytes, out_last, port, nbytes, last));
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      if (lane >= nbytes) begin
+        expected = 8'h00;
+      end else if (lane < length1) begin
+        expected = pattern_byte(pid, source1 + lane);
+      end else begin
+        expected = pattern_byte(pid, source2 + lane - length1);
+      end
+      if (out_data[8*lane +: 8] != expected) begin
+        fail($sformatf("segment %0d beat %0d (packet %0d, port %0d): byte %0d is %02x, expected %02x",
+                       exp_segment, exp_index, pid, port, lane, out_data[8*lane +: 8], expected));
+      end
+    end
+    exp_index++;
+    skip_empty_segments();
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+
+      // A beat on offer must stay unchanged until it is taken
+      if (pending_valid && core_rst_n && core_reset_edges == 0) begin
+        if (!out_valid || out_data != pending_data || out_bytes != pending_bytes
+            || out_last != pending_last || out_port != pending_port) begin
+          fail("egress beat changed or was withdrawn before it was taken");
+        end
+      end
+      pending_valid = out_valid && !out_ready && core_rst_n;
+      pending_data = out_data;
+      pending_bytes = out_bytes;
+      pending_last = out_last;
+      pending_port = out_port;
+
+      if (out_valid && out_ready && core_edges >= 3) begin
+        last_progress = core_cycle;
+        check_beat();
+        count_beats++;
+        if (out_last) begin
+          count_copies++;
+          count_port[out_port]++;
+        end
+      end
+    end
+  end
+
+  // Throughput window
+  always @(posedge core_clk) begin
+    if (!window_started && window_pid != 0 && in_valid && in_ready && in_window_first) begin
+      window_started = 1'b1;
+      window_left = window_cycles;
+      $display("window starts at core cycle %0d", core_cycle);
+    end
+    if (window_started && window_left > 0) begin
+      window_left--;
+      window_ingress += int'(in_valid && in_ready);
+      window_egress += int'(out_valid && out_ready);
+      if (window_left == 0) begin
+        window_done = 1'b1;
+        $display("FIGURE sustained_cycles %0d", window_cycles);
+        $display("FIGURE egress_beats %0d", window_egress);
+        $display("FIGURE ingress_beats %0d", window_ingress);
+      end
+    end
+  end
+
+  // Reset checks, core domain
+  always @(posedge core_clk) begin
+    core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+    apb_reset_core_edges <= apb_rst_n || apb_reset_apb_edges == 0 ? 0 : apb_reset_core_edges + 1;
+  end
+
+  // The APB side takes its reset at an apb_clk edge before the core can see it
+  always @(posedge apb_clk) begin
+    apb_reset_apb_edges <= apb_rst_n ? 0 : apb_reset_apb_edges + 1;
+  end
+
+  // Count edges, since outputs are judged only once the reset has acted at an edge
+  always @(posedge core_clk) begin
+    core_edges <= core_edges + 1;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_edges <= apb_edges + 1;
+  end
+
+  always @(core_clk) begin
+    if (core_edges >= 3) begin
+      if (!core_rst_n && (in_ready || cl_ready)) begin
+        fail("in_ready or cl_ready high while core_rst_n is low");
+      end
+      if (!core_rst_n && core_reset_edges > 0 && !core_clk && out_valid) begin
+        fail("out_valid high after the first core_clk edge of the core reset");
+      end
+      if (apb_reset_core_edges > 4 && (in_ready || cl_ready)) begin
+        fail("in_ready or cl_ready high while the APB side is in reset");
+      end
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    #0.001;
+    if (in_ready || cl_ready) begin
+      fail("in_ready or cl_ready high right after core_rst_n fell");
+    end
+  end
+
+  // Reset checks, APB domain
+  always @(apb_clk) begin
+    if (apb_edges >= 3 && !apb_rst_n && apb_pready) begin
+      fail("apb_pready high while apb_rst_n is low");
+    end
+  end
+
+  always @(negedge apb_rst_n) begin
+    #0.001;
+    if (apb_pready) begin
+      fail("apb_pready high right after apb_rst_n fell");
+    end
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      if (core_cycle - last_progress > longint'(STALL_LIMIT)) begin
+        fail($sformatf("no transfer for %0d core cycles: segment %0d, packet %0d of %0d, list entry %0d of %0d, egress beat %0d of segment %0d",
+                       STALL_LIMIT, in_segment, in_packet, seg_packets[in_segment], cl_entry,
+                       seg_entries[cl_segment], exp_index, exp_segment));
+      end
+    end
+  end
+
+  initial begin
+    #2ms;
+    fail("simulation time limit");
+  end
+
+  // APB master
+
+  // Starts the setup phase at once when aligned is set, otherwise after the next apb_clk edge.
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              input logic aligned = 1'b0);
+    if (!aligned) begin
+      @(posedge apb_clk);
+      #1.0;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'h0;
+
+    @(posedge apb_clk);
+    #1.0;
+    apb_penable = 1'b1;
+
+    apb_waits = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_pready) begin
+        break;
+      end
+      apb_waits++;
+      if (apb_waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB %s of %03x did not complete", write ? "write" : "read", address));
+      end
+    end
+    apb_data = apb_prdata;
+    apb_error = apb_pslverr;
+    last_progress = core_cycle;
+
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, input logic aligned = 1'b0);
+    apb_transfer(1'b0, address, 32'h0, aligned);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic aligned = 1'b0);
+    apb_transfer(1'b1, address, data, aligned);
+  endtask
+
+  // Read a register without wait states and compare it
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic error = 1'b0);
+    apb_read(address);
+    if (apb_error != error || apb_data != expected || apb_waits != 0) begin
+      fail($sformatf("read of %03x: data %08x error %0d waits %0d, expected data %08x error %0d waits 0",
+                     address, apb_data, apb_error, apb_waits, expected, error));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input logic error);
+    apb_write(address, data);
+    if (apb_error != error) begin
+      fail($sformatf("write of %08x to %03x: error %0d, expected %0d", data, address, apb_error, error));
+    end
+  endtask
+
+  task automatic expect_counter(input logic [11:0] address, input logic [31:0] expected);
+    apb_read(address);
+    if (apb_error || apb_data != expected) begin
+      fail($sformatf("counter %03x reads %08x (error %0d), expected %08x", address, apb_data, apb_error, expected));
+    end
+  endtask
+
+  function automatic int bench_count(input logic [11:0] address);
+    if (address == PACKETS) return count_packets;
+    if (address == COPIES) return count_copies;
+    if (address == BEATS) return count_beats;
+    return count_port[(address - PORT_COPIES_BASE) / 4];
+  endfunction
+
+  // Read a counter in traffic; the snapshot lies between the counts at the start and the end
+  // PACKETS counts when the writer takes a last beat, and up to two beats can wait in
+  // the port and holding registers, so its lower bound is two packets lower.
+  task automatic check_snapshot(input logic [11:0] address);
+    int low;
+    int high;
+
+    @(posedge apb_clk);
+    #1.0;
+    low = bench_count(address) - (address == PACKETS ? 2 : 0);
+    apb_read(address, 1'b1);
+    high = bench_count(address);
+    if (apb_error || int'(apb_data) < low || int'(apb_data) > high || apb_waits > 12) begin
+      fail($sformatf("counter %03x snapshot %0d (error %0d, %0d waits), expected %0d to %0d",
+                     address, apb_data, apb_error, apb_waits, low, high));
+    end
+  endtask
+
+  task automatic wait_config_landed();
+    int polls;
+
+    polls = 0;
+    forever begin
+      apb_read(STATUS);
+      if (apb_error || apb_waits != 0) begin
+        fail("STATUS read ended with an error or wait states");
+      end
+      if (!apb_data[1]) begin
+        break;
+      end
+      polls++;
+      if (polls > 200) begin
+        fail("STATUS.CONFIG_BUSY stays 1");
+      end
+    end
+  endtask
+
+  // Write the registers that differ from the segment's configuration
+  task automatic write_config(input int s, input logic in_reset);
+    int writes;
+
+    writes = 0;
+    for (int index = 0; index < 16; index++) begin
+      if (seg_config[s][index] != register_shadow[index]) begin
+        apb_write(config_address(index), seg_config[s][index]);
+        if (apb_error) begin
+          fail($sformatf("configuration write to %03x ended with an error", config_address(index)));
+        end
+        if (in_reset && apb_waits != 0) begin
+          fail($sformatf("configuration write during the core reset took %0d wait states", apb_waits));
+        end
+        register_shadow[index] = seg_config[s][index];
+        writes++;
+      end
+    end
+    $display("segment %0d: %0d configuration writes", s, writes);
+    if (!in_reset) begin
+      wait_config_landed();
+    end
+  endtask
+
+  // Sequencing
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_received(input int s);
+    while (exp_segment < s) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic start_drivers(input int s);
+    in_segment = s;
+    in_packet = 0;
+    in_beat = 0;
+    in_segment_beats = 0;
+    in_segment_cells = 0;
+    in_segment_copies = 0;
+    cl_segment = s;
+    cl_entry = 0;
+    cl_list = 0;
+    cl_list_open = 1'b0;
+    if (seg_window_packet[s] != 32'hFFFF && seg_window_cycles[s] > 0) begin
+      window_pid = seg_window_packet[s];
+      window_cycles = seg_window_cycles[s];
+    end
+    in_run = 1'b1;
+    cl_run = 1'b1;
+  endtask
+
+  task automatic clear_counts();
+    count_packets = 0;
+    count_beats = 0;
+    count_copies = 0;
+    for (int port = 0; port < 8; port++) begin
+      count_port[port] = 0;
+    end
+  endtask
+
+  task automatic wait_segment_sent();
+    logic [11:0] address;
+
+    while (!ingress_finished() || !lists_finished()) begin
+      if (snapshot_checks != 0) begin
+        main_rng = xorshift(main_rng);
+        repeat (2 + main_rng % 20) @(posedge apb_clk);
+        case (main_rng[9:8])
+          2'd0: address = PACKETS;
+          2'd1: address = COPIES;
+          2'd2: address = BEATS;
+          default: address = PORT_COPIES_BASE + 12'(4 * main_rng[14:12]);
+        endcase
+        check_snapshot(address);
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+  endtask
+
+  // Hold egress until ingress stalls, then check the free cells
+  task automatic fill_sequence(input int s);
+    int stalled;
+
+    stalled = 0;
+    while (stalled < 400) begin
+      @(posedge core_clk);
+      if (ingress_finished()) begin
+        fail($sformatf("segment %0d: every packet was taken with out_ready low, the buffer never filled", s));
+      end
+      stalled = (in_valid && !in_ready) ? stalled + 1 : 0;
+      last_progress = core_cycle;
+    end
+
+    apb_read(FREE_CELLS);
+    $display("segment %0d: ingress stalled after %0d packets, %0d cells, %0d list entries; FREE_CELLS %0d",
+             s, in_packet, in_segment_cells, in_segment_copies, apb_data);
+    if (apb_error) begin
+      fail("FREE_CELLS read ended with an error");
+    end
+    if (seg_trigger[s] == 0) begin
+      if (apb_data != 0 || in_segment_cells < 256 || in_segment_cells > 257) begin
+        fail($sformatf("full buffer: FREE_CELLS %0d with %0d cells taken, expected 0 and 256", apb_data, in_segment_cells));
+      end
+    end else begin
+      if (in_segment_copies < 128) begin
+        fail($sformatf("copy queue: ingress stalled with %0d copies listed, fewer than the queue holds", in_segment_copies));
+      end
+      if (int'(apb_data) < 256 - in_segment_cells || int'(apb_data) > 259 - in_segment_cells) begin
+        fail($sformatf("copy queue: FREE_CELLS %0d with %0d cells taken", apb_data, in_segment_cells));
+      end
+    end
+    out_hold = 1'b0;
+  endtask
+
+  // Core reset in mid-traffic, then start the next segment
+  task automatic core_reset_sequence(input int s);
+    while (in_segment_beats < seg_trigger[s]) begin
+      @(posedge core_clk);
+    end
+
+    // Assert just ahead of an edge with a beat on offer
+    @(posedge core_clk);
+    #(core_period * 0.8);
+    $display("core reset at core cycle %0d, %0d beats of segment %0d sent, %0d egress beats checked",
+             core_cycle, in_segment_beats, s, exp_index);
+    core_rst_n = 1'b0;
+    in_run = 1'b0;
+    cl_run = 1'b0;
+
+    // Access the registers while the core is in reset
+    repeat (6) @(posedge apb_clk);
+    apb_read(STATUS);
+    if (apb_error || !apb_data[0]) begin
+      fail($sformatf("STATUS reads %08x (error %0d) during the core reset, expected CORE_RESET", apb_data, apb_error));
+    end
+    apb_read(PACKETS);
+    if (!apb_error || apb_data != 0 || apb_waits != 0) begin
+      fail($sformatf("counter read during the core reset: data %08x error %0d waits %0d, expected an error at once with 0",
+                     apb_data, apb_error, apb_waits));
+    end
+    apb_read(BEATS);
+    if (!apb_error || apb_data != 0) begin
+      fail("BEATS read during the core reset did not end with an error and 0");
+    end
+    if ((seg_flags[s + 1] & CONFIG_IN_RESET) != 0) begin
+      write_config(s + 1, 1'b1);
+    end
+    repeat (3) @(posedge apb_clk);
+
+    // Release with a beat, a list entry and an APB counter read in the first cycle
+    @(posedge apb_clk);
+    #2.0;
+    @(posedge core_clk);
+    #(core_drive / 2.0);
+    clear_counts();
+    exp_segment = s + 1;
+    exp_index = 0;
+    start_drivers(s + 1);
+    cl_policy = 0;
+    cl_list_open = 1'b1;
+    core_rst_n = 1'b1;
+    $display("core reset released at core cycle %0d", core_cycle);
+    apb_read(PACKETS, 1'b1);
+    if ((apb_error && apb_data != 0) || (!apb_error && int'(apb_data) > count_packets)) begin
+      fail($sformatf("counter read right after the core reset: data %08x error %0d", apb_data, apb_error));
+    end
+    $display("counter read right after the core reset: data %0d error %0d", apb_data, apb_error);
+  endtask
+
+  // APB reset in mid-traffic
+  // The first reset of a run lands in the access phase of a read that stays held through
+  // the reset; the second is followed by a new access in the first cycle after it ends.
+  int apb_resets = 0;
+
+  task automatic apb_reset_sequence(input int s);
+    logic held;
+    int waits;
+
+    held = apb_resets == 0;
+    apb_resets++;
+    while (in_segment_beats < seg_trigger[s]) begin
+      @(posedge core_clk);
+    end
+
+    if (held) begin
+      @(posedge apb_clk);
+      #1.0;
+      apb_psel = 1'b1;
+      apb_pwrite = 1'b0;
+      apb_paddr = PROFILE_BASE + 12'h00C;
+      @(posedge apb_clk);
+      #1.0;
+      apb_penable = 1'b1;
+      #2.0;
+    end else begin
+      #0.37;
+    end
+    apb_rst_n = 1'b0;
+    $display("APB reset at core cycle %0d (held read %0d), egress at beat %0d of segment %0d",
+             core_cycle, held, exp_index, exp_segment);
+    repeat (6) @(posedge apb_clk);
+
+    @(posedge apb_clk);
+    #1.0;
+    apb_rst_n = 1'b1;
+    for (int index = 0; index < 16; index++) begin
+      register_shadow[index] = '0;
+    end
+
+    if (held) begin
+      // The held read completes once the reset is over, with the reset value
+      waits = 0;
+      do begin
+        @(posedge apb_clk);
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          fail("the read held through the APB reset did not complete");
+        end
+      end while (!apb_pready);
+      apb_data = apb_prdata;
+      apb_error = apb_pslverr;
+      #1.0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      $display("read held through the APB reset: data %08x, error %0d, %0d cycles after the release",
+               apb_data, apb_error, waits);
+    end else begin
+      apb_read(PROFILE_BASE + 12'h004, 1'b1);
+      $display("read in the first cycle after the APB reset: data %08x, error %0d, %0d waits",
+               apb_data, apb_error, apb_waits);
+    end
+    if (apb_error || apb_data != 0) begin
+      fail($sformatf("read right after the APB reset: data %08x, error %0d, expected the reset value 0",
+                     apb_data, apb_error));
+    end
+    apb_write(SLICE_BASE + 12'h01C, 32'h0, 1'b1);
+    if (apb_error) begin
+      fail("APB write after the APB reset ended with an error");
+    end
+
+    // Registers read their reset values and the counters keep counting
+    for (int index = 0; index < 16; index++) begin
+      expect_register(config_address(index), 32'h0);
+    end
+    wait_config_landed();
+    check_snapshot(PACKETS);
+    check_snapshot(BEATS);
+  endtask
+
+  // Register checks after reset
+  task automatic register_checks();
+    logic [11:0] unmapped [10];
+    logic [11:0] read_only [6];
+
+    $display("register reset values");
+    wait_config_landed();
+    for (int index = 0; index < 16; index++) begin
+      expect_register(config_address(index), 32'h0);
+    end
+    expect_register(STATUS, 32'h0);
+    expect_counter(PACKETS, 0);
+    expect_counter(COPIES, 0);
+    expect_counter(BEATS, 0);
+    expect_counter(EMPTY, 0);
+    expect_counter(FREE_CELLS, 256);
+    for (int port = 0; port < 8; port++) begin
+      expect_counter(PORT_COPIES_BASE + 12'(4 * port), 0);
+    end
+
+    $display("unmapped and read-only addresses");
+    unmapped = '{12'h044, 12'h048, 12'h07C, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h140, 12'h200, 12'hFFC};
+    for (int index = 0; index < 10; index++) begin
+      expect_register(unmapped[index], 32'h0, 1'b1);
+      expect_write(unmapped[index], 32'hFFFF_FFFF, 1'b1);
+    end
+    read_only = '{STATUS, PACKETS, BEATS, EMPTY, FREE_CELLS, PORT_COPIES_BASE + 12'h00C};
+    for (int index = 0; index < 6; index++) begin
+      expect_write(read_only[index], 32'h0000_0055, 1'b1);
+    end
+    expect_counter(FREE_CELLS, 256);
+    expect_counter(EMPTY, 0);
+
+    $display("register fields");
+    for (int index = 0; index < 8; index++) begin
+      expect_write(PROFILE_BASE + 12'(4 * index), 32'hFFFF_C0FF, 1'b0);
+      wait_config_landed();
+      expect_register(PROFILE_BASE + 12'(4 * index), 32'h0000_407F);
+      expect_write(SLICE_BASE + 12'(4 * index), 32'hFFFF_FFFF, 1'b0);
+      wait_config_landed();
+      expect_register(SLICE_BASE + 12'(4 * index), 32'h0000_3FFF);
+    end
+    expect_write(PROFILE_BASE + 12'h008, 32'h0000_2A55, 1'b0);
+    expect_register(PROFILE_BASE + 12'h008, 32'h0000_2A55);
+    expect_write(SLICE_BASE + 12'h014, 32'h0000_2AAA, 1'b0);
+    expect_register(SLICE_BASE + 12'h014, 32'h0000_2AAA);
+
+    $display("SPAN above 64");
+    expect_write(PROFILE_BASE + 12'h008, 32'h0000_4100, 1'b1);
+    expect_register(PROFILE_BASE + 12'h008, 32'h0000_2A55);
+    expect_write(PROFILE_BASE + 12'h008, 32'h0000_7F01, 1'b1);
+    expect_register(PROFILE_BASE + 12'h008, 32'h0000_2A55);
+    expect_write(PROFILE_BASE + 12'h008, 32'h0000_4000, 1'b0);
+    expect_register(PROFILE_BASE + 12'h008, 32'h0000_4000);
+
+    $display("address bits 1:0");
+    expect_register(SLICE_BASE + 12'h016, 32'h0000_2AAA);
+    expect_write(SLICE_BASE + 12'h007, 32'h0000_0123, 1'b0);
+    expect_register(SLICE_BASE + 12'h004, 32'h0000_0123);
+
+    $display("write timing and CONFIG_BUSY");
+    wait_config_landed();
+    apb_write(SLICE_BASE, 32'h0000_0011);
+    if (apb_error || apb_waits != 0) begin
+      fail($sformatf("write with CONFIG_BUSY 0 took %0d wait states", apb_waits));
+    end
+    apb_read(STATUS, 1'b1);
+    if (!apb_data[1]) begin
+      fail("STATUS.CONFIG_BUSY reads 0 right after a configuration write");
+    end
+    apb_write(SLICE_BASE + 12'h004, 32'h0000_0022, 1'b1);
+    if (apb_error || apb_waits == 0) begin
+      fail("write during a configuration transfer completed without waiting");
+    end
+    $display("second write waited %0d cycles", apb_waits);
+    wait_config_landed();
+
+    // Return to the reset values
+    for (int index = 0; index < 16; index++) begin
+      apb_write(config_address(index), 32'h0);
+      register_shadow[index] = '0;
+    end
+    wait_config_landed();
+    for (int index = 0; index < 16; index++) begin
+      expect_register(config_address(index), 32'h0);
+    end
+  endtask
+
+  // Final checks
+  task automatic finish_run();
+    logic [11:0] address;
+
+    wait_received(segment_count);
+    out_hold = 1'b0;
+    wait_core(400);
+    if (out_valid) begin
+      fail("out_valid high after every expected beat was taken");
+    end
+
+    apb_read(FREE_CELLS);
+    if (apb_error || apb_data != 256) begin
+      fail($sformatf("FREE_CELLS reads %0d at the end, expected 256", apb_data));
+    end
+    expect_register(STATUS, 32'h0);
+    for (int index = 0; index < 12; index++) begin
+      address = index < 4 ? PACKETS + 12'(4 * index) : PORT_COPIES_BASE + 12'(4 * (index - 4));
+      expect_counter(address, expected_counters[index]);
+    end
+    if (count_packets != int'(expected_counters[0]) || count_copies != int'(expected_counters[1])
+        || count_beats != int'(expected_counters[2])) begin
+      fail("the bench's own counts differ from the expected counters");
+    end
+    $display("counters: PACKETS %0d COPIES %0d BEATS %0d EMPTY %0d, FREE_CELLS 256",
+             expected_counters[0], expected_counters[1], expected_counters[2], expected_counters[3]);
+
+    if (window_pid != 0 && !window_done) begin
+      fail("the throughput window did not complete");
+    end
+  endtask
+
+  // Main sequence
+  initial begin
+    int s;
+    logic started;
+
+    for (int index = 0; index < 16; index++) begin
+      register_shadow[index] = '0;
+    end
+    for (int port = 0; port < 8; port++) begin
+      count_port[port] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s", test_name);
+
+    case (test_name)
+      "workload", "corners", "longslice": ;
+      "backpressure": begin
+        in_gap_percent = 10;
+        cl_gap_percent = 10;
+        out_random = 1;
+        snapshot_checks = 1;
+      end
+      "fullbuf": out_random = 1;
+      "core_reset": out_random = 1;
+      "apb_reset": begin
+        out_random = 1;
+        in_gap_percent = 5;
+      end
+      "registers": snapshot_checks = 1;
+      "random": begin
+        in_gap_percent = 20;
+        cl_gap_percent = 20;
+        out_random = 1;
+        late_lists = 1;
+        snapshot_checks = 1;
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    load_vectors();
+
+    // Reset both domains
+    repeat (8) @(posedge apb_clk);
+    #1.0;
+    apb_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_drive / 2.0);
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge apb_clk);
+
+    if (test_name == "registers") begin
+      register_checks();
+    end
+
+    s = 0;
+    started = 1'b0;
+    while (s < segment_count) begin
+      if (!started) begin
+        if (s > 0 && ((seg_flags[s] & FILL) != 0 || ((seg_flags[s] & WRITE_CONFIG) != 0
+                      && (seg_flags[s - 1] & HOLD_OUTPUT) == 0))) begin
+          wait_received(s);
+        end
+        if (s > 0 && (seg_flags[s - 1] & HOLD_OUTPUT) != 0) begin
+          wait_core(200);
+        end
+        if ((seg_flags[s] & WRITE_CONFIG) != 0) begin
+          write_config(s, 1'b0);
+        end
+        out_hold = (seg_flags[s] & (HOLD_OUTPUT | FILL)) != 0;
+        $display("segment %0d starts at core cycle %0d", s, core_cycle);
+        @(posedge core_clk);
+        #(core_drive / 2.0);
+        start_drivers(s);
+      end
+      started = 1'b0;
+
+      if ((seg_flags[s] & PREFIX_ONLY) != 0) begin
+        core_reset_sequence(s);
+        started = 1'b1;
+      end else begin
+        if ((seg_flags[s] & APB_RESET) != 0) begin
+          apb_reset_sequence(s);
+        end
+        if ((seg_flags[s] & FILL) != 0) begin
+          fill_sequence(s);
+        end
+        wait_segment_sent();
+        $display("segment %0d sent by core cycle %0d", s, core_cycle);
+      end
+      s++;
+    end
+
+    finish_run();
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

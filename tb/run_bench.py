@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Falcon-RPL testbench runner"""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "bench"
+TOP = "falcon_rpl_tb"
+PERIOD_NS = "1.111"
+
+RUNS = [
+    "+test=workload",
+    "+test=corners",
+    "+test=backpressure",
+    "+test=fullbuf",
+    "+test=longslice",
+    "+test=core_reset",
+    "+test=apb_reset",
+    "+test=registers",
+    "+test=random",
+]
+
+REPORT_LINE = re.compile(r"^- (Verilator|S i m|.*: Verilog )|^FIGURE ")
+
+
+def design_files():
+    design = ROOT / "design.json"
+    if design.exists():
+        files = json.loads(design.read_text())["files"]
+    else:
+        files = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").glob("*.sv"))
+    models = sorted(str(path.relative_to(ROOT)) for folder in ("tb/macros", "tb/cells")
+                    for path in (ROOT / folder).glob("*.sv"))
+    return files + models + ["tb/falcon_rpl_tb.sv"]
+
+
+def build(threads):
+    BUILD.mkdir(parents=True, exist_ok=True)
+    files = design_files()
+    missing = [name for name in files if not (ROOT / name).exists()]
+    if missing:
+        print(f"build: missing files: {' '.join(missing)}")
+        return None
+
+    argv = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+            "--x-initial", "unique", "--x-assign", "unique", "--top-module", TOP,
+            "--Mdir", str(BUILD / "obj"), "-o", TOP, "-j", str(threads), *files]
+    print(f"build: verilator with {len(files)} files into {BUILD.relative_to(ROOT)}", flush=True)
+    start = time.time()
+    log = BUILD / "build.log"
+    with open(log, "w") as output:
+        done = subprocess.run(argv, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT)
+    if done.returncode:
+        errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("%Error")]
+        print(f"build: FAILED after {time.time() - start:.1f} s: {errors[0] if errors else 'see ' + str(log)}")
+        return None
+    print(f"build: done in {time.time() - start:.1f} s", flush=True)
+    return BUILD / "obj" / TOP
+
+
+def verdict(output, code):
+    """None for a pass, otherwise the reason."""
+    if "BENCH FAIL" in output:
+        return re.search(r"BENCH FAIL.*", output)[0]
+    error = re.search(r"^%(Error|Fatal).*|^%Warning.*\$readmem.*", output, re.M)
+    if error:
+        return error[0]
+    if code:
+        return f"exit code {code}"
+    body = re.split(r"^- (?:.*: Verilog \$finish|S i m u l a t i o n)", output, maxsplit=1, flags=re.M)[0]
+    lines = [line.strip() for line in body.splitlines() if line.strip() and not REPORT_LINE.match(line)]
+    if not lines or lines[-1] != "BENCH PASS":
+        return f"last line is {lines[-1]!r}" if lines else "no output"
+    return None
+
+
+def run(program, plusargs, timeout):
+    name = plusargs.replace("+", "").replace(" ", ",")
+    log = BUILD / f"run.{name}.log"
+    argv = [str(program), *plusargs.split(), f"+period_ns={PERIOD_NS}", "+verilator+seed+1"]
+    start = time.time()
+    try:
+        done = subprocess.run(argv, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                              text=True, errors="replace", timeout=timeout)
+        output, code = done.stdout, done.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        output += f"\nBENCH FAIL time-out after {timeout} s\n"
+        code = 1
+    seconds = time.time() - start
+    log.write_text(output)
+    reason = verdict(output, code)
+    figures = re.findall(r"^FIGURE (\w+) (\S+)", output, re.M)
+    return name, reason, seconds, figures, log
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build the testbench and run every run.")
+    parser.add_argument("runs", nargs="*", help="plusargs of the runs, for example +test=corners")
+    parser.add_argument("--threads", type=int, default=4, help="Verilator build jobs")
+    parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
+    args = parser.parse_args()
+
+    program = build(args.threads)
+    if program is None:
+        print("0 passed, 1 failed")
+        return 1
+
+    passed = failed = 0
+    total = 0.0
+    for plusargs in args.runs or RUNS:
+        name, reason, seconds, figures, log = run(program, plusargs, args.timeout)
+        total += seconds
+        for figure, value in figures:
+            print(f"  {name}: FIGURE {figure} {value}")
+        if reason is None:
+            passed += 1
+            print(f"PASS {name} ({seconds:.1f} s)", flush=True)
+        else:
+            failed += 1
+            print(f"FAIL {name} ({seconds:.1f} s): {reason}; see {log.relative_to(ROOT)}", flush=True)
+    print(f"runs took {total:.1f} s together")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
