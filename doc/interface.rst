@@ -91,9 +91,10 @@ Throughput
 With ``out_ready`` high, the block takes one ingress beat and sends one
 egress beat in every cycle, as long as the copies of the accepted packets
 need as many egress beats as the packets bring, every list arrives no later
-than its packet, and every packet has at least as many beats as copies. This holds for every
-packet length, including 32-byte and 64-byte packets with several short
-copies, and for every strip profile.
+than its packet, every packet has at least as many beats as copies, and the
+copies never read one bank on more than 15 cycles in a row. This holds for
+every packet length, including 32-byte and 64-byte packets with several
+short copies, and for every strip profile.
 
 Latency
 ~~~~~~~

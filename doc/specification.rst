@@ -317,23 +317,28 @@ link words are all written.
 Write queue
 ~~~~~~~~~~~
 
-The writer keeps a queue of two entries for each bank, eight beats in all.
-Because consecutive beats go to consecutive banks, each bank's queue fills at
-most once in four cycles at full rate. An entry is written to its bank in
-the first cycle in which the scheduler does not read that bank. ``in_ready``
+The writer keeps a queue of four entries for each bank, sixteen beats in all.
+Because consecutive beats go to consecutive banks, each bank's queue takes at
+most one beat in four cycles at full rate. An entry is written to its bank in
+the first cycle in which the scheduler does not read that bank. The steps of
+short packets with several copies can read the same bank on many consecutive
+cycles. A queue that is empty when such a run starts holds every beat for its
+bank during a run of up to 15 cycles, so ingress does not stop. ``in_ready``
 is low for the next cycle when the queue of the next beat's bank will still be
 full, when no free cell is prefetched at a cell boundary, when a packet's last
-beat would arrive while two finished packets still wait to push their
-descriptors, or when ``cfg_valid`` is low.
+beat would arrive while the queue of finished packets is still full, or when
+``cfg_valid`` is low.
 
 Descriptor push
 ~~~~~~~~~~~~~~~
 
-When a packet's last beat is accepted, it joins a queue of two finished
+When a packet's last beat is accepted, it joins a queue of four finished
 packets. The oldest finished packet pushes its descriptors, one a cycle, once
 its beats and its last link word are written and its copy list is complete.
-The writer accepts the next packets' beats meanwhile. The copy-list FIFO
-holds 16 entries, and ``cl_ready`` is low when it is full.
+The writer accepts the next packets' beats meanwhile, so short packets that
+follow a packet with several copies can finish while it still pushes its
+descriptors. The copy-list FIFO holds 16 entries, and ``cl_ready`` is low when
+it is full.
 
 Clocks and resets
 -----------------

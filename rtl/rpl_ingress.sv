@@ -48,6 +48,14 @@ module rpl_ingress (
   output logic          ev_packet
 );
 
+  // Queue sizes
+  localparam int BANK_QUEUE_DEPTH = 4;
+  localparam int FINISHED_DEPTH = 4;
+  localparam int QUEUE_COUNT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
+  localparam int QUEUE_POINTER_BITS = $clog2(BANK_QUEUE_DEPTH);
+  localparam int FINISHED_COUNT_BITS = $clog2(FINISHED_DEPTH + 1);
+  localparam int FINISHED_POINTER_BITS = $clog2(FINISHED_DEPTH);
+
   // Take beats into the port and holding registers
   // The port register loads whenever in_ready is high. A beat that cannot be
   // written at once moves to the holding register, so two beats can wait.
@@ -235,20 +243,20 @@ module rpl_ingress (
   assign beat_cell = boundary ? alloc_cell : current_cell;
 
   // Check room for every write of the beat
-  logic [3:0][1:0] queue_count;
-  logic [2:0]      link_count;
-  logic [1:0]      finished_count;
-  logic            finish_pop;
-  logic            issue;
-  logic            link_previous;
-  logic            queue_room;
-  logic            link_room;
-  logic            finish_room;
+  logic [3:0][QUEUE_COUNT_BITS-1:0] queue_count;
+  logic [2:0]                       link_count;
+  logic [FINISHED_COUNT_BITS-1:0]   finished_count;
+  logic                             finish_pop;
+  logic                             issue;
+  logic                             link_previous;
+  logic                             queue_room;
+  logic                             link_room;
+  logic                             finish_room;
 
   assign link_previous = boundary && packet_open;
-  assign queue_room = queue_count[bank_pointer] != 2'd2;
+  assign queue_room = queue_count[bank_pointer] != QUEUE_COUNT_BITS'(BANK_QUEUE_DEPTH);
   assign link_room = 4'(link_count) + 4'(link_previous) + 4'(head_last) <= 4'd4;
-  assign finish_room = (finished_count != 2'd2 || finish_pop) && lengths_count != 5'd0;
+  assign finish_room = (finished_count != FINISHED_COUNT_BITS'(FINISHED_DEPTH) || finish_pop) && lengths_count != 5'd0;
 
   assign write_beat = head_valid
                 && (!boundary || alloc_valid)
@@ -301,26 +309,30 @@ module rpl_ingress (
     end
   end
 
-  // Queue the beat for its bank, two entries per bank
-  logic [3:0]             queue_push;
-  logic [3:0]             queue_write;
-  logic [3:0]             queue_read;
-  logic [3:0][1:0]        queue_count_next;
-  logic [3:0][1:0][255:0] queue_data;
-  logic [3:0][1:0][7:0]   queue_cell;
+  // Queue the beat for its bank
+  logic [3:0]                               queue_push;
+  logic [3:0][QUEUE_POINTER_BITS-1:0]       queue_write;
+  logic [3:0][QUEUE_POINTER_BITS-1:0]       queue_read;
+  logic [3:0][QUEUE_COUNT_BITS-1:0]         queue_count_next;
+  logic [3:0][BANK_QUEUE_DEPTH-1:0][255:0]  queue_data;
+  logic [3:0][BANK_QUEUE_DEPTH-1:0][7:0]    queue_cell;
+
+  function automatic logic [QUEUE_POINTER_BITS-1:0] queue_step(input logic [QUEUE_POINTER_BITS-1:0] pointer);
+    queue_step = pointer == QUEUE_POINTER_BITS'(BANK_QUEUE_DEPTH - 1) ? '0 : pointer + QUEUE_POINTER_BITS'(1);
+  endfunction
 
   for (genvar b = 0; b < 4; b++) begin : g_queue
     assign queue_push[b] = write_beat && bank_pointer == 2'(b);
-    assign queue_count_next[b] = queue_count[b] + 2'(queue_push[b]) - 2'(wq_done[b]);
+    assign queue_count_next[b] = queue_count[b] + QUEUE_COUNT_BITS'(queue_push[b]) - QUEUE_COUNT_BITS'(wq_done[b]);
 
-    for (genvar e = 0; e < 2; e++) begin : g_entry
+    for (genvar e = 0; e < BANK_QUEUE_DEPTH; e++) begin : g_entry
       logic         entry_gclk;
       logic [255:0] entry_data;
       logic [7:0]   entry_cell;
 
       rpl_clock_gate u_gate (
         .clk     (clk),
-        .en      (queue_push[b] && queue_write[b] == 1'(e)),
+        .en      (queue_push[b] && queue_write[b] == QUEUE_POINTER_BITS'(e)),
         .scan_en (scan_en),
         .gclk    (entry_gclk)
       );
@@ -336,17 +348,21 @@ module rpl_ingress (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        queue_write[b] <= 1'b0;
-        queue_read[b] <= 1'b0;
-        queue_count[b] <= 2'd0;
+        queue_write[b] <= '0;
+        queue_read[b] <= '0;
+        queue_count[b] <= '0;
       end else begin
-        queue_write[b] <= queue_write[b] ^ queue_push[b];
-        queue_read[b] <= queue_read[b] ^ wq_done[b];
+        if (queue_push[b]) begin
+          queue_write[b] <= queue_step(queue_write[b]);
+        end
+        if (wq_done[b]) begin
+          queue_read[b] <= queue_step(queue_read[b]);
+        end
         queue_count[b] <= queue_count_next[b];
       end
     end
 
-    assign wq_valid[b] = queue_count[b] != 2'd0;
+    assign wq_valid[b] = queue_count[b] != '0;
     assign wq_cell[b*8 +: 8] = queue_cell[b][queue_read[b]];
     assign wq_data[b*256 +: 256] = queue_data[b][queue_read[b]];
   end
@@ -412,7 +428,7 @@ module rpl_ingress (
   assign lw_cell = link_cell[link_read];
   assign lw_data = {15'd0, link_word[link_read]};
 
-  // Finished packets, oldest in entry 0
+  // Finished packets
   typedef struct packed {
     logic [7:0]  head;
     logic [7:0]  cell1;
@@ -423,29 +439,32 @@ module rpl_ingress (
     logic [3:0]  copies;
   } packet_t;
 
-  // Writes still ahead of a packet's last writes, two bits for each bank
-  // queue and three for the link FIFO
-  typedef logic [10:0] pending_t;
+  // Writes still ahead of a packet's last writes, a count for each bank queue
+  // and three bits for the link FIFO
+  localparam int PENDING_BITS = 4 * QUEUE_COUNT_BITS + 3;
+
+  typedef logic [PENDING_BITS-1:0] pending_t;
 
   function automatic pending_t count_down(input pending_t pending, input logic [3:0] queue_done, input logic link_done);
     count_down = pending;
     for (int b = 0; b < 4; b++) begin
-      if (queue_done[b] && pending[b*2 +: 2] != 2'd0) begin
-        count_down[b*2 +: 2] = pending[b*2 +: 2] - 2'd1;
+      if (queue_done[b] && pending[b*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS] != '0) begin
+        count_down[b*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS] = pending[b*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS] - QUEUE_COUNT_BITS'(1);
       end
     end
-    if (link_done && pending[10:8] != 3'd0) begin
-      count_down[10:8] = pending[10:8] - 3'd1;
+    if (link_done && pending[PENDING_BITS-1 -: 3] != 3'd0) begin
+      count_down[PENDING_BITS-1 -: 3] = pending[PENDING_BITS-1 -: 3] - 3'd1;
     end
   endfunction
 
-  packet_t  finished_first;
-  packet_t  finished_second;
-  pending_t finished_pending [2];
-  pending_t finished_pending_next [2];
-  logic     finish_push;
-  packet_t  new_packet;
-  pending_t new_pending;
+  packet_t  [FINISHED_DEPTH-1:0]    finished;
+  pending_t [FINISHED_DEPTH-1:0]    finished_pending;
+  logic [FINISHED_POINTER_BITS-1:0] finished_write;
+  logic [FINISHED_POINTER_BITS-1:0] finished_read;
+  logic [FINISHED_POINTER_BITS-1:0] finished_after;
+  logic                             finish_push;
+  packet_t                          new_packet;
+  pending_t                         new_pending;
 
   assign finish_push = write_beat && head_last;
 
@@ -458,67 +477,60 @@ module rpl_ingress (
   assign new_packet.copies = lengths[lengths_read];
   assign new_pending = {link_count_next, queue_count_next};
 
-  assign finished_pending_next[0] = count_down(finished_pending[0], wq_done, lw_done);
-  assign finished_pending_next[1] = count_down(finished_pending[1], wq_done, lw_done);
+  function automatic logic [FINISHED_POINTER_BITS-1:0] finished_step(input logic [FINISHED_POINTER_BITS-1:0] pointer);
+    finished_step = pointer == FINISHED_POINTER_BITS'(FINISHED_DEPTH - 1) ? '0 : pointer + FINISHED_POINTER_BITS'(1);
+  endfunction
 
-  // Count the finished packets
+  assign finished_after = finished_step(finished_read);
+
+  // Move the ring pointers and count the packets
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      finished_count <= 2'd0;
+      finished_count <= '0;
+      finished_write <= '0;
+      finished_read <= '0;
     end else begin
-      finished_count <= finished_count + 2'(finish_push) - 2'(finish_pop);
+      finished_count <= finished_count + FINISHED_COUNT_BITS'(finish_push) - FINISHED_COUNT_BITS'(finish_pop);
+      if (finish_push) begin
+        finished_write <= finished_step(finished_write);
+      end
+      if (finish_pop) begin
+        finished_read <= finished_after;
+      end
     end
   end
 
-  // Load entry 0 on a shift or on a push into it, entry 1 on other pushes
-  logic     push_into_first;
-  logic     load_first;
-  logic     load_second;
-  logic     first_gclk;
-  logic     second_gclk;
+  // Store the finished packets in a ring
+  // Entries do not move, so the pop stays off the entries' enables and keeps
+  // the path from the copy queue's ready to in_ready short.
+  for (genvar e = 0; e < FINISHED_DEPTH; e++) begin : g_finished
+    logic     push_into;
+    logic     entry_gclk;
+    packet_t  entry_packet;
+    pending_t entry_pending;
 
-  assign push_into_first = finished_count == 2'd0 || (finished_count == 2'd1 && finish_pop);
-  assign load_first = finish_pop || (finish_push && push_into_first);
-  assign load_second = finish_push && !push_into_first;
+    assign push_into = finish_push && finished_write == FINISHED_POINTER_BITS'(e);
 
-  rpl_clock_gate u_first_gate (
-    .clk     (clk),
-    .en      (load_first),
-    .scan_en (scan_en),
-    .gclk    (first_gclk)
-  );
+    rpl_clock_gate u_gate (
+      .clk     (clk),
+      .en      (push_into),
+      .scan_en (scan_en),
+      .gclk    (entry_gclk)
+    );
 
-  rpl_clock_gate u_second_gate (
-    .clk     (clk),
-    .en      (load_second),
-    .scan_en (scan_en),
-    .gclk    (second_gclk)
-  );
-
-  always_ff @(posedge first_gclk) begin
-    finished_first <= finish_push && push_into_first ? new_packet : finished_second;
-  end
-
-  always_ff @(posedge second_gclk) begin
-    finished_second <= new_packet;
-  end
-
-  always_ff @(posedge clk) begin
-    if (finish_push && push_into_first) begin
-      finished_pending[0] <= new_pending;
-    end else if (finish_pop) begin
-      finished_pending[0] <= finished_pending_next[1];
-    end else begin
-      finished_pending[0] <= finished_pending_next[0];
+    always_ff @(posedge entry_gclk) begin
+      entry_packet <= new_packet;
     end
-    if (load_second) begin
-      finished_pending[1] <= new_pending;
-    end else begin
-      finished_pending[1] <= finished_pending_next[1];
+
+    always_ff @(posedge clk) begin
+      entry_pending <= push_into ? new_pending : count_down(entry_pending, wq_done, lw_done);
     end
+
+    assign finished[e] = entry_packet;
+    assign finished_pending[e] = entry_pending;
   end
 
-  // Count the copies of entry 0 still to issue
+  // Count the copies of the oldest packet still to issue
   logic [3:0] copies_left;
   logic       issue_last;
 
@@ -528,8 +540,8 @@ module rpl_ingress (
     if (!rst_n) begin
       copies_left <= 4'd0;
     end else if (finish_pop) begin
-      copies_left <= finished_count == 2'd2 ? finished_second.copies : new_packet.copies;
-    end else if (finish_push && finished_count == 2'd0) begin
+      copies_left <= finished_count >= FINISHED_COUNT_BITS'(2) ? finished[finished_after].copies : new_packet.copies;
+    end else if (finish_push && finished_count == '0) begin
       copies_left <= new_packet.copies;
     end else if (issue) begin
       copies_left <= copies_left - 4'd1;
@@ -545,7 +557,7 @@ module rpl_ingress (
   pending_t out_pending;
 
   assign advance = !out_valid || (dq_valid && dq_ready);
-  assign issue = advance && finished_count != 2'd0 && list_count != 5'd0;
+  assign issue = advance && finished_count != '0 && list_count != 5'd0;
   assign list_pop = issue;
   assign finish_pop = issue && issue_last;
 
@@ -586,7 +598,7 @@ module rpl_ingress (
   assign pick_slice = list_slice[list_read];
 
   always_ff @(posedge stage_gclk) begin
-    stage1_packet <= finished_first;
+    stage1_packet <= finished[finished_read];
     stage1_first <= !copy_started;
     stage1_last <= issue_last;
     stage1_port <= pick_port;
@@ -699,7 +711,7 @@ module rpl_ingress (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage1_pending <= finished_pending_next[0];
+      stage1_pending <= count_down(finished_pending[finished_read], wq_done, lw_done);
       stage2_pending <= count_down(stage1_pending, wq_done, lw_done);
       out_pending <= count_down(stage2_pending, wq_done, lw_done);
     end else begin

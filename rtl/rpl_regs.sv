@@ -80,7 +80,9 @@ module rpl_regs (
                        || apb_paddr[11:5] == 7'h09;
   assign span_too_large = apb_pwdata[14:8] > 7'd64;
 
-  // Evaluate an access in its setup cycle and every cycle it waits
+  // Evaluate an access in its setup phase and in every access cycle that waits
+  // The response is registered, so an access without wait states is decided in
+  // its setup phase and completes in its first access cycle.
   logic        access;
   logic        config_busy;
   logic        config_dirty;
@@ -92,7 +94,7 @@ module rpl_regs (
   logic        counter_error;
   logic [31:0] read_value;
 
-  assign access = apb_psel && !pready_q;
+  assign access = apb_psel && (!apb_penable || !pready_q);
   assign config_busy = config_dirty || config_request || !core_config_valid_apb;
 
   // Hold config writes during a transfer, except in a core reset
