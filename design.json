@@ -61,7 +61,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=random"
+      "+test=random",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,8 @@ FILL = 1 << 2
 APB_RESET = 1 << 3
 HOLD_OUTPUT = 1 << 4
 CONFIG_IN_RESET = 1 << 5
+IDLE_RESET = 1 << 6
+LATE_LISTS = 1 << 7
 
 WINDOW_CYCLES = 10000
 
@@ -69,6 +71,8 @@ class Run:
             if segment.flags & PREFIX_ONLY:
                 counted = Counters()
             else:
+                if segment.flags & IDLE_RESET:
+                    counted = Counters()
                 counted.add(model.counters)
 
             entries = [entry for packet in segment.packets for entry in packet.entries]
@@ -375,6 +379,25 @@ def core_reset():
     for _ in range(150):
         length = random_length(rng)
         run.packet(segment, length, random_entries(rng, length, rng.choice([1, 2, 3])))
+
+    # Reset while complete lists of four entries wait ahead of their packets
+    config_c = random_config(rng)
+    segment = run.segment(config_c, WRITE_CONFIG | PREFIX_ONLY, trigger=400)
+    for _ in range(60):
+        length = rng.randint(200, 600)
+        run.packet(segment, length, random_entries(rng, length, 4))
+
+    # After it, each list follows its packet and has a length not used before the reset
+    segment = run.segment(config_c, LATE_LISTS)
+    for _ in range(40):
+        length = random_length(rng)
+        run.packet(segment, length, random_entries(rng, length, rng.randint(5, 8)))
+
+    # Core reset pulse shorter than an apb_clk period while the block is idle
+    segment = run.segment(config_c, IDLE_RESET)
+    for _ in range(60):
+        length = random_length(rng)
+        run.packet(segment, length, random_entries(rng, length, rng.choice([1, 2, 3])))
     return run
 
 
@@ -436,6 +459,28 @@ def mixed():
     return run
 
 
+def test_mode():
+    rng = random.Random(1010)
+    run = Run("test_mode", 1010, "Test mode with scan_en low, both reset synchronizers bypassed.")
+    segment = run.segment(random_config(rng), WRITE_CONFIG | PREFIX_ONLY, trigger=300)
+    for _ in range(60):
+        length = random_length(rng)
+        run.packet(segment, length, random_entries(rng, length, rng.choice([1, 2, 4])))
+
+    segment = run.segment(random_config(rng), CONFIG_IN_RESET)
+    for _ in range(50):
+        length = random_length(rng)
+        run.packet(segment, length, random_entries(rng, length, rng.choice([1, 2, 3])))
+
+    # The reset values apply from the first packet after the APB reset
+    segment = run.segment(Config(), APB_RESET, trigger=2)
+    run.packet(segment, 1200, random_entries(rng, 1200, 3))
+    for _ in range(40):
+        length = random_length(rng)
+        run.packet(segment, length, random_entries(rng, length, rng.choice([1, 2, 3])))
+    return run
+
+
 RUNS = {
     "workload": workload,
     "corners": corners,
@@ -446,6 +491,7 @@ RUNS = {
     "apb_reset": apb_reset,
     "registers": registers,
     "random": mixed,
+    "test_mode": test_mode,
 }
 
 

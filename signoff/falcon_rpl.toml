@@ -30,3 +30,36 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# scan is stitched in the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched by location after placement"
+
+# resets, functional mode
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each port is released through its own two-flop reset synchronizer"
+
+# resets, shift mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the ports drive the resets directly under scan control"
+
+# four-phase handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_ack", "u_regs.snapshot_ack", "u_regs.core_armed", "u_regs.core_config_valid", "u_regs.config_request", "u_regs.snapshot_request", "u_regs.apb_active"]
+reason = "request, acknowledge and reset-state levels pass rpl_sync, two flops in the receiving domain"
+
+# held data of the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.profile_offset", "u_regs.profile_span", "u_regs.slice_length", "u_regs.snapshot_index", "u_regs.snapshot_data"]
+reason = "configuration, counter index and snapshot are held while their request or acknowledge is high, and are taken under the synchronized level"

@@ -15,6 +15,8 @@ module falcon_rpl_tb;
   localparam int APB_RESET = 8;
   localparam int HOLD_OUTPUT = 16;
   localparam int CONFIG_IN_RESET = 32;
+  localparam int IDLE_RESET = 64;
+  localparam int LATE_LISTS = 128;
 
   // Register map
   localparam logic [11:0] PROFILE_BASE = 12'h000;
@@ -388,7 +390,11 @@ module falcon_rpl_tb;
       // Choose when the next list may start: before, during or after its packet
       if (cl_run && !lists_finished() && !cl_list_open) begin
         cl_rng = xorshift(cl_rng);
-        cl_policy = late_lists != 0 ? int'(cl_rng % 3) : 0;
+        if ((seg_flags[cl_segment] & LATE_LISTS) != 0) begin
+          cl_policy = 2;
+        end else begin
+          cl_policy = late_lists != 0 ? int'(cl_rng % 3) : 0;
+        end
         cl_release = core_cycle + longint'(cl_rng[12:8]);
         cl_list_open = 1'b1;
       end
@@ -647,7 +653,8 @@ module falcon_rpl_tb;
       end
       apb_waits++;
       if (apb_waits > APB_WAIT_LIMIT) begin
-        fail($sformatf("APB %s of %03x did not complete", write ? "write" : "read", address));
+        fail(write ? $sformatf("APB write of %03x did not complete", address)
+                   : $sformatf("APB read of %03x did not complete", address));
       end
     end
     apb_data = apb_prdata;
@@ -863,8 +870,8 @@ module falcon_rpl_tb;
     // Assert just ahead of an edge with a beat on offer
     @(posedge core_clk);
     #(core_period * 0.8);
-    $display("core reset at core cycle %0d, %0d beats of segment %0d sent, %0d egress beats checked",
-             core_cycle, in_segment_beats, s, exp_index);
+    $display("core reset at core cycle %0d, %0d beats of segment %0d sent, %0d egress beats checked, %0d lists ahead of their packets",
+             core_cycle, in_segment_beats, s, exp_index, cl_list - in_packet);
     core_rst_n = 1'b0;
     in_run = 1'b0;
     cl_run = 1'b0;
@@ -907,6 +914,43 @@ module falcon_rpl_tb;
       fail($sformatf("counter read right after the core reset: data %08x error %0d", apb_data, apb_error));
     end
     $display("counter read right after the core reset: data %0d error %0d", apb_data, apb_error);
+  endtask
+
+  // Short core reset while idle
+  // The pulse starts just after an apb_clk edge and ends well before the next one, so
+  // the APB side may never see the core in reset. It must still send the
+  // configuration again, because the core has lost it.
+  task automatic idle_reset_sequence(input int s);
+    int cycles;
+
+    wait_received(s);
+    wait_core(400);
+    @(posedge apb_clk);
+    #1.0;
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(core_drive / 2.0);
+    core_rst_n = 1'b1;
+    clear_counts();
+    $display("short core reset at core cycle %0d, block idle", core_cycle);
+
+    // Wait for the readies, which return once the configuration has landed
+    cycles = 0;
+    while (!in_ready || !cl_ready) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 400) begin
+        fail("in_ready and cl_ready still low 400 core cycles after a short core reset");
+      end
+    end
+    $display("in_ready and cl_ready high %0d core cycles after the short core reset", cycles);
+
+    // Check the state left by the reset
+    wait_config_landed();
+    expect_register(STATUS, 32'h0);
+    expect_counter(FREE_CELLS, 256);
+    expect_counter(PACKETS, 0);
+    expect_counter(BEATS, 0);
   endtask
 
   // APB reset in mid-traffic
@@ -1138,6 +1182,10 @@ module falcon_rpl_tb;
         in_gap_percent = 5;
       end
       "registers": snapshot_checks = 1;
+      "test_mode": begin
+        test_mode = 1'b1;
+        out_random = 1;
+      end
       "random": begin
         in_gap_percent = 20;
         cl_gap_percent = 20;
@@ -1158,7 +1206,7 @@ module falcon_rpl_tb;
     core_rst_n = 1'b1;
     repeat (2) @(posedge apb_clk);
 
-    if (test_name == "registers") begin
+    if (test_name == "registers" || test_name == "test_mode") begin
       register_checks();
     end
 
@@ -1172,6 +1220,9 @@ module falcon_rpl_tb;
         end
         if (s > 0 && (seg_flags[s - 1] & HOLD_OUTPUT) != 0) begin
           wait_core(200);
+        end
+        if ((seg_flags[s] & IDLE_RESET) != 0) begin
+          idle_reset_sequence(s);
         end
         if ((seg_flags[s] & WRITE_CONFIG) != 0) begin
           write_config(s, 1'b0);

@@ -24,6 +24,7 @@ RUNS = [
     "+test=apb_reset",
     "+test=registers",
     "+test=random",
+    "+test=test_mode",
 ]
 
 REPORT_LINE = re.compile(r"^- (Verilator|S i m|.*: Verilog )|^FIGURE ")
