@@ -1,0 +1,44 @@
+# Falcon-RPL flow settings
+
+# Design
+export DESIGN_NAME = falcon_rpl
+export DESIGN_NICKNAME = falcon_rpl
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(shell $(or $(PYTHON_EXE),python3) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = flow/constraints/falcon_rpl.sdc
+
+# Library set
+include build/libs/libset.mk
+
+# Synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Leave the platform's ripple-carry adder map out, so that adders are built as parallel
+# prefix adders. The ripple map left the realigner's offset arithmetic 400 ps short.
+export ADDER_MAP_FILE =
+
+# Floorplan
+export FLOORPLAN_FILE ?= $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = flow/scripts/outline.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/post_floorplan.tcl
+export PIN_ORDER_DIR = flow/pins
+export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/scripts/pdn.tcl
+
+# Placement
+export CORNERS = slow fast
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
