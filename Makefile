@@ -84,3 +84,8 @@ check-floorplan-bad:
 
 clean-flow:
 	rm -rf $(WORK)/*/asap7/falcon_rpl/$(FLOW_VARIANT)
+
+# Landing checks: function, placement through global placement, early sign-off, targets
+.PHONY: ci
+ci:
+	$(PYTHON) scripts/ci_steps.py
