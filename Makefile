@@ -89,3 +89,10 @@ clean-flow:
 .PHONY: ci
 ci:
 	$(PYTHON) scripts/ci_steps.py
+
+# Layout picture of the latest database for the README
+LAYOUT_ODB ?= $(RESULTS)/3_place.odb
+.PHONY: picture
+picture:
+	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init scripts/layout_picture.tcl
