@@ -538,3 +538,204 @@ smallest value in range, and the planned size is corrected to about 66,000
 placed instances. The writer's bank queues, which the sustained throughput
 needs, and the allocator's reference counts account for most of the
 difference. The counts by unit and kind are in ``runs/``.
+
+Unit interfaces
+---------------
+
+All units but the APB side of ``rpl_regs`` run on ``core_clk`` and take
+``rst_n``, the synchronized core reset, synchronously. Every unit that holds
+clock gates also has a ``scan_en`` input for their test enable. A *pulse* is high for
+one cycle. Per-bank and per-lane buses are flat, element 0 in the low bits.
+Cycle numbers refer to the pipeline table.
+
+rpl_ingress
+~~~~~~~~~~~
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``in_*``, ``cl_*``     port   ingress and copy-list ports; ``in_ready_q`` and
+                              ``cl_ready_q`` are the registers before the reset
+                              gate in the top
+``cfg_valid``          in     configuration has landed since the last reset
+``cfg_offset[55:0]``   in     profile offsets, 7 bits each, profile 0 low
+``cfg_span[55:0]``     in     profile spans, 7 bits each
+``cfg_slice[111:0]``   in     port slice lengths, 14 bits each
+``alloc_valid``        in     a prefetched free cell is available
+``alloc_cell[7:0]``    in     the prefetched cell
+``alloc_take``         out    pulse: the writer takes it
+``rc_set``             out    pulse: set a reference count
+``rc_cell[7:0]``       out    head cell
+``rc_count[3:0]``      out    number of copies, 1 to 8
+``wq_valid[3:0]``      out    bank b's write queue has an entry
+``wq_cell[31:0]``      out    cell (bank address) of its oldest entry
+``wq_data[1023:0]``    out    beat of its oldest entry
+``wq_done[3:0]``       in     pulse: bank b wrote that entry this cycle
+``lw_valid``           out    link write request
+``lw_cell[7:0]``       out    cell whose link word is written
+``lw_data[31:0]``      out    link word
+``lw_done``            in     pulse: the link word was written this cycle
+``dq_valid``           out    descriptor push request
+``dq_data[127:0]``     out    descriptor
+``dq_ready``           in     the copy queue takes it at this edge
+``ev_packet``          out    pulse: a packet's last beat was accepted
+=====================  =====  ==================================================
+
+rpl_cell_alloc
+~~~~~~~~~~~~~~
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``alloc_*``            out    as above
+``alloc_take``         in
+``free0_valid``,       in     release from the scheduler
+``free0_cell[7:0]``
+``free1_valid``,       in     release from the release walker
+``free1_cell[7:0]``
+``rc_set``,            in     from the writer
+``rc_cell``,
+``rc_count``
+``dec_valid``          in     pulse: decrement ``count[dec_cell]``
+``dec_cell[7:0]``      in
+``dec_zero``           out    same cycle: the decrement reaches 0
+``free_cells[8:0]``    out    number of free cells, the prefetched one included
+=====================  =====  ==================================================
+
+rpl_copy_queue
+~~~~~~~~~~~~~~
+
+A 128-entry FIFO in the two register files, with a show-ahead output buffer
+of two entries so that ``pop_valid`` can stay high for back-to-back pops.
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``push_valid``,        in     from the writer (``dq_*``)
+``push_data[127:0]``
+``push_ready``         out    not full
+``pop_valid``          out    ``pop_data`` holds the oldest descriptor
+``pop_data[127:0]``    out
+``pop_ready``          in     the scheduler takes it at this edge
+=====================  =====  ==================================================
+
+rpl_scheduler
+~~~~~~~~~~~~~
+
+The request and step outputs are registers. The cycle in which they are
+first high is cycle 0.
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``pop_*``              in/out from the copy queue
+``rq_valid[2:0]``      out    lane L reads a beat
+``rq_bank[5:0]``       out    bank of lane L, 2 bits each
+``rq_cell[23:0]``      out    cell of lane L, 8 bits each
+``st_valid``           out    a step is issued
+``st_first``           out    first step of a copy
+``st_last``            out    last step of a copy
+``st_p[5:0]``          out    piece 0 bytes, 0 to 31
+``st_a[4:0]``          out    first byte of piece 1
+``st_q[5:0]``          out    piece 1 bytes, 0 to 32
+``st_c[5:0]``          out    piece 2 bytes, 0 to 32
+``st_port[2:0]``       out    tool port
+``sl_valid``           out    link read request (scheduler)
+``sl_cell[7:0]``       out
+``sl_rdata_valid``     in     pulse: link word of the last granted request
+``sl_rdata[31:0]``     in
+``wl_valid``           out    link read request (release walker)
+``wl_cell[7:0]``       out
+``wl_ready``           in     granted this cycle
+``wl_rdata_valid``     in     pulse: link word of the walker's request
+``wl_rdata[31:0]``     in
+``dec_*``              out/in reference count decrement
+``free0_*``            out    cell release
+``free1_*``            out    cell release by the walker
+``credit_return``      in     pulse from the egress unit
+``ev_empty``           out    pulse: a copy with ``N = 0`` was dropped
+=====================  =====  ==================================================
+
+The scheduler's link read always wins the link RAM, so it needs no ready.
+
+rpl_cell_buffer
+~~~~~~~~~~~~~~~
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``rq_*``               in     cycle 0 requests; a bank is read when any lane
+                              names it
+``wq_*``               in/out write queue (a bank writes when it is not read)
+``rd_data[1023:0]``    out    bank read data, registered, valid in cycle 2
+``sl_*``, ``wl_*``     in/out link reads, data registered two cycles after
+                              the grant
+``lw_*``               in/out link write, granted when no read uses the link
+                              RAM
+=====================  =====  ==================================================
+
+rpl_read_lanes
+~~~~~~~~~~~~~~
+
+Selects, for each lane, the bank that the lane's request named two cycles
+earlier, and registers it. It delays the step fields by three cycles to meet
+the lane data.
+
+=========================  =====  ==============================================
+Signal                     Dir    Meaning
+=========================  =====  ==============================================
+``rq_valid``, ``rq_bank``  in     cycle 0
+``st_*``                   in     cycle 0
+``rd_data[1023:0]``        in     cycle 2
+``lane_data[767:0]``       out    cycle 3, lane 0 low
+``ln_*``                   out    ``st_*`` delayed to cycle 3
+=========================  =====  ==============================================
+
+rpl_realigner
+~~~~~~~~~~~~~
+
+Keeps the window write position ``wp``, slot-aligns it at ``first``, writes the
+step's pieces, and marks a slot complete when its byte 31 is written or when it
+holds the end of a copy. It outputs the oldest complete slot each cycle.
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``lane_data``, ``ln_*``  in   cycle 3
+``bt_valid``           out    cycle 5: an output beat is registered
+``bt_data[255:0]``     out    bytes at and above ``bt_bytes`` are 0
+``bt_bytes[5:0]``      out    1 to 32
+``bt_last``            out    last beat of a copy
+``bt_port[2:0]``       out
+=====================  =====  ==================================================
+
+rpl_egress
+~~~~~~~~~~
+
+=====================  =====  ==================================================
+Signal                 Dir    Meaning
+=====================  =====  ==================================================
+``bt_*``               in     from the realigner, never refused
+``out_*``              port   egress port; ``out_ready`` drives the output
+                              register's load and the FIFO pop
+``credit_return``      out    pulse, registered, one per beat transferred
+``ev_beat``            out    pulse: a beat was transferred
+``ev_copy``            out    pulse: a beat with ``out_last`` was transferred
+``ev_port[2:0]``       out    port of that beat
+=====================  =====  ==================================================
+
+rpl_regs
+~~~~~~~~
+
+=======================  =====  ============================================
+Signal                   Dir    Meaning
+=======================  =====  ============================================
+``apb_*``                port   APB3 slave; ``apb_pready`` is gated inside
+``apb_rst_sync_n``       in     synchronized APB reset
+``core_rst_sync_n``      in     synchronized core reset
+``scan_en``              in     clock gate test enable
+``cfg_*``                out    core domain configuration, as for the writer
+``ev_*``                 in     counter events (packet, beat, copy with port,
+                                empty)
+``free_cells[8:0]``      in     shown in the FREE_CELLS register
+=======================  =====  ============================================
