@@ -2,6 +2,7 @@
 """Falcon-RPL scan shift simulation"""
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -16,25 +17,7 @@ LIB_VTS = ["RVT", "LVT"]
 SCAN_PORTS = 32
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
 
-ICG_MODEL = """module {name} (
-  output logic GCLK,
-  input  logic ENA,
-  input  logic SE,
-  input  logic CLK
-);
-
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule
-"""
+ICG_MODEL = ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_R.sv"
 
 
 class CheckError(Exception):
@@ -51,7 +34,7 @@ def parse_flag(word):
 
 
 def read_chains(path):
-    """Chain index to (flop names, inversion), from a chain list."""
+    """Chains by index, each with its flops in shift order, its inversion and its clock."""
     chains = {}
     current = None
     for number, raw in enumerate(path.read_text().splitlines(), 1):
@@ -70,12 +53,14 @@ def read_chains(path):
             if inversion is None:
                 raise CheckError(f"{path}:{number}: chain {index} gives no inversion")
             current = {"flops": [], "inverted": parse_flag(inversion), "length": fields.get("length"),
-                       "line": number}
+                       "clock": fields.get("clock", "")}
             chains[index] = current
         elif current is None:
             raise CheckError(f"{path}:{number}: flop before any chain line: {raw!r}")
-        elif len(words) == 1:
-            current["flops"].append(words[0].lstrip("\\"))
+        elif len(words) == 1 or line.startswith("{"):
+            # Names come as Tcl words, with brackets escaped or the whole name braced
+            name = line[1:-1] if line.startswith("{") and line.endswith("}") else re.sub(r"\\(.)", r"\1", line)
+            current["flops"].append(name)
         else:
             raise CheckError(f"{path}:{number}: unparsed line: {raw!r}")
     if not chains:
@@ -90,7 +75,7 @@ def read_chains(path):
 
 
 def read_netlist(path):
-    """Instance name to cell name, and the cells used with their pin counts."""
+    """Cell of every instance, and for every cell whether any instance has connections."""
     instances = {}
     connected = {}
     module_count = 0
@@ -162,7 +147,7 @@ def cell_models(cells, connected, libs, build):
         if cell in bodies:
             kept.append(bodies[cell])
         elif re.match(r"ICGx\w+_ASAP7_75t_\w+$", cell):
-            kept.append(ICG_MODEL.format(name=cell))
+            kept.append(ICG_MODEL.read_text().replace(ICG_MODEL.stem, cell))
         elif not connected[cell]:
             kept.append(f"module {cell} ();\nendmodule\n")
         else:
@@ -172,44 +157,55 @@ def cell_models(cells, connected, libs, build):
     return models
 
 
-def write_table(chains, build):
-    """The bench's include: chain lengths, inversions and every flop's QN."""
-    longest = max(len(chain["flops"]) for chain in chains.values())
-    largest_code = longest + (longest + 1) * (SCAN_PORTS - 1)
-    lines = [
-        f"localparam int CHAINS = {SCAN_PORTS};",
-        f"localparam int MAX_LENGTH = {longest};",
-        f"localparam int CODE_BITS = {largest_code.bit_length()};",
-        "localparam logic [CHAINS-1:0] INVERTED = " + f"{SCAN_PORTS}'b" +
-        "".join(str(chains[index]["inverted"]) for index in reversed(range(SCAN_PORTS))) + ";",
-        "function automatic int chain_length(input int chain);",
-        "  case (chain)",
-        *(f"    {index}: return {len(chains[index]['flops'])};" for index in range(SCAN_PORTS)),
-        "    default: return 0;",
-        "  endcase",
-        "endfunction",
-        "wire [MAX_LENGTH-1:0] flop_qn [CHAINS];",
-    ]
+def write_flops(instances, build):
+    """The bench's include: the QN of every scan flop, numbered in name order."""
+    names = sorted(name for name, cell in instances.items() if cell.startswith("SDF"))
+    lines = [f"localparam int FLOPS = {len(names)};", "wire [FLOPS-1:0] flop_qn;"]
+    lines += [f"assign flop_qn[{number}] = dut.\\{name} .QN;" for number, name in enumerate(names)]
+    (build / "scan_flops.svh").write_text("\n".join(lines) + "\n")
+    return {name: number for number, name in enumerate(names)}
+
+
+def write_table(chains, numbers, path):
+    """The run's chain table: lengths, inversions, first entries, then flop numbers."""
+    words = [len(chains[index]["flops"]) for index in range(SCAN_PORTS)]
+    words += [chains[index]["inverted"] for index in range(SCAN_PORTS)]
+    start = 0
     for index in range(SCAN_PORTS):
-        flops = chains[index]["flops"]
-        for position, name in enumerate(flops):
-            lines.append(f"assign flop_qn[{index}][{position}] = dut.\\{name} .QN;")
-        if len(flops) < longest:
-            lines.append(f"assign flop_qn[{index}][MAX_LENGTH-1:{len(flops)}] = '0;")
-    (build / "scan_chains.svh").write_text("\n".join(lines) + "\n")
+        words.append(start)
+        start += len(chains[index]["flops"])
+    for index in range(SCAN_PORTS):
+        words += [numbers[name] for name in chains[index]["flops"]]
+    path.write_text("".join(f"{word:x}\n" for word in words))
 
 
 def build_bench(simulator, files, build, threads):
-    log = build / "build.log"
-    start = time.time()
+    """Build the bench, or reuse the last build when none of its inputs changed."""
     if simulator == "verilator":
+        # Compile the C++ without optimization. The shift takes seconds, and -O0 cuts the
+        # C++ build of a full netlist from about 150 s to 30 s.
         program = build / "obj" / TOP
         argv = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                 "--x-assign", "unique", "--x-initial", "unique", "--top-module", TOP, f"-I{build}",
-                "--Mdir", str(build / "obj"), "-o", TOP, "-j", str(threads), *map(str, files)]
+                "--Mdir", str(build / "obj"), "-o", TOP, "-j", str(threads),
+                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", *map(str, files)]
+        command = [str(program), "+verilator+rand+reset+2", "+verilator+seed+7"]
     else:
         program = build / f"{TOP}.vvp"
         argv = ["iverilog", "-g2012", "-s", TOP, f"-I{build}", "-o", str(program), *map(str, files)]
+        command = ["vvp", "-n", str(program)]
+
+    digest = hashlib.sha1(" ".join(argv).encode())
+    for path in [*files, build / "scan_flops.svh"]:
+        digest.update(Path(path).read_bytes())
+    stamp = build / f"{simulator}.sha1"
+    if program.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
+        print(f"build: {simulator} bench reused, its inputs are unchanged", flush=True)
+        return command
+    stamp.unlink(missing_ok=True)
+
+    log = build / "build.log"
+    start = time.time()
     print(f"build: {simulator} with {len(files)} files", flush=True)
     try:
         done = subprocess.run(argv, cwd=ROOT, capture_output=True, text=True)
@@ -219,10 +215,9 @@ def build_bench(simulator, files, build, threads):
     if done.returncode or not program.exists():
         errors = [line for line in (done.stdout + done.stderr).splitlines() if "rror" in line]
         raise CheckError(f"the bench does not build: {errors[0] if errors else 'see ' + str(log)}")
+    stamp.write_text(digest.hexdigest())
     print(f"build: done in {time.time() - start:.1f} s", flush=True)
-    if simulator == "verilator":
-        return [str(program), "+verilator+rand+reset+2", "+verilator+seed+7"]
-    return ["vvp", "-n", str(program)]
+    return command
 
 
 def main():
@@ -277,21 +272,24 @@ def main():
         if unlisted:
             raise CheckError(f"{len(unlisted)} scan flops are in no chain, for example {unlisted[0]}")
 
-        # Build and run the bench
+        # Build the bench for this netlist, then run it on this chain list
         models = cell_models(set(instances.values()), connected, find_libs(args.libs), build)
-        write_table(chains, build)
+        numbers = write_flops(instances, build)
+        table = build / f"{args.chains.stem}.hex"
+        write_table(chains, numbers, table)
         macros = sorted((ROOT / "tb" / "macros").glob("*.sv"))
         command = build_bench(args.simulator, [models, *macros, netlist, ROOT / "tb" / "scan_shift_tb.sv"],
                               build, args.threads)
         print("shift: running", flush=True)
         start = time.time()
+        log = build / f"run.{args.chains.stem}.log"
         try:
-            done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, errors="replace",
-                                  timeout=args.timeout)
+            done = subprocess.run([*command, f"+chains={table}"], cwd=ROOT, capture_output=True, text=True,
+                                  errors="replace", timeout=args.timeout)
         except subprocess.TimeoutExpired:
             raise CheckError(f"the simulation timed out after {args.timeout} s")
         output = done.stdout + done.stderr
-        (build / "run.log").write_text(output)
+        log.write_text(output)
         print(f"shift: done in {time.time() - start:.1f} s", flush=True)
     except CheckError as error:
         print(f"scan shift: FAIL, {error}")
@@ -326,13 +324,13 @@ def main():
             print(f"FAIL chain {index}: {len(chain['flops'])} flops: {'; '.join(problems)}", flush=True)
         else:
             passed += 1
-            print(f"PASS chain {index}: {len(chain['flops'])} flops, inverted {chain['inverted']}, "
-                  f"pattern out after {len(chain['flops'])} cycles", flush=True)
+            print(f"PASS chain {index}: {chain['clock'] or 'clock not listed'}, {len(chain['flops'])} flops, "
+                  f"inverted {chain['inverted']}, pattern out after {delay} cycles", flush=True)
     verdicts = [line.strip() for line in output.splitlines() if line.strip() in ("SCAN SHIFT PASS", "SCAN SHIFT FAIL")]
     if not failed and (done.returncode or verdicts != ["SCAN SHIFT PASS"]):
         failed += 1
         print(f"scan shift: FAIL, the bench ended with {verdicts[-1] if verdicts else 'no verdict'} "
-              f"(exit code {done.returncode}); see {build / 'run.log'}")
+              f"(exit code {done.returncode}); see {log}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
