@@ -11,6 +11,8 @@ RESULTS = $(WORK)/results/asap7/falcon_rpl/$(FLOW_VARIANT)
 REPORTS = $(WORK)/reports/asap7/falcon_rpl/$(FLOW_VARIANT)
 OBJECTS = $(WORK)/objects/asap7/falcon_rpl/$(FLOW_VARIANT)
 LIBSET = build/libs/libset.mk
+STAMPS = build/stamps/$(FLOW_VARIANT)
+HANDOFF = build/handoff
 
 # Keep DFFHQx4 out of synthesis, so that every flop maps to DFFHQN, which has an SDFH
 # scan twin. The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
@@ -20,8 +22,36 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: libs synth floorplan place ci-place check-slvt check-slvt-bad check-place check-place-bad \
-	check-floorplan check-floorplan-bad clean-flow
+.PHONY: libs synth floorplan place cts grt route final handoff signoff ci-place clean-flow \
+	check-slvt check-slvt-bad check-place check-place-bad check-floorplan check-floorplan-bad
+
+# Stage inputs
+SOURCES := design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+INPUTS_synth = $(SOURCES) flow/constraints/falcon_rpl.sdc flow/scripts/libset.py
+INPUTS_floorplan = flow/floorplan.py flow/scripts/outline.tcl flow/scripts/post_floorplan.tcl flow/scripts/pins.tcl \
+	flow/scripts/scan_swap.tcl flow/scripts/macro_place.tcl flow/scripts/pdn.tcl $(wildcard flow/pins/*.txt)
+INPUTS_place = flow/scripts/post_global_place.tcl flow/scripts/place_repair.tcl
+INPUTS_cts = flow/scripts/pre_cts.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_cts.tcl \
+	flow/scripts/macro_clock.tcl flow/scripts/timing_summary.tcl
+INPUTS_grt = flow/scripts/post_global_route.tcl
+INPUTS_route =
+INPUTS_final = flow/scripts/pre_final_report.tcl flow/scripts/post_final_report.tcl
+
+# Settings section of flow/config.mk that follows each stage's own
+NEXT_synth = Floorplan
+NEXT_floorplan = Placement
+NEXT_place = Clock tree
+NEXT_cts = Routing
+NEXT_grt = Finishing
+NEXT_route = Finishing
+NEXT_final = End
+
+# Hash each stage's inputs and its part of the settings. The stamp is rewritten only when
+# the hashes change, so a stage runs again when its inputs change, not when they are touched.
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(DONT_USE)"; awk '/^# $(NEXT_$*)$$/ {exit} {print}' flow/config.mk; cat /dev/null $(INPUTS_$*); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
 
 # Library set
 libs: $(LIBSET)
@@ -30,21 +60,29 @@ $(LIBSET): flow/scripts/libset.py
 	$(PYTHON) flow/scripts/libset.py --out build/libs
 
 # Synthesis and outline
-synth: $(LIBSET)
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha1 $(LIBSET)
+	$(ORFS) clean_synth
 	$(ORFS) synth
 	$(PYTHON) scripts/slvt_count.py $(RESULTS)/1_2_yosys.v
 	$(PYTHON) flow/floorplan.py --report $(REPORTS)/synth_stat.txt --lefs build/libs/lefs.txt \
 		--out $(OBJECTS)/floorplan.tcl
 
 # Floorplan, macros, pins, scan swap, taps and power grid
-floorplan: synth
-	$(ORFS) floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha1
+	$(ORFS) do-floorplan
 
 # Placement through detailed placement and repair
-place: floorplan
-	$(ORFS) place
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha1
+	$(ORFS) do-place
 	$(PYTHON) scripts/slvt_count.py $(RESULTS)/3_place.odb
-	$(MAKE) --no-print-directory check-floorplan
+	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --report $(REPORTS)/synth_stat.txt \
+		--pins flow/pins --config flow/config.mk --unstitched
 
 # Placement through global placement, for CI
 ci-place: floorplan
@@ -52,9 +90,75 @@ ci-place: floorplan
 	$(MAKE) --no-print-directory check-place
 	$(PYTHON) scripts/slvt_count.py $(RESULTS)/3_3_place_gp.odb
 
+# Scan stitching, clock tree and repair
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha1
+	$(ORFS) do-cts
+
+# Global routing, which stops on overflow, so that detailed routing starts only without it
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha1
+	$(ORFS) do-5_1_grt
+
+# Detailed routing and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha1
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report, parasitics, GDS and the bump feeds for sign-off
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha1
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(PYTHON) flow/scripts/power_sources.py --odb $(RESULTS)/6_final.odb --toml signoff/falcon_rpl.toml
+
+# Hand-off views. Each timing model and each mode's constraints are written in a session of
+# their own, with one corner's Liberty loaded.
+VIEWS = model:slow:func model:fast:func sdc:slow:func sdc:slow:shift
+
+handoff: $(HANDOFF)/falcon_rpl.gds
+
+$(HANDOFF)/falcon_rpl.gds: $(RESULTS)/6_final.gds flow/scripts/write_views.tcl flow/constraints/func.sdc \
+		flow/constraints/shift.sdc flow/constraints/falcon_rpl.sdc flow/pins/east.txt
+	@mkdir -p $(HANDOFF)
+	@for view in $(VIEWS); do \
+		set -- $$(echo $$view | tr : ' '); \
+		echo "handoff: writing the $$2 $$3 $$1"; \
+		VIEW_KIND=$$1 VIEW_CORNER=$$2 VIEW_MODE=$$3 VIEW_RESULTS=$(RESULTS) VIEW_OUT=$(HANDOFF) \
+			$(OPENROAD) -no_init -no_splash -exit -threads 4 flow/scripts/write_views.tcl \
+			> $(HANDOFF)/views_$$1_$$2_$$3.log 2>&1 || { tail -20 $(HANDOFF)/views_$$1_$$2_$$3.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.v $(HANDOFF)/falcon_rpl.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/falcon_rpl.spef
+	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/scan_chains.txt
+	cp flow/pins/east.txt $(HANDOFF)/east_pin_order.txt
+	cp $(RESULTS)/6_final.gds $@
+	@ls -l $(HANDOFF)
+
+# Sign-off: the installed command and the project's own checks, each run even when an
+# earlier one fails
+SIGNOFF_CHECKS = check-scan-shift check-four-state check-latency check-slvt check-floorplan
+
+CHECK_MAKE = $(MAKE) --no-print-directory
+
+signoff: final
+	@status=0; \
+	signoff run signoff/falcon_rpl.toml --out build/signoff/falcon_rpl || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+		echo "signoff: running $$check"; \
+		$(CHECK_MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
 # Checks
 check-slvt:
 	$(PYTHON) scripts/slvt_count.py $(RESULTS)/1_2_yosys.v
+	$(PYTHON) scripts/slvt_count.py $(RESULTS)/6_final.v
+	$(PYTHON) scripts/slvt_count.py $(RESULTS)/6_final.odb
 
 check-slvt-bad:
 	@echo "check-slvt-bad: expecting slvt_count to fail on tests/cases/slvt_bad.v"
@@ -72,18 +176,30 @@ check-place-bad:
 	else echo "check-place-bad: PASS, check_place failed as expected"; fi
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --report $(REPORTS)/synth_stat.txt \
-		--pins flow/pins --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --report $(REPORTS)/synth_stat.txt \
+		--pins flow/pins --config flow/config.mk --chains $(RESULTS)/scan_chains.txt
 
+# Break the chain list by dropping the last chain and repeating a synchronizer's first
+# stage at the end of chain 30
 check-floorplan-bad:
-	@echo "check-floorplan-bad: expecting check_floorplan to fail on tests/cases/floorplan_bad_east.txt and floorplan_bad_config.mk"
-	@if $(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --report $(REPORTS)/synth_stat.txt \
-		--pins flow/pins --order east=tests/cases/floorplan_bad_east.txt --config tests/cases/floorplan_bad_config.mk; then \
-		echo "check-floorplan-bad: FAIL, the faulty pins and settings passed"; exit 1; \
+	@echo "check-floorplan-bad: expecting check_floorplan to fail on tests/cases/floorplan_bad_east.txt, floorplan_bad_config.mk and a broken chain list"
+	@mkdir -p build/checks
+	@sed '/^chain 31 /,$$d' $(RESULTS)/scan_chains.txt > build/checks/scan_chains_bad.txt
+	@grep -m 1 '_sync/meta' $(RESULTS)/scan_chains.txt >> build/checks/scan_chains_bad.txt
+	@if $(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --report $(REPORTS)/synth_stat.txt \
+		--pins flow/pins --order east=tests/cases/floorplan_bad_east.txt --config tests/cases/floorplan_bad_config.mk \
+		--chains build/checks/scan_chains_bad.txt; then \
+		echo "check-floorplan-bad: FAIL, the faulty pins, settings and chains passed"; exit 1; \
 	else echo "check-floorplan-bad: PASS, check_floorplan failed as expected"; fi
 
 clean-flow:
-	rm -rf $(WORK)/*/asap7/falcon_rpl/$(FLOW_VARIANT)
+	rm -rf $(WORK)/*/asap7/falcon_rpl/$(FLOW_VARIANT) $(STAMPS)
+
+.PHONY: FORCE
+FORCE:
+
+# Simulation checks: scan shift, four-state reset and latency
+include tb/checks.mk
 
 # Landing checks: function, placement through global placement, early sign-off, targets
 .PHONY: ci

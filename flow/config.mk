@@ -39,6 +39,21 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 
+# Clock tree
+export SKIP_REPORT_METRICS = 1
+export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_SNAPSHOTS = 1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export FLOW_SDC_FILE = flow/constraints/falcon_rpl.sdc
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
+
+# Finishing
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = flow/scripts/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = flow/scripts/post_final_report.tcl

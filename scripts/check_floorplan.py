@@ -20,6 +20,9 @@ ALLOWED_ORIENTATIONS = {"R0", "MY"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 RESET_SYNC = re.compile(r"reset_sync|rst_sync", re.IGNORECASE)
+SYNC_FIRST_STAGE = re.compile(r"_sync/meta")
+SCAN_CHAINS = 32
+CHAIN_LIMIT = 500
 
 results = []
 
@@ -240,7 +243,8 @@ def check_cells(block):
 
     tied = sum(1 for inst in flops if SCAN_FLOP.match(inst.getMaster().getName()) and inst.findITerm("SI").getNet() is not None
                and any(term.getInst().getMaster().getName().startswith("TIELO") for term in inst.findITerm("SI").getNet().getITerms()))
-    print(f"check_floorplan: note {tied} scan flops have SI tied low, so their chains are not stitched yet")
+    if tied:
+        print(f"check_floorplan: note {tied} scan flops have SI tied low")
 
     enables = {}
     for inst in flops:
@@ -251,6 +255,134 @@ def check_cells(block):
     stray = sum(count for key, count in enables.items() if key != "scan_en")
     report("scan enable", bool(enables) and stray == 0,
            f"SE of {enables.get('scan_en', 0)} scan flops driven by scan_en" if stray == 0 else f"{stray} scan flops with SE not driven by scan_en")
+
+
+def driver_of(net, depth=0):
+    """First driver of a net that is not a buffer or inverter, as (kind, name, pin), with the inversion count."""
+    if net is None or depth > 40:
+        return ("none", "", ""), 0
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return ("port", bterm.getName(), ""), 0
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if re.match(r"^(BUF|INV|HB)", master):
+                inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+                found, inversions = driver_of(inputs[0].getNet(), depth + 1)
+                return found, inversions + (1 if master.startswith("INV") else 0)
+            return ("inst", inst.getName(), iterm.getMTerm().getName()), 0
+    return ("none", "", ""), 0
+
+
+def clock_domain(net, depth=0):
+    """Clock port behind a clock net, through buffers, inverters and clock gates."""
+    if net is None or depth > 64:
+        return None
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm.getName()
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("ICG"):
+                return clock_domain(inst.findITerm("CLK").getNet(), depth + 1)
+            if re.match(r"^(BUF|INV|HB)", master):
+                return clock_domain(inst.findITerm("A").getNet(), depth + 1)
+            return None
+    return None
+
+
+def read_chains(path):
+    chains = []
+    with open(path) as stream:
+        for number, raw in enumerate(stream, 1):
+            line = raw.split("#", 1)[0].strip()
+            if not line:
+                continue
+            words = line.split()
+            if words[0] == "chain":
+                fields = dict(zip(words[2::2], words[3::2]))
+                if len(words) < 2 or not words[1].isdigit() or not {"clock", "length", "inverted"} <= set(fields):
+                    error(f"{path}:{number}: chain line without index, clock, length or inversion: {raw.strip()}")
+                chains.append({"index": int(words[1]), "clock": fields["clock"], "length": int(fields["length"]),
+                               "inverted": int(fields["inverted"]), "flops": []})
+            elif len(words) == 1 and chains:
+                chains[-1]["flops"].append(words[0])
+            else:
+                error(f"{path}:{number}: unparsed line: {raw.strip()}")
+    return chains
+
+
+def check_chains(block, path):
+    chains = read_chains(path)
+    print(f"check_floorplan: reading {len(chains)} chains from {path}")
+    indexes = sorted(chain["index"] for chain in chains)
+    report("chain count", indexes == list(range(SCAN_CHAINS)),
+           f"{len(chains)} chains, scan ports {indexes[0] if indexes else '-'} to {indexes[-1] if indexes else '-'} (target {SCAN_CHAINS})")
+
+    lengths = [f"chain {chain['index']} lists {len(chain['flops'])} flops for length {chain['length']}"
+               for chain in chains if len(chain["flops"]) != chain["length"]]
+    lengths += [f"chain {chain['index']} has {len(chain['flops'])} flops" for chain in chains
+                if not chain["flops"] or len(chain["flops"]) > CHAIN_LIMIT]
+    longest = max((len(chain["flops"]) for chain in chains), default=0)
+    report("chain length", bool(chains) and not lengths,
+           f"longest {longest} flops (limit {CHAIN_LIMIT})" if not lengths else "; ".join(lengths[:5]))
+
+    # Every scan flop in exactly one chain
+    instances = {inst.getName(): inst for inst in block.getInsts()}
+    scan_flops = {name for name, inst in instances.items() if SCAN_FLOP.match(inst.getMaster().getName())}
+    seen = {}
+    problems = []
+    for chain in chains:
+        for name in chain["flops"]:
+            if name in seen:
+                problems.append(f"{name} is in chains {seen[name]} and {chain['index']}")
+            seen[name] = chain["index"]
+            if name not in scan_flops:
+                problems.append(f"{name} in chain {chain['index']} is not a scan flop of the database")
+    missing = sorted(scan_flops - set(seen))
+    if missing:
+        problems.append(f"{len(missing)} scan flops are in no chain, for example {missing[0]}")
+    report("chain membership", not problems, f"each of {len(scan_flops)} scan flops in exactly one chain" if not problems else "; ".join(problems[:5]))
+
+    # One clock domain in each chain, and none ending on a synchronizer's first stage
+    problems = []
+    ends = []
+    for chain in chains:
+        domains = {clock_domain(instances[name].findITerm("CLK").getNet()) for name in chain["flops"] if name in instances}
+        if domains != {chain["clock"]}:
+            problems.append(f"chain {chain['index']} is listed on {chain['clock']} and clocked by {', '.join(sorted(map(str, domains)))}")
+        if chain["flops"] and SYNC_FIRST_STAGE.search(chain["flops"][-1]):
+            ends.append(f"chain {chain['index']} ends on {chain['flops'][-1]}")
+    report("chain domains", bool(chains) and not problems, "each chain on one clock" if not problems else "; ".join(problems[:5]))
+    report("chain ends", bool(chains) and not ends, "no chain ends on a synchronizer's first stage" if not ends else "; ".join(ends[:5]))
+
+    # Connections in the database, through buffers and inverters
+    problems = []
+    for chain in chains:
+        if any(name not in instances for name in chain["flops"]):
+            continue
+        index = chain["index"]
+        inversions = 0
+        expected = ("port", f"scan_in[{index}]", "")
+        for name in chain["flops"]:
+            found, count = driver_of(instances[name].findITerm("SI").getNet())
+            if found != expected:
+                problems.append(f"SI of {name} in chain {index} is driven by {found[1]}{'/' + found[2] if found[2] else ''}")
+                break
+            inversions += count + 1
+            expected = ("inst", name, "QN")
+        port = block.findBTerm(f"scan_out[{index}]")
+        found, count = driver_of(port.getNet() if port else None)
+        if found != expected:
+            problems.append(f"scan_out[{index}] is driven by {found[1]}{'/' + found[2] if found[2] else ''}, not by the last flop")
+        elif (inversions + count) % 2 != chain["inverted"]:
+            problems.append(f"chain {index} inverts {(inversions + count) % 2}, listed as {chain['inverted']}")
+    report("chain stitching", bool(chains) and not problems,
+           "scan_in, every QN to SI and scan_out connected as listed" if not problems else "; ".join(problems[:5]))
 
 
 def main():
@@ -264,6 +396,9 @@ def main():
     parser.add_argument("--pins", required=True, help="folder of the pin-order files")
     parser.add_argument("--order", action="append", default=[], metavar="SIDE=FILE", help="pin-order file for one side, in place of the folder's")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    stitching = parser.add_mutually_exclusive_group(required=True)
+    stitching.add_argument("--chains", help="chain list of a stitched database (scan_chains.txt)")
+    stitching.add_argument("--unstitched", action="store_true", help="the database is placed and its chains not stitched yet")
     args = parser.parse_args()
 
     try:
@@ -273,7 +408,7 @@ def main():
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-python", __file__] + sys.argv[1:])
         sys.exit(result.returncode)
 
-    for path in (args.odb or args.def_file, args.lefs, args.report, args.config):
+    for path in (args.odb or args.def_file, args.lefs, args.report, args.config, args.chains or args.config):
         if not os.path.isfile(path):
             error(f"missing {path}")
     print(f"check_floorplan: reading {args.odb or args.def_file}")
@@ -288,6 +423,10 @@ def main():
     layers = check_pins(block, dbu, args.pins, overrides)
     check_layers(args.config, layers)
     check_cells(block)
+    if args.chains:
+        check_chains(block, args.chains)
+    else:
+        print("check_floorplan: note the chains are not stitched in this database, so they are not checked")
 
     failed = results.count(False)
     print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")

@@ -8,7 +8,7 @@ import time
 RESULTS = "build/flow/results/asap7/falcon_rpl/base"
 REPORTS = "build/flow/reports/asap7/falcon_rpl/base"
 PLACED = f"{RESULTS}/3_3_place_gp.odb"
-FLOORPLAN_ARGS = f"--report {REPORTS}/synth_stat.txt --pins flow/pins"
+FLOORPLAN_ARGS = f"--report {REPORTS}/synth_stat.txt --pins flow/pins --unstitched"
 
 # Each step: name, command, and whether it must fail (a check shown failing on a bad input)
 STEPS = [

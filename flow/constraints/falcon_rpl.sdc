@@ -110,7 +110,11 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Test ports in the flow
 if {$sdc_mode eq "flow"} {
-  # Bound the paths of scan_en and test_mode themselves by the 10 ns shift period. The flow
-  # leaves both free, but they change only between test cycles and are constant in both modes.
-  set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] 10000
+  # Hold test_mode low as the func mode does. Left free, it opens a path from test_mode
+  # through the reset bypass to in_ready and cl_ready that exists in no mode, and that
+  # path takes the timing repair.
+  set_case_analysis 0 [get_ports test_mode]
+  # Bound the paths of scan_en itself by the 10 ns shift period. The flow leaves it free,
+  # so that shift paths get hold repair, but it changes only between test cycles.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] 10000
 }
