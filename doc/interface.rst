@@ -44,8 +44,8 @@ Port              Dir    Bits   Clock      Meaning
 ``apb_pslverr``   out    1      apb_clk    transfer ends with an error
 ``scan_en``       in     1      both       scan shift enable, 0 in use
 ``test_mode``     in     1      static     test mode, 0 in use
-``scan_in``       in     32               scan chain inputs
-``scan_out``      out    32               scan chain outputs
+``scan_in``       in     32     both       scan chain inputs
+``scan_out``      out    32     both       scan chain outputs
 ================  =====  =====  =========  =======================================
 
 Every input drives a register, and every output comes from a register, with

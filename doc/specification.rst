@@ -179,8 +179,8 @@ Cycle  Work                                             Unit
        the macro
 1      macro read, read data registered beside the      ``rpl_cell_buffer``
        macro
-2      4:1 bank select for each of three lanes, lane    ``rpl_read_lanes``
-       register
+2      4:1 bank select for each of three lanes, lane    ``rpl_read_lanes``,
+       register, window write control                   ``rpl_realigner``
 3      lane rotate, window write                        ``rpl_realigner``
 4      window slot select, output beat register         ``rpl_realigner``
 5      egress FIFO bypass, egress output register       ``rpl_egress``
@@ -448,15 +448,15 @@ chains to the scan ports.
 Wrappers
 --------
 
-==================  ============================================================
-Wrapper             Contents
-==================  ============================================================
-``rpl_sram_sp``     one ``fakeram_256x128`` or ``fakeram7_256x32`` by parameter
-``rpl_regfile_1r1w``  one ``fakeregfile_128x64``, full write mask
-``rpl_clock_gate``  ``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``
-``rpl_sync``        two flops, parameterized width
-``rpl_reset_sync``  two flops with asynchronous reset, test bypass
-==================  ============================================================
+======================  ============================================================
+Wrapper                 Contents
+======================  ============================================================
+``rpl_sram_sp``         one ``fakeram_256x128`` or ``fakeram7_256x32`` by parameter
+``rpl_regfile_1r1w``    one ``fakeregfile_128x64``, full write mask
+``rpl_clock_gate``      ``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``
+``rpl_sync``            two flops, parameterized width
+``rpl_reset_sync``      two flops with asynchronous reset, test bypass
+======================  ============================================================
 
 Clock gating
 ~~~~~~~~~~~~
@@ -628,7 +628,7 @@ first high is cycle 0.
 =====================  =====  ==================================================
 Signal                 Dir    Meaning
 =====================  =====  ==================================================
-``pop_*``              in/out from the copy queue
+``pop_*``              both   from the copy queue
 ``rq_valid[2:0]``      out    lane L reads a beat
 ``rq_bank[5:0]``       out    bank of lane L, 2 bits each
 ``rq_cell[23:0]``      out    cell of lane L, 8 bits each
@@ -649,7 +649,7 @@ Signal                 Dir    Meaning
 ``wl_ready``           in     granted this cycle
 ``wl_rdata_valid``     in     pulse: link word of the walker's request
 ``wl_rdata[31:0]``     in
-``dec_*``              out/in reference count decrement
+``dec_*``              both   reference count decrement
 ``free0_*``            out    cell release
 ``free1_*``            out    cell release by the walker
 ``credit_return``      in     pulse from the egress unit
@@ -666,11 +666,11 @@ Signal                 Dir    Meaning
 =====================  =====  ==================================================
 ``rq_*``               in     cycle 0 requests; a bank is read when any lane
                               names it
-``wq_*``               in/out write queue (a bank writes when it is not read)
+``wq_*``               both   write queue (a bank writes when it is not read)
 ``rd_data[1023:0]``    out    bank read data, registered, valid in cycle 2
-``sl_*``, ``wl_*``     in/out link reads, data registered two cycles after
+``sl_*``, ``wl_*``     both   link reads, data registered two cycles after
                               the grant
-``lw_*``               in/out link write, granted when no read uses the link
+``lw_*``               both   link write, granted when no read uses the link
                               RAM
 =====================  =====  ==================================================
 
@@ -678,7 +678,7 @@ rpl_read_lanes
 ~~~~~~~~~~~~~~
 
 Selects, for each lane, the bank that the lane's request named two cycles
-earlier, and registers it. It delays the step fields by three cycles to meet
+earlier, and registers it. It delays the step fields by two cycles, one ahead of
 the lane data.
 
 =========================  =====  ==============================================
@@ -688,7 +688,7 @@ Signal                     Dir    Meaning
 ``st_*``                   in     cycle 0
 ``rd_data[1023:0]``        in     cycle 2
 ``lane_data[767:0]``       out    cycle 3, lane 0 low
-``ln_*``                   out    ``st_*`` delayed to cycle 3
+``ln_*``                   out    ``st_*`` delayed to cycle 2
 =========================  =====  ==============================================
 
 rpl_realigner
@@ -696,12 +696,17 @@ rpl_realigner
 
 Keeps the window write position ``wp``, slot-aligns it at ``first``, writes the
 step's pieces, and marks a slot complete when its byte 31 is written or when it
-holds the end of a copy. It outputs the oldest complete slot each cycle.
+holds the end of a copy. It outputs the oldest complete slot each cycle. The
+step fields arrive in cycle 2, one cycle ahead of the lane data, so that the
+write position, the byte masks of each slot, the slot clock-gate enables and
+the rotation are computed and registered before the data arrives. The clock
+gates are clocked early in the tree, so their enables must come from flops.
 
 =====================  =====  ==================================================
 Signal                 Dir    Meaning
 =====================  =====  ==================================================
-``lane_data``, ``ln_*``  in   cycle 3
+``ln_*``                in     cycle 2
+``lane_data``          in     cycle 3
 ``bt_valid``           out    cycle 5: an output beat is registered
 ``bt_data[255:0]``     out    bytes at and above ``bt_bytes`` are 0
 ``bt_bytes[5:0]``      out    1 to 32

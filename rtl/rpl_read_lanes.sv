@@ -61,31 +61,28 @@ module rpl_read_lanes (
     lane_data <= lane_select;
   end
 
-  // Delay the step to meet the lane data
+  // Delay the step to one cycle ahead of the lane data
+  // The realigner registers its window write control from the step in the
+  // cycle before the lane data arrives.
   logic        valid1;
-  logic        valid2;
   logic [27:0] fields1;
   logic [27:0] fields2;
-  logic [27:0] fields3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
-      valid2 <= 1'b0;
       ln_valid <= 1'b0;
     end else begin
       valid1 <= st_valid;
-      valid2 <= valid1;
-      ln_valid <= valid2;
+      ln_valid <= valid1;
     end
   end
 
   always_ff @(posedge clk) begin
     fields1 <= {st_first, st_last, st_p, st_a, st_q, st_c, st_port};
     fields2 <= fields1;
-    fields3 <= fields2;
   end
 
-  assign {ln_first, ln_last, ln_p, ln_a, ln_q, ln_c, ln_port} = fields3;
+  assign {ln_first, ln_last, ln_p, ln_a, ln_q, ln_c, ln_port} = fields2;
 
 endmodule

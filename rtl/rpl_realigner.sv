@@ -75,14 +75,10 @@ module rpl_realigner #(
   assign bound2 = bound1 + {1'b0, ln_q};
   assign bound3 = bound2 + {1'b0, ln_c};
 
-  // Rotate lanes 1 and 2 by one shared amount
-  logic [4:0]   rotation;
-  logic [255:0] rotated1;
-  logic [255:0] rotated2;
+  // Find the shared rotation of lanes 1 and 2
+  logic [4:0] rotation_next;
 
-  assign rotation = bound1[4:0] - ln_a;
-  assign rotated1 = rotate_up(lane_data[511:256], rotation);
-  assign rotated2 = rotate_up(lane_data[767:512], rotation);
+  assign rotation_next = bound1[4:0] - ln_a;
 
   // Build byte masks by slot distance from the start slot
   logic [31:0] below0;
@@ -125,62 +121,35 @@ module rpl_realigner #(
   end
 
   // Map slot distance to window slots
-  logic [31:0]      write0 [SLOTS];
-  logic [31:0]      write1 [SLOTS];
-  logic [31:0]      write2 [SLOTS];
-  logic [SLOTS-1:0] slot_write;
-  logic [SLOTS-1:0] slot_done;
-  logic [SLOTS-1:0] slot_ending;
+  logic [31:0]      write0_next [SLOTS];
+  logic [31:0]      write1_next [SLOTS];
+  logic [31:0]      write2_next [SLOTS];
+  logic [SLOTS-1:0] slot_write_next;
+  logic [SLOTS-1:0] slot_done_next;
+  logic [SLOTS-1:0] slot_ending_next;
   logic [SLOTS-1:0] slot_filled;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      write0[s] = '0;
-      write1[s] = '0;
-      write2[s] = '0;
-      slot_write[s] = 1'b0;
-      slot_done[s] = 1'b0;
-      slot_ending[s] = 1'b0;
+      write0_next[s] = '0;
+      write1_next[s] = '0;
+      write2_next[s] = '0;
+      slot_write_next[s] = 1'b0;
+      slot_done_next[s] = 1'b0;
+      slot_ending_next[s] = 1'b0;
       slot_filled[s] = 1'b0;
       for (int r = 0; r < SLOTS; r++) begin
         if (start_slot[(s - r + SLOTS) % SLOTS]) begin
-          write0[s] = piece0_rel[r];
-          write1[s] = piece1_rel[r];
-          write2[s] = piece2_rel[r];
-          slot_write[s] = ln_valid & touched_rel[r];
-          slot_done[s] = ln_valid & (filled_rel[r] | (ln_last & touched_rel[r]));
-          slot_ending[s] = ending_rel[r];
+          write0_next[s] = piece0_rel[r];
+          write1_next[s] = piece1_rel[r];
+          write2_next[s] = piece2_rel[r];
+          slot_write_next[s] = ln_valid & touched_rel[r];
+          slot_done_next[s] = ln_valid & (filled_rel[r] | (ln_last & touched_rel[r]));
+          slot_ending_next[s] = ending_rel[r];
           slot_filled[s] = filled_rel[r];
         end
       end
     end
-  end
-
-  // Write window slots under their own clock gates
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic         slot_clk;
-    logic [255:0] data;
-
-    rpl_clock_gate u_gate (
-      .clk     (clk),
-      .en      (slot_write[s]),
-      .scan_en (scan_en),
-      .gclk    (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      for (int j = 0; j < 32; j++) begin
-        if (write0[s][j]) begin
-          data[8*j +: 8] <= lane_data[8*j +: 8];
-        end else if (write1[s][j]) begin
-          data[8*j +: 8] <= rotated1[8*j +: 8];
-        end else if (write2[s][j]) begin
-          data[8*j +: 8] <= rotated2[8*j +: 8];
-        end
-      end
-    end
-
-    assign slot_data[s] = data;
   end
 
   // Advance the write position
@@ -210,6 +179,75 @@ module rpl_realigner #(
       wp_up_slot <= (bound3[4:0] != 5'd0) ? end_plus1 : end_slot;
       wp_offset <= bound3[4:0];
     end
+  end
+
+  // Register the write control for the window stage
+  // Every write control is registered a cycle ahead of the lane data, because
+  // the slot clock gates are clocked early and need their enables from flops.
+  logic [31:0]      write0 [SLOTS];
+  logic [31:0]      write1 [SLOTS];
+  logic [31:0]      write2 [SLOTS];
+  logic [SLOTS-1:0] slot_write;
+  logic [SLOTS-1:0] slot_done;
+  logic [SLOTS-1:0] slot_ending;
+  logic [5:0]       done_bytes [SLOTS];
+  logic [2:0]       done_port;
+  logic [4:0]       rotation;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_write <= '0;
+      slot_done <= '0;
+    end else begin
+      slot_write <= slot_write_next;
+      slot_done <= slot_done_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      write0[s] <= write0_next[s];
+      write1[s] <= write1_next[s];
+      write2[s] <= write2_next[s];
+      done_bytes[s] <= slot_filled[s] ? 6'd32 : {1'b0, bound3[4:0]};
+    end
+    slot_ending <= slot_ending_next;
+    done_port <= ln_port;
+    rotation <= rotation_next;
+  end
+
+  // Rotate lanes 1 and 2 by one shared amount
+  logic [255:0] rotated1;
+  logic [255:0] rotated2;
+
+  assign rotated1 = rotate_up(lane_data[511:256], rotation);
+  assign rotated2 = rotate_up(lane_data[767:512], rotation);
+
+  // Write window slots under their own clock gates
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic         slot_clk;
+    logic [255:0] data;
+
+    rpl_clock_gate u_gate (
+      .clk     (clk),
+      .en      (slot_write[s]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      for (int j = 0; j < 32; j++) begin
+        if (write0[s][j]) begin
+          data[8*j +: 8] <= lane_data[8*j +: 8];
+        end else if (write1[s][j]) begin
+          data[8*j +: 8] <= rotated1[8*j +: 8];
+        end else if (write2[s][j]) begin
+          data[8*j +: 8] <= rotated2[8*j +: 8];
+        end
+      end
+    end
+
+    assign slot_data[s] = data;
   end
 
   // Pick the oldest complete slot
@@ -272,8 +310,8 @@ module rpl_realigner #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_done[s]) begin
-        slot_bytes[s] <= slot_filled[s] ? 6'd32 : {1'b0, bound3[4:0]};
-        slot_port[s] <= ln_port;
+        slot_bytes[s] <= done_bytes[s];
+        slot_port[s] <= done_port;
       end
     end
   end
