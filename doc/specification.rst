@@ -518,6 +518,15 @@ The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and an M8 and M9
 mesh that carries power only. Signals and clocks use M2 to M7. The
 macros block M1 to M4 so that buses cross them on M5 to M7.
 
+The block is fed from the chip's bump array above it. The bumps are taken as
+a checkerboard of VDD and VSS on a 40 micron pitch with 16 micron pads, which
+puts about 13 bumps of each rail over the 262 x 175 micron core. Sign-off
+gets each bump as the points where its pad lies on the M9 straps of its own
+net, two or three for each pad, not as whole straps. ``flow/scripts/power_sources.py`` writes these
+points into the sign-off configuration from the routed database. The drop
+limit is 2.5% of the supply on each rail, with 3 mW for each bank macro and
+1 mW for each other macro at full load.
+
 Clock
 ~~~~~
 

@@ -9,7 +9,7 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Placed layout](doc/images/layout.png)
 
-The picture shows the placed block: the eight bank macros along the south
+The picture shows the placed block of run r01: the eight bank macros along the south
 edge with their arbiters in the channels, the link RAM and copy queue on the
 north edge, the writer in the north-west and the realigner and egress stage
 against the east pins.
@@ -17,20 +17,25 @@ against the east pins.
 ## Targets and results
 
 Figures come from the run named in the last column (records in `runs/`).
-Timing, power and drop that involve the macros rest on their typical-only
-Liberty and are estimates.
+Timing that involves the macros rests on their typical-only Liberty and is
+an estimate. The routed figures are not there yet: the furthest stage reached
+is global routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -4.68 ps after placement | r01 |
-| Hold at SS and FF | >= 0 | -9.95 ps at FF, ideal clocks, before the tree | r01 |
-| SLVT instances | 0 | 0 in netlist and placed database | r01 |
+| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -4.7 ps placed; -26.5 ps after the tree; -78.4 ps at global route | r01, r03, r02 |
+| Hold at SS and FF | >= 0 | -7.3 ps at FF after the tree; -196.7 ps at global route | r03, r02 |
+| SLVT instances | 0 | 0 in the netlist and the placed database | r01 |
 | Egress beats per cycle | >= 1.0 | 1.0 (10,000 in 10,000 cycles) | bench `test=workload` |
 | Ingress beats per cycle | >= 1.0 | 1.0 (10,000 in 10,000 cycles) | bench `test=workload` |
-| Latency, read request to first byte | <= 7 cycles | 6 cycles | `scripts/latency.py` |
-| Placed instances | about 50,000 planned | 66,335 without taps | r01 |
+| Latency, read request to first byte | <= 7 cycles | 6 cycles | `make check-latency` |
+| Scan chains | 32, at most 500 flops | 32 of 481 to 482 flops (APB chain 274), all shift | r03, `make check-scan-shift` |
+| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | `make check-four-state` |
+| Placed instances | about 50,000 planned | 66,335 without taps; plan corrected to 66,000 | r01 |
+| Hold buffers | few (design review R9) | 3,151 after the tree | r03 |
 | Outline | 3:2, 46% starting use | 262.44 x 174.96 um core, 45.9% | r01 |
-| Routing layers | signals M2 to M7 | M7 set as the top layer | r01 |
+| Routing layers | signals M2 to M7 | no overflow at global route, M7 top | r02 |
+| Static IR drop | 2.5% per rail | not run | |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | passed | sign-off `coverage` |
 
@@ -44,7 +49,7 @@ The block is not signed off. What is open is listed under [Open items](#open-ite
 | `tb/` | self-checking testbench, latency bench, macro and clock-gate simulation models |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `flow/` | ORFS settings by stage, Tcl hooks, `floorplan.py`, pin orders, constraints by mode |
-| `scripts/` | the project's own checks (SLVT count, floorplan targets, placement, latency) |
+| `scripts/` | the project's own checks (SLVT count, floorplan and scan targets, placement, latency, scan shift, four-state reset) |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -76,6 +81,11 @@ Other targets:
 | `make synth` | synthesized netlist and the outline |
 | `make floorplan` | floorplan with macros, pins, scan flops, taps and grid |
 | `make place` | placement with repair at SS and FF |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, GDS |
+| `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order in `build/handoff/` |
+| `make signoff` | every stage from a clean checkout, the sign-off command and the project's own checks |
+| `make check-scan-shift`, `make check-four-state`, `make check-latency` | the project's own simulations |
+| `make picture` | the layout picture above |
 | `python3 tb/run_bench.py` | every bench run in Verilator |
 
 `build/` can be a link to a folder elsewhere; all results are rebuilt from
@@ -83,5 +93,22 @@ committed files.
 
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off run have not been made yet,
-  so no check after placement is judged.
+Each miss stands in `signoff/pending` with its figure.
+
+- Setup and hold are not met after the clock tree. The RTL of `c6fa78f` took
+  the realigner off the critical path (setup -192.7 ps before repair became
+  -98.2 ps, run r04). The worst paths now run from `out_ready` to the egress
+  output registers, and one tree buffer drives leaves across the macro row.
+  Both need clock-tree work before routing.
+- Detailed routing, GDS, the hand-off views and the full sign-off run
+  (`make signoff`) have not been made, so no check after global routing is
+  judged and the static IR drop is not known.
+- 3,151 hold buffers after the tree, mostly from skew between tree leaves.
+- Two mutants survive the bench: the copy queue's read enable held at 1 and
+  one term of the scheduler's cell refill. Neither changes any port in any
+  run: the first only refreshes read data that is not used, and the second
+  needs a link word that arrives late, which the fixed-latency link read
+  never allows. They are listed here as a known weakness of the bench.
+- `make check-scan-shift-bad` uses a committed chain list of the current
+  stitch. A new stitch makes it stale, and the target then says so and asks
+  for `make scan-bad-chains`.
