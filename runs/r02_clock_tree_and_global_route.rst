@@ -79,15 +79,27 @@ tree, setup TNS at SS      -47.0 ns         -13.6 ns
 worst endpoint             realigner slot   egress output
 =========================  ===============  ===============
 
-The worst paths of ``r04`` now run from ``out_ready`` to the egress output
-registers, the 390 ps path that the design review expected (R1).
+After repair, ``r04`` closes hold at both corners with fewer buffers than
+``r03``, and its worst setup paths run from ``out_ready`` to the egress
+output registers, the 390 ps path that the design review expected (R1)::
+
+    r04 after   Timing at slow: setup WNS -53.6 ps TNS -12422.1 ps; hold WNS 12.9 ps
+                Timing at fast: setup WNS 129.0 ps TNS 0.0 ps; hold WNS 5.1 ps
+                69507 instances without taps and fill, 2520 hold buffers.
+    final | 0 | 145 | 16 | 4 | 8 | +0.0% | -54.751 | ... | -13441.4 | 508 | u_egress/out_data[171]$_DFFE_PP_/D
+
+``out_ready`` reaches the load select of every one of the 269 output register
+bits through a buffer tree. The port registers must stay within 30 ps of the
+mean clock arrival, so useful skew can give this path little.
 
 Next
 ----
 
-- Balance the tree so that no buffer drives across the macro row, and give
-  the egress output registers and the ``out_ready`` tree their latency by
-  useful skew rather than by repair.
+- Load the egress output registers through a few clock gates whose enable
+  is ``out_ready`` (or ``out_valid`` low), so that ``out_ready`` drives about
+  nine gate enables instead of 269 select inputs. The data inputs then carry
+  only the precomputed next beat.
+- Balance the tree so that no buffer drives across the macro row.
 - Repeat the global route on the RTL of ``c6fa78f``, then detailed routing,
   GDS and the full sign-off run.
 
