@@ -23,16 +23,16 @@ is global routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -4.7 ps placed; -26.5 ps after the tree; -78.4 ps at global route | r01, r03, r02 |
-| Hold at SS and FF | >= 0 | -7.3 ps at FF after the tree; -196.7 ps at global route | r03, r02 |
-| SLVT instances | 0 | 0 in the netlist and the placed database | r01 |
+| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -10.1 ps placed; -53.6 ps after the tree (RTL of `c6fa78f`); -78.4 ps at global route (older RTL) | r04, r02 |
+| Hold at SS and FF | >= 0 | +5.1 ps at FF after the tree; -196.7 ps at global route (older RTL) | r04, r02 |
+| SLVT instances | 0 | 0 in the netlist and the placed database | r01, r04 |
 | Egress beats per cycle | >= 1.0 | 1.0 (10,000 in 10,000 cycles) | bench `test=workload` |
 | Ingress beats per cycle | >= 1.0 | 1.0 (10,000 in 10,000 cycles) | bench `test=workload` |
 | Latency, read request to first byte | <= 7 cycles | 6 cycles | `make check-latency` |
 | Scan chains | 32, at most 500 flops | 32 of 481 to 482 flops (APB chain 274), all shift | r03, `make check-scan-shift` |
 | Control outputs after reset | never unknown | none unknown in 3 Icarus runs | `make check-four-state` |
 | Placed instances | about 50,000 planned | 66,335 without taps; plan corrected to 66,000 | r01 |
-| Hold buffers | few (design review R9) | 3,151 after the tree | r03 |
+| Hold buffers | few (design review R9) | 2,520 after the tree | r04 |
 | Outline | 3:2, 46% starting use | 262.44 x 174.96 um core, 45.9% | r01 |
 | Routing layers | signals M2 to M7 | no overflow at global route, M7 top | r02 |
 | Static IR drop | 2.5% per rail | not run | |
@@ -95,15 +95,15 @@ committed files.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Setup and hold are not met after the clock tree. The RTL of `c6fa78f` took
-  the realigner off the critical path (setup -192.7 ps before repair became
-  -98.2 ps, run r04). The worst paths now run from `out_ready` to the egress
-  output registers, and one tree buffer drives leaves across the macro row.
-  Both need clock-tree work before routing.
+- Setup is not met after the clock tree. The RTL of `c6fa78f` took the
+  realigner off the critical path (setup -192.7 ps before repair became
+  -98.2 ps, run r04). The worst paths now run from `out_ready` to the 269
+  egress output register bits (-53.6 ps after repair), and one tree buffer
+  drives leaves across the macro row. The run record gives the next steps.
 - Detailed routing, GDS, the hand-off views and the full sign-off run
   (`make signoff`) have not been made, so no check after global routing is
   judged and the static IR drop is not known.
-- 3,151 hold buffers after the tree, mostly from skew between tree leaves.
+- 2,520 hold buffers after the tree (r04), mostly from skew between tree leaves.
 - Two mutants survive the bench: the copy queue's read enable held at 1 and
   one term of the scheduler's cell refill. Neither changes any port in any
   run: the first only refreshes read data that is not used, and the second
