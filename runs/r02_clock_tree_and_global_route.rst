@@ -95,10 +95,13 @@ mean clock arrival, so useful skew can give this path little.
 Next
 ----
 
-- Load the egress output registers through a few clock gates whose enable
-  is ``out_ready`` (or ``out_valid`` low), so that ``out_ready`` drives about
-  nine gate enables instead of 269 select inputs. The data inputs then carry
-  only the precomputed next beat.
+- Read the ``out_ready`` paths of ``r04`` stage by stage: how far the egress
+  output registers sit from the east pins, and how deep the buffer tree to
+  their 269 select inputs is. Keep the registers and the tree within a few
+  tens of microns of the pins by a placement region if they have drifted.
+  Loading the registers through clock gates would cut the fanout to about
+  nine enables, but this tree clocks gates about 190 ps ahead of their flops,
+  which the 390 ps budget cannot give, so that change is not made.
 - Balance the tree so that no buffer drives across the macro row.
 - Repeat the global route on the RTL of ``c6fa78f``, then detailed routing,
   GDS and the full sign-off run.
