@@ -95,10 +95,11 @@ mean clock arrival, so useful skew can give this path little.
 Next
 ----
 
-- Read the ``out_ready`` paths of ``r04`` stage by stage: how far the egress
-  output registers sit from the east pins, and how deep the buffer tree to
-  their 269 select inputs is. Keep the registers and the tree within a few
-  tens of microns of the pins by a placement region if they have drifted.
+- Read the ``out_ready`` paths of ``r04`` stage by stage. In its clock-tree
+  database the 256 ``out_data`` registers lie a median of 19 microns from the
+  east edge, the farthest 58 microns. Keep them and the buffer tree to their
+  269 select inputs within a few tens of microns of the pins by a placement
+  region.
   Loading the registers through clock gates would cut the fanout to about
   nine enables, but this tree clocks gates about 190 ps ahead of their flops,
   which the 390 ps budget cannot give, so that change is not made.
