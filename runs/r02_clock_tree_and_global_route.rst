@@ -3,7 +3,7 @@ First clock tree and global route
 
 Runs ``r02`` (chains stitched before the tree) and ``r03`` (chains stitched
 after it, by tree leaf, as committed in ``9ffcde9``) take the placement of
-``r01`` (RTL of ``f8bb938``) through the clock tree at ``NUM_CORES=8``. ``r02`` went on through
+``r01`` (RTL of ``f8bb938``) through the clock tree at ``NUM_CORES=8``. ``r02`` and ``r04`` went on to
 global routing. Neither reached detailed routing in this pass, so there is no
 DRC count, GDS or sign-off run yet. Run ``r04`` repeats placement and the
 clock tree on the RTL of ``c6fa78f``, which moves the realigner's write control
@@ -59,6 +59,11 @@ Hold repair stopped at -196.7 ps on ``u_read_lanes/lane_data[485]``. The tree
 buffer ``clkbuf_5_18_0`` sits in the bank-3 channel and drives leaves 50 to
 90 microns away across the macros, which adds 124 ps in one stage at FF.
 
+``r04`` also routed globally without overflow (22.37% of the resources). Its
+setup repair at global route started at -234.9 ps and then swung between
+-59 and -85 ps on the egress output registers for 25 minutes, so the run was
+stopped there. It has no detailed routing.
+
 Diagnosis and fix
 -----------------
 
@@ -104,6 +109,13 @@ Next
   nine enables, but this tree clocks gates about 190 ps ahead of their flops,
   which the 390 ps budget cannot give, so that change is not made.
 - Balance the tree so that no buffer drives across the macro row.
+- Register ``in_data`` once beside the west pins. At the global route of
+  ``r04`` the worst path before repair (-234.9 ps) ends at a bank-3 write
+  queue entry, because each ``in_data`` bit drives the 16 queue entries of all
+  four banks directly and those of bank 3 sit near the east end of the macro
+  row::
+
+      0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -234.949 | ... | -63455.9 | 1256 | u_ingress/g_queue[3].g_entry[3].entry_data[26]$_DFF_P_/D
 - Repeat the global route on the RTL of ``c6fa78f``, then detailed routing,
   GDS and the full sign-off run.
 

@@ -23,7 +23,7 @@ is global routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -10.1 ps placed; -53.6 ps after the tree (RTL of `c6fa78f`); -78.4 ps at global route (older RTL) | r04, r02 |
+| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -10.1 ps placed; -53.6 ps after the tree and about -70 ps at global route, repair stopped (RTL of `c6fa78f`) | r04 |
 | Hold at SS and FF | >= 0 | +5.1 ps at FF after the tree; -196.7 ps at global route (older RTL) | r04, r02 |
 | SLVT instances | 0 | 0 in the netlist and the placed database | r01, r04 |
 | Egress beats per cycle | >= 1.0 | 1.0 (10,000 in 10,000 cycles) | bench `test=workload` |
@@ -34,7 +34,7 @@ is global routing.
 | Placed instances | about 50,000 planned | 66,335 without taps; plan corrected to 66,000 | r01 |
 | Hold buffers | few (design review R9) | 2,520 after the tree | r04 |
 | Outline | 3:2, 46% starting use | 262.44 x 174.96 um core, 45.9% | r01 |
-| Routing layers | signals M2 to M7 | no overflow at global route, M7 top | r02 |
+| Routing layers | signals M2 to M7 | no overflow at global route, M7 top | r02, r04 |
 | Static IR drop | 2.5% per rail | not run | |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | passed | sign-off `coverage` |
@@ -98,7 +98,8 @@ Each miss stands in `signoff/pending` with its figure.
 - Setup is not met after the clock tree. The RTL of `c6fa78f` took the
   realigner off the critical path (setup -192.7 ps before repair became
   -98.2 ps, run r04). The worst paths now run from `out_ready` to the 269
-  egress output register bits (-53.6 ps after repair), and one tree buffer
+  egress output register bits (-53.6 ps after repair), from `in_data` to the
+  write queue entries of the far banks at global route, and one tree buffer
   drives leaves across the macro row. The run record gives the next steps.
 - Detailed routing, GDS, the hand-off views and the full sign-off run
   (`make signoff`) have not been made, so no check after global routing is
