@@ -13,6 +13,7 @@
     "rtl/rpl_scheduler.sv",
     "rtl/rpl_read_lanes.sv",
     "rtl/rpl_realigner.sv",
+    "rtl/rpl_out_select.sv",
     "rtl/rpl_egress.sv",
     "rtl/rpl_regs.sv",
     "rtl/falcon_rpl.sv"

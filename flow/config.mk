@@ -52,6 +52,9 @@ export FLOW_SDC_FILE = flow/constraints/falcon_rpl.sdc
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
+# The stock repair after global routing has no iteration limit: the hook repairs instead
+export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_SETUP_ITERATIONS = 400
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

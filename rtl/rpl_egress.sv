@@ -113,7 +113,32 @@ module rpl_egress (
   assign hold_count = count + 4'(hold_push) - 4'(hold_pop);
 
   // Let out_ready pick one outcome
-  // out_ready arrives late from across the die, so it only drives these selects.
+  // out_ready arrives late from across the die, so it only drives these selects, each the
+  // last gate before its register.
+  localparam int STATE_BITS = 1 + 10 + DEPTH + DEPTH + 4;
+
+  logic [STATE_BITS-1:0] take_state;
+  logic [STATE_BITS-1:0] hold_state;
+  logic [STATE_BITS-1:0] next_state;
+  logic [255:0]          next_data;
+
+  assign take_state = {next_valid, take_beat[265:256], take_head, take_tail, take_count};
+  assign hold_state = {hold_valid, hold_beat[265:256], hold_head, hold_tail, hold_count};
+
+  rpl_out_select #(.WIDTH(STATE_BITS)) u_state_select (
+    .sel  (out_ready),
+    .take (take_state),
+    .hold (hold_state),
+    .y    (next_state)
+  );
+
+  rpl_out_select #(.WIDTH(256)) u_data_select (
+    .sel  (out_ready),
+    .take (take_beat[255:0]),
+    .hold (hold_beat[255:0]),
+    .y    (next_data)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -123,23 +148,13 @@ module rpl_egress (
       head <= DEPTH'(1);
       tail <= DEPTH'(1);
       count <= '0;
-    end else if (out_ready) begin
-      out_valid <= next_valid;
-      {out_port, out_last, out_bytes} <= take_beat[265:256];
-      head <= take_head;
-      tail <= take_tail;
-      count <= take_count;
     end else begin
-      out_valid <= hold_valid;
-      {out_port, out_last, out_bytes} <= hold_beat[265:256];
-      head <= hold_head;
-      tail <= hold_tail;
-      count <= hold_count;
+      {out_valid, out_port, out_last, out_bytes, head, tail, count} <= next_state;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_data <= out_ready ? take_beat[255:0] : hold_beat[255:0];
+    out_data <= next_data;
   end
 
   // Return a credit one cycle after the transfer

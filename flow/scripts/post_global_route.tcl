@@ -1,4 +1,26 @@
-# Timing on global routes
+# Timing repair on global routes, with a bounded setup repair
+
+# The stock repair at this stage (SKIP_INCREMENTAL_REPAIR = 0) has no iteration limit. In
+# run r04 it swung between -59 and -85 ps on the egress output registers for 25 minutes
+# after reaching -59 ps within 120 iterations, so the flow runs its own repair here with
+# GRT_SETUP_ITERATIONS as the limit, then repairs hold at both corners.
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] timing_summary.tcl]
+
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_ITERATIONS)
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# The stock stage wrote the guides before this hook: write them again after the repair
+write_guides $::env(RESULTS_DIR)/route.guide
 
 estimate_parasitics -global_routing
 report_clock_skew -setup
