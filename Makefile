@@ -14,15 +14,20 @@ LIBSET = build/libs/libset.mk
 STAMPS = build/stamps/$(FLOW_VARIANT)
 HANDOFF = build/handoff
 
+# The timing ECO on the routed database is a variant of its own, and the design of record
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK)/results/asap7/falcon_rpl/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK)/reports/asap7/falcon_rpl/$(ECO_VARIANT)
+
 # Keep DFFHQx4 out of synthesis, so that every flop maps to DFFHQN, which has an SDFH
 # scan twin. The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_VARIANT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT
+ORFS = $(ORFS_VARIANT)=$(FLOW_VARIANT)
 
-.PHONY: libs synth floorplan place cts grt route final handoff signoff ci-place clean-flow \
+.PHONY: libs synth floorplan place cts grt route final eco handoff signoff ci-place clean-flow \
 	check-slvt check-slvt-bad check-place check-place-bad check-floorplan check-floorplan-bad
 
 # Stage inputs
@@ -36,6 +41,7 @@ INPUTS_cts = flow/scripts/pre_cts.tcl flow/scripts/scan_stitch.tcl flow/scripts/
 INPUTS_grt = flow/scripts/post_global_route.tcl
 INPUTS_route =
 INPUTS_final = flow/scripts/pre_final_report.tcl flow/scripts/post_final_report.tcl
+INPUTS_eco = flow/scripts/eco.tcl flow/scripts/timing_summary.tcl
 
 # Settings section of flow/config.mk that follows each stage's own
 NEXT_synth = Floorplan
@@ -45,6 +51,7 @@ NEXT_cts = Routing
 NEXT_grt = Finishing
 NEXT_route = Finishing
 NEXT_final = End
+NEXT_eco = End
 
 # Hash each stage's inputs and its part of the settings. The stamp is rewritten only when
 # the hashes change, so a stage runs again when its inputs change, not when they are touched.
@@ -116,27 +123,42 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha1
 	$(ORFS) do-gds
 	$(PYTHON) flow/scripts/power_sources.py --odb $(RESULTS)/6_final.odb --toml signoff/falcon_rpl.toml
 
+# Timing ECO on the routed database: setup and hold repair on extracted parasitics,
+# reroute of the touched nets, fill, then the stock final report and GDS of the variant
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha1
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/asap7/falcon_rpl/$(ECO_VARIANT) $(WORK)/objects/asap7/falcon_rpl/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_VARIANT)=$(ECO_VARIANT) ECO_FROM=$(RESULTS) ECO_SETUP_ITERATIONS=400 \
+		RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/scan_chains.txt $(RESULTS)/mem.json $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	$(ORFS_VARIANT)=$(ECO_VARIANT) do-6_final.sdc do-6_report
+	$(ORFS_VARIANT)=$(ECO_VARIANT) do-gds
+	$(PYTHON) flow/scripts/power_sources.py --odb $(ECO_RESULTS)/6_final.odb --toml signoff/falcon_rpl.toml
+
 # Hand-off views. Each timing model and each mode's constraints are written in a session of
 # their own, with one corner's Liberty loaded.
 VIEWS = model:slow:func model:fast:func sdc:slow:func sdc:slow:shift
 
 handoff: $(HANDOFF)/falcon_rpl.gds
 
-$(HANDOFF)/falcon_rpl.gds: $(RESULTS)/6_final.gds flow/scripts/write_views.tcl flow/constraints/func.sdc \
+$(HANDOFF)/falcon_rpl.gds: $(ECO_RESULTS)/6_final.gds flow/scripts/write_views.tcl flow/constraints/func.sdc \
 		flow/constraints/shift.sdc flow/constraints/falcon_rpl.sdc flow/pins/east.txt
 	@mkdir -p $(HANDOFF)
 	@for view in $(VIEWS); do \
 		set -- $$(echo $$view | tr : ' '); \
 		echo "handoff: writing the $$2 $$3 $$1"; \
-		VIEW_KIND=$$1 VIEW_CORNER=$$2 VIEW_MODE=$$3 VIEW_RESULTS=$(RESULTS) VIEW_OUT=$(HANDOFF) \
+		VIEW_KIND=$$1 VIEW_CORNER=$$2 VIEW_MODE=$$3 VIEW_RESULTS=$(ECO_RESULTS) VIEW_OUT=$(HANDOFF) \
 			$(OPENROAD) -no_init -no_splash -exit -threads 4 flow/scripts/write_views.tcl \
 			> $(HANDOFF)/views_$$1_$$2_$$3.log 2>&1 || { tail -20 $(HANDOFF)/views_$$1_$$2_$$3.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.v $(HANDOFF)/falcon_rpl.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/falcon_rpl.spef
-	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/scan_chains.txt
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/falcon_rpl.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/falcon_rpl.spef
+	cp $(ECO_RESULTS)/scan_chains.txt $(HANDOFF)/scan_chains.txt
 	cp flow/pins/east.txt $(HANDOFF)/east_pin_order.txt
-	cp $(RESULTS)/6_final.gds $@
+	cp $(ECO_RESULTS)/6_final.gds $@
 	@ls -l $(HANDOFF)
 
 # Sign-off: the installed command and the project's own checks, each run even when an
@@ -145,20 +167,20 @@ SIGNOFF_CHECKS = check-scan-shift check-four-state check-latency check-slvt chec
 
 CHECK_MAKE = $(MAKE) --no-print-directory
 
-signoff: final
+signoff: eco
 	@status=0; \
 	signoff run signoff/falcon_rpl.toml --out build/signoff/falcon_rpl || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 		echo "signoff: running $$check"; \
-		$(CHECK_MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+		$(CHECK_MAKE) $$check SCAN_RESULTS=$(ECO_RESULTS) || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
 # Checks
 check-slvt:
 	$(PYTHON) scripts/slvt_count.py $(RESULTS)/1_2_yosys.v
-	$(PYTHON) scripts/slvt_count.py $(RESULTS)/6_final.v
-	$(PYTHON) scripts/slvt_count.py $(RESULTS)/6_final.odb
+	$(PYTHON) scripts/slvt_count.py $(ECO_RESULTS)/6_final.v
+	$(PYTHON) scripts/slvt_count.py $(ECO_RESULTS)/6_final.odb
 
 check-slvt-bad:
 	@echo "check-slvt-bad: expecting slvt_count to fail on tests/cases/slvt_bad.v"
@@ -176,17 +198,17 @@ check-place-bad:
 	else echo "check-place-bad: PASS, check_place failed as expected"; fi
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --report $(REPORTS)/synth_stat.txt \
-		--pins flow/pins --config flow/config.mk --chains $(RESULTS)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --report $(REPORTS)/synth_stat.txt \
+		--pins flow/pins --config flow/config.mk --chains $(ECO_RESULTS)/scan_chains.txt
 
 # Break the chain list by dropping the last chain and repeating a synchronizer's first
 # stage at the end of chain 30
 check-floorplan-bad:
 	@echo "check-floorplan-bad: expecting check_floorplan to fail on tests/cases/floorplan_bad_east.txt, floorplan_bad_config.mk and a broken chain list"
 	@mkdir -p build/checks
-	@sed '/^chain 31 /,$$d' $(RESULTS)/scan_chains.txt > build/checks/scan_chains_bad.txt
-	@grep -m 1 '_sync/meta' $(RESULTS)/scan_chains.txt >> build/checks/scan_chains_bad.txt
-	@if $(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --report $(REPORTS)/synth_stat.txt \
+	@sed '/^chain 31 /,$$d' $(ECO_RESULTS)/scan_chains.txt > build/checks/scan_chains_bad.txt
+	@grep -m 1 '_sync/meta' $(ECO_RESULTS)/scan_chains.txt >> build/checks/scan_chains_bad.txt
+	@if $(PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --report $(REPORTS)/synth_stat.txt \
 		--pins flow/pins --order east=tests/cases/floorplan_bad_east.txt --config tests/cases/floorplan_bad_config.mk \
 		--chains build/checks/scan_chains_bad.txt; then \
 		echo "check-floorplan-bad: FAIL, the faulty pins, settings and chains passed"; exit 1; \

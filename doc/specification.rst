@@ -726,6 +726,13 @@ Signal                 Dir    Meaning
 rpl_egress
 ~~~~~~~~~~
 
+Both outcomes of the cycle, beat taken or beat held, are prepared from
+registers before ``out_ready`` arrives. ``out_ready`` then selects between
+them in ``rpl_out_select``, a module kept through synthesis, so that it drives
+only the last gate before each output, FIFO pointer and count register. When
+the select was flattened, synthesis folded it into the data logic and left
+three gates after it (run r04).
+
 =====================  =====  ==================================================
 Signal                 Dir    Meaning
 =====================  =====  ==================================================

@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/falcon_rpl/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/falcon_rpl/base/6_final.odb"
-gds = "build/flow/results/asap7/falcon_rpl/base/6_final.gds"
+odb = "build/flow/results/asap7/falcon_rpl/eco/6_final.odb"
+gds = "build/flow/results/asap7/falcon_rpl/eco/6_final.gds"
 
 # modes, functional first
 [[mode]]
