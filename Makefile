@@ -163,13 +163,14 @@ $(HANDOFF)/falcon_rpl.gds: $(ECO_RESULTS)/6_final.gds flow/scripts/write_views.t
 
 # Sign-off: the installed command and the project's own checks, each run even when an
 # earlier one fails
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = check-scan-shift check-four-state check-latency check-slvt check-floorplan
 
 CHECK_MAKE = $(MAKE) --no-print-directory
 
 signoff: eco
 	@status=0; \
-	signoff run signoff/falcon_rpl.toml --out build/signoff/falcon_rpl || status=1; \
+	signoff run signoff/falcon_rpl.toml $(SIGNOFF_ARGS) --out build/signoff/falcon_rpl || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 		echo "signoff: running $$check"; \
 		$(CHECK_MAKE) $$check SCAN_RESULTS=$(ECO_RESULTS) || { echo "signoff: $$check FAILED"; status=1; }; \

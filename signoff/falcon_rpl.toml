@@ -4,10 +4,15 @@ include = "signoff/falcon_rpl.limits.toml"
 design = "design.json"
 patience = 4
 
+# the design of record is the timing ECO's variant; -D variant=base judges the routed
+# database before the ECO
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/falcon_rpl/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/falcon_rpl/eco/6_final.odb"
-gds = "build/flow/results/asap7/falcon_rpl/eco/6_final.gds"
+odb = "build/flow/results/asap7/falcon_rpl/$variant/6_final.odb"
+gds = "build/flow/results/asap7/falcon_rpl/$variant/6_final.gds"
 
 # modes, functional first
 [[mode]]
