@@ -18,26 +18,27 @@ against the east pins.
 
 Figures come from the run named in the last column (records in `runs/`).
 Timing that involves the macros rests on their typical-only Liberty and is
-an estimate. The routed figures are not there yet: the furthest stage reached
-is global routing.
+an estimate. Run r06 (commit `15a128d`) is the first to pass global routing
+with a bounded repair; its detailed routing is recorded in
+`runs/r06_first_full_pass.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -10.1 ps placed; -53.6 ps after the tree and about -70 ps at global route, repair stopped (RTL of `c6fa78f`) | r04 |
-| Hold at SS and FF | >= 0 | +5.1 ps at FF after the tree; -196.7 ps at global route (older RTL) | r04, r02 |
-| SLVT instances | 0 | 0 in the netlist and the placed database | r01, r04 |
+| Setup at SS, `func`, 1.111 ns | WNS >= 0 | +2.6 ps after the tree; -76.8 ps (TNS -1.43 ns) at global route | r06 |
+| Hold at SS and FF | >= 0 | after the tree +10.1 ps SS, +4.4 ps FF; at global route +8.9 ps SS, -36.3 ps FF | r06 |
+| SLVT instances | 0 | 0 in the netlist and the placed database | r06 |
 | Egress beats per cycle | >= 1.0 | 1.0 (10,000 in 10,000 cycles) | bench `test=workload` |
 | Ingress beats per cycle | >= 1.0 | 1.0 (10,000 in 10,000 cycles) | bench `test=workload` |
 | Latency, read request to first byte | <= 7 cycles | 6 cycles | `make check-latency` |
-| Scan chains | 32, at most 500 flops | 32 of 481 to 482 flops (APB chain 274), all shift | r03, `make check-scan-shift` |
+| Scan chains | 32, at most 500 flops | 31 of 487 to 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift | r06, `make check-scan-shift` |
 | Control outputs after reset | never unknown | none unknown in 3 Icarus runs | `make check-four-state` |
-| Placed instances | about 50,000 planned | 66,335 without taps; plan corrected to 66,000 | r01 |
-| Hold buffers | few (design review R9) | 2,520 after the tree | r04 |
-| Outline | 3:2, 46% starting use | 262.44 x 174.96 um core, 45.9% | r01 |
-| Routing layers | signals M2 to M7 | no overflow at global route, M7 top | r02, r04 |
+| Placed instances | about 50,000 planned | 66,398 cells after synthesis; plan corrected to 66,000 | r01, r06 |
+| Hold buffers | few (design review R9) | 2,756 after the tree, 4,203 after global route; none on a macro input | r06 |
+| Outline | 3:2, 46% starting use | die 264.60 x 179.28 um, core 262.44 x 174.96 um, 46.49% | r06 |
+| Routing layers | signals M2 to M7 | no overflow at global route, 22.6% used | r06 |
 | Static IR drop | 2.5% per rail | not run | |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off `mutants` |
-| Line and branch coverage | 90% | passed | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.4% of lines, 98.2% of branches | sign-off `coverage` |
 
 The block is not signed off. What is open is listed under [Open items](#open-items).
 
@@ -82,8 +83,9 @@ Other targets:
 | `make floorplan` | floorplan with macros, pins, scan flops, taps and grid |
 | `make place` | placement with repair at SS and FF |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, GDS |
-| `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order in `build/handoff/` |
-| `make signoff` | every stage from a clean checkout, the sign-off command and the project's own checks |
+| `make eco` | timing ECO on the routed database, as the flow variant `eco`, with its own final report and GDS |
+| `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order in `build/handoff/` from the ECO |
+| `make signoff` | every stage from a clean checkout through the ECO, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-scan-shift`, `make check-four-state`, `make check-latency` | the project's own simulations |
 | `make picture` | the layout picture above |
 | `python3 tb/run_bench.py` | every bench run in Verilator |
@@ -95,21 +97,23 @@ committed files.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Setup is not met after the clock tree. The RTL of `c6fa78f` took the
-  realigner off the critical path (setup -192.7 ps before repair became
-  -98.2 ps, run r04). The worst paths now run from `out_ready` to the 269
-  egress output register bits (-53.6 ps after repair), from `in_data` to the
-  write queue entries of the far banks at global route, and one tree buffer
-  drives leaves across the macro row. The run record gives the next steps.
-- Detailed routing, GDS, the hand-off views and the full sign-off run
-  (`make signoff`) have not been made, so no check after global routing is
-  judged and the static IR drop is not known.
-- 2,520 hold buffers after the tree (r04), mostly from skew between tree leaves.
-- Two mutants survive the bench: the copy queue's read enable held at 1 and
-  one term of the scheduler's cell refill. Neither changes any port in any
-  run: the first only refreshes read data that is not used, and the second
-  needs a link word that arrives late, which the fixed-latency link read
-  never allows. They are listed here as a known weakness of the bench.
+- The clock tree: two level-5 tree buffers stand in the bank-3 channel and
+  drive leaf buffers in the bank-2 channel across two macros. On global-route
+  parasitics the register tree is then about 130 ps slower than on the
+  placement estimate that built it, while the gated branches and the macro
+  taps are not. That skew leaves setup at -76.8 ps (realigner window slots,
+  bank-3 write queue) and made 1,928 of the hold buffers (macro read data).
+  `runs/r06_first_full_pass.rst` gives the evidence and the next steps.
+- Detailed routing, finishing, the ECO, the hand-off views and the full
+  sign-off run: see the run record for how far r06 got.
+- 4,203 hold buffers after global route (r06): scan inputs, the `in_data`
+  port registers behind their clock gate, and macro read data under the skew
+  above. None drives a macro input.
+- One mutant survives the bench: the copy queue's read enable held at 1. It
+  changes no port in any run, since it only refreshes read data that is not
+  used. It is listed here as a known weakness of the bench. The scheduler
+  mutant that survived earlier is now set aside by the sign-off command's
+  proof that it changes no output.
 - `make check-scan-shift-bad` uses a committed chain list of the current
   stitch. A new stitch makes it stale, and the target then says so and asks
   for `make scan-bad-chains`.
