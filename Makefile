@@ -40,6 +40,7 @@ INPUTS_cts = flow/scripts/pre_cts.tcl flow/scripts/scan_stitch.tcl flow/scripts/
 	flow/scripts/macro_clock.tcl flow/scripts/timing_summary.tcl
 INPUTS_grt = flow/scripts/post_global_route.tcl
 INPUTS_route =
+INPUTS_fill =
 INPUTS_final = flow/scripts/pre_final_report.tcl flow/scripts/post_final_report.tcl
 INPUTS_eco = flow/scripts/eco.tcl flow/scripts/timing_summary.tcl
 
@@ -48,8 +49,9 @@ NEXT_synth = Floorplan
 NEXT_floorplan = Placement
 NEXT_place = Clock tree
 NEXT_cts = Routing
-NEXT_grt = Finishing
-NEXT_route = Finishing
+NEXT_grt = Fill cells
+NEXT_route = Fill cells
+NEXT_fill = Finishing
 NEXT_final = End
 NEXT_eco = End
 
@@ -109,11 +111,14 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha1
 	$(ORFS) do-5_1_grt
 
-# Detailed routing and fill cells
+# Detailed routing, then fill cells
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha1
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha1
+	$(ORFS) do-5_2_route
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/fill.sha1
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report, parasitics, GDS and the bump feeds for sign-off
 final: $(RESULTS)/6_final.gds

@@ -56,6 +56,14 @@ export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_SETUP_ITERATIONS = 400
 
+# Fill cells
+# Rows that hold LVT cells take LVT fillers: the platform lists only the first Vt's
+# (DPL-0050, No fillers found for LVTN)
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+	DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R \
+	FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+	DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = flow/scripts/pre_final_report.tcl
