@@ -235,7 +235,7 @@ ci:
 	$(PYTHON) scripts/ci_steps.py
 
 # Layout picture of the latest database for the README
-LAYOUT_ODB ?= $(RESULTS)/3_place.odb
+LAYOUT_ODB ?= $(RESULTS)/5_route.odb
 .PHONY: picture
 picture:
 	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \

@@ -25,8 +25,10 @@ Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        FIFO pop through a buffer tree beside the east pins. A registered copy
        returns the credits.
      - Bench run ``test=backpressure`` (random and long low ``out_ready``,
-       every beat checked once and in order). Placed timing of the
-       ``out_ready`` paths at SS in ``runs/``.
+       every beat checked once and in order). Timing of the ``out_ready``
+       paths at SS in ``runs/``: with the select in ``rpl_out_select`` none
+       was among the 30 worst at the global route of run r06, nor among the
+       setup misses of its sign-off run at SS.
    * - R2
      - 64-byte packets with two copies sliced to 32 bytes, all starting in
        bank 0. Bank 0 needed a write and two reads every two cycles, so
@@ -105,4 +107,7 @@ Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        and kind at the first synthesis and placement before
        ``WINDOW_BYTES`` is set.
      - Cell counts in ``runs/``, and the hold-buffer count after the clock
-       tree.
+       tree. Run r06: no hold buffer on a macro input; 2,756 hold buffers
+       after the tree and 4,203 after global routing, on scan inputs, port
+       registers behind a clock gate and macro read data (open in
+       ``signoff/pending``).

@@ -17,6 +17,7 @@ r05    c6fa78f   clock tree  -53.6     -12,422    5.1       n/a       n/a    n/a
 r06    15a128d   placement   0.0       0.0        n/a       n/a       n/a    n/a         egress select module
 r06    15a128d   clock tree  2.6       0.0        4.4       n/a       n/a    n/a         2,756 hold buffers
 r06    15a128d   global rte  -76.8     -1,431.5   -36.3     0         n/a    11,311      tree skew on GR
+r06    15a128d   sign-off    -44.3     -637.1     -16.7     0         0      11,311      first full pass
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -29,4 +30,6 @@ does. ``r03`` ran the same RTL with the flow of ``9ffcde9``. ``r05`` ran the RTL
 of ``c6fa78f`` with the flow of ``15a128d`` at ``NUM_CORES=4`` and was stopped
 in global routing. ``r06`` ran ``15a128d`` at ``NUM_CORES=8``; its global-route
 row is after the bounded repair, with the placed cell area that
-``scripts/check_floorplan.py`` reads from that database.
+``scripts/check_floorplan.py`` reads from that database. Its sign-off row is
+the sign-off command's run on the routed database before the ECO; DRC counts
+the judged rules only.

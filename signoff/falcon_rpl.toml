@@ -36,6 +36,12 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# unread APB inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, and no field of the register map (doc/interface.rst) reaches above bit 14 of the write data"
+
 # scan is stitched in the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -60,8 +66,8 @@ reason = "test_mode bypasses both reset synchronizers, so the ports drive the re
 # four-phase handshake levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.config_ack", "u_regs.snapshot_ack", "u_regs.core_armed", "u_regs.core_config_valid", "u_regs.config_request", "u_regs.snapshot_request", "u_regs.apb_active"]
-reason = "request, acknowledge and reset-state levels pass rpl_sync, two flops in the receiving domain"
+from = ["u_regs.config_ack", "u_regs.snapshot_ack", "u_regs.core_armed", "u_regs.cfg_valid", "u_regs.config_request", "u_regs.snapshot_request", "u_regs.apb_active"]
+reason = "request, acknowledge and reset-state levels pass rpl_sync, two flops in the receiving domain; u_regs.cfg_valid is the register core_config_valid, named by its output net in the final netlist"
 
 # held data of the handshakes
 [[crossing]]
@@ -70,7 +76,7 @@ from = ["u_regs.profile_offset", "u_regs.profile_span", "u_regs.slice_length", "
 reason = "configuration, counter index and snapshot are held while their request or acknowledge is high, and are taken under the synchronized level"
 
 # bump feeds on the M9 straps, written by flow/scripts/power_sources.py
-# (40 um bump grid, VDD and VSS alternating, 16 um pads, from build/flow/results/asap7/falcon_rpl/base/4_cts.odb)
+# (40 um bump grid, VDD and VSS alternating, 16 um pads, from /var/cache/falcon-rpl/build-r05/flow/results/asap7/falcon_rpl/base/6_final.odb)
 [power]
 sources.VDD = [["M9", 9.68, 21.64], ["M9", 9.68, 29.64], ["M9", 9.68, 37.64], ["M9", 9.68, 101.64], ["M9", 9.68, 109.64], ["M9", 9.68, 117.64], ["M9", 52.88, 61.64], ["M9", 52.88, 69.64], ["M9", 52.88, 77.64], ["M9", 52.88, 141.64], ["M9", 52.88, 149.64], ["M9", 52.88, 157.64], ["M9", 96.08, 21.64], ["M9", 96.08, 29.64], ["M9", 96.08, 37.64], ["M9", 96.08, 101.64], ["M9", 96.08, 109.64], ["M9", 96.08, 117.64], ["M9", 139.28, 61.64], ["M9", 139.28, 69.64], ["M9", 139.28, 77.64], ["M9", 139.28, 141.64], ["M9", 139.28, 149.64], ["M9", 139.28, 157.64], ["M9", 182.48, 29.64], ["M9", 182.48, 109.64], ["M9", 204.59, 61.64], ["M9", 204.59, 69.64], ["M9", 204.59, 77.64], ["M9", 204.59, 141.64], ["M9", 204.59, 149.64], ["M9", 204.59, 157.64], ["M9", 247.28, 21.64], ["M9", 247.28, 29.64], ["M9", 247.28, 37.64], ["M9", 247.28, 101.64], ["M9", 247.28, 109.64], ["M9", 247.28, 117.64]]
 sources.VSS = [["M9", 6.08, 61.64], ["M9", 6.08, 69.64], ["M9", 6.08, 77.64], ["M9", 6.08, 141.64], ["M9", 6.08, 149.64], ["M9", 6.08, 157.64], ["M9", 49.28, 21.64], ["M9", 49.28, 29.64], ["M9", 49.28, 37.64], ["M9", 49.28, 101.64], ["M9", 49.28, 109.64], ["M9", 49.28, 117.64], ["M9", 92.48, 61.64], ["M9", 92.48, 69.64], ["M9", 92.48, 77.64], ["M9", 92.48, 141.64], ["M9", 92.48, 149.64], ["M9", 92.48, 157.64], ["M9", 135.68, 21.64], ["M9", 135.68, 29.64], ["M9", 135.68, 37.64], ["M9", 135.68, 101.64], ["M9", 135.68, 109.64], ["M9", 135.68, 117.64], ["M9", 178.88, 61.64], ["M9", 178.88, 69.64], ["M9", 178.88, 77.64], ["M9", 178.88, 141.64], ["M9", 178.88, 149.64], ["M9", 178.88, 157.64], ["M9", 222.08, 29.64], ["M9", 222.08, 109.64], ["M9", 244.39, 61.64], ["M9", 244.39, 69.64], ["M9", 244.39, 77.64], ["M9", 244.39, 141.64], ["M9", 244.39, 149.64], ["M9", 244.39, 157.64]]
