@@ -195,7 +195,10 @@ what failed. The real misses, each with the tool's line:
   ``signoff/falcon_rpl.toml``: the core-to-APB configuration-valid level is
   named ``u_regs.cfg_valid`` in the final netlist, and the 19 unread APB inputs
   (``apb_paddr[1:0]``, ``apb_pwdata[31:15]``) are listed under ``[[allow]]``
-  with the register map as the reason.
+  with the register map as the reason. A run of ``--only structure,crossings``
+  on the same database with the mended configuration (and the pending list of
+  that run) passed every item of ``structure`` (``unread inputs that are
+  listed: 19``) and left only the ``scan_out[16]`` item of ``crossings``.
 
 Figures of the run (``runs/signoff.csv``, written by ``--record``): 66,387
 synthesized cells, die 47,437 um2, core 45,917 um2, cell area 11,311 um2,
