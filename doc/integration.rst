@@ -53,7 +53,8 @@ Ports                             Budget      Note
 ``out_*``                         720 ps      MAC cluster across the die, so
                                               390 ps are left inside the block
 ``apb_p*``                        5 ns
-``scan_*``, ``test_mode``         555 ps      functional mode
+``scan_*``, ``test_mode``         555 ps      functional mode, against
+                                              ``apb_clk`` for chain 16
 every port                        5 ns        scan shift at 100 MHz
 ================================  ==========  ==================================
 
@@ -83,6 +84,8 @@ Scan
 
 32 scan chains of at most 500 flops each run from ``scan_in[i]`` to
 ``scan_out[i]``. Chains never mix clock domains, so no lockup latches are
-used. Scan flops are ``SDFHx*`` cells, whose output is inverted, so a chain
+used. Chain 16 holds the flops of the ``apb_clk`` domain, so you must
+time ``scan_in[16]`` and ``scan_out[16]`` against ``apb_clk`` and the other
+scan ports against ``core_clk``. Scan flops are ``SDFHx*`` cells, whose output is inverted, so a chain
 can invert the shifted data: the chain order and inversions are written to
 ``build/handoff/scan_chains.txt``.

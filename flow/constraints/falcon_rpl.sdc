@@ -24,8 +24,17 @@ set egress_inputs [get_ports out_ready]
 set egress_outputs [get_ports {out_valid out_data[*] out_bytes[*] out_last out_port[*]}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+# Port pair 16 carries the apb_clk scan chain, the others core_clk chains
+set test_inputs [get_ports {scan_en test_mode}]
+set test_outputs {}
+for {set index 0} {$index < 32} {incr index} {
+  if {$index != 16} {
+    lappend test_inputs {*}[get_ports "scan_in\[$index\]"]
+    lappend test_outputs {*}[get_ports "scan_out\[$index\]"]
+  }
+}
+set apb_test_inputs [get_ports {scan_in[16]}]
+set apb_test_outputs [get_ports {scan_out[16]}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk apb_clk}]
@@ -82,6 +91,10 @@ set_input_delay -max $test_budget {*}$core_outside $test_inputs
 set_input_delay -min 0 {*}$core_outside $test_inputs
 set_output_delay -max $test_budget {*}$core_outside $test_outputs
 set_output_delay -min 0 {*}$core_outside $test_outputs
+set_input_delay -max $test_budget {*}$apb_outside $apb_test_inputs
+set_input_delay -min 0 {*}$apb_outside $apb_test_inputs
+set_output_delay -max $test_budget {*}$apb_outside $apb_test_outputs
+set_output_delay -min 0 {*}$apb_outside $apb_test_outputs
 
 # Resets, north edge
 set_input_delay -max $reset_budget {*}$core_outside [get_ports core_rst_n]

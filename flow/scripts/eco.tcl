@@ -38,6 +38,9 @@ if {![grt::have_routes]} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 }
 global_route -start_incremental
+
+# Repair slew and capacitance on the extracted parasitics, with a margin
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement

@@ -15,6 +15,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_ITERATIONS)
 repair_timing_helper -hold
+
+# Repair slew and capacitance again, with a margin, and hold after it. In run r06 the hold
+# buffers and the resizing of the setup repair left 524 pins over the slew limit at sign-off.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

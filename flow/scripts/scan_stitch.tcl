@@ -136,6 +136,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
 set ports [lsort -integer -index 1 $ports]
 set chains [lsort -real -index 0 $chains]
 
+# Give the apb_clk chain the fixed port pair of index 16, whose budget the constraints
+# count from apb_clk. A port chosen by position would move with the placement.
+set apb_port 16
+set apb_chains [lsearch -all -inline -index 1 $chains apb_clk]
+if {[llength $apb_chains] != 1} {
+  utl::error FLW 959 "Found [llength $apb_chains] apb_clk scan chains, where the stitch expects one."
+}
+set chains [concat [lsearch -all -inline -index 1 -not $chains apb_clk] $apb_chains]
+set ports [concat [lsearch -all -inline -index 0 -not $ports $apb_port] [lsearch -all -inline -index 0 $ports $apb_port]]
+
 # Connect scan_in to the first SI and each QN to the next SI
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set listing {}
