@@ -63,7 +63,9 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=random",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=same_bank",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

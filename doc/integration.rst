@@ -37,8 +37,10 @@ Clocks and resets
 at the block's pin. ``apb_clk`` is 100 MHz and has no phase relation to
 ``core_clk``. Both resets are asynchronous and active low, and each is
 synchronized inside the block. You can reset either domain alone: the other
-domain keeps running, as :doc:`interface` describes. ``scan_en`` and
-``test_mode`` must be held at 0 in use.
+domain keeps running, as :doc:`interface` describes. When you reset the core
+domain, restart the filter stage's and the MAC cluster's side of the slice's
+ports with it, because the block pairs packets with lists afresh from that
+reset. ``scan_en`` and ``test_mode`` must be held at 0 in use.
 
 Port budgets
 ------------

@@ -63,6 +63,10 @@ A beat is transferred at each ``core_clk`` edge at which ``in_valid`` and
 ``in_bytes`` are ignored. The sender may raise or lower ``in_valid`` at any
 edge.
 
+A core reset ends the packet on the port. The filter stage must not send the
+rest of a packet that the reset cut. The next beat it sends after the reset is
+the first beat of a packet.
+
 Copy list
 ~~~~~~~~~
 
@@ -71,6 +75,12 @@ Every packet has a copy list of 1 to 8 entries, the last one marked by
 before, during or after their packets, and the block holds 16 entries. A
 finished packet whose list is not complete waits for it, and ``in_ready`` can
 then fall at a later packet's last beat.
+
+Lists and packets are counted afresh from a core reset, so the first list
+accepted after the reset belongs to the first packet accepted after it. The
+filter stage drops the rest of a list that the reset cut. A packet whose list
+was sent before the reset, and which is sent after it, needs its whole list
+again.
 
 Egress
 ------
@@ -84,6 +94,9 @@ packets were accepted and, within a packet, in list order. A copy is
 ``out_port`` unchanged until the beat is taken. ``out_ready`` may change at
 any edge. With ``out_ready`` held high, the block sends one beat in every
 cycle for as long as copies are queued.
+
+A copy cut by a core reset has no ``out_last`` and is not continued. The MAC
+cluster drops it and takes the next beat as the first beat of a copy.
 
 Throughput
 ~~~~~~~~~~
@@ -189,7 +202,9 @@ core reset      Every packet, list and copy held by the core is dropped and
                 and ``cl_ready`` stay low until the register file has sent
                 the configuration again (a few ``apb_clk`` cycles). The
                 first beat and entry accepted then start a new packet and a
-                new list. FREE_CELLS reads 256.
+                new list. FREE_CELLS reads 256. The filter stage and the
+                MAC cluster restart their side of the ports with the reset,
+                as described under Ingress, Copy list and Egress.
 APB reset       The registers return to 0. ``in_ready`` and ``cl_ready``
                 are low while the APB side is in reset and until the reset
                 values have landed in the core. Copies already queued keep

@@ -377,13 +377,33 @@ core reset      Every queue, cell and copy in progress is dropped, counters
                 and ``cl_ready`` stay low after the release until the
                 register file has sent the configuration again. The first
                 beat and list entry accepted after that start a new packet
-                and a new list.
+                and a new list. The filter stage and the MAC cluster restart
+                their side of the ports with it (see below).
 APB reset       The registers return to their reset values and the core sees
                 that the APB side is in reset. The core then holds
                 ``in_ready`` and ``cl_ready`` low, and keeps queued copies
                 running. After the release the reset values are sent, and
                 ingress resumes once they have landed.
 ==============  ============================================================
+
+Neighbours after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset also restarts the ingress, copy-list and egress interfaces. The
+filter stage and the MAC cluster are therefore reset with the core domain of
+the slice, or told of its reset. Packets and lists are paired afresh from the
+reset, so the first packet accepted after it takes the first list accepted
+after it.
+
+The filter stage drops the rest of a packet that the reset cut and the rest
+of a list that it had begun. After the reset it sends the first beat of a
+packet and the first entry of that packet's list. A packet whose list went out
+before the reset and which the filter stage still sends gets its whole list
+again. Packets that the block had already accepted are lost with the reset
+and are not sent again.
+
+The MAC cluster drops a copy that the reset cut, which it recognizes by the
+missing ``out_last``, and takes the next beat as the first beat of a copy.
 
 Crossings
 ---------

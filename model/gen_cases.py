@@ -25,7 +25,18 @@ CONFIG_IN_RESET = 1 << 5
 IDLE_RESET = 1 << 6
 LATE_LISTS = 1 << 7
 
+# More segment flags, in the segment's second word
+SHORT_RESET = 1 << 0
+CUT_INGRESS = 1 << 1
+CUT_EGRESS = 1 << 2
+CHECK_IDLE = 1 << 3
+WINDOW_GOAL = 1 << 4
+
+# Detail of a short reset that has no counter read across it
+NO_READ = 255
+
 WINDOW_CYCLES = 10000
+SAME_BANK_WINDOW = 4000
 
 
 @dataclass
@@ -36,6 +47,8 @@ class Segment:
     trigger: int = 0
     window_packet: int = NONE
     window_cycles: int = 0
+    more_flags: int = 0
+    detail: int = 0
 
 
 class Run:
@@ -45,17 +58,20 @@ class Run:
         self.note = note
         self.segments = []
         self.next_id = 1
+        self.gaps = {}
 
-    def segment(self, config, flags=0, trigger=0):
-        segment = Segment(config.copy(), flags=flags, trigger=trigger)
+    def segment(self, config, flags=0, trigger=0, more_flags=0, detail=0):
+        segment = Segment(config.copy(), flags=flags, trigger=trigger, more_flags=more_flags, detail=detail)
         self.segments.append(segment)
         return segment
 
-    def packet(self, segment, length, entries):
+    def packet(self, segment, length, entries, gap=0):
         entries[-1].last = True
         packet = Packet(self.next_id, length, entries)
         self.next_id += 1
         segment.packets.append(packet)
+        if gap:
+            self.gaps[packet.packet_id] = gap
         return packet
 
     def words(self):
@@ -75,13 +91,22 @@ class Run:
                     counted = Counters()
                 counted.add(model.counters)
 
+            # An idle check compares EMPTY with the count since the last reset
+            trigger = segment.trigger
+            if segment.more_flags & CHECK_IDLE:
+                assert not segment.flags & PREFIX_ONLY
+                trigger = counted.empty
+
             entries = [entry for packet in segment.packets for entry in packet.entries]
             words.append(len(segment.packets) | (len(entries) << 16) | (len(model.beats) << 32)
                          | (segment.flags << 56))
-            words.append(segment.window_packet | (segment.window_cycles << 16) | (segment.trigger << 32))
+            words.append(segment.window_packet | (segment.window_cycles << 16) | (trigger << 32)
+                         | (segment.more_flags << 48) | (segment.detail << 56))
             words.extend(segment.config.register_words())
             for packet in segment.packets:
-                words.append(packet.packet_id | (packet.length << 16))
+                gap = self.gaps.get(packet.packet_id, 0)
+                assert gap < 1 << 14
+                words.append(packet.packet_id | (packet.length << 16) | (gap << 32))
             for entry in entries:
                 words.append(entry.port | (entry.slice << 3) | (entry.profile << 17) | (int(entry.last) << 20))
             for beat in model.beats:
@@ -481,6 +506,161 @@ def test_mode():
     return run
 
 
+def same_bank():
+    run = Run("same_bank", 1011, "256-byte packets with eight 32-byte copies, all starting in one bank.")
+    config = make_config([(0, 0)] * PROFILES, [32] * PORTS)
+    segment = run.segment(config, WRITE_CONFIG, more_flags=WINDOW_GOAL)
+
+    # Build a backlog with 64-byte copies before the window
+    for number in range(6):
+        run.packet(segment, 256, [Entry((number + port) % PORTS, 64, 0) for port in range(8)])
+
+    # Every copy reads only the packet's first beat, which always lies in the start bank
+    first = None
+    for number in range(SAME_BANK_WINDOW // 8 + 60):
+        slices = [0, 32, 32, 20, 32, 1, 32, 31]
+        entries = [Entry((number + port) % PORTS, slices[(number + port) % 8], 0) for port in range(8)]
+        packet = run.packet(segment, 256, entries)
+        first = first or packet.packet_id
+
+    segment.window_packet = first
+    segment.window_cycles = SAME_BANK_WINDOW
+    flow = simulate_occupancy(segment.packets, config, first, SAME_BANK_WINDOW)
+    print(f"same_bank flow estimate: {flow}")
+    assert flow["backlog_min"] >= 16, flow
+    assert flow["window_egress"] == SAME_BANK_WINDOW, flow
+    assert flow["window_ingress"] == SAME_BANK_WINDOW, flow
+    return run
+
+
+def add_queued_read(run):
+    """Reads that hold bank 0 while a packet's first beat waits for it."""
+    config = make_config([(0, 0), (12, 4)] + [(0, 0)] * 6, [0] * PORTS)
+    segment = run.segment(config, WRITE_CONFIG)
+
+    # Every packet is one whole cell, so each one starts in bank 0. Two packets of eight
+    # 32-byte copies read bank 0 on 16 cycles in a row, and packet B arrives one cycle
+    # later in each round, so that in some rounds its first beat waits behind those reads.
+    for delay in range(28):
+        run.packet(segment, 128, [Entry(port, 32, 0) for port in range(8)], gap=48 if delay else 0)
+        run.packet(segment, 128, [Entry(7 - port, 32, 0) for port in range(8)])
+        run.packet(segment, 128, [Entry(1, 0, 0), Entry(6, 100, 1)], gap=delay)
+
+
+def add_empty_copy(run):
+    """Copies with N = 0 mixed with normal copies, then ordinary traffic."""
+    rng = random.Random(run.seed + 5)
+
+    # Profile 1 removes the first 64 bytes, so it leaves nothing of a packet of up to 64 bytes
+    config = make_config([(0, 0), (0, 64), (12, 4), (0, 32), (1, 33), (0, 63), (14, 8), (127, 64)],
+                         [0, 32, 0, 64, 0, 100, 0, 5])
+    segment = run.segment(config, WRITE_CONFIG, more_flags=CHECK_IDLE)
+
+    # Span 64 at offset 0 on 64 bytes, and slice 0 on a port whose SLICE is 0
+    run.packet(segment, 64, [Entry(0, 0, 1), Entry(0, 0, 0), Entry(1, 0, 0), Entry(2, 0, 2), Entry(4, 40, 1)])
+
+    # Empty copies last, alone, first, and every copy of a packet
+    run.packet(segment, 64, [Entry(3, 0, 0), Entry(2, 0, 0), Entry(5, 0, 1)])
+    run.packet(segment, 10, [Entry(6, 0, 1)])
+    run.packet(segment, 1, [Entry(7, 0, 3)])
+    run.packet(segment, 32, [Entry(0, 0, 3), Entry(2, 0, 3), Entry(1, 0, 0)])
+    run.packet(segment, 64, [Entry(port, 0, 1) for port in range(8)])
+
+    # One byte left
+    run.packet(segment, 33, [Entry(0, 0, 3)])
+    run.packet(segment, 64, [Entry(2, 0, 5)])
+
+    # A long copy, then empty copies with list slices
+    run.packet(segment, 1518, [Entry(2, 0, 0)])
+    run.packet(segment, 48, [Entry(port, rng.choice([0, 7, 100]), 1) for port in range(4)])
+
+    # More empty copies in a row than the copy queue holds
+    for _ in range(20):
+        run.packet(segment, rng.randint(1, 64), [Entry(rng.randrange(PORTS), rng.choice([0, 0, 32, 9]), 1)
+                                                for _ in range(8)])
+
+    # Short packets with empty and normal copies mixed
+    for _ in range(60):
+        length = rng.randint(1, 64)
+        entries = [Entry(rng.randrange(PORTS), rng.choice([0, 0, 0, 16, 32, 64]), rng.choice([1, 1, 0, 2, 3, 5]))
+                   for _ in range(rng.randint(1, 8))]
+        run.packet(segment, length, entries)
+
+    # Ordinary traffic after them
+    segment = run.segment(config)
+    for _ in range(60):
+        length = random_length(rng)
+        run.packet(segment, length, random_entries(rng, length, rng.choice([1, 2, 3])))
+
+
+def add_listed_packets(run, segment, count, start):
+    """Packets whose lists differ from their neighbours' in length, ports and slices."""
+    for number in range(start, start + count):
+        length = 65 + (number * 53) % 900
+        entries = [Entry((number + position) % PORTS, 1 + (number * 29 + position * 11) % 200, position % 3)
+                   for position in range(1 + number % 8)]
+        run.packet(segment, length, entries)
+
+
+def add_reset_midpacket(run):
+    """Core reset with a packet and a list part accepted, then with a copy part sent."""
+    rng = random.Random(run.seed + 3)
+    config = make_config([(0, 0), (12, 4), (1, 33), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)],
+                         [0, 0, 64, 0, 0, 0, 0, 0])
+
+    # Cut after 3 of the 10 beats of a packet whose list is in, and 2 entries of the next list
+    segment = run.segment(config, WRITE_CONFIG | PREFIX_ONLY, more_flags=CUT_INGRESS, detail=3)
+    add_listed_packets(run, segment, 12, 0)
+    segment.trigger = len(segment.packets)
+    run.packet(segment, 300, [Entry(5, 0, 0), Entry(2, 64, 1), Entry(7, 0, 2)])
+    run.packet(segment, 200, [Entry(port, 0, 0) for port in range(5)])
+    add_listed_packets(run, segment, 6, 12)
+
+    # Cut in mid-copy on egress
+    segment = run.segment(config, PREFIX_ONLY, trigger=150, more_flags=CUT_EGRESS)
+    for number in range(10):
+        add_listed_packets(run, segment, 1, 20 + number)
+        run.packet(segment, rng.choice([640, 1000, 1518]), [Entry(3, 0, 0), Entry(4, 0, 1)])
+
+    # Every packet after the reset must carry its own list
+    segment = run.segment(config)
+    add_listed_packets(run, segment, 40, 40)
+
+
+def add_short_reset(run):
+    """3 ns core reset pulses just after an apb_clk edge, with a counter read around them."""
+    rng = random.Random(run.seed + 4)
+    config = random_config(rng)
+
+    # The detail gives the access cycles of the read before the pulse
+    for number, detail in enumerate([0, 1, 2, 3, NO_READ]):
+        flags = PREFIX_ONLY | (WRITE_CONFIG if number == 0 else 0)
+        segment = run.segment(config, flags, trigger=300, more_flags=SHORT_RESET, detail=detail)
+        while sum(beats_of(packet.length) for packet in segment.packets) < 600:
+            length = random_length(rng)
+            run.packet(segment, length, random_entries(rng, length, rng.choice([1, 2, 3])))
+
+    segment = run.segment(config)
+    for _ in range(60):
+        length = random_length(rng)
+        run.packet(segment, length, random_entries(rng, length, rng.choice([1, 2, 3])))
+
+
+def single(name, seed, note, build):
+    run = Run(name, seed, note)
+    build(run)
+    return run
+
+
+def directed():
+    run = Run("directed", 1016, "Queued bank writes, empty copies, and core resets in mid-packet and of 3 ns.")
+
+    # The queued-read rounds need the writer's beat count at 0, so they come first
+    for build in (add_queued_read, add_empty_copy, add_reset_midpacket, add_short_reset):
+        build(run)
+    return run
+
+
 RUNS = {
     "workload": workload,
     "corners": corners,
@@ -492,6 +672,14 @@ RUNS = {
     "registers": registers,
     "random": mixed,
     "test_mode": test_mode,
+    "same_bank": same_bank,
+    "directed": directed,
+    "queued_read": lambda: single("queued_read", 1012, "A copy read while its packet's first beat waits.",
+                                  add_queued_read),
+    "short_reset": lambda: single("short_reset", 1013, "Core reset pulses of 3 ns in traffic.", add_short_reset),
+    "reset_midpacket": lambda: single("reset_midpacket", 1014, "Core reset in mid-packet on ingress and egress.",
+                                      add_reset_midpacket),
+    "empty_copy": lambda: single("empty_copy", 1015, "Copies with no bytes left.", add_empty_copy),
 }
 
 

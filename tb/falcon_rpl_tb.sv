@@ -6,7 +6,7 @@ module falcon_rpl_tb;
 
   // Vector file layout
   localparam int MAX_WORDS = 65536;
-  localparam int MAX_SEGMENTS = 8;
+  localparam int MAX_SEGMENTS = 16;
   localparam logic [31:0] MAGIC = 32'hFA1C0001;
 
   localparam int PREFIX_ONLY = 1;
@@ -17,6 +17,14 @@ module falcon_rpl_tb;
   localparam int CONFIG_IN_RESET = 32;
   localparam int IDLE_RESET = 64;
   localparam int LATE_LISTS = 128;
+
+  // More segment flags
+  localparam int SHORT_RESET = 1;
+  localparam int CUT_INGRESS = 2;
+  localparam int CUT_EGRESS = 4;
+  localparam int CHECK_IDLE = 8;
+  localparam int WINDOW_GOAL = 16;
+  localparam int NO_READ = 255;
 
   // Register map
   localparam logic [11:0] PROFILE_BASE = 12'h000;
@@ -31,6 +39,12 @@ module falcon_rpl_tb;
 
   localparam int STALL_LIMIT = 40000;
   localparam int APB_WAIT_LIMIT = 40;
+
+  // Bound for the return after a short core reset, in apb_clk cycles from its end.
+  // Up to three edges for each crossing of a level, two round trips of the
+  // configuration handshake, and the register stages give about nine cycles.
+  localparam int SHORT_RESET_PULSE_NS = 3;
+  localparam int SHORT_RESET_BOUND = 16;
 
   // Ports
   logic         core_clk = 1'b0;
@@ -124,6 +138,8 @@ module falcon_rpl_tb;
   int seg_window_packet [MAX_SEGMENTS];
   int seg_window_cycles [MAX_SEGMENTS];
   int seg_trigger [MAX_SEGMENTS];
+  int seg_more_flags [MAX_SEGMENTS];
+  int seg_detail [MAX_SEGMENTS];
   int seg_packet_base [MAX_SEGMENTS];
   int seg_entry_base [MAX_SEGMENTS];
   int seg_beat_base [MAX_SEGMENTS];
@@ -151,6 +167,10 @@ module falcon_rpl_tb;
   int in_length = 0;
   logic in_window_first = 1'b0;
   logic [31:0] in_rng = 32'h1234_5678;
+  int in_gap_packet = -1;
+  int in_gap_left = 0;
+  int in_stop_packet = -1;
+  int in_stop_beat = 0;
 
   // Copy-list driver state
   logic cl_run = 1'b0;
@@ -161,6 +181,7 @@ module falcon_rpl_tb;
   longint cl_release = 0;
   logic cl_list_open = 1'b0;
   logic [31:0] cl_rng = 32'h0BAD_F00D;
+  int cl_stop_entry = -1;
 
   // Egress state
   logic out_hold = 1'b0;
@@ -173,6 +194,7 @@ module falcon_rpl_tb;
   logic [5:0] pending_bytes = '0;
   logic pending_last = 1'b0;
   logic [2:0] pending_port = '0;
+  int out_copy_beats = 0;
 
   // Window measurement
   int window_pid = 0;
@@ -182,6 +204,7 @@ module falcon_rpl_tb;
   logic window_done = 1'b0;
   int window_ingress = 0;
   int window_egress = 0;
+  logic window_goal = 1'b0;
 
   // Reset tracking
   int core_edges = 0;
@@ -275,6 +298,8 @@ module falcon_rpl_tb;
       seg_window_packet[s] = int'(vectors[word + 1][15:0]);
       seg_window_cycles[s] = int'(vectors[word + 1][31:16]);
       seg_trigger[s] = int'(vectors[word + 1][47:32]);
+      seg_more_flags[s] = int'(vectors[word + 1][55:48]);
+      seg_detail[s] = int'(vectors[word + 1][63:56]);
       word += 2;
       for (int index = 0; index < 16; index++) begin
         seg_config[s][index] = vectors[word + index][31:0];
@@ -286,8 +311,8 @@ module falcon_rpl_tb;
       word += seg_entries[s];
       seg_beat_base[s] = word;
       word += seg_beats[s];
-      $display("segment %0d: %0d packets, %0d list entries, %0d egress beats, flags %02x",
-               s, seg_packets[s], seg_entries[s], seg_beats[s], seg_flags[s]);
+      $display("segment %0d: %0d packets, %0d list entries, %0d egress beats, flags %02x %02x",
+               s, seg_packets[s], seg_entries[s], seg_beats[s], seg_flags[s], seg_more_flags[s]);
     end
     for (int index = 0; index < 12; index++) begin
       expected_counters[index] = vectors[word + index][31:0];
@@ -349,9 +374,23 @@ module falcon_rpl_tb;
 
       #(core_drive);
 
+      // Keep the idle cycles that the vectors give before a packet
+      if (in_run && !ingress_finished() && in_beat == 0 && in_gap_packet != in_packet) begin
+        in_gap_packet = in_packet;
+        in_gap_left = int'(vectors[seg_packet_base[in_segment] + in_packet][45:32]);
+      end
+
       // Offer the next beat
       in_rng = xorshift(in_rng);
-      if (in_run && !ingress_finished() && (in_rng % 100 >= in_gap_percent)) begin
+      if (in_run && in_gap_left > 0) begin
+        in_gap_left--;
+        in_window_first = 1'b0;
+        in_valid = 1'b0;
+        in_data = '0;
+        in_last = 1'b0;
+        in_bytes = '0;
+      end else if (in_run && !ingress_finished() && !(in_packet == in_stop_packet && in_beat == in_stop_beat)
+                   && (in_rng % 100 >= in_gap_percent)) begin
         in_pid = int'(vectors[seg_packet_base[in_segment] + in_packet][15:0]);
         in_length = int'(vectors[seg_packet_base[in_segment] + in_packet][29:16]);
         in_valid = 1'b1;
@@ -400,7 +439,8 @@ module falcon_rpl_tb;
       end
 
       cl_rng = xorshift(cl_rng);
-      if (cl_run && !lists_finished() && list_may_start() && (cl_rng % 100 >= cl_gap_percent)) begin
+      if (cl_run && !lists_finished() && list_may_start() && cl_entry != cl_stop_entry
+          && (cl_rng % 100 >= cl_gap_percent)) begin
         cl_valid = 1'b1;
         cl_port = vectors[seg_entry_base[cl_segment] + cl_entry][2:0];
         cl_slice = vectors[seg_entry_base[cl_segment] + cl_entry][16:3];
@@ -526,9 +566,11 @@ module falcon_rpl_tb;
         last_progress = core_cycle;
         check_beat();
         count_beats++;
+        out_copy_beats++;
         if (out_last) begin
           count_copies++;
           count_port[out_port]++;
+          out_copy_beats = 0;
         end
       end
     end
@@ -550,6 +592,10 @@ module falcon_rpl_tb;
         $display("FIGURE sustained_cycles %0d", window_cycles);
         $display("FIGURE egress_beats %0d", window_egress);
         $display("FIGURE ingress_beats %0d", window_ingress);
+        if (window_goal && (window_egress < window_cycles || window_ingress < window_cycles)) begin
+          fail($sformatf("throughput window: %0d egress and %0d ingress beats in %0d cycles, one beat per cycle required",
+                         window_egress, window_ingress, window_cycles));
+        end
       end
     end
   end
@@ -628,9 +674,16 @@ module falcon_rpl_tb;
 
   // APB master
 
+  function automatic string access_kind(input logic write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
   // Starts the setup phase at once when aligned is set, otherwise after the next apb_clk edge.
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
-                              input logic aligned = 1'b0);
+                              input logic aligned = 1'b0, input int wait_limit = APB_WAIT_LIMIT);
     if (!aligned) begin
       @(posedge apb_clk);
       #1.0;
@@ -652,9 +705,9 @@ module falcon_rpl_tb;
         break;
       end
       apb_waits++;
-      if (apb_waits > APB_WAIT_LIMIT) begin
-        fail(write ? $sformatf("APB write of %03x did not complete", address)
-                   : $sformatf("APB read of %03x did not complete", address));
+      if (apb_waits > wait_limit) begin
+        fail($sformatf("APB %s of %03x did not complete within %0d wait cycles", access_kind(write),
+                       address, wait_limit));
       end
     end
     apb_data = apb_prdata;
@@ -789,9 +842,14 @@ module falcon_rpl_tb;
     cl_entry = 0;
     cl_list = 0;
     cl_list_open = 1'b0;
+    in_gap_packet = -1;
+    in_gap_left = 0;
+    in_stop_packet = -1;
+    cl_stop_entry = -1;
     if (seg_window_packet[s] != 32'hFFFF && seg_window_cycles[s] > 0) begin
       window_pid = seg_window_packet[s];
       window_cycles = seg_window_cycles[s];
+      window_goal = (seg_more_flags[s] & WINDOW_GOAL) != 0;
     end
     in_run = 1'b1;
     cl_run = 1'b1;
@@ -861,15 +919,93 @@ module falcon_rpl_tb;
     out_hold = 1'b0;
   endtask
 
-  // Core reset in mid-traffic, then start the next segment
-  task automatic core_reset_sequence(input int s);
+  // Restart the filter stage and the MAC cluster after a core reset
+  // Both drop what the reset cut. The filter stage starts the next segment with the
+  // first beat of a packet and the first entry of its list, and the MAC cluster takes
+  // the next beat as the first beat of a copy.
+  task automatic restart_neighbours(input int s);
+    clear_counts();
+    exp_segment = s;
+    exp_index = 0;
+    out_copy_beats = 0;
+    out_hold = 1'b0;
+    start_drivers(s);
+    cl_policy = 0;
+    cl_list_open = 1'b1;
+  endtask
+
+  // Hold both senders inside a packet and inside the next packet's list
+  task automatic cut_ingress(input int s);
+    int entry;
+    int lists;
+    int cycles;
+
+    // Find the third entry of the list after the cut packet's
+    entry = 0;
+    lists = 0;
+    while (lists <= seg_trigger[s]) begin
+      lists += int'(vectors[seg_entry_base[s] + entry][20]);
+      entry++;
+    end
+    cl_stop_entry = entry + 2;
+    in_stop_packet = seg_trigger[s];
+    in_stop_beat = seg_detail[s];
+
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_drive / 2.0);
+      cycles++;
+      if (cycles > 20000) begin
+        fail($sformatf("ingress never reached beat %0d of packet %0d with list entry %0d", in_stop_beat,
+                       in_stop_packet, cl_stop_entry));
+      end
+    end while (in_packet != in_stop_packet || in_beat != in_stop_beat || cl_entry != cl_stop_entry);
+
+    // Offer the next beat and entry again, so the reset meets them on the port
+    in_stop_packet = -1;
+    cl_stop_entry = -1;
+    $display("cutting packet %0d after %0d of its %0d beats, with %0d entries of the next list accepted",
+             in_packet, in_beat, (int'(vectors[seg_packet_base[s] + in_packet][29:16]) + 31) / 32, 2);
+    #(core_period * 0.8 - core_drive / 2.0);
+  endtask
+
+  // Wait for a copy with three beats taken and more than one still to come
+  // The MAC cluster then holds out_ready low, so the rest of the copy queues up inside
+  // the block before the reset.
+  task automatic cut_egress(input int s);
+    logic more;
+
     while (in_segment_beats < seg_trigger[s]) begin
       @(posedge core_clk);
     end
+    do begin
+      @(posedge core_clk);
+      #(core_drive / 2.0);
+      more = exp_segment == s && exp_index < seg_beats[s] && !vectors[seg_beat_base[s] + exp_index][25];
+    end while (out_copy_beats != 3 || !more);
+    out_hold = 1'b1;
+    wait_core(12);
+    #(core_drive / 2.0);
+    $display("cutting a copy on egress after %0d of its beats, out_ready low for 12 cycles", out_copy_beats);
+    #(core_period * 0.8 - core_drive / 2.0);
+  endtask
 
-    // Assert just ahead of an edge with a beat on offer
-    @(posedge core_clk);
-    #(core_period * 0.8);
+  // Core reset in mid-traffic, then start the next segment
+  task automatic core_reset_sequence(input int s);
+    if ((seg_more_flags[s] & CUT_INGRESS) != 0) begin
+      cut_ingress(s);
+    end else if ((seg_more_flags[s] & CUT_EGRESS) != 0) begin
+      cut_egress(s);
+    end else begin
+      while (in_segment_beats < seg_trigger[s]) begin
+        @(posedge core_clk);
+      end
+
+      // Assert just ahead of an edge with a beat on offer
+      @(posedge core_clk);
+      #(core_period * 0.8);
+    end
     $display("core reset at core cycle %0d, %0d beats of segment %0d sent, %0d egress beats checked, %0d lists ahead of their packets",
              core_cycle, in_segment_beats, s, exp_index, cl_list - in_packet);
     core_rst_n = 1'b0;
@@ -901,12 +1037,7 @@ module falcon_rpl_tb;
     #2.0;
     @(posedge core_clk);
     #(core_drive / 2.0);
-    clear_counts();
-    exp_segment = s + 1;
-    exp_index = 0;
-    start_drivers(s + 1);
-    cl_policy = 0;
-    cl_list_open = 1'b1;
+    restart_neighbours(s + 1);
     core_rst_n = 1'b1;
     $display("core reset released at core cycle %0d", core_cycle);
     apb_read(PACKETS, 1'b1);
@@ -914,6 +1045,115 @@ module falcon_rpl_tb;
       fail($sformatf("counter read right after the core reset: data %08x error %0d", apb_data, apb_error));
     end
     $display("counter read right after the core reset: data %0d error %0d", apb_data, apb_error);
+  endtask
+
+  // Short core reset in traffic
+  // A pulse of 3 ns just after an apb_clk edge can end before the APB side samples
+  // it, yet the core loses its configuration and any snapshot that a waiting counter
+  // read asked for. The readies and the read must still return within the bound.
+  task automatic short_reset_sequence(input int s);
+    string when;
+    string missing;
+    int phase;
+    int low;
+    int high;
+    realtime release_time;
+    logic in_seen;
+    logic cl_seen;
+    logic good;
+
+    phase = seg_detail[s];
+    low = 0;
+    high = 0;
+    while (in_segment_beats < seg_trigger[s]) begin
+      @(posedge core_clk);
+    end
+
+    fork
+      // Read a counter across the pulse, or in the first cycle after it
+      begin
+        if (phase == NO_READ) begin
+          @(posedge core_rst_n);
+        end else begin
+          @(posedge apb_clk);
+          #1.0;
+          low = count_packets - 2;
+        end
+        apb_transfer(1'b0, PACKETS, 32'h0, 1'b1, SHORT_RESET_BOUND + 4);
+      end
+
+      // Pulse the reset, then wait for both readies
+      begin
+        if (phase != NO_READ) begin
+          wait (apb_psel);
+          repeat (phase) @(posedge apb_clk);
+        end
+        @(posedge apb_clk);
+        #0.5;
+        core_rst_n = 1'b0;
+        in_run = 1'b0;
+        cl_run = 1'b0;
+        high = count_packets;
+        $display("core reset of %0d ns at core cycle %0d, %0d beats of segment %0d sent, %0d egress beats checked, read phase %0d",
+                 SHORT_RESET_PULSE_NS, core_cycle, in_segment_beats, s, exp_index, phase);
+        #(1.0 * SHORT_RESET_PULSE_NS);
+        restart_neighbours(s + 1);
+        core_rst_n = 1'b1;
+        release_time = $realtime;
+
+        in_seen = 1'b0;
+        cl_seen = 1'b0;
+        while (!in_seen || !cl_seen) begin
+          @(posedge core_clk);
+          in_seen |= in_ready;
+          cl_seen |= cl_ready;
+          if ($realtime - release_time > 10.0 * SHORT_RESET_BOUND) begin
+            if (in_seen) begin
+              missing = "cl_ready";
+            end else if (cl_seen) begin
+              missing = "in_ready";
+            end else begin
+              missing = "in_ready and cl_ready";
+            end
+            fail($sformatf("%s still low %0d apb_clk cycles after a %0d ns core reset", missing,
+                           SHORT_RESET_BOUND, SHORT_RESET_PULSE_NS));
+          end
+        end
+        $display("in_ready and cl_ready high %0.1f ns after the short core reset", $realtime - release_time);
+      end
+    join
+
+    // A read that waited through the reset ends with an error, or with a snapshot from before it
+    if (phase == NO_READ) begin
+      when = "right after";
+      good = apb_error ? apb_data == 0 : int'(apb_data) <= count_packets;
+      $display("counter read right after the short core reset: data %0d, error %0d, %0d waits (%0d packets since)",
+               apb_data, apb_error, apb_waits, count_packets);
+    end else begin
+      when = "across";
+      good = apb_error ? apb_data == 0 : int'(apb_data) >= low && int'(apb_data) <= high;
+      $display("counter read across the short core reset: data %0d, error %0d, %0d waits (%0d to %0d packets before it)",
+               apb_data, apb_error, apb_waits, low, high);
+    end
+    if (!good) begin
+      fail($sformatf("counter read %s the short core reset: data %0d error %0d", when, apb_data, apb_error));
+    end
+
+    // Read a counter in the traffic that follows
+    wait_core(200);
+    check_snapshot(PACKETS);
+  endtask
+
+  // Check the idle state after a segment
+  task automatic idle_check(input int s);
+    while (exp_segment <= s) begin
+      @(posedge core_clk);
+      skip_empty_segments();
+    end
+    wait_core(400);
+    expect_counter(FREE_CELLS, 256);
+    expect_counter(EMPTY, seg_trigger[s]);
+    $display("segment %0d drained: FREE_CELLS 256, EMPTY %0d", s, seg_trigger[s]);
   endtask
 
   // Short core reset while idle
@@ -1182,6 +1422,7 @@ module falcon_rpl_tb;
         in_gap_percent = 5;
       end
       "registers": snapshot_checks = 1;
+      "same_bank", "directed", "queued_read", "short_reset", "reset_midpacket", "empty_copy": ;
       "test_mode": begin
         test_mode = 1'b1;
         out_random = 1;
@@ -1221,6 +1462,9 @@ module falcon_rpl_tb;
         if (s > 0 && (seg_flags[s - 1] & HOLD_OUTPUT) != 0) begin
           wait_core(200);
         end
+        if (s > 0 && (seg_flags[s] & PREFIX_ONLY) != 0) begin
+          wait_received(s);
+        end
         if ((seg_flags[s] & IDLE_RESET) != 0) begin
           idle_reset_sequence(s);
         end
@@ -1236,7 +1480,11 @@ module falcon_rpl_tb;
       started = 1'b0;
 
       if ((seg_flags[s] & PREFIX_ONLY) != 0) begin
-        core_reset_sequence(s);
+        if ((seg_more_flags[s] & SHORT_RESET) != 0) begin
+          short_reset_sequence(s);
+        end else begin
+          core_reset_sequence(s);
+        end
         started = 1'b1;
       end else begin
         if ((seg_flags[s] & APB_RESET) != 0) begin
@@ -1247,6 +1495,9 @@ module falcon_rpl_tb;
         end
         wait_segment_sent();
         $display("segment %0d sent by core cycle %0d", s, core_cycle);
+        if ((seg_more_flags[s] & CHECK_IDLE) != 0) begin
+          idle_check(s);
+        end
       end
       s++;
     end

@@ -25,6 +25,8 @@ RUNS = [
     "+test=registers",
     "+test=random",
     "+test=test_mode",
+    "+test=same_bank",
+    "+test=directed",
 ]
 
 REPORT_LINE = re.compile(r"^- (Verilator|S i m|.*: Verilog )|^FIGURE ")
