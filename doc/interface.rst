@@ -101,13 +101,16 @@ cluster drops it and takes the next beat as the first beat of a copy.
 Throughput
 ~~~~~~~~~~
 
-With ``out_ready`` high, the block takes one ingress beat and sends one
-egress beat in every cycle, as long as the copies of the accepted packets
-need as many egress beats as the packets bring, every list arrives no later
-than its packet, every packet has at least as many beats as copies, and the
-copies never read one bank on more than 15 cycles in a row. This holds for
-every packet length, including 32-byte and 64-byte packets with several
-short copies, and for every strip profile.
+With ``out_ready`` high, the block takes one ingress beat and sends one egress
+beat in every cycle, as long as the copies of the accepted packets need as
+many egress beats as the packets bring, every list arrives no later than its
+packet, every packet has at least as many beats as copies, and the copies
+never need a bank on more than 15 cycles in a row. A beat that was also read
+in the cycle before does not need the bank, so the copies of one packet that
+each read only its first beat need the bank once. This holds for every packet
+length, including 32-byte and 64-byte packets with several short copies and
+packets of equal length whose copies are all sliced to 32 bytes, and for every
+strip profile.
 
 Latency
 ~~~~~~~

@@ -46,6 +46,12 @@ length counts output bytes. A copy with ``N = 0`` (for example a 10-byte
 packet with offset 0 and span 64) sends no beat. It still counts as done for
 the packet's reference count and increments the EMPTY counter.
 
+These rules give ``N`` for every packet length, profile and slice, a slice
+of 0 in the copy list or in the SLICE register included. Because a resolved
+slice of 0 never limits, ``N`` is 0 only when the strip covers the whole
+packet, that is when ``o = 0`` and ``s >= L`` (a 64-byte packet with offset 0
+and span 64, for example).
+
 The output is sent as ``ceil(N / 32)`` beats. Every beat but the last carries
 32 bytes. ``out_bytes`` gives the number of valid bytes (1 to 32) and the
 bytes above it are 0. ``out_port`` gives the copy's tool port on every beat.
@@ -86,7 +92,9 @@ copy queue         ``fakeregfile_128x64``  2      bits 63:0 and 127:64 of a
 Every macro sits behind ``rpl_sram_sp`` (single port) or
 ``rpl_regfile_1r1w``. A read returns its data one cycle after the request
 edge, and the wrappers register it beside the macro, so read data is used two
-cycles after the request is registered.
+cycles after the request is registered. A bank's read-data registers load
+only at the edge after a macro read, so they hold the beat that the bank read
+last (see `Read reuse`_).
 
 Cell placement
 ~~~~~~~~~~~~~~
@@ -224,9 +232,15 @@ Source window
 The window is a circular buffer of ``WINDOW_BYTES`` bytes, divided into
 32-byte slots. Each copy starts at a slot boundary, because an output beat
 never mixes copies. The output side therefore always reads one whole slot,
-and the realignment is done on the write side. ``WINDOW_BYTES`` must be a
-multiple of 32, so 64 and 96 are the values in the accepted range of 48 to
-96. It is 64 unless the cell count calls for 96 (see `Size`_).
+and the realignment is done on the write side. ``WINDOW_BYTES`` is 64 or
+96, the two multiples of 32 in the accepted range of 48 to 96. It is 64
+unless the cell count calls for 96 (see `Size`_).
+
+The realigner stops elaboration with an error for any other value. A window
+of 48 bytes, for example, would hold one whole slot only. With offset 14 and
+span 4, beat 0 leaves 28 kept bytes, too few for an output beat, and the next
+32 bytes do not fit beside them, so the copy would never complete. A value
+that is not a multiple of 32 would be cut to whole slots without notice.
 
 Steps
 ~~~~~
@@ -296,6 +310,12 @@ window has room, the credits cover the beats it completes, and (for a step
 that needs it) the next cell's number has arrived. Issue does not depend on
 the banks, because reads win every bank.
 
+A copy ends with its last step, so a copy with ``N = 0``, which has no step,
+is dropped when its descriptor reaches the head of the prefetch buffer. It
+issues no read and no step and takes no credit. Its reference count is
+decremented, and its cells released, exactly as at the end of any other
+copy, and the EMPTY event is pulsed.
+
 Arbitration
 -----------
 
@@ -313,7 +333,37 @@ copy queue             one push and one pop in one cycle
 A bank read and a write to the same bank in one cycle cannot both happen. The
 write waits in the write queue. A read never meets a pending write to the
 same beat, because a descriptor is pushed only after its packet's beats and
-link words are all written.
+link words are all written (see `Descriptor push`_).
+
+Read reuse
+~~~~~~~~~~
+
+A lane that names a bank and cell that any lane named in the cycle before is
+served from that bank's read-data registers, without a macro access, so a
+waiting write can use the bank in that cycle. The scheduler flags such a lane
+when it registers the request (``rq_repeat``), and a bank reads its macro
+only when no lane that names it has the flag. Lanes that name one bank always
+name one cell, so a single flagged lane covers the others. The read-data
+registers load only at the edge after a macro read, so they still hold the
+beat.
+
+The held beat always equals the beat in the bank. A cell is freed only after
+the last read request of its packet's last copy, and the next packet to use
+it reads it only after writing it and pushing a descriptor, which takes
+several cycles. A cell that is read in consecutive cycles therefore belongs
+to one packet in all of them, and no write can reach it in between. Reuse
+changes only which cycles are left to the writer, never an output.
+
+Consecutive copies of one packet often read the same beats, for example
+copies sliced to 32 bytes, which read only beat 0 whether or not they strip
+bytes from it. Without reuse, packets of 256 bytes with eight such copies all
+start in the same bank and need ten accesses of it in every eight cycles, so
+ingress and egress fall to about 0.73 beat per cycle. With reuse the bank is
+read once for each packet while the scheduler issues a step in every cycle.
+
+The read-data registers of a bank share one clock gate, enabled by a
+register that records a macro read. Their load therefore does not depend on
+what the macro drives on its output while it is idle or writing.
 
 Write queue
 ~~~~~~~~~~~
@@ -321,22 +371,30 @@ Write queue
 The writer keeps a queue of four entries for each bank, sixteen beats in all.
 Because consecutive beats go to consecutive banks, each bank's queue takes at
 most one beat in four cycles at full rate. An entry is written to its bank in
-the first cycle in which the scheduler does not read that bank. The steps of
-short packets with several copies can read the same bank on many consecutive
-cycles. A queue that is empty when such a run starts holds every beat for its
-bank during a run of up to 15 cycles, so ingress does not stop. ``in_ready``
-is low for the next cycle when the queue of the next beat's bank will still be
-full, when no free cell is prefetched at a cell boundary, when a packet's last
-beat would arrive while the queue of finished packets is still full, or when
-``cfg_valid`` is low.
+the first cycle in which the bank has no macro read. The steps of short
+packets with several copies can read the same bank on many consecutive
+cycles, but a beat that was also read in the cycle before needs no macro
+access (see `Read reuse`_). A queue that is empty when a run of macro
+reads starts holds every beat for its bank during a run of up to 15 cycles,
+so ingress does not stop. ``in_ready`` is low for the next cycle when the
+queue of the next beat's bank will still be full, when no free cell is
+prefetched at a cell boundary, when a packet's last beat would arrive while
+the queue of finished packets is still full, or when ``cfg_valid`` is low.
 
 Descriptor push
 ~~~~~~~~~~~~~~~
 
 When a packet's last beat is accepted, it joins a queue of four finished
-packets. The oldest finished packet pushes its descriptors, one a cycle, once
-its beats and its last link word are written and its copy list is complete.
-The writer accepts the next packets' beats meanwhile, so short packets that
+packets. With it the writer records how many entries each bank's write queue
+and the link-word queue hold after that edge, the packet's own last writes
+included, and it decrements each count whenever that queue writes an entry.
+Each queue writes in order, so when all the counts are 0 every beat and link
+word of the packet is written. That includes a first beat that waited behind
+reads of its bank while the later beats went to other banks. The oldest
+finished packet pushes its descriptors, one a cycle, once its counts are 0
+and its copy list is complete. The counts travel with each descriptor through
+the build stages, so the build can start before the last writes land. The
+writer accepts the next packets' beats meanwhile, so short packets that
 follow a packet with several copies can finish while it still pushes its
 descriptors. The copy-list FIFO holds 16 entries, and ``cl_ready`` is low when
 it is full.
@@ -418,6 +476,8 @@ Signal            From       Scheme             Use
 ``apb_rst_n``     port       reset              ``rpl_reset_sync`` in APB
 core in reset     core       synchronizer       APB side: counter reads end
                                                 with an error, transfers wait
+config held       core       synchronizer       APB side: a transfer starts
+                                                while it is low
 APB in reset      APB        synchronizer       core holds ingress
 config request    APB        synchronizer       four-phase handshake
 config ack        core       synchronizer       four-phase handshake
@@ -438,12 +498,21 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The APB side raises the request whenever its registers differ from what the
-core last took, or after the core or the APB side leaves reset. The core
-copies all 224 configuration bits when its synchronized request rises and then
-raises its acknowledge. An APB write to a configuration register waits
+core last took, after the APB side leaves reset, and whenever the core
+reports that it holds no configuration. The core keeps that report as a
+level, config held, which is also ``cfg_valid``. A core reset or an APB reset
+clears it, and the core sets it when it takes a transfer. The core copies all
+224 configuration bits when its synchronized request rises and then raises
+its acknowledge. An APB write to a configuration register waits
 (``apb_pready`` low) while a transfer is in flight, so the held data never
 changes under a request. During a core reset writes complete at once and are
 sent after the reset.
+
+Because config held is a level, a core reset of any length is followed by a
+transfer. That includes a pulse that starts and ends between two ``apb_clk``
+edges, which the APB side may never see as core in reset. ``core_rst_n``
+therefore needs no minimum pulse width beyond that of the reset
+synchronizer's flops.
 
 Counter snapshot
 ~~~~~~~~~~~~~~~~
@@ -452,8 +521,16 @@ A counter read raises the snapshot request with the counter's index. The
 core copies that counter into a holding register when the synchronized
 request rises and raises its acknowledge. The APB side completes the read
 with the held value when it sees the acknowledge. If the core is in reset
-when the read starts, or enters reset while it waits, the read completes with
-``apb_pslverr`` and zero data.
+when the read starts, the read completes at once with ``apb_pslverr`` and
+zero data.
+
+After its reset the core reports core in reset, and answers no request,
+until it has seen both requests low. A read whose request is high during a
+core reset, however short, therefore sees core in reset for as long as its
+request stays high, and ends with ``apb_pslverr`` and zero data. Only a read
+whose acknowledge reached the APB side before it saw core in reset ends
+normally, with the value taken before the reset. No counter read waits for
+ever.
 
 Test
 ----
@@ -471,7 +548,8 @@ Wrappers
 ======================  ============================================================
 Wrapper                 Contents
 ======================  ============================================================
-``rpl_sram_sp``         one ``fakeram_256x128`` or ``fakeram7_256x32`` by parameter
+``rpl_sram_sp``         one ``fakeram_256x128`` or ``fakeram7_256x32`` by
+                        parameter, and its read-data register on ``read_clk``
 ``rpl_regfile_1r1w``    one ``fakeregfile_128x64``, full write mask
 ``rpl_clock_gate``      ``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``
 ``rpl_sync``            two flops, parameterized width
@@ -483,7 +561,8 @@ Clock gating
 
 Registers that load as a group under one enable are clock-gated: window
 slots, egress FIFO entries, write queue entries, descriptor prefetch entries,
-the configuration shadow and the snapshot holding register.
+the bank read-data registers, the configuration shadow and the snapshot
+holding register.
 
 Floorplan
 ---------
@@ -661,6 +740,8 @@ Signal                 Dir    Meaning
 ``rq_valid[2:0]``      out    lane L reads a beat
 ``rq_bank[5:0]``       out    bank of lane L, 2 bits each
 ``rq_cell[23:0]``      out    cell of lane L, 8 bits each
+``rq_repeat[2:0]``     out    lane L names a bank and cell that a lane with
+                              ``rq_valid`` named in the cycle before
 ``st_valid``           out    a step is issued
 ``st_first``           out    first step of a copy
 ``st_last``            out    last step of a copy
@@ -694,9 +775,12 @@ rpl_cell_buffer
 Signal                 Dir    Meaning
 =====================  =====  ==================================================
 ``rq_*``               in     cycle 0 requests; a bank is read when any lane
-                              names it
-``wq_*``               both   write queue (a bank writes when it is not read)
-``rd_data[1023:0]``    out    bank read data, registered, valid in cycle 2
+                              names it, from its macro unless a lane that
+                              names it has ``rq_repeat``
+``wq_*``               both   write queue (a bank writes when it has no macro
+                              read)
+``rd_data[1023:0]``    out    bank read data, registered, valid in cycle 2,
+                              held from the bank's last macro read
 ``sl_*``, ``wl_*``     both   link reads, data registered two cycles after
                               the grant
 ``lw_*``               both   link write, granted when no read uses the link

@@ -112,6 +112,7 @@ module falcon_rpl #(
   logic [2:0]   rq_valid;
   logic [5:0]   rq_bank;
   logic [23:0]  rq_cell;
+  logic [2:0]   rq_repeat;
   logic         st_valid;
   logic         st_first;
   logic         st_last;
@@ -217,9 +218,11 @@ module falcon_rpl #(
   rpl_cell_buffer u_cell_buffer (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .rq_valid       (rq_valid),
     .rq_bank        (rq_bank),
     .rq_cell        (rq_cell),
+    .rq_repeat      (rq_repeat),
     .wq_valid       (wq_valid),
     .wq_cell        (wq_cell),
     .wq_data        (wq_data),
@@ -264,6 +267,7 @@ module falcon_rpl #(
     .rq_valid       (rq_valid),
     .rq_bank        (rq_bank),
     .rq_cell        (rq_cell),
+    .rq_repeat      (rq_repeat),
     .st_valid       (st_valid),
     .st_first       (st_first),
     .st_last        (st_last),

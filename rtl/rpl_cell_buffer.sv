@@ -3,10 +3,12 @@
 module rpl_cell_buffer (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [2:0]    rq_valid,
   input  logic [5:0]    rq_bank,
   input  logic [23:0]   rq_cell,
+  input  logic [2:0]    rq_repeat,
 
   input  logic [3:0]    wq_valid,
   input  logic [31:0]   wq_cell,
@@ -37,9 +39,13 @@ module rpl_cell_buffer (
     logic [2:0] hit;
     logic       read;
     logic [7:0] read_cell;
+    logic       reuse;
+    logic       macro_read;
     logic       ce;
     logic       we;
     logic [7:0] addr;
+    logic       read_taken;
+    logic       read_clk;
 
     // Lanes naming one bank always name one cell, so their cells are ORed.
     always_comb begin
@@ -52,34 +58,58 @@ module rpl_cell_buffer (
       end
     end
 
+    // Serve a repeated read from the read-data registers
+    // They load only after a macro read, so they still hold the beat that a lane
+    // read in the cycle before. Copies of one packet that read the same beat in
+    // a row then leave the bank free for the write queue.
     assign read = |hit;
-    assign ce = read | wq_valid[b];
-    assign we = ~read & wq_valid[b];
-    assign addr = read ? read_cell : wq_cell[8*b +: 8];
+    assign reuse = |(hit & rq_repeat);
+    assign macro_read = read & ~reuse;
+    assign ce = macro_read | wq_valid[b];
+    assign we = ~macro_read & wq_valid[b];
+    assign addr = macro_read ? read_cell : wq_cell[8*b +: 8];
     assign wq_done[b] = we;
+
+    // Clock the read-data registers after macro reads only
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_taken <= 1'b0;
+      end else begin
+        read_taken <= macro_read;
+      end
+    end
+
+    rpl_clock_gate u_read_gate (
+      .clk     (clk),
+      .en      (read_taken),
+      .scan_en (scan_en),
+      .gclk    (read_clk)
+    );
 
     rpl_sram_sp #(
       .WORDS (256),
       .BITS  (128)
     ) u_bank_lo (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (wq_data[256*b +: 128]),
-      .rdata (rd_data[256*b +: 128])
+      .clk      (clk),
+      .read_clk (read_clk),
+      .ce       (ce),
+      .we       (we),
+      .addr     (addr),
+      .wdata    (wq_data[256*b +: 128]),
+      .rdata    (rd_data[256*b +: 128])
     );
 
     rpl_sram_sp #(
       .WORDS (256),
       .BITS  (128)
     ) u_bank_hi (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (wq_data[256*b+128 +: 128]),
-      .rdata (rd_data[256*b+128 +: 128])
+      .clk      (clk),
+      .read_clk (read_clk),
+      .ce       (ce),
+      .we       (we),
+      .addr     (addr),
+      .wdata    (wq_data[256*b+128 +: 128]),
+      .rdata    (rd_data[256*b+128 +: 128])
     );
   end
 
@@ -99,12 +129,13 @@ module rpl_cell_buffer (
     .WORDS (256),
     .BITS  (32)
   ) u_link (
-    .clk   (clk),
-    .ce    (link_ce),
-    .we    (link_we),
-    .addr  (link_addr),
-    .wdata (lw_data),
-    .rdata (link_rdata)
+    .clk      (clk),
+    .read_clk (clk),
+    .ce       (link_ce),
+    .we       (link_we),
+    .addr     (link_addr),
+    .wdata    (lw_data),
+    .rdata    (link_rdata)
   );
 
   // Flag link data two cycles after the grant

@@ -26,6 +26,13 @@ module rpl_realigner #(
 
   localparam int SLOTS = WINDOW_BYTES / 32;
 
+  // Stop elaboration on a window other than 64 or 96 bytes
+  // A window of one slot hangs on a strip step, and other values are either
+  // outside the accepted range or not whole slots.
+  if (WINDOW_BYTES != 64 && WINDOW_BYTES != 96) begin : g_window_check
+    $fatal(1, "WINDOW_BYTES is %0d, but the realigner supports only 64 or 96", WINDOW_BYTES);
+  end
+
   // Mark the bytes below a count
   function automatic logic [31:0] thermometer(input logic [4:0] count);
     logic [31:0] result;

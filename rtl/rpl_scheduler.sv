@@ -14,6 +14,7 @@ module rpl_scheduler #(
   output logic [2:0]   rq_valid,
   output logic [5:0]   rq_bank,
   output logic [23:0]  rq_cell,
+  output logic [2:0]   rq_repeat,
   output logic         st_valid,
   output logic         st_first,
   output logic         st_last,
@@ -607,13 +608,39 @@ module rpl_scheduler #(
     end
   end
 
+  // Find each lane's next bank and cell
+  logic [5:0]  next_bank;
+  logic [23:0] next_cell;
+  logic [2:0]  next_repeat;
+
+  assign next_bank = phase_strip ? active.strip_bank
+                                 : {active.strip_bank[5:4], run_bank, active.strip_bank[1:0]};
+  assign next_cell = phase_strip ? active.strip_cell
+                                 : {active.strip_cell[23:16], run_cell, active.strip_cell[7:0]};
+
+  // Flag a lane that names a beat read by any lane in the cycle before
+  // The cell buffer serves such a read from its held read data. A cell read in
+  // consecutive cycles belongs to one packet throughout, so it cannot have been
+  // written in between.
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      next_repeat[lane] = 1'b0;
+      for (int last = 0; last < 3; last++) begin
+        if (rq_valid[last]
+            && next_bank[2*lane +: 2] == rq_bank[2*last +: 2]
+            && next_cell[8*lane +: 8] == rq_cell[8*last +: 8]) begin
+          next_repeat[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
   // The step fields load every cycle, without the issue as an enable, because the
   // pending step changes only when one issues and the issue has a large fanout.
   always_ff @(posedge clk) begin
-    rq_bank <= phase_strip ? active.strip_bank
-                           : {active.strip_bank[5:4], run_bank, active.strip_bank[1:0]};
-    rq_cell <= phase_strip ? active.strip_cell
-                           : {active.strip_cell[23:16], run_cell, active.strip_cell[7:0]};
+    rq_bank <= next_bank;
+    rq_cell <= next_cell;
+    rq_repeat <= next_repeat;
     st_first <= pending_first;
     st_last <= pending_last;
     st_p <= phase_strip ? {1'b0, active.strip_p} : 6'd0;

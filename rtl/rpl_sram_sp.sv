@@ -5,6 +5,7 @@ module rpl_sram_sp #(
   parameter int BITS = 128
 ) (
   input  logic                     clk,
+  input  logic                     read_clk,
   input  logic                     ce,
   input  logic                     we,
   input  logic [$clog2(WORDS)-1:0] addr,
@@ -36,8 +37,9 @@ module rpl_sram_sp #(
   end
 
   // Register read data beside the macro
-  // The macro output holds between reads, so the register can load every cycle.
-  always_ff @(posedge clk) begin
+  // read_clk is clk itself, or a gated clock that ticks only after a read so
+  // that the register holds the last word read.
+  always_ff @(posedge read_clk) begin
     rdata <= macro_rdata;
   end
 
