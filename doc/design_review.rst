@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who read only the requirements and the plan. Each finding below was
-worked through as a concrete case, and the plan was changed before the RTL
-was written. The last column names the test or run that covers the fix.
-Bench runs are those of ``tb/falcon_rpl_tb.sv``.
+The plan was reviewed before design work against the requirements. Each
+finding below was worked through as a concrete case, and the plan was changed
+before the RTL was written. The last column names the test or run that covers
+the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +110,80 @@ Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        after the tree and 4,203 after global routing, on scan inputs, port
        registers behind a clock gate and macro read data (open in
        ``signoff/pending``).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after RTL freeze,
+gave six more cases. Each now has a directed bench run, and each was run on
+the frozen RTL first. The ``directed`` run plays cases S1, S2, S5 and S6 in
+one simulation, and each also has a vector file of its own
+(``+test=queued_read``, ``short_reset``, ``reset_midpacket`` and
+``empty_copy``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - ID
+     - Case
+     - On the frozen RTL
+     - Resolution
+     - Covered by
+   * - S1
+     - A packet's first beat waits in its bank's write queue behind 16 reads
+       of that bank while its later beats and link word are written. A
+       descriptor pushed on the last beat alone would let a copy read the
+       cell's old contents.
+     - passes
+     - Already handled: the writer counts each queue's outstanding writes
+       from the last beat and pushes only when all counts are 0. The rule is
+       now written out in the specification, section Descriptor push.
+     - ``directed`` and ``queued_read`` (28 rounds, B after 0 to 27 idle
+       cycles). A scratch RTL that pushes on the link word alone fails it.
+   * - S2
+     - A 3 ns core reset just after an ``apb_clk`` edge, never seen by the
+       APB side. The core loses its configuration and a waiting counter
+       read could hang.
+     - passes
+     - Already handled: ``cfg_valid`` is a level that the APB side watches,
+       and the core reports itself in reset until both requests are low.
+       The specification now states that ``core_rst_n`` needs no minimum
+       pulse width.
+     - ``directed`` and ``short_reset`` (five pulses, readies back within
+       16 ``apb_clk`` cycles, reads end with data or ``apb_pslverr``).
+   * - S3
+     - 256-byte packets with eight 32-byte copies, all starting in one
+       bank: ten accesses of that bank in eight cycles.
+     - fails, 0.74 and 0.72 beat per cycle
+     - Fixed: a read of the bank and cell read in the cycle before is served
+       from the bank's read-data registers, which load only after a macro
+       read, so the write queue gets the bank (specification, section Read
+       reuse).
+     - ``same_bank``: 4000 of 4000 beats on both sides after the fix.
+   * - S4
+     - A 48-byte window after a strip at offset 14 holds 28 bytes, too few
+       for a beat, and has no room for the next 32, so the copy hangs.
+     - not reached (``WINDOW_BYTES`` is 64)
+     - Fixed: the realigner stops elaboration for values other than 64 and
+       96 (specification, section Source window).
+     - Elaboration with ``WINDOW_BYTES`` = 48 stops in Yosys and Verilator.
+   * - S5
+     - A core reset in mid-packet. A filter stage that resumed the cut packet
+       would pair it with the next packet's list, and so on for ever.
+     - passes, under the rule settled below
+     - Settled in the specification (section Neighbours after a core reset)
+       and the interface guide: the filter stage and the MAC cluster restart
+       their side of the ports with a core reset.
+     - ``directed`` and ``reset_midpacket`` (ingress cut after 3 of 10
+       beats, egress cut after 3 beats with the FIFO full).
+   * - S6
+     - A copy with no bytes left (offset 0, span 64 on a 64-byte packet) has
+       no read and no last beat, and a slice of 0 may select a SLICE
+       register of 0.
+     - passes
+     - Already specified: ``N`` = 0 sends no beat, still completes and counts
+       EMPTY, and a resolved slice of 0 means no limit. The specification
+       now says where the scheduler drops such a copy.
+     - ``directed`` and ``empty_copy`` (empty copies first, last, alone and
+       160 in a row), with FREE_CELLS back at 256.
