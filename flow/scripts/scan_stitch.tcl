@@ -152,7 +152,16 @@ set listing {}
 foreach chain $chains port $ports {
   lassign $chain mean_x domain order
   set index [lindex $port 0]
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+
+  # Buffer scan_in beside the first flop, so that no port meets a flop pin directly
+  set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+  set location [[lindex $order 0] getLocation]
+  $in_buffer setLocation [lindex $location 0] [lindex $location 1]
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect $in_net
+  set net [odb::dbNet_create $block scan_in_net_$index]
+  [$in_buffer findITerm Y] connect $net
   set position 0
   foreach inst $order {
     set si [$inst findITerm SI]
