@@ -19,6 +19,11 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(WORK)/results/asap7/falcon_rpl/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK)/reports/asap7/falcon_rpl/$(ECO_VARIANT)
 
+# The ECO starts by deleting its results folder, so it must never be the base variant's
+ifeq ($(abspath $(ECO_RESULTS)),$(abspath $(RESULTS)))
+$(error ECO_RESULTS is the results folder of FLOW_VARIANT $(FLOW_VARIANT), which the ECO deletes; use HANDOFF_RESULTS for views of it)
+endif
+
 # Keep DFFHQx4 out of synthesis, so that every flop maps to DFFHQN, which has an SDFH
 # scan twin. The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -147,23 +152,26 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha1
 # their own, with one corner's Liberty loaded.
 VIEWS = model:slow:func model:fast:func sdc:slow:func sdc:slow:shift
 
+# HANDOFF_RESULTS names another routed variant's results, for views before the ECO
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+
 handoff: $(HANDOFF)/falcon_rpl.gds
 
-$(HANDOFF)/falcon_rpl.gds: $(ECO_RESULTS)/6_final.gds flow/scripts/write_views.tcl flow/constraints/func.sdc \
+$(HANDOFF)/falcon_rpl.gds: $(HANDOFF_RESULTS)/6_final.gds flow/scripts/write_views.tcl flow/constraints/func.sdc \
 		flow/constraints/shift.sdc flow/constraints/falcon_rpl.sdc flow/pins/east.txt
 	@mkdir -p $(HANDOFF)
 	@for view in $(VIEWS); do \
 		set -- $$(echo $$view | tr : ' '); \
 		echo "handoff: writing the $$2 $$3 $$1"; \
-		VIEW_KIND=$$1 VIEW_CORNER=$$2 VIEW_MODE=$$3 VIEW_RESULTS=$(ECO_RESULTS) VIEW_OUT=$(HANDOFF) \
+		VIEW_KIND=$$1 VIEW_CORNER=$$2 VIEW_MODE=$$3 VIEW_RESULTS=$(HANDOFF_RESULTS) VIEW_OUT=$(HANDOFF) \
 			$(OPENROAD) -no_init -no_splash -exit -threads 4 flow/scripts/write_views.tcl \
 			> $(HANDOFF)/views_$$1_$$2_$$3.log 2>&1 || { tail -20 $(HANDOFF)/views_$$1_$$2_$$3.log; exit 1; }; \
 	done
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/falcon_rpl.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/falcon_rpl.spef
-	cp $(ECO_RESULTS)/scan_chains.txt $(HANDOFF)/scan_chains.txt
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/falcon_rpl.v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/falcon_rpl.spef
+	cp $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF)/scan_chains.txt
 	cp flow/pins/east.txt $(HANDOFF)/east_pin_order.txt
-	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $(HANDOFF_RESULTS)/6_final.gds $@
 	@ls -l $(HANDOFF)
 
 # Sign-off: the installed command and the project's own checks, each run even when an
@@ -236,7 +244,11 @@ ci:
 
 # Layout picture of the latest database for the README
 LAYOUT_ODB ?= $(RESULTS)/5_route.odb
-.PHONY: picture
+.PHONY: picture picture-final
 picture:
 	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init scripts/layout_picture.tcl
+
+# The final report's routing picture, reduced with ImageMagick
+picture-final:
+	convert $(REPORTS)/final_routing.webp.png -resize 800x -colors 64 doc/images/layout.png
