@@ -43,11 +43,50 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_ITERATIONS)
 repair_timing_helper -hold
+
+# Lock the instances that the repair left as they were, so that legalization moves only
+# new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Drop the wires of every net on an instance that is new, resized or moved, so that the
-# incremental global route and the detailed route lay them again
+# Index the placed instances by row and 2 um column
+set dbu [$block getDbUnitsPerMicron]
+set column [expr {2 * $dbu}]
+array set place_index {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $column}]} {$x <= [$box xMax] / $column} {incr x} {
+    lappend place_index([$box yMin],$x) $inst
+  }
+}
+
+# Return the nets of an instance
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Drop the wires of every net on an instance that is new, resized or moved, and on its
+# neighbours in the row. A changed neighbour can take the last access point of an
+# unchanged cell's pin, which stopped the detailed route of run r07 with DRT-1231.
 set changed 0
 array set dropped {}
 foreach inst [$block getInsts] {
@@ -57,22 +96,27 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
+  set box [$inst getBBox]
+  set nearby [list $inst]
+  for {set x [expr {[$box xMin] / $column - 1}]} {$x <= [$box xMax] / $column + 1} {incr x} {
+    if {[info exists place_index([$box yMin],$x)]} {
+      lappend nearby {*}$place_index([$box yMin],$x)
     }
-    set net_name [$net getName]
-    if {![info exists dropped($net_name)]} {
-      set dropped($net_name) 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+  }
+  foreach other [lsort -unique $nearby] {
+    foreach net [signal_nets $other] {
+      set net_name [$net getName]
+      if {![info exists dropped($net_name)]} {
+        set dropped($net_name) 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
       }
     }
   }
 }
-utl::info FLW 991 "ECO: $changed instances new, resized or moved; [array size dropped] nets to route again."
+utl::info FLW 991 "ECO: $changed instances new, resized or moved; [array size dropped] nets on them and their neighbours to route again."
 if {$changed == 0} {
   utl::info FLW 992 "ECO: nothing to repair."
 }
