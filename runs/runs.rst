@@ -18,10 +18,19 @@ r06    15a128d   placement   0.0       0.0        n/a       n/a       n/a    n/a
 r06    15a128d   clock tree  2.6       0.0        4.4       n/a       n/a    n/a         2,756 hold buffers
 r06    15a128d   global rte  -76.8     -1,431.5   -36.3     0         n/a    11,311      tree skew on GR
 r06    15a128d   sign-off    -44.3     -637.1     -16.7     0         0      11,311      first full pass
+r07    1f1c3c4   clock tree  2.6       0.0        4.4       n/a       n/a    n/a         repeats r06
+r07    1f1c3c4   global rte  -94.4     -4,547.1   -13.1     0         n/a    n/a         slew repair after hold
+r07b   1f1c3c4   global rte  n/a       n/a        n/a       70        n/a    n/a         clock on M5-M7, dropped
+r07c   1f1c3c4   clock tree  1.1       0.0        6.7       n/a       n/a    n/a         20 um clusters, dropped
+r07    1f1c3c4   final       -93.9     -3,387.8   -14.0     0         0      n/a         routed in 8 iterations
+r07    1f1c3c4   sign-off    -93.9     -3,384     -14.0     0         n/a    n/a         stopped, 17 checks
+r08    8873617   clock tree  4.6       0.0        -33.0     n/a       n/a    n/a         read reuse, 2,052 hold b.
+r08    8873617   global rte  -34.8     -583.4     -23.4     0         n/a    n/a         2,976 hold buffers
+r08b   8873617   clock tree  4.7       0.0        -33.0     n/a       n/a    n/a         read-data gates, dropped
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
-:doc:`r06_first_full_pass`.
+:doc:`r06_first_full_pass`, :doc:`r07_second_pass`, :doc:`r08_read_reuse`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -33,3 +42,10 @@ row is after the bounded repair, with the placed cell area that
 ``scripts/check_floorplan.py`` reads from that database. Its sign-off row is
 the sign-off command's run on the routed database before the ECO; DRC counts
 the judged rules only.
+
+``r07`` ran the flow of ``1f1c3c4`` on the frozen RTL at ``NUM_CORES=8`` (7
+for global routing, 10 for detailed routing). Its final row is the flow's
+report on the extracted parasitics. Its sign-off run and its ECO did not
+complete (see the record). ``r07b`` and ``r07c`` started from the placement
+of ``r07``, ``r08b`` from that of ``r08``; ``r08`` ran the RTL of the second
+review at ``NUM_CORES=4``.

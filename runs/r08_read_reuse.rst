@@ -1,0 +1,50 @@
+Read reuse at global route
+==========================
+
+Run ``r08`` takes the RTL and flow of ``8873617`` to global routing at
+``NUM_CORES=4``, beside the detailed routing of ``r07``. Its RTL serves a
+repeated bank read from the bank's read-data registers (design review S3),
+which now load under a clock gate of their own, one for each bank, and the
+realigner refuses a ``WINDOW_BYTES`` other than 64 or 96 (S4). The flow is
+that of ``r07``.
+
+Results
+-------
+
+=====================================  ===============  ===============
+Figure                                 ``r07``          ``r08``
+=====================================  ===============  ===============
+cells after synthesis                  66,398           66,523
+worst slack after placement            +0.13 ps         -1.30 ps
+after the tree: setup at SS            +2.6 ps          +4.6 ps
+after the tree: hold at SS, FF         +10.1, +4.4 ps   +9.7, -33.0 ps
+hold buffers after the tree            2,757            2,052
+global route before repair: setup      -327.1 ps        -389.1 ps
+global route before repair: hold SS    -106.8 ps        -200.7 ps
+global route after repair: setup       -94.4 ps         -34.8 ps
+                                       (TNS -4,547)     (TNS -583)
+global route after repair: hold SS     +10.0 ps         +13.5 ps
+global route after repair: hold FF     -13.1 ps         -23.4 ps
+instances after global route           75,606           74,702
+hold buffers after global route        4,600            2,976
+overflow, resources used, wire         0, 22.65%,       0, 22.70%,
+                                       888,461 um       891,278 um
+=====================================  ===============  ===============
+
+The hold miss at FF after the tree is a shift path from
+``u_read_lanes/lane_data[75]`` to the ``SI`` of a bank-3 write-queue entry
+(-33.0 ps), which the tree's repair left. Before the repair at global route
+the worst hold ran from a bank macro (clock at 241 ps) to its read-data
+registers, whose gated clock arrived at 618 ps. The repair cleared it with
+fewer buffers than ``r07`` needed: the gated read-data registers no longer
+share the register tree's skew against the macros.
+
+A script that moves each read-data clock gate to an earlier tree net, so
+that its registers are clocked about 40 ps after their macros (``r08b``,
+from the same placement), was judged on global routes without repair and not
+kept. Hold improved from -128.5 to -79.3 ps at SS and from -138.7 to
+-129.2 ps at FF, but setup fell from -286.1 to -328.6 ps, and ``r08`` without
+it reached -34.8 ps after the repair.
+
+Detailed routing of ``r08`` has not been run: ``r07``'s detailed route and
+ECO held the memory of the machine (34 GB a route).

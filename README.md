@@ -9,45 +9,46 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed block of run r06 (`make picture` on its
-`5_route.odb`, fill cells hidden): the eight bank macros along the south edge
-with their arbiters in the channels, the link RAM and copy queue on the north
+The picture is the routing image of the final report of run r07
+(`make picture-final`): the eight bank macros along the south edge with
+their arbiters in the channels, the link RAM and the copy queue on the north
 edge, the writer in the north-west and the realigner and egress stage against
 the east pins.
 
 ## Targets and results
 
 Figures come from the run named in the last column (records in `runs/`).
-Run r06 (commit `15a128d`) is the first full pass to GDS. Its sign-off
-figures are from `signoff run signoff/falcon_rpl.toml -D variant=base`
-on the routed database before the ECO, recorded in `runs/signoff.csv`.
-Timing that involves the macros rests on their typical-only Liberty and is
-an estimate.
+Run r07 (flow of `1f1c3c4`, RTL of the freeze) is the second pass to GDS. Its
+sign-off run, on the routed database before the ECO, was stopped after 17 of
+its checks, so the clock, IR-drop, DRC and power figures are still those of
+r06, whose complete run is recorded in `runs/signoff.csv`. Run r08 took the
+RTL of the second review (`e40e0ff`) to global routing. Timing that involves
+the macros rests on their typical-only Liberty and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -44.3 ps, 45 endpoints (TNS -0.64 ns) | r06 sign-off |
-| Hold at SS and FF | >= 0 | -5.1 ps at SS (2 endpoints), -16.7 ps at FF (12) | r06 sign-off |
-| Slew and capacitance | Liberty and SDC limits | 524 pins over slew at SS, 3 over capacitance | r06 sign-off |
+| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -93.9 ps, 151 endpoints (TNS -3.38 ns) | r07 sign-off, before the ECO |
+| Hold at SS and FF | >= 0 | met at SS; -14.0 ps at FF (7 endpoints) | r07 sign-off, before the ECO |
+| Slew and capacitance | Liberty and SDC limits | 86 pins over slew at SS (worst 0.602 ns); 6 `scan_in` ports without a buffer | r07 sign-off, before the ECO |
 | Clock slew | 60 ps | 153.8 ps at TT on 7 pins | r06 sign-off |
-| SLVT instances | 0 | 0 in the synthesized and final netlists and the final database | r06, `make check-slvt` |
-| Egress beats per cycle | >= 1.0 | 1.0 (10,000 in 10,000 cycles) | bench `test=workload` |
-| Ingress beats per cycle | >= 1.0 | 1.0 (10,000 in 10,000 cycles) | bench `test=workload` |
+| Clock-domain crossings | every crossing listed | pass, with the APB scan chain on port pair 16 | r07 sign-off |
+| SLVT instances | 0 | 0 in the synthesized and final netlists and the final database (r06); 0 after placement (r07, r08) | `make check-slvt` |
+| Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) and with eight 32-byte copies in one bank (4,000 in 4,000) | bench `test=workload`, `test=same_bank` |
 | Latency, read request to first byte | <= 7 cycles | 6 cycles | `make check-latency` |
-| Scan chains | 32, at most 500 flops | 31 of 487 to 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift | r06, `make check-scan-shift` |
+| Scan chains | 32, at most 500 flops | 31 of 487 to 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift (r06) | r07 stitch, `make check-scan-shift` on r06 |
 | Control outputs after reset | never unknown | none unknown in 3 Icarus runs | `make check-four-state` |
-| Placed instances | about 50,000 planned | 74,193 without taps and fill (66,387 cells after synthesis); plan corrected to 66,000 at synthesis | r06 |
-| Hold buffers | few (design review R9) | 4,203 (2,756 after the tree); none on a macro input | r06 |
-| Outline | 3:2, 46% starting use | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.49% | r06 |
-| Routing | signals M2 to M7, DRC and LVS clean | no overflow; routed clean in 6 iterations; DRC, LVS, antennas pass | r06 sign-off |
-| Static IR drop | 2.5% per rail | 4.22% VDD, 3.39% VSS at the copy queue RAMs | r06 sign-off |
+| Placed instances | about 50,000 planned | 75,606 without taps and fill after global routing (66,398 cells after synthesis); 74,702 in r08 | r07, r08 |
+| Hold buffers | few (design review R9) | 4,600 (2,757 after the tree) in r07; 2,976 (2,052) in r08; none on a macro input | r07, r08 |
+| Outline | 3:2, 46% starting use | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.49% | r07 |
+| Routing | signals M2 to M7, DRC and LVS clean | no overflow; routed clean in 8 iterations; LVS passes; DRC passed on r06 | r07 |
+| Static IR drop | 2.5% per rail | 4.22% VDD, 3.39% VSS at the copy queue RAMs, with M8 and M9 at twice the pitch of r07 | r06 sign-off |
 | Power | | 88.3 mW at SS workload | r06 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | 99.4% of lines, 98.2% of branches | sign-off `coverage` |
 
-The block is not signed off: the sign-off command's verdict on r06 is FAIL
-(open: slack, electrical, clocks, ir, crossings; the rest failed only on
-stale pending rows). What is open is listed under [Open items](#open-items).
+The block is not signed off. The last complete verdict of the sign-off
+command is FAIL on r06, and what is open is listed under
+[Open items](#open-items).
 
 ## RTL freeze
 
@@ -55,6 +56,13 @@ The RTL is frozen at commit `15a128d` (`WINDOW_BYTES` = 64). The outline
 that 46% starting utilization gives is a die of 264.60 x 179.28 um
 (47,437 um2) with a core of 262.44 x 174.96 um. From here an RTL change
 needs a reason from a report, a review or a failing test.
+
+One change has been made since, at commit `e40e0ff`, for two cases of the
+second plan review (`doc/design_review.rst`, S3 and S4). A failing bench run
+(`test=same_bank`, 0.74 beat per cycle) called for the read reuse, and the
+realigner now refuses a window other than 64 or 96 bytes. The outline stays
+as it was, since the cell area changed by 1 um2. The routed runs r06 and r07
+carry the frozen RTL; run r08 took the new RTL to global routing.
 
 ## Layout of the repository
 
@@ -73,7 +81,8 @@ needs a reason from a report, a review or a failing test.
 
 The project needs the installed sign-off command `signoff` (version 1.6d),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform. Only
+Verilator 5, Icarus Verilog, KLayout, Python 3, ImageMagick (for
+`make picture-final`) and the ASAP7 platform. Only
 the sign-off command's SIGNOFF PASS counts as sign-off.
 
 ## Build and test
@@ -98,10 +107,11 @@ Other targets:
 | `make place` | placement with repair at SS and FF |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, GDS |
 | `make eco` | timing ECO on the routed database, as the flow variant `eco`, with its own final report and GDS |
-| `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order in `build/handoff/` from the ECO |
+| `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order in `build/handoff/` from the ECO, or from the variant that `HANDOFF_RESULTS` names |
 | `make signoff` | every stage from a clean checkout through the ECO, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-scan-shift`, `make check-four-state`, `make check-latency` | the project's own simulations |
-| `make picture` | the layout picture above |
+| `make picture` | a layout picture of `LAYOUT_ODB` |
+| `make picture-final` | the layout picture above, from the final report's routing image |
 | `python3 tb/run_bench.py` | every bench run in Verilator |
 
 `build/` can be a link to a folder elsewhere; all results are rebuilt from
@@ -109,34 +119,38 @@ committed files.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure, and
-`runs/r06_first_full_pass.rst` says what each class needs next.
+Each miss stands in `signoff/pending` with its figure. The records
+`runs/r06_first_full_pass.rst`, `runs/r07_second_pass.rst` and
+`runs/r08_read_reuse.rst` say what each class needs next.
 
-- The clock tree: two level-5 tree buffers stand in the bank-3 channel and
-  drive leaf buffers in the bank-2 channel across two macros. After routing
-  the register tree reaches 469 ps at SS, against 276 ps for the
-  realigner's gated slots and 103 ps for the macro clock taps. That skew
-  makes the setup misses (window slots) and the hold misses (bank read data),
-  and most of the hold buffers.
-- Slew over the limit on 524 pins at SS and capacitance on 3: not yet traced.
-- Clock slew of 153.8 ps at TT on 7 pins of the bank-3 write queue.
-- Static IR drop of 4.22% (VDD) and 3.39% (VSS) at the copy queue's register
-  files on the north edge, with the grid fed at the bumps.
-- `scan_out[16]` ends the APB chain and is timed against `core_clk`, so
-  sign-off reads a crossing there.
-- The timing ECO (`make eco`) has not completed: started after the sign-off
-  run, its detailed route went over the whole die again (iteration 0 at 20%
-  after 12 minutes at 4 threads) and was stopped. `make signoff` and
-  `make handoff` depend on it, so neither has been run as a whole; the
+- The timing ECO has not completed. On run r07 it repaired setup to +1.1 ps
+  and hold on the extracted parasitics, and its detailed route stopped in
+  its third pass with DRT-1231 on a pin next to a changed cell. The script
+  now locks unchanged cells during legalization and reroutes the nets beside
+  each changed cell, and has not run in that form. `make signoff` and
+  `make handoff` depend on it, so neither has been run as a whole, and the
   hand-off views have not been written.
-- 4,203 hold buffers (r06): scan inputs, the `in_data` port registers behind
-  their clock gate, and macro read data under the skew above. None drives a
-  macro input.
+- No routed database of the current RTL exists. The routed results of r07
+  were deleted by a hand-off call that pointed the ECO's folder at them (the
+  Makefile now refuses that), and r08 stopped at global routing.
+- The clock tree: level-5 tree buffers in one bank channel drive leaf
+  buffers in the next, across two macros, so the register tree ends up to
+  190 ps later than the realigner's gated slots and the macro clock taps on
+  routed parasitics. That skew makes the setup misses (window slots) and most
+  of the hold buffers. Clock routing on M5 to M7 and tighter sink clusters
+  did not help (r07b, r07c).
+- Slew over the limit on 86 pins at SS (r07), most on long wires to the bank
+  macros' inputs.
+- Clock slew of 153.8 ps at TT on 7 pins of the bank-3 write queue (r06),
+  whose leaf net spans two channels.
+- Static IR drop of 4.22% (VDD) and 3.39% (VSS) at the copy queue's register
+  files (r06). The halved M8 and M9 pitch of r07 has not been judged.
+- Hold buffers: 4,600 in r07 and 2,976 in r08. None drives a macro input.
 - One mutant survives the bench: the copy queue's read enable held at 1. It
   changes no port in any run, since it only refreshes read data that is not
-  used. It is listed here as a known weakness of the bench. The scheduler
-  mutant that survived earlier is now set aside by the sign-off command's
-  proof that it changes no output.
+  used. The read-data clock gate of the read reuse is not visible to the
+  bench either, since the macro model holds its output when idle, and a
+  mutant of it would survive. Both are known weaknesses of the bench.
 - `make check-scan-shift-bad` uses a committed chain list of the current
   stitch. A new stitch makes it stale, and the target then says so and asks
   for `make scan-bad-chains`.
