@@ -85,10 +85,11 @@ Sign-off before the ECO
 -----------------------
 
 ``signoff run signoff/falcon_rpl.toml -D variant=base -j 4`` was started on
-the final database beside the ECO, and stopped after 17 of its checks when
-the ECO's detailed route ran out of memory beside it. Its lines::
+the final database beside the ECO. It was stopped after 18 of its checks had
+reported (three of them not applicable), to leave the memory to the ECO,
+whose first detailed route had been killed for memory beside it. Its lines::
 
-    PASS  size, placement, structure, design, grid, crossings, equiv, lvs,
+    PASS  lock, size, placement, structure, design, grid, crossings, equiv, lvs,
           parasitics, corners, bench, coverage
     OPEN  electrical   slew/func/SS: 86 pins over; worst
                        u_cell_buffer/g_bank[1].u_bank_hi/wire20140/A 0.6017 ns (at most 0.32)

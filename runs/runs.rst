@@ -23,7 +23,7 @@ r07    1f1c3c4   global rte  -94.4     -4,547.1   -13.1     0         n/a    n/a
 r07b   1f1c3c4   global rte  n/a       n/a        n/a       70        n/a    n/a         clock on M5-M7, dropped
 r07c   1f1c3c4   clock tree  1.1       0.0        6.7       n/a       n/a    n/a         20 um clusters, dropped
 r07    1f1c3c4   final       -93.9     -3,387.8   -14.0     0         0      n/a         routed in 8 iterations
-r07    1f1c3c4   sign-off    -93.9     -3,384     -14.0     0         n/a    n/a         stopped, 17 checks
+r07    1f1c3c4   sign-off    -93.9     -3,384     -14.0     0         n/a    n/a         stopped, 18 checks
 r08    8873617   clock tree  4.6       0.0        -33.0     n/a       n/a    n/a         read reuse, 2,052 hold b.
 r08    8873617   global rte  -34.8     -583.4     -23.4     0         n/a    n/a         2,976 hold buffers
 r08b   8873617   clock tree  4.7       0.0        -33.0     n/a       n/a    n/a         read-data gates, dropped

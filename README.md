@@ -19,8 +19,8 @@ the east pins.
 
 Figures come from the run named in the last column (records in `runs/`).
 Run r07 (flow of `1f1c3c4`, RTL of the freeze) is the second pass to GDS. Its
-sign-off run, on the routed database before the ECO, was stopped after 17 of
-its checks, so the clock, IR-drop, DRC and power figures are still those of
+sign-off run, on the routed database before the ECO, was stopped after 18 of
+its checks had reported, so the clock, IR-drop, DRC and power figures are still those of
 r06, whose complete run is recorded in `runs/signoff.csv`. Run r08 took the
 RTL of the second review (`e40e0ff`) to global routing. Timing that involves
 the macros rests on their typical-only Liberty and is an estimate.
