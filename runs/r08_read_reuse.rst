@@ -1,8 +1,8 @@
 Read reuse at global route
 ==========================
 
-Run ``r08`` takes the RTL and flow of ``8873617`` to global routing at
-``NUM_CORES=4``, beside the detailed routing of ``r07``. Its RTL serves a
+Run ``r08`` takes the RTL and flow of ``8873617`` to GDS, at ``NUM_CORES=4``
+to global routing (beside the detailed routing of ``r07``) and at 12 after. Its RTL serves a
 repeated bank read from the bank's read-data registers (design review S3),
 which now load under a clock gate of their own, one for each bank, and the
 realigner refuses a ``WINDOW_BYTES`` other than 64 or 96 (S4). The flow is
@@ -46,5 +46,24 @@ kept. Hold improved from -128.5 to -79.3 ps at SS and from -138.7 to
 -129.2 ps at FF, but setup fell from -286.1 to -328.6 ps, and ``r08`` without
 it reached -34.8 ps after the repair.
 
-Detailed routing of ``r08`` has not been run: ``r07``'s detailed route and
-ECO held the memory of the machine (34 GB a route).
+Detailed route
+--------------
+
+Detailed routing ran once the results of ``r07`` were lost, at
+``NUM_CORES=12``: 59 minutes and 35.2 GB. Violations fell in seven
+iterations::
+
+    29878  4018  3071  75  7  7  0
+
+It left 744,216 um of wire and 862,676 vias (``r07``: 755,862 and 875,588),
+and no antenna violation.
+
+The final report on the extracted parasitics::
+
+    Timing at slow: setup WNS -19.9 ps TNS -243.4 ps; hold WNS -2.5 ps TNS -4.2 ps;
+    Timing at fast: setup WNS 149.0 ps TNS 0.0 ps; hold WNS -8.1 ps TNS -51.9 ps;
+    74702 instances without taps and fill, 2976 hold buffers.
+
+Against -93.9 ps of setup and -14.0 ps of hold at FF for ``r07``, the read
+reuse's gated read-data registers and the hook's repair leave a much smaller
+miss. Neither the ECO nor a full sign-off run has been made on ``r08``.

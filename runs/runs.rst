@@ -27,6 +27,7 @@ r07    1f1c3c4   sign-off    -93.9     -3,384     -14.0     0         n/a    n/a
 r08    8873617   clock tree  4.6       0.0        -33.0     n/a       n/a    n/a         read reuse, 2,052 hold b.
 r08    8873617   global rte  -34.8     -583.4     -23.4     0         n/a    n/a         2,976 hold buffers
 r08b   8873617   clock tree  4.7       0.0        -33.0     n/a       n/a    n/a         read-data gates, dropped
+r08    8873617   final       -19.9     -243.4     -8.1      0         0      n/a         routed in 7 iterations
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -48,4 +49,5 @@ for global routing, 10 for detailed routing). Its final row is the flow's
 report on the extracted parasitics. Its sign-off run and its ECO did not
 complete (see the record). ``r07b`` and ``r07c`` started from the placement
 of ``r07``, ``r08b`` from that of ``r08``; ``r08`` ran the RTL of the second
-review at ``NUM_CORES=4``.
+review at ``NUM_CORES=4`` to global routing and at 12 from detailed routing
+on.

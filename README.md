@@ -9,8 +9,8 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routing image of the final report of run r07
-(`make picture-final`): the eight bank macros along the south edge with
+The picture is the routing image of the final report of run r08
+(`make picture-final`), the current RTL: the eight bank macros along the south edge with
 their arbiters in the channels, the link RAM and the copy queue on the north
 edge, the writer in the north-west and the realigner and egress stage against
 the east pins.
@@ -22,13 +22,14 @@ Run r07 (flow of `1f1c3c4`, RTL of the freeze) is the second pass to GDS. Its
 sign-off run, on the routed database before the ECO, was stopped after 18 of
 its checks had reported, so the clock, IR-drop, DRC and power figures are still those of
 r06, whose complete run is recorded in `runs/signoff.csv`. Run r08 took the
-RTL of the second review (`e40e0ff`) to global routing. Timing that involves
+RTL of the second review (`e40e0ff`) to GDS, and has the flow's final report
+only. Timing that involves
 the macros rests on their typical-only Liberty and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -93.9 ps, 151 endpoints (TNS -3.38 ns) | r07 sign-off, before the ECO |
-| Hold at SS and FF | >= 0 | met at SS; -14.0 ps at FF (7 endpoints) | r07 sign-off, before the ECO |
+| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -93.9 ps, 151 endpoints (TNS -3.38 ns); flow's final report of r08: -19.9 ps (TNS -0.24 ns) | r07 sign-off, before the ECO; r08 |
+| Hold at SS and FF | >= 0 | met at SS; -14.0 ps at FF (7 endpoints); flow's final report of r08: -2.5 ps at SS, -8.1 ps at FF | r07 sign-off, before the ECO; r08 |
 | Slew and capacitance | Liberty and SDC limits | 86 pins over slew at SS (worst 0.602 ns); 6 `scan_in` ports without a buffer | r07 sign-off, before the ECO |
 | Clock slew | 60 ps | 153.8 ps at TT on 7 pins | r06 sign-off |
 | Clock-domain crossings | every crossing listed | pass, with the APB scan chain on port pair 16 | r07 sign-off |
@@ -40,7 +41,7 @@ the macros rests on their typical-only Liberty and is an estimate.
 | Placed instances | about 50,000 planned | 75,606 without taps and fill after global routing (66,398 cells after synthesis); 74,702 in r08 | r07, r08 |
 | Hold buffers | few (design review R9) | 4,600 (2,757 after the tree) in r07; 2,976 (2,052) in r08; none on a macro input | r07, r08 |
 | Outline | 3:2, 46% starting use | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.49% | r07 |
-| Routing | signals M2 to M7, DRC and LVS clean | no overflow; routed clean in 8 iterations; LVS passes; DRC passed on r06 | r07 |
+| Routing | signals M2 to M7, DRC and LVS clean | no overflow; routed clean in 8 (r07) and 7 (r08) iterations; LVS passes (r07); DRC passed on r06 | r07, r08 |
 | Static IR drop | 2.5% per rail | 4.22% VDD, 3.39% VSS at the copy queue RAMs, with M8 and M9 at twice the pitch of r07 | r06 sign-off |
 | Power | | 88.3 mW at SS workload | r06 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants` |
@@ -62,7 +63,7 @@ second plan review (`doc/design_review.rst`, S3 and S4). A failing bench run
 (`test=same_bank`, 0.74 beat per cycle) called for the read reuse, and the
 realigner now refuses a window other than 64 or 96 bytes. The outline stays
 as it was, since the cell area changed by 1 um2. The routed runs r06 and r07
-carry the frozen RTL; run r08 took the new RTL to global routing.
+carry the frozen RTL; run r08 took the new RTL to GDS.
 
 ## Layout of the repository
 
@@ -130,9 +131,11 @@ Each miss stands in `signoff/pending` with its figure. The records
   each changed cell, and has not run in that form. `make signoff` and
   `make handoff` depend on it, so neither has been run as a whole, and the
   hand-off views have not been written.
-- No routed database of the current RTL exists. The routed results of r07
-  were deleted by a hand-off call that pointed the ECO's folder at them (the
-  Makefile now refuses that), and r08 stopped at global routing.
+- The routed results of r07 were deleted by a hand-off call that pointed
+  the ECO's folder at them (the Makefile now refuses that). Run r08, on the
+  current RTL, was routed to GDS (setup -19.9 ps and hold -8.1 ps at FF in
+  the flow's final report), and neither its ECO nor a full sign-off run has
+  been made.
 - The clock tree: level-5 tree buffers in one bank channel drive leaf
   buffers in the next, across two macros, so the register tree ends up to
   190 ps later than the realigner's gated slots and the macro clock taps on
