@@ -128,9 +128,12 @@ Each miss stands in `signoff/pending` with its figure. The records
   and hold on the extracted parasitics, and its detailed route stopped in
   its third pass with DRT-1231 on a pin next to a changed cell. The script
   now locks unchanged cells during legalization and reroutes the nets beside
-  each changed cell, and has not run in that form. `make signoff` and
-  `make handoff` depend on it, so neither has been run as a whole, and the
-  hand-off views have not been written.
+  each changed cell, and has not run in that form. `make signoff` depends on
+  it, so it has not been run as a whole. The hand-off views were written once
+  from r08 before any ECO (`make handoff` with `HANDOFF_RESULTS` set to the
+  base variant's results, 6 minutes): GDS, abstract, slow and fast timing
+  models, functional and shift constraints, netlist, SPEF, chain list and
+  east pin order. They are views of a design that is not signed off.
 - The routed results of r07 were deleted by a hand-off call that pointed
   the ECO's folder at them (the Makefile now refuses that). Run r08, on the
   current RTL, was routed to GDS (setup -19.9 ps and hold -8.1 ps at FF in
