@@ -67,3 +67,8 @@ The final report on the extracted parasitics::
 Against -93.9 ps of setup and -14.0 ps of hold at FF for ``r07``, the read
 reuse's gated read-data registers and the hook's repair leave a much smaller
 miss. Neither the ECO nor a full sign-off run has been made on ``r08``.
+
+``make handoff HANDOFF_RESULTS=build/flow/results/asap7/falcon_rpl/base``
+then wrote the hand-off views of this database in 6 minutes, each timing
+model and constraint set in a session of its own. The only warnings were
+STA-1010 (no common period between ``core_clk`` and ``apb_clk``).
