@@ -72,3 +72,14 @@ miss. Neither the ECO nor a full sign-off run has been made on ``r08``.
 then wrote the hand-off views of this database in 6 minutes, each timing
 model and constraint set in a session of its own. The only warnings were
 STA-1010 (no common period between ``core_clk`` and ``apb_clk``).
+
+The sign-off command's IR-drop check alone
+(``signoff run signoff/falcon_rpl.toml -D variant=base --only ir,clocks``)
+judged the M8 and M9 mesh at its new pitch for the first time::
+
+    OPEN  ir           1 of 2 items passed, 591 s
+          fail drop/VDD: 2.5086 % (at most 2.5), 17.6 mV at u_copy_queue/u_queue_hi/u_ram (116.122, 160.464)
+
+VSS is within the limit. In ``r06``, at twice the pitch, the drop was 4.22%
+on VDD and 3.39% on VSS. The clock check of that run had not reported when
+this record was written.

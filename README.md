@@ -20,7 +20,7 @@ the east pins.
 Figures come from the run named in the last column (records in `runs/`).
 Run r07 (flow of `1f1c3c4`, RTL of the freeze) is the second pass to GDS. Its
 sign-off run, on the routed database before the ECO, was stopped after 18 of
-its checks had reported, so the clock, IR-drop, DRC and power figures are still those of
+its checks had reported, so the clock, DRC and power figures are still those of
 r06, whose complete run is recorded in `runs/signoff.csv`. Run r08 took the
 RTL of the second review (`e40e0ff`) to GDS, and has the flow's final report
 only. Timing that involves
@@ -42,7 +42,7 @@ the macros rests on their typical-only Liberty and is an estimate.
 | Hold buffers | few (design review R9) | 4,600 (2,757 after the tree) in r07; 2,976 (2,052) in r08; none on a macro input | r07, r08 |
 | Outline | 3:2, 46% starting use | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.49% | r07 |
 | Routing | signals M2 to M7, DRC and LVS clean | no overflow; routed clean in 8 (r07) and 7 (r08) iterations; LVS passes (r07); DRC passed on r06 | r07, r08 |
-| Static IR drop | 2.5% per rail | 4.22% VDD, 3.39% VSS at the copy queue RAMs, with M8 and M9 at twice the pitch of r07 | r06 sign-off |
+| Static IR drop | 2.5% per rail | 2.51% VDD (VSS within the limit) at the copy queue's register file, with M8 and M9 at a 10.8 um pitch; 4.22% and 3.39% at 21.6 um (r06) | r08 sign-off, `ir` only |
 | Power | | 88.3 mW at SS workload | r06 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | 99.4% of lines, 98.2% of branches | sign-off `coverage` |
@@ -149,8 +149,9 @@ Each miss stands in `signoff/pending` with its figure. The records
   macros' inputs.
 - Clock slew of 153.8 ps at TT on 7 pins of the bank-3 write queue (r06),
   whose leaf net spans two channels.
-- Static IR drop of 4.22% (VDD) and 3.39% (VSS) at the copy queue's register
-  files (r06). The halved M8 and M9 pitch of r07 has not been judged.
+- Static IR drop of 2.51% on VDD at the copy queue's high register file
+  (r08, limit 2.5%), down from 4.22% in r06 with the halved M8 and M9 pitch.
+  VSS is within the limit.
 - Hold buffers: 4,600 in r07 and 2,976 in r08. None drives a macro input.
 - One mutant survives the bench: the copy queue's read enable held at 1. It
   changes no port in any run, since it only refreshes read data that is not
