@@ -17,10 +17,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 straps and the M8 and M9 mesh, which carries power only. Run r06 dropped 4.22% at
 # the copy queue's register files with M8 and M9 at a 21.6 um pitch, and M9 reads 0.4 ohm
 # a square in sign-off. The 10.8 um pitch halves the mesh's lateral resistance and puts a
-# strap of each rail under every 16 um bump pad.
+# strap of each rail under every 16 um bump pad. Run r08 at that pitch still dropped 2.51%
+# on VDD at the same register files, so the straps are 2.0 um wide, the layers' widest
+# (MAXWIDTH in the technology LEF), against 1.6 before.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 10.8 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 10.8 -offset 5.0
 
 # Vias between the layers. The M6-M7 and M8-M9 cut pitches keep pdngen's via arrays
 # within the deck's cut spacing, which its default arrays break.
