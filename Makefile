@@ -47,7 +47,7 @@ INPUTS_grt = flow/scripts/post_global_route.tcl
 INPUTS_route =
 INPUTS_fill =
 INPUTS_final = flow/scripts/pre_final_report.tcl flow/scripts/post_final_report.tcl
-INPUTS_eco = flow/scripts/eco.tcl flow/scripts/timing_summary.tcl
+INPUTS_eco = flow/scripts/eco.tcl flow/scripts/clock_split.tcl flow/scripts/timing_summary.tcl
 
 # Settings section of flow/config.mk that follows each stage's own
 NEXT_synth = Floorplan
