@@ -2,8 +2,8 @@
 #
 # Reads the finished database of ECO_FROM with its extracted parasitics at both corners,
 # splits the clock nets with a slow edge at a register, repairs setup and then hold,
-# legalizes, reroutes the nets whose pins were added, resized or moved and those of their
-# neighbours, refills and writes 6_1_fill.odb and .sdc to this variant's results.
+# legalizes, routes the block again in detail from the global routes, refills and
+# writes 6_1_fill.odb and .sdc to this variant's results.
 # The stock final report and GDS stages then run on it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -69,108 +69,56 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Index the placed instances by row and 2 um column
-set dbu [$block getDbUnitsPerMicron]
-set column [expr {2 * $dbu}]
-array set place_index {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $column}]} {$x <= [$box xMax] / $column} {incr x} {
-    lappend place_index([$box yMin],$x) $inst
-  }
-}
-
-# Return the nets of an instance
-proc signal_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# Drop the wires of every net on an instance and on its neighbours: the cells within one
-# 2 um column of it in its own row and in the rows above and below. A changed neighbour can
-# take the last access point of an unchanged cell's pin, which stopped the detailed route
-# of run r07 with DRT-1231 on a flop beside a changed cell, and that of r08 with the row
-# neighbours alone dropped.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-array set dropped {}
-proc drop_around {inst} {
-  global block column row_height place_index dropped
-  set box [$inst getBBox]
-  set nearby [list $inst]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    for {set x [expr {[$box xMin] / $column - 1}]} {$x <= [$box xMax] / $column + 1} {incr x} {
-      if {[info exists place_index($y,$x)]} {
-        lappend nearby {*}$place_index($y,$x)
-      }
-    }
-  }
-  foreach other [lsort -unique $nearby] {
-    foreach net [signal_nets $other] {
-      set net_name [$net getName]
-      if {![info exists dropped($net_name)]} {
-        set dropped($net_name) 1
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
-  }
-}
-
+# Count the instances that are new, resized or moved
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[info exists before($name)] && $before($name) eq $now} {
-    continue
+  if {![info exists before($name)] || $before($name) ne $now} {
+    incr changed
   }
-  incr changed
-  drop_around $inst
 }
-utl::info FLW 991 "ECO: $changed instances new, resized or moved; [array size dropped] nets on them and their neighbours to route again."
+utl::info FLW 991 "ECO: $changed instances new, resized or moved."
 if {$changed == 0} {
   utl::info FLW 992 "ECO: nothing to repair."
 }
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed route. Where it stops on a pin without an access point (DRT-1231), drop the
-# wires on and around that pin's instance as well and route again. The database keeps its
-# wires until a route completes, so each attempt starts from the same state.
+# Drop every signal wire and route the whole block again from the global routes. Routing
+# only the changed nets, and then also the nets of their neighbours in the same and the
+# adjacent rows, stopped with DRT-1231 (a pin of an unchanged flop without an access
+# point) in each of three attempts on r07 and r08, 10 to 35 minutes in; a route from the
+# guides alone takes about as long as the base variant's detailed route.
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped
+  }
+}
+utl::info FLW 994 "ECO: dropped the wires of $dropped nets; routing them again from the global routes."
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-set attempts 4
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins {}
-  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    lappend pins $pin
-  }
-  if {$pins eq "" || $attempt >= $attempts} {
-    utl::error FLW 995 "ECO: detailed route attempt $attempt failed: $message"
-  }
-  set before_count [array size dropped]
-  foreach pin $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 996 "ECO: no instance for pin $pin of DRT-1231."
-    }
-    drop_around $inst
-  }
-  utl::info FLW 994 "ECO: detailed route attempt $attempt stopped at [join $pins {, }] without an access point; [expr {[array size dropped] - $before_count}] more nets to route again."
+detailed_route {*}$route_args
+
+# Antenna repair as in the stock detailed-route step: up to five rounds of diodes and
+# a new route
+set antenna_rounds 0
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
 }
+while {[check_antennas] && $antenna_rounds < 5} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
