@@ -83,3 +83,41 @@ judged the M8 and M9 mesh at its new pitch for the first time::
 VSS is within the limit. In ``r06``, at twice the pitch, the drop was 4.22%
 on VDD and 3.39% on VSS. The clock check of that run had not reported when
 this record was written.
+
+The sign-off command's clock check on the same database
+(``signoff run signoff/falcon_rpl.toml -D variant=base --only clocks``, 1,723 s)::
+
+    OPEN  clocks       14 of 16 items passed, 1723 s
+          fail slew/func/TT: 108.39 ps (at most 60), u_cell_buffer/g_bank[3].u_bank_hi/rdata[0]$_DFF_P_/CLK; 3 of 15402 pins over
+          fail slew/shift/TT: 108.39 ps (at most 60), u_cell_buffer/g_bank[3].u_bank_hi/rdata[0]$_DFF_P_/CLK; 3 of 15402 pins over
+
+The worst pin is on the leaf net ``clknet_leaf_16`` of bank 3's read-data
+clock, whose six registers lie 42 um apart in x and 30 um in y. A session
+with the SS Liberty and the flow's SPEF read 115.3 ps at that pin, and 80.4
+and 80.2 ps at the two other pins over the limit, registers of the bank-3
+write queue (``u_ingress/g_queue[3].g_entry[1]``), which sign-off's own table
+gives as 72.4 and 72.2 ps at TT. Every other register clock pin was under
+66 ps at SS. ``flow/scripts/clock_split.tcl`` (``ef525a9``) gives the
+far half of such a net's sinks a buffer of its own in the ECO. On this
+database it split five nets, those with a register clock pin over 55 ps at
+SS.
+
+ECO attempts
+------------
+
+The ECO of ``75634fa``, which routed again the nets of the changed cells and
+of their neighbours in the same row, stopped with DRT-1231 on the ``D`` pin
+of an unchanged flop, ``u_ingress/g_queue[2].g_entry[2].entry_data[83]``, at
+the start of its first pass. Its repair had cleared setup (+0.49 ps) and
+hold (+10.0 ps at both corners) on the extracted parasitics, with 14 cells
+resized, 44 slew buffers and 285 hold buffers.
+
+The ECO of ``ef525a9`` also dropped the nets of the cells in the rows above
+and below (9,790 nets in all). Its first pass finished in 22 minutes with
+24,687 violations and its second with 1,941, and it then stopped with
+DRT-1231 on the ``SI`` pin of another unchanged flop,
+``u_ingress/g_queue[0].g_entry[0].entry_data[80]``. Its retry, which adds
+the nets around that flop and routes again from the start, was stopped,
+since each attempt would cost 30 minutes or more. The ECO of ``53ffee6``
+drops every signal wire and routes the block again from the global routes;
+it has not run on ``r08``.

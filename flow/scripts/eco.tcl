@@ -40,10 +40,10 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
-# Split the clock nets whose register clock pins see a slow edge. Run r08's worst clock
-# pin read 115.3 ps at SS here and 108.4 ps at TT in sign-off, so on these wire-bound
-# leaves SS reads about 6% above TT. A bound of 55 ps at SS keeps them about 8 ps under
-# sign-off's limit of 60 ps at TT.
+# Split the clock nets whose register clock pins see a slow edge. The three pins over
+# the limit in r08 read 115.3, 80.4 and 80.2 ps at SS here, and 108.4, 72.4 and 72.2 ps
+# at TT in sign-off: on these wire-bound leaves SS reads 6 to 11% above TT. A bound of
+# 55 ps at SS keeps them under 52 ps at TT, against sign-off's limit of 60 ps.
 source [file join [file dirname [info script]] clock_split.tcl]
 clock_split_slow_nets 55 BUFx12f_ASAP7_75t_L
 
