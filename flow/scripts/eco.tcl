@@ -47,8 +47,11 @@ global_route -start_incremental
 source [file join [file dirname [info script]] clock_split.tcl]
 clock_split_slow_nets 55 BUFx12f_ASAP7_75t_L
 
-# Repair slew and capacitance on the extracted parasitics, with a margin
+# Repair slew and capacitance on the extracted parasitics, with a margin. Setup is
+# repaired to 10 ps, since the block is routed again after the repair: a full route
+# from the same guides moved slack by up to 7 ps on another ASAP7 block.
 repair_design -slew_margin 10 -cap_margin 10
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_ITERATIONS)
 repair_timing_helper -hold
 
