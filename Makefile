@@ -249,6 +249,8 @@ picture:
 	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init scripts/layout_picture.tcl
 
-# The final report's routing picture, reduced with ImageMagick
+# The final report's routing picture of the design of record (the ECO variant, or the
+# reports folder that PICTURE_REPORTS names), reduced with ImageMagick
+PICTURE_REPORTS ?= $(ECO_REPORTS)
 picture-final:
-	convert $(REPORTS)/final_routing.webp.png -resize 800x -colors 64 doc/images/layout.png
+	convert $(PICTURE_REPORTS)/final_routing.webp.png -resize 800x -colors 64 doc/images/layout.png

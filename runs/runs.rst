@@ -28,10 +28,15 @@ r08    8873617   clock tree  4.6       0.0        -33.0     n/a       n/a    n/a
 r08    8873617   global rte  -34.8     -583.4     -23.4     0         n/a    n/a         2,976 hold buffers
 r08b   8873617   clock tree  4.7       0.0        -33.0     n/a       n/a    n/a         read-data gates, dropped
 r08    8873617   final       -19.9     -243.4     -8.1      0         0      n/a         routed in 7 iterations
+r09    2debd89   global rte  -51.6     -1,952.2   -62.0     0         n/a    n/a         3,283 hold buffers
+r09    2debd89   final       -47.7     -717.9     -31.7     0         0      n/a         routed in 5 iterations
+r09    c2e7977   ECO final   -3.2      -12.1      -21.2     0         0      n/a         full reroute, 6 clock splits
+r09    c2e7977   sign-off    -3.2      -12.1      -21.2     0         0      11,514      first make signoff, FAIL
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
-:doc:`r06_first_full_pass`, :doc:`r07_second_pass`, :doc:`r08_read_reuse`.
+:doc:`r06_first_full_pass`, :doc:`r07_second_pass`, :doc:`r08_read_reuse`,
+:doc:`r09_make_signoff`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -51,3 +56,9 @@ complete (see the record). ``r07b`` and ``r07c`` started from the placement
 of ``r07``, ``r08b`` from that of ``r08``; ``r08`` ran the RTL of the second
 review at ``NUM_CORES=4`` to global routing and at 12 from detailed routing
 on.
+
+``r09`` is one ``make signoff`` call at ``NUM_CORES=12`` from an empty build
+folder: the flow of ``2debd89`` to GDS, then the ECO scripts of ``c2e7977``,
+which were checked out into its tree before its ECO stage began. Its sign-off
+row is the sign-off command's run on the ECO's database, with the cell area
+that the command reports.

@@ -9,8 +9,8 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routing image of the final report of run r08
-(`make picture-final`), the current RTL: the eight bank macros along the south edge with
+The picture is the routing image of the final report of run r09 after its
+ECO (`make picture-final`): the eight bank macros along the south edge with
 their arbiters in the channels, the link RAM and the copy queue on the north
 edge, the writer in the north-west and the realigner and egress stage against
 the east pins.
@@ -18,37 +18,42 @@ the east pins.
 ## Targets and results
 
 Figures come from the run named in the last column (records in `runs/`).
-Run r07 (flow of `1f1c3c4`, RTL of the freeze) is the second pass to GDS. Its
-sign-off run, on the routed database before the ECO, was stopped after 18 of
-its checks had reported, so the clock, DRC and power figures are still those of
-r06, whose complete run is recorded in `runs/signoff.csv`. Run r08 took the
-RTL of the second review (`e40e0ff`) to GDS, and has the flow's final report
-only. Timing that involves
-the macros rests on their typical-only Liberty and is an estimate.
+Run r09 is the first complete `make signoff` from an empty build folder: the
+flow of `2debd89` to GDS, then the ECO of `c2e7977`, on the RTL of
+`e40e0ff` (see `runs/r09_make_signoff.rst` for how the ECO's files entered
+the run). Its sign-off command run is recorded in `runs/signoff.csv`.
+Timing that involves the macros rests on their typical-only Liberty and is
+an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -93.9 ps, 151 endpoints (TNS -3.38 ns); flow's final report of r08: -19.9 ps (TNS -0.24 ns) | r07 sign-off, before the ECO; r08 |
-| Hold at SS and FF | >= 0 | met at SS; -14.0 ps at FF (7 endpoints); flow's final report of r08: -2.5 ps at SS, -8.1 ps at FF | r07 sign-off, before the ECO; r08 |
-| Slew and capacitance | Liberty and SDC limits | 86 pins over slew at SS (worst 0.602 ns); 6 `scan_in` ports without a buffer | r07 sign-off, before the ECO |
-| Clock slew | 60 ps | 153.8 ps at TT on 7 pins | r06 sign-off |
-| Clock-domain crossings | every crossing listed | pass, with the APB scan chain on port pair 16 | r07 sign-off |
-| SLVT instances | 0 | 0 in the synthesized and final netlists and the final database (r06); 0 after placement (r07, r08) | `make check-slvt` |
+| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -3.2 ps on 9 endpoints (TNS -12.1 ps); -47.7 ps in the flow's report before the ECO | r09 sign-off |
+| Hold at SS and FF | >= 0 | met at SS; -21.2 ps at FF on 9 endpoints | r09 sign-off |
+| Slew and capacitance | Liberty and SDC limits | 12 pins over slew at SS (worst 0.554 ns), 1 pin 0.1 fF over its capacitance limit; every `scan_in` port buffered | r09 sign-off |
+| Clock slew | 60 ps | pass: 47.2 ps at TT at the worst register clock pin, from 108.4 ps in r08, after the ECO split six clock nets | r09 sign-off |
+| Clock-domain crossings | every crossing listed | pass | r09 sign-off |
+| SLVT instances | 0 | 0 in the synthesized netlist, after placement, and in the final netlist and database after the ECO | r09, `make check-slvt` |
 | Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) and with eight 32-byte copies in one bank (4,000 in 4,000) | bench `test=workload`, `test=same_bank` |
-| Latency, read request to first byte | <= 7 cycles | 6 cycles | `make check-latency` |
-| Scan chains | 32, at most 500 flops | 31 of 487 to 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift (r06) | r07 stitch, `make check-scan-shift` on r06 |
-| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | `make check-four-state` |
-| Placed instances | about 50,000 planned | 75,606 without taps and fill after global routing (66,398 cells after synthesis); 74,702 in r08 | r07, r08 |
-| Hold buffers | few (design review R9) | 4,600 (2,757 after the tree) in r07; 2,976 (2,052) in r08; none on a macro input | r07, r08 |
-| Outline | 3:2, 46% starting use | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.49% | r07 |
-| Routing | signals M2 to M7, DRC and LVS clean | no overflow; routed clean in 8 (r07) and 7 (r08) iterations; LVS passes (r07); DRC passed on r06 | r07, r08 |
-| Static IR drop | 2.5% per rail | 2.51% VDD (VSS within the limit) at the copy queue's register file, with M8 and M9 at a 10.8 um pitch; 4.22% and 3.39% at 21.6 um (r06) | r08 sign-off, `ir` only |
-| Power | | 88.3 mW at SS workload | r06 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Line and branch coverage | 90% | 99.4% of lines, 98.2% of branches | sign-off `coverage` |
+| Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases | r09, `make check-latency` |
+| Scan chains | 32, at most 500 flops | 31 of 487 to 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift a pattern through in the final netlist | r09, `make check-scan-shift`, `make check-floorplan` |
+| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r09, `make check-four-state` |
+| Placed instances | about 50,000 planned | 76,065 without taps and fill after the ECO (66,523 cells after synthesis) | r09 |
+| Hold buffers | few (design review R9) | 3,567 after the ECO (2,033 after the tree); none on a macro input | r09 |
+| Outline | 3:2, 46% starting use | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.50% | r09 |
+| Routing | signals M2 to M7, DRC and LVS clean | no overflow; the base variant routed clean in 5 iterations and the ECO's full reroute in 6; DRC and LVS pass | r09 |
+| Static IR drop | 2.5% per rail | 2.29% on VDD (16.1 mV), 1.86% on VSS, with 2.0 um M8 and M9 straps at a 10.8 um pitch; 2.51% on VDD in r08 with 1.6 um straps | r09 sign-off |
+| Power | | 87.0 mW in the workload, at TT (the sign-off command's default power corner) | r09 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | r09 sign-off |
+| Line and branch coverage | 90% | pass; 99.4% of lines and 98.2% of branches in the function sign-off of `e40e0ff` (same RTL and bench) | r09 sign-off |
 
-The block is not signed off. The last complete verdict of the sign-off
-command is FAIL on r06, and what is open is listed under
+The block is not signed off. The sign-off command's verdict on r09 is
+SIGNOFF FAIL: 24 checks passed, `slack` and `electrical` are open with their
+rows in `signoff/pending`, and `ir` and `clocks` failed only on their pending
+rows, which the run had cleared. Those rows are now removed, and a run of the
+two checks alone with the new pending list is described in the run record.
+`make signoff` exits with an error for that verdict. The project's own checks
+(scan shift, four-state reset, latency, SLVT, floorplan and chains) all
+passed in the same call. What is open is listed under
 [Open items](#open-items).
 
 ## RTL freeze
@@ -63,7 +68,7 @@ second plan review (`doc/design_review.rst`, S3 and S4). A failing bench run
 (`test=same_bank`, 0.74 beat per cycle) called for the read reuse, and the
 realigner now refuses a window other than 64 or 96 bytes. The outline stays
 as it was, since the cell area changed by 1 um2. The routed runs r06 and r07
-carry the frozen RTL; run r08 took the new RTL to GDS.
+carry the frozen RTL; runs r08 and r09 took the new RTL to GDS.
 
 ## Layout of the repository
 
@@ -107,7 +112,7 @@ Other targets:
 | `make floorplan` | floorplan with macros, pins, scan flops, taps and grid |
 | `make place` | placement with repair at SS and FF |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, GDS |
-| `make eco` | timing ECO on the routed database, as the flow variant `eco`, with its own final report and GDS |
+| `make eco` | timing ECO on the routed database, as the flow variant `eco`: clock nets with a slow register clock pin split, slew, setup (10 ps margin) and hold repaired on the extracted parasitics, the block routed again from its global routes, then its own final report and GDS |
 | `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order in `build/handoff/` from the ECO, or from the variant that `HANDOFF_RESULTS` names |
 | `make signoff` | every stage from a clean checkout through the ECO, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-scan-shift`, `make check-four-state`, `make check-latency` | the project's own simulations |
@@ -120,39 +125,30 @@ committed files.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure. The records
-`runs/r06_first_full_pass.rst`, `runs/r07_second_pass.rst` and
-`runs/r08_read_reuse.rst` say what each class needs next.
+Each miss stands in `signoff/pending` with its figure. The records in
+`runs/` say what each class needs next; `runs/r09_make_signoff.rst` is the
+latest.
 
-- The timing ECO has not completed. On run r07 it repaired setup to +1.1 ps
-  and hold on the extracted parasitics, and its detailed route stopped in
-  its third pass with DRT-1231 on a pin next to a changed cell. The script
-  now locks unchanged cells during legalization and reroutes the nets beside
-  each changed cell, and has not run in that form. `make signoff` depends on
-  it, so it has not been run as a whole. The hand-off views were written once
-  from r08 before any ECO (`make handoff` with `HANDOFF_RESULTS` set to the
-  base variant's results, 6 minutes): GDS, abstract, slow and fast timing
-  models, functional and shift constraints, netlist, SPEF, chain list and
-  east pin order. They are views of a design that is not signed off.
-- The routed results of r07 were deleted by a hand-off call that pointed
-  the ECO's folder at them (the Makefile now refuses that). Run r08, on the
-  current RTL, was routed to GDS (setup -19.9 ps and hold -8.1 ps at FF in
-  the flow's final report), and neither its ECO nor a full sign-off run has
-  been made.
-- The clock tree: level-5 tree buffers in one bank channel drive leaf
-  buffers in the next, across two macros, so the register tree ends up to
-  190 ps later than the realigner's gated slots and the macro clock taps on
-  routed parasitics. That skew makes the setup misses (window slots) and most
-  of the hold buffers. Clock routing on M5 to M7 and tighter sink clusters
-  did not help (r07b, r07c).
-- Slew over the limit on 86 pins at SS (r07), most on long wires to the bank
-  macros' inputs.
-- Clock slew of 153.8 ps at TT on 7 pins of the bank-3 write queue (r06),
-  whose leaf net spans two channels.
-- Static IR drop of 2.51% on VDD at the copy queue's high register file
-  (r08, limit 2.5%), down from 4.22% in r06 with the halved M8 and M9 pitch.
-  VSS is within the limit.
-- Hold buffers: 4,600 in r07 and 2,976 in r08. None drives a macro input.
+- Timing: after the ECO, setup misses by 3.2 ps at SS on 9 endpoints (the
+  scheduler's `finish_valid` to the cell allocator's reference counts) and
+  hold by 21.2 ps at FF on 9 (bank 0's read-data registers into the read
+  lanes). The ECO's repair had left +10.7 ps and +10.0 ps on the base
+  variant's parasitics; its full reroute, which also rerouted the clock
+  nets, moved both. The next round keeps the clock wires and repairs once
+  more on this database's parasitics.
+- The ECO routes the whole block again from the global routes (55 minutes
+  at 12 threads). Rerouting only the changed nets and their neighbours
+  stopped with DRT-1231 on pins of unchanged flops in three attempts on r07
+  and r08.
+- Slew over the limit on 12 pins at SS (worst 0.554 ns), on repair buffers
+  of long nets in the bank modules, and one output 0.1 fF over its
+  capacitance limit.
+- The clock tree: the register tree's leaves end up to about 200 ps apart
+  (262 to 457 ps of latency at SS in r08), with the gated write-queue entries
+  latest. That skew makes most of the hold buffers (3,567 after the ECO).
+  None drives a macro input.
+- The hand-off views (`make handoff`) were written once, from r08 before any
+  ECO, and have not been written from r09.
 - One mutant survives the bench: the copy queue's read enable held at 1. It
   changes no port in any run, since it only refreshes read data that is not
   used. The read-data clock gate of the read reuse is not visible to the
