@@ -169,6 +169,24 @@ command's verdict.
 Of the 3,567 hold buffers in the ECO's final database, none drives a macro
 pin (design review R9).
 
+With the two cleared rows removed from ``signoff/pending``, the two checks
+alone on the same database
+(``signoff run signoff/falcon_rpl.toml --only ir,clocks -j 4``, with its own
+``--out``)::
+
+    PASS  ir           2 of 2 items passed, 533 s
+    PASS  clocks       16 of 16 items passed, 808 s
+    SIGNOFF PARTIAL falcon_rpl (not signed off): 2 passed; not run: ...
+
+The hand-off views were then written from the ECO's database in 4 minutes,
+each timing model and constraint set in a session of its own, with
+``make -o build/flow/results/asap7/falcon_rpl/eco/6_final.gds handoff``. The
+``-o`` keeps make from running the ECO again: the run's tree now lists
+``clock_split.tcl`` among the ECO's inputs, which the Makefile that the run
+had read did not, so the ECO's stamp would change. The only warnings were
+STA-1010 (no common period between ``core_clk`` and ``apb_clk``) and the
+Liberty files' STA-1212.
+
 What each class needs next
 --------------------------
 

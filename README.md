@@ -49,8 +49,8 @@ an estimate.
 The block is not signed off. The sign-off command's verdict on r09 is
 SIGNOFF FAIL: 24 checks passed, `slack` and `electrical` are open with their
 rows in `signoff/pending`, and `ir` and `clocks` failed only on their pending
-rows, which the run had cleared. Those rows are now removed, and a run of the
-two checks alone with the new pending list is described in the run record.
+rows, which the run had cleared. With those rows removed, the two checks
+alone on the same database pass (`--only ir,clocks`, see the run record).
 `make signoff` exits with an error for that verdict. The project's own checks
 (scan shift, four-state reset, latency, SLVT, floorplan and chains) all
 passed in the same call. What is open is listed under
@@ -147,8 +147,10 @@ latest.
   (262 to 457 ps of latency at SS in r08), with the gated write-queue entries
   latest. That skew makes most of the hold buffers (3,567 after the ECO).
   None drives a macro input.
-- The hand-off views (`make handoff`) were written once, from r08 before any
-  ECO, and have not been written from r09.
+- The hand-off views were written from r09 after its ECO (`make handoff`,
+  4 minutes): GDS, abstract, slow and fast timing models, functional and
+  shift constraints, netlist, SPEF, chain list and east pin order. They are
+  views of a design that is not signed off.
 - One mutant survives the bench: the copy queue's read enable held at 1. It
   changes no port in any run, since it only refreshes read data that is not
   used. The read-data clock gate of the read reuse is not visible to the
