@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling, twice the 50,000-instance estimate
+# size ceiling, twice the first 50,000-instance estimate; the corrected plan of about
+# 66,000 stays well under it
 cells = 100000
 
 [limits]
@@ -103,3 +104,9 @@ min = 1.0
 figure = "ingress_beats_per_cycle"
 value = "bench_ingress_beats / bench_sustained_cycles"
 min = 1.0
+
+# outline fixed at RTL freeze: 264.60 x 179.28 um die from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 47437
+max = 47438
