@@ -242,12 +242,16 @@ include tb/checks.mk
 ci:
 	$(PYTHON) scripts/ci_steps.py
 
-# Layout picture of the latest database for the README
-LAYOUT_ODB ?= $(RESULTS)/5_route.odb
+# Placement picture for the README: the design of record's cells coloured by unit, with
+# its macros and pin sides. PICTURE_NOTE names the run, and is printed in the picture.
+LAYOUT_ODB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_NOTE ?= run r09 after its ECO
+PICTURE_WORK ?= build/picture
 .PHONY: picture picture-final
 picture:
-	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_init scripts/layout_picture.tcl
+	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_PNG=doc/images/placement.png LAYOUT_WORK=$(PICTURE_WORK) \
+		LAYOUT_NOTE="$(PICTURE_NOTE)" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -threads 4 scripts/layout_picture.tcl
 
 # The final report's routing picture of the design of record (the ECO variant, or the
 # reports folder that PICTURE_REPORTS names), reduced with ImageMagick
