@@ -567,64 +567,254 @@ holding register.
 Floorplan
 ---------
 
+.. figure:: images/placement.png
+   :width: 100%
+
+   Placed cells of run ``r09`` after its ECO, coloured by unit, with the
+   macros in grey and the pin sides as black bars. Cells of the top level
+   (repair, hold and clock buffers) are not coloured. ``make picture`` draws
+   it.
+
 Outline
 ~~~~~~~
 
-The core is a 3:2 rectangle, long side east-west. Its area is the
-synthesized cell area plus the macro area, divided by 0.46:
+The core is a 3:2 rectangle, long side east-west, sized so that the
+synthesized cells and the macros fill 46% of it. ``flow/floorplan.py``
+computes it from the synthesis report. The core height is rounded to a
+multiple of 2.16 um, the least common multiple of the 0.27 um row and the
+0.048 um M4 track, so that the macros flush with the south and north core
+edges sit on both grids. Of the two heights around the ideal one, the script
+takes the one whose utilization is nearer 46%. The die adds 1.08 um on the
+west and east and 2.16 um on the south and north. The macro area is
+8 x 16.72 x 84.0 + 8.36 x 42.0 + 2 x 8.36 x 33.6 um2.
 
-.. math::
+=====================================================  =========================
+Step                                                   Value
+=====================================================  =========================
+standard-cell area, synthesis of ``r09``               9,200.3 um2
+macro area                                             12,148.8 um2
+ideal core, (9,200.3 + 12,148.8) / 0.46                46,411 um2,
+                                                       263.85 x 175.90 um
+core height, 81 x 2.16 um (82 x 2.16 um gives 45.37%)  174.96 um
+core width, 1.5 x 174.96 um                            262.44 um
+core area and starting utilization                     45,916.5 um2, 46.50%
+die, 264.60 x 179.28 um                                47,437.5 um2
+=====================================================  =========================
 
-   A_{core} = \frac{A_{cells} + 12\,150\ \mu m^2}{0.46}, \qquad
-   W = \sqrt{1.5\,A_{core}}, \qquad H = W / 1.5
-
-The macro area is 8 x 16.72 x 84.0 plus 8.36 x 42.0 plus 2 x 8.36 x 33.6,
-that is 12,149 square microns. ``flow/floorplan.py`` computes the outline
-from the synthesis report, and the outline is fixed at RTL freeze.
+The specification's die-area limit (47,437 to 47,438 um2) holds this outline
+from RTL freeze on. The script keeps it for a synthesized cell area from
+8,710 to 9,232 um2. Above that it takes the next height (a 265.68 x 177.12 um
+core), and the die-area limit fails. ``r09`` is 32 um2 below the upper
+bound, so check the synthesis report of any change that adds cells before
+you run the flow on it.
 
 Macros
 ~~~~~~
 
-The eight bank macros stand in one row along the south edge. Each bank's two
-macros face their pins (on the macro's west edge in R0) toward a 14 micron
-channel between them: the low half is placed MY and the high half R0. A bank
-is 2 x 16.72 + 14 = 47.44 microns wide, and neighbouring banks abut, so the
-row is 189.8 microns wide, centred east-west. The link RAM and the two
-register files stand along the north edge, west of the centre, placed MY so
-that their pins face east toward the scheduler.
+Every macro is placed by ``flow/scripts/macro_place.tcl`` at the position
+that ``flow/floorplan.py`` computes, in R0 or MY. All three macro types have
+their signal pins on the west edge in R0, on M4, and block M1 to M4 only.
+No standard cell is placed within 2 um of a macro edge (``MACRO_ROWS_HALO_X``
+and ``_Y`` in ``flow/config.mk``, and the halo of the macro power grid).
+
+=======================  ==============  ===========  =====================
+Macro                    Size (um)       Signal pins  Pin pitch
+=======================  ==============  ===========  =====================
+``fakeram_256x128``      16.72 x 84.0    267          0.288 um (6 tracks)
+``fakeram7_256x32``      8.36 x 42.0     75           0.528 um
+``fakeregfile_128x64``   8.36 x 33.6     210          0.144 um (3 tracks)
+=======================  ==============  ===========  =====================
+
+The eight bank macros stand in one row, flush with the south core edge. The
+low half of each bank is placed MY and the high half R0, so both pin edges
+face a 14 um channel that holds the bank's arbiter and read-data registers.
+The backs of neighbouring banks abut.
+
+=============================================  ====================
+Step                                           Value
+=============================================  ====================
+bank width, 2 x 16.72 + 14                     47.44 um
+row width, 4 x 47.44                           189.76 um
+west and east margin, (262.44 - 189.76) / 2    36.34 um (673 sites)
+bank 0 low half, west edge                     x = 37.422 um
+row height                                     y = 2.16 to 86.16 um
+=============================================  ====================
+
+The channel width is set by its placement room. Between the 2 um halos,
+10 um x 84 um = 840 um2 of rows remain in each channel. A bank's own logic
+is about a quarter of ``u_cell_buffer`` (779 um2 in ``r09``), about 195 um2,
+so it takes less than a quarter of the channel. The placer fills the rest
+with the write queues of ``u_ingress`` beside banks 0 and 1, and with
+``u_read_lanes`` and ``u_realigner`` beside banks 2 and 3. In the ECO
+database of ``r09`` the channels hold these cell areas:
+
+=======  =========  ========  ==================================
+Channel  Cells      Area      Share of the 840 um2 of rows
+=======  =========  ========  ==================================
+bank 0   2,771      482 um2   57%
+bank 1   3,174      544 um2   65%
+bank 2   4,544      608 um2   72%
+bank 3   3,888      519 um2   62%
+=======  =========  ========  ==================================
+
+A narrower channel would push the bank's registers away from its pins.
+Buses do not need the channel, because they cross the macros on M5 to M7.
+
+The link RAM and the two copy-queue register files are placed MY along the
+north edge, with their top edges flush with it and their pins facing east
+toward the scheduler. From the core centre (x = 132.30 um) westward, each
+macro leaves a 12 um channel on its east side, which is 8 um of rows between
+the halos: the high queue half at x = 111.942 um, the low half at 91.584 um,
+and the link RAM at 71.226 um (each snapped to the 0.054 um site).
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
-The ingress writer and write queue sit in the north-west beside the west
-pins. The scheduler and allocator sit in the north centre beside the queue
-macros. The read lanes sit above the eastern banks, and the realigner and
-egress stage in the north-east against the east pins. The register file sits
-near the APB pins in the north centre.
+The flow sets no region or fence. Each unit is drawn to its pins and macros
+by the placer, and ``r09`` placed them as follows (the 10th to 90th
+percentile of each unit's cell positions in the ECO database):
+
+=================  =======  ========  ============  ===========================
+Unit               Cells    x (um)    y (um)        Where
+=================  =======  ========  ============  ===========================
+``u_ingress``      19,049   35-178    53-162        north-west beside the west
+                                                    pins, write queues above
+                                                    and between banks 0 and 1
+``u_cell_alloc``   10,568   40-146    108-140       west of the centre
+``u_scheduler``    3,193    108-135   109-132       centre, below the queue
+``u_copy_queue``   930      98-121    135-151       in front of its macros
+``u_cell_buffer``  5,316    63-229    9-95          bank channels
+``u_read_lanes``   4,386    153-239   11-91         beside banks 2 and 3
+``u_realigner``    12,218   200-250   44-102        beside bank 3 and east of
+                                                    the bank row
+``u_egress``       8,002    204-255   112-150       north-east at the east pins
+``u_regs``         4,051    132-180   149-170       north centre at the APB pins
+=================  =======  ========  ============  ===========================
 
 Pins
 ~~~~
 
-``in_*`` and ``cl_*`` are on the west edge and ``out_*`` on the east edge,
-both above the macro row, in the order of ``flow/pins/west.txt`` and
-``flow/pins/east.txt``. The APB, clock, reset and test ports are on the north
-edge. The east-edge order is a hand-off view.
+``in_*`` and ``cl_*`` are on the west edge and ``out_*`` on the east edge, in
+the order of ``flow/pins/west.txt`` and ``flow/pins/east.txt``. The APB,
+clock, reset and test ports are on the north edge, in the order of
+``flow/pins/north.txt``, with ``core_clk`` at the centre of the edge. The
+east-edge order is a hand-off view.
+
+The west and east pins are on M4, which is horizontal, between 5 um above the
+bank row's halo and 5 um below the north core edge (y = 93.16 to 172.12 um,
+78.96 um). ``flow/scripts/pins.tcl`` spreads them evenly and snaps each to
+the 0.048 um M4 track grid. It stops with an error when the spacing falls
+below three tracks (0.144 um), so either edge could take up to 549 pins.
+
+The north pins are on M5, which is vertical, at 1.2 um. With 67 pins west of
+``core_clk`` and 83 east of it, the last pin is 99.6 um east of
+``core_clk``, inside the 126.2 um that half of the core width offers after a
+5 um margin.
+
+=====  =====  =====  =================  ============  ====================
+Edge   Pins   Layer  Span (um)          Mean pitch    Pitch after snapping
+=====  =====  =====  =================  ============  ====================
+west   288    M4     y 93.18 to 172.14  0.275 um      0.240 or 0.288 um
+                                        (5.7 tracks)
+east   268    M4     y 93.18 to 172.14  0.296 um      0.288 or 0.336 um
+                                        (6.2 tracks)
+north  151    M5     x 51.90 to 231.90  1.2 um        1.2 um (25 tracks)
+=====  =====  =====  =================  ============  ====================
+
+East-edge budget
+~~~~~~~~~~~~~~~~
+
+The MAC cluster is across the die, behind a channel of repeaters only. Its
+wire on that channel and its own capture take the specification's 720 ps of
+the 1,111 ps period, on ``out_*`` outputs and on ``out_ready``. Port budgets
+count from the mean clock arrival at the block's registers, so 391 ps remain
+inside the block. Each egress output comes from a register in the egress
+region at the east edge, and ``out_ready`` drives a buffer tree beside those
+registers.
+
+=============  =======================  ======  ==============================
+Path           Arithmetic (ps)          Budget  ``r09`` at SS
+=============  =======================  ======  ==============================
+``out_*``      1,111 - 720 - 35         356 ps  321 ps on ``out_data[93]``,
+                                                slack 34.9 ps
+``out_ready``  1,111 - 720 - 35 - 42    314 ps  260 ps to ``u_egress/tail[0]``,
+                                                slack 5.2 ps
+=============  =======================  ======  ==============================
+
+The 35 ps are the setup uncertainty, and the 42 ps the setup time of the
+``SDFHx1`` register that captures ``out_ready`` at SS.
+
+The ``r09`` figures come from one OpenSTA session on the ECO database and its
+parasitics at SS with ``flow/constraints/func.sdc``, not from sign-off. On
+``out_data[93]`` the register's clock-to-output takes 111.5 ps, one inverter
+97.9 ps (the scan flop has a QN output only) and the output buffer 97.5 ps, and the register is clocked 13 ps
+after the mean. The ``out_ready`` path spends 38 ps at the port, 137 ps in
+three buffers and 85 ps in the select and the pointer logic. Its capture
+register is clocked 49 ps before the mean, which takes most of the 54 ps that
+the path leaves. The west edge, with 445 ps outside, is not critical. The
+worst path from ``in_valid`` and ``in_data`` has 364 ps of slack in the same
+session.
 
 Power
 ~~~~~
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and an M8 and M9
-mesh that carries power only. Signals and clocks use M2 to M7. The
-macros block M1 to M4 so that buses cross them on M5 to M7.
+mesh that carries power only. Signals and clocks use M2 to M7.
+
+=====  ==========  ==========  ==========  =======================
+Layer  Direction   Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ==========  =======================
+M1     horizontal  0.018       0.54        rails on the cell rows
+M2     horizontal  0.018       0.54        rails on the cell rows
+M5     vertical    0.12        5.4         straps
+M6     horizontal  0.288       5.4         straps
+M7     vertical    0.544       10.8        straps
+M8     horizontal  2.0         10.8        mesh, 16 straps a rail
+M9     vertical    2.0         10.8        mesh, 24 straps a rail
+=====  ==========  ==========  ==========  =======================
 
 The block is fed from the chip's bump array above it. The bumps are taken as
-a checkerboard of VDD and VSS on a 40 micron pitch with 16 micron pads, which
-puts about 13 bumps of each rail over the 262 x 175 micron core. Sign-off
-gets each bump as the points where its pad lies on the M9 straps of its own
-net, two or three for each pad, not as whole straps. ``flow/scripts/power_sources.py`` writes these
-points into the sign-off configuration from the routed database. The drop
-limit is 2.5% of the supply on each rail, with 3 mW for each bank macro and
-1 mW for each other macro at full load.
+a checkerboard of VDD and VSS on a 40 um pitch with 16 um pads, centred on the
+die, in 7 columns and 4 rows, which is 14 bumps of each rail. Bumps of one
+rail are 80 um apart along a row or column. Each pad lies over one or two M9
+straps of its own net, because the straps of one net leave 8.8 um between
+them. Sign-off gets each bump as three points 8 um apart along each such
+strap, not as whole straps. ``flow/scripts/power_sources.py`` writes these
+points into the sign-off configuration from the routed database.
+
+The static drop limit is 2.5% on each rail, with 3 mW for each bank macro and
+1 mW for each other macro at full load. The block is one flat level, so the
+whole 2.5% is its own. Sign-off reads the drop at 0.70 V (16.1 mV is 2.29%
+in ``r09``), so the limit is 17.5 mV.
+
+The mesh is sized to first order as follows. The drop analysis of ``r09``
+loads each rail with 87.0 mW, which is 124 mA at 0.70 V, or 8.9 mA for each
+bump, and an average of 2.7 uA for each um2 of core. A strap of one rail
+serves a band one pitch wide, and M8 and M9 each carry about half of it, so
+each strap collects 0.5 x 2.7 x 10.8 = 14.6 uA for each um of its length.
+Its farthest point is about 40 um from a bump, so it carries 0.58 mA into
+each side of a feed. At 0.4 ohm a square, a strap is 0.20 ohm/um at 2.0 um
+wide and 0.25 ohm/um at 1.6 um. The drop along the 40 um of a uniformly
+loaded strap is i r L\ :sup:`2` / 2, with i the current for each um:
+
+=====  ==============  ==================  ============  ================
+Run    M8, M9 straps   Mesh estimate       Measured VDD  Measured VSS
+=====  ==============  ==================  ============  ================
+r06    1.6 um, 21.6    5.8 mV (0.83%)      4.22%         3.39%
+r08    1.6 um, 10.8    2.9 mV (0.42%)      2.51%         within the limit
+r09    2.0 um, 10.8    2.3 mV (0.33%)      2.29%         1.86%
+=====  ==============  ==================  ============  ================
+
+The measured steps (1.71% and then 0.22%) are two to four times the
+estimated ones (0.41% and 0.09%), because the load is not even. The macros draw 60.0 of the 87.0 mW
+on a quarter of the core, and the worst point of ``r06`` and ``r08`` was at
+the copy queue's register files on the north edge, north of the last row of
+bumps. The estimate shows the trend that decided the mesh. Halving the pitch
+helps most, and the width is at its limit, since 2.0 um is the largest that
+the technology LEF allows on M8 and M9 (MAXWIDTH). With ``r09`` at 2.29%,
+0.21% (1.5 mV) of the budget is left. If the drop grows, the next step is a
+finer pitch. A pair of straps (2.0 um, a 2.0 um gap, 2.0 um) takes 6.0 um of
+each 10.8 um pitch, so there is room for it.
 
 Clock
 ~~~~~
