@@ -30,3 +30,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -clocks core_clk
 source [file join [file dirname [info script]] timing_summary.tcl]
+
+# Write the register clock latency on the tree's wire estimate
+source [file join [file dirname [info script]] clock_latency.tcl]
+write_clock_latency $::env(REPORTS_DIR)/clock_latency_cts.txt slow

@@ -31,3 +31,7 @@ estimate_parasitics -global_routing
 report_clock_skew -setup
 report_clock_skew -hold
 source [file join [file dirname [info script]] timing_summary.tcl]
+
+# Write the register clock latency on the global routes
+source [file join [file dirname [info script]] clock_latency.tcl]
+write_clock_latency $::env(REPORTS_DIR)/clock_latency_grt.txt slow
