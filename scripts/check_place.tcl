@@ -82,12 +82,8 @@ foreach inst [$block getInsts] {
 puts "check_place: supply pins unconnected $unconnected"
 
 # Check that the grid reaches every macro and tap. Cells that global placement moved are
-# not on their rows yet, so they are left out of this check.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus UNPLACED
-  }
-}
+# not on their rows yet, so -floorplanning leaves out every instance that is not fixed. It
+# also models each via array as one node, which takes a second a net against half a minute.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 foreach net_name {VDD VSS} {
@@ -96,7 +92,7 @@ foreach net_name {VDD VSS} {
     puts "check_place: supply $net_name has no grid"
     continue
   }
-  if {[catch {check_power_grid -net $net_name -error_file $::env(CHECK_REPORT_DIR)/grid_$net_name.rpt} message]} {
+  if {[catch {check_power_grid -net $net_name -floorplanning -error_file $::env(CHECK_REPORT_DIR)/grid_$net_name.rpt} message]} {
     puts "check_place: supply $net_name grid broken: $message"
   } else {
     puts "check_place: supply $net_name grid checked"
