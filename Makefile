@@ -98,9 +98,11 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha1
 	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --report $(REPORTS)/synth_stat.txt \
 		--pins flow/pins --config flow/config.mk --unstitched
 
-# Placement through global placement, for CI
+# Placement through global placement, for CI. CI places without routability mode, which only
+# spreads cells against a congestion that no CI check judges, and adds about 300 of the 700
+# iterations. Timing-driven mode stays, because its buffers are part of the placed netlist.
 ci-place: floorplan
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) GPL_ROUTABILITY_DRIVEN=0 $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-place
 	$(PYTHON) scripts/slvt_count.py $(RESULTS)/3_3_place_gp.odb
 
