@@ -4,13 +4,13 @@
 import argparse
 import json
 import re
+import shutil
 import subprocess
 import sys
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "bench"
 TOP = "falcon_rpl_tb"
 PERIOD_NS = "1.111"
 
@@ -32,20 +32,43 @@ RUNS = [
 REPORT_LINE = re.compile(r"^- (Verilator|S i m|.*: Verilog )|^FIGURE ")
 
 
-def design_files():
+def design_files(rtl):
     design = ROOT / "design.json"
     if design.exists():
         files = json.loads(design.read_text())["files"]
     else:
         files = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").glob("*.sv"))
+
+    # Use the patched copy of rtl/ when given
+    if rtl is not None:
+        files = [str(rtl / Path(name).relative_to("rtl")) if name.startswith("rtl/") else name
+                 for name in files]
+
     models = sorted(str(path.relative_to(ROOT)) for folder in ("tb/macros", "tb/cells")
                     for path in (ROOT / folder).glob("*.sv"))
-    return files + models + ["tb/falcon_rpl_tb.sv"]
+
+    # The macro-pin rules reach inside the design, so only this runner adds them.
+    # Sign-off builds the bench that design.json names, which must stay at the ports.
+    return files + models + ["tb/falcon_rpl_tb.sv", "tb/macro_rules.sv"]
 
 
-def build(threads):
-    BUILD.mkdir(parents=True, exist_ok=True)
-    files = design_files()
+def patched_rtl(folder, patch):
+    copy = folder / "patched"
+    shutil.rmtree(copy, ignore_errors=True)
+    copy.mkdir(parents=True)
+    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    done = subprocess.run(["patch", "-s", "-p1", "-d", str(copy), "-i", str(patch)],
+                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if done.returncode:
+        print(f"patch: {patch.name} does not apply: {done.stdout.strip()}")
+        return None
+    print(f"patch: design from rtl/ with {patch.name}", flush=True)
+    return copy / "rtl"
+
+
+def build(folder, threads, rtl):
+    folder.mkdir(parents=True, exist_ok=True)
+    files = design_files(rtl)
     missing = [name for name in files if not (ROOT / name).exists()]
     if missing:
         print(f"build: missing files: {' '.join(missing)}")
@@ -53,10 +76,10 @@ def build(threads):
 
     argv = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
             "--x-initial", "unique", "--x-assign", "unique", "--top-module", TOP,
-            "--Mdir", str(BUILD / "obj"), "-o", TOP, "-j", str(threads), *files]
-    print(f"build: verilator with {len(files)} files into {BUILD.relative_to(ROOT)}", flush=True)
+            "--Mdir", str(folder / "obj"), "-o", TOP, "-j", str(threads), *files]
+    print(f"build: verilator with {len(files)} files into {folder}", flush=True)
     start = time.time()
-    log = BUILD / "build.log"
+    log = folder / "build.log"
     with open(log, "w") as output:
         done = subprocess.run(argv, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT)
     if done.returncode:
@@ -64,7 +87,7 @@ def build(threads):
         print(f"build: FAILED after {time.time() - start:.1f} s: {errors[0] if errors else 'see ' + str(log)}")
         return None
     print(f"build: done in {time.time() - start:.1f} s", flush=True)
-    return BUILD / "obj" / TOP
+    return folder / "obj" / TOP
 
 
 def verdict(output, code):
@@ -83,9 +106,9 @@ def verdict(output, code):
     return None
 
 
-def run(program, plusargs, timeout):
+def run(folder, program, plusargs, timeout):
     name = plusargs.replace("+", "").replace(" ", ",")
-    log = BUILD / f"run.{name}.log"
+    log = folder / f"run.{name}.log"
     argv = [str(program), *plusargs.split(), f"+period_ns={PERIOD_NS}", "+verilator+seed+1"]
     start = time.time()
     try:
@@ -100,7 +123,10 @@ def run(program, plusargs, timeout):
     log.write_text(output)
     reason = verdict(output, code)
     figures = re.findall(r"^FIGURE (\w+) (\S+)", output, re.M)
-    return name, reason, seconds, figures, log
+    rules = re.findall(r"^macro rules: .*", output, re.M)
+    if reason is None and not rules:
+        reason = "the macro-pin rules gave no summary"
+    return name, reason, seconds, figures, rules, log
 
 
 def main():
@@ -108,9 +134,19 @@ def main():
     parser.add_argument("runs", nargs="*", help="plusargs of the runs, for example +test=corners")
     parser.add_argument("--threads", type=int, default=4, help="Verilator build jobs")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "bench", help="folder for the model and logs")
+    parser.add_argument("--patch", type=Path, help="run on a copy of rtl/ with this patch applied (a bad input)")
     args = parser.parse_args()
 
-    program = build(args.threads)
+    folder = args.build.resolve()
+    rtl = None
+    if args.patch:
+        rtl = patched_rtl(folder, args.patch.resolve())
+        if rtl is None:
+            print("0 passed, 1 failed")
+            return 1
+
+    program = build(folder, args.threads, rtl)
     if program is None:
         print("0 passed, 1 failed")
         return 1
@@ -118,16 +154,18 @@ def main():
     passed = failed = 0
     total = 0.0
     for plusargs in args.runs or RUNS:
-        name, reason, seconds, figures, log = run(program, plusargs, args.timeout)
+        name, reason, seconds, figures, rules, log = run(folder, program, plusargs, args.timeout)
         total += seconds
         for figure, value in figures:
             print(f"  {name}: FIGURE {figure} {value}")
+        for line in rules:
+            print(f"  {name}: {line}")
         if reason is None:
             passed += 1
             print(f"PASS {name} ({seconds:.1f} s)", flush=True)
         else:
             failed += 1
-            print(f"FAIL {name} ({seconds:.1f} s): {reason}; see {log.relative_to(ROOT)}", flush=True)
+            print(f"FAIL {name} ({seconds:.1f} s): {reason}; see {log}", flush=True)
     print(f"runs took {total:.1f} s together")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
