@@ -33,7 +33,8 @@ ORFS_VARIANT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_VARIANT)=$(FLOW_VARIANT)
 
 .PHONY: libs synth floorplan place cts grt route final eco handoff signoff ci-place clean-flow \
-	check-slvt check-slvt-bad check-place check-place-bad check-floorplan check-floorplan-bad
+	check-slvt check-slvt-bad check-place check-place-bad check-floorplan check-floorplan-bad \
+	check-clock check-clock-bad
 
 # Stage inputs
 SOURCES := design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -42,8 +43,8 @@ INPUTS_floorplan = flow/floorplan.py flow/scripts/outline.tcl flow/scripts/post_
 	flow/scripts/scan_swap.tcl flow/scripts/macro_place.tcl flow/scripts/pdn.tcl $(wildcard flow/pins/*.txt)
 INPUTS_place = flow/scripts/post_global_place.tcl flow/scripts/place_repair.tcl
 INPUTS_cts = flow/scripts/pre_cts.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_cts.tcl \
-	flow/scripts/macro_clock.tcl flow/scripts/timing_summary.tcl
-INPUTS_grt = flow/scripts/post_global_route.tcl
+	flow/scripts/macro_clock.tcl flow/scripts/timing_summary.tcl flow/scripts/clock_latency.tcl
+INPUTS_grt = flow/scripts/post_global_route.tcl flow/scripts/clock_latency.tcl
 INPUTS_route =
 INPUTS_fill =
 INPUTS_final = flow/scripts/pre_final_report.tcl flow/scripts/post_final_report.tcl
@@ -179,7 +180,7 @@ $(HANDOFF)/falcon_rpl.gds: $(HANDOFF_RESULTS)/6_final.gds flow/scripts/write_vie
 # Sign-off: the installed command and the project's own checks, each run even when an
 # earlier one fails
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS = check-scan-shift check-four-state check-latency check-slvt check-floorplan
+SIGNOFF_CHECKS = check-scan-shift check-four-state check-latency check-slvt check-floorplan check-clock
 
 CHECK_MAKE = $(MAKE) --no-print-directory
 
@@ -229,6 +230,26 @@ check-floorplan-bad:
 		--chains build/checks/scan_chains_bad.txt; then \
 		echo "check-floorplan-bad: FAIL, the faulty pins, settings and chains passed"; exit 1; \
 	else echo "check-floorplan-bad: PASS, check_floorplan failed as expected"; fi
+
+# Clock latency by region at SS and FF on the final parasitics, the hold buffers by kind,
+# and the region means after the tree against those on the global routes
+CLOCK_RESULTS ?= $(ECO_RESULTS)
+check-clock:
+	@mkdir -p build/checks
+	@for corner in slow fast; do \
+		echo "check-clock: reporting the $$corner corner"; \
+		CLOCK_CORNER=$$corner CLOCK_RESULTS=$(CLOCK_RESULTS) CLOCK_OUT=build/checks/clock_$$corner.txt \
+			$(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl \
+			> build/checks/clock_$$corner.log 2>&1 || { tail -20 build/checks/clock_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_check.py build/checks/clock_slow.txt build/checks/clock_fast.txt \
+		--compare $(REPORTS)/clock_latency_cts.txt $(REPORTS)/clock_latency_grt.txt
+
+check-clock-bad:
+	@echo "check-clock-bad: expecting clock_check to fail on tests/cases/clock_report_bad.txt"
+	@if $(PYTHON) scripts/clock_check.py tests/cases/clock_report_bad.txt; then \
+		echo "check-clock-bad: FAIL, the skewed report passed"; exit 1; \
+	else echo "check-clock-bad: PASS, clock_check failed as expected"; fi
 
 clean-flow:
 	rm -rf $(WORK)/*/asap7/falcon_rpl/$(FLOW_VARIANT) $(STAMPS)

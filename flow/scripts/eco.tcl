@@ -2,8 +2,8 @@
 #
 # Reads the finished database of ECO_FROM with its extracted parasitics at both corners,
 # splits the clock nets with a slow edge at a register, repairs setup and then hold,
-# legalizes, routes the block again in detail from the global routes, refills and
-# writes 6_1_fill.odb and .sdc to this variant's results.
+# legalizes, routes every signal net but the unchanged clock nets again from the global
+# routes, refills and writes 6_1_fill.odb and .sdc to this variant's results.
 # The stock final report and GDS stages then run on it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -50,7 +50,7 @@ clock_split_slow_nets 55 BUFx12f_ASAP7_75t_L
 # Repair slew and capacitance on the extracted parasitics, with a margin. Setup is
 # repaired to 10 ps, since the block is routed again after the repair: a full route
 # from the same guides moved slack by up to 7 ps on another ASAP7 block.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_ITERATIONS)
 repair_timing_helper -hold
@@ -88,27 +88,59 @@ if {$changed == 0} {
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Drop every signal wire and route the whole block again from the global routes. Routing
-# only the changed nets, and then also the nets of their neighbours in the same and the
-# adjacent rows, stopped with DRT-1231 (a pin of an unchanged flop without an access
-# point) in each of three attempts on r07 and r08, 10 to 35 minutes in; a route from the
-# guides alone takes about as long as the base variant's detailed route.
+# Keep the wires of the clock nets that the ECO left alone, and drop every other signal
+# wire. Rerouting the clock nets as well moved slack by 14 ps of setup and 31 ps of hold
+# at FF in r09, because the tree's delays then changed after the repair that had
+# allowed for them. Routing only the changed nets stopped with DRT-1231 (a pin of an
+# unchanged flop without an access point) in three attempts on r07 and r08, so the
+# other signal nets are routed again from the global routes.
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+
 set dropped 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr dropped
+  if {$wire eq "NULL"} {
+    continue
   }
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy $wire
+  incr dropped
 }
-utl::info FLW 994 "ECO: dropped the wires of $dropped nets; routing them again from the global routes."
+utl::info FLW 994 "ECO: kept the wires of $kept clock nets, dropped $dropped; routing those again from the global routes."
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-detailed_route {*}$route_args
+
+# Route the whole block again if the route around the kept clock wires stops
+if {[catch {detailed_route {*}$route_args} message]} {
+  utl::warn FLW 995 "ECO: detailed route around the kept clock wires stopped ($message); dropping every wire and routing again."
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
 
 # Antenna repair as in the stock detailed-route step: up to five rounds of diodes and
 # a new route
