@@ -152,20 +152,29 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha1
 	$(PYTHON) flow/scripts/power_sources.py --odb $(ECO_RESULTS)/6_final.odb --toml signoff/falcon_rpl.toml
 
 # Hand-off views. Each timing model and each mode's constraints are written in a session of
-# their own, with one corner's Liberty loaded.
-VIEWS = model:slow:func model:fast:func sdc:slow:func sdc:slow:shift
+# their own, with one corner's Liberty loaded. The abstract and the chain summary need the
+# database only.
+VIEWS = abstract:layout:all model:slow:func model:fast:func sdc:slow:func sdc:slow:shift
 
 # HANDOFF_RESULTS names another routed variant's results, for views before the ECO
 HANDOFF_RESULTS ?= $(ECO_RESULTS)
 
-handoff: $(HANDOFF)/falcon_rpl.gds
+handoff: $(HANDOFF)/falcon_rpl.gds $(HANDOFF)/libset.py $(HANDOFF)/integration.rst
+
+$(HANDOFF)/libset.py: flow/scripts/libset.py
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/integration.rst: doc/integration.rst
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
 $(HANDOFF)/falcon_rpl.gds: $(HANDOFF_RESULTS)/6_final.gds flow/scripts/write_views.tcl flow/constraints/func.sdc \
 		flow/constraints/shift.sdc flow/constraints/falcon_rpl.sdc flow/pins/east.txt
 	@mkdir -p $(HANDOFF)
 	@for view in $(VIEWS); do \
 		set -- $$(echo $$view | tr : ' '); \
-		echo "handoff: writing the $$2 $$3 $$1"; \
+		echo "handoff: writing the $$1 view ($$2, $$3)"; \
 		VIEW_KIND=$$1 VIEW_CORNER=$$2 VIEW_MODE=$$3 VIEW_RESULTS=$(HANDOFF_RESULTS) VIEW_OUT=$(HANDOFF) \
 			$(OPENROAD) -no_init -no_splash -exit -threads 4 flow/scripts/write_views.tcl \
 			> $(HANDOFF)/views_$$1_$$2_$$3.log 2>&1 || { tail -20 $(HANDOFF)/views_$$1_$$2_$$3.log; exit 1; }; \
@@ -176,6 +185,30 @@ $(HANDOFF)/falcon_rpl.gds: $(HANDOFF_RESULTS)/6_final.gds flow/scripts/write_vie
 	cp flow/pins/east.txt $(HANDOFF)/east_pin_order.txt
 	cp $(HANDOFF_RESULTS)/6_final.gds $@
 	@ls -l $(HANDOFF)
+
+# Read every view back in a fresh session and hold it to the port budgets and the floorplan
+.PHONY: handoff-check handoff-check-bad
+handoff-check:
+	$(PYTHON) scripts/read_views.py --views $(HANDOFF) --libs build/libs
+
+# Copies of the views with a faulty abstract must fail the read-back: one cut short in a
+# pin, and one whose supply pins lack their M8 straps
+HANDOFF_BAD = $(HANDOFF)_bad
+handoff-check-bad:
+	@test -s $(HANDOFF)/falcon_rpl.lef || { echo "handoff-check-bad: FAIL, no abstract in $(HANDOFF)"; exit 1; }
+	@for case in short unstrapped; do \
+		echo "handoff-check-bad: expecting read_views to fail on the $$case abstract"; \
+		rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD); \
+		for view in $(HANDOFF)/*; do ln -s "$$(realpath $$view)" $(HANDOFF_BAD)/; done; \
+		rm $(HANDOFF_BAD)/falcon_rpl.lef; \
+		if [ $$case = short ]; then head -n 3000 $(HANDOFF)/falcon_rpl.lef; \
+		else sed '/^      LAYER M8 ;$$/,/^      LAYER M9 ;$$/{/^      LAYER M9 ;$$/!d}' $(HANDOFF)/falcon_rpl.lef; \
+		fi > $(HANDOFF_BAD)/falcon_rpl.lef; \
+		if $(PYTHON) scripts/read_views.py --views $(HANDOFF_BAD) --libs build/libs; then \
+			echo "handoff-check-bad: FAIL, the $$case abstract passed"; exit 1; \
+		fi; \
+	done
+	@echo "handoff-check-bad: PASS, read_views failed on both faulty abstracts"
 
 # Sign-off: the installed command and the project's own checks, each run even when an
 # earlier one fails

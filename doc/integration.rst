@@ -3,50 +3,199 @@ Integration notes
 
 Falcon-RPL is delivered as a hard block named ``falcon_rpl``. The broker
 places 16 copies of it, each between its filter stage on the west side and
-its MAC cluster on the east side. This page tells you what the chip must
-provide and what each hand-off view holds.
+its MAC cluster on the east side. This guide tells you how to place, power,
+clock and test the block, and what each hand-off view holds.
+
+The figures on this page come from run r09 after its ECO, the design of
+record at the time of writing (run record "Full pass through
+``make signoff``"). That database is not signed off. Inside the block, setup misses by 3.2 ps at SS
+and hold by 21.2 ps at FF, on paths that reach no port. The port figures
+below were read back from the views of that database.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``.
+You write the views from the routed database of the ECO with
+``make handoff``, or from another variant with ``HANDOFF_RESULTS``.
+``HANDOFF`` names the output folder (``build/handoff/`` by default).
 
 ==========================  =====================================================
 View                        Contents
 ==========================  =====================================================
 ``falcon_rpl.gds``          routed layout, cells as instances of the kit's cells
-``falcon_rpl.lef``          abstract with pins and obstructions
-``falcon_rpl_ss.lib``,      timing model at SS and FF, one corner a session
-``falcon_rpl_ff.lib``
+``falcon_rpl.lef``          abstract: outline, signal pins, M1 to M7
+                            obstructions, M8 and M9 straps as supply pins
+``falcon_rpl_slow.lib``,    timing models at SS and FF in the ``func`` mode
+``falcon_rpl_fast.lib``
 ``falcon_rpl.v``            scan-inserted netlist after routing
-``falcon_rpl.spef``         extracted parasitics
-``falcon_rpl_func.sdc``,    constraints by mode
-``falcon_rpl_shift.sdc``
-``east_pins.txt``           east-edge pin order (``flow/pins/east.txt``)
-``libset/``                 the RVT and LVT library set-up script and its output
+``falcon_rpl.spef``         extracted parasitics of that netlist
+``falcon_rpl_func.sdc``,    the block's constraints by mode, as read on the
+``falcon_rpl_shift.sdc``    routed database
+``falcon_rpl_chains.txt``   scan chains by number, ports, length and clock
+``scan_chains.txt``         every chain's flops from ``scan_in`` to ``scan_out``
+``east_pin_order.txt``      east-edge pin order, south to north
+``libset.py``               the RVT and LVT library set-up script
+``integration.rst``         this guide
 ==========================  =====================================================
 
-The timing model is written in a session with one corner loaded, because a
-session with several corners gives the fast view the slow clock-to-output and
-hides hold misses at the top.
+Each timing model is written in a session with one corner's Liberty loaded.
+With both corners loaded, the fast model was written with the slow
+clock-to-output delays, which hides hold misses at the chip. The models are
+written without ``set_driving_cell``, because the model would otherwise
+count the clock port's driving cell into every arc.
+
+The models carry no clock tree path on ``core_clk`` or ``apb_clk``. Their
+arcs already count from the clock pin, and OpenSTA subtracts a clock tree
+path from the arcs once more when it reads a model. With the tree paths in
+place, the r09 model read input hold about 450 ps better than the netlist
+with its parasitics. You take the insertion delay from the section Clocks
+and resets instead.
+
+``make handoff-check`` reads every view back in a fresh session. OpenROAD
+reads the abstract, KLayout reads the GDS, and OpenSTA reads the netlist
+with its parasitics and ``func`` constraints, and each timing model, one
+corner a session. It fails on a missing, truncated or inconsistent view.
+``make handoff-check-bad`` shows that on two copies of the views, one with
+the abstract cut short and one whose supply pins lack their M8 straps. The
+read-back reads the GDS for its top cell and extent only, and reads the
+``shift`` constraints without timing them. DRC, LVS and the timing of both
+modes were judged by the sign-off command on the routed database.
+
+The models list ``VDD`` and ``VSS`` as plain input pins without arcs, as
+OpenSTA writes them. Leave them unconnected in the chip's netlist.
+
+Outline and pins
+----------------
+
+The block is 264.60 x 179.28 um (47,437 um2). The core inside it is
+262.44 x 174.96 um, so the block's own rows stay 1.08 um from the west and
+east edges and 2.16 um from the south and north edges. The eight bank
+macros stand along the south edge.
+
+=======  =====  ======  ===============================  ======================
+Edge     Pins   Layer   Span of pin centres              Ports
+=======  =====  ======  ===============================  ======================
+west     288    M4      y = 93.18 to 172.14 um           ``in_*``, ``cl_*``
+east     268    M4      y = 93.18 to 172.14 um           ``out_*``
+north    151    M5      x = 51.90 to 231.90 um, 1.2 um   APB, clocks, resets,
+                        apart                            test
+south    none
+=======  =====  ======  ===============================  ======================
+
+West and east pins stand 0.24 to 0.336 um apart on the 0.048 um M4 tracks,
+above the macro row. The east-edge order is a hand-off view, because the MAC
+cluster's repeater channel follows it. The read-back checks that the east
+pins of the abstract follow ``east_pin_order.txt``.
+
+Placing the sixteen copies
+--------------------------
+
+The west and east edges carry the filter stage and MAC cluster interfaces,
+so copies cannot abut there. Stack the copies north to south in one column
+instead, each with its filter stage to the west. Two arrangements work:
+
+- Every copy in R0, each north edge facing the next copy's south edge. Leave
+  a routing channel above each north edge.
+- Pairs mirrored about the x axis (MX), abutting at their south edges, which
+  have no pins. The north edges of neighbouring pairs then face each other
+  across a channel shared by both copies' north pins.
+
+The channel must carry the 151 north nets of each copy that faces it. At
+half of the M4 and M6 tracks (0.048 and 0.064 um pitch), 151 nets take about
+8.3 um, so plan 10.8 um (one strap pitch) for one copy and 21.6 um for a
+shared channel. These widths and the halo below are derived from the
+abstract and have not been tried in a chip run.
+
+Keep a placement halo of 2 um around the block on every side, so that the
+chip's rows stay clear of the pins on the edge and leave them reachable on
+M4 and M5. The abstract obstructs M1 to M7 over the whole outline, so
+nothing of the chip crosses the block below M8. Route no chip
+signals on M8 or M9 over the block, because the bump pads of the power
+figure sit there.
+
+Power
+-----
+
+The block's grid has M1 and M2 rails, M5, M6 and M7 straps, and a mesh on M8
+and M9 that carries power only. You connect to the M8 and M9 straps, which
+the abstract gives as the pins ``VDD`` (power) and ``VSS`` (ground).
+
+=====  ==========  ======  =======  ===========  ==============================
+Layer  Direction   Width   Pitch    Straps       Extent
+=====  ==========  ======  =======  ===========  ==============================
+M8     horizontal  2.0 um  10.8 um  16 per rail  x = 2.81 to 262.55 um (VSS),
+                                                 3.90 to 263.64 um (VDD)
+M9     vertical    2.0 um  10.8 um  24 per rail  y = 2.15 to 177.13 um
+=====  ==========  ======  =======  ===========  ==============================
+
+The first M9 straps are at x = 5.08 um (VSS) and 9.08 um (VDD), and the
+first M8 straps at y = 6.16 um (VSS) and 10.16 um (VDD), each rail repeating
+every 10.8 um. Copies stacked in one column, in R0 or MX, keep their M9
+straps at the same x, so the chip's M9 can run on through the channels and
+join the copies end to end.
+
+The block is fed from the bump array directly above it. The IR figure
+assumes a 40 um bump grid centred on the block, VDD and VSS alternating as
+a checkerboard, with 16 um pads. Each pad feeds the M9 straps of its own
+rail that it covers, and sign-off takes those points as ideal sources.
+With 3 mW for each bank macro and 1 mW for each other macro at full load,
+run r09 drops 2.29% on VDD (16.1 mV) and 1.86% on VSS (13.0 mV), against
+the specification's 2.5% per rail. In the chip the drops of the levels add:
+the drop from the bumps down to those points, in the package and in the
+bump pads, comes on top of the block's figure and must be budgeted at the
+chip level. A bump grid that is not centred on each copy changes the
+block's figure, and that case has not been analysed. The figure rests on
+the assumed macro power and is an estimate.
 
 Clocks and resets
 -----------------
 
-``core_clk`` must be a 900 MHz clock with at most 35 ps of setup uncertainty
-at the block's pin. ``apb_clk`` is 100 MHz and has no phase relation to
-``core_clk``. Both resets are asynchronous and active low, and each is
-synchronized inside the block. You can reset either domain alone: the other
-domain keeps running, as :doc:`interface` describes. When you reset the core
-domain, restart the filter stage's and the MAC cluster's side of the slice's
-ports with it, because the block pairs packets with lists afresh from that
-reset. ``scan_en`` and ``test_mode`` must be held at 0 in use.
+==============  ========  ==========================================
+Clock           Period    Use
+==============  ========  ==========================================
+``core_clk``    1.111 ns  every unit but the APB register file
+``apb_clk``     10 ns     APB register file, asynchronous to core_clk
+==============  ========  ==========================================
+
+``core_clk`` must arrive with at most 35 ps of setup uncertainty and 8 ps of
+hold uncertainty, and ``apb_clk`` has no phase relation to it. The port
+budgets count from the mean clock arrival at the block's registers. Your
+clock tree must therefore balance the block's clock pin so that the
+neighbours' registers are clocked with that mean. The arrivals below were
+measured on the netlist with its parasitics, midway between early and late
+(5% OCV), over every register other than the macros and clock gates.
+
+==============  ======  ============  ================  =========
+Clock           Corner  Mean arrival  Range             Registers
+==============  ======  ============  ================  =========
+``core_clk``    SS      314.4 ps      244.6 to 448.0    15,126
+``core_clk``    FF      191.4 ps      139.9 to 307.2    15,126
+``apb_clk``     SS      99.1 ps       85.2 to 113.3     276
+``apb_clk``     FF      59.2 ps       49.5 to 69.7      276
+==============  ======  ============  ================  =========
+
+Both resets are asynchronous and active low, and each is synchronized
+inside the block. You can reset either domain alone, and the other domain
+keeps running, as :doc:`interface` describes. No port accepts a transfer
+while its domain is in reset.
+
+A core reset also restarts the slice's ingress, copy-list and egress
+interfaces, so reset the filter stage's and the MAC cluster's side of those
+ports with it, or tell them of it. The block pairs packets with lists afresh
+from the reset. The filter stage drops the rest of a packet or list that the
+reset cut, starts again with the first beat of a packet and the first entry
+of its list, and sends the whole list again for a packet whose list went out
+before the reset. The MAC cluster drops a copy that the reset cut, which it
+recognizes by the missing ``out_last``. ``in_ready`` and ``cl_ready`` stay
+low after the release until the register file has sent the configuration
+again.
 
 Port budgets
 ------------
 
-The block meets these budgets, counted from the mean clock arrival at its
-port registers.
+The block meets these budgets in the ``func`` mode, counted from the mean
+clock arrival at its registers. Outputs are loaded with 8 fF on the east
+edge and 4 fF elsewhere.
 
 ================================  ==========  ==================================
 Ports                             Budget      Note
@@ -54,9 +203,9 @@ Ports                             Budget      Note
 ``in_*``, ``cl_*``                445 ps      filter stage beside the west edge
 ``out_*``                         720 ps      MAC cluster across the die, so
                                               390 ps are left inside the block
-``apb_p*``                        5 ns
-``scan_*``, ``test_mode``         555 ps      functional mode, against
-                                              ``apb_clk`` for chain 16
+``apb_p*``                        5 ns        against ``apb_clk``
+``scan_*``, ``test_mode``         555 ps      against ``apb_clk`` for chain 16,
+                                              ``core_clk`` for the others
 every port                        5 ns        scan shift at 100 MHz
 ================================  ==========  ==================================
 
@@ -64,30 +213,111 @@ every port                        5 ns        scan shift at 100 MHz
 selects the load of the egress output registers. Keep the wire from the MAC
 cluster on the repeater channel within its 720 ps.
 
-Pins
+The read-back timed each model in OpenSTA around a wrapper of the block,
+with the neighbours' registers on a clock delayed by the mean arrival
+above, and the same ports on the netlist with its parasitics and the
+``func`` constraints. The table gives the worst slack of each group in ps.
+Every figure meets its budget. The closest on the netlist are the setup of
+``out_ready`` at SS (5.2 ps) and the hold of ``in_data`` at FF (12.3 ps).
+
+======================  ======  =========  =========  =========  =========
+Ports                   Check   SS model   SS netl.   FF model   FF netl.
+======================  ======  =========  =========  =========  =========
+``in_*`` inputs         setup   392.3      364.4      522.7      499.7
+                        hold    77.3       17.6       41.5       12.3
+``in_ready``            setup   323.9      300.4      464.2      457.3
+                        hold    297.8      237.5      149.5      113.8
+``cl_*`` inputs         setup   379.0      349.9      519.2      495.9
+                        hold    151.5      74.8       56.7       20.4
+``cl_ready``            setup   315.2      289.3      460.1      452.7
+                        hold    305.7      206.7      150.1      94.1
+``out_ready``           setup   76.0       5.2        180.2      134.2
+                        hold    107.6      65.1       47.4       28.6
+``out_*`` outputs       setup   43.0       34.9       211.6      212.2
+                        hold    175.2      158.2      83.8       70.0
+``apb_p*`` inputs       setup   4149.5     4109.0     4488.1     4462.2
+                        hold    92.8       70.2       38.7       26.7
+``apb_p*`` outputs      setup   4654.7     4638.7     4805.8     4798.1
+                        hold    139.7      130.0      61.0       55.5
+``scan_in`` but 16      setup   268.9      230.9      382.8      350.1
+                        hold    71.1       43.3       42.1       19.9
+``scan_out`` but 16     setup   250.5      228.0      377.7      371.4
+                        hold    106.5      106.0      39.0       35.6
+``scan_in[16]``         setup   9323.8     9255.6     9363.5     9340.7
+                        hold    36.4       49.9       16.1       16.6
+``scan_out[16]``        setup   9257.9     9248.4     9337.4     9333.3
+                        hold    139.3      131.3      62.8       58.2
+======================  ======  =========  =========  =========  =========
+
+The models give these clock-to-output delays in ps, the latest at SS and
+the earliest at FF:
+
+======================  ==========  ===========
+Outputs                 SS latest   FF earliest
+======================  ==========  ===========
+``in_ready``            621.5       348.9
+``cl_ready``            630.2       349.5
+``out_*`` outputs       627.4       283.2
+``apb_p*`` outputs      409.4       128.2
+``scan_out`` but 16     584.9       238.4
+``scan_out[16]``        251.1       130.0
+======================  ==========  ===========
+
+The models are fixed arcs, while the netlist carries 5% OCV on its own
+cells and wires and times the budgets from a register's early or late
+arrival. The models therefore read up to 99 ps better than the netlist
+(``cl_ready`` hold at SS), and in one case 13.5 ps worse (``scan_in[16]``
+hold at SS). Judge a port that is close to its budget on the netlist with
+its parasitics.
+
+No port path passes through a macro, but the clock tree also drives the
+macros' clock pins, whose load comes from typical-only Liberty. The clock
+arrivals and the port figures are estimates to that extent, and the
+block's internal slack, which involves the macros' own timing, is an
+estimate throughout.
+
+Test
 ----
 
-``in_*`` and ``cl_*`` are on the west edge and ``out_*`` on the east edge,
-both above the macro row. The APB, clock, reset and scan pins are on the
-north edge. Pin orders are in ``flow/pins/``. The east-edge order is part of
-the hand-off: the MAC cluster's repeater channel follows it.
+``scan_en`` and ``test_mode`` must be held at 0 in use. In test, ``scan_en``
+selects the scan input of every flop and is the test enable of every clock
+gate, and ``test_mode`` bypasses both reset synchronizers, so the reset ports
+drive the resets directly. Shift runs at 100 MHz on both clocks, with every
+port budgeted at 5 ns.
 
-Power
------
+32 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains never mix
+clock domains, so no lockup latches are used.
 
-The block is fed from the chip's bump array above it on the M9 straps. M8
-and M9 carry power only. Signals and clocks stay on M2 to M7, so you can
-route over the block on M8 and M9 only with power. The static drop inside
-the block is held to 2.5% of the supply on each rail, and the drop in the
-chip's grid above it adds to that figure.
+=====================  ============  ===========
+Chains                 Clock         Flops
+=====================  ============  ===========
+0 to 15 and 17 to 31   ``core_clk``  487 or 488
+16                     ``apb_clk``   274
+=====================  ============  ===========
 
-Scan
-----
+Time ``scan_in[16]`` and ``scan_out[16]`` against ``apb_clk`` and the other
+scan ports against ``core_clk``. Scan flops are ``SDFHx*`` cells, whose only
+output is inverted, so a chain of odd length inverts the shifted data.
+``falcon_rpl_chains.txt`` gives each chain's ports, length, clock and
+inversion, and ``scan_chains.txt`` its flops in shift order. Reset
+synchronizer flops are not scanned.
 
-32 scan chains of at most 500 flops each run from ``scan_in[i]`` to
-``scan_out[i]``. Chains never mix clock domains, so no lockup latches are
-used. Chain 16 holds the flops of the ``apb_clk`` domain, so you must
-time ``scan_in[16]`` and ``scan_out[16]`` against ``apb_clk`` and the other
-scan ports against ``core_clk``. Scan flops are ``SDFHx*`` cells, whose output is inverted, so a chain
-can invert the shifted data: the chain order and inversions are written to
-``build/handoff/scan_chains.txt``.
+Library set-up script
+---------------------
+
+The block uses RVT and LVT cells only. ``libset.py`` builds that library set
+from an installed ASAP7 kit and changes none of the kit's files. Run it
+with the kit's platform folder::
+
+    python3 libset.py --platform $FLOW_HOME/platforms/asap7 --out libs
+
+It unpacks the RVT and LVT Liberty of the AO, INVBUF, OA, SIMPLE and SEQ
+groups at SS, TT and FF, in the release that the platform uses, into
+``libs/``, copies the Liberty of the three SRAM macros, and writes
+``libs/libset.mk`` with the lists for each corner and ``libs/lefs.txt``.
+The cell and macro LEFs and the GDS stay in the kit. The set leaves out the
+SLVT Liberty and LEF, the cells of the kit's SRAM threshold, and the kit's
+placeholder models of multi-bit flops (``DFFHQNV2X``, ``DFFHQNH2V2X``,
+``DFFHQNV4X``). The script stops with an error if a file is missing, if a
+Liberty file holds cells of another threshold, or if any SLVT file or cell
+ends up in the set.
