@@ -537,7 +537,12 @@ Test
 
 Full scan uses 32 chains of at most 500 flops. Chains never mix clock
 domains. The flow swaps flops for ``SDFHx*`` and stitches the chains by
-location. Reset synchronizer flops are not scanned. ``scan_en`` is the test
+location after the clock tree is built. Each chain runs through a strip of
+the core, and the flops of one clock leaf stay together. The leaves are
+visited in groups of four along the strip, latest clock first in each group,
+so that a shift path from one leaf into the next has the later clock at its
+launching flop, and only the step from one group to the next needs a hold
+delay. Reset synchronizer flops are not scanned. ``scan_en`` is the test
 enable of every clock gate, and ``test_mode`` bypasses both reset
 synchronizers. In the RTL, ``scan_out`` is driven low. The flow connects the
 chains to the scan ports.
@@ -819,11 +824,52 @@ each 10.8 um pitch, so there is room for it.
 Clock
 ~~~~~
 
-``core_clk`` enters at the north edge near the centre. The macros' clock
-pins are taken off the macro tree and hung on the register tree where they
-are clocked about 50 ps ahead of the registers that launch their inputs.
-The inputs have about a nanosecond of setup slack, and the early clock meets
-their 50 ps hold without a buffer on each of the 1,434 inputs.
+``core_clk`` enters at the north edge near the centre. The tree is built by
+the flow's clock tree builder from ``BUFx12f`` LVT buffers only, after the
+macro clock pins have been taken off the net. A chain of four delay buffers
+follows the port, then a binary trunk of five levels spreads over the core,
+and leaf buffers drive clusters of up to about 20 flops each. The clock gates
+of ``rpl_clock_gate`` (write-queue entries, window, egress FIFO, holding
+registers and the bank read-data registers) sit with their registers, and
+their outputs get subtrees of their own. The macros' clock pins are then hung
+on the register tree at a point that clocks them about 50 ps ahead of the
+registers that launch their inputs (design review R9). The inputs have about a
+nanosecond of setup slack, and the early clock meets their 50 ps hold without
+a buffer on each of the 1,434 inputs.
+
+The insertion delay is about 340 ps at SS (eight buffer stages of 20 to 25 ps
+and the leaf wires). Hold is the binding side of skew. A shift path from one
+flop's ``QN`` to the next flop's ``SI`` has about 20 ps of delay at FF, against
+8 ps of hold uncertainty and the flop's hold time. Two chain neighbours more
+than about 10 ps apart therefore need a hold buffer. A data path has more
+delay, so the spread of register latency is held to 80 ps and the hold
+buffers to 1,200 (``make check-clock``).
+
+Each stage of the flow estimates the clock wires its own way, so the latency
+moves between them. The table gives the spread of register latency on
+``core_clk`` at SS in run r09 (``scripts/clock_check.py``).
+
+==============================================  ============  ==========
+Parasitics                                      Latency (ps)  Spread (ps)
+==============================================  ============  ==========
+after the tree, every wire estimated on M5      313 to 401    88
+global routes, before repair                    324 to 538    214
+extracted, before the ECO                       290 to 465    176
+extracted, after the ECO                        291 to 448    157
+==============================================  ============  ==========
+
+The tree is built on an M5 estimate (19 ohm/um). In r09, 69% of the leaf
+wiring was routed on M2 and M3 (46 and 36 ohm/um), because the router keeps
+the clock layers (M4 to M7) for the trunk nets only, and 78% of the trunk on
+M4 and M5. Some trunk nets also detour on M2 and M3 around the bank channels.
+The net ``clknet_5_18_0_core_clk_regs`` was routed in 163 um, 68 um of it on
+M2 and M3, and its far leaf buffer sees 82 ps of wire delay and a 273 ps edge.
+Such wires make the read lanes and the gated write-queue entries the latest
+registers. The latest-first stitch of the scan chains (section Test) makes
+the hold delay of shift paths depend less on this spread.
+
+``apb_clk`` enters beside ``core_clk`` and drives the 276 flops of the APB side
+of ``rpl_regs`` through a tree of its own, about 100 ps deep at SS.
 
 Size
 ----
