@@ -7,13 +7,14 @@ copy list, with one header span of up to 64 bytes removed and the copy cut at
 its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 900 MHz at the SS corner (0.63 V, 100 C), with eleven SRAM macros.
 
-![Routed layout](doc/images/layout.png)
+![Placement by unit](doc/images/placement.png)
 
-The picture is the routing image of the final report of run r09 after its
-ECO (`make picture-final`): the eight bank macros along the south edge with
-their arbiters in the channels, the link RAM and the copy queue on the north
-edge, the writer in the north-west and the realigner and egress stage against
-the east pins.
+The placed cells of the design of record, coloured by unit, with the eleven
+SRAM macros in grey and the pin sides as black bars: the ingress and copy-list
+pins on the west edge, the egress pins on the east edge, and the APB, clock,
+reset and scan pins on the north edge. Cells of the top level (repair, hold
+and clock buffers) are not coloured. `make picture` draws it from the ECO
+database (`scripts/layout_picture.tcl`).
 
 ## Targets and results
 
@@ -88,8 +89,8 @@ carry the frozen RTL; runs r08 and r09 took the new RTL to GDS.
 The project needs the installed sign-off command `signoff` (version 1.6d),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Icarus Verilog, KLayout, Python 3, ImageMagick (for
-`make picture-final`) and the ASAP7 platform. Only
-the sign-off command's SIGNOFF PASS counts as sign-off.
+`make picture` and `make picture-final`) and the ASAP7 platform. Only the
+sign-off command's SIGNOFF PASS counts as sign-off.
 
 ## Build and test
 
@@ -101,7 +102,11 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the latency bench, the flow through global placement, the early
 sign-off of the placed database, and the floorplan, scan, SLVT and placement
 checks, each of which is also run once on a bad input that it must fail.
-It takes about 30 minutes on 8 cores.
+The function, latency and placement steps run side by side, and the checks
+of the placed database run side by side after placement. At commit
+`a7cbd46`, `.ci/run` took 767 s and 817 s (about 13 minutes) on a shared
+15-core machine with `NUM_CORES=4`, against 1,077 s and 1,163 s before those
+changes. Placement and the early sign-off after it make up the longest path.
 
 Other targets:
 
@@ -112,13 +117,15 @@ Other targets:
 | `make floorplan` | floorplan with macros, pins, scan flops, taps and grid |
 | `make place` | placement with repair at SS and FF |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, GDS |
-| `make eco` | timing ECO on the routed database, as the flow variant `eco`: clock nets with a slow register clock pin split, slew, setup (10 ps margin) and hold repaired on the extracted parasitics, the block routed again from its global routes, then its own final report and GDS |
-| `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and pin order in `build/handoff/` from the ECO, or from the variant that `HANDOFF_RESULTS` names |
+| `make eco` | timing ECO on the routed database, as the flow variant `eco`: clock nets with a slow register clock pin split, slew and capacitance (20% margin), setup (10 ps margin) and hold repaired on the extracted parasitics, every signal net but the unchanged clock nets routed again from the global routes, then its own final report and GDS |
+| `make handoff` | GDS, abstract with its M8 and M9 supply pins, SS and FF timing models, netlist, SPEF, the constraints of each mode, a chain summary, the east pin order, the library script and the integration notes in `build/handoff/`, from the ECO or from the variant that `HANDOFF_RESULTS` names |
+| `make handoff-check` | every hand-off view read back in a fresh session and held to the port budgets (`doc/integration.rst`) |
+| `make check-clock` | register clock latency by region at SS and FF on the final parasitics, the macro clock lead and the hold buffers by kind, held to an 80 ps spread and 1,200 hold buffers |
 | `make signoff` | every stage from a clean checkout through the ECO, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-scan-shift`, `make check-four-state`, `make check-latency` | the project's own simulations |
-| `make picture` | a layout picture of `LAYOUT_ODB` |
-| `make picture-final` | the layout picture above, from the final report's routing image |
-| `python3 tb/run_bench.py` | every bench run in Verilator |
+| `make picture` | the placement picture above, from `LAYOUT_ODB` (the ECO database by default) |
+| `make picture-final` | the final report's routing image, reduced, as `doc/images/layout.png` |
+| `python3 tb/run_bench.py` | every bench run in Verilator, with the monitors of `tb/macro_rules.sv` at the macro pins |
 
 `build/` can be a link to a folder elsewhere; all results are rebuilt from
 committed files.
