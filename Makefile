@@ -16,12 +16,17 @@ HANDOFF = build/handoff
 
 # The timing ECO on the routed database is a variant of its own, and the design of record
 ECO_VARIANT = eco
+# A second round starts from the first one's results: ECO_FROM=$(WORK)/results/.../eco ECO_VARIANT=eco2
+ECO_FROM = $(RESULTS)
 ECO_RESULTS = $(WORK)/results/asap7/falcon_rpl/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK)/reports/asap7/falcon_rpl/$(ECO_VARIANT)
 
 # The ECO starts by deleting its results folder, so it must never be the base variant's
 ifeq ($(abspath $(ECO_RESULTS)),$(abspath $(RESULTS)))
 $(error ECO_RESULTS is the results folder of FLOW_VARIANT $(FLOW_VARIANT), which the ECO deletes; use HANDOFF_RESULTS for views of it)
+endif
+ifeq ($(abspath $(ECO_RESULTS)),$(abspath $(ECO_FROM)))
+$(error ECO_RESULTS is the ECO's own input ECO_FROM, which the ECO deletes; name another ECO_VARIANT)
 endif
 
 # Keep DFFHQx4 out of synthesis, so that every flop maps to DFFHQN, which has an SDFH
@@ -140,13 +145,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha1
 # reroute of the touched nets, fill, then the stock final report and GDS of the variant
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha1
+$(ECO_RESULTS)/6_final.gds: $(ECO_FROM)/6_final.gds $(STAMPS)/eco.sha1
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/asap7/falcon_rpl/$(ECO_VARIANT) $(WORK)/objects/asap7/falcon_rpl/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_VARIANT)=$(ECO_VARIANT) ECO_FROM=$(RESULTS) ECO_SETUP_ITERATIONS=400 \
+	$(ORFS_VARIANT)=$(ECO_VARIANT) ECO_FROM=$(ECO_FROM) ECO_SETUP_ITERATIONS=400 \
 		RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/scan_chains.txt $(RESULTS)/mem.json $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	cp $(ECO_FROM)/scan_chains.txt $(ECO_FROM)/mem.json $(ECO_FROM)/clock_period.txt $(ECO_RESULTS)/
 	$(ORFS_VARIANT)=$(ECO_VARIANT) do-6_final.sdc do-6_report
 	$(ORFS_VARIANT)=$(ECO_VARIANT) do-gds
 	$(PYTHON) flow/scripts/power_sources.py --odb $(ECO_RESULTS)/6_final.odb --toml signoff/falcon_rpl.toml

@@ -538,11 +538,9 @@ Test
 Full scan uses 32 chains of at most 500 flops. Chains never mix clock
 domains. The flow swaps flops for ``SDFHx*`` and stitches the chains by
 location after the clock tree is built. Each chain runs through a strip of
-the core, and the flops of one clock leaf stay together. The leaves are
-visited in groups of four along the strip, latest clock first in each group,
-so that a shift path from one leaf into the next has the later clock at its
-launching flop, and only the step from one group to the next needs a hold
-delay. Reset synchronizer flops are not scanned. ``scan_en`` is the test
+the core, and the flops of one clock leaf stay together, because a shift path
+between two leaves needs hold delay for their skew. Reset synchronizer flops
+are not scanned. ``scan_en`` is the test
 enable of every clock gate, and ``test_mode`` bypasses both reset
 synchronizers. In the RTL, ``scan_out`` is driven low. The flow connects the
 chains to the scan ports.
@@ -865,8 +863,9 @@ M4 and M5. Some trunk nets also detour on M2 and M3 around the bank channels.
 The net ``clknet_5_18_0_core_clk_regs`` was routed in 163 um, 68 um of it on
 M2 and M3, and its far leaf buffer sees 82 ps of wire delay and a 273 ps edge.
 Such wires make the read lanes and the gated write-queue entries the latest
-registers. The latest-first stitch of the scan chains (section Test) makes
-the hold delay of shift paths depend less on this spread.
+registers. At FF the same wire delays the clock of the read-lane registers
+by about 150 ps against the read-data registers of bank 0 that feed them,
+which is the hold miss that stays open after the ECO.
 
 ``apb_clk`` enters beside ``core_clk`` and drives the 276 flops of the APB side
 of ``rpl_regs`` through a tree of its own, about 100 ps deep at SS.

@@ -1,12 +1,12 @@
 # Scan chains, macro clocks and timing repair after the clock tree
 
+# Stitch the scan chains along the tree's leaves
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Read the constraints again, so that the port budgets count from the registers' mean
 # clock arrival. SDC_FILE is unset at this stage, so FLOW_SDC_FILE names the file.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-
-# Stitch the scan chains along the tree's leaves
-source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Hang the macro clock pins on the register tree
 source [file join [file dirname [info script]] macro_clock.tcl]

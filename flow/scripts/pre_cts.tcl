@@ -28,11 +28,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 969 "Removed $removed scan tie cells."
 
-# Estimate clock wires on the layers that the router gives them. In r09, 69% of the
-# leaf wiring went on M2 and M3 and 78% of the trunk on M4 and M5, which averages to
-# 32 ohm/um and 0.17 fF/um. Built on an M5 estimate (19 ohm/um), the tree's regions
-# moved by up to 54 ps from the tree to the global routes; with this one, by 30 ps.
-set_wire_rc -clock -resistance 0.032 -capacitance 0.170
+# Estimate clock wires on M5, where the tree is routed. The platform's clock wire
+# estimate is 51 ohm/um, well above M5's 19, and overstates the insertion delay.
+set_wire_rc -clock -layer M5
 
 # Take the macro clock pins off the net, so that the tree builder sees only registers and
 # clock gates. flow/scripts/macro_clock.tcl hangs them on the register tree afterwards.

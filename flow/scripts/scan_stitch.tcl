@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 32
 set chain_limit 500
-set leaf_group 4
 
 # Return the clock port behind a clock net, through buffers, inverters and clock gates
 proc clock_port {net} {
@@ -50,24 +49,6 @@ foreach inst [$block getInsts] {
   lappend domain_flops($domain) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $leaf]
 }
 set domains [lsort [array names domain_flops]]
-
-# Time each leaf by the clock arrival at one of its flops
-source [file join [file dirname [info script]] clock_latency.tcl]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-array set leaf_latency {}
-foreach domain $domains {
-  foreach flop $domain_flops($domain) {
-    lassign $flop inst x y leaf
-    if {![info exists leaf_latency($leaf)]} {
-      set leaf_latency($leaf) [clock_rise_arrival "[$inst getName]/CLK"]
-      if {$leaf_latency($leaf) eq ""} {
-        utl::error FLW 958 "No clock arrival at [$inst getName]/CLK."
-      }
-    }
-  }
-}
 
 # Share the chains between the domains, each chain within the length limit
 set total 0
@@ -120,21 +101,7 @@ foreach domain $domains {
       set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
       set leaf_place($leaf) [expr {$x < $middle ? $top - $y : ($top - $bottom) + ($y - $bottom)}]
     }
-
-    # Visit the leaves along the path in groups of four, latest clock first in each group.
-    # A shift path into an earlier leaf then needs no hold delay, and only the step from
-    # one group to the next goes from an early leaf to a later one.
-    set leaves [lsort -real -index 1 [lmap leaf [array names leaf_place] {list $leaf $leaf_place($leaf)}]]
-    array unset leaf_rank
-    set rank 0
-    for {set first 0} {$first < [llength $leaves]} {incr first $leaf_group} {
-      set group [lrange $leaves $first [expr {$first + $leaf_group - 1}]]
-      set group [lsort -real -decreasing -index 1 [lmap entry $group {list [lindex $entry 0] $leaf_latency([lindex $entry 0])}]]
-      foreach entry $group {
-        set leaf_rank([lindex $entry 0]) [incr rank]
-      }
-    }
-    set keyed [lmap flop $placed {list [lindex $flop 0] $leaf_rank([lindex $flop 2]) [lindex $flop 2] [lindex $flop 1]}]
+    set keyed [lmap flop $placed {list [lindex $flop 0] $leaf_place([lindex $flop 2]) [lindex $flop 2] [lindex $flop 1]}]
     set keyed [lsort -real -index 3 $keyed]
     set keyed [lsort -index 2 $keyed]
     set keyed [lsort -real -index 1 $keyed]
