@@ -105,11 +105,15 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        so that their inputs need no hold buffers. Cells are counted by unit
        and kind at the first synthesis and placement before
        ``WINDOW_BYTES`` is set.
-     - Cell counts in ``runs/``, and the hold-buffer count after the clock
-       tree. Run r06: no hold buffer on a macro input; 2,756 hold buffers
-       after the tree and 4,203 after global routing, on scan inputs, port
-       registers behind a clock gate and macro read data (open in
-       ``signoff/pending``).
+     - Cell counts in ``runs/``, and the hold buffers by kind from
+       ``make check-clock``. Run r10e (the ECO on r09's routed base): 3,569
+       hold buffers against a goal of 1,200, none on a macro input. 2,213
+       are on scan inputs, each fed from a flop on another clock leaf, 570
+       on port inputs and 786 on data paths. The cause is the spread of
+       register clock latency (156 ps at SS, goal 80 ps). A latest-first
+       stitch took the count after the tree from 2,033 to 1,844 (r10d), but
+       legalization then failed in the bank channels. Open in
+       ``signoff/pending``.
 
 Second review
 -------------

@@ -32,11 +32,20 @@ r09    2debd89   global rte  -51.6     -1,952.2   -62.0     0         n/a    n/a
 r09    2debd89   final       -47.7     -717.9     -31.7     0         0      n/a         routed in 5 iterations
 r09    c2e7977   ECO final   -3.2      -12.1      -21.2     0         0      n/a         full reroute, 6 clock splits
 r09    c2e7977   sign-off    -3.2      -12.1      -21.2     0         0      11,514      first make signoff, FAIL
+r10a   9383ab2   global rte  n/a       n/a        n/a       n/a       n/a    n/a         tree moves 54 ps on GR
+r10b   9383ab2   global rte  n/a       n/a        n/a       n/a       n/a    n/a         clock layers, no change
+r10c   9383ab2   global rte  n/a       n/a        n/a       n/a       n/a    n/a         measured wire, 30 ps
+r10d   16ed49d   clock tree  4.6       0.0        -33.0     n/a       n/a    n/a         latest-first, 1,844 h.b.
+r10d   16ed49d   global rte  n/a       n/a        n/a       n/a       n/a    n/a         DPL-0036, dropped
+r10    7d6b7a3   clock tree  7.6       0.0        -0.0      n/a       n/a    n/a         3,440 hold buffers
+r10    7d6b7a3   global rte  n/a       n/a        n/a       n/a       n/a    n/a         DPL-0036, stopped
+r10e   16ed49d   ECO final   3.5       0.0        -21.1     0         0      n/a         clock wires kept
+r10e   16ed49d   sign-off    3.5       0.0        -21.1     0         n/a    n/a         slack, electrical only
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
 :doc:`r06_first_full_pass`, :doc:`r07_second_pass`, :doc:`r08_read_reuse`,
-:doc:`r09_make_signoff`.
+:doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -62,3 +71,12 @@ folder: the flow of ``2debd89`` to GDS, then the ECO scripts of ``c2e7977``,
 which were checked out into its tree before its ECO stage began. Its sign-off
 row is the sign-off command's run on the ECO's database, with the cell area
 that the command reports.
+
+``r10a`` to ``r10d`` started from the placement of ``r09`` at
+``NUM_CORES=4``, without the ECO. ``r10a`` to ``r10c`` built the tree without
+its repair and routed it globally without repair; their rows compare the
+register latency after the tree with that on global routes. ``r10`` is a
+``make signoff`` call from an empty build folder at ``16ed49d``, stopped in
+the tree stage and called again at ``7d6b7a3``, whose change touched the tree
+stage only. ``r10e`` is the ECO of ``16ed49d`` on the routed base database of
+``r09`` at 8 threads; its sign-off row is ``--only slack,electrical``.

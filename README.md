@@ -18,44 +18,41 @@ database (`scripts/layout_picture.tcl`).
 
 ## Targets and results
 
-Figures come from the run named in the last column (records in `runs/`).
-Run r09 is the first complete `make signoff` from an empty build folder: the
-flow of `2debd89` to GDS, then the ECO of `c2e7977`, on the RTL of
-`e40e0ff` (see `runs/r09_make_signoff.rst` for how the ECO's files entered
-the run). Its sign-off command run is recorded in `runs/signoff.csv`.
-Timing that involves the macros rests on their typical-only Liberty and is
-an estimate.
+The block is not signed off. Figures come from the run named in the last
+column (records in `runs/`). Run r09 is the latest complete `make signoff`
+from an empty build folder: the flow of `2debd89` to GDS, then the ECO of
+`c2e7977`, on the RTL of `e40e0ff`, with the verdict SIGNOFF FAIL (24 checks
+passed, `slack` and `electrical` open). Its sign-off command run is
+recorded in `runs/signoff.csv`. Run r10e is the ECO of `16ed49d`, which
+keeps the clock wires, on the routed base database of r09; it is the best
+routed database, and the sign-off command judged its slack and electrical
+checks only. Timing that involves the macros rests on their typical-only
+Liberty and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, 1.111 ns | WNS >= 0 | -3.2 ps on 9 endpoints (TNS -12.1 ps); -47.7 ps in the flow's report before the ECO | r09 sign-off |
-| Hold at SS and FF | >= 0 | met at SS; -21.2 ps at FF on 9 endpoints | r09 sign-off |
-| Slew and capacitance | Liberty and SDC limits | 12 pins over slew at SS (worst 0.554 ns), 1 pin 0.1 fF over its capacitance limit; every `scan_in` port buffered | r09 sign-off |
-| Clock slew | 60 ps | pass: 47.2 ps at TT at the worst register clock pin, from 108.4 ps in r08, after the ECO split six clock nets | r09 sign-off |
+| Setup at SS, `func`, 1.111 ns | WNS >= 0 | pass: +3.5 ps; -3.2 ps in r09 after its ECO | r10e sign-off |
+| Hold at SS, TT and FF | >= 0 | met at SS; -21.1 ps at FF on 13 endpoints, -1 ps at TT on one scan input | r10e sign-off |
+| Slew and capacitance | Liberty and SDC limits | 11 pins over slew at SS (worst 0.537 ns), 1 pin 0.1 fF over its capacitance limit | r10e sign-off |
+| Clock slew | 60 ps | pass: 47.2 ps at TT at the worst register clock pin, after the ECO split six clock nets | r09 sign-off |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | 156.4 ps at SS (293.5 to 449.9 ps), 143.4 ps at FF | r10e, `make check-clock` |
+| Hold buffers | 1,200 (project goal, design review R9) | 3,569: 2,213 on scan inputs, 570 on port inputs, 786 on data paths; none on a macro input | r10e, `make check-clock` |
 | Clock-domain crossings | every crossing listed | pass | r09 sign-off |
 | SLVT instances | 0 | 0 in the synthesized netlist, after placement, and in the final netlist and database after the ECO | r09, `make check-slvt` |
 | Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) and with eight 32-byte copies in one bank (4,000 in 4,000) | bench `test=workload`, `test=same_bank` |
 | Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases | r09, `make check-latency` |
 | Scan chains | 32, at most 500 flops | 31 of 487 to 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift a pattern through in the final netlist | r09, `make check-scan-shift`, `make check-floorplan` |
 | Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r09, `make check-four-state` |
-| Placed instances | about 50,000 planned | 76,065 without taps and fill after the ECO (66,523 cells after synthesis) | r09 |
-| Hold buffers | few (design review R9) | 3,567 after the ECO (2,033 after the tree); none on a macro input | r09 |
-| Outline | 3:2, 46% starting use | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.50% | r09 |
-| Routing | signals M2 to M7, DRC and LVS clean | no overflow; the base variant routed clean in 5 iterations and the ECO's full reroute in 6; DRC and LVS pass | r09 |
-| Static IR drop | 2.5% per rail | 2.29% on VDD (16.1 mV), 1.86% on VSS, with 2.0 um M8 and M9 straps at a 10.8 um pitch; 2.51% on VDD in r08 with 1.6 um straps | r09 sign-off |
+| Placed instances | about 50,000 planned | 76,139 without taps and fill after the ECO (66,523 cells after synthesis) | r10e |
+| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.50% | r09 |
+| Routing | signals M2 to M7, DRC and LVS clean | no overflow; the base variant routed clean in 5 iterations, the ECO's route around the kept clock wires in 7; DRC and LVS pass on r09 | r09 sign-off, r10e |
+| Static IR drop | 2.5% per rail | 2.29% on VDD (16.1 mV), 1.86% on VSS, with 2.0 um M8 and M9 straps at a 10.8 um pitch | r09 sign-off |
 | Power | | 87.0 mW in the workload, at TT (the sign-off command's default power corner) | r09 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | r09 sign-off |
-| Line and branch coverage | 90% | pass; 99.4% of lines and 98.2% of branches in the function sign-off of `e40e0ff` (same RTL and bench) | r09 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | function sign-off of `818992c` |
+| Line and branch coverage | 90% | pass; 99.4% of lines and 98.2% of branches | function sign-off of `818992c` |
 
-The block is not signed off. The sign-off command's verdict on r09 is
-SIGNOFF FAIL: 24 checks passed, `slack` and `electrical` are open with their
-rows in `signoff/pending`, and `ir` and `clocks` failed only on their pending
-rows, which the run had cleared. With those rows removed, the two checks
-alone on the same database pass (`--only ir,clocks`, see the run record).
-`make signoff` exits with an error for that verdict. The project's own checks
-(scan shift, four-state reset, latency, SLVT, floorplan and chains) all
-passed in the same call. What is open is listed under
-[Open items](#open-items).
+`make signoff` exits with an error while any item is open. What is open is
+listed under [Open items](#open-items).
 
 ## RTL freeze
 
@@ -133,36 +130,46 @@ committed files.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records in
-`runs/` say what each class needs next; `runs/r09_make_signoff.rst` is the
-latest.
+`runs/` say what each class needs next; `runs/r10_clock_tree_and_eco.rst` is
+the latest.
 
-- Timing: after the ECO, setup misses by 3.2 ps at SS on 9 endpoints (the
-  scheduler's `finish_valid` to the cell allocator's reference counts) and
-  hold by 21.2 ps at FF on 9 (bank 0's read-data registers into the read
-  lanes). The ECO's repair had left +10.7 ps and +10.0 ps on the base
-  variant's parasitics; its full reroute, which also rerouted the clock
-  nets, moved both. The next round keeps the clock wires and repairs once
-  more on this database's parasitics.
-- The ECO routes the whole block again from the global routes (55 minutes
-  at 12 threads). Rerouting only the changed nets and their neighbours
-  stopped with DRT-1231 on pins of unchanged flops in three attempts on r07
-  and r08.
-- Slew over the limit on 12 pins at SS (worst 0.554 ns), on repair buffers
-  of long nets in the bank modules, and one output 0.1 fF over its
-  capacitance limit.
-- The clock tree: the register tree's leaves end up to about 200 ps apart
-  (262 to 457 ps of latency at SS in r08), with the gated write-queue entries
-  latest. That skew makes most of the hold buffers (3,567 after the ECO).
-  None drives a macro input.
+- Hold at FF: 13 endpoints miss by up to 21.1 ps (r10e), all bank-0
+  read-data registers into the read lanes. The read-lane registers hang on
+  a branch (`clknet_5_18_0_core_clk_regs`) that the router takes over the
+  bank channels partly on M2 and M3, so at FF they are clocked about 150 ps
+  after the registers that feed them. The ECO repairs them to +10 ps, and
+  the route after the repair takes 31 ps back, whether the clock wires are
+  routed again (r09) or kept (r10e). Setup passes since the ECO keeps the
+  clock wires (+3.5 ps, from -3.2 ps).
+- Slew over the limit on 11 pins at SS (worst 0.537 ns) and one output
+  0.1 fF over its capacitance limit. The slew misses are at the far ends of
+  two-pin nets in bank 0 that the resizer buffered on a straight line across
+  the macros and that the router takes around them.
+- Clock tree: the stock builder on an M5 estimate. Register latency on
+  `core_clk` spreads 156.4 ps at SS and 143.4 ps at FF (goal 80 ps), with
+  the read lanes and the gated write-queue entries latest, and the block
+  holds 3,569 hold buffers (goal 1,200). A tree built on the measured wire
+  of the routed clock tracked its global routes within 15 ps in every region
+  but the read lanes (r10c), but with the latest-first stitch it took 3,440
+  hold buffers after the tree, and legalization after the hold repair on
+  global routes failed in the bank channels (r10). A tree designed by
+  region, with branches kept off the bank channels, has not been built.
+- `make signoff` has not been run whole on the current flow. Run r10 stopped
+  in global routing, and the flow was returned to the tree and stitch of
+  r09 (`cf65eb2`). The ECO that keeps the clock wires ran on the routed base
+  of r09 (r10e).
+- Release 1.0 has not been made, since items are open.
 - The hand-off views were written from r09 after its ECO (`make handoff`,
-  4 minutes): GDS, abstract, slow and fast timing models, functional and
-  shift constraints, netlist, SPEF, chain list and east pin order. They are
-  views of a design that is not signed off.
-- One mutant survives the bench: the copy queue's read enable held at 1. It
-  changes no port in any run, since it only refreshes read data that is not
-  used. The read-data clock gate of the read reuse is not visible to the
-  bench either, since the macro model holds its output when idle, and a
-  mutant of it would survive. Both are known weaknesses of the bench.
+  about 9 minutes) and read back by `make handoff-check`. They are views of
+  a design that is not signed off.
+- The sign-off command's bench must stay at the ports, so its mutant run
+  still counts the copy queue's read enable held at 1 as its one survivor.
+  `python3 tb/run_bench.py` adds monitors at the macro pins
+  (`tb/macro_rules.sv`): a copy-queue register file writes only a free word
+  and reads only a word that holds a descriptor, and a bank's read-data
+  registers load exactly at the edge after a macro read. Holding the read
+  enable high or the read-data clock gate open
+  (`tests/cases/macro_rules_*.patch`) fails all 12 runs.
 - `make check-scan-shift-bad` uses a committed chain list of the current
   stitch. A new stitch makes it stale, and the target then says so and asks
   for `make scan-bad-chains`.
