@@ -147,8 +147,12 @@ The slew misses are on two-pin nets that the resizer buffered in bank 0.
 ``u_cell_buffer/g_bank[0].u_bank_lo/net20536`` runs from ``wire20537`` at
 (112.5, 4.9) um, in the channel beside the bank, to ``wire20536`` at
 (160.1, 59.1) um above the macro row, and its far end sees 0.537 ns at SS.
-The repair places its buffers on a straight line across the macros, and the
-router then takes the net around them.
+The two points are 102 um apart, but the net is routed in 320 um, 85 um of
+it on M3. The bank macros block M1 to M4 only, so the straight path over
+them on M5 to M7 was open. The resizer's estimate follows that straight
+path, and the detour that the router takes instead is three times as long.
+The second worst pin, ``wire20557/A`` in the same bank, is on a net routed
+in 160 um.
 
 Sign-off of ``r10e``, slack and electrical only
 (``signoff run ... -D variant=eco10 --only slack,electrical``)::

@@ -143,8 +143,9 @@ the latest.
   clock wires (+3.5 ps, from -3.2 ps).
 - Slew over the limit on 11 pins at SS (worst 0.537 ns) and one output
   0.1 fF over its capacitance limit. The slew misses are at the far ends of
-  two-pin nets in bank 0 that the resizer buffered on a straight line across
-  the macros and that the router takes around them.
+  two-pin nets in bank 0 that the resizer buffered for a straight path over
+  the macros and that the router takes around them (320 um of wire for
+  102 um between the pins).
 - Clock tree: the stock builder on an M5 estimate. Register latency on
   `core_clk` spreads 156.4 ps at SS and 143.4 ps at FF (goal 80 ps), with
   the read lanes and the gated write-queue entries latest, and the block
