@@ -18,6 +18,7 @@ STEPS = [
     ("latency", "python3 scripts/latency.py", False, None),
     ("latency-bad", "python3 scripts/latency.py --max 5", True, "latency"),
     ("slvt-bad", "python3 scripts/slvt_count.py tests/cases/slvt_bad.v", True, None),
+    ("clock-bad", "python3 scripts/clock_check.py tests/cases/clock_report_bad.txt", True, None),
     ("place", "make --no-print-directory ci-place", False, None),
     ("slvt-synth", f"python3 scripts/slvt_count.py {RESULTS}/1_2_yosys.v", False, "place"),
     ("early", f"signoff run signoff/falcon_rpl.toml --early {PLACED} --out build/signoff/ci-early", False, "place"),

@@ -98,7 +98,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the latency bench, the flow through global placement, the early
 sign-off of the placed database, and the floorplan, scan, SLVT and placement
-checks, each of which is also run once on a bad input that it must fail.
+checks, each of which is also run once on a bad input that it must fail. The
+clock-latency check of `make check-clock` needs a routed database, so CI runs
+only its bad input (`tests/cases/clock_report_bad.txt`).
 The function, latency and placement steps run side by side, and the checks
 of the placed database run side by side after placement. At commit
 `a7cbd46`, `.ci/run` took 767 s and 817 s (about 13 minutes) on a shared
