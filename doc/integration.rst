@@ -6,11 +6,15 @@ places 16 copies of it, each between its filter stage on the west side and
 its MAC cluster on the east side. This guide tells you how to place, power,
 clock and test the block, and what each hand-off view holds.
 
-The figures on this page come from run r09 after its ECO, the design of
-record at the time of writing (run record "Full pass through
-``make signoff``"). That database is not signed off. Inside the block, setup misses by 3.2 ps at SS
-and hold by 21.2 ps at FF, on paths that reach no port. The port figures
-below were read back from the views of that database.
+The figures on this page come from run r09 after its ECO (run record "Full
+pass through ``make signoff``"). The views were written again from run r10e,
+the ECO that keeps the clock wires on the routed base of r09 and the best
+routed database so far (run record "Clock tree experiments and an ECO that
+keeps the clock wires"). ``make handoff-check`` passes on them, and every
+port figure of r10e lies within 3 ps of the tables below, except
+``out_ready``, whose setup slack is 5.0 ps larger at SS and 8.2 ps larger
+at FF. Neither database is signed off. Inside r10e, setup passes at SS
+(+3.5 ps) and hold misses by 21.1 ps at FF, on paths that reach no port.
 
 Hand-off views
 --------------
