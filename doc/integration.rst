@@ -11,8 +11,8 @@ pass through ``make signoff``"). The views were written again from run r10e,
 the ECO that keeps the clock wires on the routed base of r09 and the best
 routed database so far (run record "Clock tree experiments and an ECO that
 keeps the clock wires"). ``make handoff-check`` passes on them, and every
-slack and arrival of r10e lies within 3 ps of the tables below or above
-it. The largest changes are the setup slack of ``out_ready`` (5.0 ps more
+slack and arrival of r10e lies within 3 ps of the tables below, or is
+larger. The largest changes are the setup slack of ``out_ready`` (5.0 ps more
 at SS and 8.2 ps more at FF on the netlist) and the scan-input hold slack of
 the models (3.8 ps and 4.6 ps more). Neither database is signed off. Inside r10e, setup passes at SS
 (+3.5 ps) and hold misses by 21.1 ps at FF, on paths that reach no port.
