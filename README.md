@@ -9,7 +9,7 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Placement by unit](doc/images/placement.png)
 
-The placed cells of the design of record, coloured by unit, with the eleven
+The placed cells of run r10e (the best routed database), coloured by unit, with the eleven
 SRAM macros in grey and the pin sides as black bars: the ingress and copy-list
 pins on the west edge, the egress pins on the east edge, and the APB, clock,
 reset and scan pins on the north edge. Cells of the top level (repair, hold
