@@ -106,11 +106,12 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        and kind at the first synthesis and placement before
        ``WINDOW_BYTES`` is set.
      - Cell counts in ``runs/``, and the hold buffers by kind from
-       ``make check-clock``. Run r10e (the ECO on r09's routed base): 3,569
-       hold buffers against a goal of 1,200, none on a macro input. 2,213
-       are on scan inputs, each fed from a flop on another clock leaf, 570
-       on port inputs and 786 on data paths. The cause is the spread of
-       register clock latency (156 ps at SS, goal 80 ps). A latest-first
+       ``make check-clock``. Run r10f (two ECO rounds on r09's routed base):
+       3,668 hold buffers against a goal of 1,200, none on a macro input.
+       2,290 are on scan inputs, 588 on port inputs and 790 on data paths.
+       In r10e every scan input with a hold buffer was fed from a flop on
+       another clock leaf. The cause is the spread of register clock
+       latency (156 ps at SS, goal 80 ps). A latest-first
        stitch took the count after the tree from 2,033 to 1,844 (r10d), but
        legalization then failed in the bank channels. Open in
        ``signoff/pending``.

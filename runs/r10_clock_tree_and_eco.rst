@@ -117,19 +117,21 @@ it left alone and routes the other 73,826 again from the global routes.
 ``r10f`` is a second round of the same ECO on the database of ``r10e``
 (``ECO_FROM``, 12 threads).
 
-====================================  ================  ================
-After the ECO                         r09 (full route)  r10e (clock kept)
-====================================  ================  ================
-setup at SS after the repair          +10.7 ps          +10.7 ps
-setup at SS after the route           -3.2 ps           +3.5 ps
-hold at FF after the repair           +10.0 ps          +10.0 ps
-hold at FF after the route            -21.2 ps          -21.1 ps
-hold buffers                          3,567             3,569
-slew pins over the limit at SS        12                11
-capacitance pins over the limit       1                 1
-detailed route                        55 min, 12 thr.   117 min, 8 thr.
-route iterations                      6                 7
-====================================  ================  ================
+====================================  ================  =================  ================
+After the ECO                         r09 (full route)  r10e (clock kept)  r10f (2nd round)
+====================================  ================  =================  ================
+starts from                           r09 base          r09 base           r10e
+setup at SS after the repair          +10.7 ps          +10.7 ps           +12.3 ps
+setup at SS after the route           -3.2 ps           +3.5 ps            +9.6 ps
+hold at FF after the repair           +10.0 ps          +10.0 ps           +10.0 ps
+hold at FF after the route            -21.2 ps          -21.1 ps           +8.7 ps
+hold buffers added                    536               543                131
+hold buffers in all                   3,567             3,569              3,668
+slew pins over the limit at SS        12                11                 11
+capacitance pins over the limit       1                 1                  1
+detailed route                        55 min, 12 thr.   117 min, 8 thr.    66 min, 12 thr.
+route iterations                      6                 7                  9
+====================================  ================  =================  ================
 
 Keeping the clock wires left setup within 7 ps of the repair's estimate, and
 setup now passes. Hold at FF moved by 31 ps exactly as before, so rerouting
@@ -140,8 +142,16 @@ lanes behind ``clknet_5_18_0_core_clk_regs``::
          to u_read_lanes/lane_data[605]$_DFF_P_/D; 13 of 31875 endpoints miss, by 0.05826 ns in all
 
 The capture clock of that path has 130.8 ps on the leaf buffer's stage at FF.
-The wire is kept, but its neighbours on M2 and M3 are routed anew, so its
-coupling changes with each route. This has not been measured.
+The second round, ``r10f``, repaired the database of ``r10e`` on its own
+extracted parasitics. After its route, setup and hold at FF both lay within
+3 ps of the repair's estimate, and the sign-off command passed slack::
+
+    PASS  slack   (42 of 43 items; the one failure was the pending row, now removed)
+    figures: period_ns=1.111 setup_slack_ns=0.006346 hold_slack_ns=0.008663
+
+The 31 ps that the first rounds lost therefore came from repairing on the
+parasitics of the base route, before the ECO. Why they differ that much on
+this path was not found.
 
 The slew misses are on two-pin nets that the resizer buffered in bank 0.
 ``u_cell_buffer/g_bank[0].u_bank_lo/net20536`` runs from ``wire20537`` at
@@ -154,7 +164,9 @@ path, and the detour that the router takes instead is three times as long.
 The second worst pin, ``wire20557/A`` in the same bank, is on a net routed
 in 160 um.
 
-Sign-off of ``r10e``, slack and electrical only
+The repair of ``r10f`` found 65 slew and 3 capacitance violations on the
+extracted parasitics and buffered them, and the same 11 pins stayed over
+after its route. Sign-off of ``r10e``, slack and electrical only
 (``signoff run ... -D variant=eco10 --only slack,electrical``)::
 
     fail slew/func/SS: 11 pins over; worst u_cell_buffer/g_bank[0].u_bank_lo/wire20536/A 0.5369 ns (at most 0.32)

@@ -41,6 +41,8 @@ r10    7d6b7a3   clock tree  7.6       0.0        -0.0      n/a       n/a    n/a
 r10    7d6b7a3   global rte  n/a       n/a        n/a       n/a       n/a    n/a         DPL-0036, stopped
 r10e   16ed49d   ECO final   3.5       0.0        -21.1     0         0      n/a         clock wires kept
 r10e   16ed49d   sign-off    3.5       0.0        -21.1     0         n/a    n/a         slack, electrical only
+r10f   16ed49d   ECO final   9.6       0.0        8.7       0         0      n/a         2nd round from r10e
+r10f   16ed49d   sign-off    6.3       0.0        8.7       0         n/a    n/a         slack passes
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -80,3 +82,5 @@ register latency after the tree with that on global routes. ``r10`` is a
 the tree stage and called again at ``7d6b7a3``, whose change touched the tree
 stage only. ``r10e`` is the ECO of ``16ed49d`` on the routed base database of
 ``r09`` at 8 threads; its sign-off row is ``--only slack,electrical``.
+``r10f`` is a second round of that ECO on the database of ``r10e``
+(``ECO_FROM``) at 12 threads; its sign-off row is the whole command.

@@ -9,8 +9,8 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Placement by unit](doc/images/placement.png)
 
-The placed cells of run r10e (the best routed database), coloured by unit, with the eleven
-SRAM macros in grey and the pin sides as black bars: the ingress and copy-list
+The placed cells of run r10f, coloured by unit, with the eleven SRAM macros
+in grey and the pin sides as black bars: the ingress and copy-list
 pins on the west edge, the egress pins on the east edge, and the APB, clock,
 reset and scan pins on the north edge. Cells of the top level (repair, hold
 and clock buffers) are not coloured. `make picture` draws it from the ECO
@@ -23,29 +23,30 @@ column (records in `runs/`). Run r09 is the latest complete `make signoff`
 from an empty build folder: the flow of `2debd89` to GDS, then the ECO of
 `c2e7977`, on the RTL of `e40e0ff`, with the verdict SIGNOFF FAIL (24 checks
 passed, `slack` and `electrical` open). Its sign-off command run is
-recorded in `runs/signoff.csv`. Run r10e is the ECO of `16ed49d`, which
-keeps the clock wires, on the routed base database of r09; it is the best
-routed database, and the sign-off command judged its slack and electrical
-checks only. Timing that involves the macros rests on their typical-only
-Liberty and is an estimate.
+recorded in `runs/signoff.csv`. Runs r10e and r10f are two rounds of the
+ECO of `16ed49d`, which keeps the clock wires, on the routed base database
+of r09 (`make eco ECO_FROM=...`). r10f is the best routed database: its
+setup and hold pass in sign-off, and slew and capacitance are open. Timing
+that involves the macros rests on their typical-only Liberty and is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, 1.111 ns | WNS >= 0 | pass: +3.5 ps; -3.2 ps in r09 after its ECO | r10e sign-off |
-| Hold at SS, TT and FF | >= 0 | met at SS; -21.1 ps at FF on 13 endpoints, -1 ps at TT on one scan input | r10e sign-off |
-| Slew and capacitance | Liberty and SDC limits | 11 pins over slew at SS (worst 0.537 ns), 1 pin 0.1 fF over its capacitance limit | r10e sign-off |
+| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | pass: +6.3 ps; -3.2 ps in r09 after its ECO | r10f sign-off |
+| Hold at SS, TT and FF | >= 0 | pass: +8.7 ps; -21.1 ps at FF after the first ECO round (r10e) | r10f sign-off |
+| Slew and capacitance | Liberty and SDC limits | 11 pins over slew at SS (worst 0.536 ns), 1 pin 0.24 fF over its capacitance limit at FF | r10f sign-off |
 | Clock slew | 60 ps | pass: 47.2 ps at TT at the worst register clock pin, after the ECO split six clock nets | r09 sign-off |
-| Register clock latency spread on `core_clk` | 80 ps (project goal) | 156.4 ps at SS (293.5 to 449.9 ps), 143.4 ps at FF | r10e, `make check-clock` |
-| Hold buffers | 1,200 (project goal, design review R9) | 3,569: 2,213 on scan inputs, 570 on port inputs, 786 on data paths; none on a macro input | r10e, `make check-clock` |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | 155.7 ps at SS (293.0 to 448.7 ps), 142.5 ps at FF | r10f, `make check-clock` |
+| Hold buffers | 1,200 (project goal, design review R9) | 3,668: 2,290 on scan inputs, 588 on port inputs, 790 on data paths; none on a macro input | r10f, `make check-clock` |
 | Clock-domain crossings | every crossing listed | pass | r09 sign-off |
-| SLVT instances | 0 | 0 in the synthesized netlist, after placement, and in the final netlist and database after the ECO | r09, `make check-slvt` |
+| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database after the ECO | r10f, `make check-slvt` |
 | Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) and with eight 32-byte copies in one bank (4,000 in 4,000) | bench `test=workload`, `test=same_bank` |
-| Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases | r09, `make check-latency` |
-| Scan chains | 32, at most 500 flops | 31 of 487 to 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift a pattern through in the final netlist | r09, `make check-scan-shift`, `make check-floorplan` |
-| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r09, `make check-four-state` |
-| Placed instances | about 50,000 planned | 76,139 without taps and fill after the ECO (66,523 cells after synthesis) | r10e |
+| Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases | r10f, `make check-latency` |
+| Scan chains | 32, at most 500 flops | 31 of 487 to 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift a pattern through in the final netlist | r10f, `make check-scan-shift`, `make check-floorplan` |
+| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r10f, `make check-four-state` |
+| Placed instances | about 50,000 planned | 76,278 without taps and fill after the ECO (66,523 cells after synthesis) | r10f |
 | Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.50% | r09 |
-| Routing | signals M2 to M7, DRC and LVS clean | no overflow; the base variant routed clean in 5 iterations, the ECO's route around the kept clock wires in 7; DRC and LVS pass on r09 | r09 sign-off, r10e |
+| Routing | signals M2 to M7, DRC and LVS clean | no overflow; the base variant routed clean in 5 iterations, the second ECO round's route around the kept clock wires in 9 | r09, r10f |
 | Static IR drop | 2.5% per rail | 2.29% on VDD (16.1 mV), 1.86% on VSS, with 2.0 um M8 and M9 straps at a 10.8 um pitch | r09 sign-off |
 | Power | | 87.0 mW in the workload, at TT (the sign-off command's default power corner) | r09 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | function sign-off of `818992c` |
@@ -135,23 +136,24 @@ Each miss stands in `signoff/pending` with its figure. The records in
 `runs/` say what each class needs next; `runs/r10_clock_tree_and_eco.rst` is
 the latest.
 
-- Hold at FF: 13 endpoints miss by up to 21.1 ps (r10e), all bank-0
-  read-data registers into the read lanes. The read-lane registers hang on
-  a branch (`clknet_5_18_0_core_clk_regs`) that the router takes over the
-  bank channels partly on M2 and M3, so at FF they are clocked about 150 ps
-  after the registers that feed them. The ECO repairs them to +10 ps, and
-  the route after the repair takes 31 ps back, whether the clock wires are
-  routed again (r09) or kept (r10e). Setup passes since the ECO keeps the
-  clock wires (+3.5 ps, from -3.2 ps).
-- Slew over the limit on 11 pins at SS (worst 0.537 ns) and one output
-  0.1 fF over its capacitance limit. The slew misses are at the far ends of
+- Slack is closed on r10f, the second round of the ECO that keeps the clock
+  wires: +6.3 ps of setup and +8.7 ps of hold in sign-off. The first round
+  (r10e), repaired on the base route's parasitics, lost 31 ps of hold at FF
+  in its route, on the read-lane registers behind the branch
+  `clknet_5_18_0_core_clk_regs`, which the router takes over the bank
+  channels partly on M2 and M3. Why the base route's parasitics mislead the
+  repair that much on this path was not found.
+- Slew over the limit on 11 pins at SS (worst 0.536 ns) and one output
+  0.24 fF over its capacitance limit at FF (r10f). Three ECO rounds (r09,
+  r10e, r10f) repaired slew on the extracted parasitics, with margins of 10%
+  and 20%, and left the same pins. The slew misses are at the far ends of
   two-pin nets in bank 0 that the resizer buffered for a straight path over
   the macros and that the router takes around them (320 um of wire for
   102 um between the pins).
 - Clock tree: the stock builder on an M5 estimate. Register latency on
-  `core_clk` spreads 156.4 ps at SS and 143.4 ps at FF (goal 80 ps), with
+  `core_clk` spreads 155.7 ps at SS and 142.5 ps at FF (goal 80 ps), with
   the read lanes and the gated write-queue entries latest, and the block
-  holds 3,569 hold buffers (goal 1,200). A tree built on the measured wire
+  holds 3,668 hold buffers (goal 1,200). A tree built on the measured wire
   of the routed clock tracked its global routes within 15 ps in every region
   but the read lanes (r10c), but with the latest-first stitch it took 3,440
   hold buffers after the tree, and legalization after the hold repair on
@@ -159,12 +161,13 @@ the latest.
   region, with branches kept off the bank channels, has not been built.
 - `make signoff` has not been run whole on the current flow. Run r10 stopped
   in global routing, and the flow was returned to the tree and stitch of
-  r09 (`cf65eb2`). The ECO that keeps the clock wires ran on the routed base
-  of r09 (r10e).
+  r09 (`cf65eb2`). The ECO that keeps the clock wires ran in two rounds on
+  the routed base of r09 (r10e, r10f), so the best database is not one that
+  `make` rebuilds from a single commit.
 - Release 1.0 has not been made, since items are open.
-- The hand-off views were written from r09 after its ECO (`make handoff`,
-  about 9 minutes) and read back by `make handoff-check`. They are views of
-  a design that is not signed off.
+- The hand-off views were written from r10f (`make handoff`, about 9
+  minutes) and read back by `make handoff-check`. They are views of a design
+  that is not signed off.
 - The sign-off command's bench must stay at the ports, so its mutant run
   still counts the copy queue's read enable held at 1 as its one survivor.
   `python3 tb/run_bench.py` adds monitors at the macro pins
