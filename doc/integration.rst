@@ -7,15 +7,16 @@ its MAC cluster on the east side. This guide tells you how to place, power,
 clock and test the block, and what each hand-off view holds.
 
 The figures on this page come from run r09 after its ECO (run record "Full
-pass through ``make signoff``"). The views were written again from run r10e,
-the ECO that keeps the clock wires on the routed base of r09 and the best
-routed database so far (run record "Clock tree experiments and an ECO that
-keeps the clock wires"). ``make handoff-check`` passes on them, and every
-slack and arrival of r10e lies within 3 ps of the tables below, or is
-larger. The largest changes are the setup slack of ``out_ready`` (5.0 ps more
-at SS and 8.2 ps more at FF on the netlist) and the scan-input hold slack of
-the models (3.8 ps and 4.6 ps more). Neither database is signed off. Inside r10e, setup passes at SS
-(+3.5 ps) and hold misses by 21.1 ps at FF, on paths that reach no port.
+pass through ``make signoff``"). The views were written again from run r10f,
+the second round of the ECO that keeps the clock wires on the routed base of
+r09 and the best routed database so far (run record "Clock tree experiments
+and an ECO that keeps the clock wires"). ``make handoff-check`` passes on
+them. Every slack of r10f lies within 3 ps of the tables below or is larger,
+except the hold slack of the ``in_*`` outputs on the netlist at SS (234.4 ps
+against 237.5 ps). Arrivals lie within 2 ps. Neither database is signed off.
+In r10f, setup (+6.3 ps) and hold (+8.7 ps) pass in sign-off, and slew,
+capacitance and one routing spacing rule are open, on nets that reach no
+port.
 
 Hand-off views
 --------------

@@ -174,6 +174,31 @@ after its route. Sign-off of ``r10e``, slack and electrical only
     fail hold/func/TT: -0.001 ns (at least 0), ... entry_data[57]$_DFF_P_/QN to ... entry_data[169]$_DFF_P_/SI
     figures: period_ns=1.111 setup_slack_ns=0.003485 hold_slack_ns=-0.021118
 
+Sign-off of ``r10f``
+--------------------
+
+The whole sign-off command ran on ``r10f`` (``-D variant=eco11 -j 12``, 21
+minutes), with the pending rows of this record::
+
+    PASS  slack        42 of 42 items passed, 245 s
+    OPEN  electrical   3 of 13 items passed, 238 s
+    PASS  ir           2 of 2 items passed, 668 s
+    PASS  clocks       16 of 16 items passed, 745 s
+    PASS  drc          3 of 3 items passed, 886 s
+    FAIL  routing      5 of 6 items passed, 1030 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net13851 and wq_data[509] at 109.935 87.150 um
+    FAIL  record       19 of 20 items passed, 0 s
+            fail hold_slack_ns: 0.008663, recorded as -0.021248 (within 0.0222)
+    SIGNOFF FAIL falcon_rpl (not signed off): 26 passed; failed: routing, record; open: electrical
+
+The router's own check ended the second round with no violation. The
+``record`` check compares this run with ``runs/signoff.csv``, which holds
+the figures of ``r09``. The project's own checks on ``r10f`` all passed:
+scan shift (32 of 32 chains), four-state reset (3 of 3), latency (6 cycles),
+SLVT (0 in the netlist and the database) and floorplan and chains (20 of 20).
+``make check-clock`` read a spread of 155.7 ps at SS and 142.5 ps at FF and
+3,668 hold buffers, and failed on both.
+
 What failed or was not checked
 ------------------------------
 

@@ -25,8 +25,11 @@ from an empty build folder: the flow of `2debd89` to GDS, then the ECO of
 passed, `slack` and `electrical` open). Its sign-off command run is
 recorded in `runs/signoff.csv`. Runs r10e and r10f are two rounds of the
 ECO of `16ed49d`, which keeps the clock wires, on the routed base database
-of r09 (`make eco ECO_FROM=...`). r10f is the best routed database: its
-setup and hold pass in sign-off, and slew and capacitance are open. Timing
+of r09 (`make eco ECO_FROM=...`). r10f is the best routed database. The
+sign-off command's verdict on it is SIGNOFF FAIL: 26 checks passed, setup
+and hold among them; `electrical` is open, `routing` failed on one spacing
+violation, and `record` failed because `runs/signoff.csv` holds r09's
+figures. Timing
 that involves the macros rests on their typical-only Liberty and is an
 estimate.
 
@@ -35,10 +38,10 @@ estimate.
 | Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | pass: +6.3 ps; -3.2 ps in r09 after its ECO | r10f sign-off |
 | Hold at SS, TT and FF | >= 0 | pass: +8.7 ps; -21.1 ps at FF after the first ECO round (r10e) | r10f sign-off |
 | Slew and capacitance | Liberty and SDC limits | 11 pins over slew at SS (worst 0.536 ns), 1 pin 0.24 fF over its capacitance limit at FF | r10f sign-off |
-| Clock slew | 60 ps | pass: 47.2 ps at TT at the worst register clock pin, after the ECO split six clock nets | r09 sign-off |
+| Clock slew | 60 ps | pass: 40.4 ps at the worst register clock pin, after the ECO split six clock nets | r10f sign-off |
 | Register clock latency spread on `core_clk` | 80 ps (project goal) | 155.7 ps at SS (293.0 to 448.7 ps), 142.5 ps at FF | r10f, `make check-clock` |
 | Hold buffers | 1,200 (project goal, design review R9) | 3,668: 2,290 on scan inputs, 588 on port inputs, 790 on data paths; none on a macro input | r10f, `make check-clock` |
-| Clock-domain crossings | every crossing listed | pass | r09 sign-off |
+| Clock-domain crossings | every crossing listed | pass (395 crossings) | r10f sign-off |
 | SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database after the ECO | r10f, `make check-slvt` |
 | Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) and with eight 32-byte copies in one bank (4,000 in 4,000) | bench `test=workload`, `test=same_bank` |
 | Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases | r10f, `make check-latency` |
@@ -46,9 +49,9 @@ estimate.
 | Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r10f, `make check-four-state` |
 | Placed instances | about 50,000 planned | 76,278 without taps and fill after the ECO (66,523 cells after synthesis) | r10f |
 | Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.50% | r09 |
-| Routing | signals M2 to M7, DRC and LVS clean | no overflow; the base variant routed clean in 5 iterations, the second ECO round's route around the kept clock wires in 9 | r09, r10f |
-| Static IR drop | 2.5% per rail | 2.29% on VDD (16.1 mV), 1.86% on VSS, with 2.0 um M8 and M9 straps at a 10.8 um pitch | r09 sign-off |
-| Power | | 87.0 mW in the workload, at TT (the sign-off command's default power corner) | r09 sign-off |
+| Routing | signals M2 to M7, DRC and LVS clean | DRC and LVS pass; one M3 corner-spacing violation left by the second ECO round's route (the route of r09 passed) | r10f sign-off |
+| Static IR drop | 2.5% per rail | pass: 2.29% (16.1 mV) with 2.0 um M8 and M9 straps at a 10.8 um pitch; 1.86% on VSS in r09 | r10f sign-off |
+| Power | | 87.0 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r10f sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | function sign-off of `818992c` |
 | Line and branch coverage | 90% | pass; 99.4% of lines and 98.2% of branches | function sign-off of `818992c` |
 
@@ -143,6 +146,9 @@ the latest.
   `clknet_5_18_0_core_clk_regs`, which the router takes over the bank
   channels partly on M2 and M3. Why the base route's parasitics mislead the
   repair that much on this path was not found.
+- Routing: the route of the second ECO round left one M3 corner-spacing
+  violation (between `net13851` and `wq_data[509]`), which the router's own
+  check did not report.
 - Slew over the limit on 11 pins at SS (worst 0.536 ns) and one output
   0.24 fF over its capacitance limit at FF (r10f). Three ECO rounds (r09,
   r10e, r10f) repaired slew on the extracted parasitics, with margins of 10%
