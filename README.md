@@ -29,9 +29,8 @@ of r09 (`make eco ECO_FROM=...`). r10f is the best routed database. The
 sign-off command's verdict on it is SIGNOFF FAIL: 26 checks passed, setup
 and hold among them; `electrical` is open, `routing` failed on one spacing
 violation, and `record` failed because `runs/signoff.csv` holds r09's
-figures. Timing
-that involves the macros rests on their typical-only Liberty and is an
-estimate.
+figures. Timing that involves the macros rests on their typical-only
+Liberty and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,7 +49,7 @@ estimate.
 | Placed instances | about 50,000 planned | 76,278 without taps and fill after the ECO (66,523 cells after synthesis) | r10f |
 | Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.50% | r09 |
 | Routing | signals M2 to M7, DRC and LVS clean | DRC and LVS pass; one M3 corner-spacing violation left by the second ECO round's route (the route of r09 passed) | r10f sign-off |
-| Static IR drop | 2.5% per rail | pass: 2.29% (16.1 mV) with 2.0 um M8 and M9 straps at a 10.8 um pitch; 1.86% on VSS in r09 | r10f sign-off |
+| Static IR drop | 2.5% per rail | pass: 2.29% on the worst rail (16.1 mV) with 2.0 um M8 and M9 straps at a 10.8 um pitch; 1.86% on VSS in r09 | r10f sign-off |
 | Power | | 87.0 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r10f sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | function sign-off of `818992c` |
 | Line and branch coverage | 90% | pass; 99.4% of lines and 98.2% of branches | function sign-off of `818992c` |
