@@ -119,7 +119,7 @@ Other targets:
 | `make floorplan` | floorplan with macros, pins, scan flops, taps and grid |
 | `make place` | placement with repair at SS and FF |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, GDS |
-| `make eco` | timing ECO on the routed database, as the flow variant `eco`: clock nets with a slow register clock pin split, slew and capacitance (20% margin), setup (10 ps margin) and hold repaired on the extracted parasitics, every signal net but the unchanged clock nets routed again from the global routes, then its own final report and GDS |
+| `make eco` | timing ECO on the routed database, as the flow variant `eco`: clock nets with a slow register clock pin split, slew and capacitance (20% margin), setup (10 ps margin) and hold repaired on the extracted parasitics, every signal net but the unchanged clock nets routed again from the global routes, then its own final report and GDS; `ECO_FROM` and `ECO_VARIANT` run a second round on an earlier round's results |
 | `make handoff` | GDS, abstract with its M8 and M9 supply pins, SS and FF timing models, netlist, SPEF, the constraints of each mode, a chain summary, the east pin order, the library script and the integration notes in `build/handoff/`, from the ECO or from the variant that `HANDOFF_RESULTS` names |
 | `make handoff-check` | every hand-off view read back in a fresh session and held to the port budgets (`doc/integration.rst`) |
 | `make check-clock` | register clock latency by region at SS and FF on the final parasitics, the macro clock lead and the hold buffers by kind, held to an 80 ps spread and 1,200 hold buffers |
