@@ -108,7 +108,7 @@ The function, latency and placement steps run side by side, and the checks
 of the placed database run side by side after placement. At commit
 `a7cbd46`, `.ci/run` took 767 s and 817 s (about 13 minutes) on a shared
 15-core machine with `NUM_CORES=4`, against 1,077 s and 1,163 s before those
-changes. Placement and the early sign-off after it make up the longest path.
+changes, and 528 s with `NUM_CORES=6` at commit `38c4bf8`. Placement and the early sign-off after it make up the longest path.
 
 Other targets:
 
