@@ -34,26 +34,76 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-if {![grt::have_routes]} {
-  utl::info FLW 993 "ECO: the database holds no global routes; routing globally for the guides."
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-}
-global_route -start_incremental
 
 # Split the clock nets whose register clock pins see a slow edge. The three pins over
 # the limit in r08 read 115.3, 80.4 and 80.2 ps at SS here, and 108.4, 72.4 and 72.2 ps
 # at TT in sign-off: on these wire-bound leaves SS reads 6 to 11% above TT. A bound of
-# 55 ps at SS keeps them under 52 ps at TT, against sign-off's limit of 60 ps.
+# 55 ps at SS keeps them under 52 ps at TT, against sign-off's limit of 60 ps. The split
+# runs before any estimate is set: with one set, insert_buffer legalizes the new buffer
+# at once, and that stopped the session (SIGFPE in dpl::Opendp::pointOffMacro). It runs
+# before the global route too, which then routes the new nets: routing them with
+# global_route -end_incremental left other nets' routes short of their pins (RSZ-0074).
 source [file join [file dirname [info script]] clock_split.tcl]
 clock_split_slow_nets 55 BUFx12f_ASAP7_75t_L
+
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+global_route -start_incremental
+
+# Parasitics for the repair: the extracted ones for every net that the repair leaves as it
+# is, and estimates from the global routes for the nets that it changes or makes. Without
+# an estimate, the resizer gave each new net no wire at all (EST-0027), so the first round
+# of r10 repaired hold at FF to +10 ps and lost 31 ps in its route, and it judged the
+# buffers of its slew repair on a straight wire, while the router took those nets around
+# the bank macros (u_cell_buffer/g_bank[0].u_bank_lo/net20536: 320 um of wire for 102 um
+# between its pins). Global routes follow that detour. read_spef after the estimate puts
+# the extracted parasitics back on every net; the resizer then estimates only the nets
+# that it touches.
+proc eco_parasitics {src from} {
+  global before
+  set block [ord::get_db_block]
+  estimate_parasitics -$src
+  read_spef -corner slow $from/6_final.spef
+  read_spef -corner fast $from/6_final.spef
+  # The nets at new instances are estimated again: those of the clock split still carry
+  # extracted parasitics that reach the sinks that moved to the new buffers
+  set nets 0
+  foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        set net [get_nets -of_objects $pin]
+        if {$net ne ""} {
+          est::estimate_parasitic_net $net
+          incr nets
+        }
+      }
+    }
+  }
+  utl::info FLW 993 "ECO: extracted parasitics on unchanged nets, estimates from $src on changed\
+    ones and on the $nets nets at the pins of new instances."
+}
 
 # Repair slew and capacitance on the extracted parasitics, with a margin. Setup is
 # repaired to 10 ps, since the block is routed again after the repair: a full route
 # from the same guides moved slack by up to 7 ps on another ASAP7 block.
-repair_design -slew_margin 20 -cap_margin 20
-set ::env(SETUP_SLACK_MARGIN) 10
-repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_ITERATIONS)
-repair_timing_helper -hold
+proc eco_repair {} {
+  repair_design -slew_margin 20 -cap_margin 20
+  set ::env(SETUP_SLACK_MARGIN) 10
+  # With an estimate set, removing a buffer makes the incremental global router join the
+  # routes of two nets, and on the base of r09 it found no segment at a pin (GRT-0703)
+  set ::env(SKIP_BUFFER_REMOVAL) 1
+  repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_ITERATIONS)
+  repair_timing_helper -hold
+}
+
+# Estimates from global routes stopped the repair on the base of r09: a net whose stored
+# global route misses some of its pins stops it when it rebuffers that net (RSZ-0074;
+# seen after two ECO rounds too), and so did the incremental router once that had
+# happened (GRT-0703). Estimates from placement follow no detour, but give every changed
+# net its wire.
+eco_parasitics placement $from
+source [file join [file dirname [info script]] timing_summary.tcl]
+eco_repair
+source [file join [file dirname [info script]] timing_summary.tcl]
 
 # Lock the instances that the repair left as they were, so that legalization moves only
 # new and resized cells
