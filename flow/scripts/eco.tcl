@@ -1,7 +1,8 @@
 # Timing ECO on the routed database
 #
 # Reads the finished database of ECO_FROM with its extracted parasitics at both corners,
-# splits the clock nets with a slow edge at a register, repairs setup and then hold,
+# splits the clock nets with a slow edge at a register, repairs slew and capacitance,
+# setup and then hold, with estimates for the nets that the repair changes,
 # legalizes, routes every signal net but the unchanged clock nets again from the global
 # routes, refills and writes 6_1_fill.odb and .sdc to this variant's results.
 # The stock final report and GDS stages then run on it.
@@ -50,14 +51,13 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rp
 global_route -start_incremental
 
 # Parasitics for the repair: the extracted ones for every net that the repair leaves as it
-# is, and estimates from the global routes for the nets that it changes or makes. Without
-# an estimate, the resizer gave each new net no wire at all (EST-0027), so the first round
-# of r10 repaired hold at FF to +10 ps and lost 31 ps in its route, and it judged the
-# buffers of its slew repair on a straight wire, while the router took those nets around
-# the bank macros (u_cell_buffer/g_bank[0].u_bank_lo/net20536: 320 um of wire for 102 um
-# between its pins). Global routes follow that detour. read_spef after the estimate puts
-# the extracted parasitics back on every net; the resizer then estimates only the nets
-# that it touches.
+# is, and estimates for the nets that it changes or makes. Without an estimate, the
+# resizer gave each new net no wire at all (EST-0027), so the first round of r10 repaired
+# hold at FF to +10 ps and lost 31 ps in its route. read_spef after the estimate puts the
+# extracted parasitics back on every net; the resizer then estimates only the nets that
+# it touches. Estimates from global routes would also follow the detours that the router
+# takes around the bank macros (u_cell_buffer/g_bank[0].u_bank_lo/net20536: 320 um of
+# wire for 102 um between its pins), but they stopped the repair (below).
 proc eco_parasitics {src from} {
   global before
   set block [ord::get_db_block]
