@@ -53,7 +53,7 @@ INPUTS_grt = flow/scripts/post_global_route.tcl flow/scripts/clock_latency.tcl
 INPUTS_route =
 INPUTS_fill =
 INPUTS_final = flow/scripts/pre_final_report.tcl flow/scripts/post_final_report.tcl
-INPUTS_eco = flow/scripts/eco.tcl flow/scripts/clock_split.tcl flow/scripts/timing_summary.tcl
+INPUTS_eco = flow/scripts/eco.tcl flow/scripts/clock_split.tcl flow/scripts/timing_summary.tcl flow/scripts/slew_upsize.tcl
 
 # Settings section of flow/config.mk that follows each stage's own
 NEXT_synth = Floorplan

@@ -85,8 +85,10 @@ proc eco_parasitics {src from} {
 # Repair slew and capacitance on the extracted parasitics, with a margin. Setup is
 # repaired to 10 ps, since the block is routed again after the repair: a full route
 # from the same guides moved slack by up to 7 ps on another ASAP7 block.
+source [file join [file dirname [info script]] slew_upsize.tcl]
 proc eco_repair {} {
   repair_design -slew_margin 20 -cap_margin 20
+  slew_upsize_drivers 320 0.9 2.5
   set ::env(SETUP_SLACK_MARGIN) 10
   # With an estimate set, removing a buffer makes the incremental global router join the
   # routes of two nets, and on the base of r09 it found no segment at a pin (GRT-0703)
