@@ -106,13 +106,15 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        and kind at the first synthesis and placement before
        ``WINDOW_BYTES`` is set.
      - Cell counts in ``runs/``, and the hold buffers by kind from
-       ``make check-clock``. Run r10f (two ECO rounds on r09's routed base):
-       3,668 hold buffers against a goal of 1,200, none on a macro input.
-       2,290 are on scan inputs, 588 on port inputs and 790 on data paths.
-       In r10e every scan input with a hold buffer was fed from a flop on
-       another clock leaf. The cause is the spread of register clock
-       latency (156 ps at SS, goal 80 ps). A latest-first
-       stitch took the count after the tree from 2,033 to 1,844 (r10d), but
+       ``make check-clock``. Run r11 (release 1.0):
+       3,590 hold buffers against a goal of 1,200, none driving a macro
+       pin. 2,257 are on scan inputs, 566 on port inputs and 767 on data
+       paths; 3,283 of them come from the base flow and 307 from the ECO.
+       The macros are clocked 92 to 162 ps ahead of the register mean at
+       SS and 53 to 101 ps at FF. Run r10f had 3,668. In r10e every scan
+       input with a hold buffer was fed from a flop on another clock leaf.
+       The cause is the spread of register clock latency (156.3 ps at SS in
+       r11, goal 80 ps). A latest-first stitch took the count after the tree from 2,033 to 1,844 (r10d), but
        legalization then failed in the bank channels. Open in
        ``signoff/pending``.
 

@@ -7,16 +7,18 @@ its MAC cluster on the east side. This guide tells you how to place, power,
 clock and test the block, and what each hand-off view holds.
 
 The figures on this page come from run r09 after its ECO (run record "Full
-pass through ``make signoff``"). The views were written again from run r10f,
-the second round of the ECO that keeps the clock wires on the routed base of
-r09 and the best routed database so far (run record "Clock tree experiments
-and an ECO that keeps the clock wires"). ``make handoff-check`` passes on
-them. Every slack of r10f lies within 3 ps of the tables below or is larger,
-except the hold slack of the ``in_*`` outputs on the netlist at SS (234.4 ps
-against 237.5 ps). Arrivals lie within 2 ps. Neither database is signed off.
-In r10f, setup (+6.3 ps) and hold (+8.7 ps) pass in sign-off, and slew,
-capacitance and one routing spacing rule are open, on nets that reach no
-port.
+pass through ``make signoff``"). The views were written again from run r11,
+release 1.0, the database of one ``make signoff`` (run record "Release 1.0:
+``make signoff`` from an empty build folder"), and ``make handoff-check``
+passes on them. Every slack of r11 lies within 2.4 ps of the tables below
+or is larger; the largest shortfall is the setup of ``scan_out[16]`` on the
+netlist at SS (9,246.0 ps against 9,248.4 ps). Register clock latency on
+``core_clk`` reads 314.9 ps (246.5 to 448.5 ps) at SS and 191.6 ps (141.3 to
+307.6 ps) at FF, against means of 314.4 and 191.4 ps in the section Clocks
+and resets. The block is not
+signed off: in r11, setup (+3.6 ps) and hold (+0.5 ps) pass in sign-off,
+and slew on 3 pins at SS (12 in all corners) and the capacitance of one
+pin are open, on nets that reach no port.
 
 Hand-off views
 --------------

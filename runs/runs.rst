@@ -43,11 +43,15 @@ r10e   16ed49d   ECO final   3.5       0.0        -21.1     0         0      n/a
 r10e   16ed49d   sign-off    3.5       0.0        -21.1     0         n/a    n/a         slack, electrical only
 r10f   16ed49d   ECO final   9.6       0.0        8.7       0         0      n/a         2nd round from r10e
 r10f   16ed49d   sign-off    6.3       0.0        8.7       0         n/a    n/a         slack passes
+e12    cf655ee   ECO repair  10.7      0.0        10.0      n/a       n/a    n/a         estimates, not routed
+r11    1b49c27   final       -47.7     -717.9     -31.7     0         0      n/a         repeats r09 exactly
+r11    cf655ee   ECO final   3.6       0.0        0.5       0         0      n/a         estimates, 28 upsized
+r11    cf655ee   sign-off    3.6       0.0        0.5       0         0      11,533      release 1.0, FAIL
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
 :doc:`r06_first_full_pass`, :doc:`r07_second_pass`, :doc:`r08_read_reuse`,
-:doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`.
+:doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`, :doc:`r11_release`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -84,3 +88,11 @@ stage only. ``r10e`` is the ECO of ``16ed49d`` on the routed base database of
 ``r09`` at 8 threads; its sign-off row is ``--only slack,electrical``.
 ``r10f`` is a second round of that ECO on the database of ``r10e``
 (``ECO_FROM``) at 12 threads; its sign-off row is the whole command.
+
+``e12`` ran the ECO's repair on the routed base of ``r09`` at 4 and 12
+threads while its scripts were written, and was stopped each time before its
+detailed route; its row is the version of ``cf655ee``. ``r11`` is release
+1.0: ``make final`` from an empty build folder at ``1b49c27``, then
+``make signoff`` at ``cf655ee``, whose changes touch the ECO only, at
+``NUM_CORES=12``. Its final row is the base variant's final report, equal to
+``r09``'s; its sign-off row is the whole command with ``--record``.
