@@ -114,8 +114,9 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        SS and 53 to 101 ps at FF. Run r10f had 3,668. In r10e every scan
        input with a hold buffer was fed from a flop on another clock leaf.
        The cause is the spread of register clock latency (156.3 ps at SS in
-       r11, goal 80 ps). A latest-first stitch took the count after the tree from 2,033 to 1,844 (r10d), but
-       legalization then failed in the bank channels. Open in
+       r11, goal 80 ps). A latest-first stitch took the count after the
+       tree from 2,033 to 1,844 (r10d), but legalization then failed in the
+       bank channels. Open in
        ``signoff/pending``.
 
 Second review
