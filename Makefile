@@ -47,7 +47,7 @@ INPUTS_synth = $(SOURCES) flow/constraints/falcon_rpl.sdc flow/scripts/libset.py
 INPUTS_floorplan = flow/floorplan.py flow/scripts/outline.tcl flow/scripts/post_floorplan.tcl flow/scripts/pins.tcl \
 	flow/scripts/scan_swap.tcl flow/scripts/macro_place.tcl flow/scripts/pdn.tcl $(wildcard flow/pins/*.txt)
 INPUTS_place = flow/scripts/post_global_place.tcl flow/scripts/place_repair.tcl
-INPUTS_cts = flow/scripts/pre_cts.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_cts.tcl \
+INPUTS_cts = flow/scripts/pre_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_cts.tcl \
 	flow/scripts/macro_clock.tcl flow/scripts/timing_summary.tcl flow/scripts/clock_latency.tcl
 INPUTS_grt = flow/scripts/post_global_route.tcl flow/scripts/clock_latency.tcl
 INPUTS_route =

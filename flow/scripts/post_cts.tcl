@@ -1,4 +1,11 @@
-# Scan chains, macro clocks and timing repair after the clock tree
+# Clock balance, scan chains, macro clocks and timing repair after the clock tree
+
+# Delay the early branches of the tree, so that every group of registers arrives at the
+# same mean latency (flow/scripts/clock_tree.tcl)
+source [file join [file dirname [info script]] clock_latency.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+set_propagated_clock [all_clocks]
+ctree::clock_tree_balance
 
 # Stitch the scan chains along the tree's leaves
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -32,5 +39,4 @@ report_clock_latency -clocks core_clk
 source [file join [file dirname [info script]] timing_summary.tcl]
 
 # Write the register clock latency on the tree's wire estimate
-source [file join [file dirname [info script]] clock_latency.tcl]
 write_clock_latency $::env(REPORTS_DIR)/clock_latency_cts.txt slow

@@ -51,3 +51,13 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 970 "Took $taken macro clock pins off the clock net."
+
+# Build the core_clk tree by placement region (flow/scripts/clock_tree.tcl): clock gates
+# with their registers, a trunk from the pin to a root in each region, and the nets that
+# the tree builder then builds below each root, each gate and apb_clk. CTS_ARGS replaces
+# the stock arguments, so the buffer list is given here again.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set ctree_nets [ctree::clock_tree_prepare]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $ctree_nets " "]]
+utl::info FLW 977 "Clock tree: the tree builder builds [llength $ctree_nets] nets."
