@@ -40,11 +40,12 @@ namespace eval ctree {
   variable max_span 60.0
   # Branches whose group mean is within this of the latest are left alone, ps
   variable tolerance 6.0
-  # A clock gate gets a clone in another region for at least this many of its registers.
-  # At 16, 323 registers joined a gate in a neighbouring region, and the leaf nets to them
-  # ran around a macro: one bank-3 read-data register was 87 ps later on the global routes
-  # than on the tree's estimate. At 4, four registers do.
-  variable min_clone 4
+  # A clock gate gets a clone in every other region that holds at least this many of its
+  # registers; fewer join the nearest gate. A register that joins a gate in another region
+  # gets a leaf net that runs around a macro: with 16, one bank-3 read-data register in
+  # channel 2 was 87 ps later on the global routes than on the tree's estimate, and with 4,
+  # 130 ps. With 1, no register does.
+  variable min_clone 1
 }
 
 # Return the region that holds a point in database units
