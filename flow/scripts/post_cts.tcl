@@ -24,7 +24,7 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 # Repair the stitched scan ends, then setup, then hold at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing_helper -setup
+repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
 repair_timing_helper -hold
 detailed_placement
 optimize_mirroring
