@@ -148,7 +148,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_FROM)/6_final.gds $(STAMPS)/eco.sha1
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/asap7/falcon_rpl/$(ECO_VARIANT) $(WORK)/objects/asap7/falcon_rpl/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_VARIANT)=$(ECO_VARIANT) ECO_FROM=$(ECO_FROM) ECO_SETUP_ITERATIONS=400 \
+	$(ORFS_VARIANT)=$(ECO_VARIANT) ECO_FROM=$(ECO_FROM) ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 \
 		RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_FROM)/scan_chains.txt $(ECO_FROM)/mem.json $(ECO_FROM)/clock_period.txt $(ECO_RESULTS)/

@@ -46,9 +46,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-# The setup repair after the tree stops after this many iterations. In run r12 it spent
-# 30 minutes on 1,163 endpoints with the worst one stuck at -27 ps; the repair on global
-# routes follows anyway.
+# -max_iterations of the setup repair after the tree, as on global routes. It does not
+# bound the time: the repair's own count passed it in both stages (1,487 after the
+# tree in run r12, 17 minutes; 925 on global routes in r11).
 export CTS_SETUP_ITERATIONS = 400
 export FLOW_SDC_FILE = flow/constraints/falcon_rpl.sdc
 

@@ -140,19 +140,24 @@ if {$changed == 0} {
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Keep the wires of the clock nets that the ECO left alone, and drop every other signal
-# wire. Rerouting the clock nets as well moved slack by 14 ps of setup and 31 ps of hold
-# at FF in r09, because the tree's delays then changed after the repair that had
-# allowed for them. Routing only the changed nets stopped with DRT-1231 (a pin of an
-# unchanged flop without an access point) in three attempts on r07 and r08, so the
-# other signal nets are routed again from the global routes.
+# Route only what the ECO changed. The wires of the nets on new, resized or moved
+# instances are dropped, and so are the signal wires of their neighbours: an unchanged
+# cell within ECO_NEIGHBOUR_UM of a changed one in its own row or the rows above and
+# below. In three attempts on r07 and r08 that dropped the changed nets alone, the router
+# stopped with DRT-1231 on a pin of an unchanged flop beside a new cell, whose wire had
+# ended at an access point that the new cell had taken. If the router still stops, the
+# fallbacks drop every signal wire but those of unchanged clock nets, then every wire.
+# Rerouting the clock nets moved slack by 14 ps of setup and 31 ps of hold at FF in r09,
+# because the tree's delays then changed after the repair that had allowed for them.
 set changed_nets {}
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[info exists before($name)] && $before($name) eq $now} {
     continue
   }
+  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL"} {
@@ -161,37 +166,82 @@ foreach inst [$block getInsts] {
   }
 }
 
-set dropped 0
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+# Neighbours, found through buckets of one row height by ECO_NEIGHBOUR_UM
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {int($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  for {set bin [expr {[$box xMin] / $reach}]} {$bin <= [$box xMax] / $reach} {incr bin} {
+    dict lappend buckets "$row $bin" $inst
   }
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} {
-    incr kept
-    continue
-  }
-  odb::dbWire_destroy $wire
-  incr dropped
 }
-utl::info FLW 994 "ECO: kept the wires of $kept clock nets, dropped $dropped; routing those again from the global routes."
+set neighbours {}
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    for {set bin [expr {$x0 / $reach}]} {$bin <= $x1 / $reach} {incr bin} {
+      if {![dict exists $buckets "$r $bin"]} {
+        continue
+      }
+      foreach other [dict get $buckets "$r $bin"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set neighbour_nets {}
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set neighbour_nets [$net getName] 1
+    }
+  }
+}
+
+proc eco_drop_wires {keep} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [apply $keep $net]} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+  return $dropped
+}
+
+set dropped [eco_drop_wires [list {net} {
+  upvar #0 changed_nets changed neighbour_nets neighbour
+  expr {![dict exists $changed [$net getName]] && ![dict exists $neighbour [$net getName]]}
+}]]
+utl::info FLW 994 "ECO: [llength $changed_insts] changed instances, [dict size $neighbours] neighbours; dropped the wires of $dropped nets and kept the rest."
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-
-# Route the whole block again if the route around the kept clock wires stops
 if {[catch {detailed_route {*}$route_args} message]} {
-  utl::warn FLW 995 "ECO: detailed route around the kept clock wires stopped ($message); dropping every wire and routing again."
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  set dropped [eco_drop_wires [list {net} {
+    upvar #0 changed_nets changed
+    expr {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]}
+  }]]
+  utl::warn FLW 995 "ECO: detailed route of the changed nets stopped ($message); dropped $dropped more wires, keeping the unchanged clock nets, and routing again."
+  if {[catch {detailed_route {*}$route_args} message]} {
+    set dropped [eco_drop_wires [list {net} {expr 0}]]
+    utl::warn FLW 996 "ECO: detailed route around the clock wires stopped ($message); dropped $dropped more wires and routing again."
+    detailed_route {*}$route_args
   }
-  detailed_route {*}$route_args
 }
 
 # Antenna repair as in the stock detailed-route step: up to five rounds of diodes and
