@@ -34,6 +34,24 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Note each net's pins, so that a net whose connections the repair changed is routed
+# again even where all its instances stayed where they were (a buffer removed between two
+# unchanged cells joins their nets)
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set net_before {}
+foreach net [$block getNets] {
+  set net_before([$net getName]) [eco_net_pins $net]
+}
+
 remove_fillers
 
 # Split the clock nets whose register clock pins see a slow edge. The three pins over
@@ -165,6 +183,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+set rewired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed_nets $name]} {
+    continue
+  }
+  if {![info exists net_before($name)] || $net_before($name) ne [eco_net_pins $net]} {
+    dict set changed_nets $name 1
+    incr rewired
+  }
+}
+utl::info FLW 997 "ECO: $rewired nets with new connections on unchanged instances."
 
 # Neighbours, found through buckets of one row height by ECO_NEIGHBOUR_UM
 set dbu [$block getDbUnitsPerMicron]
