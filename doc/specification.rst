@@ -822,53 +822,126 @@ each 10.8 um pitch, so there is room for it.
 Clock
 ~~~~~
 
-``core_clk`` enters at the north edge near the centre. The tree is built by
-the flow's clock tree builder from ``BUFx12f`` LVT buffers only, after the
-macro clock pins have been taken off the net. A chain of four delay buffers
-follows the port, then a binary trunk of five levels spreads over the core,
-and leaf buffers drive clusters of up to about 20 flops each. The clock gates
-of ``rpl_clock_gate`` (write-queue entries, window, egress FIFO, holding
-registers and the bank read-data registers) sit with their registers, and
-their outputs get subtrees of their own. The macros' clock pins are then hung
-on the register tree at a point that clocks them about 50 ps ahead of the
-registers that launch their inputs (design review R9). The inputs have about a
-nanosecond of setup slack, and the early clock meets their 50 ps hold without
-a buffer on each of the 1,434 inputs.
+``core_clk`` enters at the north edge at x = 132.3 um. Its tree is designed
+from the data flow and built by ``flow/scripts/clock_tree.tcl``, which finds
+the sinks by query: the register and clock-gate clock pins on the port's net
+before the tree is built. The macro clock pins are taken off the net first and
+hung on the finished tree (below).
 
-The insertion delay is about 340 ps at SS (eight buffer stages of 20 to 25 ps
-and the leaf wires). Hold is the binding side of skew. A shift path from one
-flop's ``QN`` to the next flop's ``SI`` has about 20 ps of delay at FF, against
-8 ps of hold uncertainty and the flop's hold time. Two chain neighbours more
-than about 10 ps apart therefore need a hold buffer. A data path has more
-delay, so the spread of register latency is held to 80 ps and the hold
-buffers to 1,200 (``make check-clock``).
+Sinks. About 15,100 flops are on ``core_clk``. Some 10,300 of them sit behind
+the 52 clock gates of ``rpl_clock_gate`` (``ICGx1``); the rest are clocked
+directly. The stock tree of r09 put each gate where its enable logic is, up
+to 90 um from its flops. The read-data gate of bank 2, for example, stood at
+(111, 29) um and its flops at x = 151 to 238 um, beyond two macros. The
+builder then drew one tree from each gate across the bank row. Those trees
+and one trunk net that crossed the bank channels made the read lanes and the
+bank write queues the latest flops on every stage (r10, Clock latency by
+stage).
 
-Each stage of the flow estimates the clock wires its own way, so the latency
-moves between them. The table gives the spread of register latency on
-``core_clk`` at SS in run r09 (``scripts/clock_check.py``).
+Regions. The tree has one branch for each placement region. Below 110 um, each
+region is a column of the bank row that holds one channel between two macro
+pairs, with the band above the macros. That is where the read-data registers
+of a bank, its write-queue entries and the read lanes beside it are placed.
+Above 110 um the regions are west, middle and east:
 
-==============================================  ============  ==========
-Parasitics                                      Latency (ps)  Spread (ps)
-==============================================  ============  ==========
-after the tree, every wire estimated on M5      313 to 401    88
-global routes, before repair                    324 to 538    214
-extracted, before the ECO                       290 to 465    176
-extracted, after the ECO                        291 to 448    157
-==============================================  ============  ==========
+========  ===================  ===============================================
+Region    x, y (um)            Flops
+========  ===================  ===============================================
+col_w     0-37.4, 0-110        west edge of the bank row: queue entries of
+                               bank 0
+ch0       37.4-84.9, 0-110     channel of bank 0: its read data, write queues
+                               of banks 0 to 2
+ch1       84.9-132.3, 0-110    channel of bank 1, likewise
+ch2       132.3-179.7, 0-110   channel of bank 2, read lanes
+ch3       179.7-227.2, 0-110   channel of bank 3, read lanes, realigner
+col_e     227.2-264.6, 0-110   east edge: read lanes, realigner window
+top_w     0-90, 110-179.3      writer and the west half of the allocator
+top_m     90-175, 110-179.3    scheduler, allocator, copy queue, register file
+top_e     175-264.6, 110-179.3 egress FIFO, realigner control
+========  ===================  ===============================================
 
-The tree is built on an M5 estimate (19 ohm/um). In r09, 69% of the leaf
-wiring was routed on M2 and M3 (46 and 36 ohm/um), because the router keeps
-the clock layers (M4 to M7) for the trunk nets only, and 78% of the trunk on
-M4 and M5. Some trunk nets also detour on M2 and M3 around the bank channels.
-The net ``clknet_5_18_0_core_clk_regs`` was routed in 163 um, 68 um of it on
-M2 and M3, and its far leaf buffer sees 82 ps of wire delay and a 273 ps edge.
-Such wires make the read lanes and the gated write-queue entries the latest
-registers. At FF the same wire delays the clock of the read-lane registers
-by about 150 ps against the read-data registers of bank 0 that feed them,
-which is the hold miss that stays open after the ECO.
+Clock gates. A gate whose flops lie in more than one region gets a clone in
+each further region that holds any of them, on the same enable and test
+enable, and each gate or clone is placed on the flop nearest the centre of
+its own flops. Cloning a gate changes no function: each clone passes the same
+clock under the same enable. Run r12 made 66 clones: 32 of write-queue
+entry gates, 22 of egress FIFO entry gates (whose flops straddle the 110 um
+line), 5 of bank read-data gates, 2 of realigner window slots and 5 of the
+writer's and register file's gates. No gate output
+crosses a region edge. A gate that kept a few flops of a neighbouring region
+(runs r12c and r12d) sent their leaf net around a macro, up to 130 ps late
+on the global routes.
 
-``apb_clk`` enters beside ``core_clk`` and drives the 276 flops of the APB side
-of ``rpl_regs`` through a tree of its own, about 100 ps deep at SS.
+Trunk. From the pin the trunk runs straight down x = 132.3 um. That column is
+clear of every macro: it passes east of the copy-queue macros and meets the
+bank row at the edge between banks 1 and 2. Two hubs sit on it. The hub at
+130 um, below the top macros, feeds the three north regions. The hub at
+100 um, in the band above the bank macros (which end at 86.2 um), feeds the
+six columns. Each branch runs along its hub's row, then up or down to a
+region root, with a repeater at least every 60 um and none on a macro. A
+region root stands on the sink nearest the centre of the region's sinks. The
+trunk, the hubs, the repeaters and the roots are ``BUFx12f`` LVT.
+
+Tree builder. Below each region root, below each clock gate and on
+``apb_clk``, the flow's tree builder builds the tree (``-clk_nets``) from
+``BUFx12f`` LVT only, with sink clustering and balanced levels. It leaves
+the trunk alone.
+
+Balance. ``ctree::clock_balance`` times the tree on the placement estimate at
+SS and takes the mean latency of each group of flops: the flops of one gate,
+or the ungated flops of one region. Within each region, it delays every group
+that is more than 6 ps ahead of the region's latest one. It does so with a
+chain of ``BUFx4f`` LVT pads in front of the gate, or in front of the
+subtree of those ungated flops. It then delays the early regions at their
+roots in the same way. Each round sets the number of pads from the delay
+that one pad gave that branch in the round before, rounded down, so that no
+branch passes its target. Clock gates are thus balanced against the ungated
+leaves, and the regions against one another.
+
+Macros. The macro clock pins are hung on the finished tree, at a buffer
+whose arrival clocks them about 50 ps ahead of the flops that launch their
+inputs (design review R9). The inputs have about a nanosecond of setup
+slack. The early clock therefore meets their 50 ps hold without a buffer on
+each of the 1,434 inputs.
+
+Layers and wire model. Nets that drive only clock buffers are routed on the
+clock layers, M4 to M7 (``MIN_CLK_ROUTING_LAYER``). The tree builder and the
+placement estimate take clock wires as M5 (19 ohm/um,
+``set_wire_rc -clock -layer M5``). Nets that drive flops are routed like
+signal nets on M2 to M7. In r09, 69% of the leaf wiring lay on M2 and M3,
+but the leaf nets are short: a leaf buffer drives flops within about 10 um.
+The trunk branches run through open rows and channels, so they need no
+detour. On global routes without repair (run r12c), the mean latency of each
+unit moved 6.6 to 23.7 ps from the tree's estimate, against 10.9 to 53.6 ps
+for the stock tree (r10a).
+
+Budget. Hold is the binding side of skew. A shift path from one flop's
+``QN`` to the next flop's ``SI`` has about 20 ps of delay at FF, against 8 ps
+of hold uncertainty and the flop's hold time. Two chain neighbours more than
+about 10 ps apart therefore need a hold buffer. A data path has more delay.
+The spread of register latency is held to 80 ps at SS and FF, and the hold
+buffers to 1,200 (``make check-clock``). The tree's own spread on its
+estimate was 45 ps at a mean insertion delay of 421 ps at SS in run r12c,
+which leaves 35 ps for routing (``runs/r12_clock_tree_by_region.rst`` has
+the runs).
+
+The insertion delay is higher than the stock tree's 355 ps by the pads of
+the balance. The far regions (the east column, the east channels) are about
+200 ps later than the middle one before any pad, from their longer trunk and
+their deeper gated trees, so the middle region gets a chain of about eleven
+pads at its root. On a path within one region the pads are common to launch
+and capture, and the flow's timer removes the early and late derates (0.95
+and 1.05) from that common part: 63.6 ps on the scheduler's worst path in
+run r12d. On a path between two regions
+they are not common, and the derates count on the whole path below the
+hubs: about 10% of 400 ps, or 40 ps, where the stock tree's neighbouring
+flops shared all but their last two stages. A trunk whose branches are equal
+in length, in place of the pads, would remove that cost; it is not built.
+
+``apb_clk`` enters beside ``core_clk`` at x = 133.5 um. It drives the 276
+flops of the APB side of ``rpl_regs``, which are placed within 60 x 20 um
+under its pin. The tree builder builds that tree directly from the pin,
+about 100 ps deep at SS. It has no gate and no region.
 
 Size
 ----
