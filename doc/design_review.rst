@@ -116,8 +116,12 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        The cause is the spread of register clock latency (156.3 ps at SS in
        r11, goal 80 ps). A latest-first stitch took the count after the
        tree from 2,033 to 1,844 (r10d), but legalization then failed in the
-       bank channels. Open in
-       ``signoff/pending``.
+       bank channels. The tree by placement region of run r13 held
+       1,943 hold buffers after global routing, against 3,283 for the stock
+       tree at that stage: 1,149 on scan inputs, 752 on port inputs and 42 on
+       data paths, with the macros clocked 92 to 142 ps ahead of the
+       register mean at SS on the global routes. Its final database has not
+       been measured. Open in ``signoff/pending``.
 
 Second review
 -------------

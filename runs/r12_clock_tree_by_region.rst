@@ -7,10 +7,10 @@ parasitics. The runs ``r12a`` to ``r12e`` are tree experiments on the
 placement of ``r09``, which ``r11`` repeated exactly. Each builds the tree,
 balances it and writes the register latency on the placement estimate before
 any timing repair. ``r12c`` and ``r12d`` were also routed globally, without
-repair (``exp`` probes, not in the flow). Run ``r12`` is the flow of
-``5467358`` from placement to sign-off. Its synthesis, floorplan and placement
-ran in the same build folder at ``3370e32``, whose inputs to those stages are
-the same.
+repair (probe scripts, not in the flow). Run ``r12`` is the flow of
+``4e8f83f`` from the tree on. Its synthesis, floorplan and placement ran in
+the same build folder at ``3370e32``, whose inputs to those stages are the
+same.
 
 All latencies are at SS in ps, from ``flow/scripts/clock_latency.tcl``. The
 spread is the latest register's latency less the earliest one's, macros

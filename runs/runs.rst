@@ -47,11 +47,23 @@ e12    cf655ee   ECO repair  10.7      0.0        10.0      n/a       n/a    n/a
 r11    1b49c27   final       -47.7     -717.9     -31.7     0         0      n/a         repeats r09 exactly
 r11    cf655ee   ECO final   3.6       0.0        0.5       0         0      n/a         estimates, 28 upsized
 r11    cf655ee   sign-off    3.6       0.0        0.5       0         0      11,533      release 1.0, FAIL
+r12a   n/a       clock tree  n/a       n/a        n/a       n/a       n/a    n/a         gates on flops, 150 ps
+r12b   n/a       clock tree  n/a       n/a        n/a       n/a       n/a    n/a         unit regions, 174 ps
+r12c   n/a       clock tree  n/a       n/a        n/a       n/a       n/a    n/a         placement regions, 45 ps
+r12c   n/a       global rte  n/a       n/a        n/a       n/a       n/a    n/a         one flop 87 ps late
+r12d   n/a       clock tree  n/a       n/a        n/a       n/a       n/a    n/a         clones >= 4, 63 ps
+r12d   n/a       global rte  n/a       n/a        n/a       n/a       n/a    n/a         same flop 130 ps late
+r12e   n/a       clock tree  n/a       n/a        n/a       n/a       n/a    n/a         two-pass balance, 71 ps
+r12    4e8f83f   clock tree  -1.3      -1.5       7.5       n/a       n/a    n/a         1,700 hold buffers
+r12    4e8f83f   global rte  -302.2    -80,914.7  -4.0      0         n/a    n/a         before repair; lost
+r13    e8ff4d0   clock tree  -1.3      -1.5       7.5       n/a       n/a    n/a         repeats r12 exactly
+r13    e8ff4d0   global rte  -69.1     -4,291.9   8.0       0         n/a    n/a         1,943 hold buffers
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
 :doc:`r06_first_full_pass`, :doc:`r07_second_pass`, :doc:`r08_read_reuse`,
-:doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`, :doc:`r11_release`.
+:doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`, :doc:`r11_release`,
+:doc:`r12_clock_tree_by_region`, :doc:`r13_make_signoff`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -96,3 +108,14 @@ detailed route; its row is the version of ``cf655ee``. ``r11`` is release
 ``make signoff`` at ``cf655ee``, whose changes touch the ECO only, at
 ``NUM_CORES=12``. Its final row is the base variant's final report, equal to
 ``r09``'s; its sign-off row is the whole command with ``--record``.
+
+``r12a`` to ``r12e`` built trees with probe scripts that are not committed
+on the placement of ``r09`` at ``NUM_CORES=4``, without the tree stage's
+repair; their rows give the spread of register clock latency on the tree's
+estimate, and for ``r12c`` and ``r12d`` what global routes without repair
+did to it (``runs/r12_clock_tree_by_region.rst``). ``r12`` is a
+``make signoff`` call at ``NUM_CORES=12`` in a clean checkout: synthesis,
+floorplan and placement at ``3370e32``, the tree from ``4e8f83f`` on. The
+machine that ran it was replaced during its global-route repair, so its
+global-route row is before that repair. ``r13`` is one ``make signoff`` call
+at ``NUM_CORES=12`` from an empty build folder at ``e8ff4d0``.

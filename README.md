@@ -26,7 +26,11 @@ verdict on it is SIGNOFF FAIL with 26 checks passed: setup and hold pass in
 both modes and every corner, and `electrical` is open on 3 slew pins at SS
 (12 in all corners) and one pin 0.07 fF over its capacitance limit. The
 only failed check, `routing`, failed because its pending row from r10f had
-nothing left to judge; the row is removed. Figures come from the run named
+nothing left to judge; the row is removed. Run r13 (`e8ff4d0`, record
+`runs/r13_make_signoff.rst`) builds the clock tree by placement region and
+routes the ECO incrementally; it reached detailed routing in this
+repository's latest session, and its ECO and sign-off have not run, so the
+release stays r11. Figures come from the run named
 in the last column; `runs/signoff.csv` holds r11's. Timing that involves the
 macros rests on their typical-only Liberty and is an estimate.
 
@@ -36,8 +40,8 @@ macros rests on their typical-only Liberty and is an estimate.
 | Hold at SS, TT and FF | >= 0 | pass: +0.5 ps at FF; the ECO's repair left +10.0 ps | r11 sign-off |
 | Slew and capacitance | Liberty and SDC limits | 3 pins over slew at SS (worst 0.396 ns), 3 at TT, 6 at FF (worst 0.357 ns); 1 pin 0.07 fF over its capacitance limit at FF; r10f had 11 pins at SS (worst 0.536 ns) | r11 sign-off |
 | Clock slew | 60 ps | pass: 41.0 ps at the worst register clock pin at TT, after the ECO split six clock nets | r11 sign-off |
-| Register clock latency spread on `core_clk` | 80 ps (project goal) | 156.3 ps at SS (292.2 to 448.5 ps), 142.7 ps at FF | r11, `make check-clock` |
-| Hold buffers | 1,200 (project goal, design review R9) | 3,590: 2,257 on scan inputs, 566 on port inputs, 767 on data paths; none drives a macro input | r11, `make check-clock` |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | 156.3 ps at SS (292.2 to 448.5 ps), 142.7 ps at FF on the final parasitics of r11 (stock tree); 70.1 ps at SS (424.1 to 494.2 ps) on the global routes of r13 (tree by region), whose final parasitics are not yet measured | r11, `make check-clock`; r13 at global route |
+| Hold buffers | 1,200 (project goal, design review R9) | 3,590 in r11: 2,257 on scan inputs, 566 on port inputs, 767 on data paths; none drives a macro input. 1,943 in r13 after global routing: 1,149 on scan inputs, 752 on port inputs, 42 on data paths | r11, `make check-clock`; r13 at global route |
 | Clock-domain crossings | every crossing listed | pass (395 crossings) | r11 sign-off |
 | SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database after the ECO | r11, `make check-slvt` |
 | Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) and with eight 32-byte copies in one bank (4,000 in 4,000) | bench `test=workload`, `test=same_bank` |
@@ -118,7 +122,7 @@ Other targets:
 | `make floorplan` | floorplan with macros, pins, scan flops, taps and grid |
 | `make place` | placement with repair at SS and FF |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, GDS |
-| `make eco` | timing ECO on the routed database, as the flow variant `eco`: clock nets with a slow register clock pin split; slew and capacitance (20% margin), setup (10 ps margin) and hold repaired on the extracted parasitics of the nets that the repair leaves alone and on placement estimates of the nets that it changes; the drivers of nets whose extracted slew stays over 90% of the limit upsized (`flow/scripts/slew_upsize.tcl`); every signal net but the unchanged clock nets routed again from the global routes; then its own final report and GDS; `ECO_FROM` and `ECO_VARIANT` run a second round on an earlier round's results |
+| `make eco` | timing ECO on the routed database, as the flow variant `eco`: clock nets with a slow register clock pin split; slew and capacitance (20% margin), setup (10 ps margin) and hold repaired on the extracted parasitics of the nets that the repair leaves alone and on placement estimates of the nets that it changes; the drivers of nets whose extracted slew stays over 90% of the limit upsized (`flow/scripts/slew_upsize.tcl`); then only the nets that it changed, and the signal nets of unchanged cells within 1 um of a changed one in the same or a neighbouring row, routed again, with every other wire kept (if the router stops, every signal net but the unchanged clock nets, then every net); then its own final report and GDS; `ECO_FROM` and `ECO_VARIANT` run a second round on an earlier round's results |
 | `make handoff` | GDS, abstract with its M8 and M9 supply pins, SS and FF timing models, netlist, SPEF, the constraints of each mode, a chain summary, the east pin order, the library script and the integration notes in `build/handoff/`, from the ECO or from the variant that `HANDOFF_RESULTS` names |
 | `make handoff-check` | every hand-off view read back in a fresh session and held to the port budgets (`doc/integration.rst`) |
 | `make check-clock` | register clock latency by region at SS and FF on the final parasitics, the macro clock lead and the hold buffers by kind, held to an 80 ps spread and 1,200 hold buffers |
@@ -173,19 +177,34 @@ latest.
   Steiner tree of each net, not on its route. Estimates from global routes,
   which follow the detours, stopped the repair in three ways (RSZ-0074,
   GRT-0703, SIGFPE in the placer), recorded in `runs/r11_release.rst`.
-- Clock tree: the stock builder on an M5 estimate. Register latency on
-  `core_clk` spreads 156.3 ps at SS and 142.7 ps at FF (goal 80 ps), with
-  the read lanes and bank 2 latest, and the block holds 3,590 hold buffers
-  (goal 1,200). Three attempts failed: a tree built on the measured wire of
-  the routed clock (r10c, more skewed on its own estimate), the same with a
-  latest-first stitch (r10: 3,440 hold buffers after the tree, then a failed
-  legalization in the bank channels), and the stitch alone (r10d, the same
-  failure). A tree designed by region, with branches kept off the bank
-  channels, has not been built.
+- Clock tree (`clock_skew`, `hold_buffers`). Release 1.0 has the stock
+  builder's tree on an M5 estimate: register latency on `core_clk` spreads
+  156.3 ps at SS and 142.7 ps at FF (goal 80 ps), and the block holds 3,590
+  hold buffers (goal 1,200). Three attempts on the stock builder failed
+  (r10c, r10d, r10). The committed flow now builds the tree by placement
+  region (`flow/scripts/clock_tree.tcl`, specification, Clock; experiments
+  in `runs/r12_clock_tree_by_region.rst`). In r13 its spread was 73.7 ps at
+  SS on the tree's estimate and 70.1 ps on global routes after their repair,
+  hold at FF before the global-route repair was -4.0 ps (r11: -188.6 ps),
+  and the block held 1,943 hold buffers after global routing (r11: 3,283 at
+  that stage): 1,149 on scan inputs, 752 on port inputs, 42 on data paths.
+  Still open: the figures on final parasitics, the hold buffers on port
+  inputs (the `in_data` registers behind a clock gate, clocked later than
+  the mean arrival that the port budget refers to) and on scan inputs (the
+  chains are still stitched in leaf order), and the region means, which all
+  moved 14 to 25 ps later from the tree's estimate to the global routes
+  (goal 20 ps; within about 5 ps of each other).
+- Setup at SS after the global route's repair is -69.1 ps in r13 (TNS
+  -4,292 ps), against -51.6 ps in r11. On paths between regions the
+  balance pads are not common to launch and capture, and the derates count
+  on them (specification, Clock, Budget). The ECO has not yet run on r13.
 - The ECO's route moved slack by 7.1 ps of setup and 9.5 ps of hold against
-  its repair's estimate, short of the 5 ps aimed at; it still routes every
-  signal net again, since routing only the changed nets stopped with
-  DRT-1231 in three attempts on r07 and r08.
+  its repair's estimate in r11, short of the 5 ps aimed at, when it routed
+  every signal net again. Since `e8ff4d0` it routes only the nets that it
+  changed and the signal nets of their neighbours within 1 um, the cause
+  found for DRT-1231 in three attempts on r07 and r08 (an unchanged flop's
+  pin whose access point a new cell took). It falls back to the full route
+  if the router still stops. This ECO has not yet run on a routed database.
 - The sign-off command's bench must stay at the ports, so its mutant run
   still counts the copy queue's read enable held at 1 as its one survivor.
   `python3 tb/run_bench.py` adds monitors at the macro pins
