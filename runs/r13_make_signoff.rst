@@ -33,18 +33,18 @@ instances after global route           75,486           73,055
 hold buffers after global route        3,283            1,943
 first global route: wire               901,228 um       886,322 um
 detailed route: violations after        31,047, 4,300,   32,511, 4,429,
-iterations 0, 1 and 2                  3,032            3,571
+each iteration                         3,032, 107, 0    3,571, 129, 5
 =====================================  ===============  ===============
 
 ``r11``'s figures are those of ``r09``, which it repeated exactly
 (``runs/r11_release.rst``). Stage times of ``r13``: synthesis 5 min,
 placement 20 min, the tree 58 min (its setup repair 41 min of it; the bound
 of 400 iterations does not end that repair), global routing with its repair
-68 min, and the first three iterations of detailed routing 44, 50 and 47 minutes at
-12 threads (peak 34.8 GB in the second); ``r11``'s whole detailed route took
-69 minutes. Why each iteration took about three times as long as in
-``r11`` was not found: the violations per iteration are close to ``r11``'s,
-and the machine was a different one of the same kind.
+68 min, and the first five iterations of detailed routing 44, 60, 42, 22
+and 4 minutes at 12 threads (peak 36.2 GB); ``r11``'s whole detailed route
+took 69 minutes. Why the first three iterations took about three times as
+long as in ``r11`` was not found: the violations per iteration are close to
+``r11``'s, and the machine was a different one of the same kind.
 
 On global routes before their repair, hold at FF read -4.0 ps on 1 endpoint
 (TNS -4.0 ps), against -188.6 ps and a TNS of -48,392 ps on the stock tree:
@@ -98,8 +98,9 @@ are clocked later than that.
 State
 -----
 
-The session that ran ``r13`` had to end during the detailed route's
-third iteration, so the run has no routed database yet: its final report,
+The session that ran ``r13`` had to end as the detailed route began its
+sixth iteration with 5 violations left, so the run has no routed database
+in this record: its final report,
 the ECO (the first run of the incremental route) and the sign-off command
 have not run. The build folder's stamps let ``make signoff`` go on from the
 last finished stage.
