@@ -33,16 +33,20 @@ instances after global route           75,486           73,055
 hold buffers after global route        3,283            1,943
 first global route: wire               901,228 um       886,322 um
 detailed route: violations after        31,047, 4,300,   32,511, 4,429,
-each iteration                         3,032, 107, 0    3,571, 129, 5
+each iteration                         3,032, 107, 0    3,571, 129, 5, 0
+wire, vias                             753,383 um,      744,855 um,
+                                       871,404          863,675
+final report: setup at SS              -47.7 ps         -72.8 ps
+                                       (TNS -717.9)     (TNS -5,973.4)
+final report: hold at SS, FF           +7.6, -31.7 ps   +16.9, +1.9 ps
 =====================================  ===============  ===============
 
 ``r11``'s figures are those of ``r09``, which it repeated exactly
 (``runs/r11_release.rst``). Stage times of ``r13``: synthesis 5 min,
 placement 20 min, the tree 58 min (its setup repair 41 min of it; the bound
 of 400 iterations does not end that repair), global routing with its repair
-68 min, and the first five iterations of detailed routing 44, 60, 42, 22
-and 4 minutes at 12 threads (peak 36.2 GB); ``r11``'s whole detailed route
-took 69 minutes. Why the first three iterations took about three times as
+68 min, detailed routing 183 min at 12 threads (iterations of 44, 60, 42,
+22 and 4 minutes, peak 37.1 GB); ``r11``'s took 69 minutes. Why the first three iterations took about three times as
 long as in ``r11`` was not found: the violations per iteration are close to
 ``r11``'s, and the machine was a different one of the same kind.
 
@@ -98,9 +102,15 @@ are clocked later than that.
 State
 -----
 
-The session that ran ``r13`` had to end as the detailed route began its
-sixth iteration with 5 violations left, so the run has no routed database
-in this record: its final report,
-the ECO (the first run of the incremental route) and the sign-off command
-have not run. The build folder's stamps let ``make signoff`` go on from the
+The base variant's final report on its extracted parasitics::
+
+    Timing at slow: setup WNS -72.8 ps TNS -5973.4 ps; hold WNS 16.9 ps TNS 0.0 ps;
+    Timing at fast: setup WNS 99.1 ps TNS 0.0 ps; hold WNS 1.9 ps TNS 0.0 ps;
+    73055 instances without taps and fill, 1943 hold buffers.
+
+Hold now passes at both corners before any ECO (``r11``: -31.7 ps at FF),
+with 1,943 hold buffers. Setup at SS is 25 ps worse than ``r11``'s. The
+session that ran ``r13`` had to end as the ECO began, so ``make check-clock``
+on the final parasitics, the ECO (the first run of the incremental route)
+and the sign-off command have not run. The build folder's stamps let ``make signoff`` go on from the
 last finished stage.

@@ -58,6 +58,7 @@ r12    4e8f83f   clock tree  -1.3      -1.5       7.5       n/a       n/a    n/a
 r12    4e8f83f   global rte  -302.2    -80,914.7  -4.0      0         n/a    n/a         before repair; lost
 r13    e8ff4d0   clock tree  -1.3      -1.5       7.5       n/a       n/a    n/a         repeats r12 exactly
 r13    e8ff4d0   global rte  -69.1     -4,291.9   8.0       0         n/a    n/a         1,943 hold buffers
+r13    e8ff4d0   final       -72.8     -5,973.4   1.9       0         0      n/a         hold met before ECO
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,

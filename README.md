@@ -28,9 +28,10 @@ both modes and every corner, and `electrical` is open on 3 slew pins at SS
 only failed check, `routing`, failed because its pending row from r10f had
 nothing left to judge; the row is removed. Run r13 (`e8ff4d0`, record
 `runs/r13_make_signoff.rst`) builds the clock tree by placement region and
-routes the ECO incrementally; it reached the end of detailed routing in this
-repository's latest session, and its ECO and sign-off have not run, so the
-release stays r11. Figures come from the run named
+routes the ECO incrementally. Its base variant routed clean, and on its
+extracted parasitics hold passes at SS and FF before any ECO (+16.9 and
++1.9 ps, against -31.7 ps at FF in r11) while setup at SS misses by
+72.8 ps. Its ECO and sign-off have not run, so the release stays r11. Figures come from the run named
 in the last column; `runs/signoff.csv` holds r11's. Timing that involves the
 macros rests on their typical-only Liberty and is an estimate.
 
