@@ -53,7 +53,8 @@ INPUTS_grt = flow/scripts/post_global_route.tcl flow/scripts/clock_latency.tcl
 INPUTS_route =
 INPUTS_fill =
 INPUTS_final = flow/scripts/pre_final_report.tcl flow/scripts/post_final_report.tcl
-INPUTS_eco = flow/scripts/eco.tcl flow/scripts/clock_split.tcl flow/scripts/timing_summary.tcl flow/scripts/slew_upsize.tcl
+INPUTS_eco = flow/scripts/eco.tcl flow/scripts/clock_split.tcl flow/scripts/timing_summary.tcl flow/scripts/slew_upsize.tcl \
+	flow/scripts/useful_skew.tcl flow/scripts/clock_latency.tcl
 
 # Settings section of flow/config.mk that follows each stage's own
 NEXT_synth = Floorplan
@@ -148,7 +149,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_FROM)/6_final.gds $(STAMPS)/eco.sha1
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/asap7/falcon_rpl/$(ECO_VARIANT) $(WORK)/objects/asap7/falcon_rpl/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_VARIANT)=$(ECO_VARIANT) ECO_FROM=$(ECO_FROM) ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 \
+	$(ORFS_VARIANT)=$(ECO_VARIANT) ECO_FROM=$(ECO_FROM) ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10 \
 		RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_FROM)/scan_chains.txt $(ECO_FROM)/mem.json $(ECO_FROM)/clock_period.txt $(ECO_RESULTS)/

@@ -1,10 +1,13 @@
 # Timing ECO on the routed database
 #
 # Reads the finished database of ECO_FROM with its extracted parasitics at both corners,
-# splits the clock nets with a slow edge at a register, repairs slew and capacitance,
+# keeps each input port's net to its input buffer, splits the clock nets with a slow edge
+# at a register, clocks leaves whose registers miss setup later where they have room
+# (useful_skew.tcl), repairs slew and capacitance,
 # setup and then hold, with estimates for the nets that the repair changes,
-# legalizes, routes every signal net but the unchanged clock nets again from the global
-# routes, refills and writes 6_1_fill.odb and .sdc to this variant's results.
+# legalizes, routes the changed nets and the signal nets of their neighbours again and
+# keeps every other wire, refills and writes 6_1_fill.odb and .sdc to this variant's
+# results.
 # The stock final report and GDS stages then run on it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -54,6 +57,45 @@ foreach net [$block getNets] {
 
 remove_fillers
 
+# Keep each input port's net to its input buffer. The repair at global routing cloned a
+# driver onto the out_ready port net in r13 (clone17217, 22 um from the port), which
+# loaded the port with 16 fF and cost the out_ready paths 45 ps at the port and a slow
+# edge at the input buffer. Other loads on a port net move to the output of its input
+# buffer, which drives the same value.
+proc eco_isolate_ports {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set buffer ""
+    set others {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$buffer eq "" && [string match input* [$inst getName]]
+          && [string match BUF* [[$inst getMaster] getName]]} {
+        set buffer $inst
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {$buffer eq "" || ![llength $others]} {
+      continue
+    }
+    set out [[$buffer findITerm Y] getNet]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $out
+      incr moved
+      utl::info FLW 985 "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from port [$bterm getName] to the output of [$buffer getName]."
+    }
+  }
+  return $moved
+}
+eco_isolate_ports
+
 # Split the clock nets whose register clock pins see a slow edge. The three pins over
 # the limit in r08 read 115.3, 80.4 and 80.2 ps at SS here, and 108.4, 72.4 and 72.2 ps
 # at TT in sign-off: on these wire-bound leaves SS reads 6 to 11% above TT. A bound of
@@ -64,6 +106,14 @@ remove_fillers
 # global_route -end_incremental left other nets' routes short of their pins (RSZ-0074).
 source [file join [file dirname [info script]] clock_split.tcl]
 clock_split_slow_nets 55 BUFx12f_ASAP7_75t_L
+
+# Clock the leaves whose registers miss setup later, where the paths that they launch
+# and their hold allow it (useful_skew.tcl), for the same reason before any estimate. On
+# the base of r13, the repair alone left -25.7 ps at SS, on the out_data registers of
+# the egress behind out_ready (a port input with 391 ps of the period), whose own paths
+# had 80 to 166 ps of setup slack and 53 to 73 ps of hold slack at their data inputs.
+source [file join [file dirname [info script]] useful_skew.tcl]
+useful_skew_delay_leaves $::env(ECO_SKEW_MARGIN) 16 3 BUFx4f_ASAP7_75t_L
 
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 global_route -start_incremental
@@ -159,14 +209,19 @@ if {$changed == 0} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route only what the ECO changed. The wires of the nets on new, resized or moved
-# instances are dropped, and so are the signal wires of their neighbours: an unchanged
-# cell within ECO_NEIGHBOUR_UM of a changed one in its own row or the rows above and
-# below. In three attempts on r07 and r08 that dropped the changed nets alone, the router
-# stopped with DRT-1231 on a pin of an unchanged flop beside a new cell, whose wire had
-# ended at an access point that the new cell had taken. If the router still stops, the
-# fallbacks drop every signal wire but those of unchanged clock nets, then every wire.
-# Rerouting the clock nets moved slack by 14 ps of setup and 31 ps of hold at FF in r09,
-# because the tree's delays then changed after the repair that had allowed for them.
+# instances are dropped, and so are the signal wires of the neighbours of every instance
+# that a dropped net reaches: an unchanged cell within ECO_NEIGHBOUR_UM of it in its own
+# row or the rows above and below. In three attempts on r07 and r08 that dropped the
+# changed nets alone, the router stopped with DRT-1231 on a pin of an unchanged flop
+# beside a new cell, whose wire had ended at an access point that the new cell had taken.
+# In r13, with the neighbours of the changed instances only, it stopped with DRT-1231 on
+# u_read_lanes/lane_data[430]/SE, a sink of a dropped scan-enable net far from any changed
+# cell, whose neighbours' wires had all been kept. If the router stops on DRT-1231 all the
+# same, the nets of the named pin's instance and its neighbours are dropped too and the
+# route starts again, up to three times; after that the fallbacks drop every signal wire
+# but those of unchanged clock nets, then every wire. Rerouting the clock nets moved slack
+# by 14 ps of setup and 31 ps of hold at FF in r09, because the tree's delays then changed
+# after the repair that had allowed for them.
 set changed_nets {}
 set changed_insts {}
 foreach inst [$block getInsts] {
@@ -212,35 +267,58 @@ foreach inst [$block getInsts] {
     dict lappend buckets "$row $bin" $inst
   }
 }
-set neighbours {}
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-    for {set bin [expr {$x0 / $reach}]} {$bin <= $x1 / $reach} {incr bin} {
-      if {![dict exists $buckets "$r $bin"]} {
-        continue
-      }
-      foreach other [dict get $buckets "$r $bin"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1} {
-          dict set neighbours [$other getName] $other
+
+# The signal nets of the neighbours of the given instances, added to the dict named by
+# nets_var
+proc eco_neighbour_nets {insts nets_var} {
+  global buckets row_height reach
+  upvar 1 $nets_var nets
+  set seen {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      for {set bin [expr {$x0 / $reach}]} {$bin <= $x1 / $reach} {incr bin} {
+        if {![dict exists $buckets "$r $bin"]} {
+          continue
+        }
+        foreach other [dict get $buckets "$r $bin"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [dict exists $seen [$other getName]]} {
+            continue
+          }
+          dict set seen [$other getName] 1
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+              dict set nets [$net getName] 1
+            }
+          }
         }
       }
     }
   }
+  return [dict size $seen]
 }
-set neighbour_nets {}
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-      dict set neighbour_nets [$net getName] 1
-    }
+
+# Every instance that a changed net reaches
+set reached {}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    dict set reached [[$iterm getInst] getName] [$iterm getInst]
   }
 }
+foreach inst $changed_insts {
+  dict set reached [$inst getName] $inst
+}
+set neighbour_nets {}
+set neighbours [eco_neighbour_nets [dict values $reached] neighbour_nets]
 
 proc eco_drop_wires {keep} {
   set dropped 0
@@ -258,11 +336,59 @@ set dropped [eco_drop_wires [list {net} {
   upvar #0 changed_nets changed neighbour_nets neighbour
   expr {![dict exists $changed [$net getName]] && ![dict exists $neighbour [$net getName]]}
 }]]
-utl::info FLW 994 "ECO: [llength $changed_insts] changed instances, [dict size $neighbours] neighbours; dropped the wires of $dropped nets and kept the rest."
+utl::info FLW 994 "ECO: [llength $changed_insts] changed instances, [dict size $reached] instances on changed nets, $neighbours neighbours; dropped the wires of $dropped nets and kept the rest."
+
+# The repaired and legalized database before the route, from which the route can start again
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+if {[env_var_equals ECO_PLACE_ONLY 1]} {
+  utl::info FLW 998 "ECO: ECO_PLACE_ONLY is set; stopping before the route."
+  exit
+}
+
+# The pin that the router last named in DRT-1231, from this step's log
+proc eco_pin_without_access {} {
+  set log [file join $::env(LOG_DIR) 6_0_eco.log]
+  if {![file exists $log]} {
+    return ""
+  }
+  set stream [open $log r]
+  set text [read $stream]
+  close $stream
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $found]} {
+    return ""
+  }
+  return [lindex $found end]
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
+set routed 0
+for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    set routed 1
+    break
+  }
+  set pin [eco_pin_without_access]
+  set inst [$block findInst [file dirname $pin]]
+  if {$attempt == 4 || ![string match *DRT-1231* $message] || $pin eq "" || $inst eq "NULL"} {
+    break
+  }
+  set more {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set more [$net getName] 1
+    }
+  }
+  eco_neighbour_nets [list $inst] more
+  set dropped [eco_drop_wires [list {net} {
+    upvar #0 more extra
+    expr {![dict exists $extra [$net getName]]}
+  }]]
+  utl::warn FLW 999 "ECO: the route stopped on DRT-1231 at $pin; dropped the wires of $dropped more nets at that instance and its neighbours, and routing again."
+}
+if {!$routed} {
   set dropped [eco_drop_wires [list {net} {
     upvar #0 changed_nets changed
     expr {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]}
