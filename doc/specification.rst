@@ -938,6 +938,23 @@ hubs: about 10% of 400 ps, or 40 ps, where the stock tree's neighbouring
 flops shared all but their last two stages. A trunk whose branches are equal
 in length, in place of the pads, would remove that cost; it is not built.
 
+Useful skew. The ECO on the routed database (``flow/scripts/eco.tcl``) moves
+whole leaves later where their registers miss setup and the rest of their
+timing allows it (``flow/scripts/useful_skew.tcl``). A leaf qualifies when its
+buffer drives register clock pins and the tree builder's dummy loads only. It
+gets one to three of the tree's balance pads (``BUFx4f``, about 16 ps each
+at SS) ahead of its buffer's input, as many as its worst setup miss plus a
+10 ps margin asks for, and no more than the least of three bounds over its
+registers: the setup slack of the paths that they launch, their hold slack at
+the data inputs other than ``SI``, and the latest register clock arrival of
+the block less their own, each less the margin. The last bound keeps the
+spread of register latency where the tree left it. Whole leaves move, not
+single registers, because the chains are stitched in leaf order: only a
+chain's entry into a moved leaf can lose hold, and the hold repair that
+follows mends it. The egress registers that capture ``out_ready`` are the
+main users (East-edge budget): they were clocked about 40 ps before the mean
+arrival to which the port budget counts.
+
 ``apb_clk`` enters beside ``core_clk`` at x = 133.5 um. It drives the 276
 flops of the APB side of ``rpl_regs``, which are placed within 60 x 20 um
 under its pin. The tree builder builds that tree directly from the pin,

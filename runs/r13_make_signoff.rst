@@ -99,6 +99,98 @@ count rose: the input ports' minimum delay refers to the mean arrival of
 ``core_clk`` (447 ps at SS), and the registers behind the ingress stage gate
 are clocked later than that.
 
+Clock on the base variant's final parasitics
+--------------------------------------------
+
+``scripts/clock_report.tcl`` at SS and at FF on the base variant's final
+database and extracted parasitics (one corner's Liberty a session, as in
+``make check-clock``), read by ``scripts/clock_check.py`` with the tree's and
+the global route's reports as ``--compare``::
+
+    clock_check: slow: 15126 core_clk registers, latency 384.2 to 446.6 ps (mean 412.0), spread 62.4 ps
+    clock_check: fast: 15126 core_clk registers, latency 218.3 to 272.1 ps (mean 241.2), spread 53.8 ps
+      hold buffers: 1943 (1149 scan, 752 port, 42 data)
+
+The spread meets the 80 ps goal at both corners on the extracted parasitics.
+The region means on them lie 2 to 28 ps below those on the global routes,
+so the wire model of the global route's estimate was pessimistic for the
+clock. The macros were clocked 88.9 to 137.5 ps ahead of the register mean
+at SS and 47.6 to 85.8 ps at FF, against the 50 ps of design review R9. The
+check fails on the hold buffers and on the four regions that moved more than
+20 ps from the tree to the global routes (table above).
+
+ECO
+---
+
+The first ECO (``e8ff4d0``, this session's first ``make signoff``, which went
+on from the routed base) repaired setup at SS from -72.8 to -25.7 ps on its
+own estimate, with 2,046 hold buffers. Its route, which dropped the wires of
+the 5,747 nets at the 420 changed instances and their neighbours, stopped
+20% into its first iteration with DRT-1231 on
+``u_read_lanes/lane_data[430]$_DFF_P_/SE``, and the fallback began to route
+every signal net again. That run was stopped.
+
+Two probes read the base variant on its extracted parasitics
+(``report_checks`` and pin slacks in OpenSTA). The paths that the repair
+could not mend all started at ``out_ready``: its port net carried a clone
+that the global route's repair had put 22 um from the port (16 fF, 45 ps at
+the port), and the egress registers that capture it were clocked about 40 ps
+before the mean arrival to which the port budget counts (specification,
+East-edge budget). Those registers had 80 to 166 ps of setup slack on the
+paths that they launch and 53 to 73 ps of hold slack at their data inputs.
+In a later run of the same repair, no cell within 3 um of
+``lane_data[430]`` had changed.
+
+``a5aae61`` changed the ECO in three ways (``flow/scripts/eco.tcl``,
+``flow/scripts/useful_skew.tcl``; specification, Clock, Useful skew):
+
+- other loads on an input port's net move to the output of its input buffer
+  (``clone17217/A`` from ``out_ready`` to ``input533``);
+- leaves whose registers miss setup get one to three balance pads ahead of
+  their buffer where the registers' launch slack, hold slack (scan inputs
+  aside) and the latest register arrival allow: 158 pads on 95 leaves,
+  4 leaves without room;
+- the route drops the signal wires of the neighbours of every instance that a
+  dropped net reaches, not only of the changed ones, and on DRT-1231 drops the
+  nets at the named pin's instance and its neighbours and routes again, up to
+  three times, before the old fallbacks.
+
+A trial of the pads on leaves whose sinks were registers only (the leaves
+with the tree builder's dummy loads left out, so that the egress leaves got
+none) made the repair worse (-36.4 ps at SS after it), because the paths from
+``out_ready`` were still the worst; it was not routed.
+
+ECO of ``r13`` at ``a5aae61`` (``make signoff`` from the routed base):
+
+=====================================  ==================
+Figure                                 ``r13`` ECO
+=====================================  ==================
+after the port and the pads:           -42.5 ps, TNS -879.0
+setup at SS (estimate)
+after the port and the pads: hold FF   -15.8 ps
+after the repair: setup at SS          +4.8 ps
+after the repair: hold at SS, FF       +16.9, +10.0 ps
+repair                                 134 slew buffers, 3 setup
+                                       buffers, 48 resized, 1 clone,
+                                       16 drivers upsized, 268 hold
+                                       buffers
+hold buffers                           2,183
+instances without taps and fill        73,622
+changed instances                      630 (3,273 on changed nets,
+                                       19,079 neighbours)
+nets whose wires were dropped          25,206 (the first ECO's
+                                       fallback found 70,990 wired
+                                       nets besides the unchanged
+                                       clock nets)
+detailed route: violations after       36,067 (64.5 min),
+each iteration                         3,538 (65 min)
+=====================================  ==================
+
+The route went past the point where the first ECO stopped, and no
+DRT-1231 came. Its first iteration found more violations than the base
+variant's full route (32,511) and took as long, so the wider drop costs
+about as much as routing every signal net again.
+
 State
 -----
 

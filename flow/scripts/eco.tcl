@@ -215,9 +215,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # changed nets alone, the router stopped with DRT-1231 on a pin of an unchanged flop
 # beside a new cell, whose wire had ended at an access point that the new cell had taken.
 # In r13, with the neighbours of the changed instances only, it stopped with DRT-1231 on
-# u_read_lanes/lane_data[430]/SE, a sink of a dropped scan-enable net far from any changed
-# cell, whose neighbours' wires had all been kept. If the router stops on DRT-1231 all the
-# same, the nets of the named pin's instance and its neighbours are dropped too and the
+# u_read_lanes/lane_data[430]/SE, 20% into its first iteration. In the router, that error
+# means that none of the pin's access points lies in the routing window that holds the
+# pin; why this pin's did not was not found. A later run of the same repair changed no
+# cell within 3 um of that flop, so the pin was likely reached by a dropped net from far
+# away, among neighbours whose wires had all been kept. If the router stops on DRT-1231
+# all the same, the nets of the named pin's instance and its neighbours are dropped too and the
 # route starts again, up to three times; after that the fallbacks drop every signal wire
 # but those of unchanged clock nets, then every wire. Rerouting the clock nets moved slack
 # by 14 ps of setup and 31 ps of hold at FF in r09, because the tree's delays then changed

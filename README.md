@@ -31,7 +31,11 @@ nothing left to judge; the row is removed. Run r13 (`e8ff4d0`, record
 routes the ECO incrementally. Its base variant routed clean, and on its
 extracted parasitics hold passes at SS and FF before any ECO (+16.9 and
 +1.9 ps, against -31.7 ps at FF in r11) while setup at SS misses by
-72.8 ps. Its ECO and sign-off have not run, so the release stays r11. Figures come from the run named
+72.8 ps; its register latency spreads 62.4 ps at SS. Its ECO at `a5aae61`
+(isolated port nets, useful skew by leaf, a wider incremental route) repaired
+setup to +4.8 ps at SS on its own estimate, and its route, which drops a
+third of the wires, cleared DRT-1231 and fell to 3,538 violations in two
+iterations. Its sign-off has not run, so the release stays r11. Figures come from the run named
 in the last column; `runs/signoff.csv` holds r11's. Timing that involves the
 macros rests on their typical-only Liberty and is an estimate.
 
@@ -41,8 +45,8 @@ macros rests on their typical-only Liberty and is an estimate.
 | Hold at SS, TT and FF | >= 0 | pass: +0.5 ps at FF; the ECO's repair left +10.0 ps | r11 sign-off |
 | Slew and capacitance | Liberty and SDC limits | 3 pins over slew at SS (worst 0.396 ns), 3 at TT, 6 at FF (worst 0.357 ns); 1 pin 0.07 fF over its capacitance limit at FF; r10f had 11 pins at SS (worst 0.536 ns) | r11 sign-off |
 | Clock slew | 60 ps | pass: 41.0 ps at the worst register clock pin at TT, after the ECO split six clock nets | r11 sign-off |
-| Register clock latency spread on `core_clk` | 80 ps (project goal) | 156.3 ps at SS (292.2 to 448.5 ps), 142.7 ps at FF on the final parasitics of r11 (stock tree); 70.1 ps at SS (424.1 to 494.2 ps) on the global routes of r13 (tree by region), whose final parasitics are not yet measured | r11, `make check-clock`; r13 at global route |
-| Hold buffers | 1,200 (project goal, design review R9) | 3,590 in r11: 2,257 on scan inputs, 566 on port inputs, 767 on data paths; none drives a macro input. 1,943 in r13 after global routing: 1,149 on scan inputs, 752 on port inputs, 42 on data paths | r11, `make check-clock`; r13 at global route |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | 156.3 ps at SS (292.2 to 448.5 ps), 142.7 ps at FF on the final parasitics of r11 (stock tree); 62.4 ps at SS (384.2 to 446.6 ps) and 53.8 ps at FF on the final parasitics of r13's base variant (tree by region), before its ECO | r11, `make check-clock`; r13 base, `scripts/clock_check.py` |
+| Hold buffers | 1,200 (project goal, design review R9) | 3,590 in r11: 2,257 on scan inputs, 566 on port inputs, 767 on data paths; none drives a macro input. 1,943 on r13's routed base variant: 1,149 on scan inputs, 752 on port inputs, 42 on data paths; 2,183 after r13's ECO repair | r11, `make check-clock`; r13 base, `scripts/clock_check.py`; r13 ECO log |
 | Clock-domain crossings | every crossing listed | pass (395 crossings) | r11 sign-off |
 | SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database after the ECO | r11, `make check-slvt` |
 | Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) and with eight 32-byte copies in one bank (4,000 in 4,000) | bench `test=workload`, `test=same_bank` |
