@@ -10,7 +10,10 @@ It builds the clock tree of ``flow/scripts/clock_tree.tcl`` (specification,
 Clock) and runs the ECO that routes only the nets that it changed and their
 neighbours (``flow/scripts/eco.tcl``). Its stages up to global routing
 repeated those of ``r12`` exactly (``runs/r12_clock_tree_by_region.rst``),
-to the timing of each report and the wire of the first global route.
+to the timing of each report and the wire of the first global route. That
+call ended as its ECO began. The ECO ran next in the same build folder, once
+at ``e8ff4d0`` (stopped) and once at ``a5aae61``, whose ECO is changed (see
+ECO).
 
 Base variant
 ------------
@@ -99,6 +102,21 @@ count rose: the input ports' minimum delay refers to the mean arrival of
 ``core_clk`` (447 ps at SS), and the registers behind the ingress stage gate
 are clocked later than that.
 
+Base variant's final report
+---------------------------
+
+The base variant's final report on its extracted parasitics::
+
+    Timing at slow: setup WNS -72.8 ps TNS -5973.4 ps; hold WNS 16.9 ps TNS 0.0 ps;
+    Timing at fast: setup WNS 99.1 ps TNS 0.0 ps; hold WNS 1.9 ps TNS 0.0 ps;
+    73055 instances without taps and fill, 1943 hold buffers.
+
+Hold passes at both corners before any ECO (``r11``: -31.7 ps at FF), with
+1,943 hold buffers. Setup at SS is 25 ps worse than ``r11``'s. The session
+that ran ``r13`` to here had to end as the ECO began; the next session went
+on from the routed base in the same build folder (``make signoff``, whose
+stamps skipped the finished stages).
+
 Clock on the base variant's final parasitics
 --------------------------------------------
 
@@ -136,8 +154,9 @@ could not mend all started at ``out_ready``: its port net carried a clone
 that the global route's repair had put 22 um from the port (16 fF, 45 ps at
 the port), and the egress registers that capture it were clocked about 40 ps
 before the mean arrival to which the port budget counts (specification,
-East-edge budget). Those registers had 80 to 166 ps of setup slack on the
-paths that they launch and 53 to 73 ps of hold slack at their data inputs.
+East-edge budget). The 163 ``out_data`` registers among the 400 endpoints
+that the probe listed as missing setup had 81.5 to 166.6 ps of setup slack on the paths that they
+launch and 53.8 to 72.7 ps of hold slack at their data inputs.
 In a later run of the same repair, no cell within 3 um of
 ``lane_data[430]`` had changed.
 
@@ -183,26 +202,28 @@ nets whose wires were dropped          25,206 (the first ECO's
                                        nets besides the unchanged
                                        clock nets)
 detailed route: violations after       36,067 (64.5 min),
-each iteration                         3,538 (65 min)
+each iteration (its time)              3,538 (67.6 min),
+                                       2,390 (43.7 min),
+                                       55 (23.4 min), 5 (3.9 min),
+                                       4 (2.1 min), 4 (1.9 min)
 =====================================  ==================
 
 The route went past the point where the first ECO stopped, and no
 DRT-1231 came. Its first iteration found more violations than the base
-variant's full route (32,511) and took as long, so the wider drop costs
-about as much as routing every signal net again.
+variant's full route (32,511) and it took as long, so dropping the
+neighbours of every instance on a changed net costs about as much as
+routing every signal net again; a narrower drop that still avoids DRT-1231
+is not found.
 
-State
------
+State at the end of the session
+-------------------------------
 
-The base variant's final report on its extracted parasitics::
-
-    Timing at slow: setup WNS -72.8 ps TNS -5973.4 ps; hold WNS 16.9 ps TNS 0.0 ps;
-    Timing at fast: setup WNS 99.1 ps TNS 0.0 ps; hold WNS 1.9 ps TNS 0.0 ps;
-    73055 instances without taps and fill, 1943 hold buffers.
-
-Hold now passes at both corners before any ECO (``r11``: -31.7 ps at FF),
-with 1,943 hold buffers. Setup at SS is 25 ps worse than ``r11``'s. The
-session that ran ``r13`` had to end as the ECO began, so ``make check-clock``
-on the final parasitics, the ECO (the first run of the incremental route)
-and the sign-off command have not run. The build folder's stamps let ``make signoff`` go on from the
-last finished stage.
+The session had to land while the ECO's route was in its eighth iteration
+with 4 violations left, 4 hours into the ECO. So there is no routed ECO
+database, no final report after the ECO, no ``make check-clock`` on it and no
+sign-off of ``r13``; the slack after the route against the repair's estimate
+(the 5 ps aimed at) is not measured. ``flow/scripts/eco.tcl`` changed in
+comments only after ``a5aae61``, and the ECO stamp of the build folder was
+written from the new file before the ECO's results, so that ``make signoff``
+in a checkout of ``15ba64a`` or later with that build folder would start the
+ECO again only if its outputs are missing.

@@ -59,6 +59,8 @@ r12    4e8f83f   global rte  -302.2    -80,914.7  -4.0      0         n/a    n/a
 r13    e8ff4d0   clock tree  -1.3      -1.5       7.5       n/a       n/a    n/a         repeats r12 exactly
 r13    e8ff4d0   global rte  -69.1     -4,291.9   8.0       0         n/a    n/a         1,943 hold buffers
 r13    e8ff4d0   final       -72.8     -5,973.4   1.9       0         0      n/a         hold met before ECO
+r13    e8ff4d0   ECO repair  -25.7     n/a        n/a       n/a       n/a    n/a         out_ready; DRT-1231
+r13    a5aae61   ECO repair  4.8       0.0        10.0      n/a       n/a    n/a         pads by leaf; route 4 h
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -119,4 +121,6 @@ did to it (``runs/r12_clock_tree_by_region.rst``). ``r12`` is a
 floorplan and placement at ``3370e32``, the tree from ``4e8f83f`` on. The
 machine that ran it was replaced during its global-route repair, so its
 global-route row is before that repair. ``r13`` is one ``make signoff`` call
-at ``NUM_CORES=12`` from an empty build folder at ``e8ff4d0``.
+at ``NUM_CORES=12`` from an empty build folder at ``e8ff4d0``; its ECO ran
+later in the same folder, and its ECO-repair rows are the repair's own
+estimate on extracted parasitics for unchanged nets, before the route.

@@ -193,23 +193,36 @@ latest.
   hold at FF before the global-route repair was -4.0 ps (r11: -188.6 ps),
   and the block held 1,943 hold buffers after global routing (r11: 3,283 at
   that stage): 1,149 on scan inputs, 752 on port inputs, 42 on data paths.
-  Still open: the figures on final parasitics, the hold buffers on port
+  On the base variant's extracted parasitics the spread is 62.4 ps at SS
+  and 53.8 ps at FF, within the goal. Still open: the figures on the ECO's
+  database (after the useful skew, 223 endpoints missed hold at FF, and its
+  repair added 240 hold buffers net; they are not yet counted by kind), the hold buffers on port
   inputs (the `in_data` registers behind a clock gate, clocked later than
   the mean arrival that the port budget refers to) and on scan inputs (the
   chains are still stitched in leaf order), and the region means, which all
   moved 14 to 25 ps later from the tree's estimate to the global routes
   (goal 20 ps; within about 5 ps of each other).
 - Setup at SS after the global route's repair is -69.1 ps in r13 (TNS
-  -4,292 ps), against -51.6 ps in r11. On paths between regions the
-  balance pads are not common to launch and capture, and the derates count
-  on them (specification, Clock, Budget). The ECO has not yet run on r13.
-- The ECO's route moved slack by 7.1 ps of setup and 9.5 ps of hold against
-  its repair's estimate in r11, short of the 5 ps aimed at, when it routed
-  every signal net again. Since `e8ff4d0` it routes only the nets that it
-  changed and the signal nets of their neighbours within 1 um, the cause
-  found for DRT-1231 in three attempts on r07 and r08 (an unchanged flop's
-  pin whose access point a new cell took). It falls back to the full route
-  if the router still stops. This ECO has not yet run on a routed database.
+  -4,292 ps), against -51.6 ps in r11, and -72.8 ps on the base variant's
+  extracted parasitics. On paths between regions the balance pads are not
+  common to launch and capture, and the derates count on them
+  (specification, Clock, Budget). The worst paths left after the ECO's
+  repair all started at `out_ready`. The ECO at `a5aae61` moves other loads
+  off the port's net to its input buffer and clocks the leaves of the
+  capturing registers later by balance pads where their launch slack and
+  hold allow (specification, Clock, Useful skew): its repair then reached
+  +4.8 ps at SS on its own estimate, with 2,183 hold buffers. Its route had
+  not finished when the session had to land, so the routed slack is not
+  measured.
+- The ECO's route. Routing only the changed nets and the signal nets of the
+  changed instances' neighbours stopped on DRT-1231 at
+  `u_read_lanes/lane_data[430]$_DFF_P_/SE` in r13, an unchanged flop with no
+  changed cell near it in a later run of the same repair; the cause was not
+  found. Dropping also the neighbours of every instance that a changed net
+  reaches (25,206 nets) got past it, but its first iteration took as long as
+  the base variant's full route, and the route took 4 hours to reach 4
+  violations. A narrower drop that avoids DRT-1231 is open, and so is the
+  5 ps between the repair's estimate and the routed slack.
 - The sign-off command's bench must stay at the ports, so its mutant run
   still counts the copy queue's read enable held at 1 as its one survivor.
   `python3 tb/run_bench.py` adds monitors at the macro pins
