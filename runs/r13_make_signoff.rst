@@ -205,7 +205,14 @@ detailed route: violations after       36,067 (64.5 min),
 each iteration (its time)              3,538 (67.6 min),
                                        2,390 (43.7 min),
                                        55 (23.4 min), 5 (3.9 min),
-                                       4 (2.1 min), 4 (1.9 min)
+                                       4 (2.1 min), 4 (1.9 min),
+                                       6 (10.8 min), 0 (0.3 min);
+                                       3 h 38 min in all, after
+                                       9.4 min of pin access
+antennas after the route               0 nets, 0 pins
+final report: setup at SS              -16.0 ps (TNS -197.7)
+final report: hold at SS, FF           +17.3, +8.3 ps
+wire, vias                             738,325 um, 859,738
 =====================================  ==================
 
 The route went past the point where the first ECO stopped, and no
@@ -215,15 +222,21 @@ neighbours of every instance on a changed net costs about as much as
 routing every signal net again; a narrower drop that still avoids DRT-1231
 is not found.
 
+The route moved setup at SS by 20.8 ps against the repair's estimate
+(+4.8 to -16.0 ps) and hold at FF by 1.7 ps, against the 5 ps aimed at.
+The worst paths after the route were not read in this session.
+
 State at the end of the session
 -------------------------------
 
-The session had to land while the ECO's route was in its eighth iteration
-with 4 violations left, 4 hours into the ECO. So there is no routed ECO
-database, no final report after the ECO, no ``make check-clock`` on it and no
-sign-off of ``r13``; the slack after the route against the repair's estimate
-(the 5 ps aimed at) is not measured. ``flow/scripts/eco.tcl`` changed in
-comments only after ``a5aae61``, and the ECO stamp of the build folder was
-written from the new file before the ECO's results, so that ``make signoff``
-in a checkout of ``15ba64a`` or later with that build folder would start the
-ECO again only if its outputs are missing.
+The ECO's route ended with no violation shortly before the session had to
+land, and its final report and GDS were written (figures above); the
+routing picture in ``doc/images/layout.png`` is this database's
+(``make picture-final``). The sign-off command had begun on it when the
+session landed, so ``r13`` has no sign-off verdict and no
+``make check-clock`` on its ECO database. The slack after the route misses
+at SS, so the sign-off's ``slack`` item is expected to fail. ``flow/scripts/eco.tcl``
+changed in comments only after ``a5aae61``; the ECO stamp of the build folder
+was written from the new file before the ECO's results, so ``make signoff``
+in a checkout of ``15ba64a`` or later with that folder goes on to the
+sign-off without routing again.

@@ -33,9 +33,12 @@ extracted parasitics hold passes at SS and FF before any ECO (+16.9 and
 +1.9 ps, against -31.7 ps at FF in r11) while setup at SS misses by
 72.8 ps; its register latency spreads 62.4 ps at SS. Its ECO at `a5aae61`
 (isolated port nets, useful skew by leaf, a wider incremental route) repaired
-setup to +4.8 ps at SS on its own estimate, and its route, which drops a
-third of the wires, cleared DRT-1231 and fell to 3,538 violations in two
-iterations. Its sign-off has not run, so the release stays r11. Figures come from the run named
+setup to +4.8 ps at SS on its own estimate. Its route, which dropped a
+third of the wires, cleared DRT-1231 and ended with no violation after
+3 h 38 min; on its extracted parasitics setup at SS misses by 16.0 ps
+(TNS -197.7 ps) and hold passes (+17.3 ps SS, +8.3 ps FF), with 2,183 hold
+buffers. Its sign-off had not finished when the session landed, so the
+release stays r11. Figures come from the run named
 in the last column; `runs/signoff.csv` holds r11's. Timing that involves the
 macros rests on their typical-only Liberty and is an estimate.
 
@@ -211,18 +214,18 @@ latest.
   off the port's net to its input buffer and clocks the leaves of the
   capturing registers later by balance pads where their launch slack and
   hold allow (specification, Clock, Useful skew): its repair then reached
-  +4.8 ps at SS on its own estimate, with 2,183 hold buffers. Its route had
-  not finished when the session had to land, so the routed slack is not
-  measured.
+  +4.8 ps at SS on its own estimate, with 2,183 hold buffers. After its
+  route, setup at SS reads -16.0 ps (TNS -197.7 ps): the route moved it by
+  20.8 ps, and those paths are not yet read.
 - The ECO's route. Routing only the changed nets and the signal nets of the
   changed instances' neighbours stopped on DRT-1231 at
   `u_read_lanes/lane_data[430]$_DFF_P_/SE` in r13, an unchanged flop with no
   changed cell near it in a later run of the same repair; the cause was not
   found. Dropping also the neighbours of every instance that a changed net
   reaches (25,206 nets) got past it, but its first iteration took as long as
-  the base variant's full route, and the route took 4 hours to reach 4
-  violations. A narrower drop that avoids DRT-1231 is open, and so is the
-  5 ps between the repair's estimate and the routed slack.
+  the base variant's full route, and the whole route took 3 h 38 min to
+  end clean. A narrower drop that avoids DRT-1231 is open, and so is the
+  5 ps between the repair's estimate and the routed slack (20.8 ps in r13).
 - The sign-off command's bench must stay at the ports, so its mutant run
   still counts the copy queue's read enable held at 1 as its one survivor.
   `python3 tb/run_bench.py` adds monitors at the macro pins
