@@ -232,10 +232,23 @@ State at the end of the session
 The ECO's route ended with no violation shortly before the session had to
 land, and its final report and GDS were written (figures above); the
 routing picture in ``doc/images/layout.png`` is this database's
-(``make picture-final``). The sign-off command had begun on it when the
-session landed, so ``r13`` has no sign-off verdict and no
-``make check-clock`` on its ECO database. The slack after the route misses
-at SS, so the sign-off's ``slack`` item is expected to fail. ``flow/scripts/eco.tcl``
+(``make picture-final``). The sign-off command ran on it while the session
+landed; its verdict and the project's own checks (``make check-clock``
+among them) had not come when it landed. The items that had finished,
+from the command's own lines::
+
+    OPEN  electrical   7 of 13 items passed, 384 s
+            fail slew/func/SS: 2 pins over; worst u_cell_buffer/g_bank[0].u_bank_hi/wire17854/A 0.422 ns (at most 0.32), u_cell_buffer/g_bank[0].u_bank_hi/wire17848/A 0.3741 ns (at most 0.32)
+    FAIL  slack        41 of 42 items passed, 398 s
+            fail setup/func/SS: -0.01605 ns (at least 0), u_scheduler/finish_valid$_SDFF_PN0_/QN to u_cell_alloc/ref_count[192]$_DFFE_PP_/D; 30 of 32174 endpoints miss, by 0.183 ns in all
+
+and PASS on size, structure, placement, bench, design, grid, coverage,
+crossings, macros, equiv, parasitics, corners and lvs. Hold passes in both
+modes at every corner. The one setup miss is the scheduler's
+``finish_valid``, the flop that drives the enables of all 256 reference
+counts (its RTL is unchanged since r09, where it missed by 3.2 ps). The two slew pins
+(the same at SS, TT and FF, and in ``shift``) are wire-repair buffers of
+bank 0, on nets that the router takes around the bank macros. ``flow/scripts/eco.tcl``
 changed in comments only after ``a5aae61``; the ECO stamp of the build folder
 was written from the new file before the ECO's results, so ``make signoff``
 in a checkout of ``15ba64a`` or later with that folder goes on to the

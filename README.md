@@ -37,8 +37,10 @@ setup to +4.8 ps at SS on its own estimate. Its route, which dropped a
 third of the wires, cleared DRT-1231 and ended with no violation after
 3 h 38 min; on its extracted parasitics setup at SS misses by 16.0 ps
 (TNS -197.7 ps) and hold passes (+17.3 ps SS, +8.3 ps FF), with 2,183 hold
-buffers. Its sign-off had not finished when the session landed, so the
-release stays r11. Figures come from the run named
+buffers. The sign-off command on it, unfinished when the session landed, had
+failed `slack` on one path, `u_scheduler/finish_valid` to a reference
+count (-16.05 ps, 30 endpoints), and left `electrical` open on 2 slew pins
+of bank 0, with hold passing; the release stays r11. Figures come from the run named
 in the last column; `runs/signoff.csv` holds r11's. Timing that involves the
 macros rests on their typical-only Liberty and is an estimate.
 
