@@ -14,19 +14,28 @@ LIBSET = build/libs/libset.mk
 STAMPS = build/stamps/$(FLOW_VARIANT)
 HANDOFF = build/handoff
 
-# The timing ECO on the routed database is a variant of its own, and the design of record
-ECO_VARIANT = eco
-# A second round starts from the first one's results: ECO_FROM=$(WORK)/results/.../eco ECO_VARIANT=eco2
-ECO_FROM = $(RESULTS)
+# The timing ECO on the routed database runs in rounds, each a flow variant of its own
+# that starts from the routed results of the one before. The first repairs the base
+# variant's routed database and routes again around every instance that a changed net
+# reaches; the second repairs the first one's routed database, whose misses are few, and
+# routes again around the changed instances only (flow/scripts/eco.tcl). The last round
+# is the design of record; `make eco ECO_VARIANT=eco` stops after the first.
+ECO_ROUNDS = eco eco2
+ECO_FROM_eco = $(RESULTS)
+ECO_FROM_eco2 = $(WORK)/results/asap7/falcon_rpl/eco
+ECO_ARGS_eco = ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10
+ECO_ARGS_eco2 = ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10 ECO_SETUP_MARGIN=15 \
+	ECO_DROP_SCOPE=changed ECO_WIRE_SPLIT_PS=288
+ECO_VARIANT = $(lastword $(ECO_ROUNDS))
 ECO_RESULTS = $(WORK)/results/asap7/falcon_rpl/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK)/reports/asap7/falcon_rpl/$(ECO_VARIANT)
 
-# The ECO starts by deleting its results folder, so it must never be the base variant's
-ifeq ($(abspath $(ECO_RESULTS)),$(abspath $(RESULTS)))
-$(error ECO_RESULTS is the results folder of FLOW_VARIANT $(FLOW_VARIANT), which the ECO deletes; use HANDOFF_RESULTS for views of it)
+# Each round starts by deleting its own folders, so no round may be the base variant
+ifneq ($(filter $(FLOW_VARIANT),$(ECO_ROUNDS)),)
+$(error FLOW_VARIANT $(FLOW_VARIANT) is an ECO round, whose rule deletes its results; use HANDOFF_RESULTS for views of it)
 endif
-ifeq ($(abspath $(ECO_RESULTS)),$(abspath $(ECO_FROM)))
-$(error ECO_RESULTS is the ECO's own input ECO_FROM, which the ECO deletes; name another ECO_VARIANT)
+ifeq ($(filter $(ECO_VARIANT),$(ECO_ROUNDS)),)
+$(error ECO_VARIANT $(ECO_VARIANT) is none of the ECO rounds $(ECO_ROUNDS))
 endif
 
 # Keep DFFHQx4 out of synthesis, so that every flop maps to DFFHQN, which has an SDFH
@@ -55,6 +64,7 @@ INPUTS_fill =
 INPUTS_final = flow/scripts/pre_final_report.tcl flow/scripts/post_final_report.tcl
 INPUTS_eco = flow/scripts/eco.tcl flow/scripts/clock_split.tcl flow/scripts/timing_summary.tcl flow/scripts/slew_upsize.tcl \
 	flow/scripts/useful_skew.tcl flow/scripts/clock_latency.tcl
+INPUTS_eco2 = $(INPUTS_eco) flow/scripts/wire_split.tcl
 
 # Settings section of flow/config.mk that follows each stage's own
 NEXT_synth = Floorplan
@@ -66,12 +76,13 @@ NEXT_route = Fill cells
 NEXT_fill = Finishing
 NEXT_final = End
 NEXT_eco = End
+NEXT_eco2 = End
 
 # Hash each stage's inputs and its part of the settings. The stamp is rewritten only when
 # the hashes change, so a stage runs again when its inputs change, not when they are touched.
 $(STAMPS)/%.sha1: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(DONT_USE)"; awk '/^# $(NEXT_$*)$$/ {exit} {print}' flow/config.mk; cat /dev/null $(INPUTS_$*); } | sha1sum > $@.new
+	@{ echo "$(DONT_USE)"; $(if $(ECO_ARGS_$*),echo "$(ECO_ARGS_$*)";) awk '/^# $(NEXT_$*)$$/ {exit} {print}' flow/config.mk; cat /dev/null $(INPUTS_$*); } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
 
 # Library set
@@ -142,20 +153,26 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha1
 	$(ORFS) do-gds
 	$(PYTHON) flow/scripts/power_sources.py --odb $(RESULTS)/6_final.odb --toml signoff/falcon_rpl.toml
 
-# Timing ECO on the routed database: setup and hold repair on extracted parasitics,
-# reroute of the touched nets, fill, then the stock final report and GDS of the variant
+# Timing ECO rounds on the routed database: setup and hold repair on extracted parasitics,
+# reroute of the touched nets, fill, then the stock final report and GDS of the round
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_FROM)/6_final.gds $(STAMPS)/eco.sha1
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/asap7/falcon_rpl/$(ECO_VARIANT) $(WORK)/objects/asap7/falcon_rpl/$(ECO_VARIANT)
-	mkdir -p $(ECO_RESULTS)
-	$(ORFS_VARIANT)=$(ECO_VARIANT) ECO_FROM=$(ECO_FROM) ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10 \
+define ECO_ROUND
+$(WORK)/results/asap7/falcon_rpl/$(1)/6_final.gds: $(ECO_FROM_$(1))/6_final.gds $(STAMPS)/$(1).sha1
+	rm -rf $(WORK)/results/asap7/falcon_rpl/$(1) $(WORK)/reports/asap7/falcon_rpl/$(1) \
+		$(WORK)/logs/asap7/falcon_rpl/$(1) $(WORK)/objects/asap7/falcon_rpl/$(1)
+	mkdir -p $(WORK)/results/asap7/falcon_rpl/$(1)
+	$(ORFS_VARIANT)=$(1) ECO_FROM=$(ECO_FROM_$(1)) $(ECO_ARGS_$(1)) \
 		RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_FROM)/scan_chains.txt $(ECO_FROM)/mem.json $(ECO_FROM)/clock_period.txt $(ECO_RESULTS)/
-	$(ORFS_VARIANT)=$(ECO_VARIANT) do-6_final.sdc do-6_report
-	$(ORFS_VARIANT)=$(ECO_VARIANT) do-gds
-	$(PYTHON) flow/scripts/power_sources.py --odb $(ECO_RESULTS)/6_final.odb --toml signoff/falcon_rpl.toml
+	test -s $(WORK)/results/asap7/falcon_rpl/$(1)/6_1_fill.odb
+	cp $(ECO_FROM_$(1))/scan_chains.txt $(ECO_FROM_$(1))/mem.json $(ECO_FROM_$(1))/clock_period.txt \
+		$(WORK)/results/asap7/falcon_rpl/$(1)/
+	$(ORFS_VARIANT)=$(1) do-6_final.sdc do-6_report
+	$(ORFS_VARIANT)=$(1) do-gds
+	$(PYTHON) flow/scripts/power_sources.py --odb $(WORK)/results/asap7/falcon_rpl/$(1)/6_final.odb \
+		--toml signoff/falcon_rpl.toml
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call ECO_ROUND,$(round))))
 
 # Hand-off views. Each timing model and each mode's constraints are written in a session of
 # their own, with one corner's Liberty loaded. The abstract and the chain summary need the

@@ -4,10 +4,10 @@ include = "signoff/falcon_rpl.limits.toml"
 design = "design.json"
 patience = 4
 
-# the design of record is the timing ECO's variant; -D variant=base judges the routed
-# database before the ECO
+# the design of record is the last round of the timing ECO; -D variant=eco judges the
+# first round's routed database, and -D variant=base the one before the ECO
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/asap7/falcon_rpl/base/1_2_yosys.v"

@@ -107,6 +107,13 @@ eco_isolate_ports
 source [file join [file dirname [info script]] clock_split.tcl]
 clock_split_slow_nets 55 BUFx12f_ASAP7_75t_L
 
+# ECO_WIRE_SPLIT_PS splits the single-load nets of 50 um or more whose load is over that
+# bound at SS (wire_split.tcl), for the same reason before any estimate
+if {[env_var_exists_and_non_empty ECO_WIRE_SPLIT_PS]} {
+  source [file join [file dirname [info script]] wire_split.tcl]
+  wire_split_slow_nets $::env(ECO_WIRE_SPLIT_PS) 50 BUFx12f_ASAP7_75t_L 1.0
+}
+
 # Clock the leaves whose registers miss setup later, where the paths that they launch
 # and their hold allow it (useful_skew.tcl), for the same reason before any estimate. On
 # the base of r13, the repair alone left -25.7 ps at SS, on the out_data registers of
@@ -157,7 +164,7 @@ source [file join [file dirname [info script]] slew_upsize.tcl]
 proc eco_repair {} {
   repair_design -slew_margin 20 -cap_margin 20
   slew_upsize_drivers 320 0.9 2.5
-  set ::env(SETUP_SLACK_MARGIN) 10
+  set ::env(SETUP_SLACK_MARGIN) [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 10}]
   # With an estimate set, removing a buffer makes the incremental global router join the
   # routes of two nets, and on the base of r09 it found no segment at a pin (GRT-0703)
   set ::env(SKIP_BUFFER_REMOVAL) 1
@@ -320,8 +327,15 @@ foreach name [dict keys $changed_nets] {
 foreach inst $changed_insts {
   dict set reached [$inst getName] $inst
 }
+# ECO_DROP_SCOPE=changed takes the neighbours of the changed instances only, as the first
+# ECO of r13 did, for a later round whose changes are few: the route then starts from far
+# fewer dropped nets, and the DRT-1231 retry below serves where a pin is left without access.
 set neighbour_nets {}
-set neighbours [eco_neighbour_nets [dict values $reached] neighbour_nets]
+if {[env_var_equals ECO_DROP_SCOPE changed]} {
+  set neighbours [eco_neighbour_nets $changed_insts neighbour_nets]
+} else {
+  set neighbours [eco_neighbour_nets [dict values $reached] neighbour_nets]
+}
 
 proc eco_drop_wires {keep} {
   set dropped 0
