@@ -120,8 +120,13 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        1,943 hold buffers after global routing, against 3,283 for the stock
        tree at that stage: 1,149 on scan inputs, 752 on port inputs and 42 on
        data paths, with the macros clocked 92 to 142 ps ahead of the
-       register mean at SS on the global routes. Its final database has not
-       been measured. Open in ``signoff/pending``.
+       register mean at SS on the global routes. After its first ECO round
+       the routed database held 2,183: 1,368 on scan inputs, 771 on port
+       inputs and 44 on data paths (``make check-clock``), with the macros
+       90.9 to 139.7 ps ahead of the register mean at SS. Every one of the
+       1,354 buffers on shift paths between two flops sat on one of the
+       2,600 paths between two clock leaves; none of the 12,766 paths
+       within one leaf has a buffer. Open in ``signoff/pending``.
 
 Second review
 -------------

@@ -226,30 +226,177 @@ The route moved setup at SS by 20.8 ps against the repair's estimate
 (+4.8 to -16.0 ps) and hold at FF by 1.7 ps, against the 5 ps aimed at.
 The worst paths after the route were not read in this session.
 
-State at the end of the session
+Sign-off of the first ECO database
+----------------------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"`` at ``4d72034``
+in the same build folder went straight to the sign-off command (every stage
+stamp unchanged). Its verdict, from the command's own lines::
+
+    OPEN  electrical   7 of 13 items passed, 305 s
+            fail slew/func/SS: 2 pins over; worst u_cell_buffer/g_bank[0].u_bank_hi/wire17854/A 0.422 ns (at most 0.32), u_cell_buffer/g_bank[0].u_bank_hi/wire17848/A 0.3741 ns (at most 0.32)
+    OPEN  slack        41 of 42 items passed, 316 s
+            fail setup/func/SS: -0.01605 ns (at least 0), u_scheduler/finish_valid$_SDFF_PN0_/QN to u_cell_alloc/ref_count[192]$_DFFE_PP_/D; 30 of 32174 endpoints miss, by 0.183 ns in all
+    PASS  drc          3 of 3 items passed, 1359 s
+    PASS  rtl          6 of 6 items passed, 2168 s
+    SIGNOFF OPEN falcon_rpl (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two open items are open, not failed, because their pending rows name
+them. IR drop, power, LVS, DRC, routing, gate-level simulation, mutants and
+the rest passed. The project's own checks on the same database: scan shift
+(32 of 32 chains), four-state reset (3 of 3), latency (6 cycles), SLVT
+(0 in the synthesized netlist, the final netlist and the database) and
+floorplan (20 of 20) pass; ``make check-clock`` fails on its goals::
+
+    clock_check: slow: 15126 core_clk registers, latency 383.9 to 457.0 ps (mean 413.9), spread 73.1 ps
+    clock_check: fast: 15126 core_clk registers, latency 218.2 to 276.3 ps (mean 242.2), spread 58.1 ps
+      hold buffers: 2183 (1368 scan, 771 port, 44 data)
+    clock_check: FAIL: 2183 hold buffers over 1200; bank 0 moved +23.1 ps from the tree to the routed estimate; bank 1 moved +20.9 ps from the tree to the routed estimate; bank 2 moved +24.9 ps from the tree to the routed estimate; writer moved +23.6 ps ...
+
+The Makefile had been changed for the second ECO round while this call ran,
+so its last three checks, which read the Makefile again, looked for the
+second round's database and failed on its absence; they were run again with
+``ECO_VARIANT=eco`` on the first round's database, with the figures above.
+The macro clock pins lead the register mean by 90.9 to 139.7 ps at SS on
+these parasitics, and by 49.2 to 87.1 ps at FF (design review R9 plans about
+50 ps).
+
+The worst setup path (``timing/func/SS/setup.rpt``) starts at
+``finish_valid``, which selects ``dec_cell`` between the finished and the
+dropped copy; ``dec_cell`` then reads one of 256 reference counts, and the
+decremented count is written back to all 256. Its launch clock arrives at
+439.9 ps and its capture clock at 361.8 ps. The useful skew of the ECO had
+already put one pad on the capture leaf; the leaf's own registers launch the
+same read-modify-write paths, so it has no more room.
+
+The two slew pins are the inputs of two repair buffers of bank 0
+(``wire17854`` and ``wire17848``, each ``BUFx16f``), in the channel between
+the macros of bank 3, each the only load of a net that a ``BUFx24`` drives
+from the channel between the macros of bank 1: 125 and 129 um between the
+cells, across the four macros between. ``repair_design`` leaves them, since
+it judges a net by its placement estimate, on which they pass, and the
+driver has no larger size.
+
+Second ECO round
+----------------
+
+The ECO now runs in two rounds (``Makefile``, ``ECO_ROUNDS``). The second,
+``eco2``, repairs the first round's routed database on its extracted
+parasitics, with a setup margin of 15 ps. Before the repair it splits the
+single-load nets of 50 um or more whose load reads over 288 ps of slew at SS
+(90% of the limit) with a ``BUFx12f`` at the point nearest the middle of the
+straight line from driver to load that lies outside every macro
+(``flow/scripts/wire_split.tcl``). It drops only the nets of the changed
+instances and of their neighbours, as the first ECO at ``e8ff4d0`` did, with
+the DRT-1231 retry of ``a5aae61`` behind it. ``flow/scripts/eco.tcl`` takes the
+new steps from settings that the first round does not set, so the first
+round is unchanged; its stamp in the build folder was rewritten by hand from
+the new files with its old date, so that ``make`` did not route the first
+round again. ``make eco NUM_CORES=12`` at ``af47361`` in the same build
+folder then ran only the second round:
+
+=====================================  ==================  ==================
+Figure                                 first round         second round
+                                       (``a5aae61``)       (``af47361``)
+=====================================  ==================  ==================
+start: setup at SS                     -72.8 ps            -16.0 ps (TNS
+                                                           -197.7)
+slew splits                            none                2 nets (374.1 and
+                                                           422.0 ps at SS,
+                                                           129 and 125 um);
+                                                           1 more under 50 um
+                                                           left
+useful skew                            158 pads, 95        14 pads, 14 leaves
+                                       leaves
+repair                                 see above           5 slew buffers, 11
+                                                           setup buffers, 72
+                                                           resized (61 by
+                                                           Vt), 2 clones, 10
+                                                           pin swaps, 33 hold
+                                                           buffers
+after the repair: setup at SS          +4.8 ps             +15.0 ps
+(estimate)
+after the repair: hold at SS, FF       +16.9, +10.0 ps     +17.3, +10.0 ps
+changed instances                      630                 133 (1,530 on
+                                                           changed nets,
+                                                           1,237 neighbours)
+nets whose wires were dropped          25,206              2,262
+detailed route: violations after       36,067, 3,538,      8,706 (54.1 min),
+each iteration (its time)              2,390, 55, 5, 4,    890 (56.6 min),
+                                       4, 6, 0 (3 h 38     612 (16.7 min),
+                                       min)                7 (12.3 min),
+                                                           0 (1.5 min); 2 h 21
+                                                           min in all, after
+                                                           6.6 min of pin
+                                                           access
+DRT-1231                               none                none
+antennas after the route               0                   0
+final report: setup at SS              -16.0 ps (TNS       -10.6 ps (TNS
+                                       -197.7)             -26.3)
+final report: hold at SS, FF           +17.3, +8.3 ps      +16.7, +9.6 ps
+hold buffers                           2,183               2,214
+wire, vias                             738,325 um,         738,200 um,
+                                       859,738             860,887
+=====================================  ==================  ==================
+
+Dropping a tenth of the first round's nets did not make the route ten times
+shorter: its first two iterations took 54 and 57 minutes, as the router
+still worked the whole die. The route moved setup at SS by 25.6 ps from the
+repair's estimate (+15.0 to -10.6 ps), against 20.8 ps in the first round
+and the 5 ps aimed at, on the same path: ``finish_valid`` to
+``ref_count[192]``. The repair had rebuilt the buffers that carry
+``dec_cell`` into the allocator; on the route, ``u_cell_alloc/place11994``
+reads 78.2 ps for a ``BUFx12f`` driving 5.9 fF, which for that load is
+mostly the delay of the wire from ``place11996`` (not measured apart). The repair judges the nets that it changes on placement
+estimates, which follow no detour, and in the crowded allocator the routes
+of those nets are longer. The cause in the design stays the path itself: a
+mux select, a 256-way read, a decrement and a 256-way write in one cycle.
+
+Sign-off of the second round
+----------------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"`` at ``af47361``
+(with the sign-off configuration reading the variant ``eco2``) in the same
+build folder went straight to the sign-off command. From its own lines::
+
+    FAIL  electrical   13 of 14 items passed, 379 s
+            fail pending/*: nothing fails under the pending row falcon_rpl:electrical: remove the row
+    OPEN  slack        41 of 42 items passed, 383 s
+            fail setup/func/SS: -0.010639 ns (at least 0), u_scheduler/finish_valid$_SDFF_PN0_/QN to u_cell_alloc/ref_count[192]$_DFFE_PP_/D; 5 of 32174 endpoints miss, by 0.02632 ns in all
+    PASS  drc          3 of 3 items passed, 1639 s
+    PASS  rtl          6 of 6 items passed, 2275 s
+    SIGNOFF FAIL falcon_rpl (not signed off): 26 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every slew and capacitance item passes in both modes and all three corners
+(worst slew 0.3043 ns at SS on ``u_realigner/_20773_/B``, worst load
+22.11 fF of 23.04 at FF), so ``electrical`` failed only on its pending
+row, which is now removed. Hold passes (+5.4 ps at the worst corner), as do
+clock slew (40.5 ps at TT), port skew, IR drop (2.30% on VDD), DRC, LVS,
+routing and the rest. ``runs/signoff.csv`` holds this run's figures.
+
+The project's own checks in the same call: scan shift 32 of 32 chains,
+four-state reset 3 of 3, latency 6 cycles, SLVT 0 in the synthesized netlist
+(66,523 cells), the final netlist (73,690) and the database, floorplan 20 of
+20; ``make check-clock`` fails on its goals::
+
+    clock_check: slow: 15126 core_clk registers, latency 383.8 to 457.1 ps (mean 414.0), spread 73.3 ps
+    clock_check: fast: 15126 core_clk registers, latency 218.1 to 276.3 ps (mean 242.3), spread 58.2 ps
+      hold buffers: 2214 (1399 scan, 771 port, 44 data)
+    clock_check: FAIL: 2214 hold buffers over 1200; bank 0 moved +23.1 ps from the tree to the routed estimate; bank 1 moved +20.9 ps from the tree to the routed estimate; bank 2 moved +24.9 ps from the tree to the routed estimate; writer moved +23.6 ps ...
+
+What each open class needs next
 -------------------------------
 
-The ECO's route ended with no violation shortly before the session had to
-land, and its final report and GDS were written (figures above); the
-routing picture in ``doc/images/layout.png`` is this database's
-(``make picture-final``). The sign-off command ran on it while the session
-landed; its verdict and the project's own checks (``make check-clock``
-among them) had not come when it landed. The items that had finished,
-from the command's own lines::
-
-    OPEN  electrical   7 of 13 items passed, 384 s
-            fail slew/func/SS: 2 pins over; worst u_cell_buffer/g_bank[0].u_bank_hi/wire17854/A 0.422 ns (at most 0.32), u_cell_buffer/g_bank[0].u_bank_hi/wire17848/A 0.3741 ns (at most 0.32)
-    FAIL  slack        41 of 42 items passed, 398 s
-            fail setup/func/SS: -0.01605 ns (at least 0), u_scheduler/finish_valid$_SDFF_PN0_/QN to u_cell_alloc/ref_count[192]$_DFFE_PP_/D; 30 of 32174 endpoints miss, by 0.183 ns in all
-
-and PASS on size, structure, placement, bench, design, grid, coverage,
-crossings, macros, equiv, parasitics, corners and lvs. Hold passes in both
-modes at every corner. The one setup miss is the scheduler's
-``finish_valid``, the flop that drives the enables of all 256 reference
-counts (its RTL is unchanged since r09, where it missed by 3.2 ps). The two slew pins
-(the same at SS, TT and FF, and in ``shift``) are wire-repair buffers of
-bank 0, on nets that the router takes around the bank macros. ``flow/scripts/eco.tcl``
-changed in comments only after ``a5aae61``; the ECO stamp of the build folder
-was written from the new file before the ECO's results, so ``make signoff``
-in a checkout of ``15ba64a`` or later with that folder goes on to the
-sign-off without routing again.
+- Setup: the path is a read-modify-write of 256 counts behind a mux select
+  in one cycle. Two ECO rounds moved it from -25.7 to -10.6 ps, and each of
+  their routes took back 20 to 26 ps of what the repair had estimated. The
+  RTL change of run r14 registers ``dec_cell`` one cycle early
+  (``runs/r14_tree_walk_stitch.rst``).
+- Hold buffers: all scan buffers on shift paths sit between leaves; run r14
+  stitches by a walk of the clock tree. The 771 on port inputs are not
+  changed.
+- Region means: the four regions that moved more than 20 ps are three
+  banks and the writer, and all eleven moved later (+14.3 to +24.9 ps). A
+  likely cause, not measured by region: the router takes most leaf wiring
+  on M2 and M3 (69% in r09), while the tree's estimate takes every clock
+  wire as M5 (specification, Clock, Layers and wire model). Not changed.

@@ -61,12 +61,20 @@ r13    e8ff4d0   global rte  -69.1     -4,291.9   8.0       0         n/a    n/a
 r13    e8ff4d0   final       -72.8     -5,973.4   1.9       0         0      n/a         hold met before ECO
 r13    e8ff4d0   ECO repair  -25.7     n/a        n/a       n/a       n/a    n/a         out_ready; DRT-1231
 r13    a5aae61   ECO repair  4.8       0.0        10.0      n/a       n/a    n/a         pads by leaf; route 4 h
+r13    a5aae61   ECO final   -16.0     -197.7     8.3       n/a       0      n/a         finish_valid; 2 slew
+r13    4d72034   sign-off    -16.05    -183       n/a       n/a       0      n/a         OPEN slack, electrical
+r13    af47361   ECO2 repr   15.0      0.0        10.0      n/a       n/a    n/a         2,262 nets dropped
+r13    af47361   ECO2 final  -10.6     -26.3      9.6       n/a       0      n/a         route lost 25.6 ps
+r13    af47361   sign-off    -10.64    -26.3      5.4       n/a       0      11,422      slew and cap pass
+r14    n/a       clock tree  5.5       0.0        5.5       n/a       n/a    n/a         tree-walk stitch; 648
+r14    n/a       global rte  -127.6    -2,051.2   9.7       0         n/a    n/a         719 hold buffers
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
 :doc:`r06_first_full_pass`, :doc:`r07_second_pass`, :doc:`r08_read_reuse`,
 :doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`, :doc:`r11_release`,
-:doc:`r12_clock_tree_by_region`, :doc:`r13_make_signoff`.
+:doc:`r12_clock_tree_by_region`, :doc:`r13_make_signoff`,
+:doc:`r14_tree_walk_stitch`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -124,3 +132,11 @@ global-route row is before that repair. ``r13`` is one ``make signoff`` call
 at ``NUM_CORES=12`` from an empty build folder at ``e8ff4d0``; its ECO ran
 later in the same folder, and its ECO-repair rows are the repair's own
 estimate on extracted parasitics for unchanged nets, before the route.
+``r13``'s second ECO round ran at ``af47361`` in the same build folder;
+its sign-off rows are whole ``make signoff`` calls in that folder, the
+first at ``4d72034`` on the first round and the second at ``af47361`` on the
+second. Its hold column in the sign-off rows is the worst over all corners.
+``r14`` is ``make grt NUM_CORES=12`` from an empty build folder in a checkout
+of the changes that the main branch carries after ``af47361`` (the RTL and
+the stitch), run beside ``r13``'s second ECO round; its rows are the flow's
+own reports.

@@ -24,47 +24,51 @@ build folder by `make final` at commit `1b49c27` and then `make signoff` at
 on the RTL of `e40e0ff`. The sign-off command's
 verdict on it is SIGNOFF FAIL with 26 checks passed: setup and hold pass in
 both modes and every corner, and `electrical` is open on 3 slew pins at SS
-(12 in all corners) and one pin 0.07 fF over its capacitance limit. The
-only failed check, `routing`, failed because its pending row from r10f had
-nothing left to judge; the row is removed. Run r13 (`e8ff4d0`, record
-`runs/r13_make_signoff.rst`) builds the clock tree by placement region and
-routes the ECO incrementally. Its base variant routed clean, and on its
-extracted parasitics hold passes at SS and FF before any ECO (+16.9 and
-+1.9 ps, against -31.7 ps at FF in r11) while setup at SS misses by
-72.8 ps; its register latency spreads 62.4 ps at SS. Its ECO at `a5aae61`
-(isolated port nets, useful skew by leaf, a wider incremental route) repaired
-setup to +4.8 ps at SS on its own estimate. Its route, which dropped a
-third of the wires, cleared DRT-1231 and ended with no violation after
-3 h 38 min; on its extracted parasitics setup at SS misses by 16.0 ps
-(TNS -197.7 ps) and hold passes (+17.3 ps SS, +8.3 ps FF), with 2,183 hold
-buffers. The sign-off command on it, unfinished when the session landed, had
-failed `slack` on one path, `u_scheduler/finish_valid` to a reference
-count (-16.05 ps, 30 endpoints), and left `electrical` open on 2 slew pins
-of bank 0, with hold passing; the release stays r11. Figures come from the run named
-in the last column; `runs/signoff.csv` holds r11's. Timing that involves the
-macros rests on their typical-only Liberty and is an estimate.
+(12 in all corners) and one pin 0.07 fF over its capacitance limit.
+
+Run r13 (`e8ff4d0`, record `runs/r13_make_signoff.rst`) builds the clock
+tree by placement region and routes the ECO incrementally, in two rounds. Its
+base variant routed clean with hold met at SS and FF (+16.9 and +1.9 ps) and
+setup at SS 72.8 ps short. Its first ECO round (`a5aae61`) left setup at SS
+16.0 ps short after its route. Its second round (`af47361`: a 15 ps margin,
+a buffer in the middle of each long net over the slew bound, and a route
+of only the changed instances and their neighbours, 2,262 nets) repaired
+setup to +15.0 ps on its estimate; after its route, which took 2 h 21 min,
+the sign-off command reads setup at SS 10.64 ps short on 5 endpoints, all
+on one path: `u_scheduler/finish_valid` to a reference count of the
+allocator. Every other check of the command passes on it, `electrical`
+included (no slew or capacitance miss in any corner): its verdict is
+SIGNOFF FAIL only because the `electrical` row of `signoff/pending`, now
+removed, had nothing left to judge. The project's own checks pass but
+`check-clock` (2,214 hold buffers against 1,200; four region means moved
+more than 20 ps from the tree to the global routes). The main branch
+carries the RTL and stitch changes of run r14 after these figures (see
+[Open items](#open-items)). Figures come from the run named in the last
+column; `runs/signoff.csv` holds those of r13 after its second ECO round.
+Timing that involves the macros rests on their typical-only Liberty and is
+an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | pass: +3.6 ps; the ECO's repair left +10.7 ps | r11 sign-off |
-| Hold at SS, TT and FF | >= 0 | pass: +0.5 ps at FF; the ECO's repair left +10.0 ps | r11 sign-off |
-| Slew and capacitance | Liberty and SDC limits | 3 pins over slew at SS (worst 0.396 ns), 3 at TT, 6 at FF (worst 0.357 ns); 1 pin 0.07 fF over its capacitance limit at FF; r10f had 11 pins at SS (worst 0.536 ns) | r11 sign-off |
-| Clock slew | 60 ps | pass: 41.0 ps at the worst register clock pin at TT, after the ECO split six clock nets | r11 sign-off |
-| Register clock latency spread on `core_clk` | 80 ps (project goal) | 156.3 ps at SS (292.2 to 448.5 ps), 142.7 ps at FF on the final parasitics of r11 (stock tree); 62.4 ps at SS (384.2 to 446.6 ps) and 53.8 ps at FF on the final parasitics of r13's base variant (tree by region), before its ECO | r11, `make check-clock`; r13 base, `scripts/clock_check.py` |
-| Hold buffers | 1,200 (project goal, design review R9) | 3,590 in r11: 2,257 on scan inputs, 566 on port inputs, 767 on data paths; none drives a macro input. 1,943 on r13's routed base variant: 1,149 on scan inputs, 752 on port inputs, 42 on data paths; 2,183 after r13's ECO repair | r11, `make check-clock`; r13 base, `scripts/clock_check.py`; r13 ECO log |
-| Clock-domain crossings | every crossing listed | pass (395 crossings) | r11 sign-off |
-| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database after the ECO | r11, `make check-slvt` |
+| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | miss: -10.64 ps on 5 endpoints (TNS -26.3 ps), all on `u_scheduler/finish_valid` to a reference count; the second ECO round's repair left +15.0 ps on its estimate. Release 1.0 (r11) passed at +3.6 ps | r13 second ECO round, sign-off |
+| Hold at SS, TT and FF | >= 0 | pass: +5.4 ps at the worst corner; the second ECO round's repair left +10.0 ps at FF | r13 second ECO round, sign-off |
+| Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.304 ns at SS (limit 0.32), worst load 22.11 fF at FF (limit 23.04); the two bank 0 pins of the first round (0.422 and 0.374 ns) each got a buffer at the middle of their net. r11: 3 pins over at SS, 1 over capacitance | r13 second ECO round, sign-off |
+| Clock slew | 60 ps | pass: 40.5 ps at the worst register clock pin at TT | r13 second ECO round, sign-off |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | pass: 73.3 ps at SS (383.8 to 457.1 ps) and 58.2 ps at FF on the final parasitics; r11 (stock tree): 156.3 ps at SS. Region means after the tree against those on the global routes: four of eleven moved 20.9 to 24.9 ps (goal 20) | r13 second ECO round, `make check-clock` |
+| Hold buffers | 1,200 (project goal, design review R9) | 2,214: 1,399 on scan inputs, 771 on port inputs, 44 on data paths (r11: 3,590). The stitch by a walk of the clock tree left 719 after global routing in run r14 (r13: 1,943), not yet routed | r13 second ECO round, `make check-clock`; r14 global-route log |
+| Clock-domain crossings | every crossing listed | pass (395 crossings) | r13 second ECO round, sign-off |
+| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r13 second ECO round, `make check-slvt` |
 | Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) and with eight 32-byte copies in one bank (4,000 in 4,000) | bench `test=workload`, `test=same_bank` |
-| Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases | r11, `make check-latency` |
-| Scan chains | 32, at most 500 flops | 31 of 487 to 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift a pattern through in the final netlist | r11, `make check-scan-shift`, `make check-floorplan` |
-| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r11, `make check-four-state` |
-| Placed instances | about 50,000 planned | 76,114 without taps and fill after the ECO (66,523 cells after synthesis) | r11 |
-| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.50% | r11 |
-| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 743,258 um of wire | r11 sign-off |
-| Static IR drop | 2.5% per rail | pass: 2.29% on VDD (16.1 mV) and 1.86% on VSS, with 2.0 um M8 and M9 straps at a 10.8 um pitch | r11 sign-off |
-| Power | | 87.0 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r11 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | r11 sign-off |
-| Line and branch coverage | 90% | pass; 99.4% of lines and 98.2% of branches | r11 sign-off |
+| Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases | r13, `make check-latency` |
+| Scan chains | 32, at most 500 flops | 31 of at most 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift a pattern through in the final netlist | r13 second ECO round, `make check-scan-shift`, `make check-floorplan` |
+| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r13, `make check-four-state` |
+| Placed instances | about 50,000 planned | 73,690 without taps and fill after the second ECO round (66,523 cells after synthesis) | r13 |
+| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.50% | r13, `make check-floorplan` |
+| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 738,200 um of wire, 860,887 vias | r13 second ECO round, sign-off |
+| Static IR drop | 2.5% per rail | pass: 2.30% on VDD (16.1 mV) and 1.86% on VSS | r13 second ECO round, sign-off |
+| Power | | 88.3 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r13 second ECO round, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | r13 second ECO round, sign-off |
+| Line and branch coverage | 90% | pass; 99.4% of lines and 98.2% of branches | r13 second ECO round, sign-off |
 
 `make signoff` exits with an error while any item is open. What is open is
 listed under [Open items](#open-items).
@@ -174,60 +178,46 @@ committed files.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records in
-`runs/` say what each class needs next; `runs/r11_release.rst` is the
-latest.
+`runs/` say what each class needs next; `runs/r13_make_signoff.rst` and
+`runs/r14_tree_walk_stitch.rst` are the latest.
 
-- Slew and capacitance (`electrical`). The ECO now judges the nets it
-  changes on placement estimates and upsizes the drivers of nets whose
-  extracted slew stays near the limit, which took the slew misses at SS
-  from 11 pins (worst 0.536 ns, r10f) to 3 (worst 0.396 ns). What is left
-  sits on nets that the router takes around the bank macros and on drivers
-  with no larger equivalent (the AOI21x1 `u_realigner/_15028_` is 0.07 fF
-  over its capacitance limit at FF). `repair_design` sizes its buffers on a
-  Steiner tree of each net, not on its route. Estimates from global routes,
-  which follow the detours, stopped the repair in three ways (RSZ-0074,
-  GRT-0703, SIGFPE in the placer), recorded in `runs/r11_release.rst`.
-- Clock tree (`clock_skew`, `hold_buffers`). Release 1.0 has the stock
-  builder's tree on an M5 estimate: register latency on `core_clk` spreads
-  156.3 ps at SS and 142.7 ps at FF (goal 80 ps), and the block holds 3,590
-  hold buffers (goal 1,200). Three attempts on the stock builder failed
-  (r10c, r10d, r10). The committed flow now builds the tree by placement
-  region (`flow/scripts/clock_tree.tcl`, specification, Clock; experiments
-  in `runs/r12_clock_tree_by_region.rst`). In r13 its spread was 73.7 ps at
-  SS on the tree's estimate and 70.1 ps on global routes after their repair,
-  hold at FF before the global-route repair was -4.0 ps (r11: -188.6 ps),
-  and the block held 1,943 hold buffers after global routing (r11: 3,283 at
-  that stage): 1,149 on scan inputs, 752 on port inputs, 42 on data paths.
-  On the base variant's extracted parasitics the spread is 62.4 ps at SS
-  and 53.8 ps at FF, within the goal. Still open: the figures on the ECO's
-  database (after the useful skew, 223 endpoints missed hold at FF, and its
-  repair added 240 hold buffers net; they are not yet counted by kind), the hold buffers on port
-  inputs (the `in_data` registers behind a clock gate, clocked later than
-  the mean arrival that the port budget refers to) and on scan inputs (the
-  chains are still stitched in leaf order), and the region means, which all
-  moved 14 to 25 ps later from the tree's estimate to the global routes
-  (goal 20 ps; within about 5 ps of each other).
-- Setup at SS after the global route's repair is -69.1 ps in r13 (TNS
-  -4,292 ps), against -51.6 ps in r11, and -72.8 ps on the base variant's
-  extracted parasitics. On paths between regions the balance pads are not
-  common to launch and capture, and the derates count on them
-  (specification, Clock, Budget). The worst paths left after the ECO's
-  repair all started at `out_ready`. The ECO at `a5aae61` moves other loads
-  off the port's net to its input buffer and clocks the leaves of the
-  capturing registers later by balance pads where their launch slack and
-  hold allow (specification, Clock, Useful skew): its repair then reached
-  +4.8 ps at SS on its own estimate, with 2,183 hold buffers. After its
-  route, setup at SS reads -16.0 ps (TNS -197.7 ps): the route moved it by
-  20.8 ps, and those paths are not yet read.
-- The ECO's route. Routing only the changed nets and the signal nets of the
-  changed instances' neighbours stopped on DRT-1231 at
-  `u_read_lanes/lane_data[430]$_DFF_P_/SE` in r13, an unchanged flop with no
-  changed cell near it in a later run of the same repair; the cause was not
-  found. Dropping also the neighbours of every instance that a changed net
-  reaches (25,206 nets) got past it, but its first iteration took as long as
-  the base variant's full route, and the whole route took 3 h 38 min to
-  end clean. A narrower drop that avoids DRT-1231 is open, and so is the
-  5 ps between the repair's estimate and the routed slack (20.8 ps in r13).
+- Setup at SS (`slack`). After the second ECO round of r13, 5 endpoints miss
+  by up to 10.64 ps, all on one path: `finish_valid` selects `dec_cell`,
+  which reads one of the allocator's 256 reference counts, and the
+  decremented count is written back, all in one cycle. Useful skew has no
+  room there, since the capture leaf's registers launch the same paths.
+  The cause is fixed in the RTL of the main branch (run r14):
+  `dec_cell` is registered one cycle early from the same choice, so that
+  `finish_valid` selects nothing ahead of the reference counts; bench,
+  coverage, mutants, latency and four-state reset pass on it. r14 has
+  reached global routing (setup at SS -127.6 ps after that stage's repair
+  on a realigner path, against -69.1 ps for r13; TNS -2,051 ps against
+  -4,292 ps); its detailed route, ECO rounds and sign-off are not run.
+- The ECO's estimate. Both ECO rounds of r13 lost setup to their route: the
+  first 20.8 ps, the second 25.6 ps (goal 5 ps), on the nets that the
+  repair builds in the crowded allocator, which it judges on placement
+  estimates. Estimates from global routes stopped earlier repairs
+  (RSZ-0074, GRT-0703; `flow/scripts/eco.tcl`). The route of the second
+  round, 2,262 nets, still took 2 h 21 min, as the router works the whole
+  die; no DRT-1231 came with the retry in place, and its cause in the router
+  was not found.
+- Clock tree (`clock_skew`, `hold_buffers`). The tree by placement region
+  (`flow/scripts/clock_tree.tcl`, specification, Clock) holds the register
+  latency spread to 73.3 ps at SS and 58.2 ps at FF on r13's final
+  parasitics (r11, stock tree: 156.3 and 142.7 ps), but four of the eleven
+  region means moved 20.9 to 24.9 ps from the tree's estimate to the global
+  routes (goal 20 ps), all of them later. r13 holds 2,214 hold buffers
+  (goal 1,200): 1,399 on scan inputs, 771 on port inputs and 44 on data
+  paths. On its first round's database every buffer on a shift path sat on
+  a path between two clock leaves. The main branch stitches the chains by
+  a walk of the clock tree (specification, Test), which left 648 hold
+  buffers after the tree stage of r14 and 719 after global routing, against
+  1,700 and 1,943 for r13. The port inputs (`in_data` behind the ingress
+  clock gate, whose registers are clocked later than the mean arrival that
+  the port budget counts from) are not yet changed.
+- The macro clock pins lead the register mean by 49 to 87 ps at FF (the
+  bank macros by about 52 ps, as design review R9 plans) and by 91 to
+  140 ps at SS on r13's final parasitics; hold at their inputs passes.
 - The sign-off command's bench must stay at the ports, so its mutant run
   still counts the copy queue's read enable held at 1 as its one survivor.
   `python3 tb/run_bench.py` adds monitors at the macro pins
