@@ -653,7 +653,6 @@ module rpl_scheduler #(
   // Hold copy ends and dropped copies for the decrement
   // A finished copy always takes the decrement port in the next cycle. A dropped
   // copy waits while finishes keep arriving.
-  logic [7:0] finish_head;
   logic [7:0] finish_cell1;
   logic [7:0] finish_tail_cells;
   logic       finish_multi;
@@ -679,7 +678,6 @@ module rpl_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    finish_head <= active.head;
     finish_cell1 <= active.cell1;
     finish_tail_cells <= active.tail_cells;
     finish_multi <= active.multi;
@@ -693,7 +691,18 @@ module rpl_scheduler #(
 
   assign serve_drop = drop_valid && !finish_valid;
   assign dec_valid = finish_valid || drop_valid;
-  assign dec_cell = finish_valid ? finish_head : drop_head;
+
+  // The decrement's cell is registered from the same choice one cycle early: a copy
+  // that finishes now is served next, else a dropped copy, new or held. finish_valid
+  // then selects no cell ahead of the 256 reference counts of the allocator (sign-off
+  // of r13: finish_valid to a reference count, -16.05 ps at SS).
+  logic [7:0] dec_cell_q;
+
+  always_ff @(posedge clk) begin
+    dec_cell_q <= copy_done ? active.head : drop_now ? entry0.head : drop_head;
+  end
+
+  assign dec_cell = dec_cell_q;
   assign serve_cell1 = finish_valid ? finish_cell1 : drop_cell1;
   assign serve_tail_cells = finish_valid ? finish_tail_cells : drop_tail_cells;
   assign serve_multi = finish_valid ? finish_multi : drop_multi;
