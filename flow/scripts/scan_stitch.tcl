@@ -70,42 +70,151 @@ while {$total < $chain_count} {
   incr total
 }
 
-# Cut each domain into strips of equal count from west to east. Each strip runs south
-# along its west half and back north along its east half, so both ends face the north pins.
-# The flops of one clock tree leaf stay together, placed on the path at their centroid,
-# because a shift path between two leaves needs hold buffers for their skew.
+# The clock tree above a leaf net: the nets from the clock port down to the leaf, through
+# buffers, inverters and clock gates
+proc clock_path {net} {
+  set path [list [$net getName]]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+    if {$net eq "NULL"} {
+      break
+    }
+    set path [linsert $path 0 [$net getName]]
+  }
+  return $path
+}
+
+# Order the leaves of one domain by a walk of the clock tree: the leaves below one tree
+# net stay together, and at each net its branches come latest first by the mean clock
+# arrival of their leaves. A shift path from one leaf to the next then starts below their
+# nearest common net: the closer that net, the less of the clock path is not shared, and
+# the less the derates (5% each way) and the skew take from hold. Where two branches
+# meet, the later one launches into the earlier one.
+proc leaf_walk {node children_var mean_var} {
+  upvar 1 $children_var children $mean_var mean
+  if {![info exists children($node)]} {
+    return [list $node]
+  }
+  set keyed [lmap child $children($node) {list $child $mean($child)}]
+  set order {}
+  foreach item [lsort -real -decreasing -index 1 [lsort -index 0 $keyed]] {
+    lappend order {*}[leaf_walk [lindex $item 0] children mean]
+  }
+  return $order
+}
+
+# Flops of one leaf, from the one nearest the given point, each then to the nearest left
+proc leaf_path {flops x y} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend order $flop
+    set x [lindex $flop 1]
+    set y [lindex $flop 2]
+  }
+  return $order
+}
+
+# Each domain's flops go into one sequence by the tree walk, and the sequence is cut into
+# the domain's chains at equal counts. The arrivals are the tree's on placement estimates.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
 set chains {}
 foreach domain $domains {
-  set sorted [lsort -integer -index 1 $domain_flops($domain)]
-  set count [llength $sorted]
-  for {set strip 0} {$strip < $share($domain)} {incr strip} {
-    set members [lrange $sorted [expr {$strip * $count / $share($domain)}] [expr {($strip + 1) * $count / $share($domain) - 1}]]
-    set middle [lindex $members [expr {[llength $members] / 2}] 1]
-    set top [tcl::mathfunc::max {*}[lmap flop $members {lindex $flop 2}]]
-    set bottom [tcl::mathfunc::min {*}[lmap flop $members {lindex $flop 2}]]
+  array unset leaf_flops
+  array unset children
+  array unset mean
+  array unset arrivals
+  foreach flop $domain_flops($domain) {
+    lassign $flop inst x y leaf
+    lappend leaf_flops($leaf) $flop
+  }
+  set roots {}
+  foreach leaf [array names leaf_flops] {
+    set sum 0.0
+    foreach flop $leaf_flops($leaf) {
+      set arrival [clock_rise_arrival "[[lindex $flop 0] getName]/CLK"]
+      if {$arrival eq ""} {
+        utl::error FLW 968 "No clock arrival at [[lindex $flop 0] getName]/CLK for the stitch."
+      }
+      set sum [expr {$sum + $arrival}]
+    }
+    set leaf_mean [expr {$sum / [llength $leaf_flops($leaf)]}]
+    set path [clock_path [[[lindex $leaf_flops($leaf) 0 0] findITerm CLK] getNet]]
+    if {[lsearch -exact $roots [lindex $path 0]] < 0} {
+      lappend roots [lindex $path 0]
+    }
+    # Each net above the leaf takes the leaf's flops into its mean
+    for {set level 0} {$level < [llength $path]} {incr level} {
+      set node [lindex $path $level]
+      lappend arrivals($node) {*}[lrepeat [llength $leaf_flops($leaf)] $leaf_mean]
+      if {$level > 0} {
+        set parent [lindex $path [expr {$level - 1}]]
+        if {![info exists children($parent)] || [lsearch -exact $children($parent) $node] < 0} {
+          lappend children($parent) $node
+        }
+      }
+    }
+  }
+  foreach node [array names arrivals] {
+    set mean($node) [expr {[tcl::mathop::+ {*}$arrivals($node)] / double([llength $arrivals($node)])}]
+  }
+  set leaves {}
+  foreach root [lsort $roots] {
+    lappend leaves {*}[leaf_walk $root children mean]
+  }
 
-    # Give each flop and each leaf a place along the path
-    array unset leaf_members
-    array unset leaf_place
-    set placed {}
-    foreach flop $members {
-      lassign $flop inst x y leaf
-      set along [expr {$x < $middle ? $top - $y : ($top - $bottom) + ($y - $bottom)}]
-      lappend placed [list $inst $along $leaf]
-      lappend leaf_members($leaf) [list $x $y]
+  # One sequence, leaf by leaf, each leaf entered at the flop nearest the last one
+  set sequence {}
+  set x 0
+  set y 0
+  foreach leaf $leaves {
+    if {![info exists leaf_flops($leaf)]} {
+      utl::error FLW 969 "The tree walk of $domain reached $leaf, which clocks no scan flop."
     }
-    foreach leaf [array names leaf_members] {
-      set xs [lmap point $leaf_members($leaf) {lindex $point 0}]
-      set ys [lmap point $leaf_members($leaf) {lindex $point 1}]
-      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-      set leaf_place($leaf) [expr {$x < $middle ? $top - $y : ($top - $bottom) + ($y - $bottom)}]
+    foreach flop [leaf_path $leaf_flops($leaf) $x $y] {
+      lappend sequence $flop
+      set x [lindex $flop 1]
+      set y [lindex $flop 2]
     }
-    set keyed [lmap flop $placed {list [lindex $flop 0] $leaf_place([lindex $flop 2]) [lindex $flop 2] [lindex $flop 1]}]
-    set keyed [lsort -real -index 3 $keyed]
-    set keyed [lsort -index 2 $keyed]
-    set keyed [lsort -real -index 1 $keyed]
-    set order [lmap flop $keyed {lindex $flop 0}]
+  }
+  if {[llength $sequence] != [llength $domain_flops($domain)]} {
+    utl::error FLW 970 "The tree walk of $domain ordered [llength $sequence] of [llength $domain_flops($domain)] flops."
+  }
+  utl::info FLW 971 "Stitch: $domain, [llength $leaves] leaves under [llength $roots] roots, in [set share($domain)] chains."
+
+  set count [llength $sequence]
+  for {set part 0} {$part < $share($domain)} {incr part} {
+    set members [lrange $sequence [expr {$part * $count / $share($domain)}] [expr {($part + 1) * $count / $share($domain) - 1}]]
+    set order [lmap flop $members {lindex $flop 0}]
 
     # Move the last flop that is not a synchronizer's first stage to the end of the chain
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
