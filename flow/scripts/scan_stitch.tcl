@@ -149,47 +149,47 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 set chains {}
 foreach domain $domains {
-  array unset leaf_flops
-  array unset children
-  array unset mean
-  array unset arrivals
+  array unset stitch_leaf_flops
+  array unset stitch_children
+  array unset stitch_mean
+  array unset stitch_arrivals
   foreach flop $domain_flops($domain) {
     lassign $flop inst x y leaf
-    lappend leaf_flops($leaf) $flop
+    lappend stitch_leaf_flops($leaf) $flop
   }
   set roots {}
-  foreach leaf [array names leaf_flops] {
+  foreach leaf [array names stitch_leaf_flops] {
     set sum 0.0
-    foreach flop $leaf_flops($leaf) {
+    foreach flop $stitch_leaf_flops($leaf) {
       set arrival [clock_rise_arrival "[[lindex $flop 0] getName]/CLK"]
       if {$arrival eq ""} {
         utl::error FLW 968 "No clock arrival at [[lindex $flop 0] getName]/CLK for the stitch."
       }
       set sum [expr {$sum + $arrival}]
     }
-    set leaf_mean [expr {$sum / [llength $leaf_flops($leaf)]}]
-    set path [clock_path [[[lindex $leaf_flops($leaf) 0 0] findITerm CLK] getNet]]
+    set leaf_mean [expr {$sum / [llength $stitch_leaf_flops($leaf)]}]
+    set path [clock_path [[[lindex $stitch_leaf_flops($leaf) 0 0] findITerm CLK] getNet]]
     if {[lsearch -exact $roots [lindex $path 0]] < 0} {
       lappend roots [lindex $path 0]
     }
     # Each net above the leaf takes the leaf's flops into its mean
     for {set level 0} {$level < [llength $path]} {incr level} {
       set node [lindex $path $level]
-      lappend arrivals($node) {*}[lrepeat [llength $leaf_flops($leaf)] $leaf_mean]
+      lappend stitch_arrivals($node) {*}[lrepeat [llength $stitch_leaf_flops($leaf)] $leaf_mean]
       if {$level > 0} {
         set parent [lindex $path [expr {$level - 1}]]
-        if {![info exists children($parent)] || [lsearch -exact $children($parent) $node] < 0} {
-          lappend children($parent) $node
+        if {![info exists stitch_children($parent)] || [lsearch -exact $stitch_children($parent) $node] < 0} {
+          lappend stitch_children($parent) $node
         }
       }
     }
   }
-  foreach node [array names arrivals] {
-    set mean($node) [expr {[tcl::mathop::+ {*}$arrivals($node)] / double([llength $arrivals($node)])}]
+  foreach node [array names stitch_arrivals] {
+    set stitch_mean($node) [expr {[tcl::mathop::+ {*}$stitch_arrivals($node)] / double([llength $stitch_arrivals($node)])}]
   }
   set leaves {}
   foreach root [lsort $roots] {
-    lappend leaves {*}[leaf_walk $root children mean]
+    lappend leaves {*}[leaf_walk $root stitch_children stitch_mean]
   }
 
   # One sequence, leaf by leaf, each leaf entered at the flop nearest the last one
@@ -197,10 +197,10 @@ foreach domain $domains {
   set x 0
   set y 0
   foreach leaf $leaves {
-    if {![info exists leaf_flops($leaf)]} {
+    if {![info exists stitch_leaf_flops($leaf)]} {
       utl::error FLW 969 "The tree walk of $domain reached $leaf, which clocks no scan flop."
     }
-    foreach flop [leaf_path $leaf_flops($leaf) $x $y] {
+    foreach flop [leaf_path $stitch_leaf_flops($leaf) $x $y] {
       lappend sequence $flop
       set x [lindex $flop 1]
       set y [lindex $flop 2]
