@@ -101,20 +101,37 @@ proc clock_path {net} {
 }
 
 # Order the leaves of one domain by a walk of the clock tree: the leaves below one tree
-# net stay together, and at each net its branches come latest first by the mean clock
-# arrival of their leaves. A shift path from one leaf to the next then starts below their
-# nearest common net: the closer that net, the less of the clock path is not shared, and
-# the less the derates (5% each way) and the skew take from hold. Where two branches
-# meet, the later one launches into the earlier one.
-proc leaf_walk {node children_var mean_var} {
-  upvar 1 $children_var children $mean_var mean
+# net stay together, so that a shift path from one leaf to the next starts below their
+# nearest common net. The closer that net, the less of the clock path launch and capture
+# do not share, and the less the derates (5% each way) and the skew take from hold. At
+# each net the walk takes next the branch whose flops' centre lies nearest the centre of
+# the leaf that it left, so that the shift paths stay short: ordered by clock arrival
+# instead, 417 of them were longer than 20 um, against 74 for the strips, and they cost
+# 450 ps of setup at SS on the global routes where a flop's QN drove one as well.
+proc leaf_walk {node children_var centre_var position_var} {
+  upvar 1 $children_var children $centre_var centre $position_var position
   if {![info exists children($node)]} {
+    set position $centre($node)
     return [list $node]
   }
-  set keyed [lmap child $children($node) {list $child $mean($child)}]
   set order {}
-  foreach item [lsort -real -decreasing -index 1 [lsort -index 0 $keyed]] {
-    lappend order {*}[leaf_walk [lindex $item 0] children mean]
+  set left [lsort $children($node)]
+  while {[llength $left]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach child $left {
+      lassign $centre($child) x y
+      set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set child [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order {*}[leaf_walk $child children centre position]
   }
   return $order
 }
@@ -144,38 +161,33 @@ proc leaf_path {flops x y} {
 }
 
 # Each domain's flops go into one sequence by the tree walk, and the sequence is cut into
-# the domain's chains at equal counts. The arrivals are the tree's on placement estimates.
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
+# the domain's chains at equal counts. The hooks share one scope, so these arrays carry the
+# stitch's prefix (the macro clock script that follows has a scalar named mean).
 set chains {}
 foreach domain $domains {
   array unset stitch_leaf_flops
   array unset stitch_children
-  array unset stitch_mean
-  array unset stitch_arrivals
+  array unset stitch_centre
+  array unset stitch_points
   foreach flop $domain_flops($domain) {
     lassign $flop inst x y leaf
     lappend stitch_leaf_flops($leaf) $flop
   }
   set roots {}
   foreach leaf [array names stitch_leaf_flops] {
-    set sum 0.0
-    foreach flop $stitch_leaf_flops($leaf) {
-      set arrival [clock_rise_arrival "[[lindex $flop 0] getName]/CLK"]
-      if {$arrival eq ""} {
-        utl::error FLW 968 "No clock arrival at [[lindex $flop 0] getName]/CLK for the stitch."
-      }
-      set sum [expr {$sum + $arrival}]
-    }
-    set leaf_mean [expr {$sum / [llength $stitch_leaf_flops($leaf)]}]
+    # The flops of a leaf are a node of their own below it, since a leaf net can also
+    # drive a clock gate or buffer
     set path [clock_path [[[lindex $stitch_leaf_flops($leaf) 0 0] findITerm CLK] getNet]]
+    lappend path "$leaf#flops"
     if {[lsearch -exact $roots [lindex $path 0]] < 0} {
       lappend roots [lindex $path 0]
     }
-    # Each net above the leaf takes the leaf's flops into its mean
+    # Each net above the leaf takes the leaf's flops into its centre
     for {set level 0} {$level < [llength $path]} {incr level} {
       set node [lindex $path $level]
-      lappend stitch_arrivals($node) {*}[lrepeat [llength $stitch_leaf_flops($leaf)] $leaf_mean]
+      foreach flop $stitch_leaf_flops($leaf) {
+        lappend stitch_points($node) [lrange $flop 1 2]
+      }
       if {$level > 0} {
         set parent [lindex $path [expr {$level - 1}]]
         if {![info exists stitch_children($parent)] || [lsearch -exact $stitch_children($parent) $node] < 0} {
@@ -184,18 +196,24 @@ foreach domain $domains {
       }
     }
   }
-  foreach node [array names stitch_arrivals] {
-    set stitch_mean($node) [expr {[tcl::mathop::+ {*}$stitch_arrivals($node)] / double([llength $stitch_arrivals($node)])}]
+  foreach node [array names stitch_points] {
+    set count [llength $stitch_points($node)]
+    set stitch_centre($node) [list \
+      [expr {[tcl::mathop::+ {*}[lmap point $stitch_points($node) {lindex $point 0}]] / double($count)}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $stitch_points($node) {lindex $point 1}]] / double($count)}]]
   }
+  # The walk starts at the north edge, where the scan pins are
+  set start [list 0 [[$block getDieArea] yMax]]
+  set position $start
   set leaves {}
   foreach root [lsort $roots] {
-    lappend leaves {*}[leaf_walk $root stitch_children stitch_mean]
+    lappend leaves {*}[leaf_walk $root stitch_children stitch_centre position]
   }
 
   # One sequence, leaf by leaf, each leaf entered at the flop nearest the last one
   set sequence {}
-  set x 0
-  set y 0
+  lassign $start x y
+  set leaves [lmap node $leaves {string range $node 0 end-6}]
   foreach leaf $leaves {
     if {![info exists stitch_leaf_flops($leaf)]} {
       utl::error FLW 969 "The tree walk of $domain reached $leaf, which clocks no scan flop."
