@@ -538,16 +538,15 @@ Test
 Full scan uses 32 chains of at most 500 flops. Chains never mix clock
 domains. The flow swaps flops for ``SDFHx*`` and stitches the chains after
 the clock tree is built, in the order of a walk of the tree: the flops of one
-clock leaf stay together, the leaves below one tree net stay together, and
-at each net the branches come latest first by the mean clock arrival of
-their leaves. Each domain's flops are cut into its chains at equal counts in
-that order. A shift path between two leaves then starts below a near common
-net, and where two branches meet the later one launches into the earlier
-one: a shift path has about 20 ps of delay at FF, and the part of the clock
-path that launch and capture do not share is derated 5% each way. In the
-routed database of run r13, stitched by location in strips of the core, all
-1,354 scan hold buffers sat on the 2,600 shift paths between leaves, and
-none on the 12,766 within one. Reset synchronizer flops
+clock leaf stay together, the leaves below one tree net stay together, and at
+each net the walk takes next the branch whose flops lie nearest the leaf that
+it left. Each domain's flops are cut into its chains at equal counts in that
+order. A shift path between two leaves then starts below a near common net:
+such a path has about 20 ps of delay at FF, and the part of the clock path
+that launch and capture do not share is derated 5% each way. In the routed
+database of run r13, stitched by location in strips of the core, all 1,354
+scan hold buffers sat on the 2,600 shift paths between leaves, and none on
+the 12,766 within one. Reset synchronizer flops
 are not scanned. ``scan_en`` is the test
 enable of every clock gate, and ``test_mode`` bypasses both reset
 synchronizers. In the RTL, ``scan_out`` is driven low. The flow connects the
