@@ -66,8 +66,8 @@ r13    4d72034   sign-off    -16.05    -183       n/a       n/a       0      n/a
 r13    af47361   ECO2 repr   15.0      0.0        10.0      n/a       n/a    n/a         2,262 nets dropped
 r13    af47361   ECO2 final  -10.6     -26.3      9.6       n/a       0      n/a         route lost 25.6 ps
 r13    af47361   sign-off    -10.64    -26.3      5.4       n/a       0      11,422      slew and cap pass
-r14    n/a       clock tree  5.5       0.0        5.5       n/a       n/a    n/a         tree-walk stitch; 648
-r14    n/a       global rte  -127.6    -2,051.2   9.7       0         n/a    n/a         719 hold buffers
+r14    5773cbc   clock tree  5.5       0.0        5.5       n/a       n/a    n/a         tree-walk stitch; 648
+r14    5773cbc   global rte  -127.6    -2,051.2   9.7       0         n/a    n/a         719 hold buffers
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -136,7 +136,8 @@ estimate on extracted parasitics for unchanged nets, before the route.
 its sign-off rows are whole ``make signoff`` calls in that folder, the
 first at ``4d72034`` on the first round and the second at ``af47361`` on the
 second. Its hold column in the sign-off rows is the worst over all corners.
-``r14`` is ``make grt NUM_CORES=12`` from an empty build folder in a checkout
-of the changes that the main branch carries after ``af47361`` (the RTL and
-the stitch), run beside ``r13``'s second ECO round; its rows are the flow's
-own reports.
+``r14`` is ``make grt NUM_CORES=12`` from an empty build folder, run beside
+``r13``'s second ECO round in a checkout of the RTL and stitch changes on
+``4d72034``; ``5773cbc`` carries the same changes after ``af47361``, and the
+stage stamps of its build folder are those of ``5773cbc``. Its rows are the
+flow's own reports.

@@ -16,6 +16,12 @@ reset and scan pins on the north edge. Cells of the top level (repair, hold
 and clock buffers) are not coloured. `make picture` draws it from the ECO
 database (`scripts/layout_picture.tcl`).
 
+![Routing of run r13 after its second ECO round](doc/images/layout.png)
+
+The routed layout of run r13 after its second ECO round, as the final
+report draws it (`make picture-final`): the bank macros along the south
+edge, the link RAM and the two copy-queue register files on the north edge.
+
 ## Targets and results
 
 The block is not signed off. Release 1.0 is run r11, built from an empty
