@@ -126,7 +126,12 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        90.9 to 139.7 ps ahead of the register mean at SS. Every one of the
        1,354 buffers on shift paths between two flops sat on one of the
        2,600 paths between two clock leaves; none of the 12,766 paths
-       within one leaf has a buffer. Open in ``signoff/pending``.
+       within one leaf has a buffer. After its second round it held 2,214
+       (1,399 scan, 771 port, 44 data). The chains are now stitched by a
+       walk of the clock tree (specification, Test): in run r14 that left
+       648 hold buffers after the tree stage and 719 after global routing,
+       against 1,700 and 1,943 for r13; r14 is not yet routed. Open in
+       ``signoff/pending``.
 
 Second review
 -------------

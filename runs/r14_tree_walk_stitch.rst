@@ -110,3 +110,13 @@ detailed route, final report, ECO rounds and sign-off are not run. The
 realigner path above needs the ECO's repair or a placement of the
 realigner's slots nearer to its rotation registers; the scan shift of the
 new chains was run on the global-route database (below).
+
+Scan checks on the global-route database
+----------------------------------------
+
+With ``build`` linked to r14's folder: ``make check-scan-shift`` shifts a
+pattern through all 32 chains of the new stitch (32 passed, 0 failed; 31
+chains of 488 or 489 flops on ``core_clk``, one of 274 on ``apb_clk``).
+``make scan-bad-chains`` wrote ``tests/cases/scan_bad_chains.txt`` anew from
+r14's chain list, and ``make check-scan-shift-bad`` fails on it as it must
+(31 passed, 1 failed, on chain 3). That list no longer fits r13's stitch.
