@@ -42,10 +42,10 @@ of only the changed instances and their neighbours, 2,262 nets) repaired
 setup to +15.0 ps on its estimate; after its route, which took 2 h 21 min,
 the sign-off command reads setup at SS 10.64 ps short on 5 endpoints, all
 on one path: `u_scheduler/finish_valid` to a reference count of the
-allocator. Every other check of the command passes on it, `electrical`
-included (no slew or capacitance miss in any corner): its verdict is
-SIGNOFF FAIL only because the `electrical` row of `signoff/pending`, now
-removed, had nothing left to judge. The project's own checks pass but
+allocator. Every other check's items pass on it, with no slew or
+capacitance miss in any corner: its verdict is SIGNOFF FAIL, with `slack`
+open and `electrical` failed only on its row of `signoff/pending`, which had
+nothing left to judge and is now removed. The project's own checks pass but
 `check-clock` (2,214 hold buffers against 1,200; four region means moved
 more than 20 ps from the tree to the global routes). The main branch
 carries the RTL and stitch changes of run r14 after these figures (see
