@@ -59,6 +59,9 @@ export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 # The stock repair after global routing has no iteration limit: the hook repairs instead
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_SETUP_ITERATIONS = 400
+# Repair passes after the last incremental global route, on the routes that it gave
+# (flow/scripts/post_global_route.tcl)
+export GRT_RECOVER_PASSES = 3
 
 # Fill cells
 # Rows that hold LVT cells take LVT fillers: the platform lists only the first Vt's

@@ -24,6 +24,36 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+# Recovery passes on the routes that the last incremental route gave. In run r14 the
+# setup repair ended at +0.2 ps at SS, and the incremental route after the slew repair
+# and legalisation gave some re-routed nets long detours in the crowded realigner:
+# u_realigner/_08802_ (40 um between its pins, 2.4 fF on placement estimates) came
+# back with 36.8 fF and 223 ps of wire, and the stage ended at -127.6 ps. Each pass
+# repairs on the routes as they now are; its own changes are few, so the route after
+# it moves few nets. The passes stop once setup at SS is met or no longer improves.
+set recover_passes [expr {[info exists ::env(GRT_RECOVER_PASSES)] ? $::env(GRT_RECOVER_PASSES) : 0}]
+set slow_scene [sta::find_scene slow]
+for {set pass 1} {$pass <= $recover_passes} {incr pass} {
+  estimate_parasitics -global_routing
+  set wns_before [sta::worst_slack_scene $slow_scene max]
+  utl::info FLW 982 "Recovery pass $pass: setup WNS at slow [sta::format_time $wns_before 1] ps before repair."
+  if {$wns_before >= 0} {
+    break
+  }
+  repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_ITERATIONS)
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing_helper -hold
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_recover_$pass.rpt
+  estimate_parasitics -global_routing
+  set wns_after [sta::worst_slack_scene $slow_scene max]
+  utl::info FLW 983 "Recovery pass $pass: setup WNS at slow [sta::format_time $wns_after 1] ps after its route."
+  if {$wns_after <= $wns_before} {
+    break
+  }
+}
+
 # The stock stage wrote the guides before this hook: write them again after the repair
 write_guides $::env(RESULTS_DIR)/route.guide
 
