@@ -68,13 +68,15 @@ r13    af47361   ECO2 final  -10.6     -26.3      9.6       n/a       0      n/a
 r13    af47361   sign-off    -10.64    -26.3      5.4       n/a       0      11,422      slew and cap pass
 r14    5773cbc   clock tree  5.5       0.0        5.5       n/a       n/a    n/a         tree-walk stitch; 648
 r14    5773cbc   global rte  -127.6    -2,051.2   9.7       0         n/a    n/a         719 hold buffers
+r15    dc294c0   global rte  1.7       0.0        10.1      0         n/a    n/a         recovery passes
+r15    dc294c0   final       -26.6     -717.6     -15.5     0         0      n/a         ECO not run
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
 :doc:`r06_first_full_pass`, :doc:`r07_second_pass`, :doc:`r08_read_reuse`,
 :doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`, :doc:`r11_release`,
 :doc:`r12_clock_tree_by_region`, :doc:`r13_make_signoff`,
-:doc:`r14_tree_walk_stitch`.
+:doc:`r14_tree_walk_stitch`, :doc:`r15_global_route_recovery`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -141,3 +143,6 @@ second. Its hold column in the sign-off rows is the worst over all corners.
 ``4d72034``; ``5773cbc`` carries the same changes after ``af47361``, and the
 stage stamps of its build folder are those of ``5773cbc``. Its rows are the
 flow's own reports.
+``r15`` is ``make final NUM_CORES=12`` at ``dc294c0`` in a copy of r14's
+build folder: its stages up to the tree are r14's, and it ran again from
+the global-route stage. Its rows are the flow's own reports.
