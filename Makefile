@@ -16,14 +16,17 @@ HANDOFF = build/handoff
 
 # The timing ECO on the routed database runs in rounds, each a flow variant of its own
 # that starts from the routed results of the one before. The first repairs the base
-# variant's routed database and routes again around every instance that a changed net
-# reaches; the second repairs the first one's routed database, whose misses are few, and
-# routes again around the changed instances only (flow/scripts/eco.tcl). The last round
+# variant's routed database, the second the first one's; both route again around the
+# changed instances only and repair setup to a margin of 15 to 20 ps (flow/scripts/eco.tcl).
+# In run r13 the rounds lost 20.8 and 25.6 ps of setup from the repair's estimate to the
+# extracted route, and the narrow reroute of the second round took 2 h 21 min against
+# 3 h 38 min for the first round's wide one (runs/r13_make_signoff.rst). The last round
 # is the design of record; `make eco ECO_VARIANT=eco` stops after the first.
 ECO_ROUNDS = eco eco2
 ECO_FROM_eco = $(RESULTS)
 ECO_FROM_eco2 = $(WORK)/results/asap7/falcon_rpl/eco
-ECO_ARGS_eco = ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10
+ECO_ARGS_eco = ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10 ECO_SETUP_MARGIN=20 \
+	ECO_DROP_SCOPE=changed ECO_WIRE_SPLIT_PS=288
 ECO_ARGS_eco2 = ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10 ECO_SETUP_MARGIN=15 \
 	ECO_DROP_SCOPE=changed ECO_WIRE_SPLIT_PS=288
 ECO_VARIANT = $(lastword $(ECO_ROUNDS))
@@ -63,8 +66,8 @@ INPUTS_route =
 INPUTS_fill =
 INPUTS_final = flow/scripts/pre_final_report.tcl flow/scripts/post_final_report.tcl
 INPUTS_eco = flow/scripts/eco.tcl flow/scripts/clock_split.tcl flow/scripts/timing_summary.tcl flow/scripts/slew_upsize.tcl \
-	flow/scripts/useful_skew.tcl flow/scripts/clock_latency.tcl
-INPUTS_eco2 = $(INPUTS_eco) flow/scripts/wire_split.tcl
+	flow/scripts/useful_skew.tcl flow/scripts/clock_latency.tcl flow/scripts/wire_split.tcl
+INPUTS_eco2 = $(INPUTS_eco)
 
 # Settings section of flow/config.mk that follows each stage's own
 NEXT_synth = Floorplan
