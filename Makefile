@@ -17,15 +17,17 @@ HANDOFF = build/handoff
 # The timing ECO on the routed database runs in rounds, each a flow variant of its own
 # that starts from the routed results of the one before. The first repairs the base
 # variant's routed database, the second the first one's; both route again around the
-# changed instances only and repair setup to a margin of 15 to 20 ps (flow/scripts/eco.tcl).
-# In run r13 the rounds lost 20.8 and 25.6 ps of setup from the repair's estimate to the
-# extracted route, and the narrow reroute of the second round took 2 h 21 min against
-# 3 h 38 min for the first round's wide one (runs/r13_make_signoff.rst). The last round
+# changed instances only (flow/scripts/eco.tcl). The narrow reroute of r13's second round
+# took 2 h 21 min against 3 h 38 min for the wide one of its first round
+# (runs/r13_make_signoff.rst). The first round repairs setup to the stock 10 ps margin: on
+# the base of r16, a 20 ps margin made the repair chase the egress paths behind out_ready
+# and end at -75.1 ps (-36.2 ps without gate cloning) from -9.2 ps, and 10 ps ended at
+# +7.5 ps (runs/r16_rebuild.rst). The second repairs to 15 ps, as in r13. The last round
 # is the design of record; `make eco ECO_VARIANT=eco` stops after the first.
 ECO_ROUNDS = eco eco2
 ECO_FROM_eco = $(RESULTS)
 ECO_FROM_eco2 = $(WORK)/results/asap7/falcon_rpl/eco
-ECO_ARGS_eco = ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10 ECO_SETUP_MARGIN=20 \
+ECO_ARGS_eco = ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10 \
 	ECO_DROP_SCOPE=changed ECO_WIRE_SPLIT_PS=288
 ECO_ARGS_eco2 = ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10 ECO_SETUP_MARGIN=15 \
 	ECO_DROP_SCOPE=changed ECO_WIRE_SPLIT_PS=288

@@ -142,7 +142,7 @@ Other targets:
 | `make floorplan` | floorplan with macros, pins, scan flops, taps and grid |
 | `make place` | placement with repair at SS and FF |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, GDS |
-| `make eco` | timing ECO on the routed database, in two rounds, each a flow variant of its own (`eco`, then `eco2` from the routed results of `eco`; the last is the design of record, and `ECO_VARIANT=eco` stops after the first): clock nets with a slow register clock pin split; single-load nets of 50 um or more whose load is over 288 ps of slew at SS get a buffer at their middle outside the macros (`flow/scripts/wire_split.tcl`); leaves whose registers miss setup clocked later by balance pads where their timing allows (`flow/scripts/useful_skew.tcl`); slew and capacitance (20% margin), setup (20 ps margin in the first round, 15 ps in the second) and hold repaired on the extracted parasitics of the nets that the repair leaves alone and on placement estimates of the nets that it changes; the drivers of nets whose extracted slew stays over 90% of the limit upsized (`flow/scripts/slew_upsize.tcl`); then the nets that it changed routed again with the signal nets of unchanged cells within 1 um in the same or a neighbouring row of the changed instances, with every other wire kept (on DRT-1231, the named pin's instance and its neighbours too, up to three times; then every signal net but the unchanged clock nets, then every net); then its own final report and GDS |
+| `make eco` | timing ECO on the routed database, in two rounds, each a flow variant of its own (`eco`, then `eco2` from the routed results of `eco`; the last is the design of record, and `ECO_VARIANT=eco` stops after the first): clock nets with a slow register clock pin split; single-load nets of 50 um or more whose load is over 288 ps of slew at SS get a buffer at their middle outside the macros (`flow/scripts/wire_split.tcl`); leaves whose registers miss setup clocked later by balance pads where their timing allows (`flow/scripts/useful_skew.tcl`); slew and capacitance (20% margin), setup (10 ps margin in the first round, 15 ps in the second) and hold repaired on the extracted parasitics of the nets that the repair leaves alone and on placement estimates of the nets that it changes; the drivers of nets whose extracted slew stays over 90% of the limit upsized (`flow/scripts/slew_upsize.tcl`); then the nets that it changed routed again with the signal nets of unchanged cells within 1 um in the same or a neighbouring row of the changed instances, with every other wire kept (on DRT-1231, the named pin's instance and its neighbours too, up to three times; then every signal net but the unchanged clock nets, then every net); then its own final report and GDS |
 | `make handoff` | GDS, abstract with its M8 and M9 supply pins, SS and FF timing models, netlist, SPEF, the constraints of each mode, a chain summary, the east pin order, the library script and the integration notes in `build/handoff/`, from the ECO or from the variant that `HANDOFF_RESULTS` names |
 | `make handoff-check` | every hand-off view read back in a fresh session and held to the port budgets (`doc/integration.rst`) |
 | `make check-clock` | register clock latency by region at SS and FF on the final parasitics, the macro clock lead and the hold buffers by kind, held to an 80 ps spread and 1,200 hold buffers |
