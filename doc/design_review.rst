@@ -130,8 +130,12 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        (1,399 scan, 771 port, 44 data). The chains are now stitched by a
        walk of the clock tree (specification, Test): in run r14 that left
        648 hold buffers after the tree stage and 719 after global routing,
-       against 1,700 and 1,943 for r13; r14 is not yet routed. Open in
-       ``signoff/pending``.
+       against 1,700 and 1,943 for r13. The routed base of run r16 (the
+       same stages, detailed route and final report) holds 719: 50 on scan
+       inputs, 658 on port inputs and 11 on data paths, with the macros
+       51.5 to 65.6 ps ahead of the register mean at FF (``make
+       check-clock`` on the base variant). Its ECO rounds are not run, so
+       the design of record is still r13's. Open in ``signoff/pending``.
 
 Second review
 -------------

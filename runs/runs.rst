@@ -70,13 +70,18 @@ r14    5773cbc   clock tree  5.5       0.0        5.5       n/a       n/a    n/a
 r14    5773cbc   global rte  -127.6    -2,051.2   9.7       0         n/a    n/a         719 hold buffers
 r15    dc294c0   global rte  1.7       0.0        10.1      0         n/a    n/a         recovery passes
 r15    dc294c0   final       -26.6     -717.6     -15.5     0         0      n/a         ECO not run
+r16    92f8176   final       -26.6     -717.6     -15.5     0         0      n/a         empty folder, repeats r15
+r16a   92f8176   ECO1 repr   -75.1     -4,215.4   10.0      n/a       n/a    n/a         margin 20, stopped
+r16b   92f8176   ECO1 repr   -36.2     -2,768.6   10.0      n/a       n/a    n/a         margin 20, no cloning
+r16c   92f8176   ECO1 repr   7.5       0.0        10.0      n/a       n/a    n/a         margin 10, kept
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
 :doc:`r06_first_full_pass`, :doc:`r07_second_pass`, :doc:`r08_read_reuse`,
 :doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`, :doc:`r11_release`,
 :doc:`r12_clock_tree_by_region`, :doc:`r13_make_signoff`,
-:doc:`r14_tree_walk_stitch`, :doc:`r15_global_route_recovery`.
+:doc:`r14_tree_walk_stitch`, :doc:`r15_global_route_recovery`,
+:doc:`r16_rebuild`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -146,3 +151,10 @@ flow's own reports.
 ``r15`` is ``make final NUM_CORES=12`` at ``dc294c0`` in a copy of r14's
 build folder: its stages up to the tree are r14's, and it ran again from
 the global-route stage. Its rows are the flow's own reports.
+``r16`` is ``make final NUM_CORES=12`` from an empty build folder at
+``92f8176`` on a new machine; its rows are the flow's own reports.
+``r16a`` is the first ECO round of ``make eco ECO_VARIANT=eco`` at
+``92f8176`` on r16's base, stopped in its route; ``r16b`` and ``r16c`` are
+the same round with ``ECO_PLACE_ONLY=1`` in a probe work folder, with the
+settings that their rows name. Their rows are the repair's own estimate,
+before any route.

@@ -60,8 +60,8 @@ an estimate.
 | Hold at SS, TT and FF | >= 0 | pass: +5.4 ps at the worst corner; the second ECO round's repair left +10.0 ps at FF | r13 second ECO round, sign-off |
 | Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.304 ns at SS (limit 0.32), worst load 22.11 fF at FF (limit 23.04); the two bank 0 pins of the first round (0.422 and 0.374 ns) each got a buffer at the middle of their net. r11: 3 pins over at SS, 1 over capacitance | r13 second ECO round, sign-off |
 | Clock slew | 60 ps | pass: 40.5 ps at the worst register clock pin at TT | r13 second ECO round, sign-off |
-| Register clock latency spread on `core_clk` | 80 ps (project goal) | pass: 73.3 ps at SS (383.8 to 457.1 ps) and 58.2 ps at FF on the final parasitics; r11 (stock tree): 156.3 ps at SS. Region means after the tree against those on the global routes: four of eleven moved 20.9 to 24.9 ps (goal 20) | r13 second ECO round, `make check-clock` |
-| Hold buffers | 1,200 (project goal, design review R9) | 2,214: 1,399 on scan inputs, 771 on port inputs, 44 on data paths (r11: 3,590). The stitch by a walk of the clock tree left 719 after global routing in run r14 (r13: 1,943), not yet routed | r13 second ECO round, `make check-clock`; r14 global-route log |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | pass: 73.3 ps at SS (383.8 to 457.1 ps) and 58.2 ps at FF on the final parasitics; r11 (stock tree): 156.3 ps at SS. Region means after the tree against those on the global routes: four of eleven moved 20.9 to 24.9 ps (goal 20). The routed base of r16: spread 54.2 ps at SS and 53.5 ps at FF, every region mean within 19.8 ps, `check-clock` passes | r13 second ECO round, `make check-clock`; r16 base, `make check-clock` |
+| Hold buffers | 1,200 (project goal, design review R9) | 2,214: 1,399 on scan inputs, 771 on port inputs, 44 on data paths (r11: 3,590). The stitch by a walk of the clock tree left 719 in the routed base of run r16 (50 scan, 658 port, 11 data; r13's base: 1,943), before its ECO rounds | r13 second ECO round, `make check-clock`; r16 base, `make check-clock` |
 | Clock-domain crossings | every crossing listed | pass (395 crossings) | r13 second ECO round, sign-off |
 | SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r13 second ECO round, `make check-slvt` |
 | Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) and with eight 32-byte copies in one bank (4,000 in 4,000) | bench `test=workload`, `test=same_bank` |
@@ -185,7 +185,7 @@ committed files.
 
 Each miss stands in `signoff/pending` with its figure. The records in
 `runs/` say what each class needs next; `runs/r13_make_signoff.rst` and
-`runs/r14_tree_walk_stitch.rst` are the latest.
+`runs/r16_rebuild.rst` are the latest.
 
 - Setup at SS (`slack`). After the second ECO round of r13, 5 endpoints miss
   by up to 10.64 ps, all on one path: `finish_valid` selects `dec_cell`,
@@ -195,10 +195,14 @@ Each miss stands in `signoff/pending` with its figure. The records in
   The cause is fixed in the RTL of the main branch (run r14):
   `dec_cell` is registered one cycle early from the same choice, so that
   `finish_valid` selects nothing ahead of the reference counts; bench,
-  coverage, mutants, latency and four-state reset pass on it. r14 has
-  reached global routing (setup at SS -127.6 ps after that stage's repair
-  on a realigner path, against -69.1 ps for r13; TNS -2,051 ps against
-  -4,292 ps); its detailed route, ECO rounds and sign-off are not run.
+  coverage, mutants, latency and four-state reset pass on it. With the
+  global-route stage's recovery passes (r15), the routed base of r16 at
+  `92f8176` reads setup at SS -26.6 ps (TNS -717.6 ps, r13's base -72.8 ps)
+  on 101 endpoints in the realigner's slot registers and the egress behind
+  `out_ready`, and hold at FF -15.5 ps on one shift path
+  (`runs/r16_rebuild.rst`). Its ECO rounds and sign-off are not run. On
+  that base the first round's repair reached +7.5 ps at a 10 ps setup
+  margin and diverged to -75.1 ps at 20 ps.
 - The ECO's estimate. Both ECO rounds of r13 lost setup to their route: the
   first 20.8 ps, the second 25.6 ps (goal 5 ps), on the nets that the
   repair builds in the crowded allocator, which it judges on placement
@@ -212,13 +216,14 @@ Each miss stands in `signoff/pending` with its figure. The records in
   latency spread to 73.3 ps at SS and 58.2 ps at FF on r13's final
   parasitics (r11, stock tree: 156.3 and 142.7 ps), but four of the eleven
   region means moved 20.9 to 24.9 ps from the tree's estimate to the global
-  routes (goal 20 ps), all of them later. r13 holds 2,214 hold buffers
+  routes (goal 20 ps), all of them later; on the routed base of r16 all
+  eleven stay within 19.8 ps and the spread is 54.2 ps at SS. r13 holds 2,214 hold buffers
   (goal 1,200): 1,399 on scan inputs, 771 on port inputs and 44 on data
   paths. On its first round's database every buffer on a shift path sat on
   a path between two clock leaves. The main branch stitches the chains by
   a walk of the clock tree (specification, Test), which left 648 hold
-  buffers after the tree stage of r14 and 719 after global routing, against
-  1,700 and 1,943 for r13. The port inputs (`in_data` behind the ingress
+  buffers after the tree stage of r14 and 719 in the routed base of r16,
+  against 1,700 and 1,943 for r13. The port inputs (`in_data` behind the ingress
   clock gate, whose registers are clocked later than the mean arrival that
   the port budget counts from) are not yet changed.
 - The macro clock pins lead the register mean by 49 to 87 ps at FF (the
