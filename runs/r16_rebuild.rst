@@ -116,8 +116,12 @@ State and next steps
 --------------------
 
 The build folder of r16 holds the routed and finished base. Round 1 at
-``1ef6f3a`` was started on it but the session ended before its route; its
-ECO rounds and sign-off are not run, and the figures of the design of
+``1ef6f3a`` (``make eco ECO_VARIANT=eco NUM_CORES=12``) repeated the
+place-only run's repair exactly (+7.5 ps at SS, hold +10.0 ps at FF, 737
+hold buffers, the wires of 4,161 nets dropped); its route, which works the
+whole die, had pin access in 5.6 min and 40% of its first iteration in
+12.7 min (6,286 violations so far) when the session ended it. Its ECO
+rounds and sign-off are not run, and the figures of the design of
 record in the README remain those of r13. ``make signoff NUM_CORES=12
 SIGNOFF_ARGS="--record -j 12"`` goes on from the ECO rounds in this build
 folder; from an empty one, the base takes about 4 hours on a machine like
