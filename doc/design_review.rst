@@ -134,8 +134,13 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        same stages, detailed route and final report) holds 719: 50 on scan
        inputs, 658 on port inputs and 11 on data paths, with the macros
        51.5 to 65.6 ps ahead of the register mean at FF (``make
-       check-clock`` on the base variant). Its ECO rounds are not run, so
-       the design of record is still r13's. Open in ``signoff/pending``.
+       check-clock`` on the base variant). After both ECO rounds of r16 the
+       design of record holds 740: 66 on scan inputs, 658 on port inputs
+       and 16 on data paths, none driving a macro pin, within the goal of
+       1,200, with the macros 51.3 to 65.9 ps ahead of the register mean
+       at FF and 93.4 to 116.8 ps at SS (``make check-clock`` in r16's
+       ``make signoff``, which passes). Most of what is left are the port
+       inputs behind the ingress clock gate.
 
 Second review
 -------------

@@ -1,5 +1,5 @@
-Run r16: the base from an empty build folder on a new machine, and the first ECO round's margin
-==============================================================================================
+Run r16: the base from an empty build folder, both ECO rounds and sign-off
+==========================================================================
 
 Run ``r16`` is ``make final NUM_CORES=12`` from an empty build folder at
 ``92f8176``, on a machine that held none of the earlier build folders. The
@@ -112,17 +112,155 @@ narrow reroute and the wire split; round 2 keeps 15 ps. r13's rounds lost
 20.8 and 25.6 ps from the repair's estimate to the route, so round 1 at
 10 ps is expected to end short, and round 2 to repair from there.
 
-State and next steps
---------------------
+ECO round 1 under make signoff
+------------------------------
 
-The build folder of r16 holds the routed and finished base. Round 1 at
-``1ef6f3a`` (``make eco ECO_VARIANT=eco NUM_CORES=12``) repeated the
-place-only run's repair exactly (+7.5 ps at SS, hold +10.0 ps at FF, 737
-hold buffers, the wires of 4,161 nets dropped); its route, which works the
-whole die, had pin access in 5.6 min and 40% of its first iteration in
-12.7 min (6,286 violations so far) when the session ended it. Its ECO
-rounds and sign-off are not run, and the figures of the design of
-record in the README remain those of r13. ``make signoff NUM_CORES=12
-SIGNOFF_ARGS="--record -j 12"`` goes on from the ECO rounds in this build
-folder; from an empty one, the base takes about 4 hours on a machine like
-this one before the rounds start.
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"`` at ``016264c``
+went on from the routed base in this build folder (its stage stamps
+unchanged) and ran round 1 at ``1ef6f3a``'s settings (flow's own reports;
+the repair figures are those of the repair's estimate, the route figures
+those of the round's final report on its extracted parasitics):
+
+=====================================  ==================
+Figure                                 round 1
+=====================================  ==================
+setup at SS: base, repair, route       -26.6, +7.5, -4.9
+(TNS after the route)                  ps (-30.3 ps)
+hold at FF: base, repair, route        -15.5, +10.0, +3.1
+                                       ps
+hold at SS after the route             +32.8 ps
+setup at FF after the route            +134.1 ps
+hold buffers                           737
+changed instances, nets dropped        262, 4,161
+route: violations after each           19,688, 1,815, then
+iteration                              DRT-1231 in
+                                       iteration 2; retry:
+                                       21,279, 3,316,
+                                       2,858, 1,550, 1,509,
+                                       then 1,509 for 60
+                                       more iterations
+route time                             2 h 54 min (1 h 22
+                                       min to the error,
+                                       1 h 32 min retry)
+=====================================  ==================
+
+The route lost 12.4 ps of setup at SS from the repair's estimate (r13's
+rounds: 20.8 and 25.6 ps; goal 5 ps) and 6.9 ps of hold at FF.
+
+DRT-1231 in round 1: the cause read
+-----------------------------------
+
+The first route attempt stopped at 70% of its third iteration (1,509
+violations then) with ``[ERROR DRT-1231] Pin
+u_egress/g_entry\[9\].beat\[95\]$_DFF_P_/SE does not have access point``.
+Read in a probe session on the round's repaired database
+(``6_0_eco_placed.odb``, script not committed):
+
+- No net of that flop had been dropped: its clock, data, scan-in, output
+  and scan-enable wires were all kept from the base route. Several of its
+  neighbours within 3 um had one dropped net each. The scan-enable net
+  (``net13750``, 49 loads, driven by the placement buffer ``place13751``)
+  was kept.
+- The scan-enable pin of the scan flop (``SDFHx1``) has an M2 strap across
+  the whole cell, 1.0 um long, with a V1 at each end. The kept wire of
+  ``net13750`` reaches the pin at both ends: at x = 204.63 um on M2 and at
+  x = 205.61 um by a via to M3. The base route used the pin's strap as a
+  piece of the net.
+- In the router's source, DRT-1231 comes from a search-and-repair worker
+  that finds a net's pin through the net's wires in its window but none of
+  the pin's access points inside the window
+  (``FlexDRWorker::initNet_term_helper``). A pin that the kept wire enters
+  at two points 1 um apart can fall across a worker boundary, with the
+  wire in one worker and the access points in the other; the workers'
+  boundaries move with each iteration's offset, so the error comes in some
+  iterations only. This is the likely cause; the router was not run in
+  debug mode on that window to show it.
+- In the routed base, 414 of the 15,530 scan-enable pins with a routed net
+  have wire vias inside the pin more than 0.5 um apart (probe session on
+  ``6_final.odb``). r13's DRT-1231 was also on a scan-enable pin
+  (``u_read_lanes/lane_data[430]/SE``).
+
+The retry (``flow/scripts/eco.tcl``) dropped the 23 nets of that flop and
+its neighbours and routed again. The retry starts the route over, so the
+error cost 1 h 22 min. Its violation count then stayed at exactly 1,509,
+the count at the moment of the error, for 60 iterations, and the route
+report lists 1,509 markers, most between kept clock wires and the rails or
+between read-lane nets. The same count at the error and at the end of the
+retry points at markers left over from the stopped route in the router's
+memory rather than shapes in the database: the router's own check
+(``check_drc``, probe session) on a 12 x 12 um window around one of them in
+the round's final database found none where the route report has one. The
+same check on the whole die was killed for memory beside the next round's
+route, so the router's check of the round's whole database was not run;
+round 2's route walked the whole die again (below). A fix, not made here: drop before the
+route the wires of every kept net that enters one pin at two points far
+apart, within the reroute window, or start the retry in a fresh process.
+
+ECO round 2
+-----------
+
+Round 2 repaired on round 1's routed database and its extracted
+parasitics (flow's own reports):
+
+=====================================  ==================
+Figure                                 round 2
+=====================================  ==================
+setup at SS: round 1 routed, after     -4.9, -2.0, +6.2,
+clock split, wire split and one pad,   +5.7 ps
+after the repair, after the route
+hold at FF: same steps                 +3.1, -1.0, +10.2,
+                                       +7.3 ps
+hold at SS, setup at FF after the      +32.6, +140.4 ps
+route
+hold buffers, instances without taps   740, 71,725
+and fill
+changed instances, nets dropped        44, 787
+route: violations after each           4,927, 653, 518, 4,
+iteration                              2, 2, 0; no DRT-1231
+route time, peak memory                1 h 16 min, 39.3 GB
+wire, vias                             752,653 um, 859,100
+=====================================  ==================
+
+The round's repair took a clock split (4 of the 8 sinks of
+``clknet_leaf_15_ctree_ch3_root_net_regs``), one balance pad ahead of
+``clkbuf_leaf_31_ctree_top_e_root_net_regs`` (11 registers that missed by
+up to 4.9 ps), and resizing. The route lost 0.5 ps of setup at SS from the
+repair's estimate (goal 5 ps) and 2.9 ps of hold at FF. Its first
+iteration walked the whole die in a fresh router session and ended, with
+the later ones, at no violation, so the 1,509 markers of round 1's route
+report did not stand in its database.
+
+Sign-off
+--------
+
+The same ``make signoff`` call then ran the sign-off command on round 2's
+results, with ``--record`` (``runs/signoff.csv``). Its lines::
+
+    signoff 1.6d: falcon_rpl (block, asap7)
+    FAIL  slack        42 of 43 items passed, 363 s
+            fail pending/*: nothing fails under the pending row falcon_rpl:slack: remove the row
+    PASS  electrical   13 of 13 items passed, 348 s
+    PASS  routing      6 of 6 items passed, 1240 s
+    PASS  drc          3 of 3 items passed, 1310 s
+    PASS  lvs          7 of 7 items passed, 506 s
+    PASS  ir           2 of 2 items passed, 1072 s
+    SIGNOFF FAIL falcon_rpl (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its report gives setup at SS +0.008953 ns (``u_realigner/rotation[1]`` to
+``g_slot[1].data[197]``) and hold at FF +0.001375 ns (``scan_in[11]`` to a
+scan input in the ingress). Every timing item of both modes and all three
+corners passed; the one
+failed item is the ``slack`` row of ``signoff/pending``, which had nothing
+left to hold. The project's own checks ran after it in the same call and
+passed: scan shift (32 chains), four-state reset (3 runs), latency (6
+cycles), SLVT (0), floorplan and chains (20 items) and ``check-clock``::
+
+    clock_check: slow: 15134 core_clk registers, latency 404.9 to 468.8 ps (mean 429.7), spread 63.9 ps
+    clock_check: fast: 15134 core_clk registers, latency 232.2 to 286.0 ps (mean 250.4), spread 53.8 ps
+      hold buffers: 740 (66 scan, 658 port, 16 data)
+    clock_check: PASS
+
+``make signoff`` exited with an error for the ``slack`` row alone. The
+three rows of ``signoff/pending`` (``falcon_rpl:slack`` and the project's
+``hold_buffers`` and ``clock_skew``) were then removed, since nothing is
+left under any of them.

@@ -74,6 +74,10 @@ r16    92f8176   final       -26.6     -717.6     -15.5     0         0      n/a
 r16a   92f8176   ECO1 repr   -75.1     -4,215.4   10.0      n/a       n/a    n/a         margin 20, stopped
 r16b   92f8176   ECO1 repr   -36.2     -2,768.6   10.0      n/a       n/a    n/a         margin 20, no cloning
 r16c   92f8176   ECO1 repr   7.5       0.0        10.0      n/a       n/a    n/a         margin 10, kept
+r16    016264c   ECO1 final  -4.9      -30.3      3.1       n/a       n/a    n/a         route lost 12.4 ps
+r16    016264c   ECO2 repr   6.2       0.0        10.2      n/a       n/a    n/a         787 nets dropped
+r16    016264c   ECO2 final  5.7       0.0        7.3       n/a       0      n/a         route lost 0.5 ps
+r16    016264c   sign-off    8.95      0.0        1.38      n/a       0      11,269      every check item passes
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -158,3 +162,10 @@ the global-route stage. Its rows are the flow's own reports.
 the same round with ``ECO_PLACE_ONLY=1`` in a probe work folder, with the
 settings that their rows name. Their rows are the repair's own estimate,
 before any route.
+The later ``r16`` rows are ``make signoff NUM_CORES=12
+SIGNOFF_ARGS="--record -j 12"`` at ``016264c`` in r16's build folder: both
+ECO rounds with the settings of ``1ef6f3a`` (repair rows are the repair's
+estimate, final rows the round's final report), then the sign-off command
+(its worst setup and hold over both modes and all corners, and its DRC).
+Round 1's route report kept 1,509 markers left from a stopped route
+(``runs/r16_rebuild.rst``), so its DRC column is not filled.

@@ -16,65 +16,57 @@ reset and scan pins on the north edge. Cells of the top level (repair, hold
 and clock buffers) are not coloured. `make picture` draws it from the ECO
 database (`scripts/layout_picture.tcl`).
 
-![Routing of run r13 after its second ECO round](doc/images/layout.png)
+![Routing of run r16 after its second ECO round](doc/images/layout.png)
 
-The routed layout of run r13 after its second ECO round, as the final
+The routed layout of run r16 after its second ECO round, as the final
 report draws it (`make picture-final`): the bank macros along the south
 edge, the link RAM and the two copy-queue register files on the north edge.
 
 ## Targets and results
 
-The block is not signed off. Release 1.0 is run r11, built from an empty
-build folder by `make final` at commit `1b49c27` and then `make signoff` at
-`cf655ee`, whose changes touch only the ECO (record `runs/r11_release.rst`),
-on the RTL of `e40e0ff`. The sign-off command's
-verdict on it is SIGNOFF FAIL with 26 checks passed: setup and hold pass in
-both modes and every corner, and `electrical` is open on 3 slew pins at SS
-(12 in all corners) and one pin 0.07 fF over its capacitance limit.
+Run r16 is the design of record. At `016264c`, `make signoff NUM_CORES=12
+SIGNOFF_ARGS="--record -j 12"` went on from the routed base that `make
+final` had rebuilt from an empty build folder at `92f8176` (the stage stamps
+of the base are the same at both commits) and ran both ECO rounds and the
+sign-off (record `runs/r16_rebuild.rst`). The first ECO round left setup at
+SS 4.9 ps short after its route; the second repaired it to +6.2 ps on its
+estimate and its route kept +5.7 ps. The sign-off command reads setup at SS
++8.95 ps and hold at FF +1.38 ps, with every other item of every check
+passed, no slew or capacitance miss in any corner, DRC, LVS and routing
+clean and IR drop 2.30% on VDD. Its verdict in that call was SIGNOFF FAIL
+on one item only: the `slack` row of `signoff/pending` had nothing left
+under it, and the command asks for such a row to be removed. The row is
+removed; a run of the command on the same results without it is in
+[Sign-off](#sign-off).
 
-Run r13 (`e8ff4d0`, record `runs/r13_make_signoff.rst`) builds the clock
-tree by placement region and routes the ECO incrementally, in two rounds. Its
-base variant routed clean with hold met at SS and FF (+16.9 and +1.9 ps) and
-setup at SS 72.8 ps short. Its first ECO round (`a5aae61`) left setup at SS
-16.0 ps short after its route. Its second round (`af47361`: a 15 ps margin,
-a buffer in the middle of each long net over the slew bound, and a route
-of only the changed instances and their neighbours, 2,262 nets) repaired
-setup to +15.0 ps on its estimate; after its route, which took 2 h 21 min,
-the sign-off command reads setup at SS 10.64 ps short on 5 endpoints, all
-on one path: `u_scheduler/finish_valid` to a reference count of the
-allocator. Every other check's items pass on it, with no slew or
-capacitance miss in any corner: its verdict is SIGNOFF FAIL, with `slack`
-open and `electrical` failed only on its row of `signoff/pending`, which had
-nothing left to judge and is now removed. The project's own checks pass but
-`check-clock` (2,214 hold buffers against 1,200; four region means moved
-more than 20 ps from the tree to the global routes). The main branch
-carries the RTL and stitch changes of run r14 after these figures (see
-[Open items](#open-items)). Figures come from the run named in the last
-column; `runs/signoff.csv` holds those of r13 after its second ECO round.
-Timing that involves the macros rests on their typical-only Liberty and is
-an estimate.
+The project's own checks ran in the same `make signoff` call; their results
+are in the table. Release 1.0 is run r11
+(record `runs/r11_release.rst`, SIGNOFF FAIL on `electrical`). Figures come
+from the run named in the last column; `runs/signoff.csv` holds those of
+r16 after its second ECO round. Timing that involves the macros rests on
+their typical-only Liberty and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | miss: -10.64 ps on 5 endpoints (TNS -26.3 ps), all on `u_scheduler/finish_valid` to a reference count; the second ECO round's repair left +15.0 ps on its estimate. Release 1.0 (r11) passed at +3.6 ps | r13 second ECO round, sign-off |
-| Hold at SS, TT and FF | >= 0 | pass: +5.4 ps at the worst corner; the second ECO round's repair left +10.0 ps at FF | r13 second ECO round, sign-off |
-| Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.304 ns at SS (limit 0.32), worst load 22.11 fF at FF (limit 23.04); the two bank 0 pins of the first round (0.422 and 0.374 ns) each got a buffer at the middle of their net. r11: 3 pins over at SS, 1 over capacitance | r13 second ECO round, sign-off |
-| Clock slew | 60 ps | pass: 40.5 ps at the worst register clock pin at TT | r13 second ECO round, sign-off |
-| Register clock latency spread on `core_clk` | 80 ps (project goal) | pass: 73.3 ps at SS (383.8 to 457.1 ps) and 58.2 ps at FF on the final parasitics; r11 (stock tree): 156.3 ps at SS. Region means after the tree against those on the global routes: four of eleven moved 20.9 to 24.9 ps (goal 20). The routed base of r16: spread 54.2 ps at SS and 53.5 ps at FF, every region mean within 19.8 ps, `check-clock` passes | r13 second ECO round, `make check-clock`; r16 base, `make check-clock` |
-| Hold buffers | 1,200 (project goal, design review R9) | 2,214: 1,399 on scan inputs, 771 on port inputs, 44 on data paths (r11: 3,590). The stitch by a walk of the clock tree left 719 in the routed base of run r16 (50 scan, 658 port, 11 data; r13's base: 1,943), before its ECO rounds | r13 second ECO round, `make check-clock`; r16 base, `make check-clock` |
-| Clock-domain crossings | every crossing listed | pass (395 crossings) | r13 second ECO round, sign-off |
-| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r13 second ECO round, `make check-slvt` |
+| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | pass: +8.95 ps at SS, `u_realigner/rotation[1]` to `g_slot[1].data[197]`; the second ECO round left +6.2 ps on its estimate and +5.7 ps in the flow's final report. r13 missed by 10.64 ps; release 1.0 (r11) passed at +3.6 ps | r16 second ECO round, sign-off |
+| Hold at SS, TT and FF | >= 0 | pass: +1.38 ps at FF (`scan_in[11]` to a scan input in the ingress), +7.6 ps at TT, +13.1 ps at SS | r16 second ECO round, sign-off |
+| Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.3175 ns at SS (limit 0.32, `u_realigner/_16412_/A2`), worst load 21.55 fF at FF (limit 23.04) | r16 second ECO round, sign-off |
+| Clock slew | 60 ps | pass: 44.8 ps at the worst register clock pin at TT | r16 second ECO round, sign-off |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | pass: 63.9 ps at SS (404.9 to 468.8 ps) and 53.8 ps at FF on the final parasitics; every region mean moved 9.5 to 19.8 ps from the tree's estimate to the global routes (goal 20). r13: 73.3 ps at SS with four region means over 20 ps; r11 (stock tree): 156.3 ps | r16 second ECO round, `make check-clock` |
+| Hold buffers | 1,200 (project goal, design review R9) | pass: 740 (66 on scan inputs, 658 on port inputs, 16 on data paths); r13: 2,214, r11: 3,590 | r16 second ECO round, `make check-clock` |
+| Clock-domain crossings | every crossing listed | pass (395 crossings) | r16 second ECO round, sign-off |
+| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r16 second ECO round, `make check-slvt` |
 | Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) and with eight 32-byte copies in one bank (4,000 in 4,000) | bench `test=workload`, `test=same_bank` |
-| Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases | r13, `make check-latency` |
-| Scan chains | 32, at most 500 flops | 31 of at most 488 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift a pattern through in the final netlist | r13 second ECO round, `make check-scan-shift`, `make check-floorplan` |
-| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r13, `make check-four-state` |
-| Placed instances | about 50,000 planned | 73,690 without taps and fill after the second ECO round (66,523 cells after synthesis) | r13 |
-| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.50% | r13, `make check-floorplan` |
-| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 738,200 um of wire, 860,887 vias | r13 second ECO round, sign-off |
-| Static IR drop | 2.5% per rail | pass: 2.30% on VDD (16.1 mV) and 1.86% on VSS | r13 second ECO round, sign-off |
-| Power | | 88.3 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r13 second ECO round, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | r13 second ECO round, sign-off |
-| Line and branch coverage | 90% | pass; 99.4% of lines and 98.2% of branches | r13 second ECO round, sign-off |
+| Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases | r16, `make check-latency` |
+| Scan chains | 32, at most 500 flops | 31 of at most 489 flops on `core_clk`, 1 of 274 on `apb_clk`; all 32 shift a pattern through in the final netlist | r16 second ECO round, `make check-scan-shift`, `make check-floorplan` |
+| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r16, `make check-four-state` |
+| Placed instances | about 50,000 planned | 71,714 placed cells by the sign-off command after the second ECO round (66,541 cells after synthesis) | r16 second ECO round, sign-off |
+| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um, 46.51% | r16, `make check-floorplan` |
+| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 752,653 um of wire, 859,100 vias | r16 second ECO round, sign-off |
+| Static IR drop | 2.5% per rail | pass: 2.30% on VDD (16.1 mV) and 1.86% on VSS | r16 second ECO round, sign-off |
+| Power | | 88.0 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r16 second ECO round, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | r16 second ECO round, sign-off |
+| Line and branch coverage | 90% | pass; 99.4% of lines and 98.2% of branches | r16 second ECO round, sign-off |
 
 `make signoff` exits with an error while any item is open. What is open is
 listed under [Open items](#open-items).
@@ -155,6 +147,28 @@ Other targets:
 `build/` can be a link to a folder elsewhere; all results are rebuilt from
 committed files.
 
+## Sign-off
+
+- Design of record: run r16 after its second ECO round. The base was built
+  by `make final NUM_CORES=12` from an empty build folder at `92f8176`;
+  `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` at `016264c`
+  went on from it in the same build folder, through both ECO rounds, the
+  sign-off command and the project's own checks (`runs/r16_rebuild.rst`,
+  with the command's own lines). The whole chain has not yet been run as
+  one `make signoff` from an empty build folder: on this kind of machine it
+  takes about 9 hours (base 3 h 39 min, round 1 3 h 19 min with a restarted
+  route, round 2 1 h 40 min, sign-off and checks 45 min).
+- Verdict of that `make signoff`: SIGNOFF FAIL, 27 checks passed, `slack`
+  failed only on its `signoff/pending` row, under which nothing failed any
+  more. The project's own checks in the same call all pass, `check-clock`
+  included.
+- `signoff run signoff/falcon_rpl.toml --record -j 12` on the same results
+  with the pending rows removed: when this was written, 26 of its checks
+  had passed, `slack` with 42 of 42 items, and none had failed; its last
+  check (`rtl`) was still running, so its verdict is not given here.
+- Hand-off views: `make handoff` has not been run on r16; the views in
+  `build/handoff/` come from r11.
+
 ## Release 1.0
 
 - Release: 1.0, run r11, commit `cf655ee`: `make final` from an empty build
@@ -168,7 +182,7 @@ committed files.
   results: SIGNOFF FAIL, 28 checks passed, `electrical` failed (the release
   bars fail an open item), and `record` passed against the figures that the
   first run wrote.
-- The block is not signed off. What stays open, with its best figure:
+- Release 1.0 is not signed off. What stayed open in it, with its best figure:
   - `electrical`: 3 slew pins at SS (worst 0.396 ns), 12 in all corners, and
     one pin 0.07 fF over its capacitance limit (r11).
   - `clock_skew`: 156.3 ps of register clock latency spread at SS against
@@ -183,52 +197,33 @@ committed files.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure. The records in
-`runs/` say what each class needs next; `runs/r13_make_signoff.rst` and
-`runs/r16_rebuild.rst` are the latest.
+`signoff/pending` holds no row. The records in
+`runs/` say what each class needs next; `runs/r16_rebuild.rst` is the
+latest.
 
-- Setup at SS (`slack`). After the second ECO round of r13, 5 endpoints miss
-  by up to 10.64 ps, all on one path: `finish_valid` selects `dec_cell`,
-  which reads one of the allocator's 256 reference counts, and the
-  decremented count is written back, all in one cycle. Useful skew has no
-  room there, since the capture leaf's registers launch the same paths.
-  The cause is fixed in the RTL of the main branch (run r14):
-  `dec_cell` is registered one cycle early from the same choice, so that
-  `finish_valid` selects nothing ahead of the reference counts; bench,
-  coverage, mutants, latency and four-state reset pass on it. With the
-  global-route stage's recovery passes (r15), the routed base of r16 at
-  `92f8176` reads setup at SS -26.6 ps (TNS -717.6 ps, r13's base -72.8 ps)
-  on 101 endpoints in the realigner's slot registers and the egress behind
-  `out_ready`, and hold at FF -15.5 ps on one shift path
-  (`runs/r16_rebuild.rst`). Its ECO rounds and sign-off are not run. On
-  that base the first round's repair reached +7.5 ps at a 10 ps setup
-  margin and diverged to -75.1 ps at 20 ps.
-- The ECO's estimate. Both ECO rounds of r13 lost setup to their route: the
-  first 20.8 ps, the second 25.6 ps (goal 5 ps), on the nets that the
-  repair builds in the crowded allocator, which it judges on placement
-  estimates. Estimates from global routes stopped earlier repairs
-  (RSZ-0074, GRT-0703; `flow/scripts/eco.tcl`). The route of the second
-  round, 2,262 nets, still took 2 h 21 min, as the router works the whole
-  die; no DRT-1231 came with the retry in place, and its cause in the router
-  was not found.
-- Clock tree (`clock_skew`, `hold_buffers`). The tree by placement region
-  (`flow/scripts/clock_tree.tcl`, specification, Clock) holds the register
-  latency spread to 73.3 ps at SS and 58.2 ps at FF on r13's final
-  parasitics (r11, stock tree: 156.3 and 142.7 ps), but four of the eleven
-  region means moved 20.9 to 24.9 ps from the tree's estimate to the global
-  routes (goal 20 ps), all of them later; on the routed base of r16 all
-  eleven stay within 19.8 ps and the spread is 54.2 ps at SS. r13 holds 2,214 hold buffers
-  (goal 1,200): 1,399 on scan inputs, 771 on port inputs and 44 on data
-  paths. On its first round's database every buffer on a shift path sat on
-  a path between two clock leaves. The main branch stitches the chains by
-  a walk of the clock tree (specification, Test), which left 648 hold
-  buffers after the tree stage of r14 and 719 in the routed base of r16,
-  against 1,700 and 1,943 for r13. The port inputs (`in_data` behind the ingress
-  clock gate, whose registers are clocked later than the mean arrival that
-  the port budget counts from) are not yet changed.
-- The macro clock pins lead the register mean by 49 to 87 ps at FF (the
-  bank macros by about 52 ps, as design review R9 plans) and by 91 to
-  140 ps at SS on r13's final parasitics; hold at their inputs passes.
+- The ECO's route. Setup at SS is closed in r16 (+8.95 ps at sign-off),
+  and the second round's route kept its repair's estimate within 0.5 ps
+  (goal 5 ps), but the first round's lost 12.4 ps (r13: 20.8 and 25.6 ps).
+  The first round's route also stopped once on DRT-1231, on the scan-enable
+  pin of `u_egress/g_entry[9].beat[95]`: no net of that flop had been
+  dropped, and the kept scan-enable wire enters the pin's 1 um M2 strap at
+  both ends, which can leave a router window with the wire but none of the
+  pin's access points (the router's `FlexDRWorker::initNet_term_helper`;
+  414 of the base's 15,530 scan-enable pins are entered so). The retry in
+  `flow/scripts/eco.tcl` starts the route over, which cost 1 h 22 min, and
+  its route report kept the 1,509 markers of the stopped attempt
+  (`runs/r16_rebuild.rst`). Not yet done: drop such pass-through wires
+  within the reroute window before the route, and run a retry in a fresh
+  router session.
+- Clock tree and hold buffers. Both goals are met in r16 after its second
+  ECO round (`make check-clock`: spread 63.9 ps at SS, 740 hold buffers),
+  so their rows are out of `signoff/pending`. The 658 port-input buffers
+  (`in_data` behind the ingress clock gate, whose registers are clocked
+  later than the mean arrival that the port budget counts from) are most
+  of what is left; the gate is not yet changed.
+- The macro clock pins lead the register mean by 51.3 to 65.9 ps at FF
+  (design review R9 plans about 50 ps) and by 93.4 to 116.8 ps at SS on
+  r16's final parasitics; hold at their inputs passes.
 - The sign-off command's bench must stay at the ports, so its mutant run
   still counts the copy queue's read enable held at 1 as its one survivor.
   `python3 tb/run_bench.py` adds monitors at the macro pins
