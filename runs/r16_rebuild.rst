@@ -264,3 +264,22 @@ cycles), SLVT (0), floorplan and chains (20 items) and ``check-clock``::
 three rows of ``signoff/pending`` (``falcon_rpl:slack`` and the project's
 ``hold_buffers`` and ``clock_skew``) were then removed, since nothing is
 left under any of them.
+
+``signoff run signoff/falcon_rpl.toml --record -j 12`` then ran on the same
+results, from a copy of the checkout at ``016264c`` with those rows removed
+and the same build folder (``--out`` a folder of its own). Its lines::
+
+    PASS  slack        42 of 42 items passed, 338 s
+    PASS  electrical   13 of 13 items passed, 323 s
+    PASS  routing      6 of 6 items passed, 1167 s
+    PASS  ir           2 of 2 items passed, 1204 s
+    PASS  drc          3 of 3 items passed, 1329 s
+    PASS  rtl          6 of 6 items passed, 1980 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: bench_sustained_cycles=10000 bench_egress_beats=10000 bench_ingress_beats=10000 synth_cells=66541 die_area_um2=47437 core_area_um2=45917 cell_area_um2=11269 wire_length_um=7.5265e+05 power_mw=88.025 period_ns=1.111 setup_slack_ns=0.008953 hold_slack_ns=0.001375 timed_endpoints=65068 exceptions=11 excepted_endpoints=3556 max_delays_ns=26.111 egress_beats_per_cycle=1 ingress_beats_per_cycle=1
+    SIGNOFF PASS falcon_rpl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the same 18 figures to ``runs/signoff.csv`` as the first run. The
+chain from an empty build folder to this verdict has not run as one
+``make signoff``: the base came from ``make final`` at ``92f8176`` in the
+session before, with the same base stage stamps as ``016264c``.

@@ -36,8 +36,8 @@ passed, no slew or capacitance miss in any corner, DRC, LVS and routing
 clean and IR drop 2.30% on VDD. Its verdict in that call was SIGNOFF FAIL
 on one item only: the `slack` row of `signoff/pending` had nothing left
 under it, and the command asks for such a row to be removed. The row is
-removed; a run of the command on the same results without it is in
-[Sign-off](#sign-off).
+removed, and the command's run on the same results without it gives
+SIGNOFF PASS ([Sign-off](#sign-off)).
 
 The project's own checks ran in the same `make signoff` call; their results
 are in the table. Release 1.0 is run r11
@@ -162,10 +162,11 @@ committed files.
   failed only on its `signoff/pending` row, under which nothing failed any
   more. The project's own checks in the same call all pass, `check-clock`
   included.
-- `signoff run signoff/falcon_rpl.toml --record -j 12` on the same results
-  with the pending rows removed: when this was written, 26 of its checks
-  had passed, `slack` with 42 of 42 items, and none had failed; its last
-  check (`rtl`) was still running, so its verdict is not given here.
+- Verdict of `signoff run signoff/falcon_rpl.toml --record -j 12` on the
+  same results with the pending rows removed: SIGNOFF PASS, 28 checks
+  passed (`slack` 42 of 42 items); not applicable: frozen, antenna, rebuilt,
+  levels, faults, record. It wrote the same figures to `runs/signoff.csv`.
+  This is the block's sign-off, on r16 after its second ECO round.
 - Hand-off views: `make handoff` has not been run on r16; the views in
   `build/handoff/` come from r11.
 
