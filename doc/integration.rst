@@ -6,26 +6,28 @@ places 16 copies of it, each between its filter stage on the west side and
 its MAC cluster on the east side. This guide tells you how to place, power,
 clock and test the block, and what each hand-off view holds.
 
-The figures on this page come from run r09 after its ECO (run record "Full
-pass through ``make signoff``"). The views were written again from run r11,
-release 1.0, the database of one ``make signoff`` (run record "Release 1.0:
-``make signoff`` from an empty build folder"), and ``make handoff-check``
-passes on them. Every slack of r11 lies within 2.4 ps of the tables below
-or is larger; the largest shortfall is the setup of ``scan_out[16]`` on the
-netlist at SS (9,246.0 ps against 9,248.4 ps). Register clock latency on
-``core_clk`` reads 314.9 ps (246.5 to 448.5 ps) at SS and 191.6 ps (141.3 to
-307.6 ps) at FF, against means of 314.4 and 191.4 ps in the section Clocks
-and resets. The block is not
-signed off: in r11, setup (+3.6 ps) and hold (+0.5 ps) pass in sign-off,
-and slew on 3 pins at SS (12 in all corners) and the capacitance of one
-pin are open, on nets that reach no port.
+The figures on this page come from run r16 after its second ECO round, which
+is the design of record (run record "Run r16: the base from an empty build
+folder, both ECO rounds and sign-off"). ``make handoff`` wrote the views from
+that database. The outline, pins and supply straps below are those of the
+r16 abstract, and the clock arrivals, port slacks and clock-to-output delays
+are those of the read-back of ``make handoff-check``, which passes.
+``make handoff-check-bad`` passes as well, because the read-back fails on
+both faulty abstracts.
+
+The block is signed off on r16. ``make signoff`` on the results of the
+second ECO round gives SIGNOFF PASS with 28 checks passed, and the project's
+own checks pass in the same call. Sign-off reads setup at SS +8.95 ps and
+hold at FF +1.38 ps (sections Sign-off and Sign-off and checks in one call
+of that run record).
 
 Hand-off views
 --------------
 
-You write the views from the routed database of the ECO with
-``make handoff``, or from another variant with ``HANDOFF_RESULTS``.
-``HANDOFF`` names the output folder (``build/handoff/`` by default).
+You write the views from the routed database of the last ECO round
+(``eco2``) with ``make handoff``, or from another variant with
+``HANDOFF_RESULTS``. ``HANDOFF`` names the output folder (``build/handoff/``
+by default).
 
 ==========================  =====================================================
 View                        Contents
@@ -67,7 +69,7 @@ corner a session. It fails on a missing, truncated or inconsistent view.
 the abstract cut short and one whose supply pins lack their M8 straps. The
 read-back reads the GDS for its top cell and extent only, and reads the
 ``shift`` constraints without timing them. DRC, LVS and the timing of both
-modes were judged by the sign-off command on the routed database.
+modes were judged by the sign-off command on the routed database of r16.
 
 The models list ``VDD`` and ``VSS`` as plain input pins without arcs, as
 OpenSTA writes them. Leave them unconnected in the chip's netlist.
@@ -147,13 +149,14 @@ assumes a 40 um bump grid centred on the block, VDD and VSS alternating as
 a checkerboard, with 16 um pads. Each pad feeds the M9 straps of its own
 rail that it covers, and sign-off takes those points as ideal sources.
 With 3 mW for each bank macro and 1 mW for each other macro at full load,
-run r09 drops 2.29% on VDD (16.1 mV) and 1.86% on VSS (13.0 mV), against
-the specification's 2.5% per rail. In the chip the drops of the levels add:
-the drop from the bumps down to those points, in the package and in the
-bump pads, comes on top of the block's figure and must be budgeted at the
-chip level. A bump grid that is not centred on each copy changes the
-block's figure, and that case has not been analysed. The figure rests on
-the assumed macro power and is an estimate.
+the sign-off of run r16 after its second ECO round reads a drop of 2.30% on
+VDD (16.1 mV) and 1.86% on VSS (13.0 mV), against the specification's 2.5%
+per rail. In the chip the drops of the levels add: the drop from the bumps
+down to those points, in the package and in the bump pads, comes on top of
+the block's figure and must be budgeted at the chip level. A bump grid that
+is not centred on each copy changes the block's figure, and that case has
+not been analysed. The figure rests on the assumed macro power and is an
+estimate.
 
 Clocks and resets
 -----------------
@@ -169,17 +172,18 @@ Clock           Period    Use
 hold uncertainty, and ``apb_clk`` has no phase relation to it. The port
 budgets count from the mean clock arrival at the block's registers. Your
 clock tree must therefore balance the block's clock pin so that the
-neighbours' registers are clocked with that mean. The arrivals below were
-measured on the netlist with its parasitics, midway between early and late
-(5% OCV), over every register other than the macros and clock gates.
+neighbours' registers are clocked with that mean. The read-back of
+``make handoff-check`` measured the arrivals below on the netlist of r16
+with its parasitics, midway between early and late (5% OCV), over every
+register other than the macros and clock gates.
 
 ==============  ======  ============  ================  =========
 Clock           Corner  Mean arrival  Range             Registers
 ==============  ======  ============  ================  =========
-``core_clk``    SS      314.4 ps      244.6 to 448.0    15,126
-``core_clk``    FF      191.4 ps      139.9 to 307.2    15,126
-``apb_clk``     SS      99.1 ps       85.2 to 113.3     276
-``apb_clk``     FF      59.2 ps       49.5 to 69.7      276
+``core_clk``    SS      398.1 ps      347.5 to 468.8    15,134
+``core_clk``    FF      233.5 ps      201.1 to 286.0    15,134
+``apb_clk``     SS      102.8 ps      88.4 to 119.1     276
+``apb_clk``     FF      61.3 ps       51.1 to 73.1      276
 ==============  ======  ============  ================  =========
 
 Both resets are asynchronous and active low, and each is synchronized
@@ -221,62 +225,73 @@ every port                        5 ns        scan shift at 100 MHz
 selects the load of the egress output registers. Keep the wire from the MAC
 cluster on the repeater channel within its 720 ps.
 
-The read-back timed each model in OpenSTA around a wrapper of the block,
-with the neighbours' registers on a clock delayed by the mean arrival
-above, and the same ports on the netlist with its parasitics and the
-``func`` constraints. The table gives the worst slack of each group in ps.
-Every figure meets its budget. The closest on the netlist are the setup of
-``out_ready`` at SS (5.2 ps) and the hold of ``in_data`` at FF (12.3 ps).
+The read-back of ``make handoff-check`` on r16 timed each model in OpenSTA
+around a wrapper of the block, with the neighbours' registers on a clock
+delayed by the mean arrival above, and the same ports on the netlist with
+its parasitics and the ``func`` constraints. The table gives the worst slack
+of each group in ps. Every figure meets its budget. The closest on the
+netlist are the hold of the scan inputs at FF (2.9 ps, ``scan_in[11]``) and
+of the ``in_*`` inputs at FF (3.4 ps, ``in_data[193]``). Sign-off reads the
+hold of the same ``scan_in[11]`` path at FF as +1.38 ps. At SS the smallest
+setup slack is that of the ``out_*`` outputs (14.2 ps, ``out_data[248]``).
 
 ======================  ======  =========  =========  =========  =========
 Ports                   Check   SS model   SS netl.   FF model   FF netl.
 ======================  ======  =========  =========  =========  =========
-``in_*`` inputs         setup   392.3      364.4      522.7      499.7
-                        hold    77.3       17.6       41.5       12.3
-``in_ready``            setup   323.9      300.4      464.2      457.3
-                        hold    297.8      237.5      149.5      113.8
-``cl_*`` inputs         setup   379.0      349.9      519.2      495.9
-                        hold    151.5      74.8       56.7       20.4
-``cl_ready``            setup   315.2      289.3      460.1      452.7
-                        hold    305.7      206.7      150.1      94.1
-``out_ready``           setup   76.0       5.2        180.2      134.2
-                        hold    107.6      65.1       47.4       28.6
-``out_*`` outputs       setup   43.0       34.9       211.6      212.2
-                        hold    175.2      158.2      83.8       70.0
-``apb_p*`` inputs       setup   4149.5     4109.0     4488.1     4462.2
-                        hold    92.8       70.2       38.7       26.7
-``apb_p*`` outputs      setup   4654.7     4638.7     4805.8     4798.1
-                        hold    139.7      130.0      61.0       55.5
-``scan_in`` but 16      setup   268.9      230.9      382.8      350.1
-                        hold    71.1       43.3       42.1       19.9
-``scan_out`` but 16     setup   250.5      228.0      377.7      371.4
-                        hold    106.5      106.0      39.0       35.6
-``scan_in[16]``         setup   9323.8     9255.6     9363.5     9340.7
-                        hold    36.4       49.9       16.1       16.6
-``scan_out[16]``        setup   9257.9     9248.4     9337.4     9333.3
-                        hold    139.3      131.3      62.8       58.2
+``in_*`` inputs         setup   418.8      372.7      528.2      498.8
+                        hold    84.1       15.8       34.8       3.4
+``in_ready``            setup   295.8      283.0      457.1      454.7
+                        hold    326.5      232.5      156.6      103.3
+``cl_*`` inputs         setup   431.3      384.6      536.6      505.6
+                        hold    110.8      39.9       43.8       9.8
+``cl_ready``            setup   292.0      276.4      454.9      451.6
+                        hold    328.2      190.1      155.9      83.1
+``out_ready``           setup   114.9      26.3       200.2      147.5
+                        hold    88.6       53.0       40.1       22.8
+``out_*`` outputs       setup   12.1       14.2       193.4      198.1
+                        hold    182.1      150.0      84.6       65.0
+``apb_p*`` inputs       setup   4249.6     4215.1     4605.0     4583.8
+                        hold    98.5       68.5       40.0       26.7
+``apb_p*`` outputs      setup   4667.0     4650.2     4810.7     4804.5
+                        hold    132.6      124.8      58.5       52.4
+``scan_in`` but 16      setup   195.1      91.6       323.1      270.9
+                        hold    39.5       13.1       20.1       2.9
+``scan_out`` but 16     setup   224.9      209.5      341.7      336.7
+                        hold    121.6      106.1      46.1       36.8
+``scan_in[16]``         setup   9294.2     9250.3     9356.7     9336.9
+                        hold    64.3       57.6       20.9       17.3
+``scan_out[16]``        setup   9161.0     9144.7     9289.7     9284.2
+                        hold    223.0      215.4      110.3      103.6
 ======================  ======  =========  =========  =========  =========
 
-The models give these clock-to-output delays in ps, the latest at SS and
-the earliest at FF:
+The models of r16 give these clock-to-output delays in ps, the latest at
+SS and the earliest at FF, as the read-back of ``make handoff-check`` times
+them with the loads above:
 
 ======================  ==========  ===========
 Outputs                 SS latest   FF earliest
 ======================  ==========  ===========
-``in_ready``            621.5       348.9
-``cl_ready``            630.2       349.5
-``out_*`` outputs       627.4       283.2
-``apb_p*`` outputs      409.4       128.2
-``scan_out`` but 16     584.9       238.4
-``scan_out[16]``        251.1       130.0
+``in_ready``            733.3       398.1
+``cl_ready``            737.1       397.3
+``out_*`` outputs       742.0       326.1
+``apb_p*`` outputs      400.8       127.8
+``scan_out`` but 16     694.2       287.6
+``scan_out[16]``        351.8       179.6
 ======================  ==========  ===========
 
 The models are fixed arcs, while the netlist carries 5% OCV on its own
 cells and wires and times the budgets from a register's early or late
-arrival. The models therefore read up to 99 ps better than the netlist
-(``cl_ready`` hold at SS), and in one case 13.5 ps worse (``scan_in[16]``
-hold at SS). Judge a port that is close to its budget on the netlist with
-its parasitics.
+arrival. The models of r16 therefore read up to 138.1 ps better than the
+netlist (``cl_ready`` hold at SS). They read worse only for the setup of the
+``out_*`` outputs, by 2.1 ps at SS and 4.7 ps at FF. Judge a port that is
+close to its budget on the netlist with its parasitics.
+
+The hold of the scan and data inputs rests on the input transition of the
+BUFx2 driver that the constraints give every input. The models are written
+without driving cells, and the sessions that write them read the hold of a
+scan input in the ingress (``scan_in[11]``) at -33.4 ps at SS and -17.5 ps at
+FF on the netlist. Drive these ports with at least the transition of that
+driver, or add hold delay on your side.
 
 No port path passes through a macro, but the clock tree also drives the
 macros' clock pins, whose load comes from typical-only Liberty. The clock
@@ -299,13 +314,14 @@ clock domains, so no lockup latches are used.
 =====================  ============  ===========
 Chains                 Clock         Flops
 =====================  ============  ===========
-0 to 15 and 17 to 31   ``core_clk``  487 or 488
+0 to 15 and 17 to 31   ``core_clk``  488 or 489
 16                     ``apb_clk``   274
 =====================  ============  ===========
 
 Time ``scan_in[16]`` and ``scan_out[16]`` against ``apb_clk`` and the other
 scan ports against ``core_clk``. Scan flops are ``SDFHx*`` cells, whose only
-output is inverted, so a chain of odd length inverts the shifted data.
+output is inverted, so a chain of odd length inverts the shifted data. In
+r16, chains 7, 19, 21 and 31 have 489 flops and invert.
 ``falcon_rpl_chains.txt`` gives each chain's ports, length, clock and
 inversion, and ``scan_chains.txt`` its flops in shift order. Reset
 synchronizer flops are not scanned.

@@ -283,3 +283,46 @@ It wrote the same 18 figures to ``runs/signoff.csv`` as the first run. The
 chain from an empty build folder to this verdict has not run as one
 ``make signoff``: the base came from ``make final`` at ``92f8176`` in the
 session before, with the same base stage stamps as ``016264c``.
+
+Sign-off and checks in one call
+-------------------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"`` at ``0b2e969``
+then ran in the same build folder. Every stage stamp matched, so no flow
+stage ran again, and the call went straight to the sign-off command and the
+project's own checks. Its lines::
+
+    PASS  slack        42 of 42 items passed, 377 s
+    PASS  electrical   13 of 13 items passed, 363 s
+    PASS  routing      6 of 6 items passed, 1185 s
+    PASS  ir           2 of 2 items passed, 1252 s
+    PASS  drc          3 of 3 items passed, 1547 s
+    PASS  rtl          6 of 6 items passed, 2241 s
+    SIGNOFF PASS falcon_rpl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: running check-scan-shift
+    PASS chain 31: core_clk, 489 flops, inverted 1, pattern out after 489 cycles
+    signoff: running check-four-state
+    latency: PASS, every case within 7 cycles
+    slvt_count: 0 SLVT instances of 66552 in build/flow/results/asap7/falcon_rpl/base/1_2_yosys.v
+    check_floorplan: PASS utilization: starting 46.51% from 9205.4 um2 of cells and 12148.8 um2 of macros (target 46 +/- 1%)
+    clock_check: slow: 15134 core_clk registers, latency 404.9 to 468.8 ps (mean 429.7), spread 63.9 ps
+    clock_check: PASS
+
+The scan shift passed on all 32 chains, the four-state reset on its three
+runs, and the floorplan on every item. The call exited without error, and
+the 18 figures that it wrote to ``runs/signoff.csv`` equal those of the two
+runs before.
+
+Hand-off views
+--------------
+
+``make handoff NUM_CORES=4`` at ``0b2e969`` wrote the views from round 2's
+database, each timing model and each mode's constraints in a session of its
+own with one corner's Liberty. ``make handoff-check`` read them back
+(``read_views: PASS``), and ``make handoff-check-bad`` passed, since the
+read-back failed on both faulty abstracts (``read_views: FAIL, 2 faults``).
+The closest port figures on the netlist are the hold of ``scan_in[11]``
+(2.9 ps) and ``in_data[193]`` (3.4 ps) at FF. The model-writing sessions,
+which leave out the SDC's driving cells, read the hold of a scan input in
+the ingress at -17.45 ps at FF and -33.37 ps at SS: the hold of these
+inputs rests on the input transition of the specification's BUFx2 driver.

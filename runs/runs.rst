@@ -78,6 +78,7 @@ r16    016264c   ECO1 final  -4.9      -30.3      3.1       n/a       n/a    n/a
 r16    016264c   ECO2 repr   6.2       0.0        10.2      n/a       n/a    n/a         787 nets dropped
 r16    016264c   ECO2 final  5.7       0.0        7.3       n/a       0      n/a         route lost 0.5 ps
 r16    016264c   sign-off    8.95      0.0        1.38      n/a       0      11,269      every check item passes
+r16    0b2e969   sign-off    8.95      0.0        1.38      n/a       0      11,269      PASS, checks pass
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -169,3 +170,6 @@ estimate, final rows the round's final report), then the sign-off command
 (its worst setup and hold over both modes and all corners, and its DRC).
 Round 1's route report kept 1,509 markers left from a stopped route
 (``runs/r16_rebuild.rst``), so its DRC column is not filled.
+The ``0b2e969`` row is a second ``make signoff`` call in the same folder,
+with every stage up to date: SIGNOFF PASS and the project's checks in one
+call.

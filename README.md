@@ -160,15 +160,19 @@ committed files.
   route, round 2 1 h 40 min, sign-off and checks 45 min).
 - Verdict of that `make signoff`: SIGNOFF FAIL, 27 checks passed, `slack`
   failed only on its `signoff/pending` row, under which nothing failed any
-  more. The project's own checks in the same call all pass, `check-clock`
-  included.
-- Verdict of `signoff run signoff/falcon_rpl.toml --record -j 12` on the
-  same results with the pending rows removed: SIGNOFF PASS, 28 checks
-  passed (`slack` 42 of 42 items); not applicable: frozen, antenna, rebuilt,
-  levels, faults, record. It wrote the same figures to `runs/signoff.csv`.
-  This is the block's sign-off, on r16 after its second ECO round.
-- Hand-off views: `make handoff` has not been run on r16; the views in
-  `build/handoff/` come from r11.
+  more. The rows were then removed.
+- Verdict of `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` at
+  `0b2e969` in the same build folder, where every stage was up to date:
+  SIGNOFF PASS, 28 checks passed (`slack` 42 of 42 items); not applicable:
+  frozen, antenna, rebuilt, levels, faults, record. The project's own checks
+  passed in the same call (scan shift through all 32 chains, four-state
+  reset, latency, SLVT, floorplan and chains, `check-clock`), and the call
+  exited without error. This is the block's sign-off, on r16 after its
+  second ECO round. A `signoff run --record` on the same results before it
+  gave the same verdict and wrote the same figures.
+- Hand-off views: `make handoff` wrote them from r16's second ECO round at
+  `0b2e969`, and `make handoff-check` (PASS) and `make handoff-check-bad`
+  (PASS) read them back. The integration notes carry their figures.
 
 ## Release 1.0
 
