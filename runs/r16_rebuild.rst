@@ -326,3 +326,26 @@ The closest port figures on the netlist are the hold of ``scan_in[11]``
 which leave out the SDC's driving cells, read the hold of a scan input in
 the ingress at -17.45 ps at FF and -33.37 ps at SS: the hold of these
 inputs rests on the input transition of the specification's BUFx2 driver.
+
+Release 1.1
+-----------
+
+``signoff run signoff/falcon_rpl.toml --release -j 12 --out
+build/signoff/release`` at ``04b8c6b`` then judged the same results with the
+release bars. Its lines::
+
+    PASS  slack        42 of 42 items passed, 435 s
+    PASS  electrical   13 of 13 items passed, 419 s
+    PASS  lvs          7 of 7 items passed, 552 s
+    PASS  ir           2 of 2 items passed, 1148 s
+    PASS  routing      6 of 6 items passed, 1506 s
+    PASS  drc          3 of 3 items passed, 1614 s
+    PASS  rtl          6 of 6 items passed, 2279 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS falcon_rpl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` compared the run's figures with those that ``make signoff`` had
+written to ``runs/signoff.csv``, and every one agreed. The GDS that it read
+(``eco2/6_final.gds``) has the SHA-256
+``2203a50b6c30e9fefb57541ef42356cdd8c628f2b698e38f619d1c55ee752c9c``. This
+run is release 1.1.

@@ -9,7 +9,8 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Placement by unit](doc/images/placement.png)
 
-The placed cells of run r11 (release 1.0), coloured by unit, with the
+The placed cells of run r16 after its second ECO round (release 1.1),
+coloured by unit, with the
 eleven SRAM macros in grey and the pin sides as black bars: the ingress and copy-list
 pins on the west edge, the egress pins on the east edge, and the APB, clock,
 reset and scan pins on the north edge. Cells of the top level (repair, hold
@@ -24,27 +25,25 @@ edge, the link RAM and the two copy-queue register files on the north edge.
 
 ## Targets and results
 
-Run r16 is the design of record. At `016264c`, `make signoff NUM_CORES=12
-SIGNOFF_ARGS="--record -j 12"` went on from the routed base that `make
-final` had rebuilt from an empty build folder at `92f8176` (the stage stamps
-of the base are the same at both commits) and ran both ECO rounds and the
-sign-off (record `runs/r16_rebuild.rst`). The first ECO round left setup at
-SS 4.9 ps short after its route; the second repaired it to +6.2 ps on its
-estimate and its route kept +5.7 ps. The sign-off command reads setup at SS
-+8.95 ps and hold at FF +1.38 ps, with every other item of every check
-passed, no slew or capacitance miss in any corner, DRC, LVS and routing
-clean and IR drop 2.30% on VDD. Its verdict in that call was SIGNOFF FAIL
-on one item only: the `slack` row of `signoff/pending` had nothing left
-under it, and the command asks for such a row to be removed. The row is
-removed, and the command's run on the same results without it gives
-SIGNOFF PASS ([Sign-off](#sign-off)).
+Run r16 is the design of record and release 1.1. At `016264c`, `make
+signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` went on from the routed
+base that `make final` had rebuilt from an empty build folder at `92f8176`
+(the stage stamps of the base are the same at both commits) and ran both
+ECO rounds and the sign-off (record `runs/r16_rebuild.rst`). The first ECO
+round left setup at SS 4.9 ps short after its route; the second repaired it
+to +6.2 ps on its estimate and its route kept +5.7 ps. The sign-off command
+reads setup at SS +8.95 ps and hold at FF +1.38 ps, with every item of every
+check passed, no slew or capacitance miss in any corner, DRC, LVS and
+routing clean and IR drop 2.30% on VDD. `make signoff` at `0b2e969` in the
+same build folder, with every stage up to date, gives SIGNOFF PASS, and the
+project's own checks pass in the same call. The release run
+(`signoff run --release`) gives SIGNOFF PASS as well
+([Release 1.1](#release-11)).
 
-The project's own checks ran in the same `make signoff` call; their results
-are in the table. Release 1.0 is run r11
-(record `runs/r11_release.rst`, SIGNOFF FAIL on `electrical`). Figures come
-from the run named in the last column; `runs/signoff.csv` holds those of
-r16 after its second ECO round. Timing that involves the macros rests on
-their typical-only Liberty and is an estimate.
+The table gives the results of the project's own checks from that call.
+Figures come from the run named in the last column; `runs/signoff.csv`
+holds those of r16 after its second ECO round. Timing that involves the
+macros rests on their typical-only Liberty and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -173,6 +172,24 @@ committed files.
 - Hand-off views: `make handoff` wrote them from r16's second ECO round at
   `0b2e969`, and `make handoff-check` (PASS) and `make handoff-check-bad`
   (PASS) read them back. The integration notes carry their figures.
+
+## Release 1.1
+
+- Release: 1.1, run r16 after its second ECO round, read at commit
+  `04b8c6b`. The GDS that the release run judged has the SHA-256
+  `2203a50b6c30e9fefb57541ef42356cdd8c628f2b698e38f619d1c55ee752c9c`.
+- Verdict of `signoff run signoff/falcon_rpl.toml --release -j 12` on the
+  results of `make signoff`: SIGNOFF PASS, 29 checks passed, `record`
+  included (20 of 20 items against `runs/signoff.csv`); not applicable:
+  frozen, antenna, rebuilt, levels, faults (`runs/r16_rebuild.rst`, with
+  the command's own lines).
+- The block is signed off in release 1.1. The hand-off views were written
+  from it by `make handoff` and read back by `make handoff-check` (PASS),
+  and the integration notes (`doc/integration.rst`) carry their figures.
+- Rebuild: the base comes from `make final` from an empty build folder, and
+  `make signoff` runs both ECO rounds, the sign-off command and the checks
+  on it. The whole chain has not run as one call (about 9 hours on this
+  kind of machine).
 
 ## Release 1.0
 
