@@ -79,6 +79,8 @@ r16    016264c   ECO2 repr   6.2       0.0        10.2      n/a       n/a    n/a
 r16    016264c   ECO2 final  5.7       0.0        7.3       n/a       0      n/a         route lost 0.5 ps
 r16    016264c   sign-off    8.95      0.0        1.38      n/a       0      11,269      every check item passes
 r16    0b2e969   sign-off    8.95      0.0        1.38      n/a       0      11,269      PASS, checks pass
+r17a   0b2e969   ECO1 repr   7.5       0.0        10.0      n/a       n/a    n/a         through-pin drop
+r17    0b2e969   ECO1 final  -3.1      -18.3      3.2       n/a       0      n/a         cell-edge drop, no 1231
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -86,7 +88,7 @@ Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
 :doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`, :doc:`r11_release`,
 :doc:`r12_clock_tree_by_region`, :doc:`r13_make_signoff`,
 :doc:`r14_tree_walk_stitch`, :doc:`r15_global_route_recovery`,
-:doc:`r16_rebuild`.
+:doc:`r16_rebuild`, :doc:`r17_eco_route`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -173,3 +175,8 @@ Round 1's route report kept 1,509 markers left from a stopped route
 The ``0b2e969`` row is a second ``make signoff`` call in the same folder,
 with every stage up to date: SIGNOFF PASS and the project's checks in one
 call.
+``r17a`` and ``r17`` are ECO round 1 on r16's base in a copy of its build
+folder, at ``0b2e969`` with ``flow/scripts/eco.tcl`` changed to drop through-pin wires (``r17a``,
+stopped on DRT-1231 in its route) or cell-edge wires (``r17``, ``make eco
+ECO_VARIANT=eco``, the rule committed with its record) before the route
+(``runs/r17_eco_route.rst``).

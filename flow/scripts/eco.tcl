@@ -350,9 +350,116 @@ proc eco_drop_wires {keep} {
   return $dropped
 }
 
+# Kept signal wires that touch a pin on a global-routing cell edge away from the pin's
+# access point. The router's search-and-repair windows end on those edges, so a window
+# can hold such a wire's end on the pin but not the access point, and the router then
+# stops with DRT-1231. On r16's base, 167 signal pins on 158 nets are touched so, and
+# both pins that stopped an ECO route on that base are among them
+# (u_egress/g_entry[9].beat[95]/SE and u_read_lanes/fields1[23]/D,
+# runs/r17_eco_route.rst). Their wires are dropped, so that the router ends each of them
+# on an access point. Clock wires are kept, because the repair above counts on their
+# delays.
+proc eco_pin_point {inst x y} {
+  lassign [$inst getLocation] left bottom
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  switch [$inst getOrient] {
+    R0 {return [list [expr {$left + $x}] [expr {$bottom + $y}]]}
+    MX {return [list [expr {$left + $x}] [expr {$bottom + $height - $y}]]}
+    MY {return [list [expr {$left + $width - $x}] [expr {$bottom + $y}]]}
+    R180 {return [list [expr {$left + $width - $x}] [expr {$bottom + $height - $y}]]}
+  }
+  error "ECO: no pin transform for [$inst getName] in orientation [$inst getOrient]."
+}
+
+proc eco_gcell_edge_nets {nets_var} {
+  upvar 1 $nets_var nets
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set edges_x {}
+  set edges_y {}
+  foreach x [$grid getGridX] {
+    dict set edges_x $x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set edges_y $y 1
+  }
+  set pins 0
+  set clock_pins 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+
+    # Wire points on a cell edge
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT \
+          $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        lassign [$decoder getPoint] x y
+        if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
+          lappend points [list $x $y]
+        }
+      }
+    }
+    if {![llength $points]} {
+      continue
+    }
+
+    # Points on a pin shape other than its access point
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set access {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lassign [$point getPoint] x y
+        lappend access [eco_pin_point $inst $x $y]
+      }
+      set touched 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getType] ne "ROUTING"} {
+            continue
+          }
+          lassign [eco_pin_point $inst [$shape xMin] [$shape yMin]] x0 y0
+          lassign [eco_pin_point $inst [$shape xMax] [$shape yMax]] x1 y1
+          foreach point $points {
+            lassign $point x y
+            if {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)
+                && $point ni $access} {
+              set touched 1
+            }
+          }
+        }
+      }
+      if {!$touched} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        incr clock_pins
+      } else {
+        incr pins
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  utl::info FLW 988 "ECO: $pins signal pins on [dict size $nets] kept nets are touched on a global-routing\
+    cell edge away from their access point, and their wires are dropped; $clock_pins such clock pins\
+    keep their wires."
+}
+set edge_nets {}
+eco_gcell_edge_nets edge_nets
+
 set dropped [eco_drop_wires [list {net} {
-  upvar #0 changed_nets changed neighbour_nets neighbour
-  expr {![dict exists $changed [$net getName]] && ![dict exists $neighbour [$net getName]]}
+  upvar #0 changed_nets changed neighbour_nets neighbour edge_nets edge
+  expr {![dict exists $changed [$net getName]] && ![dict exists $neighbour [$net getName]]
+    && ![dict exists $edge [$net getName]]}
 }]]
 utl::info FLW 994 "ECO: [llength $changed_insts] changed instances, [dict size $reached] instances on changed nets, $neighbours neighbours; dropped the wires of $dropped nets and kept the rest."
 

@@ -186,10 +186,12 @@ committed files.
 - The block is signed off in release 1.1. The hand-off views were written
   from it by `make handoff` and read back by `make handoff-check` (PASS),
   and the integration notes (`doc/integration.rst`) carry their figures.
-- Rebuild: the base comes from `make final` from an empty build folder, and
-  `make signoff` runs both ECO rounds, the sign-off command and the checks
-  on it. The whole chain has not run as one call (about 9 hours on this
-  kind of machine).
+- Rebuild: at `74332a1`, the base comes from `make final` from an empty
+  build folder, and `make signoff` runs both ECO rounds, the sign-off
+  command and the checks on it. The whole chain has not run as one call
+  (about 9 hours on this kind of machine). Later commits change the ECO's
+  reroute (run r17), so `make signoff` there runs both rounds again and
+  gives results that have not been signed off.
 
 ## Release 1.0
 
@@ -220,29 +222,33 @@ committed files.
 ## Open items
 
 `signoff/pending` holds no row. The records in
-`runs/` say what each class needs next; `runs/r16_rebuild.rst` is the
+`runs/` say what each class needs next; `runs/r17_eco_route.rst` is the
 latest.
 
 - The ECO's route. Setup at SS is closed in r16 (+8.95 ps at sign-off),
   and the second round's route kept its repair's estimate within 0.5 ps
-  (goal 5 ps), but the first round's lost 12.4 ps (r13: 20.8 and 25.6 ps).
-  The first round's route also stopped once on DRT-1231, on the scan-enable
-  pin of `u_egress/g_entry[9].beat[95]`: no net of that flop had been
-  dropped, and the kept scan-enable wire enters the pin's 1 um M2 strap at
-  both ends, which can leave a router window with the wire but none of the
-  pin's access points (the router's `FlexDRWorker::initNet_term_helper`;
-  414 of the base's 15,530 scan-enable pins are entered so). The retry in
-  `flow/scripts/eco.tcl` starts the route over, which cost 1 h 22 min, and
-  its route report kept the 1,509 markers of the stopped attempt
-  (`runs/r16_rebuild.rst`). Not yet done: drop such pass-through wires
-  within the reroute window before the route, and run a retry in a fresh
-  router session.
+  (goal 5 ps), but the first round's lost 12.4 ps in r16 and 10.6 ps in r17
+  (`runs/r17_eco_route.rst`). DRT-1231 stopped the first round's route of
+  r16 and of r17's first attempt, each on a pin whose kept wire touches the
+  pin's shape on a global-routing cell edge away from its access point.
+  The router's windows end on those edges, so a window can hold the wire's
+  end and not the access point. `flow/scripts/eco.tcl` now drops the wires
+  of such signal pins (165 on 156 nets in r17), and r17's first round then
+  routed without the error in 1 h 51 min, with no marker left. One clean
+  route is no proof, the 16 such clock pins keep their wires, and the
+  second round and sign-off have not run with the rule. The retry, which
+  starts the route over in the same session, stays as the fallback.
 - Clock tree and hold buffers. Both goals are met in r16 after its second
   ECO round (`make check-clock`: spread 63.9 ps at SS, 740 hold buffers),
   so their rows are out of `signoff/pending`. The 658 port-input buffers
   (`in_data` behind the ingress clock gate, whose registers are clocked
   later than the mean arrival that the port budget counts from) are most
   of what is left; the gate is not yet changed.
+- The hold of the scan and data inputs at FF rests on the BUFx2 driver
+  that the constraints give every input: sign-off reads +1.38 ps at
+  `scan_in[11]`, and the model-writing sessions, which leave the drivers
+  out, read -17.5 ps there at FF (`doc/integration.rst`, section Port
+  budgets).
 - The macro clock pins lead the register mean by 51.3 to 65.9 ps at FF
   (design review R9 plans about 50 ps) and by 93.4 to 116.8 ps at SS on
   r16's final parasitics; hold at their inputs passes.
