@@ -52,7 +52,7 @@ ORFS_VARIANT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_VARIANT)=$(FLOW_VARIANT)
 
 .PHONY: libs synth floorplan place cts grt route final eco handoff signoff ci-place clean-flow \
-	check-slvt check-slvt-bad check-place check-place-bad check-floorplan check-floorplan-bad \
+	check-slvt check-slvt-bad check-place check-place-bad check-derate-bad check-floorplan check-floorplan-bad \
 	check-clock check-clock-bad
 
 # Stage inputs
@@ -274,6 +274,20 @@ check-place-bad:
 	@if $(PYTHON) scripts/check_place.py --odb $(RESULTS)/3_3_place_gp.odb --sdc tests/cases/floorplan_bad_constraints.sdc; then \
 		echo "check-place-bad: FAIL, the faulty constraints passed"; exit 1; \
 	else echo "check-place-bad: PASS, check_place failed as expected"; fi
+
+# The constraints without the check derates of the macros must fail the derate item alone
+check-derate-bad:
+	@echo "check-derate-bad: expecting check_place to fail on the constraints without the macro check derates"
+	@mkdir -p build/checks
+	@grep -v -- '-cell_check' flow/constraints/falcon_rpl.sdc > build/checks/derate_bad.sdc
+	@{ $(PYTHON) scripts/check_place.py --odb $(RESULTS)/3_3_place_gp.odb --sdc build/checks/derate_bad.sdc; \
+		echo $$? > build/checks/derate_bad.status; } | tee build/checks/derate_bad.log
+	@if [ "$$(cat build/checks/derate_bad.status)" = 0 ]; then \
+		echo "check-derate-bad: FAIL, the constraints without the derates passed"; exit 1; \
+	elif ! grep -q '^check_place: FAIL macro derate: ' build/checks/derate_bad.log \
+		|| ! grep -q '^check_place: 5 passed, 1 failed$$' build/checks/derate_bad.log; then \
+		echo "check-derate-bad: FAIL, check_place failed, but not on the derate alone"; exit 1; \
+	else echo "check-derate-bad: PASS, check_place failed as expected"; fi
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --report $(REPORTS)/synth_stat.txt \

@@ -89,6 +89,22 @@ def main():
     report("supplies", unconnected == 0 and len(grids) == 2 and not problems,
            "every supply pin is on the grid" if unconnected == 0 and len(grids) == 2 and not problems else "; ".join(problems[:5]) or "grid check did not run")
 
+    # Setup and hold times at the macro inputs carry the 10% check derate
+    derates = [line.split()[2:] for line in lines if line.startswith("check_place: derate ")]
+    bad = []
+    for fields in derates:
+        if len(fields) != 7 or "none" in fields:
+            bad.append(" ".join(fields))
+            continue
+        master, _, setup, setup_plain, _, hold, hold_plain = fields
+        for kind, derated, plain in (("setup", setup, setup_plain), ("hold", hold, hold_plain)):
+            ratio = float(derated) / float(plain) if float(plain) else 0.0
+            if abs(ratio - 1.10) > 0.002:
+                bad.append(f"{master} {kind} {derated} ps against {plain} ps without the derate")
+    report("macro derate", len(derates) == 3 and not bad,
+           "setup and hold at the inputs of 3 macro masters derated by 1.10" if len(derates) == 3 and not bad
+           else "; ".join(bad[:5]) or f"{len(derates)} of 3 macro masters reported")
+
     failed = results.count(False)
     print(f"check_place: {len(results) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)

@@ -98,4 +98,34 @@ foreach net_name {VDD VSS} {
     puts "check_place: supply $net_name grid checked"
   }
 }
+# Report the setup and hold times at one input of each macro master, with the constraints'
+# check derates and with them set to 1
+set derate_pins {fakeram_256x128 we_in fakeram7_256x32 we_in fakeregfile_128x64 wen_in}
+proc check_time {pin min_max} {
+  sta::redirect_string_begin
+  report_checks -to $pin -path_delay $min_max -format full -digits 3
+  set report [sta::redirect_string_end]
+  if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+library (setup|hold) time} $report -> value]} {
+    return none
+  }
+  return [expr {abs($value)}]
+}
+set derate_times {}
+foreach {master pin_name} $derate_pins {
+  set inst [lsearch -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] $master]
+  if {$inst eq ""} {
+    puts "check_place: derate $master no instance"
+    continue
+  }
+  set pin [get_pins "[[lindex $inst 0] getName]/$pin_name"]
+  lappend derate_times [list $master $pin [check_time $pin max] [check_time $pin min]]
+}
+foreach {master pin_name} $derate_pins {
+  set_timing_derate -early -cell_check 1.0 [get_lib_cells */$master]
+  set_timing_derate -late -cell_check 1.0 [get_lib_cells */$master]
+}
+foreach entry $derate_times {
+  lassign $entry master pin setup hold
+  puts "check_place: derate $master setup $setup [check_time $pin max] hold $hold [check_time $pin min]"
+}
 puts "check_place: done"

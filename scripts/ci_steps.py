@@ -26,6 +26,7 @@ STEPS = [
     ("floorplan-bad", f"python3 scripts/check_floorplan.py --odb {PLACED} {FLOORPLAN_ARGS} "
                       "--order east=tests/cases/floorplan_bad_east.txt --config tests/cases/floorplan_bad_config.mk", True, "place"),
     ("place-bad", f"python3 scripts/check_place.py --odb {PLACED} --sdc tests/cases/floorplan_bad_constraints.sdc", True, "place"),
+    ("derate-bad", "make --no-print-directory check-derate-bad", False, "place"),
 ]
 
 # A shell gives 126 and 127 for a command it can't start, and 128 and up for a signal. Such an

@@ -47,9 +47,14 @@ set_load 8 $egress_inputs
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the SRAM macros by 10%, because their Liberty has a typical view only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_128x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_128x64}]
+# Derate the SRAM macros by 10%, because their Liberty has a typical view only. The delay
+# derate covers clock to read data, and the check derate the setup and hold times at their
+# inputs, whose early factor sets the hold requirement.
+set macro_masters [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $macro_masters
+set_timing_derate -late -cell_delay 1.10 $macro_masters
+set_timing_derate -early -cell_check 1.10 $macro_masters
+set_timing_derate -late -cell_check 1.10 $macro_masters
 
 # Port budgets
 set west_budget 445
