@@ -29,6 +29,8 @@ RUNS = [
     "+test=directed",
 ]
 
+WINDOW_PARAMETER = re.compile(r"(parameter\s+int\s+WINDOW_BYTES\s*=\s*)\d+")
+
 REPORT_LINE = re.compile(r"^- (Verilator|S i m|.*: Verilog )|^FIGURE ")
 
 
@@ -64,6 +66,23 @@ def patched_rtl(folder, patch):
         return None
     print(f"patch: design from rtl/ with {patch.name}", flush=True)
     return copy / "rtl"
+
+
+def sized_rtl(folder, rtl, window):
+    """A copy of the design (rtl/ or its patched copy) with WINDOW_BYTES set at the top."""
+    if rtl is None:
+        copy = folder / "sized" / "rtl"
+        shutil.rmtree(copy.parent, ignore_errors=True)
+        shutil.copytree(ROOT / "rtl", copy)
+        rtl = copy
+    top = rtl / "falcon_rpl.sv"
+    text, count = WINDOW_PARAMETER.subn(rf"\g<1>{window}", top.read_text())
+    if count != 1:
+        print(f"window: {count} WINDOW_BYTES parameters in {top}, expected one")
+        return None
+    top.write_text(text)
+    print(f"window: design with WINDOW_BYTES = {window}", flush=True)
+    return rtl
 
 
 def build(folder, threads, rtl):
@@ -136,12 +155,19 @@ def main():
     parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "bench", help="folder for the model and logs")
     parser.add_argument("--patch", type=Path, help="run on a copy of rtl/ with this patch applied (a bad input)")
+    parser.add_argument("--window", type=int, choices=(64, 96),
+                        help="WINDOW_BYTES of falcon_rpl, set in a copy of the design (default: as in rtl/)")
     args = parser.parse_args()
 
     folder = args.build.resolve()
     rtl = None
     if args.patch:
         rtl = patched_rtl(folder, args.patch.resolve())
+        if rtl is None:
+            print("0 passed, 1 failed")
+            return 1
+    if args.window:
+        rtl = sized_rtl(folder, rtl, args.window)
         if rtl is None:
             print("0 passed, 1 failed")
             return 1
