@@ -27,6 +27,9 @@ CASES = [
     (64, 0, 64, 40, 0, 64, 0),
     (64, 0, 0, 0, 0, 0, 64),
     (33, 0, 32, 0, 0, 32, 1),
+    (200, 10, 20, 0, 0, 20, 180),
+    (200, 0, 64, 0, 40, 64, 40),
+    (32, 0, 64, 0, 0, 32, 0),
 ]
 
 
@@ -71,11 +74,41 @@ def check_beats_and_counters():
     print("  beat split and counters")
 
 
+def check_values_at_end():
+    # Values before and after the write that follows the packet's last beat
+    before = Config()
+    before.offsets[3] = 10
+    before.spans[3] = 20
+    after = Config()
+    after.spans[3] = 64
+    after.slices[5] = 40
+    entry = Entry(5, 0, 3, True)
+
+    model = Model(SEED, before)
+    model.packet(Packet(1, 200, [entry]))
+    sizes = [beat.nbytes for beat in model.beats]
+    runs = [(beat.source1, beat.length1, beat.source2) for beat in model.beats]
+    if sizes != [32, 32, 32, 32, 32, 20] or runs[0] != (0, 10, 30) or runs[1] != (32, 0, 52):
+        raise AssertionError(f"copy with the old values: beats {sizes} {runs[:2]}")
+    data = packet_bytes(SEED, 1, 200)
+    if b"".join(beat_data(SEED, beat) for beat in model.beats) != data[:10] + data[30:]:
+        raise AssertionError("copy with the old values: bytes differ")
+
+    model.set_config(after)
+    model.packet(Packet(2, 200, [entry]))
+    later = model.beats[6:]
+    if [beat.nbytes for beat in later] != [32, 8] or later[0].source2 != 64 or later[0].length1 != 0:
+        raise AssertionError(f"copy with the new values: {later}")
+    print("  values at the packet's end: 180 bytes, then 40 bytes from byte 64")
+
+
 def main():
     print("copy rules")
     check_cases()
     print("beats and counters")
     check_beats_and_counters()
+    print("configuration at the packet's end")
+    check_values_at_end()
     print("model checks passed")
 
 
