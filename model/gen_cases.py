@@ -35,6 +35,17 @@ WINDOW_GOAL = 1 << 4
 # Detail of a short reset that has no counter read across it
 NO_READ = 255
 
+# Check flags and their bound, in the upper halves of the first two configuration words
+LIST_HOLD = 1 << 0
+LIST_ALIGNED = 1 << 1
+LIST_AFTER_NEXT = 1 << 2
+LISTS_FIRST = 1 << 3
+COUNT_EXACT = 1 << 4
+NO_REFUSED = 1 << 5
+EGRESS_GAPLESS = 1 << 6
+SPAN_BOUND = 1 << 7
+STALL_AT_LAST = 1 << 8
+
 WINDOW_CYCLES = 10000
 SAME_BANK_WINDOW = 4000
 
@@ -49,6 +60,8 @@ class Segment:
     window_cycles: int = 0
     more_flags: int = 0
     detail: int = 0
+    checks: int = 0
+    bound: int = 0
 
 
 class Run:
@@ -60,8 +73,9 @@ class Run:
         self.next_id = 1
         self.gaps = {}
 
-    def segment(self, config, flags=0, trigger=0, more_flags=0, detail=0):
-        segment = Segment(config.copy(), flags=flags, trigger=trigger, more_flags=more_flags, detail=detail)
+    def segment(self, config, flags=0, trigger=0, more_flags=0, detail=0, checks=0, bound=0):
+        segment = Segment(config.copy(), flags=flags, trigger=trigger, more_flags=more_flags, detail=detail,
+                          checks=checks, bound=bound)
         self.segments.append(segment)
         return segment
 
@@ -102,7 +116,12 @@ class Run:
                          | (segment.flags << 56))
             words.append(segment.window_packet | (segment.window_cycles << 16) | (trigger << 32)
                          | (segment.more_flags << 48) | (segment.detail << 56))
-            words.extend(segment.config.register_words())
+            # Checks and their bound ride in the unused upper halves of two configuration words
+            assert segment.checks < 1 << 32 and segment.bound < 1 << 32
+            config_words = segment.config.register_words()
+            config_words[0] |= segment.checks << 32
+            config_words[1] |= segment.bound << 32
+            words.extend(config_words)
             for packet in segment.packets:
                 gap = self.gaps.get(packet.packet_id, 0)
                 assert gap < 1 << 14
@@ -661,6 +680,185 @@ def directed():
     return run
 
 
+# Runs for the rules of the repair
+
+def config_at_end():
+    run = Run("config_at_end", 1017, "Configuration written after a packet's last beat and before its copies are built.")
+    old = make_config([(0, 0), (12, 4), (0, 0), (10, 20), (0, 0), (0, 0), (0, 0), (0, 0)],
+                      [0, 0, 0, 0, 0, 0, 0, 0])
+    new = make_config([(0, 0), (12, 4), (0, 0), (0, 64), (0, 0), (0, 0), (0, 0), (0, 0)],
+                      [0, 0, 0, 0, 0, 40, 0, 0])
+
+    # Hold the list until the new values have landed; the copy keeps 180 bytes
+    segment = run.segment(old, WRITE_CONFIG, checks=LIST_HOLD)
+    run.packet(segment, 200, [Entry(5, 0, 3)])
+
+    # Later packets take the new values: 40 bytes from source byte 64
+    segment = run.segment(new)
+    run.packet(segment, 200, [Entry(5, 0, 3)])
+    run.packet(segment, 150, [Entry(5, 0, 0), Entry(2, 0, 3)])
+
+    # Fill the copy queue with egress held, so the last two packets wait with lists on time
+    # With egress held the block takes about 140 descriptors (queue, prefetch and build
+    # stages). Of these 146 the last few wait, and the list FIFO of 16 still takes them.
+    segment = run.segment(old, WRITE_CONFIG | HOLD_OUTPUT)
+    for number in range(17):
+        run.packet(segment, 128, [Entry((number + port) % PORTS, 0, 0) for port in range(8)])
+    run.packet(segment, 128, [Entry(5, 0, 3), Entry(2, 0, 3), Entry(1, 100, 3), Entry(5, 0, 1),
+                              Entry(0, 0, 3), Entry(3, 90, 3)])
+    run.packet(segment, 200, [Entry(5, 0, 3), Entry(5, 0, 0), Entry(4, 0, 3), Entry(5, 0, 3)])
+    assert sum(len(packet.entries) for packet in segment.packets) == 146
+
+    # The new values are written before egress resumes
+    segment = run.segment(new, WRITE_CONFIG)
+    for number in range(8):
+        run.packet(segment, 100 + 30 * number, [Entry(5, 0, 3), Entry(number, 0, 0)])
+    return run
+
+
+def late_lists():
+    rng = random.Random(1018)
+    run = Run("late_lists", 1018, "Lists held back, lists ending with their packets, and lists one packet late.")
+    config = make_config([(0, 0), (12, 4), (1, 33), (127, 64), (14, 8), (0, 64), (46, 20), (64, 64)],
+                         [0, 32, 64, 0, 128, 0, 96, 0])
+
+    # Input A: three-beat packets with every list held back
+    # The queue of four finished packets lets four packets end without their lists, and
+    # in_ready may fall only at a later packet's last beat.
+    segment = run.segment(config, WRITE_CONFIG, checks=LIST_HOLD | STALL_AT_LAST, bound=4)
+    for number in range(8):
+        run.packet(segment, 96, [Entry(number % PORTS, 0, 0)])
+
+    # Input B: balanced traffic, each list's last entry taken with its packet's last beat
+    # Every throughput condition of the interface holds, so no ingress beat may be refused.
+    segment = run.segment(config, checks=LIST_ALIGNED | NO_REFUSED)
+    everything = list(range(PROFILES))
+    beats = 0
+    previous_copies = 1
+    while beats < 4000:
+        length = rng.randint(1, 600)
+        if beats_of(length) < previous_copies:
+            continue
+        copies = rng.randint(1, min(beats_of(length), 4))
+        entries = last_copy_reads_all(rng, length, copies, segment.config, everything)
+        run.packet(segment, length, entries)
+        beats += beats_of(length)
+        previous_copies = len(entries)
+
+    # Input C: the list of packet k follows once packet k + 1 is two beats in
+    segment = run.segment(config, checks=LIST_AFTER_NEXT)
+    for _ in range(40):
+        length = rng.randint(65, 600)
+        run.packet(segment, length, random_entries(rng, length, rng.randint(1, 4)))
+    return run
+
+
+def source_cells(copy):
+    """Cells a copy reads, from its source bytes."""
+    if copy.out_length == 0:
+        return 0
+    end = copy.out_length if copy.span == 0 or copy.out_length <= copy.offset else copy.out_length + copy.span
+    return cells_of(end)
+
+
+def last_copy_reads_all(rng, length, copies, config, profiles):
+    """Balanced entries whose last copy reads all but at most one of the packet's cells."""
+    beats = beats_of(length)
+    needed = max(1, 4 * (cells_of(length) - 2) + 1)
+    copies = min(copies, beats - needed + 1)
+    others = rng.randint(copies - 1, beats - needed) if copies > 1 else 0
+    parts = split_beats(rng, others, copies - 1, beats) + [beats - others]
+    entries = [entry_for_beats(rng, length, part, config, profiles) for part in parts]
+    last = resolve_copy(0, length, entries[-1], config)
+    assert source_cells(last) >= cells_of(length) - 1
+    return entries
+
+
+def finish_queue():
+    rng = random.Random(1019)
+    run = Run("finish_queue", 1019, "Rounds of a B-beat packet with B copies, then B one-beat packets.")
+
+    # At one beat per cycle in and out the run takes its beats plus the time from the last
+    # beat to its copy on the port (about 20 cycles), so 64 cycles catches any stalled round.
+    segment = run.segment(Config(), checks=LISTS_FIRST | NO_REFUSED | SPAN_BOUND, bound=64)
+    beats = 0
+    while beats < 4000:
+        count = rng.randint(4, 8)
+        run.packet(segment, 32 * count, [Entry(rng.randrange(PORTS), 32, 0) for _ in range(count)])
+        for _ in range(count):
+            run.packet(segment, 32, [Entry(rng.randrange(PORTS), 0, 0)])
+        beats += 2 * count
+    return run
+
+
+def long_release():
+    run = Run("long_release", 1020, "Copies behind a long release, and truncated three-cell packets.")
+
+    # Input A: a 103-cell packet, then five two-cell packets
+    # The later copies are queued before the first one ends, so egress allows no idle cycle.
+    segment = run.segment(Config(), checks=LISTS_FIRST | EGRESS_GAPLESS)
+    run.packet(segment, 13165, [Entry(0, 0, 0)])
+    assert cells_of(13165) == 103
+    for port in range(1, 6):
+        run.packet(segment, 200, [Entry(port, 0, 0)])
+
+    # Input B: 32-byte copies of three-cell packets, stored with egress held, so every
+    # cycle from the first beat to the last must send one
+    config = make_config([(100, 0)] + [(0, 0)] * 7, [0] * PORTS)
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT, checks=EGRESS_GAPLESS)
+    for number in range(40):
+        run.packet(segment, 300, [Entry(number % PORTS, 32, 0)])
+
+    # Release egress
+    run.segment(config)
+    return run
+
+
+def empty_lists():
+    rng = random.Random(1021)
+    run = Run("empty_lists", 1021, "Stored lists with empty copies, sent with out_ready high.")
+    config = make_config([(0, 0), (0, 64)] + [(0, 0)] * 6, [0] * PORTS)
+
+    # Two empty copies ahead of each sending one
+    # Every copy is queued before out_ready rises, so egress allows no idle cycle.
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT, checks=EGRESS_GAPLESS)
+    for number in range(40):
+        port = number % PORTS
+        run.packet(segment, 32, [Entry(port, 0, 1), Entry(port, 0, 1), Entry(port, 0, 0)])
+    run.segment(config)
+
+    # Empty and sending copies mixed at random
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT, checks=EGRESS_GAPLESS)
+    model = Model(run.seed, config)
+    descriptors = 0
+    while len(model.beats) < 97:
+        length = rng.randint(1, 64)
+        entries = [Entry(rng.randrange(PORTS), rng.choice([0, 0, 16, 32]), rng.choice([0, 0, 1]))
+                   for _ in range(rng.randint(1, 8))]
+        if descriptors + len(entries) > 120:
+            break
+        model.packet(run.packet(segment, length, entries))
+        descriptors += len(entries)
+    run.segment(config)
+    return run
+
+
+def packet_count():
+    rng = random.Random(1022)
+    run = Run("packet_count", 1022, "PACKETS read while a list is held back and while the copy queue is full.")
+
+    # One packet whose list is held back
+    segment = run.segment(Config(), checks=LIST_HOLD | COUNT_EXACT)
+    run.packet(segment, 100, [Entry(1, 0, 0)])
+
+    # Eight copies per packet until the copy queue is full, with egress held
+    segment = run.segment(Config(), FILL, trigger=1, checks=COUNT_EXACT)
+    for _ in range(40):
+        length = rng.randint(1, 64)
+        run.packet(segment, length, random_entries(rng, length, 8))
+    return run
+
+
 RUNS = {
     "workload": workload,
     "corners": corners,
@@ -680,6 +878,12 @@ RUNS = {
     "reset_midpacket": lambda: single("reset_midpacket", 1014, "Core reset in mid-packet on ingress and egress.",
                                       add_reset_midpacket),
     "empty_copy": lambda: single("empty_copy", 1015, "Copies with no bytes left.", add_empty_copy),
+    "config_at_end": config_at_end,
+    "late_lists": late_lists,
+    "finish_queue": finish_queue,
+    "long_release": long_release,
+    "empty_lists": empty_lists,
+    "packet_count": packet_count,
 }
 
 

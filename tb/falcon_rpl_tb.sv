@@ -26,6 +26,18 @@ module falcon_rpl_tb;
   localparam int WINDOW_GOAL = 16;
   localparam int NO_READ = 255;
 
+  // Check flags and their bound, in the upper halves of the first two configuration words
+  localparam int LIST_HOLD = 1;
+  localparam int LIST_ALIGNED = 2;
+  localparam int LIST_AFTER_NEXT = 4;
+  localparam int LISTS_FIRST = 8;
+  localparam int COUNT_EXACT = 16;
+  localparam int NO_REFUSED = 32;
+  localparam int EGRESS_GAPLESS = 64;
+  localparam int SPAN_BOUND = 128;
+  localparam int STALL_AT_LAST = 256;
+  localparam int MEASURED = NO_REFUSED | EGRESS_GAPLESS | SPAN_BOUND;
+
   // Register map
   localparam logic [11:0] PROFILE_BASE = 12'h000;
   localparam logic [11:0] SLICE_BASE = 12'h020;
@@ -144,6 +156,8 @@ module falcon_rpl_tb;
   int seg_entry_base [MAX_SEGMENTS];
   int seg_beat_base [MAX_SEGMENTS];
   logic [31:0] seg_config [MAX_SEGMENTS][16];
+  int seg_checks [MAX_SEGMENTS];
+  int seg_bound [MAX_SEGMENTS];
   logic [31:0] expected_counters [12];
   logic [31:0] register_shadow [16];
 
@@ -182,6 +196,8 @@ module falcon_rpl_tb;
   logic cl_list_open = 1'b0;
   logic [31:0] cl_rng = 32'h0BAD_F00D;
   int cl_stop_entry = -1;
+  int cl_list_first = 0;
+  int cl_list_size = 1;
 
   // Egress state
   logic out_hold = 1'b0;
@@ -213,6 +229,16 @@ module falcon_rpl_tb;
   int apb_reset_core_edges = 0;
   int apb_reset_apb_edges = 0;
 
+  // Segment meters, for the checks of throughput and refused beats
+  longint meter_in_first [MAX_SEGMENTS];
+  longint meter_in_last [MAX_SEGMENTS];
+  int meter_in_beats [MAX_SEGMENTS];
+  int meter_refused [MAX_SEGMENTS];
+  longint meter_out_first [MAX_SEGMENTS];
+  longint meter_out_last [MAX_SEGMENTS];
+  int meter_out_beats [MAX_SEGMENTS];
+  int meter_out_idle [MAX_SEGMENTS];
+
   // APB results
   logic [31:0] apb_data = '0;
   logic apb_error = 1'b0;
@@ -230,6 +256,14 @@ module falcon_rpl_tb;
       $display("BENCH FAIL %s (time %0t ps, core cycle %0d)", reason, $time, core_cycle);
       $finish;
     end
+  endtask
+
+  // Report a missed rule and go on, so that one run shows every miss
+  int misses = 0;
+
+  task automatic miss(input string reason);
+    misses++;
+    $display("BENCH FAIL %s (time %0t ps, core cycle %0d)", reason, $time, core_cycle);
   endtask
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
@@ -270,6 +304,10 @@ module falcon_rpl_tb;
     return cl_entry >= seg_entries[cl_segment];
   endfunction
 
+  function automatic int packet_beats(input int s, input int packet);
+    return (int'(vectors[seg_packet_base[s] + packet][29:16]) + 31) / 32;
+  endfunction
+
   // Load the vector file
   task automatic load_vectors();
     string path;
@@ -304,6 +342,16 @@ module falcon_rpl_tb;
       for (int index = 0; index < 16; index++) begin
         seg_config[s][index] = vectors[word + index][31:0];
       end
+      seg_checks[s] = int'(vectors[word][63:32]);
+      seg_bound[s] = int'(vectors[word + 1][63:32]);
+      meter_in_first[s] = -1;
+      meter_in_last[s] = -1;
+      meter_in_beats[s] = 0;
+      meter_refused[s] = 0;
+      meter_out_first[s] = -1;
+      meter_out_last[s] = -1;
+      meter_out_beats[s] = 0;
+      meter_out_idle[s] = 0;
       word += 16;
       seg_packet_base[s] = word;
       word += seg_packets[s];
@@ -311,8 +359,8 @@ module falcon_rpl_tb;
       word += seg_entries[s];
       seg_beat_base[s] = word;
       word += seg_beats[s];
-      $display("segment %0d: %0d packets, %0d list entries, %0d egress beats, flags %02x %02x",
-               s, seg_packets[s], seg_entries[s], seg_beats[s], seg_flags[s], seg_more_flags[s]);
+      $display("segment %0d: %0d packets, %0d list entries, %0d egress beats, flags %02x %02x, checks %03x",
+               s, seg_packets[s], seg_entries[s], seg_beats[s], seg_flags[s], seg_more_flags[s], seg_checks[s]);
     end
     for (int index = 0; index < 12; index++) begin
       expected_counters[index] = vectors[word + index][31:0];
@@ -429,7 +477,16 @@ module falcon_rpl_tb;
       // Choose when the next list may start: before, during or after its packet
       if (cl_run && !lists_finished() && !cl_list_open) begin
         cl_rng = xorshift(cl_rng);
-        if ((seg_flags[cl_segment] & LATE_LISTS) != 0) begin
+        cl_list_first = cl_entry;
+        cl_list_size = 1;
+        while (!vectors[seg_entry_base[cl_segment] + cl_entry + cl_list_size - 1][20]) begin
+          cl_list_size++;
+        end
+        if ((seg_checks[cl_segment] & LIST_ALIGNED) != 0) begin
+          cl_policy = 3;
+        end else if ((seg_checks[cl_segment] & LIST_AFTER_NEXT) != 0) begin
+          cl_policy = 4;
+        end else if ((seg_flags[cl_segment] & LATE_LISTS) != 0) begin
           cl_policy = 2;
         end else begin
           cl_policy = late_lists != 0 ? int'(cl_rng % 3) : 0;
@@ -465,6 +522,17 @@ module falcon_rpl_tb;
     end
     if (cl_policy == 1) begin
       return in_packet > cl_list || (in_packet == cl_list && in_beat > 0);
+    end
+
+    // Send entry j of a k-entry list with beat B - k + j of its B-beat packet
+    if (cl_policy == 3) begin
+      return in_packet > cl_list || (in_packet == cl_list
+             && in_beat >= packet_beats(in_segment, cl_list) - cl_list_size + cl_entry - cl_list_first);
+    end
+
+    // Send the list of packet k once packet k + 1 is two beats in
+    if (cl_policy == 4) begin
+      return ingress_finished() || in_packet > cl_list + 1 || (in_packet == cl_list + 1 && in_beat >= 2);
     end
     return in_packet > cl_list && core_cycle >= cl_release;
   endfunction
@@ -546,6 +614,8 @@ module falcon_rpl_tb;
   endtask
 
   initial begin
+    int beat_segment;
+
     forever begin
       @(posedge core_clk);
 
@@ -564,6 +634,15 @@ module falcon_rpl_tb;
 
       if (out_valid && out_ready && core_edges >= 3) begin
         last_progress = core_cycle;
+        skip_empty_segments();
+        beat_segment = exp_segment;
+        if (beat_segment < segment_count) begin
+          if (meter_out_first[beat_segment] < 0) begin
+            meter_out_first[beat_segment] = core_cycle;
+          end
+          meter_out_last[beat_segment] = core_cycle;
+          meter_out_beats[beat_segment]++;
+        end
         check_beat();
         count_beats++;
         out_copy_beats++;
@@ -572,9 +651,63 @@ module falcon_rpl_tb;
           count_port[out_port]++;
           out_copy_beats = 0;
         end
+        if (beat_segment < segment_count && exp_segment != beat_segment) begin
+          judge_segment(beat_segment);
+        end
+      end else if (out_ready && core_rst_n && exp_segment < segment_count && meter_out_first[exp_segment] >= 0) begin
+        meter_out_idle[exp_segment]++;
       end
     end
   end
+
+  // Ingress meter
+  always @(posedge core_clk) begin
+    if (in_run && in_valid && core_rst_n) begin
+      if (in_ready) begin
+        if (meter_in_first[in_segment] < 0) begin
+          meter_in_first[in_segment] = core_cycle;
+        end
+        meter_in_last[in_segment] = core_cycle;
+        meter_in_beats[in_segment]++;
+      end else begin
+        meter_refused[in_segment]++;
+      end
+    end
+  end
+
+  // Judge a measured segment once its last egress beat is taken
+  task automatic judge_segment(input int s);
+    longint ingress_cycles;
+    longint egress_cycles;
+    longint cycles;
+
+    if ((seg_checks[s] & MEASURED) == 0) begin
+      return;
+    end
+    ingress_cycles = meter_in_last[s] - meter_in_first[s] + 1;
+    egress_cycles = meter_out_last[s] - meter_out_first[s] + 1;
+    cycles = meter_out_last[s] - meter_in_first[s] + 1;
+    $display("FIGURE segment_%0d_ingress_beats %0d", s, meter_in_beats[s]);
+    $display("FIGURE segment_%0d_ingress_cycles %0d", s, ingress_cycles);
+    $display("FIGURE segment_%0d_refused_beats %0d", s, meter_refused[s]);
+    $display("FIGURE segment_%0d_egress_beats %0d", s, meter_out_beats[s]);
+    $display("FIGURE segment_%0d_egress_cycles %0d", s, egress_cycles);
+    $display("FIGURE segment_%0d_egress_idle_cycles %0d", s, meter_out_idle[s]);
+    $display("FIGURE segment_%0d_cycles %0d", s, cycles);
+
+    if ((seg_checks[s] & NO_REFUSED) != 0 && meter_refused[s] != 0) begin
+      miss($sformatf("segment %0d: %0d ingress beats refused while %0d were taken, none allowed",
+                     s, meter_refused[s], meter_in_beats[s]));
+    end
+    if ((seg_checks[s] & EGRESS_GAPLESS) != 0 && meter_out_idle[s] != 0) begin
+      miss($sformatf("segment %0d: egress idle on %0d of %0d cycles with out_ready high and copies queued, one beat per cycle required",
+                     s, meter_out_idle[s], egress_cycles));
+    end
+    if ((seg_checks[s] & SPAN_BOUND) != 0 && cycles > longint'(meter_in_beats[s] + seg_bound[s])) begin
+      miss($sformatf("segment %0d: %0d beats in and out took %0d cycles from the first ingress beat, bound %0d",
+                     s, meter_in_beats[s], cycles, meter_in_beats[s] + seg_bound[s]));
+    end
+  endtask
 
   // Throughput window
   always @(posedge core_clk) begin
@@ -851,7 +984,10 @@ module falcon_rpl_tb;
       window_cycles = seg_window_cycles[s];
       window_goal = (seg_more_flags[s] & WINDOW_GOAL) != 0;
     end
-    in_run = 1'b1;
+    if ((seg_checks[s] & LIST_HOLD) != 0) begin
+      cl_stop_entry = 0;
+    end
+    in_run = (seg_checks[s] & LISTS_FIRST) == 0;
     cl_run = 1'b1;
   endtask
 
@@ -916,7 +1052,64 @@ module falcon_rpl_tb;
         fail($sformatf("copy queue: FREE_CELLS %0d with %0d cells taken", apb_data, in_segment_cells));
       end
     end
+    if ((seg_checks[s] & COUNT_EXACT) != 0) begin
+      expect_packets(s, "with ingress stalled");
+    end
     out_hold = 1'b0;
+  endtask
+
+  // PACKETS counts every packet whose last beat was accepted, and nothing moves on ingress
+  task automatic expect_packets(input int s, input string when);
+    apb_read(PACKETS);
+    $display("segment %0d: PACKETS reads %0d %s, %0d packets accepted", s, apb_data, when, count_packets);
+    if (apb_error || int'(apb_data) != count_packets) begin
+      miss($sformatf("segment %0d: PACKETS reads %0d (error %0d) %s, expected the %0d packets accepted",
+                     s, apb_data, apb_error, when, count_packets));
+    end
+  endtask
+
+  // Fill the copy-list FIFO before the first beat
+  // cl_ready is also low until the configuration lands after reset, so wait for an entry first.
+  task automatic lists_first(input int s);
+    do begin
+      @(posedge core_clk);
+    end while (!lists_finished() && !(cl_entry > 0 && cl_valid && !cl_ready));
+    $display("segment %0d: %0d list entries taken ahead of the first beat", s, cl_entry);
+    #(core_drive / 2.0);
+    in_run = 1'b1;
+  endtask
+
+  // Hold the lists until ingress is done or stalls, then check and release them
+  // The next segment's configuration lands before the release, so the held
+  // packets show whether their copies took the values of their last beat.
+  task automatic hold_lists(input int s);
+    int stalled;
+
+    stalled = 0;
+    while (!ingress_finished() && stalled < 200) begin
+      @(posedge core_clk);
+      stalled = (in_valid && !in_ready) ? stalled + 1 : 0;
+    end
+    wait_core(100);
+    if (stalled >= 200) begin
+      $display("segment %0d: lists held back, ingress stalled at beat %0d of packet %0d", s, in_beat, in_packet);
+    end else begin
+      $display("segment %0d: lists held back, all %0d packets taken", s, in_packet);
+    end
+
+    if ((seg_checks[s] & STALL_AT_LAST) != 0 && stalled >= 200) begin
+      if (!in_last || in_packet < seg_bound[s]) begin
+        miss($sformatf("segment %0d: with lists held back in_ready fell at beat %0d of packet %0d (last %0d), expected only at a last beat and after %0d packets",
+                       s, in_beat, in_packet, in_last, seg_bound[s]));
+      end
+    end
+    if ((seg_checks[s] & COUNT_EXACT) != 0) begin
+      expect_packets(s, "with the lists held back");
+    end
+    if (s + 1 < segment_count) begin
+      write_config(s + 1, 1'b0);
+    end
+    cl_stop_entry = -1;
   endtask
 
   // Restart the filter stage and the MAC cluster after a core reset
@@ -1423,6 +1616,7 @@ module falcon_rpl_tb;
       end
       "registers": snapshot_checks = 1;
       "same_bank", "directed", "queued_read", "short_reset", "reset_midpacket", "empty_copy": ;
+      "config_at_end", "late_lists", "finish_queue", "long_release", "empty_lists", "packet_count": ;
       "test_mode": begin
         test_mode = 1'b1;
         out_random = 1;
@@ -1449,6 +1643,11 @@ module falcon_rpl_tb;
 
     if (test_name == "registers" || test_name == "test_mode") begin
       register_checks();
+    end
+
+    // Start checked segments with the configuration in the core, so ingress is ready
+    if (seg_checks[0] != 0) begin
+      wait_config_landed();
     end
 
     s = 0;
@@ -1487,11 +1686,17 @@ module falcon_rpl_tb;
         end
         started = 1'b1;
       end else begin
+        if ((seg_checks[s] & LISTS_FIRST) != 0) begin
+          lists_first(s);
+        end
         if ((seg_flags[s] & APB_RESET) != 0) begin
           apb_reset_sequence(s);
         end
         if ((seg_flags[s] & FILL) != 0) begin
           fill_sequence(s);
+        end
+        if ((seg_checks[s] & LIST_HOLD) != 0) begin
+          hold_lists(s);
         end
         wait_segment_sent();
         $display("segment %0d sent by core cycle %0d", s, core_cycle);
@@ -1503,7 +1708,9 @@ module falcon_rpl_tb;
     end
 
     finish_run();
-    if (!failed) begin
+    if (misses != 0) begin
+      $display("BENCH FAIL %0d checks missed", misses);
+    end else if (!failed) begin
       $display("BENCH PASS");
     end
     $finish;

@@ -27,6 +27,14 @@ RUNS = [
     "+test=test_mode",
     "+test=same_bank",
     "+test=directed",
+
+    # Sign-off allows twelve runs and takes them from design.json, so these run only here
+    "+test=config_at_end",
+    "+test=late_lists",
+    "+test=finish_queue",
+    "+test=long_release",
+    "+test=empty_lists",
+    "+test=packet_count",
 ]
 
 WINDOW_PARAMETER = re.compile(r"(parameter\s+int\s+WINDOW_BYTES\s*=\s*)\d+")
