@@ -85,10 +85,8 @@ module falcon_rpl #(
   logic         dec_valid;
   logic [7:0]   dec_cell;
   logic         dec_zero;
-  logic         free0_valid;
-  logic [7:0]   free0_cell;
-  logic         free1_valid;
-  logic [7:0]   free1_cell;
+  logic [4:0]   free_valid;
+  logic [39:0]  free_cell;
 
   // Write queue and link writes
   logic [3:0]    wq_valid;
@@ -202,10 +200,8 @@ module falcon_rpl #(
     .alloc_valid (alloc_valid),
     .alloc_cell  (alloc_cell),
     .alloc_take  (alloc_take),
-    .free0_valid (free0_valid),
-    .free0_cell  (free0_cell),
-    .free1_valid (free1_valid),
-    .free1_cell  (free1_cell),
+    .free_valid  (free_valid),
+    .free_cell   (free_cell),
     .rc_set      (rc_set),
     .rc_cell     (rc_cell),
     .rc_count    (rc_count),
@@ -288,10 +284,8 @@ module falcon_rpl #(
     .dec_valid      (dec_valid),
     .dec_cell       (dec_cell),
     .dec_zero       (dec_zero),
-    .free0_valid    (free0_valid),
-    .free0_cell     (free0_cell),
-    .free1_valid    (free1_valid),
-    .free1_cell     (free1_cell),
+    .free_valid     (free_valid),
+    .free_cell      (free_cell),
     .credit_return  (credit_return),
     .ev_empty       (ev_empty)
   );

@@ -8,10 +8,8 @@ module rpl_cell_alloc (
   output logic [7:0] alloc_cell,
   input  logic       alloc_take,
 
-  input  logic       free0_valid,
-  input  logic [7:0] free0_cell,
-  input  logic       free1_valid,
-  input  logic [7:0] free1_cell,
+  input  logic [4:0]  free_valid,
+  input  logic [39:0] free_cell,
 
   input  logic       rc_set,
   input  logic [7:0] rc_cell,
@@ -100,6 +98,20 @@ module rpl_cell_alloc (
   assign alloc_valid = prefetch_count != 2'd0;
   assign alloc_cell = prefetch0;
 
+  // Decode the released cells
+  logic [255:0] freed;
+
+  always_comb begin
+    freed = '0;
+    for (int port = 0; port < 5; port++) begin
+      for (int i = 0; i < 256; i++) begin
+        if (free_valid[port] && free_cell[8*port +: 8] == 8'(i)) begin
+          freed[i] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Update the free map
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,7 +120,7 @@ module rpl_cell_alloc (
       for (int i = 0; i < 256; i++) begin
         if (refill && found_onehot[i]) begin
           free_map[i] <= 1'b0;
-        end else if ((free0_valid && free0_cell == 8'(i)) || (free1_valid && free1_cell == 8'(i))) begin
+        end else if (freed[i]) begin
           free_map[i] <= 1'b1;
         end
       end
@@ -122,7 +134,7 @@ module rpl_cell_alloc (
     if (!rst_n) begin
       free_count <= 9'd256;
     end else begin
-      free_count <= free_count + 9'(free0_valid) + 9'(free1_valid) - 9'(alloc_take);
+      free_count <= free_count + 9'($countones(free_valid)) - 9'(alloc_take);
     end
   end
 

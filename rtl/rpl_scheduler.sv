@@ -39,10 +39,8 @@ module rpl_scheduler #(
   output logic [7:0]   dec_cell,
   input  logic         dec_zero,
 
-  output logic         free0_valid,
-  output logic [7:0]   free0_cell,
-  output logic         free1_valid,
-  output logic [7:0]   free1_cell,
+  output logic [4:0]   free_valid,
+  output logic [39:0]  free_cell,
 
   input  logic         credit_return,
   output logic         ev_empty
@@ -58,8 +56,10 @@ module rpl_scheduler #(
     logic [7:0] cell2;
     logic [1:0] start_bank;
     logic [2:0] port;
-    logic [7:0] tail_cells;
-    logic       multi;
+    logic       two_up;
+    logic       three;
+    logic       long;
+    logic [7:0] walk_cells;
     logic       empty;
     logic       strip;
     logic [6:0] offset;
@@ -85,8 +85,10 @@ module rpl_scheduler #(
     logic [7:0]  cell2;
     logic [1:0]  start_bank;
     logic [2:0]  port;
-    logic [7:0]  tail_cells;
-    logic        multi;
+    logic        two_up;
+    logic        three;
+    logic        long;
+    logic [7:0]  walk_cells;
     logic [6:0]  link_reads;
     logic        first_pre;
     logic        first_strip;
@@ -143,8 +145,10 @@ module rpl_scheduler #(
     result.cell2 = descriptor[23:16];
     result.start_bank = descriptor[25:24];
     result.port = descriptor[70:68];
-    result.tail_cells = cells - 8'd1;
-    result.multi = cells[7:1] != 7'd0;
+    result.two_up = cells[7:1] != 7'd0;
+    result.three = cells == 8'd3;
+    result.long = cells[7:2] != 6'd0;
+    result.walk_cells = cells - 8'd2;
     result.empty = out_length == 14'd0;
     result.offset = descriptor[60:54];
     result.strip = span != 7'd0 && out_length > {7'd0, result.offset};
@@ -252,8 +256,10 @@ module rpl_scheduler #(
     result.cell2 = entry.cell2;
     result.start_bank = entry.start_bank;
     result.port = entry.port;
-    result.tail_cells = entry.tail_cells;
-    result.multi = entry.multi;
+    result.two_up = entry.two_up;
+    result.three = entry.three;
+    result.long = entry.long;
+    result.walk_cells = entry.walk_cells;
     result.link_reads = entry.link_reads;
     return result;
   endfunction
@@ -268,8 +274,8 @@ module rpl_scheduler #(
   logic       next_load;
   logic       active_load;
   logic       finish_valid;
-  logic       drop_valid;
-  logic [2:0] release_claims;
+  logic       drop_serve;
+  logic       finish_room;
 
   // Decode into prefetch entries, head first
   decoded_t   incoming;
@@ -277,30 +283,24 @@ module rpl_scheduler #(
   decoded_t   entry1;
   logic [1:0] entry_count;
   logic       pop_take;
+  logic       take_send;
+  logic       take_drop;
 
   assign incoming = decode(pop_data);
   assign pop_take = pop_valid && pop_ready;
 
-  // Drop an empty copy at the head
-  logic drop_room;
-  logic drop_now;
-
-  assign drop_room = (!drop_valid || !finish_valid) && (!entry0.multi || release_claims <= 3'd2);
-  assign drop_now = entry_count != 2'd0 && entry0.empty && drop_room;
-
-  // Pick the entry for the next copy, skipping a dropped head
-  decoded_t source;
-  logic     source_valid;
-
-  assign source = entry0.empty ? entry1 : entry0;
-  assign source_valid = entry0.empty ? drop_now && entry_count == 2'd2 && !entry1.empty
-                                      : entry_count != 2'd0;
+  // Send empty copies to the drop queue
+  // An empty copy is not counted in the prefetch entries, so the sending copy behind
+  // it is loaded as if the empty one had not been there. The entry clock gates still
+  // load on every pop, which keeps the empty test off their enables, and an empty copy
+  // written there is never used.
+  assign take_send = pop_take && !incoming.empty;
+  assign take_drop = pop_take && incoming.empty;
 
   assign next_free = !next_valid || active_open;
-  assign next_load = next_free && source_valid;
+  assign next_load = next_free && entry_count != 2'd0;
 
   // Shift the prefetch entries
-  logic [1:0] entry_pops;
   logic [1:0] entry_remain;
   logic [1:0] entry_count_next;
   logic       load0;
@@ -308,10 +308,9 @@ module rpl_scheduler #(
   logic       gclk_entry0;
   logic       gclk_entry1;
 
-  assign entry_pops = 2'(drop_now) + 2'(next_load);
-  assign entry_remain = entry_count - entry_pops;
-  assign entry_count_next = entry_remain + 2'(pop_take);
-  assign load0 = entry_remain == 2'd0 ? pop_take : entry_pops != 2'd0;
+  assign entry_remain = entry_count - 2'(next_load);
+  assign entry_count_next = entry_remain + 2'(take_send);
+  assign load0 = entry_remain == 2'd0 ? pop_take : next_load;
   assign load1 = entry_remain == 2'd1 && pop_take;
 
   rpl_clock_gate u_gate_entry0 (
@@ -336,13 +335,16 @@ module rpl_scheduler #(
     entry1 <= incoming;
   end
 
+  // Pop while both the entries and the drop queue have room
+  logic [2:0] drop_count_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_count <= 2'd0;
       pop_ready <= 1'b0;
     end else begin
       entry_count <= entry_count_next;
-      pop_ready <= entry_count_next != 2'd2;
+      pop_ready <= entry_count_next != 2'd2 && drop_count_next != 3'd4;
     end
   end
 
@@ -358,7 +360,7 @@ module rpl_scheduler #(
   );
 
   always_ff @(posedge gclk_next) begin
-    next <= prepare(source);
+    next <= prepare(entry0);
   end
 
   always_ff @(posedge clk) begin
@@ -431,7 +433,7 @@ module rpl_scheduler #(
   assign window_after_output = window_count - 3'(window_count != 3'd0);
   assign window_ok = window_after_output + (pending_writes_two ? 3'd2 : 3'd1) <= 3'(SLOTS);
   assign credit_ok = pending_completes_two ? credits[3:1] != 3'd0 : credits != 4'd0;
-  assign finish_ok = !pending_last || !active.multi || release_claims != 3'd4;
+  assign finish_ok = !pending_last || !active.long || finish_room;
   assign issue = active_valid && run_cell_valid && window_ok && credit_ok && finish_ok;
   assign copy_done = issue && pending_last;
 
@@ -650,164 +652,266 @@ module rpl_scheduler #(
     st_port <= active.port;
   end
 
-  // Hold copy ends and dropped copies for the decrement
-  // A finished copy always takes the decrement port in the next cycle. A dropped
-  // copy waits while finishes keep arriving.
+  // Queue dropped copies for the decrement
+  // A finished copy takes the decrement port first, and a drop is served in a cycle
+  // without one. The queue stops the pops only when it is full. An empty copy belongs
+  // to a packet of at most 64 bytes, because the span is at most 64, so a drop frees
+  // its head cell and nothing else.
+  localparam int DROPS = 4;
+
+  logic [7:0] drop_head [DROPS];
+  logic [1:0] drop_write;
+  logic [1:0] drop_read;
+  logic [1:0] drop_read_next;
+  logic [2:0] drop_count;
+  logic       drop_next;
+
+  assign drop_count_next = drop_count + 3'(take_drop) - 3'(drop_serve);
+  assign drop_read_next = drop_read + 2'(drop_serve);
+  assign drop_next = drop_count != 3'(drop_serve) && !copy_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_write <= 2'd0;
+      drop_read <= 2'd0;
+      drop_count <= 3'd0;
+      drop_serve <= 1'b0;
+    end else begin
+      drop_write <= drop_write + 2'(take_drop);
+      drop_read <= drop_read_next;
+      drop_count <= drop_count_next;
+      drop_serve <= drop_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_drop) begin
+      drop_head[drop_write] <= incoming.head;
+    end
+  end
+
+  // Register the head cell for the decrement one cycle early
+  // A copy that finishes now is served next, else the oldest drop. finish_valid then
+  // selects no cell ahead of the 256 reference counts of the allocator (sign-off of
+  // r13: finish_valid to a reference count, -16.05 ps at SS).
+  logic [7:0] serve_head;
   logic [7:0] finish_cell1;
-  logic [7:0] finish_tail_cells;
-  logic       finish_multi;
-  logic [7:0] drop_head;
-  logic [7:0] drop_cell1;
-  logic [7:0] drop_tail_cells;
-  logic       drop_multi;
-  logic       serve_drop;
-  logic [7:0] serve_cell1;
-  logic [7:0] serve_tail_cells;
-  logic       serve_multi;
+  logic [7:0] finish_cell2;
+  logic       finish_two_up;
+  logic       finish_three;
+  logic       finish_long;
+  logic [7:0] finish_walk_cells;
+
+  always_ff @(posedge clk) begin
+    serve_head <= copy_done ? active.head : drop_head[drop_read_next];
+    finish_cell1 <= active.cell1;
+    finish_cell2 <= active.cell2;
+    finish_two_up <= active.two_up;
+    finish_three <= active.three;
+    finish_long <= active.long;
+    finish_walk_cells <= active.walk_cells;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finish_valid <= 1'b0;
-      drop_valid <= 1'b0;
       ev_empty <= 1'b0;
     end else begin
       finish_valid <= copy_done;
-      drop_valid <= drop_now || (drop_valid && finish_valid);
-      ev_empty <= serve_drop;
+      ev_empty <= drop_serve;
     end
   end
 
-  always_ff @(posedge clk) begin
-    finish_cell1 <= active.cell1;
-    finish_tail_cells <= active.tail_cells;
-    finish_multi <= active.multi;
-    if (drop_now) begin
-      drop_head <= entry0.head;
-      drop_cell1 <= entry0.cell1;
-      drop_tail_cells <= entry0.tail_cells;
-      drop_multi <= entry0.multi;
-    end
-  end
+  assign dec_valid = finish_valid || drop_serve;
+  assign dec_cell = serve_head;
 
-  assign serve_drop = drop_valid && !finish_valid;
-  assign dec_valid = finish_valid || drop_valid;
+  // Free the cells that the descriptor names
+  // Cell 1 needs no link read, because cell 2 is known. Cell 2 of a longer chain
+  // goes to a walker, which frees it when its link read is granted.
+  logic       release_zero;
+  logic       release_tail;
+  logic [2:0] named_free;
+  logic [7:0] named_head;
+  logic [7:0] named_cell1;
+  logic [7:0] named_cell2;
+  logic       push_valid;
+  logic [7:0] push_cells;
 
-  // The decrement's cell is registered from the same choice one cycle early: a copy
-  // that finishes now is served next, else a dropped copy, new or held. finish_valid
-  // then selects no cell ahead of the 256 reference counts of the allocator (sign-off
-  // of r13: finish_valid to a reference count, -16.05 ps at SS).
-  logic [7:0] dec_cell_q;
+  assign release_zero = dec_valid && dec_zero;
+  assign release_tail = release_zero && finish_valid;
 
-  always_ff @(posedge clk) begin
-    dec_cell_q <= copy_done ? active.head : drop_now ? entry0.head : drop_head;
-  end
-
-  assign dec_cell = dec_cell_q;
-  assign serve_cell1 = finish_valid ? finish_cell1 : drop_cell1;
-  assign serve_tail_cells = finish_valid ? finish_tail_cells : drop_tail_cells;
-  assign serve_multi = finish_valid ? finish_multi : drop_multi;
-
-  // Release the head cell
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free0_valid <= 1'b0;
+      named_free <= 3'd0;
+      push_valid <= 1'b0;
     end else begin
-      free0_valid <= dec_valid && dec_zero;
+      named_free <= {release_tail && finish_three, release_tail && finish_two_up, release_zero};
+      push_valid <= release_tail && finish_long;
     end
   end
 
   always_ff @(posedge clk) begin
-    free0_cell <= dec_cell;
+    named_head <= serve_head;
+    named_cell1 <= finish_cell1;
+    named_cell2 <= finish_cell2;
+    push_cells <= finish_walk_cells;
   end
 
-  // Queue chain tails for the walker
-  logic [7:0] release_cell [4];
-  logic [7:0] release_count [4];
-  logic [1:0] release_write;
-  logic [1:0] release_read;
-  logic [2:0] release_used;
-  logic       release_push;
-  logic       release_take;
-  logic       walk_busy;
+  // Count release claims
+  // Every chain tail in a walker or on its way to one holds a claim, and so does a
+  // finished copy of a chain of four or more cells until its decrement.
+  localparam int WALKERS = 8;
+  localparam int WALKER_BITS = $clog2(WALKERS);
 
-  assign release_push = dec_valid && dec_zero && serve_multi;
-  assign release_take = !walk_busy && release_used != 3'd0;
+  logic [3:0] claims;
+  logic [3:0] claims_next;
+  logic       walk_done;
+
+  assign claims_next = claims + 4'(copy_done && active.long) - 4'(walk_done)
+                     - 4'(finish_valid && finish_long && !dec_zero);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_write <= 2'd0;
-      release_read <= 2'd0;
-      release_used <= 3'd0;
+      claims <= 4'd0;
     end else begin
-      release_write <= release_write + 2'(release_push);
-      release_read <= release_read + 2'(release_take);
-      release_used <= release_used + 3'(release_push) - 3'(release_take);
+      claims <= claims_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (release_push) begin
-      release_cell[release_write] <= serve_cell1;
-      release_count[release_write] <= serve_tail_cells;
+  assign finish_room = claims != 4'(WALKERS);
+
+  // Walk chain tails of four or more cells
+  // A walker frees its cell when the link read of that cell is granted, because a
+  // freed cell can be taken again and its link word rewritten at once. The last cell
+  // is freed when its number arrives, without a read. An arriving cell number goes
+  // straight to the read request when that is free, so one chain takes three cycles
+  // a cell. The other walkers fill the cycles in between, so a short tail does not
+  // wait behind a long chain.
+  logic [WALKERS-1:0]     walker_busy;
+  logic [WALKERS-1:0]     walker_want;
+  logic [WALKERS-1:0]     walker_final;
+  logic [7:0]             walker_cell [WALKERS];
+  logic [7:0]             walker_left [WALKERS];
+  logic [WALKERS-1:0]     walker_start;
+  logic [WALKERS-1:0]     walker_pick;
+  logic [WALKER_BITS-1:0] pick_index;
+  logic                   walk_load;
+  logic                   walk_free;
+  logic                   walk_arrive;
+  logic                   walk_follow;
+  logic [WALKER_BITS-1:0] wl_slot;
+  logic                   wl_final;
+  logic [WALKER_BITS-1:0] read_slot [2];
+  logic                   read_final [2];
+
+  // Find the lowest idle walker and the lowest one waiting to read
+  always_comb begin
+    logic idle_seen;
+    logic want_seen;
+    idle_seen = 1'b0;
+    want_seen = 1'b0;
+    pick_index = '0;
+    for (int i = 0; i < WALKERS; i++) begin
+      walker_start[i] = !walker_busy[i] && !idle_seen;
+      walker_pick[i] = walker_want[i] && !want_seen;
+      if (walker_pick[i]) begin
+        pick_index = WALKER_BITS'(i);
+      end
+      idle_seen = idle_seen || !walker_busy[i];
+      want_seen = want_seen || walker_want[i];
     end
   end
 
-  // Count queue entries and pending pushes that may need one
+  assign walk_free = !wl_valid || wl_ready;
+  assign walk_arrive = wl_rdata_valid && !read_final[1];
+  assign walk_follow = walk_free && walk_arrive;
+  assign walk_load = walk_free && !walk_arrive && walker_want != '0;
+  assign walk_done = wl_rdata_valid && read_final[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_claims <= 3'd0;
+      walker_busy <= '0;
+      walker_want <= '0;
     end else begin
-      release_claims <= release_claims
-              + 3'(copy_done && active.multi)
-              + 3'(drop_now && entry0.multi)
-              - 3'(dec_valid && serve_multi && !dec_zero)
-              - 3'(release_take);
+      for (int i = 0; i < WALKERS; i++) begin
+        if (push_valid && walker_start[i]) begin
+          walker_busy[i] <= 1'b1;
+          walker_want[i] <= 1'b1;
+        end else if (wl_rdata_valid && read_slot[1] == WALKER_BITS'(i)) begin
+          walker_busy[i] <= !read_final[1];
+          walker_want[i] <= walk_arrive && !walk_free;
+        end else if (walk_load && walker_pick[i]) begin
+          walker_want[i] <= 1'b0;
+        end
+      end
     end
   end
 
-  // Walk a released chain tail
-  // A cell is freed only when the link read of that cell is granted, because a
-  // freed cell can be taken again and its link word rewritten at once.
-  logic [7:0] walk_left;
-  logic [7:0] taken_cell;
-  logic [7:0] taken_count;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WALKERS; i++) begin
+      if (push_valid && walker_start[i]) begin
+        walker_cell[i] <= named_cell2;
+        walker_left[i] <= push_cells;
+        walker_final[i] <= push_cells == 8'd2;
+      end else if (wl_rdata_valid && read_slot[1] == WALKER_BITS'(i)) begin
+        walker_cell[i] <= wl_rdata[7:0];
+        walker_left[i] <= walker_left[i] - 8'd1;
+        walker_final[i] <= walker_left[i] == 8'd3;
+      end
+    end
+  end
 
-  assign taken_cell = release_cell[release_read];
-  assign taken_count = release_count[release_read];
-
+  // Hold the link read until it is granted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_busy <= 1'b0;
       wl_valid <= 1'b0;
-      free1_valid <= 1'b0;
-    end else if (release_take) begin
-      walk_busy <= taken_count != 8'd1;
-      wl_valid <= taken_count != 8'd1;
-      free1_valid <= taken_count == 8'd1;
-    end else if (wl_valid) begin
-      wl_valid <= !wl_ready;
-      free1_valid <= wl_ready;
-    end else if (walk_busy && wl_rdata_valid) begin
-      walk_busy <= walk_left != 8'd2;
-      wl_valid <= walk_left != 8'd2;
-      free1_valid <= walk_left == 8'd2;
     end else begin
-      free1_valid <= 1'b0;
+      wl_valid <= walk_follow || walk_load || (wl_valid && !wl_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (release_take) begin
-      wl_cell <= taken_cell;
-      walk_left <= taken_count;
-      free1_cell <= taken_cell;
-    end else if (wl_valid) begin
-      free1_cell <= wl_cell;
-    end else if (walk_busy && wl_rdata_valid) begin
+    if (walk_follow) begin
       wl_cell <= wl_rdata[7:0];
-      walk_left <= walk_left - 8'd1;
-      free1_cell <= wl_rdata[7:0];
+      wl_slot <= read_slot[1];
+      wl_final <= walker_left[read_slot[1]] == 8'd3;
+    end else if (walk_load) begin
+      wl_cell <= walker_cell[pick_index];
+      wl_slot <= pick_index;
+      wl_final <= walker_final[pick_index];
     end
   end
+
+  // Carry the walker of a granted read to its data
+  always_ff @(posedge clk) begin
+    read_slot[0] <= wl_slot;
+    read_final[0] <= wl_final;
+    read_slot[1] <= read_slot[0];
+    read_final[1] <= read_final[0];
+  end
+
+  // Free the walked cells
+  logic       grant_free;
+  logic [7:0] grant_cell;
+  logic       last_free;
+  logic [7:0] last_cell;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_free <= 1'b0;
+      last_free <= 1'b0;
+    end else begin
+      grant_free <= wl_ready;
+      last_free <= walk_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_cell <= wl_cell;
+    last_cell <= wl_rdata[7:0];
+  end
+
+  assign free_valid = {last_free, grant_free, named_free};
+  assign free_cell = {last_cell, grant_cell, named_cell2, named_cell1, named_head};
 
 endmodule
