@@ -58,7 +58,7 @@ module rpl_scheduler #(
     logic [2:0] port;
     logic       two_up;
     logic       three;
-    logic       long;
+    logic       long_chain;
     logic [7:0] walk_cells;
     logic       empty;
     logic       strip;
@@ -87,7 +87,7 @@ module rpl_scheduler #(
     logic [2:0]  port;
     logic        two_up;
     logic        three;
-    logic        long;
+    logic        long_chain;
     logic [7:0]  walk_cells;
     logic [6:0]  link_reads;
     logic        first_pre;
@@ -147,7 +147,7 @@ module rpl_scheduler #(
     result.port = descriptor[70:68];
     result.two_up = cells[7:1] != 7'd0;
     result.three = cells == 8'd3;
-    result.long = cells[7:2] != 6'd0;
+    result.long_chain = cells[7:2] != 6'd0;
     result.walk_cells = cells - 8'd2;
     result.empty = out_length == 14'd0;
     result.offset = descriptor[60:54];
@@ -258,7 +258,7 @@ module rpl_scheduler #(
     result.port = entry.port;
     result.two_up = entry.two_up;
     result.three = entry.three;
-    result.long = entry.long;
+    result.long_chain = entry.long_chain;
     result.walk_cells = entry.walk_cells;
     result.link_reads = entry.link_reads;
     return result;
@@ -433,7 +433,7 @@ module rpl_scheduler #(
   assign window_after_output = window_count - 3'(window_count != 3'd0);
   assign window_ok = window_after_output + (pending_writes_two ? 3'd2 : 3'd1) <= 3'(SLOTS);
   assign credit_ok = pending_completes_two ? credits[3:1] != 3'd0 : credits != 4'd0;
-  assign finish_ok = !pending_last || !active.long || finish_room;
+  assign finish_ok = !pending_last || !active.long_chain || finish_room;
   assign issue = active_valid && run_cell_valid && window_ok && credit_ok && finish_ok;
   assign copy_done = issue && pending_last;
 
@@ -699,7 +699,7 @@ module rpl_scheduler #(
   logic [7:0] finish_cell2;
   logic       finish_two_up;
   logic       finish_three;
-  logic       finish_long;
+  logic       finish_long_chain;
   logic [7:0] finish_walk_cells;
 
   always_ff @(posedge clk) begin
@@ -708,7 +708,7 @@ module rpl_scheduler #(
     finish_cell2 <= active.cell2;
     finish_two_up <= active.two_up;
     finish_three <= active.three;
-    finish_long <= active.long;
+    finish_long_chain <= active.long_chain;
     finish_walk_cells <= active.walk_cells;
   end
 
@@ -746,7 +746,7 @@ module rpl_scheduler #(
       push_valid <= 1'b0;
     end else begin
       named_free <= {release_tail && finish_three, release_tail && finish_two_up, release_zero};
-      push_valid <= release_tail && finish_long;
+      push_valid <= release_tail && finish_long_chain;
     end
   end
 
@@ -767,8 +767,8 @@ module rpl_scheduler #(
   logic [3:0] claims_next;
   logic       walk_done;
 
-  assign claims_next = claims + 4'(copy_done && active.long) - 4'(walk_done)
-                     - 4'(finish_valid && finish_long && !dec_zero);
+  assign claims_next = claims + 4'(copy_done && active.long_chain) - 4'(walk_done)
+                     - 4'(finish_valid && finish_long_chain && !dec_zero);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
