@@ -103,13 +103,13 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha1 $(LIBSET)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	$(PYTHON) scripts/slvt_count.py $(RESULTS)/1_2_yosys.v
-	$(PYTHON) flow/floorplan.py --report $(REPORTS)/synth_stat.txt --lefs build/libs/lefs.txt \
-		--out $(OBJECTS)/floorplan.tcl
 
 # Floorplan, macros, pins, scan swap, taps and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha1
+	$(PYTHON) flow/floorplan.py --report $(REPORTS)/synth_stat.txt --lefs build/libs/lefs.txt \
+		--out $(OBJECTS)/floorplan.tcl
 	$(ORFS) do-floorplan
 
 # Placement through detailed placement and repair

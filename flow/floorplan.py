@@ -9,6 +9,7 @@ import sys
 
 UTILIZATION = 0.46
 ASPECT = 1.5
+FROZEN_CORE = (262.44, 174.96)
 DIE_MARGIN_X = 1.08
 DIE_MARGIN_Y = 2.16
 MACRO_TRACK = 0.048
@@ -93,18 +94,17 @@ def main():
     macro_area = sum(count * sizes[name][0] * sizes[name][1] for name, count in MACRO_COUNTS.items())
     print(f"floorplan: cell area {cell_area:.1f} um2, macro area {macro_area:.1f} um2")
 
-    # Size the core. Its south edge and height are whole numbers of rows and of M4 tracks,
-    # so that macros snapped to the M4 track grid by place_macro stay flush with both edges.
-    core_area = (cell_area + macro_area) / UTILIZATION
+    # Keep the core of the RTL freeze. Its south edge and height are whole numbers of rows and
+    # of M4 tracks, so that macros snapped to the M4 track grid by place_macro stay flush with
+    # both edges. The core that 46% would give the current cell area is printed beside it.
+    width, height = FROZEN_CORE
     height_step = math.lcm(round(row_height * 1000), round(MACRO_TRACK * 1000)) / 1000
-    target = math.sqrt(core_area / ASPECT)
-    candidates = []
-    for height in (math.floor(target / height_step) * height_step, math.ceil(target / height_step) * height_step):
-        width = snap(ASPECT * height, site_width)
-        candidates.append((abs((cell_area + macro_area) / (width * height) - UTILIZATION), round(width, 4), round(height, 4)))
-    _, width, height = min(candidates)
+    if abs(height / height_step - round(height / height_step)) > 1e-6 or abs(width / site_width - round(width / site_width)) > 1e-6:
+        fail(f"frozen core {width} x {height} um is off the row, track or site grid")
     utilization = (cell_area + macro_area) / (width * height)
-    print(f"floorplan: core {width:.3f} x {height:.3f} um, utilization {100 * utilization:.2f}%, aspect {width / height:.3f}")
+    print(f"floorplan: core {width:.3f} x {height:.3f} um (RTL freeze), utilization {100 * utilization:.2f}%, aspect {width / height:.3f}")
+    sized = math.sqrt((cell_area + macro_area) / UTILIZATION / ASPECT)
+    print(f"floorplan: note {100 * UTILIZATION:.0f}% would give a core of about {ASPECT * sized:.1f} x {sized:.1f} um")
 
     core = (DIE_MARGIN_X, DIE_MARGIN_Y, round(DIE_MARGIN_X + width, 4), round(DIE_MARGIN_Y + height, 4))
     die = (0.0, 0.0, round(core[2] + DIE_MARGIN_X, 4), round(core[3] + DIE_MARGIN_Y, 4))
