@@ -50,7 +50,7 @@ module rpl_ingress (
 
   // Queue sizes
   localparam int BANK_QUEUE_DEPTH = 4;
-  localparam int FINISHED_DEPTH = 4;
+  localparam int FINISHED_DEPTH = 8;
   localparam int QUEUE_COUNT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
   localparam int QUEUE_POINTER_BITS = $clog2(BANK_QUEUE_DEPTH);
   localparam int FINISHED_COUNT_BITS = $clog2(FINISHED_DEPTH + 1);
@@ -159,6 +159,7 @@ module rpl_ingress (
   logic [15:0][2:0]  list_port;
   logic [15:0][13:0] list_slice;
   logic [15:0][2:0]  list_profile;
+  logic [15:0]       list_last;
   logic [3:0]        list_write;
   logic [3:0]        list_read;
   logic [4:0]        list_count;
@@ -172,6 +173,7 @@ module rpl_ingress (
       list_port[list_write] <= entry_port;
       list_slice[list_write] <= entry_slice;
       list_profile[list_write] <= entry_profile;
+      list_last[list_write] <= entry_last;
     end
   end
 
@@ -256,7 +258,7 @@ module rpl_ingress (
   assign link_previous = boundary && packet_open;
   assign queue_room = queue_count[bank_pointer] != QUEUE_COUNT_BITS'(BANK_QUEUE_DEPTH);
   assign link_room = 4'(link_count) + 4'(link_previous) + 4'(head_last) <= 4'd4;
-  assign finish_room = (finished_count != FINISHED_COUNT_BITS'(FINISHED_DEPTH) || finish_pop) && lengths_count != 5'd0;
+  assign finish_room = finished_count != FINISHED_COUNT_BITS'(FINISHED_DEPTH) || finish_pop;
 
   assign write_beat = head_valid
                 && (!boundary || alloc_valid)
@@ -265,7 +267,6 @@ module rpl_ingress (
                 && (!head_last || finish_room);
 
   assign alloc_take = write_beat && boundary;
-  assign lengths_pop = write_beat && head_last;
 
   // Compute the packet length, cell count and last cell bytes
   logic [13:0] packet_length;
@@ -436,7 +437,6 @@ module rpl_ingress (
     logic [1:0]  start_bank;
     logic [13:0] length;
     logic [7:0]  cells;
-    logic [3:0]  copies;
   } packet_t;
 
   // Writes still ahead of a packet's last writes, a count for each bank queue
@@ -474,7 +474,6 @@ module rpl_ingress (
   assign new_packet.start_bank = packet_open ? start_bank : bank_pointer;
   assign new_packet.length = packet_length;
   assign new_packet.cells = packet_cells;
-  assign new_packet.copies = lengths[lengths_read];
   assign new_pending = {link_count_next, queue_count_next};
 
   function automatic logic [FINISHED_POINTER_BITS-1:0] finished_step(input logic [FINISHED_POINTER_BITS-1:0] pointer);
@@ -530,24 +529,6 @@ module rpl_ingress (
     assign finished_pending[e] = entry_pending;
   end
 
-  // Count the copies of the oldest packet still to issue
-  logic [3:0] copies_left;
-  logic       issue_last;
-
-  assign issue_last = copies_left == 4'd1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      copies_left <= 4'd0;
-    end else if (finish_pop) begin
-      copies_left <= finished_count >= FINISHED_COUNT_BITS'(2) ? finished[finished_after].copies : new_packet.copies;
-    end else if (finish_push && finished_count == '0) begin
-      copies_left <= new_packet.copies;
-    end else if (issue) begin
-      copies_left <= copies_left - 4'd1;
-    end
-  end
-
   // Build descriptors in three stages
   // Each descriptor carries its packet's pending writes and is pushed only when
   // they are all done, so the build can start before the last writes land.
@@ -556,9 +537,14 @@ module rpl_ingress (
   logic     out_valid;
   pending_t out_pending;
 
+  logic issue_last;
+
+  // Take the copy count with the first descriptor of a complete list
   assign advance = !out_valid || (dq_valid && dq_ready);
-  assign issue = advance && finished_count != '0 && list_count != 5'd0;
+  assign issue = advance && finished_count != '0 && (copy_started || lengths_count != 5'd0);
+  assign issue_last = list_last[list_read];
   assign list_pop = issue;
+  assign lengths_pop = issue && !copy_started;
   assign finish_pop = issue && issue_last;
 
   always_ff @(posedge clk) begin
@@ -589,6 +575,7 @@ module rpl_ingress (
   logic [6:0]  stage1_offset;
   logic [6:0]  stage1_span;
   logic [13:0] stage1_slice;
+  logic [3:0]  stage1_copies;
   logic [2:0]  pick_port;
   logic [2:0]  pick_profile;
   logic [13:0] pick_slice;
@@ -601,6 +588,7 @@ module rpl_ingress (
     stage1_packet <= finished[finished_read];
     stage1_first <= !copy_started;
     stage1_last <= issue_last;
+    stage1_copies <= lengths[lengths_read];
     stage1_port <= pick_port;
     stage1_offset <= cfg_offset[pick_profile*7 +: 7];
     stage1_span <= cfg_span[pick_profile*7 +: 7];
@@ -613,6 +601,7 @@ module rpl_ingress (
   pending_t    stage2_pending;
   logic        stage2_first;
   logic        stage2_last;
+  logic [3:0]  stage2_copies;
   logic [2:0]  stage2_port;
   logic [6:0]  stage2_offset;
   logic [6:0]  stage2_strip;
@@ -632,6 +621,7 @@ module rpl_ingress (
     stage2_packet <= stage1_packet;
     stage2_first <= stage1_first;
     stage2_last <= stage1_last;
+    stage2_copies <= stage1_copies;
     stage2_port <= stage1_port;
     stage2_offset <= stage1_offset;
     stage2_slice <= stage1_slice;
@@ -676,7 +666,7 @@ module rpl_ingress (
 
   always_ff @(posedge stage_gclk) begin
     out_first <= stage2_first;
-    out_copies <= stage2_packet.copies;
+    out_copies <= stage2_copies;
     out_head <= stage2_packet.head;
     out_cell1 <= stage2_packet.cell1;
     out_cell2 <= stage2_packet.cell2;
