@@ -289,7 +289,7 @@ module rpl_ingress (
         beat_index <= head_last ? 9'd0 : beat_index + 9'd1;
         bank_pointer <= bank_pointer + 2'd1;
       end
-      ev_packet <= write_beat && head_last;
+      ev_packet <= in_valid && in_ready_q && in_last;
     end
   end
 
