@@ -63,9 +63,16 @@ module falcon_rpl #(
 
   // Configuration and events
   logic         cfg_valid;
+  logic         cfg_open;
+  logic         cfg_epoch;
   logic [55:0]  cfg_offset;
   logic [55:0]  cfg_span;
   logic [111:0] cfg_slice;
+  logic [55:0]  cfg_previous_offset;
+  logic [55:0]  cfg_previous_span;
+  logic [111:0] cfg_previous_slice;
+  logic         cfg_previous_used;
+  logic         cfg_current_used;
   logic         ev_packet;
   logic         ev_beat;
   logic         ev_copy;
@@ -173,9 +180,16 @@ module falcon_rpl #(
     .cl_last     (cl_last),
     .cl_ready_q  (cl_ready_q),
     .cfg_valid   (cfg_valid),
+    .cfg_open    (cfg_open),
+    .cfg_epoch   (cfg_epoch),
     .cfg_offset  (cfg_offset),
     .cfg_span    (cfg_span),
     .cfg_slice   (cfg_slice),
+    .cfg_previous_offset (cfg_previous_offset),
+    .cfg_previous_span   (cfg_previous_span),
+    .cfg_previous_slice  (cfg_previous_slice),
+    .cfg_previous_used (cfg_previous_used),
+    .cfg_current_used  (cfg_current_used),
     .alloc_valid (alloc_valid),
     .alloc_cell  (alloc_cell),
     .alloc_take  (alloc_take),
@@ -379,9 +393,16 @@ module falcon_rpl #(
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .cfg_valid       (cfg_valid),
+    .cfg_open        (cfg_open),
+    .cfg_epoch       (cfg_epoch),
     .cfg_offset      (cfg_offset),
     .cfg_span        (cfg_span),
     .cfg_slice       (cfg_slice),
+    .cfg_previous_offset (cfg_previous_offset),
+    .cfg_previous_span   (cfg_previous_span),
+    .cfg_previous_slice  (cfg_previous_slice),
+    .cfg_previous_used   (cfg_previous_used),
+    .cfg_current_used    (cfg_current_used),
     .ev_packet       (ev_packet),
     .ev_beat         (ev_beat),
     .ev_copy         (ev_copy),

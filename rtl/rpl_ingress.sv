@@ -19,9 +19,16 @@ module rpl_ingress (
   output logic          cl_ready_q,
 
   input  logic          cfg_valid,
+  input  logic          cfg_open,
+  input  logic          cfg_epoch,
   input  logic [55:0]   cfg_offset,
   input  logic [55:0]   cfg_span,
   input  logic [111:0]  cfg_slice,
+  input  logic [55:0]   cfg_previous_offset,
+  input  logic [55:0]   cfg_previous_span,
+  input  logic [111:0]  cfg_previous_slice,
+  output logic          cfg_previous_used,
+  output logic          cfg_current_used,
 
   input  logic          alloc_valid,
   input  logic [7:0]    alloc_cell,
@@ -118,7 +125,38 @@ module rpl_ingress (
     end else begin
       beat_valid <= in_ready_q ? in_valid : beat_valid && !write_beat_port;
       hold_valid <= (hold_valid && !write_beat_hold) || hold_load;
-      in_ready_q <= cfg_valid && beats_waiting <= 2'd1;
+      in_ready_q <= cfg_open && beats_waiting <= 2'd1;
+    end
+  end
+
+  // Tag each beat with the configuration in force at the port
+  // A beat taken while the core waits for the reset values is marked fresh and
+  // takes the epoch of the next landing, so its packet never uses older values.
+  logic beat_epoch;
+  logic beat_fresh;
+  logic hold_epoch;
+  logic hold_fresh;
+  logic beat_epoch_now;
+  logic beat_fresh_now;
+  logic hold_epoch_now;
+  logic hold_fresh_now;
+
+  assign beat_epoch_now = beat_fresh ? cfg_epoch : beat_epoch;
+  assign beat_fresh_now = beat_fresh && !cfg_valid;
+  assign hold_epoch_now = hold_fresh ? cfg_epoch : hold_epoch;
+  assign hold_fresh_now = hold_fresh && !cfg_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_epoch <= 1'b0;
+      beat_fresh <= 1'b0;
+      hold_epoch <= 1'b0;
+      hold_fresh <= 1'b0;
+    end else begin
+      beat_epoch <= in_ready_q ? cfg_epoch : beat_epoch_now;
+      beat_fresh <= in_ready_q ? !cfg_valid : beat_fresh_now;
+      hold_epoch <= hold_load ? beat_epoch_now : hold_epoch_now;
+      hold_fresh <= hold_load ? beat_fresh_now : hold_fresh_now;
     end
   end
 
@@ -127,11 +165,15 @@ module rpl_ingress (
   logic [255:0] head_data;
   logic         head_last;
   logic [5:0]   head_bytes;
+  logic         head_epoch;
+  logic         head_fresh;
 
   assign head_valid = hold_valid || beat_valid;
   assign head_data = hold_valid ? hold_data : beat_data;
   assign head_last = hold_valid ? hold_last : beat_last;
   assign head_bytes = hold_valid ? hold_bytes : beat_bytes;
+  assign head_epoch = hold_valid ? hold_epoch : beat_epoch;
+  assign head_fresh = hold_valid ? hold_fresh : beat_fresh;
 
   // Register the copy-list entry
   logic        entry_valid;
@@ -188,7 +230,7 @@ module rpl_ingress (
       list_write <= list_write + 4'(entry_valid);
       list_read <= list_read + 4'(list_pop);
       list_count <= list_count_next;
-      cl_ready_q <= cfg_valid && 6'(list_count_next) + 6'(cl_ready_q) <= 6'd15;
+      cl_ready_q <= cfg_open && 6'(list_count_next) + 6'(cl_ready_q) <= 6'd15;
     end
   end
 
@@ -264,7 +306,7 @@ module rpl_ingress (
                 && (!boundary || alloc_valid)
                 && queue_room
                 && link_room
-                && (!head_last || finish_room);
+                && (!head_last || (finish_room && !head_fresh));
 
   assign alloc_take = write_beat && boundary;
 
@@ -437,6 +479,7 @@ module rpl_ingress (
     logic [1:0]  start_bank;
     logic [13:0] length;
     logic [7:0]  cells;
+    logic        epoch;
   } packet_t;
 
   // Writes still ahead of a packet's last writes, a count for each bank queue
@@ -474,6 +517,7 @@ module rpl_ingress (
   assign new_packet.start_bank = packet_open ? start_bank : bank_pointer;
   assign new_packet.length = packet_length;
   assign new_packet.cells = packet_cells;
+  assign new_packet.epoch = head_epoch;
   assign new_pending = {link_count_next, queue_count_next};
 
   function automatic logic [FINISHED_POINTER_BITS-1:0] finished_step(input logic [FINISHED_POINTER_BITS-1:0] pointer);
@@ -529,6 +573,37 @@ module rpl_ingress (
     assign finished_pending[e] = entry_pending;
   end
 
+  // Report which configuration sets ended packets still need
+  // Epochs rise in packet order, so the oldest and newest finished packets
+  // stand for the whole queue. The previous set comes into use only when a set
+  // lands, never in the next few cycles, so its flag can be registered.
+  logic tail_epoch;
+  logic previous_finished;
+  logic previous_hold_beat;
+  logic previous_port_beat;
+
+  always_ff @(posedge clk) begin
+    if (finish_push) begin
+      tail_epoch <= head_epoch;
+    end
+  end
+
+  assign previous_finished = finished_count != '0 && finished[finished_read].epoch != cfg_epoch;
+  assign previous_hold_beat = hold_valid && hold_last && !hold_fresh && hold_epoch != cfg_epoch;
+  assign previous_port_beat = beat_valid && beat_last && !beat_fresh && beat_epoch != cfg_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_previous_used <= 1'b0;
+    end else begin
+      cfg_previous_used <= previous_finished || previous_hold_beat || previous_port_beat;
+    end
+  end
+
+  assign cfg_current_used = finished_count != '0 && tail_epoch == cfg_epoch
+                         || hold_valid && hold_last && !hold_fresh && hold_epoch == cfg_epoch
+                         || beat_valid && beat_last && !beat_fresh && beat_epoch == cfg_epoch;
+
   // Build descriptors in three stages
   // Each descriptor carries its packet's pending writes and is pushed only when
   // they are all done, so the build can start before the last writes land.
@@ -579,10 +654,20 @@ module rpl_ingress (
   logic [2:0]  pick_port;
   logic [2:0]  pick_profile;
   logic [13:0] pick_slice;
+  logic        pick_current;
+  logic [6:0]  pick_offset;
+  logic [6:0]  pick_span;
+  logic [13:0] pick_port_slice;
 
   assign pick_port = list_port[list_read];
   assign pick_profile = list_profile[list_read];
   assign pick_slice = list_slice[list_read];
+
+  // Use the set in force when the packet ended
+  assign pick_current = finished[finished_read].epoch == cfg_epoch;
+  assign pick_offset = pick_current ? cfg_offset[pick_profile*7 +: 7] : cfg_previous_offset[pick_profile*7 +: 7];
+  assign pick_span = pick_current ? cfg_span[pick_profile*7 +: 7] : cfg_previous_span[pick_profile*7 +: 7];
+  assign pick_port_slice = pick_current ? cfg_slice[pick_port*14 +: 14] : cfg_previous_slice[pick_port*14 +: 14];
 
   always_ff @(posedge stage_gclk) begin
     stage1_packet <= finished[finished_read];
@@ -590,9 +675,9 @@ module rpl_ingress (
     stage1_last <= issue_last;
     stage1_copies <= lengths[lengths_read];
     stage1_port <= pick_port;
-    stage1_offset <= cfg_offset[pick_profile*7 +: 7];
-    stage1_span <= cfg_span[pick_profile*7 +: 7];
-    stage1_slice <= pick_slice != 14'd0 ? pick_slice : cfg_slice[pick_port*14 +: 14];
+    stage1_offset <= pick_offset;
+    stage1_span <= pick_span;
+    stage1_slice <= pick_slice != 14'd0 ? pick_slice : pick_port_slice;
   end
 
   // Find the effective span and the unsliced length

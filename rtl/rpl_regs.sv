@@ -17,9 +17,16 @@ module rpl_regs (
   output logic         apb_pslverr,
 
   output logic         cfg_valid,
+  output logic         cfg_open,
+  output logic         cfg_epoch,
   output logic [55:0]  cfg_offset,
   output logic [55:0]  cfg_span,
   output logic [111:0] cfg_slice,
+  output logic [55:0]  cfg_previous_offset,
+  output logic [55:0]  cfg_previous_span,
+  output logic [111:0] cfg_previous_slice,
+  input  logic         cfg_previous_used,
+  input  logic         cfg_current_used,
 
   input  logic         ev_packet,
   input  logic         ev_beat,
@@ -39,6 +46,8 @@ module rpl_regs (
   logic [31:0] snapshot_data;
   logic        core_armed;
   logic        core_config_valid;
+  logic        core_config_loaded;
+  logic        config_blocked_q;
 
   // Configuration registers
   logic [7:0][6:0]  profile_offset;
@@ -52,14 +61,15 @@ module rpl_regs (
   logic snapshot_ack_apb;
   logic core_armed_apb;
   logic core_config_valid_apb;
+  logic config_blocked_apb;
   logic core_in_reset;
 
   rpl_sync #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_apb_sync (
     .clk (apb_clk),
-    .d   ({config_ack, snapshot_ack, core_armed, core_config_valid}),
-    .q   ({config_ack_apb, snapshot_ack_apb, core_armed_apb, core_config_valid_apb})
+    .d   ({config_ack, snapshot_ack, core_armed, core_config_valid, config_blocked_q}),
+    .q   ({config_ack_apb, snapshot_ack_apb, core_armed_apb, core_config_valid_apb, config_blocked_apb})
   );
 
   assign core_in_reset = !core_armed_apb;
@@ -169,7 +179,9 @@ module rpl_regs (
 
   // Send the configuration by four-phase handshake
   // A core reset drops the request so that writes can complete at once. The
-  // values are sent again once the core is out of reset.
+  // values are sent again once the core is out of reset. A new request waits
+  // while the core needs both of its sets, so that writes are not stalled
+  // behind packets that wait for their lists.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_sync_n) begin
       apb_active <= 1'b0;
@@ -180,7 +192,7 @@ module rpl_regs (
       if (core_in_reset) begin
         config_request <= 1'b0;
         config_dirty <= 1'b1;
-      end else if (!config_request && !config_ack_apb && (config_dirty || !core_config_valid_apb)) begin
+      end else if (!config_request && !config_ack_apb && !config_blocked_apb && (config_dirty || !core_config_valid_apb)) begin
         config_request <= 1'b1;
         config_dirty <= 1'b0;
       end else begin
@@ -234,18 +246,34 @@ module rpl_regs (
   end
 
   // Take the configuration
+  // Packets that ended under both held sets still wait for descriptors, so a
+  // new set waits too. Otherwise the current set moves to the previous one
+  // when ended packets use it, and is overwritten when none do.
   logic config_take;
+  logic config_shift;
+  logic config_blocked;
   logic shadow_gclk;
+  logic previous_gclk;
 
-  assign config_take = core_armed && apb_active_core && config_request_core && !config_ack;
+  assign config_blocked = cfg_previous_used && cfg_current_used;
+  assign config_take = core_armed && apb_active_core && config_request_core && !config_ack && !config_blocked;
+  assign config_shift = config_take && cfg_current_used;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       config_ack <= 1'b0;
       core_config_valid <= 1'b0;
+      core_config_loaded <= 1'b0;
+      cfg_epoch <= 1'b0;
+      config_blocked_q <= 1'b0;
     end else begin
+      config_blocked_q <= config_blocked;
+      if (config_shift) begin
+        cfg_epoch <= !cfg_epoch;
+      end
       if (config_take) begin
         config_ack <= 1'b1;
+        core_config_loaded <= 1'b1;
       end else if (!config_request_core) begin
         config_ack <= 1'b0;
       end
@@ -257,7 +285,11 @@ module rpl_regs (
     end
   end
 
+  // Open the ports once a set has landed, and close them in an APB reset
+  // After an APB reset the ports open before the reset values land. Packets
+  // that end in between wait in the ingress for them.
   assign cfg_valid = core_config_valid;
+  assign cfg_open = core_config_loaded && apb_active_core;
 
   rpl_clock_gate u_shadow_gate (
     .clk     (core_clk),
@@ -270,6 +302,20 @@ module rpl_regs (
     cfg_offset <= profile_offset;
     cfg_span <= profile_span;
     cfg_slice <= slice_length;
+  end
+
+  // Keep the set before for packets that ended under it
+  rpl_clock_gate u_previous_gate (
+    .clk     (core_clk),
+    .en      (config_shift),
+    .scan_en (scan_en),
+    .gclk    (previous_gclk)
+  );
+
+  always_ff @(posedge previous_gclk) begin
+    cfg_previous_offset <= cfg_offset;
+    cfg_previous_span <= cfg_span;
+    cfg_previous_slice <= cfg_slice;
   end
 
   // Register the counter events
