@@ -19,9 +19,16 @@ module rpl_ingress (
   output logic          cl_ready_q,
 
   input  logic          cfg_valid,
+  input  logic          cfg_open,
+  input  logic          cfg_epoch,
   input  logic [55:0]   cfg_offset,
   input  logic [55:0]   cfg_span,
   input  logic [111:0]  cfg_slice,
+  input  logic [55:0]   cfg_previous_offset,
+  input  logic [55:0]   cfg_previous_span,
+  input  logic [111:0]  cfg_previous_slice,
+  output logic          cfg_previous_used,
+  output logic          cfg_current_used,
 
   input  logic          alloc_valid,
   input  logic [7:0]    alloc_cell,
@@ -50,7 +57,7 @@ module rpl_ingress (
 
   // Queue sizes
   localparam int BANK_QUEUE_DEPTH = 4;
-  localparam int FINISHED_DEPTH = 4;
+  localparam int FINISHED_DEPTH = 8;
   localparam int QUEUE_COUNT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
   localparam int QUEUE_POINTER_BITS = $clog2(BANK_QUEUE_DEPTH);
   localparam int FINISHED_COUNT_BITS = $clog2(FINISHED_DEPTH + 1);
@@ -118,7 +125,38 @@ module rpl_ingress (
     end else begin
       beat_valid <= in_ready_q ? in_valid : beat_valid && !write_beat_port;
       hold_valid <= (hold_valid && !write_beat_hold) || hold_load;
-      in_ready_q <= cfg_valid && beats_waiting <= 2'd1;
+      in_ready_q <= cfg_open && beats_waiting <= 2'd1;
+    end
+  end
+
+  // Tag each beat with the configuration in force at the port
+  // A beat taken while the core waits for the reset values is marked fresh and
+  // takes the epoch of the next landing, so its packet never uses older values.
+  logic beat_epoch;
+  logic beat_fresh;
+  logic hold_epoch;
+  logic hold_fresh;
+  logic beat_epoch_now;
+  logic beat_fresh_now;
+  logic hold_epoch_now;
+  logic hold_fresh_now;
+
+  assign beat_epoch_now = beat_fresh ? cfg_epoch : beat_epoch;
+  assign beat_fresh_now = beat_fresh && !cfg_valid;
+  assign hold_epoch_now = hold_fresh ? cfg_epoch : hold_epoch;
+  assign hold_fresh_now = hold_fresh && !cfg_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_epoch <= 1'b0;
+      beat_fresh <= 1'b0;
+      hold_epoch <= 1'b0;
+      hold_fresh <= 1'b0;
+    end else begin
+      beat_epoch <= in_ready_q ? cfg_epoch : beat_epoch_now;
+      beat_fresh <= in_ready_q ? !cfg_valid : beat_fresh_now;
+      hold_epoch <= hold_load ? beat_epoch_now : hold_epoch_now;
+      hold_fresh <= hold_load ? beat_fresh_now : hold_fresh_now;
     end
   end
 
@@ -127,11 +165,15 @@ module rpl_ingress (
   logic [255:0] head_data;
   logic         head_last;
   logic [5:0]   head_bytes;
+  logic         head_epoch;
+  logic         head_fresh;
 
   assign head_valid = hold_valid || beat_valid;
   assign head_data = hold_valid ? hold_data : beat_data;
   assign head_last = hold_valid ? hold_last : beat_last;
   assign head_bytes = hold_valid ? hold_bytes : beat_bytes;
+  assign head_epoch = hold_valid ? hold_epoch : beat_epoch;
+  assign head_fresh = hold_valid ? hold_fresh : beat_fresh;
 
   // Register the copy-list entry
   logic        entry_valid;
@@ -159,6 +201,7 @@ module rpl_ingress (
   logic [15:0][2:0]  list_port;
   logic [15:0][13:0] list_slice;
   logic [15:0][2:0]  list_profile;
+  logic [15:0]       list_last;
   logic [3:0]        list_write;
   logic [3:0]        list_read;
   logic [4:0]        list_count;
@@ -172,6 +215,7 @@ module rpl_ingress (
       list_port[list_write] <= entry_port;
       list_slice[list_write] <= entry_slice;
       list_profile[list_write] <= entry_profile;
+      list_last[list_write] <= entry_last;
     end
   end
 
@@ -186,7 +230,7 @@ module rpl_ingress (
       list_write <= list_write + 4'(entry_valid);
       list_read <= list_read + 4'(list_pop);
       list_count <= list_count_next;
-      cl_ready_q <= cfg_valid && 6'(list_count_next) + 6'(cl_ready_q) <= 6'd15;
+      cl_ready_q <= cfg_open && 6'(list_count_next) + 6'(cl_ready_q) <= 6'd15;
     end
   end
 
@@ -256,16 +300,15 @@ module rpl_ingress (
   assign link_previous = boundary && packet_open;
   assign queue_room = queue_count[bank_pointer] != QUEUE_COUNT_BITS'(BANK_QUEUE_DEPTH);
   assign link_room = 4'(link_count) + 4'(link_previous) + 4'(head_last) <= 4'd4;
-  assign finish_room = (finished_count != FINISHED_COUNT_BITS'(FINISHED_DEPTH) || finish_pop) && lengths_count != 5'd0;
+  assign finish_room = finished_count != FINISHED_COUNT_BITS'(FINISHED_DEPTH) || finish_pop;
 
   assign write_beat = head_valid
                 && (!boundary || alloc_valid)
                 && queue_room
                 && link_room
-                && (!head_last || finish_room);
+                && (!head_last || (finish_room && !head_fresh));
 
   assign alloc_take = write_beat && boundary;
-  assign lengths_pop = write_beat && head_last;
 
   // Compute the packet length, cell count and last cell bytes
   logic [13:0] packet_length;
@@ -288,7 +331,7 @@ module rpl_ingress (
         beat_index <= head_last ? 9'd0 : beat_index + 9'd1;
         bank_pointer <= bank_pointer + 2'd1;
       end
-      ev_packet <= write_beat && head_last;
+      ev_packet <= in_valid && in_ready_q && in_last;
     end
   end
 
@@ -436,7 +479,7 @@ module rpl_ingress (
     logic [1:0]  start_bank;
     logic [13:0] length;
     logic [7:0]  cells;
-    logic [3:0]  copies;
+    logic        epoch;
   } packet_t;
 
   // Writes still ahead of a packet's last writes, a count for each bank queue
@@ -474,7 +517,7 @@ module rpl_ingress (
   assign new_packet.start_bank = packet_open ? start_bank : bank_pointer;
   assign new_packet.length = packet_length;
   assign new_packet.cells = packet_cells;
-  assign new_packet.copies = lengths[lengths_read];
+  assign new_packet.epoch = head_epoch;
   assign new_pending = {link_count_next, queue_count_next};
 
   function automatic logic [FINISHED_POINTER_BITS-1:0] finished_step(input logic [FINISHED_POINTER_BITS-1:0] pointer);
@@ -530,23 +573,36 @@ module rpl_ingress (
     assign finished_pending[e] = entry_pending;
   end
 
-  // Count the copies of the oldest packet still to issue
-  logic [3:0] copies_left;
-  logic       issue_last;
+  // Report which configuration sets ended packets still need
+  // Epochs rise in packet order, so the oldest and newest finished packets
+  // stand for the whole queue. The previous set comes into use only when a set
+  // lands, never in the next few cycles, so its flag can be registered.
+  logic tail_epoch;
+  logic previous_finished;
+  logic previous_hold_beat;
+  logic previous_port_beat;
 
-  assign issue_last = copies_left == 4'd1;
+  always_ff @(posedge clk) begin
+    if (finish_push) begin
+      tail_epoch <= head_epoch;
+    end
+  end
+
+  assign previous_finished = finished_count != '0 && finished[finished_read].epoch != cfg_epoch;
+  assign previous_hold_beat = hold_valid && hold_last && !hold_fresh && hold_epoch != cfg_epoch;
+  assign previous_port_beat = beat_valid && beat_last && !beat_fresh && beat_epoch != cfg_epoch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copies_left <= 4'd0;
-    end else if (finish_pop) begin
-      copies_left <= finished_count >= FINISHED_COUNT_BITS'(2) ? finished[finished_after].copies : new_packet.copies;
-    end else if (finish_push && finished_count == '0) begin
-      copies_left <= new_packet.copies;
-    end else if (issue) begin
-      copies_left <= copies_left - 4'd1;
+      cfg_previous_used <= 1'b0;
+    end else begin
+      cfg_previous_used <= previous_finished || previous_hold_beat || previous_port_beat;
     end
   end
+
+  assign cfg_current_used = finished_count != '0 && tail_epoch == cfg_epoch
+                         || hold_valid && hold_last && !hold_fresh && hold_epoch == cfg_epoch
+                         || beat_valid && beat_last && !beat_fresh && beat_epoch == cfg_epoch;
 
   // Build descriptors in three stages
   // Each descriptor carries its packet's pending writes and is pushed only when
@@ -556,9 +612,14 @@ module rpl_ingress (
   logic     out_valid;
   pending_t out_pending;
 
+  logic issue_last;
+
+  // Take the copy count with the first descriptor of a complete list
   assign advance = !out_valid || (dq_valid && dq_ready);
-  assign issue = advance && finished_count != '0 && list_count != 5'd0;
+  assign issue = advance && finished_count != '0 && (copy_started || lengths_count != 5'd0);
+  assign issue_last = list_last[list_read];
   assign list_pop = issue;
+  assign lengths_pop = issue && !copy_started;
   assign finish_pop = issue && issue_last;
 
   always_ff @(posedge clk) begin
@@ -589,22 +650,34 @@ module rpl_ingress (
   logic [6:0]  stage1_offset;
   logic [6:0]  stage1_span;
   logic [13:0] stage1_slice;
+  logic [3:0]  stage1_copies;
   logic [2:0]  pick_port;
   logic [2:0]  pick_profile;
   logic [13:0] pick_slice;
+  logic        pick_current;
+  logic [6:0]  pick_offset;
+  logic [6:0]  pick_span;
+  logic [13:0] pick_port_slice;
 
   assign pick_port = list_port[list_read];
   assign pick_profile = list_profile[list_read];
   assign pick_slice = list_slice[list_read];
 
+  // Use the set in force when the packet ended
+  assign pick_current = finished[finished_read].epoch == cfg_epoch;
+  assign pick_offset = pick_current ? cfg_offset[pick_profile*7 +: 7] : cfg_previous_offset[pick_profile*7 +: 7];
+  assign pick_span = pick_current ? cfg_span[pick_profile*7 +: 7] : cfg_previous_span[pick_profile*7 +: 7];
+  assign pick_port_slice = pick_current ? cfg_slice[pick_port*14 +: 14] : cfg_previous_slice[pick_port*14 +: 14];
+
   always_ff @(posedge stage_gclk) begin
     stage1_packet <= finished[finished_read];
     stage1_first <= !copy_started;
     stage1_last <= issue_last;
+    stage1_copies <= lengths[lengths_read];
     stage1_port <= pick_port;
-    stage1_offset <= cfg_offset[pick_profile*7 +: 7];
-    stage1_span <= cfg_span[pick_profile*7 +: 7];
-    stage1_slice <= pick_slice != 14'd0 ? pick_slice : cfg_slice[pick_port*14 +: 14];
+    stage1_offset <= pick_offset;
+    stage1_span <= pick_span;
+    stage1_slice <= pick_slice != 14'd0 ? pick_slice : pick_port_slice;
   end
 
   // Find the effective span and the unsliced length
@@ -613,6 +686,7 @@ module rpl_ingress (
   pending_t    stage2_pending;
   logic        stage2_first;
   logic        stage2_last;
+  logic [3:0]  stage2_copies;
   logic [2:0]  stage2_port;
   logic [6:0]  stage2_offset;
   logic [6:0]  stage2_strip;
@@ -632,6 +706,7 @@ module rpl_ingress (
     stage2_packet <= stage1_packet;
     stage2_first <= stage1_first;
     stage2_last <= stage1_last;
+    stage2_copies <= stage1_copies;
     stage2_port <= stage1_port;
     stage2_offset <= stage1_offset;
     stage2_slice <= stage1_slice;
@@ -676,7 +751,7 @@ module rpl_ingress (
 
   always_ff @(posedge stage_gclk) begin
     out_first <= stage2_first;
-    out_copies <= stage2_packet.copies;
+    out_copies <= stage2_copies;
     out_head <= stage2_packet.head;
     out_cell1 <= stage2_packet.cell1;
     out_cell2 <= stage2_packet.cell2;
