@@ -92,6 +92,8 @@ module falcon_rpl #(
   logic         dec_valid;
   logic [7:0]   dec_cell;
   logic         dec_zero;
+  logic         drop_valid;
+  logic [7:0]   drop_cell;
   logic [4:0]   free_valid;
   logic [39:0]  free_cell;
 
@@ -194,6 +196,8 @@ module falcon_rpl #(
     .rc_set      (rc_set),
     .rc_cell     (rc_cell),
     .rc_count    (rc_count),
+    .drop_valid  (drop_valid),
+    .drop_cell   (drop_cell),
     .wq_valid    (wq_valid),
     .wq_cell     (wq_cell),
     .wq_data     (wq_data),
@@ -222,6 +226,8 @@ module falcon_rpl #(
     .dec_valid   (dec_valid),
     .dec_cell    (dec_cell),
     .dec_zero    (dec_zero),
+    .drop_valid  (drop_valid),
+    .drop_cell   (drop_cell),
     .free_cells  (free_cells)
   );
 
@@ -300,9 +306,11 @@ module falcon_rpl #(
     .dec_zero       (dec_zero),
     .free_valid     (free_valid),
     .free_cell      (free_cell),
-    .credit_return  (credit_return),
-    .ev_empty       (ev_empty)
+    .credit_return  (credit_return)
   );
+
+  // Count the copies that the writer takes with N = 0
+  assign ev_empty = drop_valid;
 
   rpl_read_lanes u_read_lanes (
     .clk       (core_clk),

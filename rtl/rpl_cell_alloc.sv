@@ -17,6 +17,8 @@ module rpl_cell_alloc (
   input  logic       dec_valid,
   input  logic [7:0] dec_cell,
   output logic       dec_zero,
+  input  logic       drop_valid,
+  input  logic [7:0] drop_cell,
 
   output logic [8:0] free_cells
 );
@@ -100,6 +102,8 @@ module rpl_cell_alloc (
 
   // Decode the released cells
   logic [255:0] freed;
+  logic         drop_free;
+  logic [7:0]   drop_free_cell;
 
   always_comb begin
     freed = '0;
@@ -108,6 +112,11 @@ module rpl_cell_alloc (
         if (free_valid[port] && free_cell[8*port +: 8] == 8'(i)) begin
           freed[i] = 1'b1;
         end
+      end
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (drop_free && drop_free_cell == 8'(i)) begin
+        freed[i] = 1'b1;
       end
     end
   end
@@ -134,7 +143,7 @@ module rpl_cell_alloc (
     if (!rst_n) begin
       free_count <= 9'd256;
     end else begin
-      free_count <= free_count + 9'($countones(free_valid)) - 9'(alloc_take);
+      free_count <= free_count + 9'($countones(free_valid)) + 9'(drop_free) - 9'(alloc_take);
     end
   end
 
@@ -146,10 +155,21 @@ module rpl_cell_alloc (
   logic [255:0][3:0] ref_count;
   logic [3:0]        dec_current;
   logic [3:0]        dec_next;
+  logic [3:0]        drop_current;
+  logic [3:0]        drop_next;
+  logic              drop_same;
+  logic              drop_zero;
 
+  // Merge a drop on the scheduler's head into its decrement
+  // The scheduler then frees the cell, as it does whenever its decrement
+  // reaches 0, and the drop frees nothing.
+  assign drop_same = drop_valid && dec_valid && drop_cell == dec_cell;
   assign dec_current = ref_count[dec_cell];
-  assign dec_next = dec_current - 4'd1;
-  assign dec_zero = dec_valid && dec_current == 4'd1;
+  assign dec_next = dec_current - (drop_same ? 4'd2 : 4'd1);
+  assign dec_zero = dec_valid && dec_current == (drop_same ? 4'd2 : 4'd1);
+  assign drop_current = ref_count[drop_cell];
+  assign drop_next = drop_current - 4'd1;
+  assign drop_zero = drop_valid && !drop_same && drop_current == 4'd1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 256; i++) begin
@@ -157,8 +177,25 @@ module rpl_cell_alloc (
         ref_count[i] <= rc_count;
       end else if (dec_valid && dec_cell == 8'(i)) begin
         ref_count[i] <= dec_next;
+      end else if (drop_valid && drop_cell == 8'(i)) begin
+        ref_count[i] <= drop_next;
       end
     end
+  end
+
+  // Free the head of a dropped copy's packet
+  // A copy with N = 0 has a packet of one cell, so its head is all there is
+  // to free.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_free <= 1'b0;
+    end else begin
+      drop_free <= drop_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_free_cell <= drop_cell;
   end
 
 endmodule

@@ -37,6 +37,8 @@ module rpl_ingress (
   output logic          rc_set,
   output logic [7:0]    rc_cell,
   output logic [3:0]    rc_count,
+  output logic          drop_valid,
+  output logic [7:0]    drop_cell,
 
   output logic [3:0]    wq_valid,
   output logic [31:0]   wq_cell,
@@ -610,12 +612,14 @@ module rpl_ingress (
   logic     advance;
   logic     copy_started;
   logic     out_valid;
+  logic     out_empty;
+  logic     out_take;
   pending_t out_pending;
 
   logic issue_last;
 
   // Take the copy count with the first descriptor of a complete list
-  assign advance = !out_valid || (dq_valid && dq_ready);
+  assign advance = !out_valid || out_take;
   assign issue = advance && finished_count != '0 && (copy_started || lengths_count != 5'd0);
   assign issue_last = list_last[list_read];
   assign list_pop = issue;
@@ -762,6 +766,7 @@ module rpl_ingress (
     out_port <= stage2_port;
     out_cells <= stage2_packet.cells;
     out_last_copy <= stage2_last;
+    out_empty <= stage2_full_length == 14'd0;
     if (slice_limits) begin
       out_output_length <= stage2_slice;
       out_source_end <= no_strip || slice_before_offset ? stage2_slice : slice_with_strip;
@@ -796,7 +801,11 @@ module rpl_ingress (
     end
   end
 
-  assign dq_valid = out_valid && out_pending == '0;
+  // Take a copy with N = 0 here instead of pushing it
+  // It then costs the scheduler no copy-queue cycle. It still waits for its
+  // packet's writes, as a pushed copy would.
+  assign dq_valid = out_valid && !out_empty && out_pending == '0;
+  assign out_take = out_valid && out_pending == '0 && (out_empty || dq_ready);
 
   assign dq_data = {
     34'd0,
@@ -814,9 +823,22 @@ module rpl_ingress (
     out_head
   };
 
-  // Set the reference count with the first descriptor
-  assign rc_set = dq_valid && dq_ready && out_first;
+  // Set the reference count with the first copy, pushed or taken
+  assign rc_set = out_take && out_first;
   assign rc_cell = out_head;
   assign rc_count = out_copies;
+
+  // Decrement for a taken copy in the next cycle, after any set of its count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= out_take && out_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_cell <= out_head;
+  end
 
 endmodule

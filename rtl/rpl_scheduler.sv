@@ -42,8 +42,7 @@ module rpl_scheduler #(
   output logic [4:0]   free_valid,
   output logic [39:0]  free_cell,
 
-  input  logic         credit_return,
-  output logic         ev_empty
+  input  logic         credit_return
 );
 
   localparam int SLOTS = WINDOW_BYTES / 32;
@@ -60,7 +59,6 @@ module rpl_scheduler #(
     logic       three;
     logic       long_chain;
     logic [7:0] walk_cells;
-    logic       empty;
     logic       strip;
     logic [6:0] offset;
     logic [7:0] strip_end;
@@ -149,7 +147,6 @@ module rpl_scheduler #(
     result.three = cells == 8'd3;
     result.long_chain = cells[7:2] != 6'd0;
     result.walk_cells = cells - 8'd2;
-    result.empty = out_length == 14'd0;
     result.offset = descriptor[60:54];
     result.strip = span != 7'd0 && out_length > {7'd0, result.offset};
     result.strip_end = {1'b0, result.offset} + {1'b0, span};
@@ -274,28 +271,19 @@ module rpl_scheduler #(
   logic       next_load;
   logic       active_load;
   logic       finish_valid;
-  logic       drop_serve;
   logic       finish_room;
 
   // Decode into prefetch entries, head first
+  // Every descriptor here has N > 0, because the writer takes a copy with N = 0
+  // itself and never pushes it.
   decoded_t   incoming;
   decoded_t   entry0;
   decoded_t   entry1;
   logic [1:0] entry_count;
   logic       pop_take;
-  logic       take_send;
-  logic       take_drop;
 
   assign incoming = decode(pop_data);
   assign pop_take = pop_valid && pop_ready;
-
-  // Send empty copies to the drop queue
-  // An empty copy is not counted in the prefetch entries, so the sending copy behind
-  // it is loaded as if the empty one had not been there. The entry clock gates still
-  // load on every pop, which keeps the empty test off their enables, and an empty copy
-  // written there is never used.
-  assign take_send = pop_take && !incoming.empty;
-  assign take_drop = pop_take && incoming.empty;
 
   assign next_free = !next_valid || active_open;
   assign next_load = next_free && entry_count != 2'd0;
@@ -309,7 +297,7 @@ module rpl_scheduler #(
   logic       gclk_entry1;
 
   assign entry_remain = entry_count - 2'(next_load);
-  assign entry_count_next = entry_remain + 2'(take_send);
+  assign entry_count_next = entry_remain + 2'(pop_take);
   assign load0 = entry_remain == 2'd0 ? pop_take : next_load;
   assign load1 = entry_remain == 2'd1 && pop_take;
 
@@ -335,16 +323,14 @@ module rpl_scheduler #(
     entry1 <= incoming;
   end
 
-  // Pop while both the entries and the drop queue have room
-  logic [2:0] drop_count_next;
-
+  // Pop while the entries have room
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_count <= 2'd0;
       pop_ready <= 1'b0;
     end else begin
       entry_count <= entry_count_next;
-      pop_ready <= entry_count_next != 2'd2 && drop_count_next != 3'd4;
+      pop_ready <= entry_count_next != 2'd2;
     end
   end
 
@@ -652,49 +638,10 @@ module rpl_scheduler #(
     st_port <= active.port;
   end
 
-  // Queue dropped copies for the decrement
-  // A finished copy takes the decrement port first, and a drop is served in a cycle
-  // without one. The queue stops the pops only when it is full. An empty copy belongs
-  // to a packet of at most 64 bytes, because the span is at most 64, so a drop frees
-  // its head cell and nothing else.
-  localparam int DROPS = 4;
-
-  logic [7:0] drop_head [DROPS];
-  logic [1:0] drop_write;
-  logic [1:0] drop_read;
-  logic [1:0] drop_read_next;
-  logic [2:0] drop_count;
-  logic       drop_next;
-
-  assign drop_count_next = drop_count + 3'(take_drop) - 3'(drop_serve);
-  assign drop_read_next = drop_read + 2'(drop_serve);
-  assign drop_next = drop_count != 3'(drop_serve) && !copy_done;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop_write <= 2'd0;
-      drop_read <= 2'd0;
-      drop_count <= 3'd0;
-      drop_serve <= 1'b0;
-    end else begin
-      drop_write <= drop_write + 2'(take_drop);
-      drop_read <= drop_read_next;
-      drop_count <= drop_count_next;
-      drop_serve <= drop_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_drop) begin
-      drop_head[drop_write] <= incoming.head;
-    end
-  end
-
-  // Register the head cell for the decrement one cycle early
-  // A copy that finishes now is served next, else the oldest drop. finish_valid then
-  // selects no cell ahead of the 256 reference counts of the allocator (sign-off of
-  // r13: finish_valid to a reference count, -16.05 ps at SS).
-  logic [7:0] serve_head;
+  // Register the finished copy's cells for the decrement
+  // finish_valid then selects no cell ahead of the 256 reference counts of the
+  // allocator (sign-off of r13: finish_valid to a reference count, -16.05 ps at SS).
+  logic [7:0] finish_head;
   logic [7:0] finish_cell1;
   logic [7:0] finish_cell2;
   logic       finish_two_up;
@@ -703,7 +650,7 @@ module rpl_scheduler #(
   logic [7:0] finish_walk_cells;
 
   always_ff @(posedge clk) begin
-    serve_head <= copy_done ? active.head : drop_head[drop_read_next];
+    finish_head <= active.head;
     finish_cell1 <= active.cell1;
     finish_cell2 <= active.cell2;
     finish_two_up <= active.two_up;
@@ -715,21 +662,18 @@ module rpl_scheduler #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finish_valid <= 1'b0;
-      ev_empty <= 1'b0;
     end else begin
       finish_valid <= copy_done;
-      ev_empty <= drop_serve;
     end
   end
 
-  assign dec_valid = finish_valid || drop_serve;
-  assign dec_cell = serve_head;
+  assign dec_valid = finish_valid;
+  assign dec_cell = finish_head;
 
   // Free the cells that the descriptor names
   // Cell 1 needs no link read, because cell 2 is known. Cell 2 of a longer chain
   // goes to a walker, which frees it when its link read is granted.
   logic       release_zero;
-  logic       release_tail;
   logic [2:0] named_free;
   logic [7:0] named_head;
   logic [7:0] named_cell1;
@@ -737,21 +681,20 @@ module rpl_scheduler #(
   logic       push_valid;
   logic [7:0] push_cells;
 
-  assign release_zero = dec_valid && dec_zero;
-  assign release_tail = release_zero && finish_valid;
+  assign release_zero = finish_valid && dec_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       named_free <= 3'd0;
       push_valid <= 1'b0;
     end else begin
-      named_free <= {release_tail && finish_three, release_tail && finish_two_up, release_zero};
-      push_valid <= release_tail && finish_long_chain;
+      named_free <= {release_zero && finish_three, release_zero && finish_two_up, release_zero};
+      push_valid <= release_zero && finish_long_chain;
     end
   end
 
   always_ff @(posedge clk) begin
-    named_head <= serve_head;
+    named_head <= finish_head;
     named_cell1 <= finish_cell1;
     named_cell2 <= finish_cell2;
     push_cells <= finish_walk_cells;
