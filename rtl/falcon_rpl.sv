@@ -92,8 +92,7 @@ module falcon_rpl #(
   logic         dec_valid;
   logic [7:0]   dec_cell;
   logic         dec_zero;
-  logic         drop_valid;
-  logic [7:0]   drop_cell;
+  logic         rc_drop;
   logic [4:0]   free_valid;
   logic [39:0]  free_cell;
 
@@ -196,8 +195,7 @@ module falcon_rpl #(
     .rc_set      (rc_set),
     .rc_cell     (rc_cell),
     .rc_count    (rc_count),
-    .drop_valid  (drop_valid),
-    .drop_cell   (drop_cell),
+    .rc_drop     (rc_drop),
     .wq_valid    (wq_valid),
     .wq_cell     (wq_cell),
     .wq_data     (wq_data),
@@ -209,7 +207,8 @@ module falcon_rpl #(
     .dq_valid    (dq_valid),
     .dq_data     (dq_data),
     .dq_ready    (dq_ready),
-    .ev_packet   (ev_packet)
+    .ev_packet   (ev_packet),
+    .ev_empty    (ev_empty)
   );
 
   rpl_cell_alloc u_cell_alloc (
@@ -223,11 +222,10 @@ module falcon_rpl #(
     .rc_set      (rc_set),
     .rc_cell     (rc_cell),
     .rc_count    (rc_count),
+    .rc_drop     (rc_drop),
     .dec_valid   (dec_valid),
     .dec_cell    (dec_cell),
     .dec_zero    (dec_zero),
-    .drop_valid  (drop_valid),
-    .drop_cell   (drop_cell),
     .free_cells  (free_cells)
   );
 
@@ -308,9 +306,6 @@ module falcon_rpl #(
     .free_cell      (free_cell),
     .credit_return  (credit_return)
   );
-
-  // Count the copies that the writer takes with N = 0
-  assign ev_empty = drop_valid;
 
   rpl_read_lanes u_read_lanes (
     .clk       (core_clk),

@@ -14,11 +14,10 @@ module rpl_cell_alloc (
   input  logic       rc_set,
   input  logic [7:0] rc_cell,
   input  logic [3:0] rc_count,
+  input  logic       rc_drop,
   input  logic       dec_valid,
   input  logic [7:0] dec_cell,
   output logic       dec_zero,
-  input  logic       drop_valid,
-  input  logic [7:0] drop_cell,
 
   output logic [8:0] free_cells
 );
@@ -155,30 +154,34 @@ module rpl_cell_alloc (
   logic [255:0][3:0] ref_count;
   logic [3:0]        dec_current;
   logic [3:0]        dec_next;
-  logic [3:0]        drop_current;
-  logic [3:0]        drop_next;
+  logic [3:0]        rc_current;
+  logic [3:0]        rc_base;
+  logic [3:0]        rc_next;
+  logic              rc_write;
   logic              drop_same;
   logic              drop_zero;
 
-  // Merge a drop on the scheduler's head into its decrement
-  // The scheduler then frees the cell, as it does whenever its decrement
-  // reaches 0, and the drop frees nothing.
-  assign drop_same = drop_valid && dec_valid && drop_cell == dec_cell;
+  // Merge a drop on the scheduler's head into the writer's write
+  // The writer's write wins the count, so it takes both decrements, and the
+  // scheduler frees the cell as it does whenever its decrement reaches 0.
+  assign drop_same = rc_drop && dec_valid && rc_cell == dec_cell;
   assign dec_current = ref_count[dec_cell];
-  assign dec_next = dec_current - (drop_same ? 4'd2 : 4'd1);
+  assign dec_next = dec_current - 4'd1;
   assign dec_zero = dec_valid && dec_current == (drop_same ? 4'd2 : 4'd1);
-  assign drop_current = ref_count[drop_cell];
-  assign drop_next = drop_current - 4'd1;
-  assign drop_zero = drop_valid && !drop_same && drop_current == 4'd1;
+
+  // Count down from the new count or the stored one
+  assign rc_write = rc_set || rc_drop;
+  assign rc_current = ref_count[rc_cell];
+  assign rc_base = rc_set ? rc_count : rc_current;
+  assign rc_next = rc_base - 4'(rc_drop) - 4'(drop_same);
+  assign drop_zero = rc_drop && !drop_same && rc_base == 4'd1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 256; i++) begin
-      if (rc_set && rc_cell == 8'(i)) begin
-        ref_count[i] <= rc_count;
+      if (rc_write && rc_cell == 8'(i)) begin
+        ref_count[i] <= rc_next;
       end else if (dec_valid && dec_cell == 8'(i)) begin
         ref_count[i] <= dec_next;
-      end else if (drop_valid && drop_cell == 8'(i)) begin
-        ref_count[i] <= drop_next;
       end
     end
   end
@@ -195,7 +198,7 @@ module rpl_cell_alloc (
   end
 
   always_ff @(posedge clk) begin
-    drop_free_cell <= drop_cell;
+    drop_free_cell <= rc_cell;
   end
 
 endmodule

@@ -37,8 +37,7 @@ module rpl_ingress (
   output logic          rc_set,
   output logic [7:0]    rc_cell,
   output logic [3:0]    rc_count,
-  output logic          drop_valid,
-  output logic [7:0]    drop_cell,
+  output logic          rc_drop,
 
   output logic [3:0]    wq_valid,
   output logic [31:0]   wq_cell,
@@ -54,7 +53,8 @@ module rpl_ingress (
   output logic [127:0]  dq_data,
   input  logic          dq_ready,
 
-  output logic          ev_packet
+  output logic          ev_packet,
+  output logic          ev_empty
 );
 
   // Queue sizes
@@ -801,9 +801,9 @@ module rpl_ingress (
     end
   end
 
-  // Take a copy with N = 0 here instead of pushing it
-  // It then costs the scheduler no copy-queue cycle. It still waits for its
-  // packet's writes, as a pushed copy would.
+  // Take a copy with N = 0 without a push
+  // It waits for its packet's writes as a pushed copy does, because its drop
+  // can free the head cell.
   assign dq_valid = out_valid && !out_empty && out_pending == '0;
   assign out_take = out_valid && out_pending == '0 && (out_empty || dq_ready);
 
@@ -823,22 +823,19 @@ module rpl_ingress (
     out_head
   };
 
-  // Set the reference count with the first copy, pushed or taken
+  // Set the reference count with the first copy, and count down a taken one
   assign rc_set = out_take && out_first;
+  assign rc_drop = out_take && out_empty;
   assign rc_cell = out_head;
   assign rc_count = out_copies;
 
-  // Decrement for a taken copy in the next cycle, after any set of its count
+  // Count the taken copies
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_valid <= 1'b0;
+      ev_empty <= 1'b0;
     end else begin
-      drop_valid <= out_take && out_empty;
+      ev_empty <= rc_drop;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    drop_cell <= out_head;
   end
 
 endmodule

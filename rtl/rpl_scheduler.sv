@@ -639,8 +639,9 @@ module rpl_scheduler #(
   end
 
   // Register the finished copy's cells for the decrement
-  // finish_valid then selects no cell ahead of the 256 reference counts of the
-  // allocator (sign-off of r13: finish_valid to a reference count, -16.05 ps at SS).
+  // The cells load in every cycle, so finish_valid selects no cell ahead of the
+  // 256 reference counts of the allocator (sign-off of r13: finish_valid to a
+  // reference count, -16.05 ps at SS).
   logic [7:0] finish_head;
   logic [7:0] finish_cell1;
   logic [7:0] finish_cell2;
