@@ -86,13 +86,14 @@ module falcon_rpl #(
   logic         alloc_valid;
   logic [7:0]   alloc_cell;
   logic         alloc_take;
-  logic         rc_set;
+  logic         rc_write;
+  logic         rc_first;
+  logic         rc_drop;
   logic [7:0]   rc_cell;
   logic [3:0]   rc_count;
   logic         dec_valid;
   logic [7:0]   dec_cell;
   logic         dec_zero;
-  logic         rc_drop;
   logic [4:0]   free_valid;
   logic [39:0]  free_cell;
 
@@ -192,10 +193,11 @@ module falcon_rpl #(
     .alloc_valid (alloc_valid),
     .alloc_cell  (alloc_cell),
     .alloc_take  (alloc_take),
-    .rc_set      (rc_set),
+    .rc_write    (rc_write),
+    .rc_first    (rc_first),
+    .rc_drop     (rc_drop),
     .rc_cell     (rc_cell),
     .rc_count    (rc_count),
-    .rc_drop     (rc_drop),
     .wq_valid    (wq_valid),
     .wq_cell     (wq_cell),
     .wq_data     (wq_data),
@@ -219,10 +221,11 @@ module falcon_rpl #(
     .alloc_take  (alloc_take),
     .free_valid  (free_valid),
     .free_cell   (free_cell),
-    .rc_set      (rc_set),
+    .rc_write    (rc_write),
+    .rc_first    (rc_first),
+    .rc_drop     (rc_drop),
     .rc_cell     (rc_cell),
     .rc_count    (rc_count),
-    .rc_drop     (rc_drop),
     .dec_valid   (dec_valid),
     .dec_cell    (dec_cell),
     .dec_zero    (dec_zero),

@@ -11,10 +11,11 @@ module rpl_cell_alloc (
   input  logic [4:0]  free_valid,
   input  logic [39:0] free_cell,
 
-  input  logic       rc_set,
+  input  logic       rc_write,
+  input  logic       rc_first,
+  input  logic       rc_drop,
   input  logic [7:0] rc_cell,
   input  logic [3:0] rc_count,
-  input  logic       rc_drop,
   input  logic       dec_valid,
   input  logic [7:0] dec_cell,
   output logic       dec_zero,
@@ -157,24 +158,24 @@ module rpl_cell_alloc (
   logic [3:0]        rc_current;
   logic [3:0]        rc_base;
   logic [3:0]        rc_next;
-  logic              rc_write;
+  logic              drop_merge;
   logic              drop_same;
   logic              drop_zero;
 
   // Merge a drop on the scheduler's head into the writer's write
   // The writer's write wins the count, so it takes both decrements, and the
   // scheduler frees the cell as it does whenever its decrement reaches 0.
-  assign drop_same = rc_drop && dec_valid && rc_cell == dec_cell;
+  assign drop_merge = rc_drop && dec_valid && rc_cell == dec_cell;
+  assign drop_same = rc_write && drop_merge;
   assign dec_current = ref_count[dec_cell];
   assign dec_next = dec_current - 4'd1;
   assign dec_zero = dec_valid && dec_current == (drop_same ? 4'd2 : 4'd1);
 
   // Count down from the new count or the stored one
-  assign rc_write = rc_set || rc_drop;
   assign rc_current = ref_count[rc_cell];
-  assign rc_base = rc_set ? rc_count : rc_current;
-  assign rc_next = rc_base - 4'(rc_drop) - 4'(drop_same);
-  assign drop_zero = rc_drop && !drop_same && rc_base == 4'd1;
+  assign rc_base = rc_first ? rc_count : rc_current;
+  assign rc_next = rc_base - 4'(rc_drop) - 4'(drop_merge);
+  assign drop_zero = rc_write && rc_drop && !drop_merge && rc_base == 4'd1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 256; i++) begin

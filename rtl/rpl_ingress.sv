@@ -34,10 +34,11 @@ module rpl_ingress (
   input  logic [7:0]    alloc_cell,
   output logic          alloc_take,
 
-  output logic          rc_set,
+  output logic          rc_write,
+  output logic          rc_first,
+  output logic          rc_drop,
   output logic [7:0]    rc_cell,
   output logic [3:0]    rc_count,
-  output logic          rc_drop,
 
   output logic [3:0]    wq_valid,
   output logic [31:0]   wq_cell,
@@ -824,8 +825,11 @@ module rpl_ingress (
   };
 
   // Set the reference count with the first copy, and count down a taken one
-  assign rc_set = out_take && out_first;
-  assign rc_drop = out_take && out_empty;
+  // The qualifiers come straight from the stage registers, so only the write
+  // carries the copy queue's ready.
+  assign rc_write = out_take && (out_first || out_empty);
+  assign rc_first = out_first;
+  assign rc_drop = out_empty;
   assign rc_cell = out_head;
   assign rc_count = out_copies;
 
@@ -834,7 +838,7 @@ module rpl_ingress (
     if (!rst_n) begin
       ev_empty <= 1'b0;
     end else begin
-      ev_empty <= rc_drop;
+      ev_empty <= out_take && out_empty;
     end
   end
 
