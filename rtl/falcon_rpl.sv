@@ -86,7 +86,9 @@ module falcon_rpl #(
   logic         alloc_valid;
   logic [7:0]   alloc_cell;
   logic         alloc_take;
-  logic         rc_set;
+  logic         rc_write;
+  logic         rc_first;
+  logic         rc_drop;
   logic [7:0]   rc_cell;
   logic [3:0]   rc_count;
   logic         dec_valid;
@@ -191,7 +193,9 @@ module falcon_rpl #(
     .alloc_valid (alloc_valid),
     .alloc_cell  (alloc_cell),
     .alloc_take  (alloc_take),
-    .rc_set      (rc_set),
+    .rc_write    (rc_write),
+    .rc_first    (rc_first),
+    .rc_drop     (rc_drop),
     .rc_cell     (rc_cell),
     .rc_count    (rc_count),
     .wq_valid    (wq_valid),
@@ -205,7 +209,8 @@ module falcon_rpl #(
     .dq_valid    (dq_valid),
     .dq_data     (dq_data),
     .dq_ready    (dq_ready),
-    .ev_packet   (ev_packet)
+    .ev_packet   (ev_packet),
+    .ev_empty    (ev_empty)
   );
 
   rpl_cell_alloc u_cell_alloc (
@@ -216,7 +221,9 @@ module falcon_rpl #(
     .alloc_take  (alloc_take),
     .free_valid  (free_valid),
     .free_cell   (free_cell),
-    .rc_set      (rc_set),
+    .rc_write    (rc_write),
+    .rc_first    (rc_first),
+    .rc_drop     (rc_drop),
     .rc_cell     (rc_cell),
     .rc_count    (rc_count),
     .dec_valid   (dec_valid),
@@ -300,8 +307,7 @@ module falcon_rpl #(
     .dec_zero       (dec_zero),
     .free_valid     (free_valid),
     .free_cell      (free_cell),
-    .credit_return  (credit_return),
-    .ev_empty       (ev_empty)
+    .credit_return  (credit_return)
   );
 
   rpl_read_lanes u_read_lanes (

@@ -11,7 +11,9 @@ module rpl_cell_alloc (
   input  logic [4:0]  free_valid,
   input  logic [39:0] free_cell,
 
-  input  logic       rc_set,
+  input  logic       rc_write,
+  input  logic       rc_first,
+  input  logic       rc_drop,
   input  logic [7:0] rc_cell,
   input  logic [3:0] rc_count,
   input  logic       dec_valid,
@@ -100,6 +102,8 @@ module rpl_cell_alloc (
 
   // Decode the released cells
   logic [255:0] freed;
+  logic         drop_free;
+  logic [7:0]   drop_free_cell;
 
   always_comb begin
     freed = '0;
@@ -108,6 +112,11 @@ module rpl_cell_alloc (
         if (free_valid[port] && free_cell[8*port +: 8] == 8'(i)) begin
           freed[i] = 1'b1;
         end
+      end
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (drop_free && drop_free_cell == 8'(i)) begin
+        freed[i] = 1'b1;
       end
     end
   end
@@ -134,7 +143,7 @@ module rpl_cell_alloc (
     if (!rst_n) begin
       free_count <= 9'd256;
     end else begin
-      free_count <= free_count + 9'($countones(free_valid)) - 9'(alloc_take);
+      free_count <= free_count + 9'($countones(free_valid)) + 9'(drop_free) - 9'(alloc_take);
     end
   end
 
@@ -146,19 +155,51 @@ module rpl_cell_alloc (
   logic [255:0][3:0] ref_count;
   logic [3:0]        dec_current;
   logic [3:0]        dec_next;
+  logic [3:0]        rc_current;
+  logic [3:0]        rc_base;
+  logic [3:0]        rc_next;
+  logic              drop_merge;
+  logic              drop_same;
+  logic              drop_zero;
 
+  // Merge a drop on the scheduler's head into the writer's write
+  // The writer's write wins the count, so it takes both decrements, and the
+  // scheduler frees the cell as it does whenever its decrement reaches 0.
+  assign drop_merge = rc_drop && dec_valid && rc_cell == dec_cell;
+  assign drop_same = rc_write && drop_merge;
   assign dec_current = ref_count[dec_cell];
   assign dec_next = dec_current - 4'd1;
-  assign dec_zero = dec_valid && dec_current == 4'd1;
+  assign dec_zero = dec_valid && dec_current == (drop_same ? 4'd2 : 4'd1);
+
+  // Count down from the new count or the stored one
+  assign rc_current = ref_count[rc_cell];
+  assign rc_base = rc_first ? rc_count : rc_current;
+  assign rc_next = rc_base - 4'(rc_drop) - 4'(drop_merge);
+  assign drop_zero = rc_write && rc_drop && !drop_merge && rc_base == 4'd1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 256; i++) begin
-      if (rc_set && rc_cell == 8'(i)) begin
-        ref_count[i] <= rc_count;
+      if (rc_write && rc_cell == 8'(i)) begin
+        ref_count[i] <= rc_next;
       end else if (dec_valid && dec_cell == 8'(i)) begin
         ref_count[i] <= dec_next;
       end
     end
+  end
+
+  // Free the head of a dropped copy's packet
+  // A copy with N = 0 has a packet of one cell, so its head is all there is
+  // to free.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_free <= 1'b0;
+    end else begin
+      drop_free <= drop_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_free_cell <= rc_cell;
   end
 
 endmodule

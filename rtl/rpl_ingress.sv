@@ -34,7 +34,9 @@ module rpl_ingress (
   input  logic [7:0]    alloc_cell,
   output logic          alloc_take,
 
-  output logic          rc_set,
+  output logic          rc_write,
+  output logic          rc_first,
+  output logic          rc_drop,
   output logic [7:0]    rc_cell,
   output logic [3:0]    rc_count,
 
@@ -52,7 +54,8 @@ module rpl_ingress (
   output logic [127:0]  dq_data,
   input  logic          dq_ready,
 
-  output logic          ev_packet
+  output logic          ev_packet,
+  output logic          ev_empty
 );
 
   // Queue sizes
@@ -610,12 +613,14 @@ module rpl_ingress (
   logic     advance;
   logic     copy_started;
   logic     out_valid;
+  logic     out_empty;
+  logic     out_take;
   pending_t out_pending;
 
   logic issue_last;
 
   // Take the copy count with the first descriptor of a complete list
-  assign advance = !out_valid || (dq_valid && dq_ready);
+  assign advance = !out_valid || out_take;
   assign issue = advance && finished_count != '0 && (copy_started || lengths_count != 5'd0);
   assign issue_last = list_last[list_read];
   assign list_pop = issue;
@@ -762,6 +767,7 @@ module rpl_ingress (
     out_port <= stage2_port;
     out_cells <= stage2_packet.cells;
     out_last_copy <= stage2_last;
+    out_empty <= stage2_full_length == 14'd0;
     if (slice_limits) begin
       out_output_length <= stage2_slice;
       out_source_end <= no_strip || slice_before_offset ? stage2_slice : slice_with_strip;
@@ -796,7 +802,11 @@ module rpl_ingress (
     end
   end
 
-  assign dq_valid = out_valid && out_pending == '0;
+  // Take a copy with N = 0 without a push
+  // It waits for its packet's writes as a pushed copy does, because its drop
+  // can free the head cell.
+  assign dq_valid = out_valid && !out_empty && out_pending == '0;
+  assign out_take = out_valid && out_pending == '0 && (out_empty || dq_ready);
 
   assign dq_data = {
     34'd0,
@@ -814,9 +824,22 @@ module rpl_ingress (
     out_head
   };
 
-  // Set the reference count with the first descriptor
-  assign rc_set = dq_valid && dq_ready && out_first;
+  // Set the reference count with the first copy, and count down a taken one
+  // The qualifiers come straight from the stage registers, so only the write
+  // carries the copy queue's ready.
+  assign rc_write = out_take && (out_first || out_empty);
+  assign rc_first = out_first;
+  assign rc_drop = out_empty;
   assign rc_cell = out_head;
   assign rc_count = out_copies;
+
+  // Count the taken copies
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_empty <= 1'b0;
+    end else begin
+      ev_empty <= out_take && out_empty;
+    end
+  end
 
 endmodule
