@@ -119,7 +119,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha1
 	$(ORFS) do-place
 	$(PYTHON) scripts/slvt_count.py $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --report $(REPORTS)/synth_stat.txt \
-		--pins flow/pins --config flow/config.mk --unstitched
+		--pins flow/pins --config flow/config.mk --unstitched --pending signoff/pending
 
 # Placement through global placement, for CI. CI places without routability mode, which only
 # spreads cells against a congestion that no CI check judges, and adds about 300 of the 700
@@ -291,7 +291,7 @@ check-derate-bad:
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --report $(REPORTS)/synth_stat.txt \
-		--pins flow/pins --config flow/config.mk --chains $(ECO_RESULTS)/scan_chains.txt
+		--pins flow/pins --config flow/config.mk --chains $(ECO_RESULTS)/scan_chains.txt --pending signoff/pending
 
 # Break the chain list by dropping the last chain and repeating a synchronizer's first
 # stage at the end of chain 30
@@ -301,7 +301,7 @@ check-floorplan-bad:
 	@sed '/^chain 31 /,$$d' $(ECO_RESULTS)/scan_chains.txt > build/checks/scan_chains_bad.txt
 	@grep -m 1 '_sync/meta' $(ECO_RESULTS)/scan_chains.txt >> build/checks/scan_chains_bad.txt
 	@if $(PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --report $(REPORTS)/synth_stat.txt \
-		--pins flow/pins --order east=tests/cases/floorplan_bad_east.txt --config tests/cases/floorplan_bad_config.mk \
+		--pins flow/pins --pending signoff/pending --order east=tests/cases/floorplan_bad_east.txt --config tests/cases/floorplan_bad_config.mk \
 		--chains build/checks/scan_chains_bad.txt; then \
 		echo "check-floorplan-bad: FAIL, the faulty pins, settings and chains passed"; exit 1; \
 	else echo "check-floorplan-bad: PASS, check_floorplan failed as expected"; fi

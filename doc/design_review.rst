@@ -61,11 +61,16 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
        short packets with four copies. The last copy walked ten links to
        free the tail and the scheduler waited 10 to 20 cycles.
      - serious
-     - The chain is released by a separate walker through a 4-entry queue,
-       in link-RAM cycles left free. The scheduler starts the next copy at
-       once.
+     - The cells that the descriptor names (head, ``cell1``, ``cell2``) are
+       freed in the cycle after the count reaches 0, and longer tails go to
+       eight walkers that share the free link-RAM cycles. The scheduler
+       waits only while eight chains of four or more cells are being
+       released. A single walker behind a 4-entry queue, the first fix,
+       stopped egress for 272 cycles while it walked a 103-cell chain.
      - Bench runs ``test=workload`` (long packets sliced to 64 between
-       short multi-copy packets) and ``test=longslice``. Every run ends with
+       short multi-copy packets), ``test=longslice`` and
+       ``test=long_release`` (a 103-cell chain ahead of short packets, and
+       three-cell packets with one-beat copies). Every run ends with
        FREE_CELLS = 256.
    * - R6
      - While a release walk held the link RAM, a 257-byte packet was written
@@ -84,7 +89,11 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
      - Each domain's reset state is synchronized into the other. A counter
        read during a core reset ends with ``apb_pslverr``. After a core
        reset the configuration is sent again, and the readies stay low
-       until it lands. After an APB reset the reset values are sent.
+       until it lands. After an APB reset the reset values are sent. The
+       readies are low while the APB side is in reset, and a packet that
+       ends before the reset values land waits for them, because holding
+       the readies low until they land could wait for a list that the
+       filter stage sends only after more beats.
      - Bench runs ``test=core_reset`` and ``test=apb_reset``, each with an
        access in the first cycle after the reset ends.
    * - R8
@@ -214,7 +223,77 @@ one simulation, and each also has a vector file of its own
        register of 0.
      - passes
      - Already specified: ``N`` = 0 sends no beat, still completes and counts
-       EMPTY, and a resolved slice of 0 means no limit. The specification
-       now says where the scheduler drops such a copy.
+       EMPTY, and a resolved slice of 0 means no limit. The writer takes such
+       a copy without pushing it (case F5 below).
      - ``directed`` and ``empty_copy`` (empty copies first, last, alone and
        160 in a row), with FREE_CELLS back at 256.
+
+Third review
+------------
+
+A reading of release 1.1 against the interface guide found seven more cases.
+Each was run on the RTL of release 1.1 with ``WINDOW_BYTES`` of 64 and 96,
+with the same result. Each has a bench run of ``python3 tb/run_bench.py``
+that fails on that RTL and passes on the repaired one, at both window sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 14 28 23
+
+   * - ID
+     - Case
+     - On release 1.1
+     - Resolution
+     - Covered by
+   * - F1
+     - New PROFILE and SLICE values land while a packet waits for its list.
+       Its copy used them, because the values were read at the first build
+       stage, not at the packet's last beat.
+     - fails (40 bytes from byte 64, expected 180)
+     - The core keeps the current and the previous set, and each last beat
+       carries the epoch of the set in force (specification, section
+       Descriptor push).
+     - ``config_at_end``
+   * - F2
+     - A finished packet whose list is late. Its copy count was read at the
+       last beat, so the beat stayed in the port register and ingress
+       stopped at the next packet's second beat.
+     - fails (2A stops after one packet, 2B refuses 351 of 4,009 beats,
+       2C locks up)
+     - The count is taken with the first descriptor, so a last beat joins
+       the finished queue at once.
+     - ``late_lists``
+   * - F3
+     - A packet with B copies followed by B one-beat packets. With four
+       finished entries, the fifth last beat was refused while the first
+       packet pushed its descriptors.
+     - fails (629 of 4,002 beats refused)
+     - Eight finished entries, derived from one push a cycle and at most
+       eight copies a packet.
+     - ``finish_queue``
+   * - F4
+     - A 103-cell chain being freed while short packets' tails queue behind
+       it, and three-cell packets with one-beat copies.
+     - fails (egress idle 272 of 719 cycles, and 66 of 106)
+     - Named cells freed at the decrement, eight interleaved walkers (R5).
+     - ``long_release``
+   * - F5
+     - Two copies with ``N = 0`` ahead of each sending copy. The scheduler
+       dropped at most one a cycle, and the copy queue gives one descriptor
+       a cycle.
+     - fails (egress idle 46 of 86 cycles)
+     - The writer takes copies with ``N = 0`` without pushing them.
+     - ``empty_lists``
+   * - F6
+     - PACKETS read while a list is held back.
+     - fails (reads 0, expected 1)
+     - PACKETS counts at the handshake of the last beat.
+     - ``packet_count``
+   * - F7
+     - The macro derate scaled the macros' delay arcs only, so the setup
+       and hold times at their inputs had no guard band.
+     - 50 ps checked as 50 ps
+     - Check derates of 1.10 early and late on the three macro masters
+       (specification, section Storage).
+     - ``check_place`` derate item in CI, and ``make check-derate-bad``
+

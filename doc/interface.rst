@@ -72,9 +72,12 @@ Copy list
 
 Every packet has a copy list of 1 to 8 entries, the last one marked by
 ``cl_last``. The n-th list belongs to the n-th packet. Lists may be sent
-before, during or after their packets, and the block holds 16 entries. A
-finished packet whose list is not complete waits for it, and ``in_ready`` can
-then fall at a later packet's last beat.
+before, during or after their packets, and the block holds 16 entries.
+``cl_valid`` may also rise or fall at any edge. Up to eight finished packets
+can wait for their lists. A finished packet whose list is not complete waits
+for it, and ``in_ready`` can then fall at a later packet's last beat. The filter stage must send a list without waiting for any
+later beat to be accepted, because ``in_ready`` can stay low until the list is
+complete.
 
 Lists and packets are counted afresh from a core reset, so the first list
 accepted after the reset belongs to the first packet accepted after it. The
@@ -93,7 +96,10 @@ packets were accepted and, within a packet, in list order. A copy is
 ``out_valid`` stays high with ``out_data``, ``out_bytes``, ``out_last`` and
 ``out_port`` unchanged until the beat is taken. ``out_ready`` may change at
 any edge. With ``out_ready`` held high, the block sends one beat in every
-cycle for as long as copies are queued.
+cycle for as long as copies are queued. The one exception is the cells of
+packets of more than 384 bytes: at most eight such packets whose last copy
+has ended can be waiting for their cells to be freed, and the last beat of
+the next copy of such a packet waits while eight are.
 
 A copy cut by a core reset has no ``out_last`` and is not continued. The MAC
 cluster drops it and takes the next beat as the first beat of a copy.
@@ -104,8 +110,10 @@ Throughput
 With ``out_ready`` high, the block takes one ingress beat and sends one egress
 beat in every cycle, as long as the copies of the accepted packets need as
 many egress beats as the packets bring, every list arrives no later than its
-packet, every packet has at least as many beats as copies, and the copies
-never need a bank on more than 15 cycles in a row. A beat that was also read
+packet, every packet has at least as many beats as copies, the copies
+never need a bank on more than 15 cycles in a row, and the packets held at
+once, from their first beat to the end of their last copy, fit in the
+buffer's 256 cells. A beat that was also read
 in the cycle before does not need the bank, so the copies of one packet that
 each read only its first beat need the bank once. This holds for every packet
 length, including 32-byte and 64-byte packets with several short copies and
@@ -141,7 +149,8 @@ Address       Name         Acc.  Reset       Fields
 ============  ===========  ====  ==========  ======================================
 
 ``PROFILE[i]`` is at ``4 i`` and ``SLICE[p]`` at ``0x020 + 4 p``. A write of a
-SPAN above 64 ends with ``apb_pslverr`` and changes nothing. The counters
+SPAN above 64 ends with ``apb_pslverr`` and changes nothing. Every PROFILE or
+SLICE write, a refused one too, starts a configuration transfer. The counters
 count in the core domain, wrap at 2^32 and clear on a core reset.
 
 Access timing
@@ -153,7 +162,10 @@ Access                   Completion
 read of PROFILE, SLICE,  first access cycle (no wait state)
 STATUS, unmapped
 write of PROFILE, SLICE  first access cycle when CONFIG_BUSY is 0, otherwise
-                         when the transfer in flight ends
+(a refused write too)    when the transfer in flight ends
+write of STATUS, a       first access cycle, with ``apb_pslverr``
+counter or an unmapped
+address
 read of a counter        after the core's snapshot returns, about four
                          ``apb_clk`` cycles; at once with ``apb_pslverr`` and
                          zero data when the core is in reset
@@ -177,6 +189,16 @@ configuration write while        Copies whose packets ended before the value
 copies are queued                landed keep the old value. Packets whose last
                                  beat is accepted after CONFIG_BUSY has read 0
                                  use the new one. In between the order is free.
+                                 The core holds two sets. A transfer that
+                                 would need a third waits, with CONFIG_BUSY at
+                                 1, until the packets that ended under the
+                                 older set have their descriptors built (their
+                                 lists complete and room in the copy queue).
+                                 PROFILE and SLICE writes complete without
+                                 wait states meanwhile, unless that transfer
+                                 had already started. Do not wait for
+                                 CONFIG_BUSY = 0 before sending the lists of
+                                 packets already accepted.
 counter read and counter         The snapshot holds every increment up to the
 increment                        cycle in which the core takes it. An increment
                                  in that cycle is either in or out (free).

@@ -56,9 +56,10 @@ The output is sent as ``ceil(N / 32)`` beats. Every beat but the last carries
 32 bytes. ``out_bytes`` gives the number of valid bytes (1 to 32) and the
 bytes above it are 0. ``out_port`` gives the copy's tool port on every beat.
 
-The profile and slice values that a copy uses are resolved when its
-descriptor is built, right after the packet's last beat is accepted. A later
-register write does not change a copy that is already queued.
+The profile and slice values that a copy uses are those in force when its
+packet's last beat is accepted, also when the list comes later or the packet
+waits in the queue of finished packets (see `Descriptor push`_). A later
+register write does not change a copy whose packet has ended.
 
 Data flow
 ---------
@@ -95,6 +96,12 @@ edge, and the wrappers register it beside the macro, so read data is used two
 cycles after the request is registered. A bank's read-data registers load
 only at the edge after a macro read, so they hold the beat that the bank read
 last (see `Read reuse`_).
+
+The macros' Liberty has a typical view only, so the constraints give every
+macro a guard band of 10% at both corners, on top of the 5% OCV of the
+standard cells. The clock-to-output delay counts 10% longer for setup and 10%
+shorter for hold, and the setup and hold times at the inputs count 10%
+longer (a 50 ps hold time at ``we_in`` is checked as 55 ps).
 
 Cell placement
 ~~~~~~~~~~~~~~
@@ -152,15 +159,36 @@ Reference counts and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The allocator keeps a 4-bit reference count for each possible head cell, in
-flops. The writer sets ``count[head]`` to the number of copies in the same
-cycle in which it pushes the packet's first descriptor. The scheduler
-decrements it when a copy ends (a copy with ``N = 0`` ends at once). When the
-decrement reaches 0, the scheduler releases the head cell itself and, for a
-packet of more than one cell, pushes ``(cell1, cells - 1)`` into a 4-entry
-release queue. The release walker frees ``cell1`` and reads link words to
-find and free the remaining cells, using link-RAM cycles that the scheduler
-and the writer leave free. The scheduler starts its next copy at once. It
-waits only when the release queue is full.
+flops. The writer sets ``count[head]`` to the number of copies when it takes
+the packet's first copy, whether it pushes that copy's descriptor or takes a
+copy with ``N = 0`` itself. The writer decrements the count for every copy
+with ``N = 0`` that it takes, and the scheduler decrements it when a sending
+copy ends. The decrement that brings the count to 0 releases the packet's
+cells. When the writer and the scheduler decrement the same head in one
+cycle, the writer's write takes both decrements and the scheduler releases
+the cells. A copy with ``N = 0`` belongs to a packet of one cell, because the
+span is at most 64 bytes, so a release by the writer frees the head cell
+alone, one cycle after the decrement.
+
+When the scheduler's decrement reaches 0, it frees the cells that the
+descriptor names in the next cycle: the head cell, ``cell1`` when the packet
+has two or more cells, and ``cell2`` when it has exactly three. A packet of
+up to three cells is therefore released without a link read. For a longer
+packet, ``cell2`` and the number of cells from it to the end go to one of
+eight release walkers. A walker frees its cell when the link read of that
+cell is granted and goes on with the next cell from the word. It frees the
+last cell when that cell's number arrives, without a read. The walkers use
+the link-RAM cycles that the scheduler and the writer leave free. A word that
+arrives while the read request is free is read on at once, so one chain takes
+three cycles a cell and the other walkers fill the cycles in between.
+
+Each chain of four or more cells holds a claim on a walker from the end of
+its copy until its last cell is freed. A copy whose decrement does not reach
+0 gives its claim back at once. The last step of a copy of a packet of four
+or more cells (more than 384 bytes) waits while all eight claims are taken,
+and this is the only case in which the scheduler waits for a release. The
+single link-RAM port bounds the walk: it releases at most one chain of four
+cells, or half a chain of five, per cycle.
 
 A cell is freed only after the last read request of its last copy has been
 issued. Reads are always granted in the cycle in which they are issued, so a
@@ -169,10 +197,13 @@ freed cell that is taken again at once is written after every earlier read.
 Free cells
 ~~~~~~~~~~
 
-The allocator keeps a 256-bit free map and one prefetched free cell, which the
-writer takes without waiting. Each cycle it searches for the lowest free cell
-other than the prefetched one, so the writer can take one cell in every
-cycle. It frees up to two cells a cycle (the scheduler's and the walker's).
+The allocator keeps a 256-bit free map and up to two prefetched free cells,
+which leave the map when they are prefetched. The writer takes the older one
+without waiting. Each cycle the allocator searches the map for its lowest
+free cell and refills the prefetch whenever it holds fewer than two, so the
+writer can take one cell in every cycle. It frees up to six cells a cycle: the head, ``cell1`` and ``cell2`` of
+a packet that the scheduler releases, a walker's cell at its read grant, a
+walker's last cell, and the head of a packet that the writer releases.
 
 Pipeline and latency
 --------------------
@@ -310,11 +341,13 @@ window has room, the credits cover the beats it completes, and (for a step
 that needs it) the next cell's number has arrived. Issue does not depend on
 the banks, because reads win every bank.
 
-A copy ends with its last step, so a copy with ``N = 0``, which has no step,
-is dropped when its descriptor reaches the head of the prefetch buffer. It
-issues no read and no step and takes no credit. Its reference count is
-decremented, and its cells released, exactly as at the end of any other
-copy, and the EMPTY event is pulsed.
+A copy ends with its last step. A copy with ``N = 0``, which has no step,
+never reaches the scheduler. The writer takes it at the end of the descriptor
+build instead of pushing it, once its packet's writes are done, so it takes
+no copy-queue cycle, issues no read or step and takes no credit. The writer
+decrements the packet's reference count, releases the head cell when the
+count reaches 0, and pulses the EMPTY event. Every descriptor in the copy
+queue has ``N > 0``.
 
 Arbitration
 -----------
@@ -323,10 +356,11 @@ Arbitration
 Resource               Order of priority
 =====================  =====================================================
 bank 0 to 3            scheduler read, then writer
-link RAM               scheduler read, then writer, then release walker
-free map               the writer's take and both releases in one cycle
-reference count        the writer's set and the scheduler's decrement in one
-                       cycle, on different head cells
+link RAM               scheduler read, then writer, then release walkers
+free map               the writer's take and all six releases in one cycle
+reference count        the writer's write and the scheduler's decrement in
+                       one cycle; on one head cell the writer's write takes
+                       both decrements
 copy queue             one push and one pop in one cycle
 =====================  =====================================================
 
@@ -376,28 +410,53 @@ packets with several copies can read the same bank on many consecutive
 cycles, but a beat that was also read in the cycle before needs no macro
 access (see `Read reuse`_). A queue that is empty when a run of macro
 reads starts holds every beat for its bank during a run of up to 15 cycles,
-so ingress does not stop. ``in_ready`` is low for the next cycle when the
-queue of the next beat's bank will still be full, when no free cell is
-prefetched at a cell boundary, when a packet's last beat would arrive while
-the queue of finished packets is still full, or when ``cfg_valid`` is low.
+so ingress does not stop. ``in_ready`` is low for the next cycle in any of
+these cases:
+
+* the queue of the next beat's bank will still be full;
+* no free cell is prefetched at a cell boundary;
+* a packet's last beat would arrive while the queue of finished packets is
+  still full;
+* a last beat accepted before the reset values of the configuration landed
+  waits for them;
+* the APB side is in reset, or no configuration has landed since the core
+  reset.
 
 Descriptor push
 ~~~~~~~~~~~~~~~
 
-When a packet's last beat is accepted, it joins a queue of four finished
-packets. With it the writer records how many entries each bank's write queue
-and the link-word queue hold after that edge, the packet's own last writes
-included, and it decrements each count whenever that queue writes an entry.
-Each queue writes in order, so when all the counts are 0 every beat and link
-word of the packet is written. That includes a first beat that waited behind
-reads of its bank while the later beats went to other banks. The oldest
-finished packet pushes its descriptors, one a cycle, once its counts are 0
-and its copy list is complete. The counts travel with each descriptor through
-the build stages, so the build can start before the last writes land. The
-writer accepts the next packets' beats meanwhile, so short packets that
-follow a packet with several copies can finish while it still pushes its
-descriptors. The copy-list FIFO holds 16 entries, and ``cl_ready`` is low when
-it is full.
+When a packet's last beat is accepted, it joins a queue of eight finished
+packets, whether or not its copy list is complete. With it the writer records
+how many entries each bank's write queue and the link-word queue hold after
+that edge, the packet's own last writes included, and it decrements each
+count whenever that queue writes an entry. Each queue writes in order, so
+when all the counts are 0 every beat and link word of the packet is written.
+That includes a first beat that waited behind reads of its bank while the
+later beats went to other banks.
+
+The oldest finished packet issues its descriptors into the build stages, one
+a cycle, once its list is complete. Its copy count is taken when the first
+descriptor is issued and sets the reference count with that descriptor. The
+entry marked ``cl_last`` ends the packet. The counts travel with each
+descriptor through the build stages, so the build can start before the last
+writes land. The writer accepts the next packets' beats meanwhile.
+
+The queue holds eight packets because one descriptor is issued per cycle,
+lists have at most eight entries, and every packet has at least as many beats
+as copies. Under these conditions at most eight copies remain to be issued
+after any edge, and every queued packet holds at least one of them. A packet
+of eight beats and eight copies followed by one-beat packets fills the queue
+exactly. The copy-list FIFO holds 16 entries, and ``cl_ready`` is low when it
+is full.
+
+The core keeps two configuration sets, the current one and the one before
+it, and a 1-bit epoch. Each accepted beat is tagged with the epoch, and a
+last beat carries its tag into the finished queue. The first build stage
+reads the set that the tag names. When a set lands while ended packets still
+to be built use the current set, the current set becomes the previous one and
+the epoch toggles. Otherwise the current set is overwritten. If ended packets
+use both sets, a new set waits in the register file, with CONFIG_BUSY at 1,
+until the older packets have issued their descriptors.
 
 Clocks and resets
 -----------------
@@ -478,6 +537,8 @@ core in reset     core       synchronizer       APB side: counter reads end
                                                 with an error, transfers wait
 config held       core       synchronizer       APB side: a transfer starts
                                                 while it is low
+config blocked    core       synchronizer       APB side: no transfer starts
+                                                while it is high
 APB in reset      APB        synchronizer       core holds ingress
 config request    APB        synchronizer       four-phase handshake
 config ack        core       synchronizer       four-phase handshake
@@ -508,6 +569,13 @@ its acknowledge. An APB write to a configuration register waits
 changes under a request. During a core reset writes complete at once and are
 sent after the reset.
 
+The core holds the current set and the previous one (see `Descriptor
+push`_). While ended packets that still wait for their descriptors use both,
+the core takes no transfer and raises config blocked, and the APB side starts
+none until it falls. The flag is registered before its synchronizer. A
+request raised in the cycles before the flag reaches the APB side waits in
+the core, which takes it once the older packets have been built.
+
 Because config held is a level, a core reset of any length is followed by a
 transfer. That includes a pulse that starts and ends between two ``apb_clk``
 edges, which the APB side may never see as core in reset. ``core_rst_n``
@@ -518,9 +586,11 @@ Counter snapshot
 ~~~~~~~~~~~~~~~~
 
 A counter read raises the snapshot request with the counter's index. The
-core copies that counter into a holding register when the synchronized
-request rises and raises its acknowledge. The APB side completes the read
-with the held value when it sees the acknowledge. If the core is in reset
+request rises at the end of the read's setup phase, or, right after another
+counter read, once that read's acknowledge has fallen. The core copies that
+counter into a holding register when the synchronized request rises and
+raises its acknowledge. The APB side completes the read with the held value
+when it sees the acknowledge. If the core is in reset
 when the read starts, the read completes at once with ``apb_pslverr`` and
 zero data.
 
@@ -997,14 +1067,28 @@ Signal                 Dir    Meaning
 ``in_*``, ``cl_*``     port   ingress and copy-list ports; ``in_ready_q`` and
                               ``cl_ready_q`` are the registers before the reset
                               gate in the top
-``cfg_valid``          in     configuration has landed since the last reset
+``cfg_valid``          in     the set that the register file holds has
+                              landed
+``cfg_open``           in     a set has landed since the core reset and the
+                              APB side is out of reset
+``cfg_epoch``          in     epoch of the current set
 ``cfg_offset[55:0]``   in     profile offsets, 7 bits each, profile 0 low
 ``cfg_span[55:0]``     in     profile spans, 7 bits each
 ``cfg_slice[111:0]``   in     port slice lengths, 14 bits each
+``cfg_previous_*``     in     the previous set, as the current one
+``cfg_current_used``   out    an ended packet still to be built, or a beat
+                              accepted in the cycle before, uses the current
+                              set
+``cfg_previous_used``  out    registered: an ended packet still to be built
+                              uses the previous set
 ``alloc_valid``        in     a prefetched free cell is available
 ``alloc_cell[7:0]``    in     the prefetched cell
 ``alloc_take``         out    pulse: the writer takes it
-``rc_set``             out    pulse: set a reference count
+``rc_write``           out    pulse: write ``count[rc_cell]``
+``rc_first``           out    with ``rc_write``: the packet's first copy, so
+                              the count starts from ``rc_count``
+``rc_drop``            out    with ``rc_write``: a copy with ``N = 0`` taken
+                              without a push, so the count is decremented
 ``rc_cell[7:0]``       out    head cell
 ``rc_count[3:0]``      out    number of copies, 1 to 8
 ``wq_valid[3:0]``      out    bank b's write queue has an entry
@@ -1019,6 +1103,7 @@ Signal                 Dir    Meaning
 ``dq_data[127:0]``     out    descriptor
 ``dq_ready``           in     the copy queue takes it at this edge
 ``ev_packet``          out    pulse: a packet's last beat was accepted
+``ev_empty``           out    pulse: the writer took a copy with ``N = 0``
 =====================  =====  ==================================================
 
 rpl_cell_alloc
@@ -1029,17 +1114,14 @@ Signal                 Dir    Meaning
 =====================  =====  ==================================================
 ``alloc_*``            out    as above
 ``alloc_take``         in
-``free0_valid``,       in     release from the scheduler
-``free0_cell[7:0]``
-``free1_valid``,       in     release from the release walker
-``free1_cell[7:0]``
-``rc_set``,            in     from the writer
-``rc_cell``,
-``rc_count``
+``free_valid[4:0]``,   in     releases from the scheduler and the walkers,
+``free_cell[39:0]``           8 bits each
+``rc_*``               in     from the writer
 ``dec_valid``          in     pulse: decrement ``count[dec_cell]``
 ``dec_cell[7:0]``      in
-``dec_zero``           out    same cycle: the decrement reaches 0
-``free_cells[8:0]``    out    number of free cells, the prefetched one included
+``dec_zero``           out    same cycle: the decrement reaches 0, a writer
+                              drop on the same head in that cycle counted
+``free_cells[8:0]``    out    number of free cells, the prefetched ones included
 =====================  =====  ==================================================
 
 rpl_copy_queue
@@ -1086,16 +1168,17 @@ Signal                 Dir    Meaning
 ``sl_cell[7:0]``       out
 ``sl_rdata_valid``     in     pulse: link word of the last granted request
 ``sl_rdata[31:0]``     in
-``wl_valid``           out    link read request (release walker)
+``wl_valid``           out    link read request (release walkers)
 ``wl_cell[7:0]``       out
 ``wl_ready``           in     granted this cycle
-``wl_rdata_valid``     in     pulse: link word of the walker's request
+``wl_rdata_valid``     in     pulse: link word of the walkers' last granted
+                              request
 ``wl_rdata[31:0]``     in
 ``dec_*``              both   reference count decrement
-``free0_*``            out    cell release
-``free1_*``            out    cell release by the walker
+``free_valid[4:0]``,   out    cell releases: the head, ``cell1`` and
+``free_cell[39:0]``           ``cell2`` of a released packet, a walker's cell
+                              at its read grant, a walker's last cell
 ``credit_return``      in     pulse from the egress unit
-``ev_empty``           out    pulse: a copy with ``N = 0`` was dropped
 =====================  =====  ==================================================
 
 The scheduler's link read always wins the link RAM, so it needs no ready.
@@ -1191,7 +1274,8 @@ Signal                   Dir    Meaning
 ``apb_rst_sync_n``       in     synchronized APB reset
 ``core_rst_sync_n``      in     synchronized core reset
 ``scan_en``              in     clock gate test enable
-``cfg_*``                out    core domain configuration, as for the writer
+``cfg_*``                both   core domain configuration sets and their
+                                use, as for the writer
 ``ev_*``                 in     counter events (packet, beat, copy with port,
                                 empty)
 ``free_cells[8:0]``      in     shown in the FREE_CELLS register

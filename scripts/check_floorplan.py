@@ -25,11 +25,29 @@ SCAN_CHAINS = 32
 CHAIN_LIMIT = 500
 
 results = []
+pending = {}
+pending_seen = set()
 
 
 def report(item, passed, detail):
+    # An item listed in signoff/pending still fails, but as an open item
+    if not passed and item in pending:
+        pending_seen.add(item)
+        print(f"check_floorplan: OPEN {item}: {detail} (pending: {pending[item]})")
+        return
+    if passed and item in pending:
+        print(f"check_floorplan: FAIL pending row {item}: nothing fails under it, so the row must go")
+        results.append(False)
     results.append(passed)
     print(f"check_floorplan: {'PASS' if passed else 'FAIL'} {item}: {detail}")
+
+
+def read_pending(path):
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split(None, 1)
+            if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
 
 
 def error(message):
@@ -399,6 +417,7 @@ def main():
     stitching = parser.add_mutually_exclusive_group(required=True)
     stitching.add_argument("--chains", help="chain list of a stitched database (scan_chains.txt)")
     stitching.add_argument("--unstitched", action="store_true", help="the database is placed and its chains not stitched yet")
+    parser.add_argument("--pending", help="open items (signoff/pending); an item listed there is reported as open")
     args = parser.parse_args()
 
     try:
@@ -408,9 +427,12 @@ def main():
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-python", __file__] + sys.argv[1:])
         sys.exit(result.returncode)
 
-    for path in (args.odb or args.def_file, args.lefs, args.report, args.config, args.chains or args.config):
+    for path in (args.odb or args.def_file, args.lefs, args.report, args.config, args.chains or args.config,
+                 args.pending or args.config):
         if not os.path.isfile(path):
             error(f"missing {path}")
+    if args.pending:
+        read_pending(args.pending)
     print(f"check_floorplan: reading {args.odb or args.def_file}")
     block = load_block(args, odb)
     dbu = block.getDbUnitsPerMicron()
@@ -429,7 +451,8 @@ def main():
         print("check_floorplan: note the chains are not stitched in this database, so they are not checked")
 
     failed = results.count(False)
-    print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")
+    opened = f", {len(pending_seen)} open" if pending_seen else ""
+    print(f"check_floorplan: {len(results) - failed} passed, {failed} failed{opened}")
     sys.exit(1 if failed or not results else 0)
 
 

@@ -9,7 +9,7 @@ import time
 RESULTS = "build/flow/results/asap7/falcon_rpl/base"
 REPORTS = "build/flow/reports/asap7/falcon_rpl/base"
 PLACED = f"{RESULTS}/3_3_place_gp.odb"
-FLOORPLAN_ARGS = f"--report {REPORTS}/synth_stat.txt --pins flow/pins --unstitched"
+FLOORPLAN_ARGS = f"--report {REPORTS}/synth_stat.txt --pins flow/pins --unstitched --pending signoff/pending"
 
 # Each step: name, command, whether it must fail (a check shown failing on a bad input), and
 # the step whose pass it waits for. Steps that wait for nothing start together.

@@ -77,12 +77,19 @@ that 46% starting utilization gives is a die of 264.60 x 179.28 um
 (47,437 um2) with a core of 262.44 x 174.96 um. From here an RTL change
 needs a reason from a report, a review or a failing test.
 
-One change has been made since, at commit `e40e0ff`, for two cases of the
-second plan review (`doc/design_review.rst`, S3 and S4). A failing bench run
-(`test=same_bank`, 0.74 beat per cycle) called for the read reuse, and the
-realigner now refuses a window other than 64 or 96 bytes. The outline stays
-as it was, since the cell area changed by 1 um2. The routed runs r06 and r07
-carry the frozen RTL; runs r08 and r09 took the new RTL to GDS.
+Changes made since:
+
+| Commit | Files | Reason | Runs that carry it |
+|---|---|---|---|
+| `e40e0ff` | realigner, cell buffer, scheduler | two cases of the second plan review (`doc/design_review.rst`, S3 and S4): a failing bench run (`test=same_bank`, 0.74 beat per cycle) called for the read reuse, and the realigner now refuses a window other than 64 or 96 bytes; the cell area changed by 1 um2 | r08 to r17 |
+| `9bea886` | scheduler | the decrement's cell is registered one cycle early, so that `finish_valid` no longer selects it ahead of the 256 reference counts (r13 sign-off: -16.05 ps at SS on that path) | r14 to r17, release 1.1 |
+| `297aff6`, `9897145`, `61ab01e` | ingress, register file, allocator, scheduler, top | the cases of the third review (`doc/design_review.rst`, F1 to F6), each with a bench run that fails on release 1.1 | r18 |
+| `fe0be14` | constraints | check derates on the macros (F7) | r18 |
+
+The outline stays at the core of the freeze (`flow/floorplan.py`), since the
+die area is a locked target. The repairs added 624 um2 of cells, so the
+starting utilization is 47.87% against 46 +/- 1% (run r18), an open item.
+Runs r06 and r07 carry the frozen RTL.
 
 ## Layout of the repository
 
