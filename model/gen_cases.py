@@ -843,6 +843,33 @@ def empty_lists():
     return run
 
 
+def drop_merge():
+    rng = random.Random(1023)
+    run = Run("drop_merge", 1023, "One-cell packets whose one-beat copy ends as the writer drops their last empty copy.")
+    config = make_config([(0, 0), (0, 64)] + [(0, 0)] * 6, [0] * PORTS)
+
+    # Input A: a one-beat copy, then seven empty copies
+    # With the scheduler idle the copy ends seven cycles after its push, in the cycle in
+    # which the writer drops the seventh empty copy, so both take the count from 2 to 0.
+    # The first gap lets the held copies of the segment before drain.
+    segment = run.segment(config, WRITE_CONFIG, more_flags=CHECK_IDLE)
+    for number in range(32):
+        length = rng.randint(1, 64)
+        first = Entry(number % PORTS, 0 if length <= 32 else 32, 0)
+        empties = [Entry(rng.randrange(PORTS), rng.choice([0, 0, 16, 40]), 1) for _ in range(7)]
+        run.packet(segment, length, [first] + empties, gap=60)
+
+    # Input B: six and seven empty copies around the sending one, back to back
+    segment = run.segment(config, more_flags=CHECK_IDLE)
+    for number in range(40):
+        length = rng.randint(1, 64)
+        empties = rng.randint(6, 7)
+        first = Entry(rng.randrange(PORTS), rng.choice([0, 1, 32]), 0)
+        entries = [first] + [Entry(rng.randrange(PORTS), 0, 1) for _ in range(empties)]
+        run.packet(segment, length, entries, gap=rng.choice([0, 3, 60]))
+    return run
+
+
 def packet_count():
     rng = random.Random(1022)
     run = Run("packet_count", 1022, "PACKETS read while a list is held back and while the copy queue is full.")
@@ -884,6 +911,7 @@ RUNS = {
     "long_release": long_release,
     "empty_lists": empty_lists,
     "packet_count": packet_count,
+    "drop_merge": drop_merge,
 }
 
 

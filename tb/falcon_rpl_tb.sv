@@ -1616,7 +1616,8 @@ module falcon_rpl_tb;
       end
       "registers": snapshot_checks = 1;
       "same_bank", "directed", "queued_read", "short_reset", "reset_midpacket", "empty_copy": ;
-      "config_at_end", "late_lists", "finish_queue", "long_release", "empty_lists", "packet_count": ;
+      "config_at_end", "late_lists", "finish_queue", "long_release", "empty_lists", "packet_count",
+      "drop_merge": ;
       "test_mode": begin
         test_mode = 1'b1;
         out_random = 1;

@@ -2,7 +2,7 @@
 
 `timescale 1ns / 1ps
 
-// Monitors are bound to the macro and clock-gate models, whose instances keep their
+// The pin monitors are bound to the macro and clock-gate models, whose instances keep their
 // names in the RTL and in every netlist. Sign-off builds the bench without this file,
 // because its bench must not reach inside the design.
 package rpl_macro_rules;
@@ -23,6 +23,9 @@ package rpl_macro_rules;
   int gate_loads = 0;
   logic [1:0] bank_read_last [4] = '{default: 2'b00};
   logic [1:0] bank_read_before [4] = '{default: 2'b00};
+
+  // Head-cell counts taken to 0 by a writer's drop and a scheduler's decrement together
+  int merged_zero = 0;
 
   // Keep the first violation
   function automatic void report(input string text);
@@ -222,6 +225,26 @@ module rpl_read_gate_monitor (
 
 endmodule
 
+// Reference counts
+// Counts the cycles in which the writer's drop of an empty copy and the scheduler's
+// decrement at a copy's end meet on one head cell and take its count to 0. This
+// monitor is bound to an RTL module, so it counts in runs on the RTL only.
+module rpl_count_merge_monitor (
+  input logic clock,
+  input logic drop_same,
+  input logic dec_zero
+);
+
+  import rpl_macro_rules::*;
+
+  always @(posedge clock) begin
+    if (!core_reset && drop_same && dec_zero) begin
+      merged_zero++;
+    end
+  end
+
+endmodule
+
 // Bench side
 // Takes the core reset from the bench and ends the run at the first violation. At the
 // end of a run every rule must have found its instances and judged some accesses, and
@@ -238,6 +261,12 @@ module rpl_macro_rule_report (
   end
 
   logic reported = 1'b0;
+  int merge_goal = 0;
+
+  // Ask for merged decrements when the run is built for them
+  initial begin
+    void'($value$plusargs("merged_drops=%d", merge_goal));
+  end
 
   always @(posedge core_clk) begin
     if (violation != "" && !reported) begin
@@ -259,9 +288,12 @@ module rpl_macro_rule_report (
       $display("BENCH FAIL macro rules judged no copy-queue access or no read-data load");
     end else if (queue_held[0] != 0 || queue_held[1] != 0) begin
       $display("BENCH FAIL copy queue still holds %0d and %0d descriptors at the end", queue_held[0], queue_held[1]);
+    end else if (merged_zero < merge_goal) begin
+      $display("BENCH FAIL %0d head-cell counts taken to 0 by a drop and a decrement together, expected at least %0d",
+               merged_zero, merge_goal);
     end else begin
-      $display("macro rules: %0d copy-queue reads and %0d writes, %0d read-data loads in %0d bank cycles",
-               queue_reads, queue_writes, gate_loads, gate_edges);
+      $display("macro rules: %0d copy-queue reads and %0d writes, %0d read-data loads in %0d bank cycles, %0d merged decrements to 0",
+               queue_reads, queue_writes, gate_loads, gate_edges, merged_zero);
     end
   end
 
@@ -271,6 +303,12 @@ endmodule
 bind falcon_rpl_tb rpl_macro_rule_report u_macro_rule_report (
   .core_clk   (core_clk),
   .core_rst_n (core_rst_n)
+);
+
+bind rpl_cell_alloc rpl_count_merge_monitor u_merge_check (
+  .clock     (clk),
+  .drop_same (drop_same),
+  .dec_zero  (dec_zero)
 );
 
 bind fakeregfile_128x64 rpl_queue_file_monitor u_rule_check (

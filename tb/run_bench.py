@@ -28,13 +28,15 @@ RUNS = [
     "+test=same_bank",
     "+test=directed",
 
-    # Sign-off allows twelve runs and takes them from design.json, so these run only here
+    # Sign-off takes twelve runs from design.json and these from its extra bench
     "+test=config_at_end",
     "+test=late_lists",
     "+test=finish_queue",
     "+test=long_release",
     "+test=empty_lists",
     "+test=packet_count",
+    # The count of merged decrements comes from the macro-rule monitors, so only this runner asks for it
+    "+test=drop_merge +merged_drops=32",
 ]
 
 WINDOW_PARAMETER = re.compile(r"(parameter\s+int\s+WINDOW_BYTES\s*=\s*)\d+")
