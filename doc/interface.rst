@@ -123,8 +123,10 @@ strip profile.
 Latency
 ~~~~~~~
 
-Without contention, the first beat of a copy is at the port 6 cycles after
-its first read request is registered at the bank arbiter. The bound is 7.
+Without contention, the first beat of a copy is on ``out_*`` 17 cycles after
+its packet's last beat, or the last entry of its list if that is later, was
+accepted. Of these, 6 cycles run from the copy's first read request at the
+bank arbiter to the port, against a bound of 7.
 
 Registers
 ---------
@@ -151,7 +153,12 @@ Address       Name         Acc.  Reset       Fields
 ``PROFILE[i]`` is at ``4 i`` and ``SLICE[p]`` at ``0x020 + 4 p``. A write of a
 SPAN above 64 ends with ``apb_pslverr`` and changes nothing. Every PROFILE or
 SLICE write, a refused one too, starts a configuration transfer. The counters
-count in the core domain, wrap at 2^32 and clear on a core reset.
+count in the core domain, wrap at 2^32 and clear on a core reset. PACKETS
+counts a packet at the edge that accepts its last beat, and EMPTY a copy with
+``N = 0`` when the core takes it from its list. BEATS, COPIES and PORT_COPIES
+count at the egress transfer. A counter read includes an event when its
+snapshot is taken 3 cycles (PACKETS, EMPTY) or 4 cycles (BEATS, COPIES,
+PORT_COPIES) or more after it.
 
 Access timing
 ~~~~~~~~~~~~~
@@ -225,19 +232,25 @@ Event           What you see
 core reset      Every packet, list and copy held by the core is dropped and
                 the counters clear. After ``core_rst_n`` rises, ``in_ready``
                 and ``cl_ready`` stay low until the register file has sent
-                the configuration again (a few ``apb_clk`` cycles). The
+                the configuration again, at most 9 ``apb_clk`` cycles. The
                 first beat and entry accepted then start a new packet and a
                 new list. FREE_CELLS reads 256. The filter stage and the
                 MAC cluster restart their side of the ports with the reset,
                 as described under Ingress, Copy list and Egress.
-APB reset       The registers return to 0. ``in_ready`` and ``cl_ready``
-                are low while the APB side is in reset and until the reset
-                values have landed in the core. Copies already queued keep
-                running with the values they were built with.
+APB reset       The registers return to 0, and the reset values are sent
+                to the core. ``in_ready`` and ``cl_ready`` fall within one
+                ``apb_clk`` period and 4 ``core_clk`` cycles after
+                ``apb_rst_n`` falls, and rise within 4 ``apb_clk`` and 4
+                ``core_clk`` cycles after it rises. A packet whose last beat
+                is accepted before they fall may use the old values. One
+                whose last beat is accepted after they rise uses the reset
+                values, and waits for them to land. Copies already queued
+                keep running with the values they were built with.
 ==============  =============================================================
 
 Idle state
 ----------
 
-After all accepted packets have been sent and the block is idle, FREE_CELLS
-reads 256.
+After all accepted packets have been sent, FREE_CELLS reads 256 at most 3
+``core_clk`` cycles per cell of the last packet after the last beat of its
+last copy leaves the port, and at once for a packet of up to four cells.

@@ -30,13 +30,15 @@ pending_seen = set()
 
 
 def report(item, passed, detail):
-    # An item listed in signoff/pending still fails, but as an open item
-    if not passed and item in pending:
-        pending_seen.add(item)
-        print(f"check_floorplan: OPEN {item}: {detail} (pending: {pending[item]})")
+    # An item listed in signoff/pending still fails, but as an open item. Its key there is
+    # the item's name with underscores for spaces.
+    key = item.replace(" ", "_")
+    if not passed and key in pending:
+        pending_seen.add(key)
+        print(f"check_floorplan: OPEN {item}: {detail} (pending: {pending[key]})")
         return
-    if passed and item in pending:
-        print(f"check_floorplan: FAIL pending row {item}: nothing fails under it, so the row must go")
+    if passed and key in pending:
+        print(f"check_floorplan: FAIL pending row {key}: nothing fails under it, so the row must go")
         results.append(False)
     results.append(passed)
     print(f"check_floorplan: {'PASS' if passed else 'FAIL'} {item}: {detail}")

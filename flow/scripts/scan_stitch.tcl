@@ -50,14 +50,23 @@ foreach inst [$block getInsts] {
 }
 set domains [lsort [array names domain_flops]]
 
-# Share the chains between the domains, each chain within the length limit
-set total 0
-foreach domain $domains {
-  set share($domain) [expr {([llength $domain_flops($domain)] + $chain_limit - 1) / $chain_limit}]
-  incr total $share($domain)
+# Share the chains between the domains, each chain within the length limit. When the
+# flops need more chains than there are scan ports, raise the limit to the least that
+# fits, so that the layout goes on; check_floorplan then fails the chain length.
+set stitch_limit $chain_limit
+while 1 {
+  set total 0
+  foreach domain $domains {
+    set share($domain) [expr {([llength $domain_flops($domain)] + $stitch_limit - 1) / $stitch_limit}]
+    incr total $share($domain)
+  }
+  if {$total <= $chain_count} {
+    break
+  }
+  incr stitch_limit
 }
-if {$total > $chain_count} {
-  utl::error FLW 961 "The scan flops need $total chains of at most $chain_limit, more than $chain_count."
+if {$stitch_limit > $chain_limit} {
+  utl::warn FLW 961 "The scan flops need chains of up to $stitch_limit flops on $chain_count ports, over the limit of $chain_limit."
 }
 while {$total < $chain_count} {
   set longest [lindex $domains 0]

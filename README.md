@@ -266,7 +266,7 @@ latest.
   and reads only a word that holds a descriptor, and a bank's read-data
   registers load exactly at the edge after a macro read. Holding the read
   enable high or the read-data clock gate open
-  (`tests/cases/macro_rules_*.patch`) fails all 12 runs.
+  (`tests/cases/macro_rules_*.patch`) fails all 19 runs.
 - `make check-scan-shift-bad` uses a committed chain list of the current
   stitch. A new stitch makes it stale, and the target then says so and asks
   for `make scan-bad-chains`.
