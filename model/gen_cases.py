@@ -859,6 +859,51 @@ def packet_count():
     return run
 
 
+def release_walkers():
+    rng = random.Random(1023)
+    run = Run("release_walkers", 1023, "Truncated copies that keep all eight release walkers busy, then a full buffer.")
+
+    # Input A: cells 0 to 63 in one packet, its tail of 61 cells freed by one walker
+    segment = run.segment(Config())
+    run.packet(segment, 64 * 128, [Entry(0, 32, 0)])
+
+    # Input B: tails of 2 to 6 cells stored with egress held, released back to back
+    config = make_config([(0, 0), (40, 20)] + [(0, 0)] * 6, [32, 0, 64, 0, 0, 96, 0, 0])
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT)
+    cells = 0
+    while cells < 230:
+        length = 128 * rng.randint(4, 8) - rng.randrange(128)
+        run.packet(segment, length, [Entry(rng.choice([0, 2, 5]), 0, rng.randrange(2))])
+        cells += cells_of(length)
+
+    # Input C: walks that meet the writer's and the scheduler's link accesses
+    segment = run.segment(config)
+    for _ in range(120):
+        length = rng.randint(385, 1200)
+        copies = rng.randint(1, 3)
+        entries = [Entry(rng.randrange(PORTS), rng.choice([0, 32, 100, 200]), rng.randrange(2))
+                   for _ in range(copies)]
+        run.packet(segment, length, entries)
+
+    # Input D: eight tails of 27 cells, walked while one-cell packets keep the writer on
+    # the link RAM, so that the walkers' reads wait. Sixteen one-beat copies ahead of
+    # them take the egress credits, so the truncated copies wait for the release.
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT)
+    for number in range(16):
+        run.packet(segment, 32, [Entry(number % PORTS, 0, 0)])
+    for number in range(8):
+        run.packet(segment, 30 * 128, [Entry(2 * (number % 2), 32, 0)])
+    segment = run.segment(config)
+    for _ in range(400):
+        run.packet(segment, rng.randint(1, 128), [Entry(rng.randrange(PORTS), 0, 0)])
+
+    # Input E: every one of the 256 cells taken with egress held
+    segment = run.segment(config, FILL, trigger=0)
+    for _ in range(80):
+        run.packet(segment, 512, [Entry(rng.choice([1, 3, 4]), 0, rng.randrange(2))])
+    return run
+
+
 RUNS = {
     "workload": workload,
     "corners": corners,
@@ -884,6 +929,7 @@ RUNS = {
     "long_release": long_release,
     "empty_lists": empty_lists,
     "packet_count": packet_count,
+    "release_walkers": release_walkers,
 }
 
 

@@ -1609,6 +1609,7 @@ module falcon_rpl_tb;
         snapshot_checks = 1;
       end
       "fullbuf": out_random = 1;
+      "release_walkers": ;
       "core_reset": out_random = 1;
       "apb_reset": begin
         out_random = 1;

@@ -35,6 +35,9 @@ RUNS = [
     "+test=long_release",
     "+test=empty_lists",
     "+test=packet_count",
+
+    # Release walkers and the cell-free ports, from the mutant check's survivors
+    "+test=release_walkers",
 ]
 
 WINDOW_PARAMETER = re.compile(r"(parameter\s+int\s+WINDOW_BYTES\s*=\s*)\d+")
