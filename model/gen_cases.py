@@ -31,6 +31,7 @@ CUT_INGRESS = 1 << 1
 CUT_EGRESS = 1 << 2
 CHECK_IDLE = 1 << 3
 WINDOW_GOAL = 1 << 4
+PAUSE_INGRESS = 1 << 5
 
 # Detail of a short reset that has no counter read across it
 NO_READ = 255
@@ -904,6 +905,20 @@ def release_walkers():
     return run
 
 
+def link_pause():
+    run = Run("link_pause", 1024, "Ingress paused at a cell boundary after the writer took a released cell again.")
+
+    # Cell 0 holds a one-beat packet and is free again before the next packet starts
+    segment = run.segment(Config(), more_flags=PAUSE_INGRESS, trigger=1, detail=16)
+    run.packet(segment, 32, [Entry(0, 0, 0)])
+
+    # The long packet takes cells 1, 2, 0 and 3, so the link word of cell 0 is queued
+    # four link words after its old one. The pause comes at the next boundary.
+    run.packet(segment, 20 * 32, [Entry(1, 0, 0)], gap=200)
+    run.packet(segment, 300, [Entry(2, 0, 0), Entry(3, 100, 0)])
+    return run
+
+
 RUNS = {
     "workload": workload,
     "corners": corners,
@@ -930,6 +945,7 @@ RUNS = {
     "empty_lists": empty_lists,
     "packet_count": packet_count,
     "release_walkers": release_walkers,
+    "link_pause": link_pause,
 }
 
 

@@ -1586,6 +1586,35 @@ module falcon_rpl_tb;
     end
   endtask
 
+  // Pause ingress inside a packet
+  // The gap is two cycles long, so the writer waits at a cell boundary with the
+  // link queue part full. A longer gap would hide a stale link write behind later ones.
+  localparam int PAUSE_INGRESS = 32;
+  localparam int PAUSE_CYCLES = 2;
+
+  task automatic pause_ingress(input int s);
+    int cycles;
+
+    in_stop_packet = seg_trigger[s];
+    in_stop_beat = seg_detail[s];
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_drive / 2.0);
+      cycles++;
+      if (cycles > 20000) begin
+        fail($sformatf("ingress never reached beat %0d of packet %0d", in_stop_beat, in_stop_packet));
+      end
+    end while (in_packet != in_stop_packet || in_beat != in_stop_beat);
+
+    // Offer the beat again after the gap
+    repeat (PAUSE_CYCLES) @(posedge core_clk);
+    #(core_drive / 2.0);
+    in_stop_packet = -1;
+    $display("segment %0d: ingress paused for %0d cycles before beat %0d of packet %0d", s, PAUSE_CYCLES,
+             in_beat, in_packet);
+  endtask
+
   // Main sequence
   initial begin
     int s;
@@ -1609,7 +1638,7 @@ module falcon_rpl_tb;
         snapshot_checks = 1;
       end
       "fullbuf": out_random = 1;
-      "release_walkers": ;
+      "release_walkers", "link_pause": ;
       "core_reset": out_random = 1;
       "apb_reset": begin
         out_random = 1;
@@ -1698,6 +1727,9 @@ module falcon_rpl_tb;
         end
         if ((seg_checks[s] & LIST_HOLD) != 0) begin
           hold_lists(s);
+        end
+        if ((seg_more_flags[s] & PAUSE_INGRESS) != 0) begin
+          pause_ingress(s);
         end
         wait_segment_sent();
         $display("segment %0d sent by core cycle %0d", s, core_cycle);

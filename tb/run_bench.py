@@ -38,6 +38,7 @@ RUNS = [
 
     # Release walkers and the cell-free ports, from the mutant check's survivors
     "+test=release_walkers",
+    "+test=link_pause",
 ]
 
 WINDOW_PARAMETER = re.compile(r"(parameter\s+int\s+WINDOW_BYTES\s*=\s*)\d+")
