@@ -32,6 +32,7 @@ CUT_EGRESS = 1 << 2
 CHECK_IDLE = 1 << 3
 WINDOW_GOAL = 1 << 4
 PAUSE_INGRESS = 1 << 5
+HELD_BEAT_CONFIG = 1 << 6
 
 # Detail of a short reset that has no counter read across it
 NO_READ = 255
@@ -919,6 +920,27 @@ def link_pause():
     return run
 
 
+def held_beat_config():
+    rng = random.Random(1025)
+    run = Run("held_beat_config", 1025, "Configuration sets written while a packet's middle beat waits for a cell.")
+    config = make_config([(0, 0), (12, 4)] + [(0, 0)] * 6, [0] * PORTS)
+
+    # 252 cells of full copies with egress held, a one-cell packet, then a 14-beat packet
+    # whose beat 12 needs cell 257. Port 7 stays unused, so the sets differ only there.
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT, more_flags=HELD_BEAT_CONFIG, trigger=64, detail=13)
+    for _ in range(63):
+        run.packet(segment, 512, [Entry(rng.randrange(7), 0, rng.randrange(2))])
+    run.packet(segment, 32, [Entry(1, 0, 0)])
+    run.packet(segment, 14 * 32, [Entry(2, 0, 1)])
+    run.packet(segment, 200, [Entry(3, 0, 0)])
+
+    # Later packets under the set written behind the held beat
+    segment = run.segment(config, WRITE_CONFIG)
+    for number in range(8):
+        run.packet(segment, 100 + 40 * number, [Entry(7, 0, 1), Entry(number % 7, 64, 0)])
+    return run
+
+
 RUNS = {
     "workload": workload,
     "corners": corners,
@@ -946,6 +968,7 @@ RUNS = {
     "packet_count": packet_count,
     "release_walkers": release_walkers,
     "link_pause": link_pause,
+    "held_beat_config": held_beat_config,
 }
 
 

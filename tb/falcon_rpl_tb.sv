@@ -1615,6 +1615,54 @@ module falcon_rpl_tb;
              in_beat, in_packet);
   endtask
 
+  // Land two sets around a beat that waits for a cell
+  // The packet before the stop ends with its list held back, so the first set
+  // moves the epoch. The second set must land while the older non-last beat
+  // still waits in the holding register behind a full buffer and egress is held.
+  localparam int HELD_BEAT_CONFIG = 64;
+  localparam int SPARE_SLICE = 15;
+
+  task automatic config_behind_held_beat(input int s);
+    int entry;
+    int lists;
+
+    // Find the list of the packet before the stop
+    entry = 0;
+    lists = 0;
+    while (lists < seg_trigger[s] - 1) begin
+      lists += int'(vectors[seg_entry_base[s] + entry][20]);
+      entry++;
+    end
+    cl_stop_entry = entry;
+    in_stop_packet = seg_trigger[s];
+    in_stop_beat = seg_detail[s];
+    while (in_packet != in_stop_packet || in_beat != in_stop_beat || cl_entry != cl_stop_entry) begin
+      @(posedge core_clk);
+    end
+    wait_core(100);
+    $display("segment %0d: stopped before beat %0d of packet %0d, list %0d held back, in_ready %0d",
+             s, in_beat, in_packet, lists, in_ready);
+
+    // Move the epoch with a set that only an unused slice length tells apart
+    register_shadow[SPARE_SLICE] = register_shadow[SPARE_SLICE] + 1;
+    apb_write(config_address(SPARE_SLICE), register_shadow[SPARE_SLICE]);
+    if (apb_error) begin
+      fail("configuration write ended with an error");
+    end
+    wait_config_landed();
+
+    // Let the held list issue, then take the last beat under the new epoch
+    cl_stop_entry = -1;
+    wait_core(50);
+    #(core_drive / 2.0);
+    in_stop_packet = -1;
+    wait_core(50);
+
+    $display("segment %0d: next set written behind the held beat", s);
+    write_config(s + 1, 1'b0);
+    out_hold = 1'b0;
+  endtask
+
   // Main sequence
   initial begin
     int s;
@@ -1638,7 +1686,7 @@ module falcon_rpl_tb;
         snapshot_checks = 1;
       end
       "fullbuf": out_random = 1;
-      "release_walkers", "link_pause": ;
+      "release_walkers", "link_pause", "held_beat_config": ;
       "core_reset": out_random = 1;
       "apb_reset": begin
         out_random = 1;
@@ -1730,6 +1778,9 @@ module falcon_rpl_tb;
         end
         if ((seg_more_flags[s] & PAUSE_INGRESS) != 0) begin
           pause_ingress(s);
+        end
+        if ((seg_more_flags[s] & HELD_BEAT_CONFIG) != 0) begin
+          config_behind_held_beat(s);
         end
         wait_segment_sent();
         $display("segment %0d sent by core cycle %0d", s, core_cycle);

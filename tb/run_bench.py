@@ -39,6 +39,7 @@ RUNS = [
     # Release walkers and the cell-free ports, from the mutant check's survivors
     "+test=release_walkers",
     "+test=link_pause",
+    "+test=held_beat_config",
 ]
 
 WINDOW_PARAMETER = re.compile(r"(parameter\s+int\s+WINDOW_BYTES\s*=\s*)\d+")
