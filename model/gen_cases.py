@@ -31,6 +31,8 @@ CUT_INGRESS = 1 << 1
 CUT_EGRESS = 1 << 2
 CHECK_IDLE = 1 << 3
 WINDOW_GOAL = 1 << 4
+PAUSE_INGRESS = 1 << 5
+HELD_BEAT_CONFIG = 1 << 6
 
 # Detail of a short reset that has no counter read across it
 NO_READ = 255
@@ -886,6 +888,86 @@ def packet_count():
     return run
 
 
+def release_walkers():
+    rng = random.Random(1023)
+    run = Run("release_walkers", 1023, "Truncated copies that keep all eight release walkers busy, then a full buffer.")
+
+    # Input A: cells 0 to 63 in one packet, its tail of 61 cells freed by one walker
+    segment = run.segment(Config())
+    run.packet(segment, 64 * 128, [Entry(0, 32, 0)])
+
+    # Input B: tails of 2 to 6 cells stored with egress held, released back to back
+    config = make_config([(0, 0), (40, 20)] + [(0, 0)] * 6, [32, 0, 64, 0, 0, 96, 0, 0])
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT)
+    cells = 0
+    while cells < 230:
+        length = 128 * rng.randint(4, 8) - rng.randrange(128)
+        run.packet(segment, length, [Entry(rng.choice([0, 2, 5]), 0, rng.randrange(2))])
+        cells += cells_of(length)
+
+    # Input C: walks that meet the writer's and the scheduler's link accesses
+    segment = run.segment(config)
+    for _ in range(120):
+        length = rng.randint(385, 1200)
+        copies = rng.randint(1, 3)
+        entries = [Entry(rng.randrange(PORTS), rng.choice([0, 32, 100, 200]), rng.randrange(2))
+                   for _ in range(copies)]
+        run.packet(segment, length, entries)
+
+    # Input D: eight tails of 27 cells, walked while one-cell packets keep the writer on
+    # the link RAM, so that the walkers' reads wait. Sixteen one-beat copies ahead of
+    # them take the egress credits, so the truncated copies wait for the release.
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT)
+    for number in range(16):
+        run.packet(segment, 32, [Entry(number % PORTS, 0, 0)])
+    for number in range(8):
+        run.packet(segment, 30 * 128, [Entry(2 * (number % 2), 32, 0)])
+    segment = run.segment(config)
+    for _ in range(400):
+        run.packet(segment, rng.randint(1, 128), [Entry(rng.randrange(PORTS), 0, 0)])
+
+    # Input E: every one of the 256 cells taken with egress held
+    segment = run.segment(config, FILL, trigger=0)
+    for _ in range(80):
+        run.packet(segment, 512, [Entry(rng.choice([1, 3, 4]), 0, rng.randrange(2))])
+    return run
+
+
+def link_pause():
+    run = Run("link_pause", 1024, "Ingress paused at a cell boundary after the writer took a released cell again.")
+
+    # Cell 0 holds a one-beat packet and is free again before the next packet starts
+    segment = run.segment(Config(), more_flags=PAUSE_INGRESS, trigger=1, detail=16)
+    run.packet(segment, 32, [Entry(0, 0, 0)])
+
+    # The long packet takes cells 1, 2, 0 and 3, so the link word of cell 0 is queued
+    # four link words after its old one. The pause comes at the next boundary.
+    run.packet(segment, 20 * 32, [Entry(1, 0, 0)], gap=200)
+    run.packet(segment, 300, [Entry(2, 0, 0), Entry(3, 100, 0)])
+    return run
+
+
+def held_beat_config():
+    rng = random.Random(1025)
+    run = Run("held_beat_config", 1025, "Configuration sets written while a packet's middle beat waits for a cell.")
+    config = make_config([(0, 0), (12, 4)] + [(0, 0)] * 6, [0] * PORTS)
+
+    # 252 cells of full copies with egress held, a one-cell packet, then a 14-beat packet
+    # whose beat 12 needs cell 257. Port 7 stays unused, so the sets differ only there.
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT, more_flags=HELD_BEAT_CONFIG, trigger=64, detail=13)
+    for _ in range(63):
+        run.packet(segment, 512, [Entry(rng.randrange(7), 0, rng.randrange(2))])
+    run.packet(segment, 32, [Entry(1, 0, 0)])
+    run.packet(segment, 14 * 32, [Entry(2, 0, 1)])
+    run.packet(segment, 200, [Entry(3, 0, 0)])
+
+    # Later packets under the set written behind the held beat
+    segment = run.segment(config, WRITE_CONFIG)
+    for number in range(8):
+        run.packet(segment, 100 + 40 * number, [Entry(7, 0, 1), Entry(number % 7, 64, 0)])
+    return run
+
+
 RUNS = {
     "workload": workload,
     "corners": corners,
@@ -912,6 +994,9 @@ RUNS = {
     "empty_lists": empty_lists,
     "packet_count": packet_count,
     "drop_merge": drop_merge,
+    "release_walkers": release_walkers,
+    "link_pause": link_pause,
+    "held_beat_config": held_beat_config,
 }
 
 

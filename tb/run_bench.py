@@ -37,6 +37,11 @@ RUNS = [
     "+test=packet_count",
     # The count of merged decrements comes from the macro-rule monitors, so only this runner asks for it
     "+test=drop_merge +merged_drops=32",
+
+    # Release walkers and the cell-free ports, from the mutant check's survivors
+    "+test=release_walkers",
+    "+test=link_pause",
+    "+test=held_beat_config",
 ]
 
 WINDOW_PARAMETER = re.compile(r"(parameter\s+int\s+WINDOW_BYTES\s*=\s*)\d+")
