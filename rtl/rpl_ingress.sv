@@ -313,13 +313,11 @@ module rpl_ingress (
 
   assign alloc_take = write_beat && boundary;
 
-  // Compute the packet length, cell count and last cell bytes
+  // Compute the packet length and last cell bytes
   logic [13:0] packet_length;
-  logic [7:0]  packet_cells;
   logic [7:0]  last_cell_bytes;
 
   assign packet_length = {beat_index, 5'd0} + 14'(head_bytes);
-  assign packet_cells = 8'(cell_index) + 8'd1;
   assign last_cell_bytes = {1'b0, beat_index[1:0], 5'd0} + 8'(head_bytes);
 
   always_ff @(posedge clk) begin
@@ -481,7 +479,6 @@ module rpl_ingress (
     logic [7:0]  cell2;
     logic [1:0]  start_bank;
     logic [13:0] length;
-    logic [7:0]  cells;
     logic        epoch;
   } packet_t;
 
@@ -519,7 +516,6 @@ module rpl_ingress (
   assign new_packet.cell2 = boundary && cell_index == 7'd2 ? alloc_cell : cell2;
   assign new_packet.start_bank = packet_open ? start_bank : bank_pointer;
   assign new_packet.length = packet_length;
-  assign new_packet.cells = packet_cells;
   assign new_packet.epoch = head_epoch;
   assign new_pending = {link_count_next, queue_count_next};
 
@@ -650,7 +646,6 @@ module rpl_ingress (
   packet_t     stage1_packet;
   pending_t    stage1_pending;
   logic        stage1_first;
-  logic        stage1_last;
   logic [2:0]  stage1_port;
   logic [6:0]  stage1_offset;
   logic [6:0]  stage1_span;
@@ -677,7 +672,6 @@ module rpl_ingress (
   always_ff @(posedge stage_gclk) begin
     stage1_packet <= finished[finished_read];
     stage1_first <= !copy_started;
-    stage1_last <= issue_last;
     stage1_copies <= lengths[lengths_read];
     stage1_port <= pick_port;
     stage1_offset <= pick_offset;
@@ -690,7 +684,6 @@ module rpl_ingress (
   packet_t     stage2_packet;
   pending_t    stage2_pending;
   logic        stage2_first;
-  logic        stage2_last;
   logic [3:0]  stage2_copies;
   logic [2:0]  stage2_port;
   logic [6:0]  stage2_offset;
@@ -710,7 +703,6 @@ module rpl_ingress (
   always_ff @(posedge stage_gclk) begin
     stage2_packet <= stage1_packet;
     stage2_first <= stage1_first;
-    stage2_last <= stage1_last;
     stage2_copies <= stage1_copies;
     stage2_port <= stage1_port;
     stage2_offset <= stage1_offset;
@@ -734,14 +726,13 @@ module rpl_ingress (
   logic [7:0]  out_cell1;
   logic [7:0]  out_cell2;
   logic [1:0]  out_start_bank;
-  logic [13:0] out_length;
   logic [13:0] out_output_length;
   logic [6:0]  out_offset;
   logic [6:0]  out_span;
   logic [2:0]  out_port;
   logic [7:0]  out_cells;
-  logic        out_last_copy;
   logic [13:0] out_source_end;
+  logic [7:0]  stage2_cells;
   logic        no_strip;
   logic        slice_limits;
   logic        slice_before_offset;
@@ -754,6 +745,9 @@ module rpl_ingress (
   assign full_before_offset = stage2_full_length <= 14'(stage2_offset);
   assign slice_with_strip = stage2_slice + 14'(stage2_strip);
 
+  // Count the cells from the length, ceil(L / 128)
+  assign stage2_cells = 8'(stage2_packet.length[13:7]) + 8'(stage2_packet.length[6:0] != 7'd0);
+
   always_ff @(posedge stage_gclk) begin
     out_first <= stage2_first;
     out_copies <= stage2_copies;
@@ -761,12 +755,10 @@ module rpl_ingress (
     out_cell1 <= stage2_packet.cell1;
     out_cell2 <= stage2_packet.cell2;
     out_start_bank <= stage2_packet.start_bank;
-    out_length <= stage2_packet.length;
     out_offset <= no_strip ? 7'd0 : stage2_offset;
     out_span <= stage2_strip;
     out_port <= stage2_port;
-    out_cells <= stage2_packet.cells;
-    out_last_copy <= stage2_last;
+    out_cells <= stage2_cells;
     out_empty <= stage2_full_length == 14'd0;
     if (slice_limits) begin
       out_output_length <= stage2_slice;
@@ -808,16 +800,17 @@ module rpl_ingress (
   assign dq_valid = out_valid && !out_empty && out_pending == '0;
   assign out_take = out_valid && out_pending == '0 && (out_empty || dq_ready);
 
+  // Leave the packet length and last-copy fields at 0, as no unit reads them
   assign dq_data = {
     34'd0,
     out_source_end,
-    out_last_copy,
+    1'b0,
     out_cells,
     out_port,
     out_span,
     out_offset,
     out_output_length,
-    out_length,
+    14'd0,
     out_start_bank,
     out_cell2,
     out_cell1,
