@@ -94,8 +94,8 @@ module falcon_rpl #(
   logic         dec_valid;
   logic [7:0]   dec_cell;
   logic         dec_zero;
-  logic [4:0]   free_valid;
-  logic [39:0]  free_cell;
+  logic [3:0]   free_valid;
+  logic [31:0]  free_cell;
 
   // Write queue and link writes
   logic [3:0]    wq_valid;

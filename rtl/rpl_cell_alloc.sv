@@ -8,8 +8,8 @@ module rpl_cell_alloc (
   output logic [7:0] alloc_cell,
   input  logic       alloc_take,
 
-  input  logic [4:0]  free_valid,
-  input  logic [39:0] free_cell,
+  input  logic [3:0]  free_valid,
+  input  logic [31:0] free_cell,
 
   input  logic       rc_write,
   input  logic       rc_first,
@@ -107,7 +107,7 @@ module rpl_cell_alloc (
 
   always_comb begin
     freed = '0;
-    for (int port = 0; port < 5; port++) begin
+    for (int port = 0; port < 4; port++) begin
       for (int i = 0; i < 256; i++) begin
         if (free_valid[port] && free_cell[8*port +: 8] == 8'(i)) begin
           freed[i] = 1'b1;

@@ -39,8 +39,8 @@ module rpl_scheduler #(
   output logic [7:0]   dec_cell,
   input  logic         dec_zero,
 
-  output logic [4:0]   free_valid,
-  output logic [39:0]  free_cell,
+  output logic [3:0]   free_valid,
+  output logic [31:0]  free_cell,
 
   input  logic         credit_return
 );
@@ -58,7 +58,6 @@ module rpl_scheduler #(
     logic       two_up;
     logic       three;
     logic       long_chain;
-    logic [7:0] walk_cells;
     logic       strip;
     logic [6:0] offset;
     logic [7:0] strip_end;
@@ -86,7 +85,6 @@ module rpl_scheduler #(
     logic        two_up;
     logic        three;
     logic        long_chain;
-    logic [7:0]  walk_cells;
     logic [6:0]  link_reads;
     logic        first_pre;
     logic        first_strip;
@@ -146,7 +144,6 @@ module rpl_scheduler #(
     result.two_up = cells[7:1] != 7'd0;
     result.three = cells == 8'd3;
     result.long_chain = cells[7:2] != 6'd0;
-    result.walk_cells = cells - 8'd2;
     result.offset = descriptor[60:54];
     result.strip = span != 7'd0 && out_length > {7'd0, result.offset};
     result.strip_end = {1'b0, result.offset} + {1'b0, span};
@@ -256,7 +253,6 @@ module rpl_scheduler #(
     result.two_up = entry.two_up;
     result.three = entry.three;
     result.long_chain = entry.long_chain;
-    result.walk_cells = entry.walk_cells;
     result.link_reads = entry.link_reads;
     return result;
   endfunction
@@ -648,7 +644,6 @@ module rpl_scheduler #(
   logic       finish_two_up;
   logic       finish_three;
   logic       finish_long_chain;
-  logic [7:0] finish_walk_cells;
 
   always_ff @(posedge clk) begin
     finish_head <= active.head;
@@ -657,7 +652,6 @@ module rpl_scheduler #(
     finish_two_up <= active.two_up;
     finish_three <= active.three;
     finish_long_chain <= active.long_chain;
-    finish_walk_cells <= active.walk_cells;
   end
 
   always_ff @(posedge clk) begin
@@ -680,7 +674,6 @@ module rpl_scheduler #(
   logic [7:0] named_cell1;
   logic [7:0] named_cell2;
   logic       push_valid;
-  logic [7:0] push_cells;
 
   assign release_zero = finish_valid && dec_zero;
 
@@ -698,7 +691,6 @@ module rpl_scheduler #(
     named_head <= finish_head;
     named_cell1 <= finish_cell1;
     named_cell2 <= finish_cell2;
-    push_cells <= finish_walk_cells;
   end
 
   // Count release claims
@@ -726,16 +718,14 @@ module rpl_scheduler #(
 
   // Walk chain tails of four or more cells
   // A walker frees its cell when the link read of that cell is granted, because a
-  // freed cell can be taken again and its link word rewritten at once. The last cell
-  // is freed when its number arrives, without a read. An arriving cell number goes
-  // straight to the read request when that is free, so one chain takes three cycles
-  // a cell. The other walkers fill the cycles in between, so a short tail does not
-  // wait behind a long chain.
+  // freed cell can be taken again and its link word rewritten at once. The walk
+  // ends at the word whose last-cell bit is set, so the last cell is read as well.
+  // An arriving cell number goes straight to the read request when that is free,
+  // so one chain takes three cycles a cell. The other walkers fill the cycles in
+  // between, so a short tail does not wait behind a long chain.
   logic [WALKERS-1:0]     walker_busy;
   logic [WALKERS-1:0]     walker_want;
-  logic [WALKERS-1:0]     walker_final;
   logic [7:0]             walker_cell [WALKERS];
-  logic [7:0]             walker_left [WALKERS];
   logic [WALKERS-1:0]     walker_start;
   logic [WALKERS-1:0]     walker_pick;
   logic [WALKER_BITS-1:0] pick_index;
@@ -744,9 +734,7 @@ module rpl_scheduler #(
   logic                   walk_arrive;
   logic                   walk_follow;
   logic [WALKER_BITS-1:0] wl_slot;
-  logic                   wl_final;
   logic [WALKER_BITS-1:0] read_slot [2];
-  logic                   read_final [2];
 
   // Find the lowest idle walker and the lowest one waiting to read
   always_comb begin
@@ -767,10 +755,10 @@ module rpl_scheduler #(
   end
 
   assign walk_free = !wl_valid || wl_ready;
-  assign walk_arrive = wl_rdata_valid && !read_final[1];
+  assign walk_arrive = wl_rdata_valid && !wl_rdata[16];
   assign walk_follow = walk_free && walk_arrive;
   assign walk_load = walk_free && !walk_arrive && walker_want != '0;
-  assign walk_done = wl_rdata_valid && read_final[1];
+  assign walk_done = wl_rdata_valid && wl_rdata[16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -782,7 +770,7 @@ module rpl_scheduler #(
           walker_busy[i] <= 1'b1;
           walker_want[i] <= 1'b1;
         end else if (wl_rdata_valid && read_slot[1] == WALKER_BITS'(i)) begin
-          walker_busy[i] <= !read_final[1];
+          walker_busy[i] <= walk_arrive;
           walker_want[i] <= walk_arrive && !walk_free;
         end else if (walk_load && walker_pick[i]) begin
           walker_want[i] <= 1'b0;
@@ -795,12 +783,8 @@ module rpl_scheduler #(
     for (int i = 0; i < WALKERS; i++) begin
       if (push_valid && walker_start[i]) begin
         walker_cell[i] <= named_cell2;
-        walker_left[i] <= push_cells;
-        walker_final[i] <= push_cells == 8'd2;
       end else if (wl_rdata_valid && read_slot[1] == WALKER_BITS'(i)) begin
         walker_cell[i] <= wl_rdata[7:0];
-        walker_left[i] <= walker_left[i] - 8'd1;
-        walker_final[i] <= walker_left[i] == 8'd3;
       end
     end
   end
@@ -818,44 +802,35 @@ module rpl_scheduler #(
     if (walk_follow) begin
       wl_cell <= wl_rdata[7:0];
       wl_slot <= read_slot[1];
-      wl_final <= walker_left[read_slot[1]] == 8'd3;
     end else if (walk_load) begin
       wl_cell <= walker_cell[pick_index];
       wl_slot <= pick_index;
-      wl_final <= walker_final[pick_index];
     end
   end
 
   // Carry the walker of a granted read to its data
   always_ff @(posedge clk) begin
     read_slot[0] <= wl_slot;
-    read_final[0] <= wl_final;
     read_slot[1] <= read_slot[0];
-    read_final[1] <= read_final[0];
   end
 
   // Free the walked cells
   logic       grant_free;
   logic [7:0] grant_cell;
-  logic       last_free;
-  logic [7:0] last_cell;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_free <= 1'b0;
-      last_free <= 1'b0;
     end else begin
       grant_free <= wl_ready;
-      last_free <= walk_done;
     end
   end
 
   always_ff @(posedge clk) begin
     grant_cell <= wl_cell;
-    last_cell <= wl_rdata[7:0];
   end
 
-  assign free_valid = {last_free, grant_free, named_free};
-  assign free_cell = {last_cell, grant_cell, named_cell2, named_cell1, named_head};
+  assign free_valid = {grant_free, named_free};
+  assign free_cell = {grant_cell, named_cell2, named_cell1, named_head};
 
 endmodule
