@@ -413,29 +413,29 @@ module rpl_ingress (
 
   // Queue the link words, four entries
   // A last beat that opens a cell writes two link words, the previous cell's
-  // and its own.
+  // and its own. An entry keeps the last-cell bit and one byte, the next cell
+  // or the last cell's byte count, and the word is rebuilt at the read.
   logic [3:0][7:0]  link_cell;
-  logic [3:0][16:0] link_word;
+  logic [3:0]       link_final;
+  logic [3:0][7:0]  link_field;
+  logic [16:0]      link_word_read;
   logic [1:0]       link_write;
   logic [1:0]       link_read;
   logic [2:0]       link_count_next;
   logic             link_push_previous;
   logic             link_push_last;
-  logic [16:0]      previous_word;
-  logic [16:0]      last_word;
 
   assign link_push_previous = write_beat && link_previous;
   assign link_push_last = write_beat && head_last;
   assign link_count_next = link_count + 3'(link_push_previous) + 3'(link_push_last) - 3'(lw_done);
-  assign previous_word = {1'b0, 8'd128, alloc_cell};
-  assign last_word = {1'b1, last_cell_bytes, 8'd0};
 
   for (genvar e = 0; e < 4; e++) begin : g_link
     logic        take_previous;
     logic        take_last;
     logic        entry_gclk;
     logic [7:0]  entry_cell;
-    logic [16:0] entry_word;
+    logic        entry_final;
+    logic [7:0]  entry_field;
 
     assign take_previous = link_previous && link_write == 2'(e);
     assign take_last = head_last && link_write + 2'(link_previous) == 2'(e);
@@ -449,11 +449,13 @@ module rpl_ingress (
 
     always_ff @(posedge entry_gclk) begin
       entry_cell <= take_previous ? current_cell : beat_cell;
-      entry_word <= take_previous ? previous_word : last_word;
+      entry_final <= !take_previous;
+      entry_field <= take_previous ? alloc_cell : last_cell_bytes;
     end
 
     assign link_cell[e] = entry_cell;
-    assign link_word[e] = entry_word;
+    assign link_final[e] = entry_final;
+    assign link_field[e] = entry_field;
   end
 
   always_ff @(posedge clk) begin
@@ -470,7 +472,10 @@ module rpl_ingress (
 
   assign lw_valid = link_count != 3'd0;
   assign lw_cell = link_cell[link_read];
-  assign lw_data = {15'd0, link_word[link_read]};
+  // Rebuild the word, {1, bytes, 0} for the last cell and {0, 128, next} otherwise
+  assign link_word_read = link_final[link_read] ? {1'b1, link_field[link_read], 8'd0}
+                                                : {1'b0, 8'd128, link_field[link_read]};
+  assign lw_data = {15'd0, link_word_read};
 
   // Finished packets
   typedef struct packed {
