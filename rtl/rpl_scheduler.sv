@@ -61,13 +61,12 @@ module rpl_scheduler #(
     logic       strip;
     logic [6:0] offset;
     logic [7:0] strip_end;
-    logic [8:0] last_beat;
+    logic       one_beat;
     logic [8:0] beat_before_last;
     logic [5:0] last_count;
     logic       end_at_a;
     logic       end_at_a1;
     logic       end_at_a2;
-    logic [5:0] piece1_to_beat;
     logic [5:0] piece1_to_end;
     logic [5:0] pieces_to_beat;
     logic [5:0] pieces_to_end;
@@ -95,7 +94,8 @@ module rpl_scheduler #(
     logic [1:0]  pre_last_beat;
     logic [2:0]  strip_lanes;
     logic [5:0]  strip_bank;
-    logic [23:0] strip_cell;
+    logic        strip_upper_cell1;
+    logic        strip_middle_cell1;
     logic [4:0]  strip_p;
     logic [4:0]  strip_a;
     logic [5:0]  strip_q;
@@ -128,6 +128,7 @@ module rpl_scheduler #(
     logic [4:0]  strip_byte;
     logic [5:0]  spill_end;
     logic [6:0]  last_cell;
+    logic [8:0]  last_beat;
 
     out_length = descriptor[53:40];
     span = descriptor[67:61];
@@ -147,19 +148,19 @@ module rpl_scheduler #(
     result.offset = descriptor[60:54];
     result.strip = span != 7'd0 && out_length > {7'd0, result.offset};
     result.strip_end = {1'b0, result.offset} + {1'b0, span};
-    result.last_beat = end_byte[13:5];
+    last_beat = end_byte[13:5];
+    result.one_beat = last_beat == 9'd0;
     result.beat_before_last = end_byte_before[13:5];
     result.last_count = {1'b0, end_byte[4:0]} + 6'd1;
 
     kept = result.offset[4:0];
     strip_beat = result.strip_end[7:5];
     strip_byte = result.strip_end[4:0];
-    result.end_at_a = result.last_beat == {6'd0, strip_beat};
-    result.end_at_a1 = result.last_beat == 9'(strip_beat) + 9'd1;
-    result.end_at_a2 = result.last_beat == 9'(strip_beat) + 9'd2;
+    result.end_at_a = last_beat == {6'd0, strip_beat};
+    result.end_at_a1 = last_beat == 9'(strip_beat) + 9'd1;
+    result.end_at_a2 = last_beat == 9'(strip_beat) + 9'd2;
 
     // Count piece 1 to its beat end or the copy end
-    result.piece1_to_beat = 6'd32 - {1'b0, strip_byte};
     result.piece1_to_end = result.last_count - {1'b0, strip_byte};
     result.pieces_to_beat = {1'b0, kept} + 6'd32 - {1'b0, strip_byte};
     result.pieces_to_end = {1'b0, kept} + result.last_count - {1'b0, strip_byte};
@@ -169,7 +170,7 @@ module rpl_scheduler #(
     result.last_splits = spill_end[5];
 
     // Count link reads for cells 3 and up
-    last_cell = result.last_beat[8:2];
+    last_cell = last_beat[8:2];
     result.link_reads = last_cell > 7'd2 ? last_cell - 7'd2 : 7'd0;
     return result;
   endfunction
@@ -191,12 +192,11 @@ module rpl_scheduler #(
     result.strip_bank = {entry.start_bank + strip_beat[1:0] + 2'd1,
                          entry.start_bank + strip_beat[1:0],
                          entry.start_bank + pre_beats};
-    result.strip_cell = {strip_beat >= 3'd3 ? entry.cell1 : entry.head,
-                         strip_beat >= 3'd4 ? entry.cell1 : entry.head,
-                         entry.head};
+    result.strip_upper_cell1 = strip_beat >= 3'd3;
+    result.strip_middle_cell1 = strip_beat >= 3'd4;
     result.strip_p = entry.offset[4:0];
     result.strip_a = entry.strip_end[4:0];
-    result.strip_q = entry.end_at_a ? entry.piece1_to_end : entry.piece1_to_beat;
+    result.strip_q = entry.end_at_a ? entry.piece1_to_end : 6'd32 - {1'b0, entry.strip_end[4:0]};
     result.strip_c = !piece2_used ? 6'd0 : entry.end_at_a1 ? entry.last_count : 6'd32;
     result.strip_last = entry.end_at_a || (piece2_used && entry.end_at_a1);
 
@@ -219,7 +219,7 @@ module rpl_scheduler #(
       result.later_one_step = piece2_used ? entry.end_at_a2 : entry.end_at_a1;
     end else begin
       result.later_beat = 3'd0;
-      result.later_one_step = entry.last_beat == 9'd0;
+      result.later_one_step = entry.one_beat;
     end
     result.later_bank = entry.start_bank + result.later_beat[1:0];
     result.beat_before_last = entry.beat_before_last;
@@ -272,11 +272,11 @@ module rpl_scheduler #(
   // Decode into prefetch entries, head first
   // Every descriptor here has N > 0, because the writer takes a copy with N = 0
   // itself and never pushes it.
-  decoded_t   incoming;
-  decoded_t   entry0;
-  decoded_t   entry1;
-  logic [1:0] entry_count;
-  logic       pop_take;
+  decoded_t    incoming;
+  decoded_t    entry0;
+  logic [93:0] entry1;
+  logic [1:0]  entry_count;
+  logic        pop_take;
 
   assign incoming = decode(pop_data);
   assign pop_take = pop_valid && pop_ready;
@@ -311,12 +311,14 @@ module rpl_scheduler #(
     .gclk    (gclk_entry1)
   );
 
+  // Hold the second entry undecoded and decode it again on its way to the first
+  // Each path has its own decoder, so the select stays behind the decode.
   always_ff @(posedge gclk_entry0) begin
-    entry0 <= entry_remain == 2'd0 ? incoming : entry1;
+    entry0 <= entry_remain == 2'd0 ? incoming : decode({34'd0, entry1});
   end
 
   always_ff @(posedge gclk_entry1) begin
-    entry1 <= incoming;
+    entry1 <= pop_data[93:0];
   end
 
   // Pop while the entries have room
@@ -367,8 +369,14 @@ module rpl_scheduler #(
     .gclk    (gclk_active)
   );
 
+  // Resolve the strip step's upper two lane cells as the copy becomes active
+  // Lane 0 of a strip step always reads the head cell.
+  logic [15:0] active_strip_cell;
+
   always_ff @(posedge gclk_active) begin
     active <= next;
+    active_strip_cell <= {next.strip_upper_cell1 ? next.cell1 : next.head,
+                          next.strip_middle_cell1 ? next.cell1 : next.head};
   end
 
   always_ff @(posedge clk) begin
@@ -599,8 +607,8 @@ module rpl_scheduler #(
 
   assign next_bank = phase_strip ? active.strip_bank
                                  : {active.strip_bank[5:4], run_bank, active.strip_bank[1:0]};
-  assign next_cell = phase_strip ? active.strip_cell
-                                 : {active.strip_cell[23:16], run_cell, active.strip_cell[7:0]};
+  assign next_cell = phase_strip ? {active_strip_cell, active.head}
+                                 : {active_strip_cell[15:8], run_cell, active.head};
 
   // Flag a lane that names a beat read by any lane in the cycle before
   // The cell buffer serves such a read from its held read data. A cell read in
