@@ -39,8 +39,8 @@ module rpl_scheduler #(
   output logic [7:0]   dec_cell,
   input  logic         dec_zero,
 
-  output logic [4:0]   free_valid,
-  output logic [39:0]  free_cell,
+  output logic [3:0]   free_valid,
+  output logic [31:0]  free_cell,
 
   input  logic         credit_return
 );
@@ -58,17 +58,15 @@ module rpl_scheduler #(
     logic       two_up;
     logic       three;
     logic       long_chain;
-    logic [7:0] walk_cells;
     logic       strip;
     logic [6:0] offset;
     logic [7:0] strip_end;
-    logic [8:0] last_beat;
+    logic       one_beat;
     logic [8:0] beat_before_last;
     logic [5:0] last_count;
     logic       end_at_a;
     logic       end_at_a1;
     logic       end_at_a2;
-    logic [5:0] piece1_to_beat;
     logic [5:0] piece1_to_end;
     logic [5:0] pieces_to_beat;
     logic [5:0] pieces_to_end;
@@ -86,7 +84,6 @@ module rpl_scheduler #(
     logic        two_up;
     logic        three;
     logic        long_chain;
-    logic [7:0]  walk_cells;
     logic [6:0]  link_reads;
     logic        first_pre;
     logic        first_strip;
@@ -97,7 +94,8 @@ module rpl_scheduler #(
     logic [1:0]  pre_last_beat;
     logic [2:0]  strip_lanes;
     logic [5:0]  strip_bank;
-    logic [23:0] strip_cell;
+    logic        strip_upper_cell1;
+    logic        strip_middle_cell1;
     logic [4:0]  strip_p;
     logic [4:0]  strip_a;
     logic [5:0]  strip_q;
@@ -130,6 +128,7 @@ module rpl_scheduler #(
     logic [4:0]  strip_byte;
     logic [5:0]  spill_end;
     logic [6:0]  last_cell;
+    logic [8:0]  last_beat;
 
     out_length = descriptor[53:40];
     span = descriptor[67:61];
@@ -146,23 +145,22 @@ module rpl_scheduler #(
     result.two_up = cells[7:1] != 7'd0;
     result.three = cells == 8'd3;
     result.long_chain = cells[7:2] != 6'd0;
-    result.walk_cells = cells - 8'd2;
     result.offset = descriptor[60:54];
     result.strip = span != 7'd0 && out_length > {7'd0, result.offset};
     result.strip_end = {1'b0, result.offset} + {1'b0, span};
-    result.last_beat = end_byte[13:5];
+    last_beat = end_byte[13:5];
+    result.one_beat = last_beat == 9'd0;
     result.beat_before_last = end_byte_before[13:5];
     result.last_count = {1'b0, end_byte[4:0]} + 6'd1;
 
     kept = result.offset[4:0];
     strip_beat = result.strip_end[7:5];
     strip_byte = result.strip_end[4:0];
-    result.end_at_a = result.last_beat == {6'd0, strip_beat};
-    result.end_at_a1 = result.last_beat == 9'(strip_beat) + 9'd1;
-    result.end_at_a2 = result.last_beat == 9'(strip_beat) + 9'd2;
+    result.end_at_a = last_beat == {6'd0, strip_beat};
+    result.end_at_a1 = last_beat == 9'(strip_beat) + 9'd1;
+    result.end_at_a2 = last_beat == 9'(strip_beat) + 9'd2;
 
     // Count piece 1 to its beat end or the copy end
-    result.piece1_to_beat = 6'd32 - {1'b0, strip_byte};
     result.piece1_to_end = result.last_count - {1'b0, strip_byte};
     result.pieces_to_beat = {1'b0, kept} + 6'd32 - {1'b0, strip_byte};
     result.pieces_to_end = {1'b0, kept} + result.last_count - {1'b0, strip_byte};
@@ -172,7 +170,7 @@ module rpl_scheduler #(
     result.last_splits = spill_end[5];
 
     // Count link reads for cells 3 and up
-    last_cell = result.last_beat[8:2];
+    last_cell = last_beat[8:2];
     result.link_reads = last_cell > 7'd2 ? last_cell - 7'd2 : 7'd0;
     return result;
   endfunction
@@ -194,12 +192,11 @@ module rpl_scheduler #(
     result.strip_bank = {entry.start_bank + strip_beat[1:0] + 2'd1,
                          entry.start_bank + strip_beat[1:0],
                          entry.start_bank + pre_beats};
-    result.strip_cell = {strip_beat >= 3'd3 ? entry.cell1 : entry.head,
-                         strip_beat >= 3'd4 ? entry.cell1 : entry.head,
-                         entry.head};
+    result.strip_upper_cell1 = strip_beat >= 3'd3;
+    result.strip_middle_cell1 = strip_beat >= 3'd4;
     result.strip_p = entry.offset[4:0];
     result.strip_a = entry.strip_end[4:0];
-    result.strip_q = entry.end_at_a ? entry.piece1_to_end : entry.piece1_to_beat;
+    result.strip_q = entry.end_at_a ? entry.piece1_to_end : 6'd32 - {1'b0, entry.strip_end[4:0]};
     result.strip_c = !piece2_used ? 6'd0 : entry.end_at_a1 ? entry.last_count : 6'd32;
     result.strip_last = entry.end_at_a || (piece2_used && entry.end_at_a1);
 
@@ -222,7 +219,7 @@ module rpl_scheduler #(
       result.later_one_step = piece2_used ? entry.end_at_a2 : entry.end_at_a1;
     end else begin
       result.later_beat = 3'd0;
-      result.later_one_step = entry.last_beat == 9'd0;
+      result.later_one_step = entry.one_beat;
     end
     result.later_bank = entry.start_bank + result.later_beat[1:0];
     result.beat_before_last = entry.beat_before_last;
@@ -256,7 +253,6 @@ module rpl_scheduler #(
     result.two_up = entry.two_up;
     result.three = entry.three;
     result.long_chain = entry.long_chain;
-    result.walk_cells = entry.walk_cells;
     result.link_reads = entry.link_reads;
     return result;
   endfunction
@@ -276,11 +272,11 @@ module rpl_scheduler #(
   // Decode into prefetch entries, head first
   // Every descriptor here has N > 0, because the writer takes a copy with N = 0
   // itself and never pushes it.
-  decoded_t   incoming;
-  decoded_t   entry0;
-  decoded_t   entry1;
-  logic [1:0] entry_count;
-  logic       pop_take;
+  decoded_t    incoming;
+  decoded_t    entry0;
+  logic [93:0] entry1;
+  logic [1:0]  entry_count;
+  logic        pop_take;
 
   assign incoming = decode(pop_data);
   assign pop_take = pop_valid && pop_ready;
@@ -315,12 +311,14 @@ module rpl_scheduler #(
     .gclk    (gclk_entry1)
   );
 
+  // Hold the second entry undecoded and decode it again on its way to the first
+  // Each path has its own decoder, so the select stays behind the decode.
   always_ff @(posedge gclk_entry0) begin
-    entry0 <= entry_remain == 2'd0 ? incoming : entry1;
+    entry0 <= entry_remain == 2'd0 ? incoming : decode({34'd0, entry1});
   end
 
   always_ff @(posedge gclk_entry1) begin
-    entry1 <= incoming;
+    entry1 <= pop_data[93:0];
   end
 
   // Pop while the entries have room
@@ -371,8 +369,14 @@ module rpl_scheduler #(
     .gclk    (gclk_active)
   );
 
+  // Resolve the strip step's upper two lane cells as the copy becomes active
+  // Lane 0 of a strip step always reads the head cell.
+  logic [15:0] active_strip_cell;
+
   always_ff @(posedge gclk_active) begin
     active <= next;
+    active_strip_cell <= {next.strip_upper_cell1 ? next.cell1 : next.head,
+                          next.strip_middle_cell1 ? next.cell1 : next.head};
   end
 
   always_ff @(posedge clk) begin
@@ -603,8 +607,8 @@ module rpl_scheduler #(
 
   assign next_bank = phase_strip ? active.strip_bank
                                  : {active.strip_bank[5:4], run_bank, active.strip_bank[1:0]};
-  assign next_cell = phase_strip ? active.strip_cell
-                                 : {active.strip_cell[23:16], run_cell, active.strip_cell[7:0]};
+  assign next_cell = phase_strip ? {active_strip_cell, active.head}
+                                 : {active_strip_cell[15:8], run_cell, active.head};
 
   // Flag a lane that names a beat read by any lane in the cycle before
   // The cell buffer serves such a read from its held read data. A cell read in
@@ -648,7 +652,6 @@ module rpl_scheduler #(
   logic       finish_two_up;
   logic       finish_three;
   logic       finish_long_chain;
-  logic [7:0] finish_walk_cells;
 
   always_ff @(posedge clk) begin
     finish_head <= active.head;
@@ -657,7 +660,6 @@ module rpl_scheduler #(
     finish_two_up <= active.two_up;
     finish_three <= active.three;
     finish_long_chain <= active.long_chain;
-    finish_walk_cells <= active.walk_cells;
   end
 
   always_ff @(posedge clk) begin
@@ -680,7 +682,6 @@ module rpl_scheduler #(
   logic [7:0] named_cell1;
   logic [7:0] named_cell2;
   logic       push_valid;
-  logic [7:0] push_cells;
 
   assign release_zero = finish_valid && dec_zero;
 
@@ -698,7 +699,6 @@ module rpl_scheduler #(
     named_head <= finish_head;
     named_cell1 <= finish_cell1;
     named_cell2 <= finish_cell2;
-    push_cells <= finish_walk_cells;
   end
 
   // Count release claims
@@ -726,16 +726,14 @@ module rpl_scheduler #(
 
   // Walk chain tails of four or more cells
   // A walker frees its cell when the link read of that cell is granted, because a
-  // freed cell can be taken again and its link word rewritten at once. The last cell
-  // is freed when its number arrives, without a read. An arriving cell number goes
-  // straight to the read request when that is free, so one chain takes three cycles
-  // a cell. The other walkers fill the cycles in between, so a short tail does not
-  // wait behind a long chain.
+  // freed cell can be taken again and its link word rewritten at once. The walk
+  // ends at the word whose last-cell bit is set, so the last cell is read as well.
+  // An arriving cell number goes straight to the read request when that is free,
+  // so one chain takes three cycles a cell. The other walkers fill the cycles in
+  // between, so a short tail does not wait behind a long chain.
   logic [WALKERS-1:0]     walker_busy;
   logic [WALKERS-1:0]     walker_want;
-  logic [WALKERS-1:0]     walker_final;
   logic [7:0]             walker_cell [WALKERS];
-  logic [7:0]             walker_left [WALKERS];
   logic [WALKERS-1:0]     walker_start;
   logic [WALKERS-1:0]     walker_pick;
   logic [WALKER_BITS-1:0] pick_index;
@@ -744,9 +742,7 @@ module rpl_scheduler #(
   logic                   walk_arrive;
   logic                   walk_follow;
   logic [WALKER_BITS-1:0] wl_slot;
-  logic                   wl_final;
   logic [WALKER_BITS-1:0] read_slot [2];
-  logic                   read_final [2];
 
   // Find the lowest idle walker and the lowest one waiting to read
   always_comb begin
@@ -767,10 +763,10 @@ module rpl_scheduler #(
   end
 
   assign walk_free = !wl_valid || wl_ready;
-  assign walk_arrive = wl_rdata_valid && !read_final[1];
+  assign walk_arrive = wl_rdata_valid && !wl_rdata[16];
   assign walk_follow = walk_free && walk_arrive;
   assign walk_load = walk_free && !walk_arrive && walker_want != '0;
-  assign walk_done = wl_rdata_valid && read_final[1];
+  assign walk_done = wl_rdata_valid && wl_rdata[16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -782,7 +778,7 @@ module rpl_scheduler #(
           walker_busy[i] <= 1'b1;
           walker_want[i] <= 1'b1;
         end else if (wl_rdata_valid && read_slot[1] == WALKER_BITS'(i)) begin
-          walker_busy[i] <= !read_final[1];
+          walker_busy[i] <= walk_arrive;
           walker_want[i] <= walk_arrive && !walk_free;
         end else if (walk_load && walker_pick[i]) begin
           walker_want[i] <= 1'b0;
@@ -795,12 +791,8 @@ module rpl_scheduler #(
     for (int i = 0; i < WALKERS; i++) begin
       if (push_valid && walker_start[i]) begin
         walker_cell[i] <= named_cell2;
-        walker_left[i] <= push_cells;
-        walker_final[i] <= push_cells == 8'd2;
       end else if (wl_rdata_valid && read_slot[1] == WALKER_BITS'(i)) begin
         walker_cell[i] <= wl_rdata[7:0];
-        walker_left[i] <= walker_left[i] - 8'd1;
-        walker_final[i] <= walker_left[i] == 8'd3;
       end
     end
   end
@@ -818,44 +810,35 @@ module rpl_scheduler #(
     if (walk_follow) begin
       wl_cell <= wl_rdata[7:0];
       wl_slot <= read_slot[1];
-      wl_final <= walker_left[read_slot[1]] == 8'd3;
     end else if (walk_load) begin
       wl_cell <= walker_cell[pick_index];
       wl_slot <= pick_index;
-      wl_final <= walker_final[pick_index];
     end
   end
 
   // Carry the walker of a granted read to its data
   always_ff @(posedge clk) begin
     read_slot[0] <= wl_slot;
-    read_final[0] <= wl_final;
     read_slot[1] <= read_slot[0];
-    read_final[1] <= read_final[0];
   end
 
   // Free the walked cells
   logic       grant_free;
   logic [7:0] grant_cell;
-  logic       last_free;
-  logic [7:0] last_cell;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_free <= 1'b0;
-      last_free <= 1'b0;
     end else begin
       grant_free <= wl_ready;
-      last_free <= walk_done;
     end
   end
 
   always_ff @(posedge clk) begin
     grant_cell <= wl_cell;
-    last_cell <= wl_rdata[7:0];
   end
 
-  assign free_valid = {last_free, grant_free, named_free};
-  assign free_cell = {last_cell, grant_cell, named_cell2, named_cell1, named_head};
+  assign free_valid = {grant_free, named_free};
+  assign free_cell = {grant_cell, named_cell2, named_cell1, named_head};
 
 endmodule
