@@ -253,4 +253,4 @@ Idle state
 
 After all accepted packets have been sent, FREE_CELLS reads 256 at most 3
 ``core_clk`` cycles per cell of the last packet after the last beat of its
-last copy leaves the port, and at once for a packet of up to four cells.
+last copy leaves the port.

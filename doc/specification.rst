@@ -141,13 +141,13 @@ Bits        Field                Meaning
 15:8        ``cell1``            cell 1 (valid when the packet has 2 cells)
 23:16       ``cell2``            cell 2 (valid when the packet has 3 cells)
 25:24       ``start_bank``       ``sb``
-39:26       ``length``           ``L``
+39:26       0
 53:40       ``out_length``       ``N``
 60:54       ``offset``           ``o``, or 0 when ``se`` is 0
 67:61       ``span``             ``se``
 70:68       ``port``             tool port
 78:71       ``cells``            cells in the chain, ``ceil(L / 128)``
-79          ``last_copy``        last entry of the packet's copy list
+79          0
 93:80       ``src_end``          source bytes the copy needs: ``N`` when
                                  ``N <= o`` or ``se = 0``, else ``N + se``
 127:94      0
@@ -176,8 +176,8 @@ has two or more cells, and ``cell2`` when it has exactly three. A packet of
 up to three cells is therefore released without a link read. For a longer
 packet, ``cell2`` and the number of cells from it to the end go to one of
 eight release walkers. A walker frees its cell when the link read of that
-cell is granted and goes on with the next cell from the word. It frees the
-last cell when that cell's number arrives, without a read. The walkers use
+cell is granted and goes on with the next cell from the word, until it frees
+a cell whose word has the last-cell bit. The walkers use
 the link-RAM cycles that the scheduler and the writer leave free. A word that
 arrives while the read request is free is read on at once, so one chain takes
 three cycles a cell and the other walkers fill the cycles in between.
@@ -187,8 +187,8 @@ its copy until its last cell is freed. A copy whose decrement does not reach
 0 gives its claim back at once. The last step of a copy of a packet of four
 or more cells (more than 384 bytes) waits while all eight claims are taken,
 and this is the only case in which the scheduler waits for a release. The
-single link-RAM port bounds the walk: it releases at most one chain of four
-cells, or half a chain of five, per cycle.
+single link-RAM port bounds the walk: a chain of ``n`` cells takes ``n - 2``
+link reads.
 
 A cell is freed only after the last read request of its last copy has been
 issued. Reads are always granted in the cycle in which they are issued, so a
@@ -201,9 +201,9 @@ The allocator keeps a 256-bit free map and up to two prefetched free cells,
 which leave the map when they are prefetched. The writer takes the older one
 without waiting. Each cycle the allocator searches the map for its lowest
 free cell and refills the prefetch whenever it holds fewer than two, so the
-writer can take one cell in every cycle. It frees up to six cells a cycle: the head, ``cell1`` and ``cell2`` of
-a packet that the scheduler releases, a walker's cell at its read grant, a
-walker's last cell, and the head of a packet that the writer releases.
+writer can take one cell in every cycle. It frees up to five cells a cycle: the head, ``cell1`` and ``cell2``
+of a packet that the scheduler releases, a walker's cell at its read grant,
+and the head of a packet that the writer releases.
 
 Pipeline and latency
 --------------------
@@ -357,7 +357,7 @@ Resource               Order of priority
 =====================  =====================================================
 bank 0 to 3            scheduler read, then writer
 link RAM               scheduler read, then writer, then release walkers
-free map               the writer's take and all six releases in one cycle
+free map               the writer's take and all five releases in one cycle
 reference count        the writer's write and the scheduler's decrement in
                        one cycle; on one head cell the writer's write takes
                        both decrements
@@ -1114,8 +1114,8 @@ Signal                 Dir    Meaning
 =====================  =====  ==================================================
 ``alloc_*``            out    as above
 ``alloc_take``         in
-``free_valid[4:0]``,   in     releases from the scheduler and the walkers,
-``free_cell[39:0]``           8 bits each
+``free_valid[3:0]``,   in     releases from the scheduler and the walkers,
+``free_cell[31:0]``           8 bits each
 ``rc_*``               in     from the writer
 ``dec_valid``          in     pulse: decrement ``count[dec_cell]``
 ``dec_cell[7:0]``      in
@@ -1175,9 +1175,9 @@ Signal                 Dir    Meaning
                               request
 ``wl_rdata[31:0]``     in
 ``dec_*``              both   reference count decrement
-``free_valid[4:0]``,   out    cell releases: the head, ``cell1`` and
-``free_cell[39:0]``           ``cell2`` of a released packet, a walker's cell
-                              at its read grant, a walker's last cell
+``free_valid[3:0]``,   out    cell releases: the head, ``cell1`` and
+``free_cell[31:0]``           ``cell2`` of a released packet, and a walker's
+                              cell at its read grant
 ``credit_return``      in     pulse from the egress unit
 =====================  =====  ==================================================
 
