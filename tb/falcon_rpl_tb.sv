@@ -131,6 +131,8 @@ module falcon_rpl_tb;
 
   // Run settings
   string test_name = "workload";
+  string case_name = "workload";
+  string figure_prefix = "";
   real core_period = 1.111;
   real core_drive = 0.25;
   int in_gap_percent = 0;
@@ -309,11 +311,11 @@ module falcon_rpl_tb;
   endfunction
 
   // Load the vector file
-  task automatic load_vectors();
+  task automatic load_vectors(input string name);
     string path;
     int word;
 
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {"tests/cases/", name, ".hex"};
     for (int index = 0; index < MAX_WORDS; index++) begin
       vectors[index] = '0;
     end
@@ -687,13 +689,13 @@ module falcon_rpl_tb;
     ingress_cycles = meter_in_last[s] - meter_in_first[s] + 1;
     egress_cycles = meter_out_last[s] - meter_out_first[s] + 1;
     cycles = meter_out_last[s] - meter_in_first[s] + 1;
-    $display("FIGURE segment_%0d_ingress_beats %0d", s, meter_in_beats[s]);
-    $display("FIGURE segment_%0d_ingress_cycles %0d", s, ingress_cycles);
-    $display("FIGURE segment_%0d_refused_beats %0d", s, meter_refused[s]);
-    $display("FIGURE segment_%0d_egress_beats %0d", s, meter_out_beats[s]);
-    $display("FIGURE segment_%0d_egress_cycles %0d", s, egress_cycles);
-    $display("FIGURE segment_%0d_egress_idle_cycles %0d", s, meter_out_idle[s]);
-    $display("FIGURE segment_%0d_cycles %0d", s, cycles);
+    $display("FIGURE %ssegment_%0d_ingress_beats %0d", figure_prefix, s, meter_in_beats[s]);
+    $display("FIGURE %ssegment_%0d_ingress_cycles %0d", figure_prefix, s, ingress_cycles);
+    $display("FIGURE %ssegment_%0d_refused_beats %0d", figure_prefix, s, meter_refused[s]);
+    $display("FIGURE %ssegment_%0d_egress_beats %0d", figure_prefix, s, meter_out_beats[s]);
+    $display("FIGURE %ssegment_%0d_egress_cycles %0d", figure_prefix, s, egress_cycles);
+    $display("FIGURE %ssegment_%0d_egress_idle_cycles %0d", figure_prefix, s, meter_out_idle[s]);
+    $display("FIGURE %ssegment_%0d_cycles %0d", figure_prefix, s, cycles);
 
     if ((seg_checks[s] & NO_REFUSED) != 0 && meter_refused[s] != 0) begin
       miss($sformatf("segment %0d: %0d ingress beats refused while %0d were taken, none allowed",
@@ -722,9 +724,9 @@ module falcon_rpl_tb;
       window_egress += int'(out_valid && out_ready);
       if (window_left == 0) begin
         window_done = 1'b1;
-        $display("FIGURE sustained_cycles %0d", window_cycles);
-        $display("FIGURE egress_beats %0d", window_egress);
-        $display("FIGURE ingress_beats %0d", window_ingress);
+        $display("FIGURE %ssustained_cycles %0d", figure_prefix, window_cycles);
+        $display("FIGURE %segress_beats %0d", figure_prefix, window_egress);
+        $display("FIGURE %singress_beats %0d", figure_prefix, window_ingress);
         if (window_goal && (window_egress < window_cycles || window_ingress < window_cycles)) begin
           fail($sformatf("throughput window: %0d egress and %0d ingress beats in %0d cycles, one beat per cycle required",
                          window_egress, window_ingress, window_cycles));
@@ -800,9 +802,17 @@ module falcon_rpl_tb;
     end
   end
 
+  // Limit the simulated time of each vector file
+  localparam real CASE_LIMIT_NS = 2.0e6;
+  realtime case_start = 0.0;
+
   initial begin
-    #2ms;
-    fail("simulation time limit");
+    forever begin
+      @(posedge core_clk);
+      if ($realtime - case_start > CASE_LIMIT_NS) begin
+        fail($sformatf("simulation time limit of case %s", case_name));
+      end
+    end
   end
 
   // APB master
@@ -1663,21 +1673,16 @@ module falcon_rpl_tb;
     out_hold = 1'b0;
   endtask
 
-  // Main sequence
-  initial begin
-    int s;
-    logic started;
+  // Settings of a vector file, from its name
+  task automatic choose_settings(input string name);
+    in_gap_percent = 0;
+    cl_gap_percent = 0;
+    out_random = 0;
+    late_lists = 0;
+    snapshot_checks = 0;
+    test_mode = 1'b0;
 
-    for (int index = 0; index < 16; index++) begin
-      register_shadow[index] = '0;
-    end
-    for (int port = 0; port < 8; port++) begin
-      count_port[port] = 0;
-    end
-    void'($value$plusargs("test=%s", test_name));
-    $display("test %s", test_name);
-
-    case (test_name)
+    case (name)
       "workload", "corners", "longslice": ;
       "backpressure": begin
         in_gap_percent = 10;
@@ -1707,11 +1712,79 @@ module falcon_rpl_tb;
         late_lists = 1;
         snapshot_checks = 1;
       end
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    load_vectors();
+  endtask
 
-    // Reset both domains
+  // Put both domains in reset and return the bench to its starting state
+  // The random generators restart from their first values, so a vector file
+  // played after another one sees the same choices as in a run of its own.
+  task automatic restart_bench();
+    in_run = 1'b0;
+    cl_run = 1'b0;
+    @(posedge apb_clk);
+    #1.0;
+    apb_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (2) @(posedge apb_clk);
+
+    clear_counts();
+    last_progress = core_cycle;
+    in_segment = 0;
+    in_packet = 0;
+    in_beat = 0;
+    in_segment_beats = 0;
+    in_segment_cells = 0;
+    in_segment_copies = 0;
+    in_window_first = 1'b0;
+    in_rng = 32'h1234_5678;
+    in_gap_packet = -1;
+    in_gap_left = 0;
+    in_stop_packet = -1;
+    in_stop_beat = 0;
+    cl_segment = 0;
+    cl_entry = 0;
+    cl_list = 0;
+    cl_policy = 0;
+    cl_release = 0;
+    cl_list_open = 1'b0;
+    cl_rng = 32'h0BAD_F00D;
+    cl_stop_entry = -1;
+    cl_list_first = 0;
+    cl_list_size = 1;
+    out_hold = 1'b0;
+    out_low_left = 0;
+    out_rng = 32'h2468_ACE1;
+    exp_segment = 0;
+    exp_index = 0;
+    out_copy_beats = 0;
+    window_pid = 0;
+    window_cycles = 0;
+    window_left = 0;
+    window_started = 1'b0;
+    window_done = 1'b0;
+    window_ingress = 0;
+    window_egress = 0;
+    window_goal = 1'b0;
+    main_rng = 32'h1357_9BDF;
+    apb_resets = 0;
+    for (int index = 0; index < 16; index++) begin
+      register_shadow[index] = '0;
+    end
+  endtask
+
+  // Play one vector file from reset
+  task automatic play_case(input string name);
+    int s;
+    logic started;
+
+    case_name = name;
+    case_start = $realtime;
+    $display("case %s", name);
+    choose_settings(name);
+    load_vectors(name);
+
+    // Release both resets
     repeat (8) @(posedge apb_clk);
     #1.0;
     apb_rst_n = 1'b1;
@@ -1720,7 +1793,7 @@ module falcon_rpl_tb;
     core_rst_n = 1'b1;
     repeat (2) @(posedge apb_clk);
 
-    if (test_name == "registers" || test_name == "test_mode") begin
+    if (name == "registers" || name == "test_mode") begin
       register_checks();
     end
 
@@ -1793,6 +1866,48 @@ module falcon_rpl_tb;
     end
 
     finish_run();
+    $display("case %s done at core cycle %0d", name, core_cycle);
+  endtask
+
+  // Main sequence
+  // +test names the first vector file and +then a comma-separated list of files
+  // that follow it, each from a reset of both domains.
+  initial begin
+    string then_list;
+    string names [$];
+    int first;
+
+    for (int index = 0; index < 16; index++) begin
+      register_shadow[index] = '0;
+    end
+    for (int port = 0; port < 8; port++) begin
+      count_port[port] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s", test_name);
+    names.push_back(test_name);
+
+    // Split the list of the files that follow
+    if ($value$plusargs("then=%s", then_list)) begin
+      first = 0;
+      for (int index = 0; index <= then_list.len(); index++) begin
+        if (index == then_list.len() || then_list[index] == ",") begin
+          if (index > first) begin
+            names.push_back(then_list.substr(first, index - 1));
+          end
+          first = index + 1;
+        end
+      end
+    end
+
+    foreach (names[index]) begin
+      if (index > 0) begin
+        figure_prefix = {names[index], "_"};
+        restart_bench();
+      end
+      play_case(names[index]);
+    end
+
     if (misses != 0) begin
       $display("BENCH FAIL %0d checks missed", misses);
     end else if (!failed) begin

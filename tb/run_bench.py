@@ -14,42 +14,22 @@ ROOT = Path(__file__).resolve().parent.parent
 TOP = "falcon_rpl_tb"
 PERIOD_NS = "1.111"
 
-RUNS = [
-    "+test=workload",
-    "+test=corners",
-    "+test=backpressure",
-    "+test=fullbuf",
-    "+test=longslice",
-    "+test=core_reset",
-    "+test=apb_reset",
-    "+test=registers",
-    "+test=random",
-    "+test=test_mode",
-    "+test=same_bank",
-    "+test=directed",
+# The runs of design.json, where +then plays more vector files after the first
+DESIGN_RUNS = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
 
-    # Sign-off takes twelve runs from design.json and these from its extra bench
-    "+test=config_at_end",
-    "+test=late_lists",
-    "+test=finish_queue",
-    "+test=long_release",
-    "+test=empty_lists",
-    "+test=packet_count",
-    # The count of merged decrements comes from the macro-rule monitors, so only this runner asks for it
+# The count of merged decrements comes from the macro-rule monitors, so only this runner asks for it
+MONITOR_RUNS = [
     "+test=drop_merge +merged_drops=32",
-
-    # Release walkers and the cell-free ports, from the mutant check's survivors
-    "+test=release_walkers",
-    "+test=link_pause",
-    "+test=held_beat_config",
 ]
+
+RUNS = DESIGN_RUNS + MONITOR_RUNS
 
 WINDOW_PARAMETER = re.compile(r"(parameter\s+int\s+WINDOW_BYTES\s*=\s*)\d+")
 
 REPORT_LINE = re.compile(r"^- (Verilator|S i m|.*: Verilog )|^FIGURE ")
 
 
-def design_files(rtl):
+def design_files(rtl, monitors):
     design = ROOT / "design.json"
     if design.exists():
         files = json.loads(design.read_text())["files"]
@@ -66,7 +46,7 @@ def design_files(rtl):
 
     # The macro-pin rules reach inside the design, so only this runner adds them.
     # Sign-off builds the bench that design.json names, which must stay at the ports.
-    return files + models + ["tb/falcon_rpl_tb.sv", "tb/macro_rules.sv"]
+    return files + models + ["tb/falcon_rpl_tb.sv"] + (["tb/macro_rules.sv"] if monitors else [])
 
 
 def patched_rtl(folder, patch):
@@ -100,9 +80,9 @@ def sized_rtl(folder, rtl, window):
     return rtl
 
 
-def build(folder, threads, rtl):
+def build(folder, threads, rtl, monitors):
     folder.mkdir(parents=True, exist_ok=True)
-    files = design_files(rtl)
+    files = design_files(rtl, monitors)
     missing = [name for name in files if not (ROOT / name).exists()]
     if missing:
         print(f"build: missing files: {' '.join(missing)}")
@@ -140,7 +120,7 @@ def verdict(output, code):
     return None
 
 
-def run(folder, program, plusargs, timeout):
+def run(folder, program, plusargs, timeout, monitors):
     name = plusargs.replace("+", "").replace(" ", ",")
     log = folder / f"run.{name}.log"
     argv = [str(program), *plusargs.split(), f"+period_ns={PERIOD_NS}", "+verilator+seed+1"]
@@ -158,7 +138,7 @@ def run(folder, program, plusargs, timeout):
     reason = verdict(output, code)
     figures = re.findall(r"^FIGURE (\w+) (\S+)", output, re.M)
     rules = re.findall(r"^macro rules: .*", output, re.M)
-    if reason is None and not rules:
+    if reason is None and monitors and not rules:
         reason = "the macro-pin rules gave no summary"
     return name, reason, seconds, figures, rules, log
 
@@ -170,6 +150,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "bench", help="folder for the model and logs")
     parser.add_argument("--patch", type=Path, help="run on a copy of rtl/ with this patch applied (a bad input)")
+    parser.add_argument("--ports-only", action="store_true",
+                        help="leave out the macro-pin monitors and their own runs, as sign-off builds the bench")
     parser.add_argument("--window", type=int, choices=(64, 96),
                         help="WINDOW_BYTES of falcon_rpl, set in a copy of the design (default: as in rtl/)")
     args = parser.parse_args()
@@ -187,15 +169,16 @@ def main():
             print("0 passed, 1 failed")
             return 1
 
-    program = build(folder, args.threads, rtl)
+    monitors = not args.ports_only
+    program = build(folder, args.threads, rtl, monitors)
     if program is None:
         print("0 passed, 1 failed")
         return 1
 
     passed = failed = 0
     total = 0.0
-    for plusargs in args.runs or RUNS:
-        name, reason, seconds, figures, rules, log = run(folder, program, plusargs, args.timeout)
+    for plusargs in args.runs or (RUNS if monitors else DESIGN_RUNS):
+        name, reason, seconds, figures, rules, log = run(folder, program, plusargs, args.timeout, monitors)
         total += seconds
         for figure, value in figures:
             print(f"  {name}: FIGURE {figure} {value}")
