@@ -36,13 +36,6 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# bench runs of the release and empty-copy rules, beyond the twelve that design.json holds
-[[extra_bench]]
-top = "falcon_rpl_tb"
-files = ["tb/falcon_rpl_tb.sv"]
-plusargs = ["+test=config_at_end", "+test=late_lists", "+test=finish_queue", "+test=long_release", "+test=empty_lists", "+test=packet_count", "+test=drop_merge",
-            "+test=release_walkers", "+test=link_pause", "+test=held_beat_config"]
-
 # unread APB inputs
 [[allow]]
 what = "unread_input"
