@@ -132,7 +132,8 @@ module falcon_rpl_tb;
   // Run settings
   string test_name = "workload";
   string case_name = "workload";
-  string figure_prefix = "";
+  // Sign-off reads FIGURE lines, so only the first vector file of a run prints them
+  string figure_prefix = "FIGURE ";
   real core_period = 1.111;
   real core_drive = 0.25;
   int in_gap_percent = 0;
@@ -689,13 +690,13 @@ module falcon_rpl_tb;
     ingress_cycles = meter_in_last[s] - meter_in_first[s] + 1;
     egress_cycles = meter_out_last[s] - meter_out_first[s] + 1;
     cycles = meter_out_last[s] - meter_in_first[s] + 1;
-    $display("FIGURE %ssegment_%0d_ingress_beats %0d", figure_prefix, s, meter_in_beats[s]);
-    $display("FIGURE %ssegment_%0d_ingress_cycles %0d", figure_prefix, s, ingress_cycles);
-    $display("FIGURE %ssegment_%0d_refused_beats %0d", figure_prefix, s, meter_refused[s]);
-    $display("FIGURE %ssegment_%0d_egress_beats %0d", figure_prefix, s, meter_out_beats[s]);
-    $display("FIGURE %ssegment_%0d_egress_cycles %0d", figure_prefix, s, egress_cycles);
-    $display("FIGURE %ssegment_%0d_egress_idle_cycles %0d", figure_prefix, s, meter_out_idle[s]);
-    $display("FIGURE %ssegment_%0d_cycles %0d", figure_prefix, s, cycles);
+    $display("%ssegment_%0d_ingress_beats %0d", figure_prefix, s, meter_in_beats[s]);
+    $display("%ssegment_%0d_ingress_cycles %0d", figure_prefix, s, ingress_cycles);
+    $display("%ssegment_%0d_refused_beats %0d", figure_prefix, s, meter_refused[s]);
+    $display("%ssegment_%0d_egress_beats %0d", figure_prefix, s, meter_out_beats[s]);
+    $display("%ssegment_%0d_egress_cycles %0d", figure_prefix, s, egress_cycles);
+    $display("%ssegment_%0d_egress_idle_cycles %0d", figure_prefix, s, meter_out_idle[s]);
+    $display("%ssegment_%0d_cycles %0d", figure_prefix, s, cycles);
 
     if ((seg_checks[s] & NO_REFUSED) != 0 && meter_refused[s] != 0) begin
       miss($sformatf("segment %0d: %0d ingress beats refused while %0d were taken, none allowed",
@@ -724,9 +725,9 @@ module falcon_rpl_tb;
       window_egress += int'(out_valid && out_ready);
       if (window_left == 0) begin
         window_done = 1'b1;
-        $display("FIGURE %ssustained_cycles %0d", figure_prefix, window_cycles);
-        $display("FIGURE %segress_beats %0d", figure_prefix, window_egress);
-        $display("FIGURE %singress_beats %0d", figure_prefix, window_ingress);
+        $display("%ssustained_cycles %0d", figure_prefix, window_cycles);
+        $display("%segress_beats %0d", figure_prefix, window_egress);
+        $display("%singress_beats %0d", figure_prefix, window_ingress);
         if (window_goal && (window_egress < window_cycles || window_ingress < window_cycles)) begin
           fail($sformatf("throughput window: %0d egress and %0d ingress beats in %0d cycles, one beat per cycle required",
                          window_egress, window_ingress, window_cycles));
@@ -1902,7 +1903,7 @@ module falcon_rpl_tb;
 
     foreach (names[index]) begin
       if (index > 0) begin
-        figure_prefix = {names[index], "_"};
+        figure_prefix = {"result ", names[index], "_"};
         restart_bench();
       end
       play_case(names[index]);

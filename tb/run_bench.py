@@ -136,7 +136,7 @@ def run(folder, program, plusargs, timeout, monitors):
     seconds = time.time() - start
     log.write_text(output)
     reason = verdict(output, code)
-    figures = re.findall(r"^FIGURE (\w+) (\S+)", output, re.M)
+    figures = re.findall(r"^(?:FIGURE|result) (\w+) (\S+)", output, re.M)
     rules = re.findall(r"^macro rules: .*", output, re.M)
     if reason is None and monitors and not rules:
         reason = "the macro-pin rules gave no summary"
