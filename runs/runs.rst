@@ -81,6 +81,8 @@ r16    016264c   sign-off    8.95      0.0        1.38      n/a       0      11,
 r16    0b2e969   sign-off    8.95      0.0        1.38      n/a       0      11,269      PASS, checks pass
 r17a   0b2e969   ECO1 repr   7.5       0.0        10.0      n/a       n/a    n/a         through-pin drop
 r17    0b2e969   ECO1 final  -3.1      -18.3      3.2       n/a       0      n/a         cell-edge drop, no 1231
+r18a   b443388   clock tree  -1.3      -1.3       7.7       n/a       n/a    n/a         repaired RTL, 508 a chain
+r18    36dd129   clock tree  0.6       0.0        9.3       n/a       n/a    n/a         trimmed, 1,092 hold buf.
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -88,7 +90,7 @@ Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
 :doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`, :doc:`r11_release`,
 :doc:`r12_clock_tree_by_region`, :doc:`r13_make_signoff`,
 :doc:`r14_tree_walk_stitch`, :doc:`r15_global_route_recovery`,
-:doc:`r16_rebuild`, :doc:`r17_eco_route`.
+:doc:`r16_rebuild`, :doc:`r17_eco_route`, :doc:`r18_repairs`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -180,3 +182,8 @@ folder, at ``0b2e969`` with ``flow/scripts/eco.tcl`` changed to drop through-pin
 stopped on DRT-1231 in its route) or cell-edge wires (``r17``, ``make eco
 ECO_VARIANT=eco``, the rule committed with its record) before the route
 (``runs/r17_eco_route.rst``).
+
+``r18a`` and ``r18`` are the first layouts of the repaired RTL, from an empty
+build folder (``runs/r18_repairs.rst``): ``r18a`` before the flop trim, with
+chains lengthened to 508 flops, stopped in global routing; ``r18`` after it.
+

@@ -25,22 +25,38 @@ edge, the link RAM and the two copy-queue register files on the north edge.
 
 ## Targets and results
 
-Run r16 is the design of record and release 1.1. At `016264c`, `make
-signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` went on from the routed
-base that `make final` had rebuilt from an empty build folder at `92f8176`
-(the stage stamps of the base are the same at both commits) and ran both
-ECO rounds and the sign-off (record `runs/r16_rebuild.rst`). The first ECO
-round left setup at SS 4.9 ps short after its route; the second repaired it
-to +6.2 ps on its estimate and its route kept +5.7 ps. The sign-off command
-reads setup at SS +8.95 ps and hold at FF +1.38 ps, with every item of every
-check passed, no slew or capacitance miss in any corner, DRC, LVS and
-routing clean and IR drop 2.30% on VDD. `make signoff` at `0b2e969` in the
-same build folder, with every stage up to date, gives SIGNOFF PASS, and the
-project's own checks pass in the same call. The release run
-(`signoff run --release`) gives SIGNOFF PASS as well
-([Release 1.1](#release-11)).
+The RTL at this commit carries the repairs of the third review
+(`doc/design_review.rst`, F1 to F7) and is not signed off. Its first
+layout, run r18, was built by `make final NUM_CORES=12` from an empty build
+folder and stopped after the global-route stage (`runs/r18_repairs.rst`);
+its detailed route, ECO rounds and sign-off have not run. The rows marked
+r18 and bench in the table below are of this RTL.
 
-The table gives the results of the project's own checks from that call.
+Release 1.1 (run r16) is the last signed-off layout, of the RTL before the
+repairs, which rebuilds at `74332a1`. At `016264c`, `make signoff
+NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` went on from the routed base that
+`make final` had rebuilt from an empty build folder at `92f8176` and ran both
+ECO rounds and the sign-off (record `runs/r16_rebuild.rst`). The sign-off
+command read setup at SS +8.95 ps and hold at FF +1.38 ps, with every item
+of every check passed, DRC, LVS and routing clean and IR drop 2.30% on VDD.
+`make signoff` at `0b2e969` in the same build folder gave SIGNOFF PASS, and
+the project's own checks passed in the same call. The release run
+(`signoff run --release`) gave SIGNOFF PASS as well
+([Release 1.1](#release-11)). Those figures do not carry the macro check
+derate (F7), which r18 is the first run to close timing with.
+
+| Target | Specification | Measured, repaired RTL | Run |
+|---|---|---|---|
+| Function | every rule of the interface guide | 13 of 13 bench runs pass at `WINDOW_BYTES` 64 and 96; the `directed` run plays the ten cases of the third review, each of which fails on release 1.1's RTL | bench, `python3 tb/run_bench.py` |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; survivors: the copy queue's read enable held at 1, and `wl_rdata_valid` stuck at 1 in the walkers' busy logic | sign-off command, `--only lock,design,bench,coverage,mutants` |
+| Line and branch coverage | 90% | pass; 99.4% of lines and 97.9% of branches (with the ten runs as an extra bench, before the fold) | sign-off command, `--only` |
+| Latency | <= 7 cycles | 6 cycles from the read request in each of 3 cases; 17 cycles from the last beat or list entry to the first beat at the port | `make check-latency`; interface guide, section Latency |
+| Setup at SS, after the tree | WNS >= 0 | +0.6 ps (the flow's own report; macro check derate included) | r18, tree stage |
+| Hold at FF, after the tree | >= 0 | +9.3 ps, with 1,092 hold buffers, nearly all on `in_data` to the port registers | r18, tree stage |
+| Scan chains | 32, at most 500 flops | 31 on `core_clk` and 1 on `apb_clk`, within 500 flops; shift not simulated | r18, tree stage |
+| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (the freeze's); starting utilization 47.51%, open (`signoff/pending`) | r18, `check_floorplan` |
+
+The other rows give the results of release 1.1's sign-off call.
 Figures come from the run named in the last column; `runs/signoff.csv`
 holds those of r16 after its second ECO round. Timing that involves the
 macros rests on their typical-only Liberty and is an estimate.
@@ -148,7 +164,7 @@ Other targets:
 | `make check-scan-shift`, `make check-four-state`, `make check-latency` | the project's own simulations |
 | `make picture` | the placement picture above, from `LAYOUT_ODB` (the ECO database by default) |
 | `make picture-final` | the final report's routing image, reduced, as `doc/images/layout.png` |
-| `python3 tb/run_bench.py` | every bench run in Verilator, with the monitors of `tb/macro_rules.sv` at the macro pins |
+| `python3 tb/run_bench.py` | the twelve bench runs of `design.json` and `test=drop_merge` in Verilator, with the monitors of `tb/macro_rules.sv` at the macro pins and at the reference counts; `--window 96` builds the design with `WINDOW_BYTES` = 96, and `+test=NAME` runs one vector file of `tests/cases/` alone |
 
 `build/` can be a link to a folder elsewhere; all results are rebuilt from
 committed files.
@@ -228,9 +244,32 @@ committed files.
 
 ## Open items
 
-`signoff/pending` holds no row. The records in
-`runs/` say what each class needs next; `runs/r17_eco_route.rst` is the
-latest.
+`signoff/pending` holds one row, `utilization`. The records in `runs/` say
+what each class needs next; `runs/r18_repairs.rst` is the latest.
+
+- The repaired RTL is not signed off. Run r18 stopped after the global-route
+  stage; its detailed route, both ECO rounds, the sign-off command in both
+  modes and at both corners, the project's own checks on the layout
+  (`check-clock`, `check-scan-shift`, `check-floorplan` with chains), the
+  hand-off views and the pictures of its layout are still to run. The
+  pictures above are of release 1.1. One `make signoff` from an empty build
+  folder takes about 9 hours here, more than a session.
+- Starting utilization is 47.51% against 46 +/- 1%: the outline stays at
+  the freeze's (a locked die area), and the repairs added 460 um2 of cells.
+- The finished queue of eight is sized on the throughput conditions alone.
+  It leaves out build stalls while a packet's writes wait behind a read run
+  of up to 15 cycles, during which one-beat packets can still finish, so
+  the queue may fill in that extreme. No run shows it.
+- A configuration transfer that would need a third set waits until the
+  packets that ended under the older set have their lists and room in the
+  copy queue. Software that waits for CONFIG_BUSY = 0 before letting those
+  lists be sent would hang (interface guide, Requests that meet).
+- The release walkers share one link-RAM port. A burst of ending copies of
+  packets of four or more cells can still hold the scheduler, at most while
+  eight chains are walked. Since the trim a chain of `n` cells takes `n - 2`
+  reads, and no run loads the port to that limit.
+- Mutant 23 (`wl_rdata_valid` stuck at 1 in the walkers' busy logic)
+  survives: no run of the bench makes it visible at the ports yet.
 
 - The ECO's route. Setup at SS is closed in r16 (+8.95 ps at sign-off),
   and the second round's route kept its repair's estimate within 0.5 ps
@@ -266,7 +305,7 @@ latest.
   and reads only a word that holds a descriptor, and a bank's read-data
   registers load exactly at the edge after a macro read. Holding the read
   enable high or the read-data clock gate open
-  (`tests/cases/macro_rules_*.patch`) fails all 19 runs.
+  (`tests/cases/macro_rules_*.patch`) fails all 13 runs.
 - `make check-scan-shift-bad` uses a committed chain list of the current
   stitch. A new stitch makes it stale, and the target then says so and asks
   for `make scan-bad-chains`.
