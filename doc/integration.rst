@@ -15,9 +15,13 @@ are those of the read-back of ``make handoff-check``, which passes.
 ``make handoff-check-bad`` passes as well, because the read-back fails on
 both faulty abstracts.
 
-The block is signed off on r16. ``make signoff`` on the results of the
-second ECO round gives SIGNOFF PASS with 28 checks passed, and the project's
-own checks pass in the same call. Sign-off reads setup at SS +8.95 ps and
+The block is signed off on r16, which is release 1.1 and carries the RTL
+before the repairs of the third design review. ``make signoff`` on the
+results of the second ECO round gives SIGNOFF PASS with 28 checks passed,
+and the project's own checks pass in the same call. The repaired RTL keeps
+the outline, the pins and the port list, but its views have not been
+written yet, so its clock arrivals, port slacks and clock-to-output delays
+will differ from the figures here. Sign-off reads setup at SS +8.95 ps and
 hold at FF +1.38 ps (sections Sign-off and Sign-off and checks in one call
 of that run record).
 
