@@ -3,8 +3,9 @@ Run r18: the repaired RTL from synthesis to global routing
 
 Run ``r18`` is the first layout of the RTL that carries the repairs of the
 third review (``doc/design_review.rst``, F1 to F7), started with ``make
-final NUM_CORES=12`` from an empty build folder. It was stopped after the
-global-route stage, because the detailed route (about 2 h) and both ECO
+final NUM_CORES=12`` from an empty build folder. It was stopped at the start
+of detailed routing, because setup at SS missed by 124.6 ps after the
+global-route stage, and because the detailed route (about 2 h) and both ECO
 rounds would not have ended within the session. Nothing of it is signed
 off. Release 1.1 (run r16) stays the last signed-off layout, of the RTL
 before the repairs.
@@ -89,7 +90,12 @@ tree: setup at SS       -1.3 ps          +0.6 ps
 tree: hold at FF        +7.7 ps          +9.3 ps
 tree: hold buffers      438              1,092
 tree: instances         74,969           74,573
-global route            not run          see below
+GR: setup at SS         not reached      -124.6 ps
+GR: TNS at SS           not reached      -497.8 ps
+GR: hold at FF          not reached      +10.0 ps
+GR: hold buffers        not reached      1,213
+GR: instances           not reached      75,798
+GR: overflow            not reached      0
 ======================  ===============  ===============
 
 Lines of the tree stage of r18::
@@ -104,6 +110,37 @@ of its 1,154 buffers went on ``in_data`` to the port registers
 registers sit behind the ingress clock gate, whose registers are clocked
 later than the mean arrival that the port budget counts from (design review
 R9). Why the two placements differ by that much was not read.
+
+The global-route miss
+---------------------
+
+The global-route stage took 53 min 54 s. Its lines::
+
+    [INFO FLW-0982] Recovery pass 1: setup WNS at slow -93.9 ps before repair.
+    [INFO FLW-0983] Recovery pass 1: setup WNS at slow -124.6 ps after its route.
+    [INFO FLW-0980] Timing at slow: setup WNS -124.6 ps TNS -497.8 ps; hold WNS 22.4 ps TNS 0.0 ps;
+    [INFO FLW-0980] Timing at fast: setup WNS 136.1 ps TNS 0.0 ps; hold WNS 10.0 ps TNS 0.0 ps;
+
+The worst path after the recovery pass's route starts at
+``u_ingress/list_last[7]``, the ``cl_last`` bit of a copy-list entry that the
+repair of F2 added, and ends at the enable of the clock gate of write-queue
+entry ``g_queue[0].g_entry[3]``. The flow's skew report gives it 270.9 ps of
+setup skew: the launching leaf is clocked at 506.8 ps and the gate at
+262.6 ps, because clock gates sit early in the tree. The path's cells were
+not listed with the global-route parasitics. In the RTL the bit enters a
+16:1 select of the oldest packet's last entry (``issue_last``), which feeds
+the pop of the finished queue beside ``dq_ready``, so a decision that used
+to start at a register now starts behind a wide select, and it ends at a
+clock gate. During the tree stage's repair the worst endpoints were clock-gate
+enables of the same write queue (``ctree_gate_23/ENA``, ``ctree_gate_17/ENA``,
+the clones of bank 3's entries in the east column) and
+``u_scheduler/claims``. Read on ``5_1_grt.odb`` with placement estimates
+(probe script, not committed), the path from ``u_ingress/out_pending[10]``
+to ``ctree_gate_17/ENA`` has +93.6 ps, with 24.5 fF of wire on the way east,
+so the miss comes from the routed wires and the gates' early clock. The
+next change is in the RTL: register the last-entry flag of the oldest
+packet ahead of its use, so that no clock-gate enable of the write queue
+depends on the list select in the same cycle.
 
 Not run
 -------

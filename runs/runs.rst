@@ -83,6 +83,7 @@ r17a   0b2e969   ECO1 repr   7.5       0.0        10.0      n/a       n/a    n/a
 r17    0b2e969   ECO1 final  -3.1      -18.3      3.2       n/a       0      n/a         cell-edge drop, no 1231
 r18a   b443388   clock tree  -1.3      -1.3       7.7       n/a       n/a    n/a         repaired RTL, 508 a chain
 r18    36dd129   clock tree  0.6       0.0        9.3       n/a       n/a    n/a         trimmed, 1,092 hold buf.
+r18    36dd129   global rte  -124.6    -497.8     10.0      0         n/a    n/a         list_last to a gate, stop
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,

@@ -9,18 +9,19 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Placement by unit](doc/images/placement.png)
 
-The placed cells of run r16 after its second ECO round (release 1.1),
-coloured by unit, with the
-eleven SRAM macros in grey and the pin sides as black bars: the ingress and copy-list
-pins on the west edge, the egress pins on the east edge, and the APB, clock,
-reset and scan pins on the north edge. Cells of the top level (repair, hold
-and clock buffers) are not coloured. `make picture` draws it from the ECO
-database (`scripts/layout_picture.tcl`).
+The placed cells of run r18 after global routing, the first layout of the
+repaired RTL, which is not signed off. They are coloured by unit, with the
+eleven SRAM macros in grey and the pin sides as black bars: the ingress and
+copy-list pins on the west edge, the egress pins on the east edge, and the
+APB, clock, reset and scan pins on the north edge. Cells of the top level
+(repair, hold and clock buffers) are not coloured. `make picture
+LAYOUT_ODB=...` draws it from a database (`scripts/layout_picture.tcl`; the
+ECO database by default).
 
 ![Routing of run r16 after its second ECO round](doc/images/layout.png)
 
-The routed layout of run r16 after its second ECO round, as the final
-report draws it (`make picture-final`): the bank macros along the south
+The routed layout of run r16 after its second ECO round (release 1.1, the
+RTL before the repairs), as the final report draws it (`make picture-final`): the bank macros along the south
 edge, the link RAM and the two copy-queue register files on the north edge.
 
 ## Targets and results
@@ -28,8 +29,10 @@ edge, the link RAM and the two copy-queue register files on the north edge.
 The RTL at this commit carries the repairs of the third review
 (`doc/design_review.rst`, F1 to F7) and is not signed off. Its first
 layout, run r18, was built by `make final NUM_CORES=12` from an empty build
-folder and stopped after the global-route stage (`runs/r18_repairs.rst`);
-its detailed route, ECO rounds and sign-off have not run. The rows marked
+folder and stopped after the global-route stage, where setup at SS missed
+by 124.6 ps on a new path from the copy-list entries to a clock gate of the
+write queue (`runs/r18_repairs.rst`); its detailed route, ECO rounds and
+sign-off have not run. The rows marked
 r18 and bench in the table below are of this RTL.
 
 Release 1.1 (run r16) is the last signed-off layout, of the RTL before the
@@ -53,6 +56,7 @@ derate (F7), which r18 is the first run to close timing with.
 | Latency | <= 7 cycles | 6 cycles from the read request in each of 3 cases; 17 cycles from the last beat or list entry to the first beat at the port | `make check-latency`; interface guide, section Latency |
 | Setup at SS, after the tree | WNS >= 0 | +0.6 ps (the flow's own report; macro check derate included) | r18, tree stage |
 | Hold at FF, after the tree | >= 0 | +9.3 ps, with 1,092 hold buffers, nearly all on `in_data` to the port registers | r18, tree stage |
+| Setup at SS, after global routing | WNS >= 0 | miss: -124.6 ps, TNS -497.8 ps, `u_ingress/list_last[7]` to the clock gate of write-queue entry `g_queue[0].g_entry[3]` (270.9 ps of setup skew); hold at FF +10.0 ps, 1,213 hold buffers, no overflow | r18, global-route stage |
 | Scan chains | 32, at most 500 flops | 31 on `core_clk` and 1 on `apb_clk`, within 500 flops; shift not simulated | r18, tree stage |
 | Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (the freeze's); starting utilization 47.51%, open (`signoff/pending`) | r18, `check_floorplan` |
 
@@ -247,6 +251,11 @@ committed files.
 `signoff/pending` holds one row, `utilization`. The records in `runs/` say
 what each class needs next; `runs/r18_repairs.rst` is the latest.
 
+- Setup at SS after global routing misses by 124.6 ps in r18: the
+  `cl_last` bits of the copy-list entries (added for F2) reach a clock-gate
+  enable of the write queue through a 16:1 select in the same cycle. The
+  next change is to register the oldest packet's last-entry flag ahead of
+  its use, and then to run r18 again from synthesis.
 - The repaired RTL is not signed off. Run r18 stopped after the global-route
   stage; its detailed route, both ECO rounds, the sign-off command in both
   modes and at both corners, the project's own checks on the layout
