@@ -141,7 +141,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the latency bench, the flow through global placement, the early
 sign-off of the placed database, and the floorplan, scan, SLVT and placement
-checks, each of which is also run once on a bad input that it must fail. The
+checks (the macro derate among them), each of which is also run once on a
+bad input that it must fail. The
 clock-latency check of `make check-clock` needs a routed database, so CI runs
 only its bad input (`tests/cases/clock_report_bad.txt`).
 The function, latency and placement steps run side by side, and the checks
@@ -149,7 +150,11 @@ of the placed database run side by side after placement. At commit
 `a7cbd46`, `.ci/run` took 767 s and 817 s (about 13 minutes) on a shared
 15-core machine with `NUM_CORES=4`, against 1,077 s and 1,163 s before those
 changes, 528 s with `NUM_CORES=6` at commit `38c4bf8`, and 829 s with `NUM_CORES=3` at
-commit `cf655ee` while a detailed route took 12 of the cores. Placement and the early sign-off after it make up the longest path.
+commit `cf655ee` while a detailed route took 12 of the cores. At `456b93c` it
+took 756 s with `NUM_CORES=3` from a clean clone in an empty environment,
+beside the global-route stage of run r18 (12 passed, among them the
+derate's bad input). Placement and the early sign-off after it make up the
+longest path.
 
 Other targets:
 
