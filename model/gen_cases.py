@@ -968,6 +968,41 @@ def held_beat_config():
     return run
 
 
+def add_blocking_copies(run, segment, beats):
+    """Three-cell packets with full copies that hold egress for about the given beats."""
+    while beats > 0:
+        copies = min(8, max(1, beats // 12))
+        run.packet(segment, 384, [Entry(1, 0, 0) for _ in range(copies)])
+        beats -= 12 * copies
+
+
+def walker_stall():
+    rng = random.Random(1026)
+    run = Run("walker_stall", 1026, "A release that meets a walker whose link read waits behind the writer.")
+    config = make_config([(0, 0), (40, 20)] + [(0, 0)] * 6, [32, 0, 64, 0, 0, 96, 0, 0])
+
+    # Round n takes walker K = 3 + n % 4. Full copies hold egress while the tails
+    # are stored, so that K short tails and then a 100-cell tail are released back to
+    # back. The short walks end first and walker K walks the long tail alone.
+    for number in range(12):
+        segment = run.segment(config, WRITE_CONFIG if number == 0 else 0)
+        walker = 3 + number % 4
+        add_blocking_copies(run, segment, 16 * walker + 4 * 100 + 30)
+        for _ in range(walker):
+            run.packet(segment, 4 * 128, [Entry(rng.randrange(PORTS), 32, 0)])
+        run.packet(segment, 100 * 128, [Entry(rng.randrange(PORTS), 32, 0)])
+
+        # Release K + 2 eight-cell tails while one-beat packets keep the writer on the
+        # link RAM. Walkers 0 to K - 1 are then busy, and a walker that is truly idle
+        # must take the last tails while the read of walker K waits.
+        add_blocking_copies(run, segment, 32 * (walker + 2) + 10)
+        for _ in range(walker + 2):
+            run.packet(segment, 8 * 128 - rng.randrange(100), [Entry(rng.randrange(PORTS), 32, 0)])
+        for _ in range(100):
+            run.packet(segment, rng.randint(1, 32), [Entry(rng.randrange(PORTS), 0, 0)])
+    return run
+
+
 RUNS = {
     "workload": workload,
     "corners": corners,
@@ -997,6 +1032,7 @@ RUNS = {
     "release_walkers": release_walkers,
     "link_pause": link_pause,
     "held_beat_config": held_beat_config,
+    "walker_stall": walker_stall,
 }
 
 

@@ -1692,7 +1692,7 @@ module falcon_rpl_tb;
         snapshot_checks = 1;
       end
       "fullbuf": out_random = 1;
-      "release_walkers", "link_pause", "held_beat_config": ;
+      "release_walkers", "link_pause", "held_beat_config", "walker_stall": ;
       "core_reset": out_random = 1;
       "apb_reset": begin
         out_random = 1;
