@@ -984,7 +984,7 @@ def walker_stall():
     # Round n takes walker K = 3 + n % 4. Full copies hold egress while the tails
     # are stored, so that K short tails and then a 100-cell tail are released back to
     # back. The short walks end first and walker K walks the long tail alone.
-    for number in range(12):
+    for number in range(8):
         segment = run.segment(config, WRITE_CONFIG if number == 0 else 0)
         walker = 3 + number % 4
         add_blocking_copies(run, segment, 16 * walker + 4 * 100 + 30)
@@ -995,10 +995,10 @@ def walker_stall():
         # Release K + 2 eight-cell tails while one-beat packets keep the writer on the
         # link RAM. Walkers 0 to K - 1 are then busy, and a walker that is truly idle
         # must take the last tails while the read of walker K waits.
-        add_blocking_copies(run, segment, 32 * (walker + 2) + 10)
+        add_blocking_copies(run, segment, 32 * (walker + 2) + 40)
         for _ in range(walker + 2):
             run.packet(segment, 8 * 128 - rng.randrange(100), [Entry(rng.randrange(PORTS), 32, 0)])
-        for _ in range(100):
+        for _ in range(200):
             run.packet(segment, rng.randint(1, 32), [Entry(rng.randrange(PORTS), 0, 0)])
     return run
 
