@@ -38,8 +38,10 @@ beat. The writer therefore takes copies with ``N = 0`` itself and never
 pushes them. Four more runs came from the sign-off command's mutant check
 and from the writer's drop: ``drop_merge`` (a writer drop and a scheduler
 decrement bringing one count to 0 in one cycle), ``release_walkers``,
-``link_pause`` and ``held_beat_config``. The bench then counts 22 runs, and
-the sign-off command runs the ten new ones as an extra bench.
+``link_pause``, ``held_beat_config`` and ``walker_stall``. The ``directed``
+run of ``design.json`` plays all eleven after its own cases (``+then=``), so
+that the sign-off bench counts them at a release. The mutant check then
+catches 29 of 30 and 20 of 20 control.
 
 The macro derate (F7) is a constraint: ``set_timing_derate -cell_check
 1.10`` early and late on the three macro masters. ``check_place`` reads the

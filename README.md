@@ -50,8 +50,8 @@ derate (F7), which r18 is the first run to close timing with.
 
 | Target | Specification | Measured, repaired RTL | Run |
 |---|---|---|---|
-| Function | every rule of the interface guide | 13 of 13 bench runs pass at `WINDOW_BYTES` 64 and 96; the `directed` run plays the ten cases of the third review, each of which fails on release 1.1's RTL | bench, `python3 tb/run_bench.py` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; survivors: the copy queue's read enable held at 1, and `wl_rdata_valid` stuck at 1 in the walkers' busy logic | sign-off command, `--only lock,design,bench,coverage,mutants` |
+| Function | every rule of the interface guide | 13 of 13 bench runs pass at `WINDOW_BYTES` 64 and 96; the `directed` run plays the eleven newer cases, among them the six of the third review, each of which fails on release 1.1's RTL | bench, `python3 tb/run_bench.py` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | sign-off command, `--only lock,design,bench,coverage,mutants` |
 | Line and branch coverage | 90% | pass; 99.4% of lines and 97.9% of branches (with the ten runs as an extra bench, before the fold) | sign-off command, `--only` |
 | Latency | <= 7 cycles | 6 cycles from the read request in each of 3 cases; 17 cycles from the last beat or list entry to the first beat at the port | `make check-latency`; interface guide, section Latency |
 | Setup at SS, after the tree | WNS >= 0 | +0.6 ps (the flow's own report; macro check derate included) | r18, tree stage |
@@ -282,8 +282,11 @@ what each class needs next; `runs/r18_repairs.rst` is the latest.
   packets of four or more cells can still hold the scheduler, at most while
   eight chains are walked. Since the trim a chain of `n` cells takes `n - 2`
   reads, and no run loads the port to that limit.
-- Mutant 23 (`wl_rdata_valid` stuck at 1 in the walkers' busy logic)
-  survives: no run of the bench makes it visible at the ports yet.
+- The `walker_stall` case, which catches a walker's busy flag dropped while
+  its read waits, depends on cycle timing of the writer and the walkers, so
+  a change there can make it miss without failing. The same mutant on
+  walker 7 cannot change an output, because the claims never let a ninth
+  chain in while eight walk.
 
 - The ECO's route. Setup at SS is closed in r16 (+8.95 ps at sign-off),
   and the second round's route kept its repair's estimate within 0.5 ps
