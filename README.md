@@ -150,10 +150,10 @@ of the placed database run side by side after placement. At commit
 `a7cbd46`, `.ci/run` took 767 s and 817 s (about 13 minutes) on a shared
 15-core machine with `NUM_CORES=4`, against 1,077 s and 1,163 s before those
 changes, 528 s with `NUM_CORES=6` at commit `38c4bf8`, and 829 s with `NUM_CORES=3` at
-commit `cf655ee` while a detailed route took 12 of the cores. At `456b93c` it
-took 756 s with `NUM_CORES=3` from a clean clone in an empty environment,
-beside the global-route stage of run r18 (12 passed, among them the
-derate's bad input). Placement and the early sign-off after it make up the
+commit `cf655ee` while a detailed route took 12 of the cores. At `2676482` it
+took 691 s with `NUM_CORES=6` from a clean clone in an empty environment
+(12 passed, among them the derate's bad input), and 756 s with
+`NUM_CORES=3` at `456b93c` beside the global-route stage of run r18. Placement and the early sign-off after it make up the
 longest path.
 
 Other targets:
