@@ -237,6 +237,24 @@ module rpl_ingress (
     end
   end
 
+  // Keep the oldest entry's last bit in a register
+  // The finished-packet pop then takes no 16:1 select ahead of the write
+  // checks. An entry written where the read pointer will stand goes straight
+  // into the register, which happens only when the list queue is empty or
+  // holds one entry that is taken.
+  logic [3:0] list_after;
+  logic       head_last_stay;
+  logic       head_last_move;
+  logic       list_head_last;
+
+  assign list_after = list_read + 4'd1;
+  assign head_last_stay = entry_valid && list_write == list_read ? entry_last : list_last[list_read];
+  assign head_last_move = entry_valid && list_write == list_after ? entry_last : list_last[list_after];
+
+  always_ff @(posedge clk) begin
+    list_head_last <= list_pop ? head_last_move : head_last_stay;
+  end
+
   // Count the entries of each complete list
   logic [3:0]       list_length;
   logic [15:0][3:0] lengths;
@@ -374,9 +392,14 @@ module rpl_ingress (
       logic [255:0] entry_data;
       logic [7:0]   entry_cell;
 
+      // The free entry at the write pointer takes the head beat whenever one
+      // waits for this bank, and keeps it once the write goes ahead. The
+      // enable thus leaves out the write checks, whose paths are long against
+      // the gate's early clock.
       rpl_clock_gate u_gate (
         .clk     (clk),
-        .en      (queue_push[b] && queue_write[b] == QUEUE_POINTER_BITS'(e)),
+        .en      (head_valid && bank_pointer == 2'(b) && queue_count[b] != QUEUE_COUNT_BITS'(BANK_QUEUE_DEPTH)
+                  && queue_write[b] == QUEUE_POINTER_BITS'(e)),
         .scan_en (scan_en),
         .gclk    (entry_gclk)
       );
@@ -440,9 +463,11 @@ module rpl_ingress (
     assign take_previous = link_previous && link_write == 2'(e);
     assign take_last = head_last && link_write + 2'(link_previous) == 2'(e);
 
+    // As in the bank queues, a free entry takes its word while the beat
+    // waits, and the enable leaves out the write checks
     rpl_clock_gate u_gate (
       .clk     (clk),
-      .en      (write_beat && (take_previous || take_last)),
+      .en      (head_valid && link_room && (take_previous || take_last)),
       .scan_en (scan_en),
       .gclk    (entry_gclk)
     );
@@ -623,7 +648,7 @@ module rpl_ingress (
   // Take the copy count with the first descriptor of a complete list
   assign advance = !out_valid || out_take;
   assign issue = advance && finished_count != '0 && (copy_started || lengths_count != 5'd0);
-  assign issue_last = list_last[list_read];
+  assign issue_last = list_head_last;
   assign list_pop = issue;
   assign lengths_pop = issue && !copy_started;
   assign finish_pop = issue && issue_last;
