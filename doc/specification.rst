@@ -422,6 +422,14 @@ these cases:
 * the APB side is in reset, or no configuration has landed since the core
   reset.
 
+The clock gate of a write-queue entry, and of a link-word queue entry, opens
+whenever a beat waits for that bank and the entry at the queue's write
+pointer is free, whether or not the write goes ahead. A free entry may thus
+take a beat that is not yet written; the same beat is taken again at the
+write, and the entry becomes valid only then. The enables so come from
+registers alone: those gates are clocked early in the tree, and the write
+checks above are long paths.
+
 Descriptor push
 ~~~~~~~~~~~~~~~
 
@@ -437,7 +445,9 @@ later beats went to other banks.
 The oldest finished packet issues its descriptors into the build stages, one
 a cycle, once its list is complete. Its copy count is taken when the first
 descriptor is issued and sets the reference count with that descriptor. The
-entry marked ``cl_last`` ends the packet. The counts travel with each
+entry marked ``cl_last`` ends the packet; the ``cl_last`` bit of the oldest
+list entry is kept in a register, so that the pop of the finished queue
+takes no select over the 16 list entries. The counts travel with each
 descriptor through the build stages, so the build can start before the last
 writes land. The writer accepts the next packets' beats meanwhile.
 
