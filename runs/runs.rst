@@ -84,6 +84,8 @@ r17    0b2e969   ECO1 final  -3.1      -18.3      3.2       n/a       0      n/a
 r18a   b443388   clock tree  -1.3      -1.3       7.7       n/a       n/a    n/a         repaired RTL, 508 a chain
 r18    36dd129   clock tree  0.6       0.0        9.3       n/a       n/a    n/a         trimmed, 1,092 hold buf.
 r18    36dd129   global rte  -124.6    -497.8     10.0      0         n/a    n/a         list_last to a gate, stop
+r19    83e13ac   clock tree  -6.1      -6.1       9.2       n/a       n/a    n/a         registered gate enables
+r19    83e13ac   global rte  0.3       0.0        10.0      0         n/a    n/a         835 hold buffers
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -91,7 +93,7 @@ Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
 :doc:`r09_make_signoff`, :doc:`r10_clock_tree_and_eco`, :doc:`r11_release`,
 :doc:`r12_clock_tree_by_region`, :doc:`r13_make_signoff`,
 :doc:`r14_tree_walk_stitch`, :doc:`r15_global_route_recovery`,
-:doc:`r16_rebuild`, :doc:`r17_eco_route`, :doc:`r18_repairs`.
+:doc:`r16_rebuild`, :doc:`r17_eco_route`, :doc:`r18_repairs`, :doc:`r19_registered_last`.
 
 Clock-tree figures are after repair. The global-route row of ``r04`` is its
 repair's state when the run was stopped. ``r02`` ran the RTL of ``f8bb938`` with clock-tree scripts
@@ -188,3 +190,5 @@ ECO_VARIANT=eco``, the rule committed with its record) before the route
 build folder (``runs/r18_repairs.rst``): ``r18a`` before the flop trim, with
 chains lengthened to 508 flops, stopped in global routing; ``r18`` after it.
 
+``r19`` is the repaired RTL with registered write- and link-queue gate
+enables, from an empty build folder (``runs/r19_registered_last.rst``).

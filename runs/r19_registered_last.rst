@@ -1,0 +1,91 @@
+Run r19: the repaired RTL with registered gate enables, from synthesis
+=====================================================================
+
+Run ``r19`` is the second layout of the RTL that carries the repairs of the
+third review (``doc/design_review.rst``, F1 to F7), started at ``83e13ac``
+with ``make grt NUM_CORES=12`` and then ``make final NUM_CORES=12`` from an
+empty build folder. Its RTL differs from r18's (``36dd129``) only in the
+writer (``eee69fd``).
+
+The change from r18
+-------------------
+
+r18 missed setup at SS by 124.6 ps after the global-route stage, from
+``u_ingress/list_last[7]`` to the enable of the clock gate of write-queue
+entry ``g_queue[0].g_entry[3]`` (``runs/r18_repairs.rst``). The path ran
+through the 16:1 select of the oldest list entry's last bit
+(``issue_last``), the finished-queue pop, ``finish_room`` and
+``write_beat`` into the gate enable, and the gate is clocked 270.9 ps before
+the launching register. ``eee69fd`` makes two changes in ``rpl_ingress``:
+
+- The last bit of the oldest list entry is kept in a register
+  (``list_head_last``). An entry written where the read pointer will stand
+  goes straight into it, which happens only when the list queue is empty
+  or holds one entry that is taken in the same cycle.
+- The clock gate of a bank-queue or link-queue entry opens whenever the
+  head beat waits for that queue and the entry at its write pointer is free
+  (``head_valid``, the bank pointer, the queue count and the write pointer,
+  all registers). A free entry may take a beat that is not written yet; the
+  same beat is taken again at the write, which alone makes the entry valid.
+
+The bench passed 13 of 13 runs at ``WINDOW_BYTES`` 64 and 96, ``make
+check-four-state`` and ``make check-latency`` (6 cycles) passed, and
+``signoff run --only lock,design,bench,coverage,mutants`` passed every item
+(mutant survivor 14, the copy queue's read enable, as before). The CI
+rehearsal of ``83e13ac`` (``.ci/run`` in a clean clone with an empty
+environment, ``NUM_CORES=4``) passed 12 steps in 589 s.
+
+Stages
+------
+
+======================  ===============  ===============
+Figure                  r18              r19
+======================  ===============  ===============
+cell area, synthesis    9,665.6 um2      9,680.8 um2
+starting utilization    47.51%           47.54%
+chains                  32 of 500        32 of 498
+tree: setup at SS       +0.6 ps          -6.1 ps
+tree: TNS at SS         0.0 ps           -6.1 ps
+tree: hold at FF        +9.3 ps          +9.2 ps
+tree: hold buffers      1,092            821
+tree: instances         74,573           74,412
+GR: setup at SS         -124.6 ps        +0.3 ps
+GR: TNS at SS           -497.8 ps        0.0 ps
+GR: hold at SS, FF      +22.4, +10.0 ps  +15.9, +10.0 ps
+GR: hold buffers        1,213            835
+GR: instances           75,798           75,593
+GR: overflow            0                0
+GR: stage time          53 min 54 s      35 min 8 s
+======================  ===============  ===============
+
+Lines of the tree stage::
+
+    [INFO FLW-0980] Timing at slow: setup WNS -6.1 ps TNS -6.1 ps; hold WNS 22.2 ps TNS 0.0 ps;
+    [INFO FLW-0980] Timing at fast: setup WNS 138.5 ps TNS 0.0 ps; hold WNS 9.2 ps TNS 0.0 ps;
+    [INFO FLW-0981] 74412 instances without taps and fill, 821 hold buffers.
+
+The one endpoint that misses after the tree is ``u_scheduler/claims[3]``,
+from ``u_scheduler/dec_cell[1]`` through the reference-count select of the
+allocator (``dec_zero``): 1,000 ps of logic, and the capturing register is
+clocked 55 ps before the launching one. Of the hold buffers, 243 drive the
+port registers ``u_ingress/beat_data`` (the last buffer of each chain
+counted by its load, probe script on ``4_cts.odb``, not committed); these
+registers are clocked at 421 ps at SS against a mean of 427.8 ps, so the
+buffers make up the hold time and uncertainty against the port's zero
+minimum delay, not a late clock.
+
+Lines of the global-route stage::
+
+    [INFO FLW-0982] Recovery pass 1: setup WNS at slow -95.1 ps before repair.
+    [INFO FLW-0983] Recovery pass 1: setup WNS at slow 0.3 ps after its route.
+    [INFO FLW-0982] Recovery pass 2: setup WNS at slow 0.3 ps before repair.
+    [INFO FLW-0980] Timing at slow: setup WNS 0.3 ps TNS 0.0 ps; hold WNS 15.9 ps TNS 0.0 ps;
+    [INFO FLW-0980] Timing at fast: setup WNS 134.7 ps TNS 0.0 ps; hold WNS 10.0 ps TNS 0.0 ps;
+    [INFO FLW-0981] 75593 instances without taps and fill, 835 hold buffers.
+
+Before the stage's repair, on the first global routes, setup at SS was
+-363.0 ps on the realigner's rotation select (``u_realigner/rotation[1]``
+to ``g_slot[0].data[65]``), the path that also bound r16. Global routing
+ended with no overflow (wire 934,611 um; M2 and M3 at 32% of their
+resources). ``doc/images/placement.png`` is drawn from this stage's
+database (``make picture``).

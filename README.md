@@ -9,7 +9,7 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Placement by unit](doc/images/placement.png)
 
-The placed cells of run r18 after global routing, the first layout of the
+The placed cells of run r19 after global routing, a layout of the
 repaired RTL, which is not signed off. They are coloured by unit, with the
 eleven SRAM macros in grey and the pin sides as black bars: the ingress and
 copy-list pins on the west edge, the egress pins on the east edge, and the
