@@ -2,10 +2,10 @@ Run r19: the repaired RTL with registered gate enables, from synthesis
 =====================================================================
 
 Run ``r19`` is the second layout of the RTL that carries the repairs of the
-third review (``doc/design_review.rst``, F1 to F7), started at ``83e13ac``
-with ``make grt NUM_CORES=12`` and then ``make final NUM_CORES=12`` from an
-empty build folder. Its RTL differs from r18's (``36dd129``) only in the
-writer (``eee69fd``).
+third review (``doc/design_review.rst``, F1 to F7), built with ``make grt
+NUM_CORES=12`` and then ``make final NUM_CORES=12`` from an empty build
+folder, on the RTL, constraints and flow of ``83e13ac``. Its RTL differs
+from r18's (``36dd129``) only in the writer (``eee69fd``).
 
 The change from r18
 -------------------
