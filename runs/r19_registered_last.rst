@@ -89,3 +89,32 @@ to ``g_slot[0].data[65]``), the path that also bound r16. Global routing
 ended with no overflow (wire 934,611 um; M2 and M3 at 32% of their
 resources). ``doc/images/placement.png`` is drawn from this stage's
 database (``make picture``).
+
+Routed base
+-----------
+
+``make final NUM_CORES=12`` then routed the global-route database. Detailed
+routing took 1 h 13 min at 12 threads (peak 36.9 GB), with 34,350, 5,178,
+3,923, 122, 18, 3, 3 and 0 violations after its iterations (18.5, 23.1,
+16.4 and 8.5 min for the first four); 784,413 um of wire and 912,470 vias.
+The final report took 5.2 min. r16's base took 2 h 6 min to route on
+another machine of this kind.
+
+The final report's lines::
+
+    [INFO FLW-0980] Timing at slow: setup WNS -26.7 ps TNS -313.2 ps; hold WNS 7.7 ps TNS 0.0 ps;
+    [INFO FLW-0980] Timing at fast: setup WNS 120.7 ps TNS 0.0 ps; hold WNS -1.7 ps TNS -1.7 ps;
+    [INFO FLW-0981] 75593 instances without taps and fill, 835 hold buffers.
+
+The sign-off command's timing on the base (``signoff run
+signoff/falcon_rpl.toml -D variant=base --only slack -j 2``, its own
+parasitics)::
+
+    FAIL  slack        39 of 42 items passed, 409 s
+            fail setup/func/SS: -0.026719 ns (at least 0), u_realigner/rotation[1]$_DFF_P_/QN to u_realigner/g_slot[1].data[85]$_DFFE_PP_/D; 33 of 32782 endpoints miss, by 0.3132 ns in all
+            fail hold/func/FF: -0.003867 ns (at least 0), scan_in[5] to u_ingress/g_queue[1].g_entry[0].entry_data[113]$_DFF_P_/SI; 1 of 32548 endpoints miss, by 0.003867 ns in all
+            fail hold/shift/FF: -0.003867 ns (at least 0), scan_in[5] to u_ingress/g_queue[1].g_entry[0].entry_data[113]$_DFF_P_/SI; 1 of 32547 endpoints miss, by 0.003867 ns in all
+
+The setup misses are on the realigner's rotation select into the window
+slots, the path that bound r16's base (-26.6 ps there), so the ECO rounds
+meet the same paths as in release 1.1.

@@ -27,13 +27,16 @@ edge, the link RAM and the two copy-queue register files on the north edge.
 ## Targets and results
 
 The RTL at this commit carries the repairs of the third review
-(`doc/design_review.rst`, F1 to F7) and is not signed off. Its first
-layout, run r18, was built by `make final NUM_CORES=12` from an empty build
-folder and stopped after the global-route stage, where setup at SS missed
-by 124.6 ps on a new path from the copy-list entries to a clock gate of the
-write queue (`runs/r18_repairs.rst`); its detailed route, ECO rounds and
-sign-off have not run. The rows marked
-r18 and bench in the table below are of this RTL.
+(`doc/design_review.rst`, F1 to F7) and is not signed off. Its layout, run
+r19, was built by `make grt NUM_CORES=12` and `make final NUM_CORES=12`
+from an empty build folder on the files of `83e13ac`, and `make signoff
+NUM_CORES=12 SIGNOFF_ARGS="-j 12"` went on from it in the same build folder
+(`runs/r19_registered_last.rst`). r18, the first layout of the repaired
+RTL, had missed setup at SS by 124.6 ps after global routing on a path from
+the copy-list entries to a clock gate of the write queue
+(`runs/r18_repairs.rst`); r19 registers that path's start and takes the
+write checks off the gate enables. The rows marked r19 and bench in the
+table below are of this RTL.
 
 Release 1.1 (run r16) is the last signed-off layout, of the RTL before the
 repairs, which rebuilds at `74332a1`. At `016264c`, `make signoff
@@ -51,14 +54,15 @@ derate (F7), which r18 is the first run to close timing with.
 | Target | Specification | Measured, repaired RTL | Run |
 |---|---|---|---|
 | Function | every rule of the interface guide | 13 of 13 bench runs pass at `WINDOW_BYTES` 64 and 96; the `directed` run plays the eleven newer cases, among them the six of the third review, each of which fails on release 1.1's RTL | bench, `python3 tb/run_bench.py` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | sign-off command, `--only lock,design,bench,coverage,mutants` |
-| Line and branch coverage | 90% | pass; 99.4% of lines and 97.9% of branches (with the ten runs as an extra bench, before the fold) | sign-off command, `--only` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | sign-off command, `--only lock,design,bench,coverage,mutants` on the RTL of `eee69fd` |
+| Line and branch coverage | 90% | pass; 99.4% of lines and 97.9% of branches | sign-off command, `--only`, same call |
 | Latency | <= 7 cycles | 6 cycles from the read request in each of 3 cases; 17 cycles from the last beat or list entry to the first beat at the port | `make check-latency`; interface guide, section Latency |
-| Setup at SS, after the tree | WNS >= 0 | +0.6 ps (the flow's own report; macro check derate included) | r18, tree stage |
-| Hold at FF, after the tree | >= 0 | +9.3 ps, with 1,092 hold buffers, nearly all on `in_data` to the port registers | r18, tree stage |
-| Setup at SS, after global routing | WNS >= 0 | miss: -124.6 ps, TNS -497.8 ps, `u_ingress/list_last[7]` to the clock gate of write-queue entry `g_queue[0].g_entry[3]` (270.9 ps of setup skew); hold at FF +10.0 ps, 1,213 hold buffers, no overflow | r18, global-route stage |
-| Scan chains | 32, at most 500 flops | 31 on `core_clk` and 1 on `apb_clk`, within 500 flops; shift not simulated | r18, tree stage |
-| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (the freeze's); starting utilization 47.51%, open (`signoff/pending`) | r18, `check_floorplan` |
+| Setup at SS, after the tree | WNS >= 0 | -6.1 ps at one endpoint, `u_scheduler/dec_cell[1]` through the reference-count select to `u_scheduler/claims[3]` (the flow's own report; macro check derate included) | r19, tree stage |
+| Hold at FF, after the tree | >= 0 | +9.2 ps, with 821 hold buffers; 243 chains of them end at the port registers `u_ingress/beat_data` | r19, tree stage |
+| Setup at SS, after global routing | WNS >= 0 | +0.3 ps, TNS 0; hold at FF +10.0 ps, 835 hold buffers, no overflow (r18: -124.6 ps) | r19, global-route stage |
+| Setup and hold of the routed base | WNS >= 0 | sign-off command (`-D variant=base --only slack`): setup at SS -26.7 ps (33 endpoints, `u_realigner/rotation[1]` to `g_slot[1].data[85]`), hold at FF -3.9 ps (`scan_in[5]`); 0 routing violations after 1 h 13 min of detailed routing | r19, routed base |
+| Scan chains | 32, at most 500 flops | 31 on `core_clk` of at most 498 flops and 1 of 276 on `apb_clk` | r19, tree stage |
+| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (the freeze's); starting utilization 47.54%, open (`signoff/pending`) | r19, `check_floorplan` |
 
 The other rows give the results of release 1.1's sign-off call.
 Figures come from the run named in the last column; `runs/signoff.csv`
@@ -103,12 +107,13 @@ Changes made since:
 |---|---|---|---|
 | `e40e0ff` | realigner, cell buffer, scheduler | two cases of the second plan review (`doc/design_review.rst`, S3 and S4): a failing bench run (`test=same_bank`, 0.74 beat per cycle) called for the read reuse, and the realigner now refuses a window other than 64 or 96 bytes; the cell area changed by 1 um2 | r08 to r17 |
 | `9bea886` | scheduler | the decrement's cell is registered one cycle early, so that `finish_valid` no longer selects it ahead of the 256 reference counts (r13 sign-off: -16.05 ps at SS on that path) | r14 to r17, release 1.1 |
-| `297aff6`, `9897145`, `61ab01e` | ingress, register file, allocator, scheduler, top | the cases of the third review (`doc/design_review.rst`, F1 to F6), each with a bench run that fails on release 1.1 | r18 |
-| `fe0be14` | constraints | check derates on the macros (F7) | r18 |
+| `297aff6`, `9897145`, `61ab01e` | ingress, register file, allocator, scheduler, top | the cases of the third review (`doc/design_review.rst`, F1 to F6), each with a bench run that fails on release 1.1 | r18, r19 |
+| `fe0be14` | constraints | check derates on the macros (F7) | r18, r19 |
+| `eee69fd` | ingress | the oldest list entry's last bit is registered, and the write- and link-queue gate enables leave out the write checks: r18 missed setup at SS by 124.6 ps after global routing from `list_last[7]` to a write-queue gate enable | r19 |
 
 The outline stays at the core of the freeze (`flow/floorplan.py`), since the
-die area is a locked target. The repairs added 624 um2 of cells, so the
-starting utilization is 47.87% against 46 +/- 1% (run r18), an open item.
+die area is a locked target. The repairs added 475 um2 of cells, so the
+starting utilization is 47.54% against 46 +/- 1% (run r19), an open item.
 Runs r06 and r07 carry the frozen RTL.
 
 ## Layout of the repository
@@ -152,8 +157,9 @@ of the placed database run side by side after placement. At commit
 changes, 528 s with `NUM_CORES=6` at commit `38c4bf8`, and 829 s with `NUM_CORES=3` at
 commit `cf655ee` while a detailed route took 12 of the cores. At `2676482` it
 took 691 s with `NUM_CORES=6` from a clean clone in an empty environment
-(12 passed, among them the derate's bad input), and 756 s with
-`NUM_CORES=3` at `456b93c` beside the global-route stage of run r18. Placement and the early sign-off after it make up the
+(12 passed, among them the derate's bad input), 756 s with
+`NUM_CORES=3` at `456b93c` beside the global-route stage of run r18, and
+589 s with `NUM_CORES=4` at `83e13ac` beside that of run r19. Placement and the early sign-off after it make up the
 longest path.
 
 Other targets:
@@ -254,22 +260,15 @@ committed files.
 ## Open items
 
 `signoff/pending` holds one row, `utilization`. The records in `runs/` say
-what each class needs next; `runs/r18_repairs.rst` is the latest.
+what each class needs next; `runs/r19_registered_last.rst` is the latest.
 
-- Setup at SS after global routing misses by 124.6 ps in r18: the
-  `cl_last` bits of the copy-list entries (added for F2) reach a clock-gate
-  enable of the write queue through a 16:1 select in the same cycle. The
-  next change is to register the oldest packet's last-entry flag ahead of
-  its use, and then to run r18 again from synthesis.
-- The repaired RTL is not signed off. Run r18 stopped after the global-route
-  stage; its detailed route, both ECO rounds, the sign-off command in both
-  modes and at both corners, the project's own checks on the layout
-  (`check-clock`, `check-scan-shift`, `check-floorplan` with chains), the
-  hand-off views and the pictures of its layout are still to run. The
-  pictures above are of release 1.1. One `make signoff` from an empty build
-  folder takes about 9 hours here, more than a session.
-- Starting utilization is 47.51% against 46 +/- 1%: the outline stays at
-  the freeze's (a locked die area), and the repairs added 460 um2 of cells.
+- The repaired RTL is not signed off. Run r19's routed base misses setup at
+  SS by 26.7 ps and hold at FF by 3.9 ps at the sign-off command, and its
+  ECO rounds and the sign-off after them are the next steps (status in
+  `runs/r19_registered_last.rst`). The routing picture above is of release
+  1.1.
+- Starting utilization is 47.54% against 46 +/- 1%: the outline stays at
+  the freeze's (a locked die area), and the repairs added 475 um2 of cells.
 - The finished queue of eight is sized on the throughput conditions alone.
   It leaves out build stalls while a packet's writes wait behind a read run
   of up to 15 cycles, during which one-beat packets can still finish, so
