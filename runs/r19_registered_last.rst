@@ -118,3 +118,58 @@ parasitics)::
 The setup misses are on the realigner's rotation select into the window
 slots, the path that bound r16's base (-26.6 ps there), so the ECO rounds
 meet the same paths as in release 1.1.
+
+ECO round 1
+-----------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 12"`` then went on from the
+routed base in the same build folder, with the ECO settings of release 1.1
+(flow's own reports; the repair figures are those of the repair's
+estimate, the route figures those of the round's final report on its
+extracted parasitics):
+
+=====================================  ==================
+Figure                                 round 1
+=====================================  ==================
+setup at SS: base, after clock split,  -26.7, -9.2, +3.1,
+wire split (19 nets) and useful skew   -29.4 ps
+(53 pads on 32 leaves), after the
+repair, after the route
+TNS at SS after the route              -2,234.2 ps
+hold at FF: base, repair, route        -1.7, +10.0, +2.3 ps
+hold at SS after the route             +15.6 ps
+setup at FF after the route            +86.6 ps
+hold buffers, instances                844, 75,802
+changed instances, nets dropped        295, 4,332
+route: violations after each           19,632, 1,878,
+iteration                              1,377, 42, 2, 2, 0;
+                                       no DRT-1231
+route time, peak memory                56 min, 40.0 GB
+wire, vias                             780,574 um, 913,366
+round time                             70 min
+=====================================  ==================
+
+The route lost 32.5 ps of setup at SS from the repair's estimate (r16's
+round 1: 12.4 ps). The worst endpoints after the route are the egress
+output registers behind ``out_ready`` (a port input with 720 ps of
+external delay). Read in a probe session on each round's
+``6_final.odb`` with its ``6_final.spef`` at SS (script not committed),
+for ``out_ready`` to ``u_egress/out_data[107]``:
+
+=====================================  ==========  ==========
+Figure                                 base        round 1
+=====================================  ==========  ==========
+slack                                  +2.27 ps    -29.39 ps
+``place14355`` (second stage of the    BUFx12f     BUFx16f
+``out_ready`` tree)
+wire delay from ``input548/Y`` to      35.67 ps    62.78 ps
+``place14355/A``
+slew at ``place14355/A``               111.85 ps   190.00 ps
+=====================================  ==========  ==========
+
+The repair resized ``place14355`` and a neighbouring load of the same net
+(``clone16456``, RVT to LVT), so the net ``net547`` (13 pins over about 60
+um) lost its wires and was routed again. Its new route is slower by 27 ps
+to that buffer, which the repair had judged on a placement estimate. The
+capture registers are clocked 65 ps before the mean arrival that the port
+budget counts from (351.9 ps against 417.3 ps), as in the base.
