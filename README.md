@@ -9,8 +9,8 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Placement by unit](doc/images/placement.png)
 
-The placed cells of run r19 after global routing, a layout of the
-repaired RTL, which is not signed off. They are coloured by unit, with the
+The placed cells of run r19 after its second ECO round, the layout of the
+repaired RTL. They are coloured by unit, with the
 eleven SRAM macros in grey and the pin sides as black bars: the ingress and
 copy-list pins on the west edge, the egress pins on the east edge, and the
 APB, clock, reset and scan pins on the north edge. Cells of the top level
@@ -18,10 +18,10 @@ APB, clock, reset and scan pins on the north edge. Cells of the top level
 LAYOUT_ODB=...` draws it from a database (`scripts/layout_picture.tcl`; the
 ECO database by default).
 
-![Routing of run r16 after its second ECO round](doc/images/layout.png)
+![Routing of run r19 after its second ECO round](doc/images/layout.png)
 
-The routed layout of run r16 after its second ECO round (release 1.1, the
-RTL before the repairs), as the final report draws it (`make picture-final`): the bank macros along the south
+The routed layout of run r19 after its second ECO round, as the final
+report draws it (`make picture-final`): the bank macros along the south
 edge, the link RAM and the two copy-queue register files on the north edge.
 
 ## Targets and results
