@@ -173,3 +173,35 @@ um) lost its wires and was routed again. Its new route is slower by 27 ps
 to that buffer, which the repair had judged on a placement estimate. The
 capture registers are clocked 65 ps before the mean arrival that the port
 budget counts from (351.9 ps against 417.3 ps), as in the base.
+
+ECO round 2
+-----------
+
+Round 2 repaired on round 1's routed database and its extracted parasitics
+(flow's own reports):
+
+=====================================  ==================
+Figure                                 round 2
+=====================================  ==================
+setup at SS: round 1 routed, after     -29.4, -15.2, +15.9,
+wire split (1 net) and useful skew     +14.0 ps
+(45 pads on 25 leaves), after the
+repair, after the route
+hold at FF: round 1 routed, repair,    +2.3, +10.1, +9.7 ps
+route
+hold at SS, setup at FF after the      +14.1, +127.3 ps
+route
+hold buffers, instances without taps   851, 75,868
+and fill
+changed instances, nets dropped        73, 1,153
+route: violations after each           6,177, 817, 711, 17,
+iteration                              2, 2, 0; no DRT-1231
+route time, peak memory                44.6 min, 40.3 GB
+wire, vias                             780,198 um, 913,565
+round time                             56 min
+=====================================  ==================
+
+The useful-skew pads went on the leaves of region ``top_e`` (the egress),
+whose registers missed by up to 29.4 ps behind ``out_ready``, so the
+capture clock of those paths now comes later. The route lost 1.9 ps of
+setup at SS from the repair's estimate and 0.4 ps of hold at FF.
