@@ -205,3 +205,121 @@ The useful-skew pads went on the leaves of region ``top_e`` (the egress),
 whose registers missed by up to 29.4 ps behind ``out_ready``, so the
 capture clock of those paths now comes later. The route lost 1.9 ps of
 setup at SS from the repair's estimate and 0.4 ps of hold at FF.
+
+
+Sign-off
+--------
+
+The first ``make signoff`` call ran the sign-off command on round 2's
+results. It failed ``crossings`` alone, 5 of 6 items::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_regs.config_blocked_q (core_clk) to u_regs.u_apb_sync.meta[0] (apb_clk).
+
+That level came with the repair of F1 (a configuration that would need a
+third set waits) and passes ``rpl_sync`` in ``u_regs``; ``d983eb4`` lists
+it with its reason in ``signoff/falcon_rpl.toml``. That call was stopped by
+hand after the check. A second ``make signoff NUM_CORES=12
+SIGNOFF_ARGS="-j 12"`` at ``d983eb4`` found every stage up to date and gave
+SIGNOFF FAIL with 28 checks passed: only ``record`` failed, 16 of 20 items,
+because ``runs/signoff.csv`` held r16's figures (cell area 11,769 against
+11,269 um2, excepted endpoints 3,598 against 3,556, synthesized cells
+70,763 against 66,541, wire 780,200 against 752,650 um). A third call,
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"`` at ``1eba0ec``,
+found every stage up to date, and the sign-off command's lines were::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  bench        16 of 16 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 99 s
+    PASS  coverage     3 of 3 items passed, 99 s
+    PASS  crossings    7 of 7 items passed, 133 s
+    PASS  equiv        6 of 6 items passed, 141 s
+    PASS  macros       15 of 15 items passed, 186 s
+    PASS  parasitics   3 of 3 items passed, 216 s
+    PASS  electrical   13 of 13 items passed, 217 s
+    PASS  corners      11 of 11 items passed, 221 s
+    PASS  slack        42 of 42 items passed, 222 s
+    PASS  lvs          7 of 7 items passed, 275 s
+    PASS  power        4 of 4 items passed, 442 s
+    PASS  clocks       16 of 16 items passed, 629 s
+    PASS  constrained  19 of 19 items passed, 629 s
+    PASS  exceptions   3 of 3 items passed, 629 s
+    PASS  sdc          21 of 21 items passed, 630 s
+    PASS  gatesim      24 of 24 items passed, 645 s
+    PASS  ir           2 of 2 items passed, 650 s
+    PASS  mutants      2 of 2 items passed, 727 s
+    PASS  drc          3 of 3 items passed, 773 s
+    PASS  routing      6 of 6 items passed, 810 s
+    PASS  rtl          6 of 6 items passed, 1094 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS falcon_rpl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS chain 0: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 1: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 2: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 3: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 4: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 5: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 6: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 7: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 8: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 9: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 10: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 11: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 12: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 13: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 14: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 15: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 16: apb_clk, 276 flops, inverted 0, pattern out after 276 cycles
+    PASS chain 17: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 18: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 19: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 20: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 21: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 22: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 23: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 24: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 25: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 26: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 27: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 28: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS chain 29: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 30: core_clk, 497 flops, inverted 1, pattern out after 497 cycles
+    PASS chain 31: core_clk, 498 flops, inverted 0, pattern out after 498 cycles
+    PASS both (0.2 s)
+    PASS core (0.2 s)
+    PASS apb (0.3 s)
+
+The project's own checks in the same call: ``make check-scan-shift`` 32
+passed, 0 failed; ``make check-four-state`` 3 passed; ``make check-latency``
+6 cycles in each case; ``make check-slvt`` 0 SLVT instances in the
+synthesized netlist, the final netlist and the database; ``make
+check-floorplan`` 19 passed, 0 failed, 1 open (utilization). ``make
+check-clock`` failed::
+
+    clock_check: slow: 15426 core_clk registers, latency 391.8 to 476.7 ps (mean 417.8), spread 84.9 ps
+    clock_check: fast: 15426 core_clk registers, latency 224.1 to 289.5 ps (mean 243.2), spread 65.4 ps
+      hold buffers: 851 (52 scan, 791 port, 8 data)
+    clock_check: FAIL: slow spread 84.9 ps over 80; bank 2 moved +22.6 ps from the tree to the routed estimate; bank 3 moved +24.6 ps from the tree to the routed estimate
+
+The macro clock pins lead the register mean by 44.2 to 73.5 ps at FF and
+by 81.2 to 120.2 ps at SS (same check). Worst items of the sign-off
+command: setup at SS +13.3 ps (``out_ready`` to ``u_egress/out_data[61]``),
+hold at FF +9.7 ps (``u_egress/g_entry[1].beat[232]`` to a scan input of
+``g_entry[3]``), slew 0.2939 ns against 0.32 at SS, load 22.77 fF against
+23.04 at FF, clock slew 47.6 ps at TT, IR drop 2.29% on VDD, power 88.4 mW
+at TT in the workload, 75,857 placed cells, 780,199 um of wire.
+
+Not run
+-------
+
+``make handoff`` and ``make handoff-check`` on r19, and a release run
+(``signoff run --release``).

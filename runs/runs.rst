@@ -86,6 +86,10 @@ r18    36dd129   clock tree  0.6       0.0        9.3       n/a       n/a    n/a
 r18    36dd129   global rte  -124.6    -497.8     10.0      0         n/a    n/a         list_last to a gate, stop
 r19    83e13ac   clock tree  -6.1      -6.1       9.2       n/a       n/a    n/a         registered gate enables
 r19    83e13ac   global rte  0.3       0.0        10.0      0         n/a    n/a         835 hold buffers
+r19    83e13ac   final       -26.7     -313.2     -1.7      0         0      n/a         base, routed in 8 iterations
+r19    83e13ac   ECO1 final  -29.4     -2,234.2   2.3       n/a       0      n/a         out_ready net rerouted
+r19    83e13ac   ECO2 final  14.0      0.0        9.7       n/a       0      n/a         45 skew pads on top_e
+r19    1eba0ec   sign-off    13.3      0.0        9.7       n/a       0      11,769      PASS; check-clock fails
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,

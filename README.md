@@ -27,47 +27,56 @@ edge, the link RAM and the two copy-queue register files on the north edge.
 ## Targets and results
 
 The RTL at this commit carries the repairs of the third review
-(`doc/design_review.rst`, F1 to F7) and is not signed off. Its layout, run
-r19, was built by `make grt NUM_CORES=12` and `make final NUM_CORES=12`
-from an empty build folder on the files of `83e13ac`, and `make signoff
-NUM_CORES=12 SIGNOFF_ARGS="-j 12"` went on from it in the same build folder
-(`runs/r19_registered_last.rst`). r18, the first layout of the repaired
-RTL, had missed setup at SS by 124.6 ps after global routing on a path from
-the copy-list entries to a clock gate of the write queue
+(`doc/design_review.rst`, F1 to F7) and is signed off in run r19 after its
+second ECO round. r19 was built by `make grt NUM_CORES=12` and `make final
+NUM_CORES=12` from an empty build folder on the files of `83e13ac`; `make
+signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` at `1eba0ec` then went
+on from it in the same build folder (both ECO rounds had run under an
+earlier `make signoff` call on the same inputs) and gave SIGNOFF PASS, 28
+checks passed, in both modes and at SS, TT and FF, with the macro check
+derate (F7) in force (`runs/r19_registered_last.rst`). Of the project's
+own checks in the same call, scan shift, four-state reset, latency, SLVT
+and floorplan passed (utilization open, as listed), and `check-clock`
+failed on two goals (below). r18, the first layout of the repaired RTL, had
+missed setup at SS by 124.6 ps after global routing on a path from the
+copy-list entries to a clock gate of the write queue
 (`runs/r18_repairs.rst`); r19 registers that path's start and takes the
-write checks off the gate enables. The rows marked r19 and bench in the
-table below are of this RTL.
+write checks off the gate enables. `runs/signoff.csv` holds r19's figures.
+Timing that involves the macros rests on their typical-only Liberty and is
+an estimate.
 
-Release 1.1 (run r16) is the last signed-off layout, of the RTL before the
-repairs, which rebuilds at `74332a1`. At `016264c`, `make signoff
-NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` went on from the routed base that
-`make final` had rebuilt from an empty build folder at `92f8176` and ran both
-ECO rounds and the sign-off (record `runs/r16_rebuild.rst`). The sign-off
-command read setup at SS +8.95 ps and hold at FF +1.38 ps, with every item
-of every check passed, DRC, LVS and routing clean and IR drop 2.30% on VDD.
-`make signoff` at `0b2e969` in the same build folder gave SIGNOFF PASS, and
-the project's own checks passed in the same call. The release run
-(`signoff run --release`) gave SIGNOFF PASS as well
-([Release 1.1](#release-11)). Those figures do not carry the macro check
-derate (F7), which r18 is the first run to close timing with.
-
-| Target | Specification | Measured, repaired RTL | Run |
+| Target | Specification | Measured, r19 after its second ECO round | Run |
 |---|---|---|---|
 | Function | every rule of the interface guide | 13 of 13 bench runs pass at `WINDOW_BYTES` 64 and 96; the `directed` run plays the eleven newer cases, among them the six of the third review, each of which fails on release 1.1's RTL | bench, `python3 tb/run_bench.py` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | sign-off command, `--only lock,design,bench,coverage,mutants` on the RTL of `eee69fd` |
-| Line and branch coverage | 90% | pass; 99.4% of lines and 97.9% of branches | sign-off command, `--only`, same call |
-| Latency | <= 7 cycles | 6 cycles from the read request in each of 3 cases; 17 cycles from the last beat or list entry to the first beat at the port | `make check-latency`; interface guide, section Latency |
-| Setup at SS, after the tree | WNS >= 0 | -6.1 ps at one endpoint, `u_scheduler/dec_cell[1]` through the reference-count select to `u_scheduler/claims[3]` (the flow's own report; macro check derate included) | r19, tree stage |
-| Hold at FF, after the tree | >= 0 | +9.2 ps, with 821 hold buffers; 243 chains of them end at the port registers `u_ingress/beat_data` | r19, tree stage |
-| Setup at SS, after global routing | WNS >= 0 | +0.3 ps, TNS 0; hold at FF +10.0 ps, 835 hold buffers, no overflow (r18: -124.6 ps) | r19, global-route stage |
-| Setup and hold of the routed base | WNS >= 0 | sign-off command (`-D variant=base --only slack`): setup at SS -26.7 ps (33 endpoints, `u_realigner/rotation[1]` to `g_slot[1].data[85]`), hold at FF -3.9 ps (`scan_in[5]`); 0 routing violations after 1 h 13 min of detailed routing | r19, routed base |
-| Scan chains | 32, at most 500 flops | 31 on `core_clk` of at most 498 flops and 1 of 276 on `apb_clk` | r19, tree stage |
-| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (the freeze's); starting utilization 47.54%, open (`signoff/pending`) | r19, `check_floorplan` |
+| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | pass: +13.3 ps at SS, `out_ready` to `u_egress/out_data[61]`; +88.6 ps at TT, +125.3 ps at FF; the flow's final report +14.0 ps | r19 second ECO round, sign-off |
+| Hold at SS, TT and FF | >= 0 | pass: +9.7 ps at FF (`u_egress/g_entry[1].beat[232]` to a scan input of `g_entry[3]`), +12.6 ps at TT, +14.0 ps at SS | r19 second ECO round, sign-off |
+| Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.2939 ns at SS (limit 0.32), worst load 22.77 fF at FF (limit 23.04) | r19 second ECO round, sign-off |
+| Clock slew, port skew | 60 ps; 55.6 ps | pass: 47.6 ps at TT; port skew on `core_clk` 42.3 ps at SS | r19 second ECO round, sign-off |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | fail: 84.9 ps at SS (391.8 to 476.7 ps), 65.4 ps at FF; region means of banks 2 and 3 moved +22.6 and +24.6 ps from the tree to the global routes (goal 20) | r19 second ECO round, `make check-clock` |
+| Hold buffers | 1,200 (project goal, design review R9) | pass: 851 (52 on scan inputs, 791 on port inputs, 8 on data paths) | r19 second ECO round, `make check-clock` |
+| Clock-domain crossings | every crossing listed | pass (396 crossings) | r19 second ECO round, sign-off |
+| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r19 second ECO round, `make check-slvt` |
+| Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) | sign-off, bench `test=workload` |
+| Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases; 17 cycles from the last beat or list entry to the first beat at the port | `make check-latency`; interface guide, section Latency |
+| Scan chains | 32, at most 500 flops | 31 of at most 498 flops on `core_clk`, 1 of 276 on `apb_clk`; all 32 shift a pattern through in the final netlist | r19 second ECO round, `make check-scan-shift`, `make check-floorplan` |
+| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r19, `make check-four-state` |
+| Placed instances | about 50,000 planned | 75,857 placed cells by the sign-off command (70,763 cells after synthesis) | r19 second ECO round, sign-off |
+| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (the freeze's, 47,437 um2), core 262.44 x 174.96 um; starting utilization 47.54%, open (`signoff/pending`) | r19, `check_floorplan` |
+| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 780,199 um of wire, 913,565 vias | r19 second ECO round, sign-off |
+| Static IR drop | 2.5% per rail | pass: 2.29% on VDD (16.0 mV) and 1.85% on VSS | r19 second ECO round, sign-off |
+| Power | | 88.4 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r19 second ECO round, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | r19 second ECO round, sign-off |
+| Line and branch coverage | 90% | pass; 99.4% of lines and 97.9% of branches | r19 second ECO round, sign-off |
 
-The other rows give the results of release 1.1's sign-off call.
-Figures come from the run named in the last column; `runs/signoff.csv`
-holds those of r16 after its second ECO round. Timing that involves the
-macros rests on their typical-only Liberty and is an estimate.
+Release 1.1 (run r16) is the last release, of the RTL before the repairs,
+which rebuilds at `74332a1`. At `016264c`, `make signoff NUM_CORES=12
+SIGNOFF_ARGS="--record -j 12"` went on from the routed base that `make
+final` had rebuilt from an empty build folder at `92f8176` and ran both ECO
+rounds and the sign-off (record `runs/r16_rebuild.rst`). `make signoff` at
+`0b2e969` in the same build folder gave SIGNOFF PASS, and the release run
+(`signoff run --release`) gave SIGNOFF PASS as well
+([Release 1.1](#release-11)). Its figures, which do not carry the macro
+check derate (F7):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -158,8 +167,9 @@ changes, 528 s with `NUM_CORES=6` at commit `38c4bf8`, and 829 s with `NUM_CORES
 commit `cf655ee` while a detailed route took 12 of the cores. At `2676482` it
 took 691 s with `NUM_CORES=6` from a clean clone in an empty environment
 (12 passed, among them the derate's bad input), 756 s with
-`NUM_CORES=3` at `456b93c` beside the global-route stage of run r18, and
-589 s with `NUM_CORES=4` at `83e13ac` beside that of run r19. Placement and the early sign-off after it make up the
+`NUM_CORES=3` at `456b93c` beside the global-route stage of run r18,
+589 s with `NUM_CORES=4` at `83e13ac` beside that of run r19, and 582 s
+with `NUM_CORES=3` at `1eba0ec` beside r19's sign-off (12 passed). Placement and the early sign-off after it make up the
 longest path.
 
 Other targets:
@@ -186,30 +196,32 @@ committed files.
 
 ## Sign-off
 
-- Design of record: run r16 after its second ECO round. The base was built
-  by `make final NUM_CORES=12` from an empty build folder at `92f8176`;
-  `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` at `016264c`
-  went on from it in the same build folder, through both ECO rounds, the
-  sign-off command and the project's own checks (`runs/r16_rebuild.rst`,
-  with the command's own lines). The whole chain has not yet been run as
-  one `make signoff` from an empty build folder: on this kind of machine it
-  takes about 9 hours (base 3 h 39 min, round 1 3 h 19 min with a restarted
-  route, round 2 1 h 40 min, sign-off and checks 45 min).
-- Verdict of that `make signoff`: SIGNOFF FAIL, 27 checks passed, `slack`
-  failed only on its `signoff/pending` row, under which nothing failed any
-  more. The rows were then removed.
+- Design of record: run r19 after its second ECO round
+  (`runs/r19_registered_last.rst`). The base was built by `make grt
+  NUM_CORES=12` and `make final NUM_CORES=12` from an empty build folder on
+  the files of `83e13ac` (the base took about 2 h 20 min by the stage logs: synthesis and
+  placement 9 min, the tree 10 min, the global-route stage 35 min, detailed
+  routing 1 h 17 min, the final report 5 min). `make signoff NUM_CORES=12
+  SIGNOFF_ARGS="-j 12"` ran both ECO rounds (70 and 56 min) and the
+  sign-off command, and was stopped by hand once `crossings` had failed on
+  one crossing that the repairs had added and the configuration did not
+  list; `d983eb4` lists it. A second call at `d983eb4` failed `record`
+  alone, against r16's figures in `runs/signoff.csv`.
 - Verdict of `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` at
-  `0b2e969` in the same build folder, where every stage was up to date:
+  `1eba0ec` in the same build folder, where every stage was up to date:
   SIGNOFF PASS, 28 checks passed (`slack` 42 of 42 items); not applicable:
-  frozen, antenna, rebuilt, levels, faults, record. The project's own checks
-  passed in the same call (scan shift through all 32 chains, four-state
-  reset, latency, SLVT, floorplan and chains, `check-clock`), and the call
-  exited without error. This is the block's sign-off, on r16 after its
-  second ECO round. A `signoff run --record` on the same results before it
-  gave the same verdict and wrote the same figures.
-- Hand-off views: `make handoff` wrote them from r16's second ECO round at
-  `0b2e969`, and `make handoff-check` (PASS) and `make handoff-check-bad`
-  (PASS) read them back. The integration notes carry their figures.
+  frozen, antenna, rebuilt, levels, faults, record (18 figures written to
+  `runs/signoff.csv`). The project's own checks in the same call: scan
+  shift through all 32 chains, four-state reset, latency, SLVT and
+  floorplan passed (utilization open under `signoff/pending`);
+  `check-clock` failed on its spread and region-drift goals, so the call
+  exited with an error.
+- Not run on r19: `make handoff` and `make handoff-check`, and the release
+  run (`signoff run --release`). The hand-off views and the integration
+  notes' figures are those of release 1.1 (r16).
+- The whole chain has not been run as one `make signoff` from an empty
+  build folder. r19's base and ECO rounds together took about 4 h 30 min,
+  and the sign-off command and checks about 25 min, on this machine.
 
 ## Release 1.1
 
@@ -262,11 +274,20 @@ committed files.
 `signoff/pending` holds one row, `utilization`. The records in `runs/` say
 what each class needs next; `runs/r19_registered_last.rst` is the latest.
 
-- The repaired RTL is not signed off. Run r19's routed base misses setup at
-  SS by 26.7 ps and hold at FF by 3.9 ps at the sign-off command, and its
-  ECO rounds and the sign-off after them are the next steps (status in
-  `runs/r19_registered_last.rst`). The routing picture above is of release
-  1.1.
+- `check-clock` fails on r19 after its second ECO round: the register
+  clock latency spread at SS is 84.9 ps against the 80 ps goal, and the
+  region means of banks 2 and 3 moved +22.6 and +24.6 ps from the tree's
+  estimate to the global routes against 20 ps. The latest registers
+  (476.7 ps) are in the realigner, whose slot-clock leaves took
+  useful-skew pads in the first ECO round; that they are the padded ones
+  was not read. The tree was not changed for r19.
+- ECO round 1 of r19 lost 32.5 ps of setup at SS from its repair's
+  estimate to its route, on the `out_ready` tree: a resized buffer and
+  load put its first net back to the router, whose new route is 27 ps
+  slower to the second stage (`runs/r19_registered_last.rst`). The repair
+  judges changed nets on placement estimates; round 2 closed the miss.
+- Not run on r19: the hand-off views and their read-back, and a release
+  run.
 - Starting utilization is 47.54% against 46 +/- 1%: the outline stays at
   the freeze's (a locked die area), and the repairs added 475 um2 of cells.
 - The finished queue of eight is sized on the throughput conditions alone.
@@ -300,12 +321,10 @@ what each class needs next; `runs/r19_registered_last.rst` is the latest.
   route is no proof, the 16 such clock pins keep their wires, and the
   second round and sign-off have not run with the rule. The retry, which
   starts the route over in the same session, stays as the fallback.
-- Clock tree and hold buffers. Both goals are met in r16 after its second
-  ECO round (`make check-clock`: spread 63.9 ps at SS, 740 hold buffers),
-  so their rows are out of `signoff/pending`. The 658 port-input buffers
-  (`in_data` behind the ingress clock gate, whose registers are clocked
-  later than the mean arrival that the port budget counts from) are most
-  of what is left; the gate is not yet changed.
+- Hold buffers: 851 in r19 after its second ECO round, within the goal;
+  791 of them are on port inputs (`in_data` to the port registers behind
+  the ingress clock gate, and the other port inputs), against a zero
+  minimum input delay. The gate is not changed.
 - The hold of the scan and data inputs at FF rests on the BUFx2 driver
   that the constraints give every input: sign-off reads +1.38 ps at
   `scan_in[11]`, and the model-writing sessions, which leave the drivers
