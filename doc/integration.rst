@@ -6,24 +6,25 @@ places 16 copies of it, each between its filter stage on the west side and
 its MAC cluster on the east side. This guide tells you how to place, power,
 clock and test the block, and what each hand-off view holds.
 
-The figures on this page come from run r16 after its second ECO round, which
-is the design of record (run record "Run r16: the base from an empty build
-folder, both ECO rounds and sign-off"). ``make handoff`` wrote the views from
+The figures on this page come from run r16 after its second ECO round,
+release 1.1 (run record "Run r16: the base from an empty build folder, both
+ECO rounds and sign-off"). ``make handoff`` wrote the views from
 that database. The outline, pins and supply straps below are those of the
 r16 abstract, and the clock arrivals, port slacks and clock-to-output delays
 are those of the read-back of ``make handoff-check``, which passes.
 ``make handoff-check-bad`` passes as well, because the read-back fails on
 both faulty abstracts.
 
-The block is signed off on r16, which is release 1.1 and carries the RTL
-before the repairs of the third design review. ``make signoff`` on the
-results of the second ECO round gives SIGNOFF PASS with 28 checks passed,
-and the project's own checks pass in the same call. The repaired RTL keeps
-the outline, the pins and the port list, but its views have not been
-written yet, so its clock arrivals, port slacks and clock-to-output delays
-will differ from the figures here. Sign-off reads setup at SS +8.95 ps and
-hold at FF +1.38 ps (sections Sign-off and Sign-off and checks in one call
-of that run record).
+Release 1.1 carries the RTL before the repairs of the third design review.
+``make signoff`` on r16's second ECO round gave SIGNOFF PASS with 28 checks
+passed, setup at SS +8.95 ps and hold at FF +1.38 ps (sections Sign-off and
+Sign-off and checks in one call of that run record). The design of record
+is now run r19 after its second ECO round, of the repaired RTL (run record
+"Run r19: the repaired RTL with registered gate enables, from synthesis"),
+which gives SIGNOFF PASS with 28 checks passed, setup at SS +13.3 ps and
+hold at FF +9.7 ps. It keeps the outline, the pins and the port list, but
+its views have not been written yet, so its clock arrivals, port slacks
+and clock-to-output delays will differ from the figures here.
 
 Hand-off views
 --------------
