@@ -60,7 +60,7 @@ module rpl_ingress (
 
   // Queue sizes
   localparam int BANK_QUEUE_DEPTH = 4;
-  localparam int FINISHED_DEPTH = 8;
+  localparam int FINISHED_DEPTH = 16;
   localparam int QUEUE_COUNT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
   localparam int QUEUE_POINTER_BITS = $clog2(BANK_QUEUE_DEPTH);
   localparam int FINISHED_COUNT_BITS = $clog2(FINISHED_DEPTH + 1);
@@ -315,11 +315,12 @@ module rpl_ingress (
   logic                             issue;
   logic                             link_previous;
   logic                             queue_room;
+  logic [3:0]                       queue_open;
   logic                             link_room;
   logic                             finish_room;
 
   assign link_previous = boundary && packet_open;
-  assign queue_room = queue_count[bank_pointer] != QUEUE_COUNT_BITS'(BANK_QUEUE_DEPTH);
+  assign queue_room = queue_open[bank_pointer];
   assign link_room = 4'(link_count) + 4'(link_previous) + 4'(head_last) <= 4'd4;
   assign finish_room = finished_count != FINISHED_COUNT_BITS'(FINISHED_DEPTH) || finish_pop;
 
@@ -384,6 +385,9 @@ module rpl_ingress (
   endfunction
 
   for (genvar b = 0; b < 4; b++) begin : g_queue
+    // Take a beat into a full queue as its oldest entry is written, so that a
+    // queue of four holds every beat for a bank read on 15 cycles in a row
+    assign queue_open[b] = queue_count[b] != QUEUE_COUNT_BITS'(BANK_QUEUE_DEPTH) || wq_done[b];
     assign queue_push[b] = write_beat && bank_pointer == 2'(b);
     assign queue_count_next[b] = queue_count[b] + QUEUE_COUNT_BITS'(queue_push[b]) - QUEUE_COUNT_BITS'(wq_done[b]);
 
@@ -398,7 +402,7 @@ module rpl_ingress (
       // the gate's early clock.
       rpl_clock_gate u_gate (
         .clk     (clk),
-        .en      (head_valid && bank_pointer == 2'(b) && queue_count[b] != QUEUE_COUNT_BITS'(BANK_QUEUE_DEPTH)
+        .en      (head_valid && bank_pointer == 2'(b) && queue_open[b]
                   && queue_write[b] == QUEUE_POINTER_BITS'(e)),
         .scan_en (scan_en),
         .gclk    (entry_gclk)

@@ -47,12 +47,16 @@ module rpl_regs (
   logic        core_armed;
   logic        core_config_valid;
   logic        core_config_loaded;
-  logic        config_blocked_q;
 
   // Configuration registers
   logic [7:0][6:0]  profile_offset;
   logic [7:0][6:0]  profile_span;
   logic [7:0][13:0] slice_length;
+
+  // Copy that a transfer carries
+  logic [7:0][6:0]  transfer_offset;
+  logic [7:0][6:0]  transfer_span;
+  logic [7:0][13:0] transfer_slice;
 
   // APB side
 
@@ -61,15 +65,14 @@ module rpl_regs (
   logic snapshot_ack_apb;
   logic core_armed_apb;
   logic core_config_valid_apb;
-  logic config_blocked_apb;
   logic core_in_reset;
 
   rpl_sync #(
-    .WIDTH (5)
+    .WIDTH (4)
   ) u_apb_sync (
     .clk (apb_clk),
-    .d   ({config_ack, snapshot_ack, core_armed, core_config_valid, config_blocked_q}),
-    .q   ({config_ack_apb, snapshot_ack_apb, core_armed_apb, core_config_valid_apb, config_blocked_apb})
+    .d   ({config_ack, snapshot_ack, core_armed, core_config_valid}),
+    .q   ({config_ack_apb, snapshot_ack_apb, core_armed_apb, core_config_valid_apb})
   );
 
   assign core_in_reset = !core_armed_apb;
@@ -96,20 +99,17 @@ module rpl_regs (
   logic        access;
   logic        config_busy;
   logic        config_dirty;
+  logic        send_reset;
   logic        pready_q;
   logic        write_config;
-  logic        write_wait;
   logic        read_counter;
   logic        counter_done;
   logic        counter_error;
   logic [31:0] read_value;
 
   assign access = apb_psel && (!apb_penable || !pready_q);
-  assign config_busy = config_dirty || config_request || !core_config_valid_apb;
-
-  // Hold config writes during a transfer, except in a core reset
-  assign write_wait = config_request && !core_in_reset;
-  assign write_config = access && apb_pwrite && (select_profile || select_slice) && !write_wait;
+  assign config_busy = config_dirty || send_reset || config_request || !core_config_valid_apb;
+  assign write_config = access && apb_pwrite && (select_profile || select_slice);
 
   assign read_counter = access && !apb_pwrite && select_counter;
   assign counter_error = read_counter && core_in_reset;
@@ -139,7 +139,7 @@ module rpl_regs (
       if (access) begin
         if (apb_pwrite) begin
           if (select_profile || select_slice) begin
-            pready_q <= !write_wait;
+            pready_q <= 1'b1;
             apb_pslverr <= select_profile && span_too_large;
           end else begin
             pready_q <= 1'b1;
@@ -178,31 +178,59 @@ module rpl_regs (
   end
 
   // Send the configuration by four-phase handshake
-  // A core reset drops the request so that writes can complete at once. The
-  // values are sent again once the core is out of reset. A new request waits
-  // while the core needs both of its sets, so that writes are not stalled
-  // behind packets that wait for their lists.
+  // A transfer carries a copy of the registers, taken when its request rises,
+  // so writes never wait for the core. After an APB reset the copy holds the
+  // reset values, and those are sent first, because packets that end before
+  // they land must use them rather than any later write.
+  logic request_start;
+  logic transfer_load;
+  logic transfer_gclk;
+
+  assign request_start = !core_in_reset && !config_request && !config_ack_apb
+                      && (send_reset || config_dirty || !core_config_valid_apb);
+  assign transfer_load = !apb_rst_sync_n || (request_start && !send_reset);
+
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_sync_n) begin
       apb_active <= 1'b0;
       config_request <= 1'b0;
-      config_dirty <= 1'b1;
+      config_dirty <= 1'b0;
+      send_reset <= 1'b1;
     end else begin
       apb_active <= 1'b1;
       if (core_in_reset) begin
         config_request <= 1'b0;
         config_dirty <= 1'b1;
-      end else if (!config_request && !config_ack_apb && !config_blocked_apb && (config_dirty || !core_config_valid_apb)) begin
-        config_request <= 1'b1;
-        config_dirty <= 1'b0;
+        send_reset <= 1'b0;
       end else begin
-        if (config_request && config_ack_apb) begin
+        if (request_start) begin
+          config_request <= 1'b1;
+          send_reset <= 1'b0;
+        end else if (config_request && config_ack_apb) begin
           config_request <= 1'b0;
         end
-        if (write_config) begin
-          config_dirty <= 1'b1;
-        end
+        config_dirty <= write_config || (config_dirty && !transfer_load);
       end
+    end
+  end
+
+  // Load the transfer copy
+  rpl_clock_gate u_transfer_gate (
+    .clk     (apb_clk),
+    .en      (transfer_load),
+    .scan_en (scan_en),
+    .gclk    (transfer_gclk)
+  );
+
+  always_ff @(posedge transfer_gclk) begin
+    if (!apb_rst_sync_n) begin
+      transfer_offset <= '0;
+      transfer_span <= '0;
+      transfer_slice <= '0;
+    end else begin
+      transfer_offset <= profile_offset;
+      transfer_span <= profile_span;
+      transfer_slice <= slice_length;
     end
   end
 
@@ -247,8 +275,8 @@ module rpl_regs (
 
   // Take the configuration
   // Packets that ended under both held sets still wait for descriptors, so a
-  // new set waits too. Otherwise the current set moves to the previous one
-  // when ended packets use it, and is overwritten when none do.
+  // new set waits in its transfer. Otherwise the current set moves to the
+  // previous one when ended packets use it, and is overwritten when none do.
   logic config_take;
   logic config_shift;
   logic config_blocked;
@@ -265,9 +293,7 @@ module rpl_regs (
       core_config_valid <= 1'b0;
       core_config_loaded <= 1'b0;
       cfg_epoch <= 1'b0;
-      config_blocked_q <= 1'b0;
     end else begin
-      config_blocked_q <= config_blocked;
       if (config_shift) begin
         cfg_epoch <= !cfg_epoch;
       end
@@ -299,9 +325,9 @@ module rpl_regs (
   );
 
   always_ff @(posedge shadow_gclk) begin
-    cfg_offset <= profile_offset;
-    cfg_span <= profile_span;
-    cfg_slice <= slice_length;
+    cfg_offset <= transfer_offset;
+    cfg_span <= transfer_span;
+    cfg_slice <= transfer_slice;
   end
 
   // Keep the set before for packets that ended under it

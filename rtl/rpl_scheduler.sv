@@ -267,7 +267,6 @@ module rpl_scheduler #(
   logic       next_load;
   logic       active_load;
   logic       finish_valid;
-  logic       finish_room;
 
   // Decode into prefetch entries, head first
   // Every descriptor here has N > 0, because the writer takes a copy with N = 0
@@ -418,13 +417,11 @@ module rpl_scheduler #(
   logic [2:0] window_after_output;
   logic       window_ok;
   logic       credit_ok;
-  logic       finish_ok;
 
   assign window_after_output = window_count - 3'(window_count != 3'd0);
   assign window_ok = window_after_output + (pending_writes_two ? 3'd2 : 3'd1) <= 3'(SLOTS);
   assign credit_ok = pending_completes_two ? credits[3:1] != 3'd0 : credits != 4'd0;
-  assign finish_ok = !pending_last || !active.long_chain || finish_room;
-  assign issue = active_valid && run_cell_valid && window_ok && credit_ok && finish_ok;
+  assign issue = active_valid && run_cell_valid && window_ok && credit_ok;
   assign copy_done = issue && pending_last;
 
   // Track credits and the window slot count
@@ -701,28 +698,75 @@ module rpl_scheduler #(
     named_cell2 <= finish_cell2;
   end
 
-  // Count release claims
-  // Every chain tail in a walker or on its way to one holds a claim, and so does a
-  // finished copy of a chain of four or more cells until its decrement.
+  // Mark chain tails that wait for a walker
+  // A tail is marked by its first cell, which it holds until walked, so no two
+  // marks share a bit and the map never fills. Copies therefore never wait for
+  // a release, however fast their chains end.
   localparam int WALKERS = 8;
   localparam int WALKER_BITS = $clog2(WALKERS);
 
-  logic [3:0] claims;
-  logic [3:0] claims_next;
-  logic       walk_done;
+  logic [255:0] tail_map;
+  logic [15:0]  tail_group_any;
+  logic [15:0]  tail_group_first;
+  logic [255:0] tail_found_onehot;
+  logic [7:0]   tail_found_cell;
+  logic         tail_found_valid;
+  logic         tail_valid;
+  logic [7:0]   tail_cell;
+  logic         tail_take;
+  logic         tail_refill;
 
-  assign claims_next = claims + 4'(copy_done && active.long_chain) - 4'(walk_done)
-                     - 4'(finish_valid && finish_long_chain && !dec_zero);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      claims <= 4'd0;
-    end else begin
-      claims <= claims_next;
+  always_comb begin
+    logic [3:0] group_low [16];
+    logic       seen;
+    for (int g = 0; g < 16; g++) begin
+      tail_group_any[g] = |tail_map[g*16 +: 16];
+      group_low[g] = 4'd0;
+      for (int i = 15; i >= 0; i--) begin
+        if (tail_map[g*16 + i]) begin
+          group_low[g] = 4'(i);
+        end
+      end
+    end
+    seen = 1'b0;
+    tail_found_cell = 8'd0;
+    for (int g = 0; g < 16; g++) begin
+      tail_group_first[g] = tail_group_any[g] && !seen;
+      if (tail_group_first[g]) begin
+        tail_found_cell = {4'(g), group_low[g]};
+      end
+      seen = seen || tail_group_any[g];
+    end
+    tail_found_valid = seen;
+    for (int i = 0; i < 256; i++) begin
+      tail_found_onehot[i] = tail_found_valid && tail_found_cell == 8'(i);
     end
   end
 
-  assign finish_room = claims != 4'(WALKERS);
+  // Hold the lowest marked tail for the next idle walker
+  assign tail_refill = (!tail_valid || tail_take) && tail_found_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_map <= '0;
+      tail_valid <= 1'b0;
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        if (tail_refill && tail_found_onehot[i]) begin
+          tail_map[i] <= 1'b0;
+        end else if (push_valid && named_cell2 == 8'(i)) begin
+          tail_map[i] <= 1'b1;
+        end
+      end
+      tail_valid <= tail_refill || (tail_valid && !tail_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_refill) begin
+      tail_cell <= tail_found_cell;
+    end
+  end
 
   // Walk chain tails of four or more cells
   // A walker frees its cell when the link read of that cell is granted, because a
@@ -762,11 +806,11 @@ module rpl_scheduler #(
     end
   end
 
+  assign tail_take = tail_valid && walker_busy != '1;
   assign walk_free = !wl_valid || wl_ready;
   assign walk_arrive = wl_rdata_valid && !wl_rdata[16];
   assign walk_follow = walk_free && walk_arrive;
   assign walk_load = walk_free && !walk_arrive && walker_want != '0;
-  assign walk_done = wl_rdata_valid && wl_rdata[16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -774,7 +818,7 @@ module rpl_scheduler #(
       walker_want <= '0;
     end else begin
       for (int i = 0; i < WALKERS; i++) begin
-        if (push_valid && walker_start[i]) begin
+        if (tail_take && walker_start[i]) begin
           walker_busy[i] <= 1'b1;
           walker_want[i] <= 1'b1;
         end else if (wl_rdata_valid && read_slot[1] == WALKER_BITS'(i)) begin
@@ -789,8 +833,8 @@ module rpl_scheduler #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WALKERS; i++) begin
-      if (push_valid && walker_start[i]) begin
-        walker_cell[i] <= named_cell2;
+      if (tail_take && walker_start[i]) begin
+        walker_cell[i] <= tail_cell;
       end else if (wl_rdata_valid && read_slot[1] == WALKER_BITS'(i)) begin
         walker_cell[i] <= wl_rdata[7:0];
       end

@@ -69,17 +69,11 @@ scheme = "synchroniser"
 from = ["u_regs.config_ack", "u_regs.snapshot_ack", "u_regs.core_armed", "u_regs.cfg_valid", "u_regs.config_request", "u_regs.snapshot_request", "u_regs.apb_active"]
 reason = "request, acknowledge and reset-state levels pass rpl_sync, two flops in the receiving domain; u_regs.cfg_valid is the register core_config_valid, named by its output net in the final netlist"
 
-# configuration-blocked level
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.config_blocked_q"]
-reason = "a registered core_clk level, high while ended packets use both configuration sets; it passes rpl_sync (u_apb_sync, two apb_clk flops) and only holds back the next request, while the core itself refuses a transfer in any cycle in which the level is high, so a stale value delays a transfer and never lets one land"
-
 # held data of the handshakes
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.profile_offset", "u_regs.profile_span", "u_regs.slice_length", "u_regs.snapshot_index", "u_regs.snapshot_data"]
-reason = "configuration, counter index and snapshot are held while their request or acknowledge is high, and are taken under the synchronized level"
+from = ["u_regs.transfer_offset", "u_regs.transfer_span", "u_regs.transfer_slice", "u_regs.snapshot_index", "u_regs.snapshot_data"]
+reason = "the transfer copy of the configuration, the counter index and the snapshot are held while their request or acknowledge is high, and are taken under the synchronized level"
 
 # bump feeds on the M9 straps, written by flow/scripts/power_sources.py
 # (40 um bump grid, VDD and VSS alternating, 16 um pads, from build/flow/results/asap7/falcon_rpl/eco2/6_final.odb)

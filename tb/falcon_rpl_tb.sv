@@ -1548,10 +1548,9 @@ module falcon_rpl_tb;
       fail("STATUS.CONFIG_BUSY reads 0 right after a configuration write");
     end
     apb_write(SLICE_BASE + 12'h004, 32'h0000_0022, 1'b1);
-    if (apb_error || apb_waits == 0) begin
-      fail("write during a configuration transfer completed without waiting");
+    if (apb_error || apb_waits != 0) begin
+      fail($sformatf("write during a configuration transfer took %0d wait states", apb_waits));
     end
-    $display("second write waited %0d cycles", apb_waits);
     wait_config_landed();
 
     // Return to the reset values
