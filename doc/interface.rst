@@ -73,7 +73,7 @@ Copy list
 Every packet has a copy list of 1 to 8 entries, the last one marked by
 ``cl_last``. The n-th list belongs to the n-th packet. Lists may be sent
 before, during or after their packets, and the block holds 16 entries.
-``cl_valid`` may also rise or fall at any edge. Up to eight finished packets
+``cl_valid`` may also rise or fall at any edge. Up to 16 finished packets
 can wait for their lists. A finished packet whose list is not complete waits
 for it, and ``in_ready`` can then fall at a later packet's last beat. The filter stage must send a list without waiting for any
 later beat to be accepted, because ``in_ready`` can stay low until the list is
@@ -96,10 +96,7 @@ packets were accepted and, within a packet, in list order. A copy is
 ``out_valid`` stays high with ``out_data``, ``out_bytes``, ``out_last`` and
 ``out_port`` unchanged until the beat is taken. ``out_ready`` may change at
 any edge. With ``out_ready`` held high, the block sends one beat in every
-cycle for as long as copies are queued. The one exception is the cells of
-packets of more than 384 bytes: at most eight such packets whose last copy
-has ended can be waiting for their cells to be freed, and the last beat of
-the next copy of such a packet waits while eight are.
+cycle for as long as copies are queued.
 
 A copy cut by a core reset has no ``out_last`` and is not continued. The MAC
 cluster drops it and takes the next beat as the first beat of a copy.
@@ -168,8 +165,8 @@ Access                   Completion
 =======================  =====================================================
 read of PROFILE, SLICE,  first access cycle (no wait state)
 STATUS, unmapped
-write of PROFILE, SLICE  first access cycle when CONFIG_BUSY is 0, otherwise
-(a refused write too)    when the transfer in flight ends
+write of PROFILE, SLICE  first access cycle (no wait state)
+(a refused write too)
 write of STATUS, a       first access cycle, with ``apb_pslverr``
 counter or an unmapped
 address
@@ -193,19 +190,21 @@ link read and link write         The read is done and the write waits. A read
                                  never targets a link word with a write
                                  pending, so its data is never stale.
 configuration write while        Copies whose packets ended before the value
-copies are queued                landed keep the old value. Packets whose last
-                                 beat is accepted after CONFIG_BUSY has read 0
-                                 use the new one. In between the order is free.
-                                 The core holds two sets. A transfer that
-                                 would need a third waits, with CONFIG_BUSY at
-                                 1, until the packets that ended under the
-                                 older set have their descriptors built (their
-                                 lists complete and room in the copy queue).
-                                 PROFILE and SLICE writes complete without
-                                 wait states meanwhile, unless that transfer
-                                 had already started. Do not wait for
-                                 CONFIG_BUSY = 0 before sending the lists of
-                                 packets already accepted.
+copies are queued                landed keep the old value. A value can land
+                                 from the start of the write's last access
+                                 cycle, before the write completes. Packets
+                                 whose last beat is accepted after CONFIG_BUSY
+                                 has read 0 use the new one. In between the
+                                 order is free. The core holds two sets. A
+                                 transfer that would need a third waits, with
+                                 CONFIG_BUSY at 1, until the packets that
+                                 ended under the older set have their
+                                 descriptors built (their lists complete and
+                                 room in the copy queue). PROFILE and SLICE
+                                 writes complete without wait states
+                                 meanwhile. Do not wait for CONFIG_BUSY = 0
+                                 before sending the lists of packets already
+                                 accepted.
 counter read and counter         The snapshot holds every increment up to the
 increment                        cycle in which the core takes it. An increment
                                  in that cycle is either in or out (free).
@@ -238,7 +237,7 @@ core reset      Every packet, list and copy held by the core is dropped and
                 MAC cluster restart their side of the ports with the reset,
                 as described under Ingress, Copy list and Egress.
 APB reset       The registers return to 0, and the reset values are sent
-                to the core. ``in_ready`` and ``cl_ready`` fall within one
+                to the core ahead of any value written after the reset. ``in_ready`` and ``cl_ready`` fall within one
                 ``apb_clk`` period and 4 ``core_clk`` cycles after
                 ``apb_rst_n`` falls, and rise within 4 ``apb_clk`` and 4
                 ``core_clk`` cycles after it rises. A packet whose last beat
@@ -251,6 +250,5 @@ APB reset       The registers return to 0, and the reset values are sent
 Idle state
 ----------
 
-After all accepted packets have been sent, FREE_CELLS reads 256 at most 3
-``core_clk`` cycles per cell of the last packet after the last beat of its
-last copy leaves the port.
+After the last beat of the last copy leaves the port, FREE_CELLS reads 256 at
+most 3 ``core_clk`` cycles per cell then still taken.

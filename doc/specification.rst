@@ -174,21 +174,23 @@ When the scheduler's decrement reaches 0, it frees the cells that the
 descriptor names in the next cycle: the head cell, ``cell1`` when the packet
 has two or more cells, and ``cell2`` when it has exactly three. A packet of
 up to three cells is therefore released without a link read. For a longer
-packet, ``cell2`` and the number of cells from it to the end go to one of
-eight release walkers. A walker frees its cell when the link read of that
-cell is granted and goes on with the next cell from the word, until it frees
-a cell whose word has the last-cell bit. The walkers use
-the link-RAM cycles that the scheduler and the writer leave free. A word that
-arrives while the read request is free is read on at once, so one chain takes
-three cycles a cell and the other walkers fill the cycles in between.
+packet, the rest of the chain from ``cell2`` is marked for a walk in a
+256-bit tail map, at the bit of ``cell2``. The lowest marked tail is held in
+a register and goes to the next of eight release walkers that is idle. A
+walker frees its cell when the link read of that cell is granted and goes on
+with the next cell from the word, until it frees a cell whose word has the
+last-cell bit. The walkers use the link-RAM cycles that the scheduler and the
+writer leave free. A word that arrives while the read request is free is read
+on at once, so one chain takes three cycles a cell and the other walkers fill
+the cycles in between.
 
-Each chain of four or more cells holds a claim on a walker from the end of
-its copy until its last cell is freed. A copy whose decrement does not reach
-0 gives its claim back at once. The last step of a copy of a packet of four
-or more cells (more than 384 bytes) waits while all eight claims are taken,
-and this is the only case in which the scheduler waits for a release. The
-single link-RAM port bounds the walk: a chain of ``n`` cells takes ``n - 2``
-link reads.
+A tail keeps its first cell until a walker frees it, so no two marked tails
+share a bit and the map never fills. The scheduler therefore never waits for
+a release. The single link-RAM port bounds the walk: a chain of ``n`` cells
+takes ``n - 2`` link reads, so one-beat copies of long packets can end faster
+than their cells are freed, and their tails then wait in the map while the
+copies behind them go on. After the last copy ends, every cell still taken is
+free within 3 cycles a cell.
 
 A cell is freed only after the last read request of its last copy has been
 issued. Reads are always granted in the cycle in which they are issued, so a
@@ -408,9 +410,11 @@ most one beat in four cycles at full rate. An entry is written to its bank in
 the first cycle in which the bank has no macro read. The steps of short
 packets with several copies can read the same bank on many consecutive
 cycles, but a beat that was also read in the cycle before needs no macro
-access (see `Read reuse`_). A queue that is empty when a run of macro
-reads starts holds every beat for its bank during a run of up to 15 cycles,
-so ingress does not stop. ``in_ready`` is low for the next cycle in any of
+access (see `Read reuse`_). A full queue takes the next beat in the cycle in
+which its oldest entry is written. A queue that is empty when a run of macro
+reads starts therefore holds every beat for its bank during a run of up to 15
+cycles, including one that arrived in the cycle before the run, so ingress
+does not stop. ``in_ready`` is low for the next cycle in any of
 these cases:
 
 * the queue of the next beat's bank will still be full;
@@ -433,7 +437,7 @@ checks above are long paths.
 Descriptor push
 ~~~~~~~~~~~~~~~
 
-When a packet's last beat is accepted, it joins a queue of eight finished
+When a packet's last beat is accepted, it joins a queue of 16 finished
 packets, whether or not its copy list is complete. With it the writer records
 how many entries each bank's write queue and the link-word queue hold after
 that edge, the packet's own last writes included, and it decrements each
@@ -451,13 +455,14 @@ takes no select over the 16 list entries. The counts travel with each
 descriptor through the build stages, so the build can start before the last
 writes land. The writer accepts the next packets' beats meanwhile.
 
-The queue holds eight packets because one descriptor is issued per cycle,
-lists have at most eight entries, and every packet has at least as many beats
-as copies. Under these conditions at most eight copies remain to be issued
-after any edge, and every queued packet holds at least one of them. A packet
-of eight beats and eight copies followed by one-beat packets fills the queue
-exactly. The copy-list FIFO holds 16 entries, and ``cl_ready`` is low when it
-is full.
+Descriptors are issued in packet order, so a packet whose writes are still
+pending holds back every packet behind it. A one-beat packet whose beat waits
+in its bank's write queue through a run of 15 macro reads is the worst such
+case, since the one-beat packets behind it end one a cycle. In rounds of one
+288-byte packet with six copies, fourteen 128-byte packets that start in one
+bank and forty one-beat packets, at one beat per cycle in and out, a queue of
+14 packets was the least that refused no beat. The queue holds 16. The
+copy-list FIFO holds 16 entries, and ``cl_ready`` is low when it is full.
 
 The core keeps two configuration sets, the current one and the one before
 it, and a 1-bit epoch. Each accepted beat is tagged with the epoch, and a
@@ -465,8 +470,8 @@ last beat carries its tag into the finished queue. The first build stage
 reads the set that the tag names. When a set lands while ended packets still
 to be built use the current set, the current set becomes the previous one and
 the epoch toggles. Otherwise the current set is overwritten. If ended packets
-use both sets, a new set waits in the register file, with CONFIG_BUSY at 1,
-until the older packets have issued their descriptors.
+use both sets, a new set waits in its transfer, with CONFIG_BUSY at 1, until
+the older packets have issued their descriptors. APB writes go on meanwhile.
 
 Clocks and resets
 -----------------
@@ -509,8 +514,9 @@ core reset      Every queue, cell and copy in progress is dropped, counters
 APB reset       The registers return to their reset values and the core sees
                 that the APB side is in reset. The core then holds
                 ``in_ready`` and ``cl_ready`` low, and keeps queued copies
-                running. After the release the reset values are sent, and
-                ingress resumes once they have landed.
+                running. After the release the reset values are sent ahead
+                of any later write. Ingress resumes at once, and a last beat
+                accepted before the reset values land waits for them.
 ==============  ============================================================
 
 Neighbours after a core reset
@@ -547,13 +553,11 @@ core in reset     core       synchronizer       APB side: counter reads end
                                                 with an error, transfers wait
 config held       core       synchronizer       APB side: a transfer starts
                                                 while it is low
-config blocked    core       synchronizer       APB side: no transfer starts
-                                                while it is high
 APB in reset      APB        synchronizer       core holds ingress
 config request    APB        synchronizer       four-phase handshake
 config ack        core       synchronizer       four-phase handshake
-config data       APB        qualified          224 bits held while the
-                                                request is high
+config data       APB        qualified          224-bit transfer copy, held
+                                                while the request is high
 snapshot request  APB        synchronizer       four-phase handshake, with a
                                                 4-bit counter index held
 snapshot ack      core       synchronizer       four-phase handshake
@@ -572,19 +576,27 @@ The APB side raises the request whenever its registers differ from what the
 core last took, after the APB side leaves reset, and whenever the core
 reports that it holds no configuration. The core keeps that report as a
 level, config held, which is also ``cfg_valid``. A core reset or an APB reset
-clears it, and the core sets it when it takes a transfer. The core copies all
-224 configuration bits when its synchronized request rises and then raises
-its acknowledge. An APB write to a configuration register waits
-(``apb_pready`` low) while a transfer is in flight, so the held data never
-changes under a request. During a core reset writes complete at once and are
-sent after the reset.
+clears it, and the core sets it when it takes a transfer.
+
+A transfer carries a copy of all 224 configuration bits, loaded from the
+registers at the edge at which the request rises and held until the next
+request. An APB write therefore always completes in its first access cycle,
+and a write made while a transfer is in flight is sent by the next one. The
+core copies the transfer when its synchronized request rises and then raises
+its acknowledge. During a core reset no request is raised, and the registers
+are sent after the reset.
+
+An APB reset clears the transfer copy along with the registers, and the first
+request after it sends that copy, the reset values, without reloading it.
+Writes made after the reset but before that request rises are sent by the
+request after it. A packet whose last beat is accepted while ``cfg_valid`` is
+low takes the epoch of the next set to land, which is therefore always the
+reset values.
 
 The core holds the current set and the previous one (see `Descriptor
 push`_). While ended packets that still wait for their descriptors use both,
-the core takes no transfer and raises config blocked, and the APB side starts
-none until it falls. The flag is registered before its synchronizer. A
-request raised in the cycles before the flag reaches the APB side waits in
-the core, which takes it once the older packets have been built.
+the core takes no transfer, and the request waits in the core until the older
+packets have been built. The APB side goes on taking writes meanwhile.
 
 Because config held is a level, a core reset of any length is followed by a
 transfer. That includes a pulse that starts and ends between two ``apb_clk``
