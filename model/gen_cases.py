@@ -47,6 +47,8 @@ NO_REFUSED = 1 << 5
 EGRESS_GAPLESS = 1 << 6
 SPAN_BOUND = 1 << 7
 STALL_AT_LAST = 1 << 8
+RELEASE_BURST = 1 << 10
+QUEUED_GAPLESS = 1 << 11
 
 WINDOW_CYCLES = 10000
 SAME_BANK_WINDOW = 4000
@@ -1003,6 +1005,68 @@ def walker_stall():
     return run
 
 
+# Runs for release claims and bank read runs
+
+def tail_release():
+    rng = random.Random(1029)
+    run = Run("tail_release", 1029, "Short last copies of packets of more than 384 bytes.")
+
+    # Input A: 40 one-beat copies of four-cell packets, stored with egress held
+    config = make_config([(100, 0)] + [(0, 0)] * 7, [0] * PORTS)
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT, checks=RELEASE_BURST)
+    for _ in range(40):
+        run.packet(segment, 400, [Entry(1, 32, 0)])
+    run.segment(config)
+
+    # Input B: a 512-byte packet whose last copy is sliced to 384, then nine one-beat copies
+    # of 400-byte packets. Both sides need 133 beats a round.
+    checks = LISTS_FIRST | NO_REFUSED | QUEUED_GAPLESS
+    segment = run.segment(Config(), WRITE_CONFIG, checks=checks)
+    for _ in range(31):
+        run.packet(segment, 512, [Entry(port, 0, 0) for port in range(7)] + [Entry(7, 384, 0)])
+        for _ in range(9):
+            run.packet(segment, 400, [Entry(rng.randrange(PORTS), 32, 0)])
+    check_rounds(segment, 133 * 31, 48)
+
+    # Input C: the same with 4,096-byte and 1,200-byte packets, 470 beats a round
+    segment = run.segment(Config(), WRITE_CONFIG, checks=checks)
+    for _ in range(14):
+        run.packet(segment, 4096, [Entry(port, 0, 0) for port in range(3)] + [Entry(3, 2464, 0)])
+        for _ in range(9):
+            run.packet(segment, 1200, [Entry(rng.randrange(PORTS), 32, 0)])
+    check_rounds(segment, 470 * 14, 164)
+    return run
+
+
+def read_run():
+    rng = random.Random(1030)
+    run = Run("read_run", 1030, "Copies that read one bank on 15 cycles in a row while one-beat packets end.")
+
+    # Fourteen 128-byte packets start in one bank, and so does the next packet
+    segment = run.segment(Config(), checks=LISTS_FIRST | NO_REFUSED | QUEUED_GAPLESS)
+    for _ in range(39):
+        run.packet(segment, 288, [Entry(0, 192, 0)] + [Entry(port, 0, 0) for port in range(1, 6)])
+        for _ in range(14):
+            run.packet(segment, 128, [Entry(rng.randrange(PORTS), 32, 0)])
+        for _ in range(40):
+            run.packet(segment, rng.randint(1, 32), [Entry(rng.randrange(PORTS), 0, 0)])
+    check_rounds(segment, 105 * 39, 30)
+    return run
+
+
+def check_rounds(segment, beats, cells):
+    """Assert the throughput conditions that a sustained segment must meet by construction."""
+    model = Model(0, segment.config)
+    for packet in segment.packets:
+        model.packet(packet)
+        assert len(packet.entries) <= beats_of(packet.length)
+    assert len(model.beats) == beats, (len(model.beats), beats)
+    assert sum(beats_of(packet.length) for packet in segment.packets) == beats
+    flow = simulate_occupancy(segment.packets, segment.config)
+    print(f"{beats} beats, flow estimate: {flow}")
+    assert flow["max_cells"] <= cells, flow
+
+
 RUNS = {
     "workload": workload,
     "corners": corners,
@@ -1033,6 +1097,8 @@ RUNS = {
     "link_pause": link_pause,
     "held_beat_config": held_beat_config,
     "walker_stall": walker_stall,
+    "tail_release": tail_release,
+    "read_run": read_run,
 }
 
 

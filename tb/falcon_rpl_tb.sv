@@ -36,7 +36,9 @@ module falcon_rpl_tb;
   localparam int EGRESS_GAPLESS = 64;
   localparam int SPAN_BOUND = 128;
   localparam int STALL_AT_LAST = 256;
-  localparam int MEASURED = NO_REFUSED | EGRESS_GAPLESS | SPAN_BOUND;
+  localparam int RELEASE_BURST = 1024;
+  localparam int QUEUED_GAPLESS = 2048;
+  localparam int MEASURED = NO_REFUSED | EGRESS_GAPLESS | SPAN_BOUND | RELEASE_BURST | QUEUED_GAPLESS;
 
   // Register map
   localparam logic [11:0] PROFILE_BASE = 12'h000;
@@ -51,6 +53,11 @@ module falcon_rpl_tb;
 
   localparam int STALL_LIMIT = 40000;
   localparam int APB_WAIT_LIMIT = 40;
+
+  // A copy counts as queued once the latency after its packet's last beat and list
+  // has passed. The interface gives 17 cycles to the port, and the beat is taken at
+  // the edge after that.
+  localparam int COPY_LATENCY = 18;
 
   // Bound for the return after a short core reset, in apb_clk cycles from its end.
   // Up to three edges for each crossing of a level, two round trips of the
@@ -214,6 +221,7 @@ module falcon_rpl_tb;
   logic pending_last = 1'b0;
   logic [2:0] pending_port = '0;
   int out_copy_beats = 0;
+  logic out_ready_before = 1'b0;
 
   // Window measurement
   int window_pid = 0;
@@ -241,6 +249,15 @@ module falcon_rpl_tb;
   longint meter_out_last [MAX_SEGMENTS];
   int meter_out_beats [MAX_SEGMENTS];
   int meter_out_idle [MAX_SEGMENTS];
+  int meter_queued_idle [MAX_SEGMENTS];
+  int meter_queued_cycles [MAX_SEGMENTS];
+  longint burst_first [MAX_SEGMENTS];
+  int burst_beats [MAX_SEGMENTS];
+  logic judged [MAX_SEGMENTS];
+
+  // Cycles at which each packet's last beat and last list entry were taken
+  longint packet_end [int];
+  longint list_end [int];
 
   // APB results
   logic [31:0] apb_data = '0;
@@ -355,6 +372,11 @@ module falcon_rpl_tb;
       meter_out_last[s] = -1;
       meter_out_beats[s] = 0;
       meter_out_idle[s] = 0;
+      meter_queued_idle[s] = 0;
+      meter_queued_cycles[s] = 0;
+      burst_first[s] = -1;
+      burst_beats[s] = 0;
+      judged[s] = 1'b0;
       word += 16;
       seg_packet_base[s] = word;
       word += seg_packets[s];
@@ -415,6 +437,7 @@ module falcon_rpl_tb;
           in_segment_cells++;
         end
         if (in_last) begin
+          packet_end[in_pid] = core_cycle;
           count_packets++;
           in_packet++;
           in_beat = 0;
@@ -470,6 +493,7 @@ module falcon_rpl_tb;
         in_segment_copies++;
         cl_entry++;
         if (cl_last) begin
+          list_end[int'(vectors[seg_packet_base[cl_segment] + cl_list][15:0])] = core_cycle;
           cl_list++;
           cl_list_open = 1'b0;
         end
@@ -635,6 +659,8 @@ module falcon_rpl_tb;
       pending_last = out_last;
       pending_port = out_port;
 
+      measure_egress();
+      out_ready_before = out_ready;
       if (out_valid && out_ready && core_edges >= 3) begin
         last_progress = core_cycle;
         skip_empty_segments();
@@ -663,6 +689,51 @@ module falcon_rpl_tb;
     end
   end
 
+  // A copy is queued when the latency has passed since its packet and its list were in
+  function automatic logic copy_queued(input int pid);
+    longint ready;
+
+    if (!packet_end.exists(pid) || !list_end.exists(pid)) begin
+      return 1'b0;
+    end
+    ready = packet_end[pid] > list_end[pid] ? packet_end[pid] : list_end[pid];
+    return core_cycle - ready >= longint'(COPY_LATENCY);
+  endfunction
+
+  // Egress cycles lost while a copy is queued, and beats sent after a hold
+  task automatic measure_egress();
+    int s;
+    int index;
+    int pid;
+
+    s = exp_segment;
+    index = exp_index;
+    while (s < segment_count && index >= seg_beats[s]) begin
+      s++;
+      index = 0;
+    end
+    if (s >= segment_count || !out_ready || !core_rst_n) begin
+      return;
+    end
+    if ((seg_checks[s] & QUEUED_GAPLESS) != 0) begin
+      pid = int'(vectors[seg_beat_base[s] + index][15:0]);
+      if (copy_queued(pid)) begin
+        meter_queued_cycles[s]++;
+        if (!out_valid) begin
+          meter_queued_idle[s]++;
+        end
+      end
+    end
+    if ((seg_checks[s] & RELEASE_BURST) != 0) begin
+      if (burst_first[s] < 0 && !out_ready_before && meter_in_beats[s] > 0) begin
+        burst_first[s] = core_cycle;
+      end
+      if (core_cycle - burst_first[s] < longint'(seg_beats[s]) && out_valid) begin
+        burst_beats[s]++;
+      end
+    end
+  endtask
+
   // Ingress meter
   always @(posedge core_clk) begin
     if (in_run && in_valid && core_rst_n) begin
@@ -687,6 +758,7 @@ module falcon_rpl_tb;
     if ((seg_checks[s] & MEASURED) == 0) begin
       return;
     end
+    judged[s] = 1'b1;
     ingress_cycles = meter_in_last[s] - meter_in_first[s] + 1;
     egress_cycles = meter_out_last[s] - meter_out_first[s] + 1;
     cycles = meter_out_last[s] - meter_in_first[s] + 1;
@@ -697,9 +769,16 @@ module falcon_rpl_tb;
     $display("%ssegment_%0d_egress_cycles %0d", figure_prefix, s, egress_cycles);
     $display("%ssegment_%0d_egress_idle_cycles %0d", figure_prefix, s, meter_out_idle[s]);
     $display("%ssegment_%0d_cycles %0d", figure_prefix, s, cycles);
+    if ((seg_checks[s] & QUEUED_GAPLESS) != 0) begin
+      $display("%ssegment_%0d_queued_cycles %0d", figure_prefix, s, meter_queued_cycles[s]);
+      $display("%ssegment_%0d_queued_idle_cycles %0d", figure_prefix, s, meter_queued_idle[s]);
+    end
+    if ((seg_checks[s] & RELEASE_BURST) != 0) begin
+      $display("%ssegment_%0d_release_beats %0d", figure_prefix, s, burst_beats[s]);
+    end
 
     if ((seg_checks[s] & NO_REFUSED) != 0 && meter_refused[s] != 0) begin
-      miss($sformatf("segment %0d: %0d ingress beats refused while %0d were taken, none allowed",
+      miss($sformatf("segment %0d: %0d ingress beats refused while %0d were taken, none allowed under the throughput conditions (interface, Throughput)",
                      s, meter_refused[s], meter_in_beats[s]));
     end
     if ((seg_checks[s] & EGRESS_GAPLESS) != 0 && meter_out_idle[s] != 0) begin
@@ -709,6 +788,24 @@ module falcon_rpl_tb;
     if ((seg_checks[s] & SPAN_BOUND) != 0 && cycles > longint'(meter_in_beats[s] + seg_bound[s])) begin
       miss($sformatf("segment %0d: %0d beats in and out took %0d cycles from the first ingress beat, bound %0d",
                      s, meter_in_beats[s], cycles, meter_in_beats[s] + seg_bound[s]));
+    end
+
+    // A measurement that saw nothing fails
+    if ((seg_checks[s] & QUEUED_GAPLESS) != 0) begin
+      if (meter_queued_cycles[s] == 0) begin
+        miss($sformatf("segment %0d: out_ready was never high with a copy queued, nothing measured", s));
+      end else if (meter_queued_idle[s] != 0) begin
+        miss($sformatf("segment %0d: out_valid low in %0d of %0d cycles with out_ready high and a copy queued (%0d or more cycles after its packet and list), one beat per cycle required (interface, Throughput)",
+                       s, meter_queued_idle[s], meter_queued_cycles[s], COPY_LATENCY));
+      end
+    end
+    if ((seg_checks[s] & RELEASE_BURST) != 0) begin
+      if (burst_first[s] < 0) begin
+        miss($sformatf("segment %0d: out_ready never rose with the stored copies, nothing measured", s));
+      end else if (burst_beats[s] != seg_beats[s]) begin
+        miss($sformatf("segment %0d: %0d egress beats in the first %0d cycles after out_ready rose with %0d one-beat copies stored, one beat per cycle required (interface, Egress and Throughput)",
+                       s, burst_beats[s], seg_beats[s], seg_beats[s]));
+      end
     end
   endtask
 
@@ -1595,6 +1692,11 @@ module falcon_rpl_tb;
     if (window_pid != 0 && !window_done) begin
       fail("the throughput window did not complete");
     end
+    for (int s = 0; s < segment_count; s++) begin
+      if ((seg_checks[s] & (RELEASE_BURST | QUEUED_GAPLESS)) != 0 && !judged[s]) begin
+        fail($sformatf("segment %0d: its measurement was never judged", s));
+      end
+    end
   endtask
 
   // Pause ingress inside a packet
@@ -1702,6 +1804,7 @@ module falcon_rpl_tb;
       "same_bank", "directed", "queued_read", "short_reset", "reset_midpacket", "empty_copy": ;
       "config_at_end", "late_lists", "finish_queue", "long_release", "empty_lists", "packet_count",
       "drop_merge": ;
+      "tail_release", "read_run": ;
       "test_mode": begin
         test_mode = 1'b1;
         out_random = 1;
@@ -1769,6 +1872,8 @@ module falcon_rpl_tb;
     window_goal = 1'b0;
     main_rng = 32'h1357_9BDF;
     apb_resets = 0;
+    packet_end.delete();
+    list_end.delete();
     for (int index = 0; index < 16; index++) begin
       register_shadow[index] = '0;
     end
