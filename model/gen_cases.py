@@ -47,8 +47,11 @@ NO_REFUSED = 1 << 5
 EGRESS_GAPLESS = 1 << 6
 SPAN_BOUND = 1 << 7
 STALL_AT_LAST = 1 << 8
+ALTERNATE = 1 << 9
 RELEASE_BURST = 1 << 10
 QUEUED_GAPLESS = 1 << 11
+RESET_VALUES = 1 << 12
+HELD_APB_RESET = 1 << 13
 
 WINDOW_CYCLES = 10000
 SAME_BANK_WINDOW = 4000
@@ -66,6 +69,7 @@ class Segment:
     detail: int = 0
     checks: int = 0
     bound: int = 0
+    alternate: Config = None
 
 
 class Run:
@@ -102,6 +106,18 @@ class Run:
                 model.packet(packet)
             model.check()
 
+            # A segment whose outcome is free between two sets lists the other one beat for beat
+            alternate = []
+            if segment.alternate is not None:
+                assert segment.checks & ALTERNATE
+                other = Model(self.seed, segment.alternate)
+                for packet in segment.packets:
+                    other.packet(packet)
+                other.check()
+                assert [(beat.packet_id, beat.last) for beat in other.beats] == \
+                    [(beat.packet_id, beat.last) for beat in model.beats]
+                alternate = other.beats
+
             if segment.flags & PREFIX_ONLY:
                 counted = Counters()
             else:
@@ -132,7 +148,7 @@ class Run:
                 words.append(packet.packet_id | (packet.length << 16) | (gap << 32))
             for entry in entries:
                 words.append(entry.port | (entry.slice << 3) | (entry.profile << 17) | (int(entry.last) << 20))
-            for beat in model.beats:
+            for beat in model.beats + alternate:
                 words.append(beat.packet_id | (beat.port << 16) | ((beat.nbytes & 63) << 19)
                              | (int(beat.last) << 25) | (beat.source1 << 26) | (beat.length1 << 40)
                              | (beat.source2 << 46))
@@ -1005,7 +1021,39 @@ def walker_stall():
     return run
 
 
-# Runs for release claims and bank read runs
+# Runs for configuration sets, release claims and bank read runs
+
+def profile_three(offset, span, first=(0, 0), second=(0, 0)):
+    return make_config([first, second, (0, 0), (offset, span)] + [(0, 0)] * 4, [0] * PORTS)
+
+
+def add_stored_packets(run, segment, count):
+    """One-beat packets with eight copies on profile 3, sent with egress held."""
+    for _ in range(count):
+        run.packet(segment, 32, [Entry(port, 0, 3) for port in range(8)])
+
+
+def apb_reset_wait():
+    run = Run("apb_reset_wait", 1027, "APB reset while ended packets hold both configuration sets.")
+
+    # The copy queue fills with egress held, so the last packets wait under the first set
+    segment = run.segment(profile_three(10, 20), WRITE_CONFIG | HOLD_OUTPUT, checks=HELD_APB_RESET | ALTERNATE)
+    segment.alternate = Config()
+    add_stored_packets(run, segment, 20)
+
+    # One packet ends under the second set, so ended packets use both
+    segment = run.segment(profile_three(20, 8), checks=ALTERNATE)
+    segment.alternate = Config()
+    add_stored_packets(run, segment, 1)
+
+    # The packet after the APB reset takes the reset values: 200 bytes from byte 0
+    segment = run.segment(Config(), checks=RESET_VALUES)
+    run.packet(segment, 200, [Entry(5, 0, 3)])
+
+    # Written once that packet has ended
+    run.segment(profile_three(0, 64))
+    return run
+
 
 def tail_release():
     rng = random.Random(1029)
@@ -1097,6 +1145,7 @@ RUNS = {
     "link_pause": link_pause,
     "held_beat_config": held_beat_config,
     "walker_stall": walker_stall,
+    "apb_reset_wait": apb_reset_wait,
     "tail_release": tail_release,
     "read_run": read_run,
 }

@@ -36,8 +36,11 @@ module falcon_rpl_tb;
   localparam int EGRESS_GAPLESS = 64;
   localparam int SPAN_BOUND = 128;
   localparam int STALL_AT_LAST = 256;
+  localparam int ALTERNATE = 512;
   localparam int RELEASE_BURST = 1024;
   localparam int QUEUED_GAPLESS = 2048;
+  localparam int RESET_VALUES = 4096;
+  localparam int HELD_APB_RESET = 8192;
   localparam int MEASURED = NO_REFUSED | EGRESS_GAPLESS | SPAN_BOUND | RELEASE_BURST | QUEUED_GAPLESS;
 
   // Register map
@@ -165,6 +168,7 @@ module falcon_rpl_tb;
   int seg_packet_base [MAX_SEGMENTS];
   int seg_entry_base [MAX_SEGMENTS];
   int seg_beat_base [MAX_SEGMENTS];
+  int seg_alternate_base [MAX_SEGMENTS];
   logic [31:0] seg_config [MAX_SEGMENTS][16];
   int seg_checks [MAX_SEGMENTS];
   int seg_bound [MAX_SEGMENTS];
@@ -384,6 +388,10 @@ module falcon_rpl_tb;
       word += seg_entries[s];
       seg_beat_base[s] = word;
       word += seg_beats[s];
+      seg_alternate_base[s] = word;
+      if ((seg_checks[s] & ALTERNATE) != 0) begin
+        word += seg_beats[s];
+      end
       $display("segment %0d: %0d packets, %0d list entries, %0d egress beats, flags %02x %02x, checks %03x",
                s, seg_packets[s], seg_entries[s], seg_beats[s], seg_flags[s], seg_more_flags[s], seg_checks[s]);
     end
@@ -499,6 +507,14 @@ module falcon_rpl_tb;
         end
       end
 
+      // Follow ingress into its next segment once this one's lists are in
+      if (cl_segment < in_segment && lists_finished()) begin
+        cl_segment++;
+        cl_entry = 0;
+        cl_list = 0;
+        cl_list_open = 1'b0;
+      end
+
       #(core_drive);
 
       // Choose when the next list may start: before, during or after its packet
@@ -594,6 +610,60 @@ module falcon_rpl_tb;
     end
   endtask
 
+  // Rule that a segment's copies stand for, added to a mismatch
+  function automatic string rule_note(input int s);
+    if ((seg_checks[s] & RESET_VALUES) != 0) begin
+      return "; a packet whose last beat is accepted after an APB reset uses the reset values and waits for them to land (interface, Reset of one domain alone)";
+    end
+    if ((seg_checks[s] & ALTERNATE) != 0) begin
+      return "; a packet that ended before a value landed keeps the old value, or takes the reset values after an APB reset (interface, Requests that meet)";
+    end
+    return "";
+  endfunction
+
+  function automatic logic beat_matches(input logic [63:0] word);
+    int nbytes;
+    int length1;
+    logic [7:0] expected;
+
+    nbytes = int'(word[24:19]) == 0 ? 32 : int'(word[24:19]);
+    length1 = int'(word[45:40]);
+    if (out_port != word[18:16] || out_bytes != 6'(nbytes) || out_last != word[25]) begin
+      return 1'b0;
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      if (lane >= nbytes) begin
+        expected = 8'h00;
+      end else if (lane < length1) begin
+        expected = pattern_byte(word[15:0], int'(word[39:26]) + lane);
+      end else begin
+        expected = pattern_byte(word[15:0], int'(word[59:46]) + lane - length1);
+      end
+      if (out_data[8*lane +: 8] != expected) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Name the run of source bytes that a wrong beat holds, when it holds one
+  function automatic string held_source(input int pid);
+    int count;
+    logic same;
+
+    count = out_bytes == 0 ? 32 : int'(out_bytes);
+    for (int first = 0; first + count <= 16383; first++) begin
+      same = 1'b1;
+      for (int lane = 0; lane < count && same; lane++) begin
+        same = out_data[8*lane +: 8] == pattern_byte(pid, first + lane);
+      end
+      if (same) begin
+        return $sformatf(" (the beat holds source bytes %0d to %0d)", first, first + count - 1);
+      end
+    end
+    return "";
+  endfunction
+
   task automatic check_beat();
     logic [63:0] word;
     int pid;
@@ -611,6 +681,12 @@ module falcon_rpl_tb;
                      out_port, out_bytes, out_last));
     end
     word = vectors[seg_beat_base[exp_segment] + exp_index];
+
+    // Take the other set's beat where the outcome is free
+    if ((seg_checks[exp_segment] & ALTERNATE) != 0 && !beat_matches(word)
+        && beat_matches(vectors[seg_alternate_base[exp_segment] + exp_index])) begin
+      word = vectors[seg_alternate_base[exp_segment] + exp_index];
+    end
     pid = int'(word[15:0]);
     port = word[18:16];
     nbytes = int'(word[24:19]) == 0 ? 32 : int'(word[24:19]);
@@ -620,8 +696,9 @@ module falcon_rpl_tb;
     source2 = int'(word[59:46]);
 
     if (out_port != port || out_bytes != 6'(nbytes) || out_last != last) begin
-      fail($sformatf("segment %0d beat %0d (packet %0d): port %0d bytes %0d last %0d, expected port %0d bytes %0d last %0d",
-                     exp_segment, exp_index, pid, out_port, out_bytes, out_last, port, nbytes, last));
+      fail($sformatf("segment %0d beat %0d (packet %0d): port %0d bytes %0d last %0d, expected port %0d bytes %0d last %0d%s",
+                     exp_segment, exp_index, pid, out_port, out_bytes, out_last, port, nbytes, last,
+                     rule_note(exp_segment)));
     end
     for (int lane = 0; lane < 32; lane++) begin
       if (lane >= nbytes) begin
@@ -632,8 +709,9 @@ module falcon_rpl_tb;
         expected = pattern_byte(pid, source2 + lane - length1);
       end
       if (out_data[8*lane +: 8] != expected) begin
-        fail($sformatf("segment %0d beat %0d (packet %0d, port %0d): byte %0d is %02x, expected %02x",
-                       exp_segment, exp_index, pid, port, lane, out_data[8*lane +: 8], expected));
+        fail($sformatf("segment %0d beat %0d (packet %0d, port %0d): byte %0d is %02x, expected %02x%s%s",
+                       exp_segment, exp_index, pid, port, lane, out_data[8*lane +: 8], expected,
+                       held_source(pid), rule_note(exp_segment)));
       end
     end
     exp_index++;
@@ -1776,6 +1854,140 @@ module falcon_rpl_tb;
     out_hold = 1'b0;
   endtask
 
+  // Move ingress alone to a later segment, whose lists follow once the older ones are in
+  task automatic start_ingress(input int s);
+    @(posedge core_clk);
+    #(core_drive / 2.0);
+    in_segment = s;
+    in_packet = 0;
+    in_beat = 0;
+    in_segment_beats = 0;
+    in_segment_cells = 0;
+    in_gap_packet = -1;
+    in_gap_left = 0;
+    in_stop_packet = -1;
+    in_run = 1'b1;
+  endtask
+
+  task automatic wait_ingress_done(input int s, input int limit);
+    int cycles;
+
+    cycles = 0;
+    while (!ingress_finished()) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("segment %0d: ingress took %0d of %0d packets in %0d core cycles", s, in_packet,
+                       seg_packets[s], limit));
+      end
+    end
+  endtask
+
+  task automatic wait_lists_done(input int s, input int limit);
+    int cycles;
+
+    cycles = 0;
+    while (cl_segment != s || !lists_finished()) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("list entries still waiting %0d core cycles after egress resumed", limit));
+      end
+    end
+  endtask
+
+  // Write the registers that differ from a segment's configuration, without waiting for them to land
+  task automatic write_values(input int s, input int wait_limit, output int most_waits);
+    most_waits = 0;
+    for (int index = 0; index < 16; index++) begin
+      if (seg_config[s][index] != register_shadow[index]) begin
+        apb_transfer(1'b1, config_address(index), seg_config[s][index], 1'b0, wait_limit);
+        if (apb_error) begin
+          fail($sformatf("configuration write to %03x ended with an error", config_address(index)));
+        end
+        register_shadow[index] = seg_config[s][index];
+        most_waits = apb_waits > most_waits ? apb_waits : most_waits;
+      end
+    end
+  endtask
+
+  // APB reset while ended packets hold both configuration sets
+  // Segment s is stored under the first set, s + 1 ends under the second, the packet of
+  // s + 2 ends after the reset, and the value of s + 3 is written once it has ended.
+  task automatic held_apb_reset_sequence(input int s);
+    int cycles;
+    int waits;
+    logic written;
+    realtime ended;
+
+    // Store the packets with egress held
+    wait_ingress_done(s, 4000);
+    wait_core(100);
+    $display("segment %0d: %0d packets stored with out_ready low, %0d list entries taken", s, in_packet, cl_entry);
+
+    // Land the second set and end one packet under it
+    write_config(s + 1, 1'b0);
+    start_ingress(s + 1);
+    wait_ingress_done(s + 1, 400);
+    wait_core(20);
+
+    // Pulse the APB reset for 30 ns
+    @(posedge apb_clk);
+    #1.0;
+    apb_rst_n = 1'b0;
+    #30.0;
+    apb_rst_n = 1'b1;
+    for (int index = 0; index < 16; index++) begin
+      register_shadow[index] = '0;
+    end
+    $display("APB reset of 30 ns released at %0t ps, core cycle %0d", $time, core_cycle);
+
+    // Send the next packet once in_ready is high again
+    cycles = 0;
+    while (!in_ready && cycles < 200) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    $display("in_ready %0d after %0d core cycles", in_ready, cycles);
+    start_ingress(s + 2);
+
+    // Its last beat may wait for the reset values, which land only once egress moves
+    cycles = 0;
+    while (!ingress_finished() && cycles < 400) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (!ingress_finished()) begin
+      $display("segment %0d: last beat still waits with out_ready low, egress released", s + 2);
+      out_hold = 1'b0;
+      wait_ingress_done(s + 2, 20000);
+    end
+    ended = $realtime;
+    $display("segment %0d: last beat of the %0d-byte packet accepted at %0t ps",
+             s + 2, int'(vectors[seg_packet_base[s + 2]][29:16]), $time);
+
+    // Write the later value after it ended, then release egress
+    written = 1'b0;
+    fork
+      begin
+        write_values(s + 3, 4000, waits);
+        written = 1'b1;
+      end
+      begin
+        cycles = 0;
+        while (!written && cycles < 20) begin
+          @(posedge apb_clk);
+          cycles++;
+        end
+        out_hold = 1'b0;
+      end
+    join
+    $display("segment %0d: value written %0.1f ns after that beat, %0d wait states", s + 3, $realtime - ended, waits);
+
+    wait_lists_done(s + 2, 20000);
+    wait_config_landed();
+  endtask
+
   // Settings of a vector file, from its name
   task automatic choose_settings(input string name);
     in_gap_percent = 0;
@@ -1804,7 +2016,7 @@ module falcon_rpl_tb;
       "same_bank", "directed", "queued_read", "short_reset", "reset_midpacket", "empty_copy": ;
       "config_at_end", "late_lists", "finish_queue", "long_release", "empty_lists", "packet_count",
       "drop_merge": ;
-      "tail_release", "read_run": ;
+      "apb_reset_wait", "tail_release", "read_run": ;
       "test_mode": begin
         test_mode = 1'b1;
         out_random = 1;
@@ -1961,6 +2173,12 @@ module falcon_rpl_tb;
         end
         if ((seg_more_flags[s] & HELD_BEAT_CONFIG) != 0) begin
           config_behind_held_beat(s);
+        end
+
+        // These sequences play the segments that follow as well
+        if ((seg_checks[s] & HELD_APB_RESET) != 0) begin
+          held_apb_reset_sequence(s);
+          s += 2;
         end
         wait_segment_sent();
         $display("segment %0d sent by core cycle %0d", s, core_cycle);
