@@ -52,6 +52,7 @@ RELEASE_BURST = 1 << 10
 QUEUED_GAPLESS = 1 << 11
 RESET_VALUES = 1 << 12
 HELD_APB_RESET = 1 << 13
+BLOCKED_WRITE = 1 << 14
 
 WINDOW_CYCLES = 10000
 SAME_BANK_WINDOW = 4000
@@ -1055,6 +1056,23 @@ def apb_reset_wait():
     return run
 
 
+def config_write_wait():
+    run = Run("config_write_wait", 1028, "PROFILE writes while ended packets hold both configuration sets and egress is held.")
+
+    # The detail moves the end of the packet under the second set by one core cycle a round
+    for offset in range(1, 25):
+        segment = run.segment(profile_three(10, 20), WRITE_CONFIG | HOLD_OUTPUT, checks=BLOCKED_WRITE,
+                              detail=offset)
+        add_stored_packets(run, segment, 20)
+        segment = run.segment(profile_three(20, 8))
+        add_stored_packets(run, segment, 1)
+
+        # Written around the end of that packet, then right after it
+        run.segment(profile_three(20, 8, (5, 0)))
+        run.segment(profile_three(20, 8, (5, 0), (6, 0)))
+    return run
+
+
 def tail_release():
     rng = random.Random(1029)
     run = Run("tail_release", 1029, "Short last copies of packets of more than 384 bytes.")
@@ -1146,6 +1164,7 @@ RUNS = {
     "held_beat_config": held_beat_config,
     "walker_stall": walker_stall,
     "apb_reset_wait": apb_reset_wait,
+    "config_write_wait": config_write_wait,
     "tail_release": tail_release,
     "read_run": read_run,
 }

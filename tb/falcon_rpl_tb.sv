@@ -6,7 +6,7 @@ module falcon_rpl_tb;
 
   // Vector file layout
   localparam int MAX_WORDS = 65536;
-  localparam int MAX_SEGMENTS = 16;
+  localparam int MAX_SEGMENTS = 128;
   localparam logic [31:0] MAGIC = 32'hFA1C0001;
 
   localparam int PREFIX_ONLY = 1;
@@ -41,6 +41,7 @@ module falcon_rpl_tb;
   localparam int QUEUED_GAPLESS = 2048;
   localparam int RESET_VALUES = 4096;
   localparam int HELD_APB_RESET = 8192;
+  localparam int BLOCKED_WRITE = 16384;
   localparam int MEASURED = NO_REFUSED | EGRESS_GAPLESS | SPAN_BOUND | RELEASE_BURST | QUEUED_GAPLESS;
 
   // Register map
@@ -61,6 +62,14 @@ module falcon_rpl_tb;
   // has passed. The interface gives 17 cycles to the port, and the beat is taken at
   // the edge after that.
   localparam int COPY_LATENCY = 18;
+
+  // Bound on the wait states of a configuration write. It waits at most for the
+  // transfer in flight, and a whole transfer fits in the 9 apb_clk cycles that the
+  // interface allows from a core reset to the configuration landed.
+  localparam int CONFIG_WRITE_BOUND = 9;
+
+  // Egress stays held this many apb_clk cycles while a configuration write waits
+  localparam int WRITE_HOLD_CYCLES = 30;
 
   // Bound for the return after a short core reset, in apb_clk cycles from its end.
   // Up to three edges for each crossing of a level, two round trips of the
@@ -1988,6 +1997,70 @@ module falcon_rpl_tb;
     wait_config_landed();
   endtask
 
+  // Configuration writes while ended packets hold both sets
+  // Segment s is stored under the first set and s + 1 lands the second. The packet of
+  // s + 1 ends a chosen number of core cycles after the write of s + 2 starts, so that
+  // it may end under the second set while that write's transfer starts. The write of
+  // s + 3 follows, and egress stays held while it waits.
+  task automatic blocked_write_sequence(input int s);
+    int waits;
+    int first_waits;
+    int held;
+    int pid;
+    longint issued;
+    logic written;
+
+    // Store the packets with egress held, then land the second set
+    wait_ingress_done(s, 4000);
+    wait_core(100);
+    write_config(s + 1, 1'b0);
+
+    // Hold the next packet back until the write starts
+    start_ingress(s + 1);
+    in_stop_packet = 0;
+    in_stop_beat = 0;
+    wait_core(10);
+
+    fork
+      write_values(s + 2, APB_WAIT_LIMIT, first_waits);
+      begin
+        wait (apb_psel);
+        issued = core_cycle;
+        repeat (seg_detail[s]) @(posedge core_clk);
+        #(core_drive / 2.0);
+        in_stop_packet = -1;
+      end
+    join
+    wait_ingress_done(s + 1, 400);
+    pid = int'(vectors[seg_packet_base[s + 1]][15:0]);
+
+    // Write again with egress held, for a bounded time
+    written = 1'b0;
+    fork
+      begin
+        write_values(s + 3, WRITE_HOLD_CYCLES + 4000, waits);
+        written = 1'b1;
+      end
+      begin
+        held = 0;
+        while (!written && held < WRITE_HOLD_CYCLES) begin
+          @(posedge apb_clk);
+          held++;
+        end
+        out_hold = 1'b0;
+      end
+    join
+    $display("segment %0d: packet ended %0d core cycles after the first write started; writes waited %0d and %0d apb_clk cycles",
+             s, packet_end[pid] - issued, first_waits, waits);
+    if (first_waits > CONFIG_WRITE_BOUND || waits > CONFIG_WRITE_BOUND) begin
+      miss($sformatf("segment %0d: a PROFILE write waited %0d apb_clk cycles with apb_pready low (packet ended %0d core cycles after the write before it, egress held for %0d apb_clk cycles), bound %0d; a write completes in its first access cycle or when the transfer in flight ends (interface, Access timing)",
+                     s, first_waits > waits ? first_waits : waits, packet_end[pid] - issued, held,
+                     CONFIG_WRITE_BOUND));
+    end
+
+    wait_lists_done(s + 1, 20000);
+  endtask
+
   // Settings of a vector file, from its name
   task automatic choose_settings(input string name);
     in_gap_percent = 0;
@@ -2016,7 +2089,7 @@ module falcon_rpl_tb;
       "same_bank", "directed", "queued_read", "short_reset", "reset_midpacket", "empty_copy": ;
       "config_at_end", "late_lists", "finish_queue", "long_release", "empty_lists", "packet_count",
       "drop_merge": ;
-      "apb_reset_wait", "tail_release", "read_run": ;
+      "apb_reset_wait", "config_write_wait", "tail_release", "read_run": ;
       "test_mode": begin
         test_mode = 1'b1;
         out_random = 1;
@@ -2179,6 +2252,10 @@ module falcon_rpl_tb;
         if ((seg_checks[s] & HELD_APB_RESET) != 0) begin
           held_apb_reset_sequence(s);
           s += 2;
+        end
+        if ((seg_checks[s] & BLOCKED_WRITE) != 0) begin
+          blocked_write_sequence(s);
+          s += 3;
         end
         wait_segment_sent();
         $display("segment %0d sent by core cycle %0d", s, core_cycle);
