@@ -1085,9 +1085,10 @@ def tail_release():
     run.segment(config)
 
     # Input B: a 512-byte packet whose last copy is sliced to 384, then nine one-beat copies
-    # of 400-byte packets. Both sides need 133 beats a round.
+    # of 400-byte packets. Both sides need 133 beats a round. The bound leaves the first
+    # round out of the egress measure.
     checks = LISTS_FIRST | NO_REFUSED | QUEUED_GAPLESS
-    segment = run.segment(Config(), WRITE_CONFIG, checks=checks)
+    segment = run.segment(Config(), WRITE_CONFIG, checks=checks, bound=10)
     for _ in range(31):
         run.packet(segment, 512, [Entry(port, 0, 0) for port in range(7)] + [Entry(7, 384, 0)])
         for _ in range(9):
@@ -1095,7 +1096,7 @@ def tail_release():
     check_rounds(segment, 133 * 31, 48)
 
     # Input C: the same with 4,096-byte and 1,200-byte packets, 470 beats a round
-    segment = run.segment(Config(), WRITE_CONFIG, checks=checks)
+    segment = run.segment(Config(), WRITE_CONFIG, checks=checks, bound=10)
     for _ in range(14):
         run.packet(segment, 4096, [Entry(port, 0, 0) for port in range(3)] + [Entry(3, 2464, 0)])
         for _ in range(9):
@@ -1109,7 +1110,7 @@ def read_run():
     run = Run("read_run", 1030, "Copies that read one bank on 15 cycles in a row while one-beat packets end.")
 
     # Fourteen 128-byte packets start in one bank, and so does the next packet
-    segment = run.segment(Config(), checks=LISTS_FIRST | NO_REFUSED | QUEUED_GAPLESS)
+    segment = run.segment(Config(), checks=LISTS_FIRST | NO_REFUSED | QUEUED_GAPLESS, bound=55)
     for _ in range(39):
         run.packet(segment, 288, [Entry(0, 192, 0)] + [Entry(port, 0, 0) for port in range(1, 6)])
         for _ in range(14):

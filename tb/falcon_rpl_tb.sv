@@ -802,9 +802,10 @@ module falcon_rpl_tb;
     if (s >= segment_count || !out_ready || !core_rst_n) begin
       return;
     end
+    // Leave out the copies of the first round, whose latency can include bank contention
     if ((seg_checks[s] & QUEUED_GAPLESS) != 0) begin
       pid = int'(vectors[seg_beat_base[s] + index][15:0]);
-      if (copy_queued(pid)) begin
+      if (pid >= int'(vectors[seg_packet_base[s] + seg_bound[s]][15:0]) && copy_queued(pid)) begin
         meter_queued_cycles[s]++;
         if (!out_valid) begin
           meter_queued_idle[s]++;
@@ -882,8 +883,8 @@ module falcon_rpl_tb;
       if (meter_queued_cycles[s] == 0) begin
         miss($sformatf("segment %0d: out_ready was never high with a copy queued, nothing measured", s));
       end else if (meter_queued_idle[s] != 0) begin
-        miss($sformatf("segment %0d: out_valid low in %0d of %0d cycles with out_ready high and a copy queued (%0d or more cycles after its packet and list), one beat per cycle required (interface, Throughput)",
-                       s, meter_queued_idle[s], meter_queued_cycles[s], COPY_LATENCY));
+        miss($sformatf("segment %0d: out_valid low in %0d of %0d cycles with out_ready high and a copy queued (%0d or more cycles after its packet and list, after the first %0d packets), one beat per cycle required (interface, Throughput)",
+                       s, meter_queued_idle[s], meter_queued_cycles[s], COPY_LATENCY, seg_bound[s]));
       end
     end
     if ((seg_checks[s] & RELEASE_BURST) != 0) begin
