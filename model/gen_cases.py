@@ -47,6 +47,12 @@ NO_REFUSED = 1 << 5
 EGRESS_GAPLESS = 1 << 6
 SPAN_BOUND = 1 << 7
 STALL_AT_LAST = 1 << 8
+ALTERNATE = 1 << 9
+RELEASE_BURST = 1 << 10
+QUEUED_GAPLESS = 1 << 11
+RESET_VALUES = 1 << 12
+HELD_APB_RESET = 1 << 13
+BLOCKED_WRITE = 1 << 14
 
 WINDOW_CYCLES = 10000
 SAME_BANK_WINDOW = 4000
@@ -64,6 +70,7 @@ class Segment:
     detail: int = 0
     checks: int = 0
     bound: int = 0
+    alternate: Config = None
 
 
 class Run:
@@ -100,6 +107,18 @@ class Run:
                 model.packet(packet)
             model.check()
 
+            # A segment whose outcome is free between two sets lists the other one beat for beat
+            alternate = []
+            if segment.alternate is not None:
+                assert segment.checks & ALTERNATE
+                other = Model(self.seed, segment.alternate)
+                for packet in segment.packets:
+                    other.packet(packet)
+                other.check()
+                assert [(beat.packet_id, beat.last) for beat in other.beats] == \
+                    [(beat.packet_id, beat.last) for beat in model.beats]
+                alternate = other.beats
+
             if segment.flags & PREFIX_ONLY:
                 counted = Counters()
             else:
@@ -130,7 +149,7 @@ class Run:
                 words.append(packet.packet_id | (packet.length << 16) | (gap << 32))
             for entry in entries:
                 words.append(entry.port | (entry.slice << 3) | (entry.profile << 17) | (int(entry.last) << 20))
-            for beat in model.beats:
+            for beat in model.beats + alternate:
                 words.append(beat.packet_id | (beat.port << 16) | ((beat.nbytes & 63) << 19)
                              | (int(beat.last) << 25) | (beat.source1 << 26) | (beat.length1 << 40)
                              | (beat.source2 << 46))
@@ -1003,6 +1022,118 @@ def walker_stall():
     return run
 
 
+# Runs for configuration sets, release claims and bank read runs
+
+def profile_three(offset, span, first=(0, 0), second=(0, 0)):
+    return make_config([first, second, (0, 0), (offset, span)] + [(0, 0)] * 4, [0] * PORTS)
+
+
+def add_stored_packets(run, segment, count):
+    """One-beat packets with eight copies on profile 3, sent with egress held."""
+    for _ in range(count):
+        run.packet(segment, 32, [Entry(port, 0, 3) for port in range(8)])
+
+
+def apb_reset_wait():
+    run = Run("apb_reset_wait", 1027, "APB reset while ended packets hold both configuration sets.")
+
+    # The copy queue fills with egress held, so the last packets wait under the first set
+    segment = run.segment(profile_three(10, 20), WRITE_CONFIG | HOLD_OUTPUT, checks=HELD_APB_RESET | ALTERNATE)
+    segment.alternate = Config()
+    add_stored_packets(run, segment, 20)
+
+    # One packet ends under the second set, so ended packets use both
+    segment = run.segment(profile_three(20, 8), checks=ALTERNATE)
+    segment.alternate = Config()
+    add_stored_packets(run, segment, 1)
+
+    # The packet after the APB reset takes the reset values: 200 bytes from byte 0
+    segment = run.segment(Config(), checks=RESET_VALUES)
+    run.packet(segment, 200, [Entry(5, 0, 3)])
+
+    # Written once that packet has ended
+    run.segment(profile_three(0, 64))
+    return run
+
+
+def config_write_wait():
+    run = Run("config_write_wait", 1028, "PROFILE writes while ended packets hold both configuration sets and egress is held.")
+
+    # The detail moves the end of the packet under the second set by one core cycle a round
+    for offset in range(1, 25):
+        segment = run.segment(profile_three(10, 20), WRITE_CONFIG | HOLD_OUTPUT, checks=BLOCKED_WRITE,
+                              detail=offset)
+        add_stored_packets(run, segment, 20)
+        segment = run.segment(profile_three(20, 8))
+        add_stored_packets(run, segment, 1)
+
+        # Written around the end of that packet, then right after it
+        run.segment(profile_three(20, 8, (5, 0)))
+        run.segment(profile_three(20, 8, (5, 0), (6, 0)))
+    return run
+
+
+def tail_release():
+    rng = random.Random(1029)
+    run = Run("tail_release", 1029, "Short last copies of packets of more than 384 bytes.")
+
+    # Input A: 40 one-beat copies of four-cell packets, stored with egress held
+    config = make_config([(100, 0)] + [(0, 0)] * 7, [0] * PORTS)
+    segment = run.segment(config, WRITE_CONFIG | HOLD_OUTPUT, checks=RELEASE_BURST)
+    for _ in range(40):
+        run.packet(segment, 400, [Entry(1, 32, 0)])
+    run.segment(config)
+
+    # Input B: a 512-byte packet whose last copy is sliced to 384, then nine one-beat copies
+    # of 400-byte packets. Both sides need 133 beats a round. The bound leaves the first
+    # round out of the egress measure.
+    checks = LISTS_FIRST | NO_REFUSED | QUEUED_GAPLESS
+    segment = run.segment(Config(), WRITE_CONFIG, checks=checks, bound=10)
+    for _ in range(31):
+        run.packet(segment, 512, [Entry(port, 0, 0) for port in range(7)] + [Entry(7, 384, 0)])
+        for _ in range(9):
+            run.packet(segment, 400, [Entry(rng.randrange(PORTS), 32, 0)])
+    check_rounds(segment, 133 * 31, 48)
+
+    # Input C: the same with 4,096-byte and 1,200-byte packets, 470 beats a round
+    segment = run.segment(Config(), WRITE_CONFIG, checks=checks, bound=10)
+    for _ in range(14):
+        run.packet(segment, 4096, [Entry(port, 0, 0) for port in range(3)] + [Entry(3, 2464, 0)])
+        for _ in range(9):
+            run.packet(segment, 1200, [Entry(rng.randrange(PORTS), 32, 0)])
+    check_rounds(segment, 470 * 14, 164)
+    return run
+
+
+def read_run():
+    rng = random.Random(1030)
+    run = Run("read_run", 1030, "Copies that read one bank on 15 cycles in a row while one-beat packets end.")
+
+    # Fourteen 128-byte packets start in one bank, and so does the next packet
+    segment = run.segment(Config(), checks=LISTS_FIRST | NO_REFUSED | QUEUED_GAPLESS, bound=55)
+    for _ in range(39):
+        run.packet(segment, 288, [Entry(0, 192, 0)] + [Entry(port, 0, 0) for port in range(1, 6)])
+        for _ in range(14):
+            run.packet(segment, 128, [Entry(rng.randrange(PORTS), 32, 0)])
+        for _ in range(40):
+            run.packet(segment, rng.randint(1, 32), [Entry(rng.randrange(PORTS), 0, 0)])
+    check_rounds(segment, 105 * 39, 30)
+    return run
+
+
+def check_rounds(segment, beats, cells):
+    """Assert the throughput conditions that a sustained segment must meet by construction."""
+    model = Model(0, segment.config)
+    for packet in segment.packets:
+        model.packet(packet)
+        assert len(packet.entries) <= beats_of(packet.length)
+    assert len(model.beats) == beats, (len(model.beats), beats)
+    assert sum(beats_of(packet.length) for packet in segment.packets) == beats
+    flow = simulate_occupancy(segment.packets, segment.config)
+    print(f"{beats} beats, flow estimate: {flow}")
+    assert flow["max_cells"] <= cells, flow
+
+
 RUNS = {
     "workload": workload,
     "corners": corners,
@@ -1033,6 +1164,10 @@ RUNS = {
     "link_pause": link_pause,
     "held_beat_config": held_beat_config,
     "walker_stall": walker_stall,
+    "apb_reset_wait": apb_reset_wait,
+    "config_write_wait": config_write_wait,
+    "tail_release": tail_release,
+    "read_run": read_run,
 }
 
 

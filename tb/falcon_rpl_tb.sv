@@ -6,7 +6,7 @@ module falcon_rpl_tb;
 
   // Vector file layout
   localparam int MAX_WORDS = 65536;
-  localparam int MAX_SEGMENTS = 16;
+  localparam int MAX_SEGMENTS = 128;
   localparam logic [31:0] MAGIC = 32'hFA1C0001;
 
   localparam int PREFIX_ONLY = 1;
@@ -36,7 +36,13 @@ module falcon_rpl_tb;
   localparam int EGRESS_GAPLESS = 64;
   localparam int SPAN_BOUND = 128;
   localparam int STALL_AT_LAST = 256;
-  localparam int MEASURED = NO_REFUSED | EGRESS_GAPLESS | SPAN_BOUND;
+  localparam int ALTERNATE = 512;
+  localparam int RELEASE_BURST = 1024;
+  localparam int QUEUED_GAPLESS = 2048;
+  localparam int RESET_VALUES = 4096;
+  localparam int HELD_APB_RESET = 8192;
+  localparam int BLOCKED_WRITE = 16384;
+  localparam int MEASURED = NO_REFUSED | EGRESS_GAPLESS | SPAN_BOUND | RELEASE_BURST | QUEUED_GAPLESS;
 
   // Register map
   localparam logic [11:0] PROFILE_BASE = 12'h000;
@@ -51,6 +57,19 @@ module falcon_rpl_tb;
 
   localparam int STALL_LIMIT = 40000;
   localparam int APB_WAIT_LIMIT = 40;
+
+  // A copy counts as queued once the latency after its packet's last beat and list
+  // has passed. The interface gives 17 cycles to the port, and the beat is taken at
+  // the edge after that.
+  localparam int COPY_LATENCY = 18;
+
+  // Bound on the wait states of a configuration write. It waits at most for the
+  // transfer in flight, and a whole transfer fits in the 9 apb_clk cycles that the
+  // interface allows from a core reset to the configuration landed.
+  localparam int CONFIG_WRITE_BOUND = 9;
+
+  // Egress stays held this many apb_clk cycles while a configuration write waits
+  localparam int WRITE_HOLD_CYCLES = 30;
 
   // Bound for the return after a short core reset, in apb_clk cycles from its end.
   // Up to three edges for each crossing of a level, two round trips of the
@@ -158,6 +177,7 @@ module falcon_rpl_tb;
   int seg_packet_base [MAX_SEGMENTS];
   int seg_entry_base [MAX_SEGMENTS];
   int seg_beat_base [MAX_SEGMENTS];
+  int seg_alternate_base [MAX_SEGMENTS];
   logic [31:0] seg_config [MAX_SEGMENTS][16];
   int seg_checks [MAX_SEGMENTS];
   int seg_bound [MAX_SEGMENTS];
@@ -214,6 +234,7 @@ module falcon_rpl_tb;
   logic pending_last = 1'b0;
   logic [2:0] pending_port = '0;
   int out_copy_beats = 0;
+  logic out_ready_before = 1'b0;
 
   // Window measurement
   int window_pid = 0;
@@ -241,6 +262,15 @@ module falcon_rpl_tb;
   longint meter_out_last [MAX_SEGMENTS];
   int meter_out_beats [MAX_SEGMENTS];
   int meter_out_idle [MAX_SEGMENTS];
+  int meter_queued_idle [MAX_SEGMENTS];
+  int meter_queued_cycles [MAX_SEGMENTS];
+  longint burst_first [MAX_SEGMENTS];
+  int burst_beats [MAX_SEGMENTS];
+  logic judged [MAX_SEGMENTS];
+
+  // Cycles at which each packet's last beat and last list entry were taken
+  longint packet_end [int];
+  longint list_end [int];
 
   // APB results
   logic [31:0] apb_data = '0;
@@ -355,6 +385,11 @@ module falcon_rpl_tb;
       meter_out_last[s] = -1;
       meter_out_beats[s] = 0;
       meter_out_idle[s] = 0;
+      meter_queued_idle[s] = 0;
+      meter_queued_cycles[s] = 0;
+      burst_first[s] = -1;
+      burst_beats[s] = 0;
+      judged[s] = 1'b0;
       word += 16;
       seg_packet_base[s] = word;
       word += seg_packets[s];
@@ -362,6 +397,10 @@ module falcon_rpl_tb;
       word += seg_entries[s];
       seg_beat_base[s] = word;
       word += seg_beats[s];
+      seg_alternate_base[s] = word;
+      if ((seg_checks[s] & ALTERNATE) != 0) begin
+        word += seg_beats[s];
+      end
       $display("segment %0d: %0d packets, %0d list entries, %0d egress beats, flags %02x %02x, checks %03x",
                s, seg_packets[s], seg_entries[s], seg_beats[s], seg_flags[s], seg_more_flags[s], seg_checks[s]);
     end
@@ -415,6 +454,7 @@ module falcon_rpl_tb;
           in_segment_cells++;
         end
         if (in_last) begin
+          packet_end[in_pid] = core_cycle;
           count_packets++;
           in_packet++;
           in_beat = 0;
@@ -470,9 +510,18 @@ module falcon_rpl_tb;
         in_segment_copies++;
         cl_entry++;
         if (cl_last) begin
+          list_end[int'(vectors[seg_packet_base[cl_segment] + cl_list][15:0])] = core_cycle;
           cl_list++;
           cl_list_open = 1'b0;
         end
+      end
+
+      // Follow ingress into its next segment once this one's lists are in
+      if (cl_segment < in_segment && lists_finished()) begin
+        cl_segment++;
+        cl_entry = 0;
+        cl_list = 0;
+        cl_list_open = 1'b0;
       end
 
       #(core_drive);
@@ -570,6 +619,60 @@ module falcon_rpl_tb;
     end
   endtask
 
+  // Rule that a segment's copies stand for, added to a mismatch
+  function automatic string rule_note(input int s);
+    if ((seg_checks[s] & RESET_VALUES) != 0) begin
+      return "; a packet whose last beat is accepted after an APB reset uses the reset values and waits for them to land (interface, Reset of one domain alone)";
+    end
+    if ((seg_checks[s] & ALTERNATE) != 0) begin
+      return "; a packet that ended before a value landed keeps the old value, or takes the reset values after an APB reset (interface, Requests that meet)";
+    end
+    return "";
+  endfunction
+
+  function automatic logic beat_matches(input logic [63:0] word);
+    int nbytes;
+    int length1;
+    logic [7:0] expected;
+
+    nbytes = int'(word[24:19]) == 0 ? 32 : int'(word[24:19]);
+    length1 = int'(word[45:40]);
+    if (out_port != word[18:16] || out_bytes != 6'(nbytes) || out_last != word[25]) begin
+      return 1'b0;
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      if (lane >= nbytes) begin
+        expected = 8'h00;
+      end else if (lane < length1) begin
+        expected = pattern_byte(word[15:0], int'(word[39:26]) + lane);
+      end else begin
+        expected = pattern_byte(word[15:0], int'(word[59:46]) + lane - length1);
+      end
+      if (out_data[8*lane +: 8] != expected) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Name the run of source bytes that a wrong beat holds, when it holds one
+  function automatic string held_source(input int pid);
+    int count;
+    logic same;
+
+    count = out_bytes == 0 ? 32 : int'(out_bytes);
+    for (int first = 0; first + count <= 16383; first++) begin
+      same = 1'b1;
+      for (int lane = 0; lane < count && same; lane++) begin
+        same = out_data[8*lane +: 8] == pattern_byte(pid, first + lane);
+      end
+      if (same) begin
+        return $sformatf(" (the beat holds source bytes %0d to %0d)", first, first + count - 1);
+      end
+    end
+    return "";
+  endfunction
+
   task automatic check_beat();
     logic [63:0] word;
     int pid;
@@ -587,6 +690,12 @@ module falcon_rpl_tb;
                      out_port, out_bytes, out_last));
     end
     word = vectors[seg_beat_base[exp_segment] + exp_index];
+
+    // Take the other set's beat where the outcome is free
+    if ((seg_checks[exp_segment] & ALTERNATE) != 0 && !beat_matches(word)
+        && beat_matches(vectors[seg_alternate_base[exp_segment] + exp_index])) begin
+      word = vectors[seg_alternate_base[exp_segment] + exp_index];
+    end
     pid = int'(word[15:0]);
     port = word[18:16];
     nbytes = int'(word[24:19]) == 0 ? 32 : int'(word[24:19]);
@@ -596,8 +705,9 @@ module falcon_rpl_tb;
     source2 = int'(word[59:46]);
 
     if (out_port != port || out_bytes != 6'(nbytes) || out_last != last) begin
-      fail($sformatf("segment %0d beat %0d (packet %0d): port %0d bytes %0d last %0d, expected port %0d bytes %0d last %0d",
-                     exp_segment, exp_index, pid, out_port, out_bytes, out_last, port, nbytes, last));
+      fail($sformatf("segment %0d beat %0d (packet %0d): port %0d bytes %0d last %0d, expected port %0d bytes %0d last %0d%s",
+                     exp_segment, exp_index, pid, out_port, out_bytes, out_last, port, nbytes, last,
+                     rule_note(exp_segment)));
     end
     for (int lane = 0; lane < 32; lane++) begin
       if (lane >= nbytes) begin
@@ -608,8 +718,9 @@ module falcon_rpl_tb;
         expected = pattern_byte(pid, source2 + lane - length1);
       end
       if (out_data[8*lane +: 8] != expected) begin
-        fail($sformatf("segment %0d beat %0d (packet %0d, port %0d): byte %0d is %02x, expected %02x",
-                       exp_segment, exp_index, pid, port, lane, out_data[8*lane +: 8], expected));
+        fail($sformatf("segment %0d beat %0d (packet %0d, port %0d): byte %0d is %02x, expected %02x%s%s",
+                       exp_segment, exp_index, pid, port, lane, out_data[8*lane +: 8], expected,
+                       held_source(pid), rule_note(exp_segment)));
       end
     end
     exp_index++;
@@ -635,6 +746,8 @@ module falcon_rpl_tb;
       pending_last = out_last;
       pending_port = out_port;
 
+      measure_egress();
+      out_ready_before = out_ready;
       if (out_valid && out_ready && core_edges >= 3) begin
         last_progress = core_cycle;
         skip_empty_segments();
@@ -663,6 +776,52 @@ module falcon_rpl_tb;
     end
   end
 
+  // A copy is queued when the latency has passed since its packet and its list were in
+  function automatic logic copy_queued(input int pid);
+    longint ready;
+
+    if (!packet_end.exists(pid) || !list_end.exists(pid)) begin
+      return 1'b0;
+    end
+    ready = packet_end[pid] > list_end[pid] ? packet_end[pid] : list_end[pid];
+    return core_cycle - ready >= longint'(COPY_LATENCY);
+  endfunction
+
+  // Egress cycles lost while a copy is queued, and beats sent after a hold
+  task automatic measure_egress();
+    int s;
+    int index;
+    int pid;
+
+    s = exp_segment;
+    index = exp_index;
+    while (s < segment_count && index >= seg_beats[s]) begin
+      s++;
+      index = 0;
+    end
+    if (s >= segment_count || !out_ready || !core_rst_n) begin
+      return;
+    end
+    // Leave out the copies of the first round, whose latency can include bank contention
+    if ((seg_checks[s] & QUEUED_GAPLESS) != 0) begin
+      pid = int'(vectors[seg_beat_base[s] + index][15:0]);
+      if (pid >= int'(vectors[seg_packet_base[s] + seg_bound[s]][15:0]) && copy_queued(pid)) begin
+        meter_queued_cycles[s]++;
+        if (!out_valid) begin
+          meter_queued_idle[s]++;
+        end
+      end
+    end
+    if ((seg_checks[s] & RELEASE_BURST) != 0) begin
+      if (burst_first[s] < 0 && !out_ready_before && meter_in_beats[s] > 0) begin
+        burst_first[s] = core_cycle;
+      end
+      if (core_cycle - burst_first[s] < longint'(seg_beats[s]) && out_valid) begin
+        burst_beats[s]++;
+      end
+    end
+  endtask
+
   // Ingress meter
   always @(posedge core_clk) begin
     if (in_run && in_valid && core_rst_n) begin
@@ -687,6 +846,7 @@ module falcon_rpl_tb;
     if ((seg_checks[s] & MEASURED) == 0) begin
       return;
     end
+    judged[s] = 1'b1;
     ingress_cycles = meter_in_last[s] - meter_in_first[s] + 1;
     egress_cycles = meter_out_last[s] - meter_out_first[s] + 1;
     cycles = meter_out_last[s] - meter_in_first[s] + 1;
@@ -697,9 +857,16 @@ module falcon_rpl_tb;
     $display("%ssegment_%0d_egress_cycles %0d", figure_prefix, s, egress_cycles);
     $display("%ssegment_%0d_egress_idle_cycles %0d", figure_prefix, s, meter_out_idle[s]);
     $display("%ssegment_%0d_cycles %0d", figure_prefix, s, cycles);
+    if ((seg_checks[s] & QUEUED_GAPLESS) != 0) begin
+      $display("%ssegment_%0d_queued_cycles %0d", figure_prefix, s, meter_queued_cycles[s]);
+      $display("%ssegment_%0d_queued_idle_cycles %0d", figure_prefix, s, meter_queued_idle[s]);
+    end
+    if ((seg_checks[s] & RELEASE_BURST) != 0) begin
+      $display("%ssegment_%0d_release_beats %0d", figure_prefix, s, burst_beats[s]);
+    end
 
     if ((seg_checks[s] & NO_REFUSED) != 0 && meter_refused[s] != 0) begin
-      miss($sformatf("segment %0d: %0d ingress beats refused while %0d were taken, none allowed",
+      miss($sformatf("segment %0d: %0d ingress beats refused while %0d were taken, none allowed under the throughput conditions (interface, Throughput)",
                      s, meter_refused[s], meter_in_beats[s]));
     end
     if ((seg_checks[s] & EGRESS_GAPLESS) != 0 && meter_out_idle[s] != 0) begin
@@ -709,6 +876,24 @@ module falcon_rpl_tb;
     if ((seg_checks[s] & SPAN_BOUND) != 0 && cycles > longint'(meter_in_beats[s] + seg_bound[s])) begin
       miss($sformatf("segment %0d: %0d beats in and out took %0d cycles from the first ingress beat, bound %0d",
                      s, meter_in_beats[s], cycles, meter_in_beats[s] + seg_bound[s]));
+    end
+
+    // A measurement that saw nothing fails
+    if ((seg_checks[s] & QUEUED_GAPLESS) != 0) begin
+      if (meter_queued_cycles[s] == 0) begin
+        miss($sformatf("segment %0d: out_ready was never high with a copy queued, nothing measured", s));
+      end else if (meter_queued_idle[s] != 0) begin
+        miss($sformatf("segment %0d: out_valid low in %0d of %0d cycles with out_ready high and a copy queued (%0d or more cycles after its packet and list, after the first %0d packets), one beat per cycle required (interface, Throughput)",
+                       s, meter_queued_idle[s], meter_queued_cycles[s], COPY_LATENCY, seg_bound[s]));
+      end
+    end
+    if ((seg_checks[s] & RELEASE_BURST) != 0) begin
+      if (burst_first[s] < 0) begin
+        miss($sformatf("segment %0d: out_ready never rose with the stored copies, nothing measured", s));
+      end else if (burst_beats[s] != seg_beats[s]) begin
+        miss($sformatf("segment %0d: %0d egress beats in the first %0d cycles after out_ready rose with %0d one-beat copies stored, one beat per cycle required (interface, Egress and Throughput)",
+                       s, burst_beats[s], seg_beats[s], seg_beats[s]));
+      end
     end
   endtask
 
@@ -1594,6 +1779,11 @@ module falcon_rpl_tb;
     if (window_pid != 0 && !window_done) begin
       fail("the throughput window did not complete");
     end
+    for (int s = 0; s < segment_count; s++) begin
+      if ((seg_checks[s] & (RELEASE_BURST | QUEUED_GAPLESS)) != 0 && !judged[s]) begin
+        fail($sformatf("segment %0d: its measurement was never judged", s));
+      end
+    end
   endtask
 
   // Pause ingress inside a packet
@@ -1673,6 +1863,204 @@ module falcon_rpl_tb;
     out_hold = 1'b0;
   endtask
 
+  // Move ingress alone to a later segment, whose lists follow once the older ones are in
+  task automatic start_ingress(input int s);
+    @(posedge core_clk);
+    #(core_drive / 2.0);
+    in_segment = s;
+    in_packet = 0;
+    in_beat = 0;
+    in_segment_beats = 0;
+    in_segment_cells = 0;
+    in_gap_packet = -1;
+    in_gap_left = 0;
+    in_stop_packet = -1;
+    in_run = 1'b1;
+  endtask
+
+  task automatic wait_ingress_done(input int s, input int limit);
+    int cycles;
+
+    cycles = 0;
+    while (!ingress_finished()) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("segment %0d: ingress took %0d of %0d packets in %0d core cycles", s, in_packet,
+                       seg_packets[s], limit));
+      end
+    end
+  endtask
+
+  task automatic wait_lists_done(input int s, input int limit);
+    int cycles;
+
+    cycles = 0;
+    while (cl_segment != s || !lists_finished()) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("list entries still waiting %0d core cycles after egress resumed", limit));
+      end
+    end
+  endtask
+
+  // Write the registers that differ from a segment's configuration, without waiting for them to land
+  task automatic write_values(input int s, input int wait_limit, output int most_waits);
+    most_waits = 0;
+    for (int index = 0; index < 16; index++) begin
+      if (seg_config[s][index] != register_shadow[index]) begin
+        apb_transfer(1'b1, config_address(index), seg_config[s][index], 1'b0, wait_limit);
+        if (apb_error) begin
+          fail($sformatf("configuration write to %03x ended with an error", config_address(index)));
+        end
+        register_shadow[index] = seg_config[s][index];
+        most_waits = apb_waits > most_waits ? apb_waits : most_waits;
+      end
+    end
+  endtask
+
+  // APB reset while ended packets hold both configuration sets
+  // Segment s is stored under the first set, s + 1 ends under the second, the packet of
+  // s + 2 ends after the reset, and the value of s + 3 is written once it has ended.
+  task automatic held_apb_reset_sequence(input int s);
+    int cycles;
+    int waits;
+    logic written;
+    realtime ended;
+
+    // Store the packets with egress held
+    wait_ingress_done(s, 4000);
+    wait_core(100);
+    $display("segment %0d: %0d packets stored with out_ready low, %0d list entries taken", s, in_packet, cl_entry);
+
+    // Land the second set and end one packet under it
+    write_config(s + 1, 1'b0);
+    start_ingress(s + 1);
+    wait_ingress_done(s + 1, 400);
+    wait_core(20);
+
+    // Pulse the APB reset for 30 ns
+    @(posedge apb_clk);
+    #1.0;
+    apb_rst_n = 1'b0;
+    #30.0;
+    apb_rst_n = 1'b1;
+    for (int index = 0; index < 16; index++) begin
+      register_shadow[index] = '0;
+    end
+    $display("APB reset of 30 ns released at %0t ps, core cycle %0d", $time, core_cycle);
+
+    // Send the next packet once in_ready is high again
+    cycles = 0;
+    while (!in_ready && cycles < 200) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    $display("in_ready %0d after %0d core cycles", in_ready, cycles);
+    start_ingress(s + 2);
+
+    // Its last beat may wait for the reset values, which land only once egress moves
+    cycles = 0;
+    while (!ingress_finished() && cycles < 400) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (!ingress_finished()) begin
+      $display("segment %0d: last beat still waits with out_ready low, egress released", s + 2);
+      out_hold = 1'b0;
+      wait_ingress_done(s + 2, 20000);
+    end
+    ended = $realtime;
+    $display("segment %0d: last beat of the %0d-byte packet accepted at %0t ps",
+             s + 2, int'(vectors[seg_packet_base[s + 2]][29:16]), $time);
+
+    // Write the later value after it ended, then release egress
+    written = 1'b0;
+    fork
+      begin
+        write_values(s + 3, 4000, waits);
+        written = 1'b1;
+      end
+      begin
+        cycles = 0;
+        while (!written && cycles < 20) begin
+          @(posedge apb_clk);
+          cycles++;
+        end
+        out_hold = 1'b0;
+      end
+    join
+    $display("segment %0d: value written %0.1f ns after that beat, %0d wait states", s + 3, $realtime - ended, waits);
+
+    wait_lists_done(s + 2, 20000);
+    wait_config_landed();
+  endtask
+
+  // Configuration writes while ended packets hold both sets
+  // Segment s is stored under the first set and s + 1 lands the second. The packet of
+  // s + 1 ends a chosen number of core cycles after the write of s + 2 starts, so that
+  // it may end under the second set while that write's transfer starts. The write of
+  // s + 3 follows, and egress stays held while it waits.
+  task automatic blocked_write_sequence(input int s);
+    int waits;
+    int first_waits;
+    int held;
+    int pid;
+    longint issued;
+    logic written;
+
+    // Store the packets with egress held, then land the second set
+    wait_ingress_done(s, 4000);
+    wait_core(100);
+    write_config(s + 1, 1'b0);
+
+    // Hold the next packet back until the write starts
+    start_ingress(s + 1);
+    in_stop_packet = 0;
+    in_stop_beat = 0;
+    wait_core(10);
+
+    fork
+      write_values(s + 2, APB_WAIT_LIMIT, first_waits);
+      begin
+        wait (apb_psel);
+        issued = core_cycle;
+        repeat (seg_detail[s]) @(posedge core_clk);
+        #(core_drive / 2.0);
+        in_stop_packet = -1;
+      end
+    join
+    wait_ingress_done(s + 1, 400);
+    pid = int'(vectors[seg_packet_base[s + 1]][15:0]);
+
+    // Write again with egress held, for a bounded time
+    written = 1'b0;
+    fork
+      begin
+        write_values(s + 3, WRITE_HOLD_CYCLES + 4000, waits);
+        written = 1'b1;
+      end
+      begin
+        held = 0;
+        while (!written && held < WRITE_HOLD_CYCLES) begin
+          @(posedge apb_clk);
+          held++;
+        end
+        out_hold = 1'b0;
+      end
+    join
+    $display("segment %0d: packet ended %0d core cycles after the first write started; writes waited %0d and %0d apb_clk cycles",
+             s, packet_end[pid] - issued, first_waits, waits);
+    if (first_waits > CONFIG_WRITE_BOUND || waits > CONFIG_WRITE_BOUND) begin
+      miss($sformatf("segment %0d: a PROFILE write waited %0d apb_clk cycles with apb_pready low (packet ended %0d core cycles after the write before it, egress held for %0d apb_clk cycles), bound %0d; a write completes in its first access cycle or when the transfer in flight ends (interface, Access timing)",
+                     s, first_waits > waits ? first_waits : waits, packet_end[pid] - issued, held,
+                     CONFIG_WRITE_BOUND));
+    end
+
+    wait_lists_done(s + 1, 20000);
+  endtask
+
   // Settings of a vector file, from its name
   task automatic choose_settings(input string name);
     in_gap_percent = 0;
@@ -1701,6 +2089,7 @@ module falcon_rpl_tb;
       "same_bank", "directed", "queued_read", "short_reset", "reset_midpacket", "empty_copy": ;
       "config_at_end", "late_lists", "finish_queue", "long_release", "empty_lists", "packet_count",
       "drop_merge": ;
+      "apb_reset_wait", "config_write_wait", "tail_release", "read_run": ;
       "test_mode": begin
         test_mode = 1'b1;
         out_random = 1;
@@ -1768,6 +2157,8 @@ module falcon_rpl_tb;
     window_goal = 1'b0;
     main_rng = 32'h1357_9BDF;
     apb_resets = 0;
+    packet_end.delete();
+    list_end.delete();
     for (int index = 0; index < 16; index++) begin
       register_shadow[index] = '0;
     end
@@ -1855,6 +2246,16 @@ module falcon_rpl_tb;
         end
         if ((seg_more_flags[s] & HELD_BEAT_CONFIG) != 0) begin
           config_behind_held_beat(s);
+        end
+
+        // These sequences play the segments that follow as well
+        if ((seg_checks[s] & HELD_APB_RESET) != 0) begin
+          held_apb_reset_sequence(s);
+          s += 2;
+        end
+        if ((seg_checks[s] & BLOCKED_WRITE) != 0) begin
+          blocked_write_sequence(s);
+          s += 3;
         end
         wait_segment_sent();
         $display("segment %0d sent by core cycle %0d", s, core_cycle);
