@@ -63,10 +63,8 @@ module falcon_rpl_tb;
   // the edge after that.
   localparam int COPY_LATENCY = 18;
 
-  // Bound on the wait states of a configuration write. It waits at most for the
-  // transfer in flight, and a whole transfer fits in the 9 apb_clk cycles that the
-  // interface allows from a core reset to the configuration landed.
-  localparam int CONFIG_WRITE_BOUND = 9;
+  // Wait states allowed to a PROFILE or SLICE write
+  localparam int CONFIG_WRITE_BOUND = 0;
 
   // Egress stays held this many apb_clk cycles while a configuration write waits
   localparam int WRITE_HOLD_CYCLES = 30;
@@ -2053,7 +2051,7 @@ module falcon_rpl_tb;
     $display("segment %0d: packet ended %0d core cycles after the first write started; writes waited %0d and %0d apb_clk cycles",
              s, packet_end[pid] - issued, first_waits, waits);
     if (first_waits > CONFIG_WRITE_BOUND || waits > CONFIG_WRITE_BOUND) begin
-      miss($sformatf("segment %0d: a PROFILE write waited %0d apb_clk cycles with apb_pready low (packet ended %0d core cycles after the write before it, egress held for %0d apb_clk cycles), bound %0d; a write completes in its first access cycle or when the transfer in flight ends (interface, Access timing)",
+      miss($sformatf("segment %0d: a PROFILE write waited %0d apb_clk cycles with apb_pready low (packet ended %0d core cycles after the write before it, egress held for %0d apb_clk cycles), bound %0d; a write completes in its first access cycle (interface, Access timing)",
                      s, first_waits > waits ? first_waits : waits, packet_end[pid] - issued, held,
                      CONFIG_WRITE_BOUND));
     end
