@@ -63,10 +63,11 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
      - serious
      - The cells that the descriptor names (head, ``cell1``, ``cell2``) are
        freed in the cycle after the count reaches 0, and longer tails go to
-       eight walkers that share the free link-RAM cycles. The scheduler
-       waits only while eight chains of four or more cells are being
-       released. A single walker behind a 4-entry queue, the first fix,
-       stopped egress for 272 cycles while it walked a 103-cell chain.
+       eight walkers that share the free link-RAM cycles. Tails that wait
+       for a walker are marked in a map that cannot fill, so the scheduler
+       never waits for a release (G3). A single walker behind a 4-entry
+       queue, the first fix, stopped egress for 272 cycles while it walked
+       a 103-cell chain.
      - Bench runs ``test=workload`` (long packets sliced to 64 between
        short multi-copy packets), ``test=longslice`` and
        ``test=long_release`` (a 103-cell chain ahead of short packets, and
@@ -89,7 +90,8 @@ the fix. Bench runs are those of ``tb/falcon_rpl_tb.sv``.
      - Each domain's reset state is synchronized into the other. A counter
        read during a core reset ends with ``apb_pslverr``. After a core
        reset the configuration is sent again, and the readies stay low
-       until it lands. After an APB reset the reset values are sent. The
+       until it lands. After an APB reset the reset values are sent ahead
+       of any later write (G1). The
        readies are low while the APB side is in reset, and a packet that
        ends before the reset values land waits for them, because holding
        the readies low until they land could wait for a list that the
@@ -269,7 +271,7 @@ that fails on that RTL and passes on the repaired one, at both window sizes.
        packet pushed its descriptors.
      - fails (629 of 4,002 beats refused)
      - Eight finished entries, derived from one push a cycle and at most
-       eight copies a packet.
+       eight copies a packet. Sixteen since G4.
      - ``finish_queue``
    * - F4
      - A 103-cell chain being freed while short packets' tails queue behind
@@ -297,3 +299,64 @@ that fails on that RTL and passes on the repaired one, at both window sizes.
        (specification, section Storage).
      - ``check_place`` derate item in CI, and ``make check-derate-bad``
 
+Fourth review
+-------------
+
+A second reading against the interface guide found four cases that the
+repairs of the third review left or brought. Each was run on the RTL of run
+r19 with ``WINDOW_BYTES`` of 64 and 96, with the same result, and each has a
+case in the ``directed`` run of ``python3 tb/run_bench.py`` that fails on
+that RTL and passes on the repaired one at both window sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 14 28 23
+
+   * - ID
+     - Case
+     - On r19's RTL
+     - Resolution
+     - Covered by
+   * - G1
+     - An APB reset while ended packets hold both configuration sets. The
+       reset values could not be sent, so writes after the reset completed
+       at once, and a packet that ended before them took the first of them.
+     - fails (a 200-byte copy of 136 bytes from byte 64, expected all 200)
+     - A transfer carries its own copy of the registers. An APB reset
+       clears the copy, and the first request after it sends the reset
+       values without reloading (specification, section Configuration
+       transfer).
+     - ``apb_reset_wait``
+   * - G2
+     - A request raised just before the core reported both sets in use.
+       The core refused it until egress moved, and every later PROFILE or
+       SLICE write waited behind it with ``apb_pready`` low.
+     - fails (a write waited 34 ``apb_clk`` cycles, for as long as egress
+       was held)
+     - Writes go to the registers and never wait. The request waits in the
+       core with its copy, and the configuration-blocked level is removed.
+     - ``config_write_wait``, and the write during a transfer in
+       ``registers``
+   * - G3
+     - One-beat last copies of packets of four or more cells. Each chain
+       of ``n`` cells needs ``n - 2`` link reads, and the last step of a
+       copy waited while eight chains held the walkers' claims.
+     - fails (31 beats in 40 cycles; egress idle 124 and 369 cycles with
+       copies queued in the two round inputs)
+     - Tails waiting for a walker are marked in a 256-bit map at their
+       first cell, which they hold until walked, so the map cannot fill and
+       no step waits for a release (specification, section Reference counts
+       and release).
+     - ``tail_release``
+   * - G4
+     - A one-beat packet whose beat waits in its bank's write queue through
+       a run of 15 reads holds back the descriptors of the packets behind
+       it, which end one a cycle. Eight finished entries filled. With 16,
+       a full bank queue still refused the beat that arrived in the cycle of
+       its first write.
+     - fails (234 of 4,095 ingress beats refused)
+     - 16 finished entries, 14 being the least that passed these rounds,
+       and a full bank queue takes a beat in the cycle in which its oldest
+       entry is written (specification, sections Write queue and Descriptor
+       push).
+     - ``read_run``

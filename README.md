@@ -290,23 +290,23 @@ what each class needs next; `runs/r19_registered_last.rst` is the latest.
   run.
 - Starting utilization is 47.54% against 46 +/- 1%: the outline stays at
   the freeze's (a locked die area), and the repairs added 475 um2 of cells.
-- The finished queue of eight is sized on the throughput conditions alone.
-  It leaves out build stalls while a packet's writes wait behind a read run
-  of up to 15 cycles, during which one-beat packets can still finish, so
-  the queue may fill in that extreme. No run shows it.
+- The finished queue of 16 is sized on one shape of traffic, the rounds of
+  `read_run`, in which 14 was the least depth that refused no beat. It is
+  not derived from a bound over every input that meets the throughput
+  conditions.
 - A configuration transfer that would need a third set waits until the
   packets that ended under the older set have their lists and room in the
   copy queue. Software that waits for CONFIG_BUSY = 0 before letting those
   lists be sent would hang (interface guide, Requests that meet).
-- The release walkers share one link-RAM port. A burst of ending copies of
-  packets of four or more cells can still hold the scheduler, at most while
-  eight chains are walked. Since the trim a chain of `n` cells takes `n - 2`
-  reads, and no run loads the port to that limit.
+- Chain tails wait in the tail map and go to the walkers lowest cell
+  first, not oldest first. An old tail can therefore wait behind newer ones
+  while the link-RAM port is busy. Only FREE_CELLS shows it, and its bound
+  after the last copy is counted over all cells still taken.
 - The `walker_stall` case, which catches a walker's busy flag dropped while
   its read waits, depends on cycle timing of the writer and the walkers, so
-  a change there can make it miss without failing. The same mutant on
-  walker 7 cannot change an output, because the claims never let a ninth
-  chain in while eight walk.
+  a change there can make it miss without failing. Whether the same mutant
+  on walker 7 changes an output was not run again after the tail map
+  replaced the release claims.
 
 - The ECO's route. Setup at SS is closed in r16 (+8.95 ps at sign-off),
   and the second round's route kept its repair's estimate within 0.5 ps
