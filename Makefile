@@ -56,7 +56,9 @@ ORFS = $(ORFS_VARIANT)=$(FLOW_VARIANT)
 	check-clock check-clock-bad
 
 # Stage inputs
-SOURCES := design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Synthesis reads the files that design.json lists, so a change to its bench section
+# leaves the layout as it is
+SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 INPUTS_synth = $(SOURCES) flow/constraints/falcon_rpl.sdc flow/scripts/libset.py
 INPUTS_floorplan = flow/floorplan.py flow/scripts/outline.tcl flow/scripts/post_floorplan.tcl flow/scripts/pins.tcl \
 	flow/scripts/scan_swap.tcl flow/scripts/macro_place.tcl flow/scripts/pdn.tcl $(wildcard flow/pins/*.txt)

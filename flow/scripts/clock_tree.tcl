@@ -313,7 +313,18 @@ proc ctree::clock_tree_prepare {} {
   foreach gate $all_gates {
     lappend clk_nets [[[$gate findITerm GCLK] getNet] getName]
   }
-  lappend clk_nets [[[$block findBTerm apb_clk] getNet] getName]
+  set apb_net [[$block findBTerm apb_clk] getNet]
+  lappend clk_nets [$apb_net getName]
+
+  # Add the outputs of the apb_clk gates, or their registers get no tree and the
+  # builder balances the rest of apb_clk to that one long net
+  foreach iterm [$apb_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend clk_nets [[[$inst findITerm GCLK] getNet] getName]
+      utl::info FLW 975 "Clock tree: apb_clk gate [$inst getName]."
+    }
+  }
   return $clk_nets
 }
 
