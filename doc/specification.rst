@@ -663,8 +663,8 @@ Clock gating
 
 Registers that load as a group under one enable are clock-gated: window
 slots, egress FIFO entries, write queue entries, descriptor prefetch entries,
-the bank read-data registers, the configuration shadow and the snapshot
-holding register.
+the bank read-data registers, the configuration shadow, the configuration
+transfer copy on ``apb_clk`` and the snapshot holding register.
 
 Floorplan
 ---------
@@ -984,7 +984,10 @@ trunk, the hubs, the repeaters and the roots are ``BUFx12f`` LVT.
 Tree builder. Below each region root, below each clock gate and on
 ``apb_clk``, the flow's tree builder builds the tree (``-clk_nets``) from
 ``BUFx12f`` LVT only, with sink clustering and balanced levels. It leaves
-the trunk alone.
+the trunk alone. The gate of the configuration transfer copy on ``apb_clk``
+is listed too. A gate output left off the list gets no tree, and the
+builder then balances the rest of its clock to that one net (run r20's first
+tree put ``apb_clk`` at about 1,090 ps).
 
 Balance. ``ctree::clock_balance`` times the tree on the placement estimate at
 SS and takes the mean latency of each group of flops: the flops of one gate,

@@ -1,0 +1,76 @@
+Run r20: the repairs of the fourth review, from synthesis
+=========================================================
+
+Run ``r20`` is the layout of the RTL that carries the repairs of the fourth
+review (``doc/design_review.rst``, G1 to G4), built by ``make grt
+NUM_CORES=12`` and then ``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record
+-j 12"`` from an empty build folder, on the RTL, constraints and flow of
+``2c6df51``.
+
+The RTL change
+--------------
+
+``a5497c8`` changes three units:
+
+- ``rpl_regs``: a configuration transfer carries its own copy of PROFILE
+  and SLICE, loaded at the edge at which the request rises. Writes never
+  wait. After an APB reset the copy holds the reset values and the first
+  request sends it unchanged, so packets that end before the reset values
+  land cannot take a later write. The configuration-blocked level and its
+  crossing are gone.
+- ``rpl_scheduler``: chain tails of four or more cells are marked in a
+  256-bit map at their first cell and go to the next idle walker, lowest
+  cell first. The release claims, and the wait of a copy's last step on
+  them, are gone.
+- ``rpl_ingress``: 16 finished entries in place of 8, and a full bank
+  queue takes the head beat in the cycle in which its oldest entry is
+  written.
+
+The four new cases of the ``directed`` run fail on r19's RTL and pass on
+this one at ``WINDOW_BYTES`` 64 and 96. ``make check-four-state`` passed 3
+of 3 and ``make check-latency`` gave 6 cycles in each case. Before the
+depth was chosen, the rounds of ``read_run`` were run with 8 to 24 finished
+entries: 12 refused 39 beats and 13 refused 38, all on a full finished
+queue, while 14 and more refused none once the bank queue took a beat at
+its write. Without that, 16 to 24 entries still refused 38 beats, one a
+round, each on a full bank queue in the cycle of its first write.
+
+A stopped tree
+--------------
+
+The first tree of this RTL, at ``a5497c8`` with the flow of r19, put
+apb_clk's registers at 997 to 1,092 ps of latency at SS, against about 118
+ps in r19, and hold repair inserted 4,044 buffers::
+
+    [INFO RSZ-0032] Inserted 4044 hold buffers.
+    final | 5 | 4044 | 0 | +1.2% | 10.026 | 0.000 | u_regs/transfer_span[51]$_SDFF_PN0_/D
+
+The transfer copy brought the first clock gate on apb_clk. The tree script
+lists for the tree builder the outputs of core_clk's gates only, so the
+gate's 224 registers stayed on one unbuffered net, and the builder balanced
+the rest of apb_clk to that net. ``2c6df51`` adds the outputs of apb_clk's
+gates to the list. The run was stopped in its global-route stage and
+started again from synthesis.
+
+Stages
+------
+
+=================  ==========  ==========  ==========  ========  ============
+Stage              Setup SS    Hold SS     Hold FF     Hold buf  Overflow
+=================  ==========  ==========  ==========  ========  ============
+clock tree         +0.6 ps     +27.1 ps    +8.2 ps     719       n/a
+global route       -0.2 ps     +24.9 ps    +10.0 ps    791       0
+=================  ==========  ==========  ==========  ========  ============
+
+After synthesis the cells take 10,209.6 um2, for a starting utilization of
+48.69% (r19: 9,680.8 um2, 47.54%). apb_clk's registers sit at 188 to 200 ps
+after the tree. On the global routes the register clock latency at SS
+spreads over 61.5 ps (416.7 to 478.2 ps), and the region means moved 9.7
+to 17.5 ps from the tree's estimate, within the goals of ``make
+check-clock``. The global-route stage's recovery passes took setup at SS
+from -159.8 ps before their repair to -7.6, -1.3 and -0.2 ps after each
+route.
+
+The stitch made 31 chains of 520 or 521 flops on core_clk and one of 499
+on apb_clk, since the design now has 16,135 scan flops on core_clk and the
+32 scan ports of the port list carry 500 each at most.

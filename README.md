@@ -118,7 +118,8 @@ Changes made since:
 | `9bea886` | scheduler | the decrement's cell is registered one cycle early, so that `finish_valid` no longer selects it ahead of the 256 reference counts (r13 sign-off: -16.05 ps at SS on that path) | r14 to r17, release 1.1 |
 | `297aff6`, `9897145`, `61ab01e` | ingress, register file, allocator, scheduler, top | the cases of the third review (`doc/design_review.rst`, F1 to F6), each with a bench run that fails on release 1.1 | r18, r19 |
 | `fe0be14` | constraints | check derates on the macros (F7) | r18, r19 |
-| `eee69fd` | ingress | the oldest list entry's last bit is registered, and the write- and link-queue gate enables leave out the write checks: r18 missed setup at SS by 124.6 ps after global routing from `list_last[7]` to a write-queue gate enable | r19 |
+| `eee69fd` | ingress | the oldest list entry's last bit is registered, and the write- and link-queue gate enables leave out the write checks: r18 missed setup at SS by 124.6 ps after global routing from `list_last[7]` to a write-queue gate enable | r19, r20 |
+| `a5497c8` | register file, scheduler, ingress | the cases of the fourth review (`doc/design_review.rst`, G1 to G4), each with a case in the `directed` bench run that fails on r19's RTL: a transfer copy of the configuration, the tail map in place of the release claims, 16 finished entries, and a bank queue that takes a beat at its write | r20 |
 
 The outline stays at the core of the freeze (`flow/floorplan.py`), since the
 die area is a locked target. The repairs added 475 um2 of cells, so the
