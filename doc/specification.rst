@@ -985,9 +985,8 @@ Tree builder. Below each region root, below each clock gate and on
 ``apb_clk``, the flow's tree builder builds the tree (``-clk_nets``) from
 ``BUFx12f`` LVT only, with sink clustering and balanced levels. It leaves
 the trunk alone. The gate of the configuration transfer copy on ``apb_clk``
-is listed too. A gate output left off the list gets no tree, and the
-builder then balances the rest of its clock to that one net (run r20's first
-tree put ``apb_clk`` at about 1,090 ps).
+is listed too, because a gate output left off the list gets no tree, and
+the builder then balances the rest of its clock to that one net.
 
 Balance. ``ctree::clock_balance`` times the tree on the placement estimate at
 SS and takes the mean latency of each group of flops: the flops of one gate,
