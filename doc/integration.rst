@@ -15,16 +15,16 @@ are those of the read-back of ``make handoff-check``, which passes.
 ``make handoff-check-bad`` passes as well, because the read-back fails on
 both faulty abstracts.
 
-Release 1.1 carries the RTL before the repairs of the third design review.
-``make signoff`` on r16's second ECO round gave SIGNOFF PASS with 28 checks
-passed, setup at SS +8.95 ps and hold at FF +1.38 ps (sections Sign-off and
-Sign-off and checks in one call of that run record). The design of record
-is now run r19 after its second ECO round, of the repaired RTL (run record
-"Run r19: the repaired RTL with registered gate enables, from synthesis"),
-which gives SIGNOFF PASS with 28 checks passed, setup at SS +13.3 ps and
-hold at FF +9.7 ps. It keeps the outline, the pins and the port list, but
-its views have not been written yet, so its clock arrivals, port slacks
-and clock-to-output delays will differ from the figures here.
+Release 1.1 carries the RTL before the repairs of the third and fourth
+design reviews. The design of record is now run r20 after its second ECO
+round (run record "Run r20: the repairs of the fourth review, from
+synthesis"), which gives SIGNOFF PASS with 28 checks passed, setup at SS
++2.1 ps and hold at FF +4.2 ps. It keeps the outline, the pins and the port
+list. ``make handoff`` has written its views, and their read-back found no
+fault other than the 31 ``core_clk`` scan chains of 520 and 521 flops,
+over the 500-flop limit. Its clock arrivals, port slacks and
+clock-to-output delays have not been copied into this page yet, so the
+figures below remain those of release 1.1.
 
 Hand-off views
 --------------

@@ -2,18 +2,18 @@ name,figure,value
 falcon_rpl,bench_egress_beats,10000
 falcon_rpl,bench_ingress_beats,10000
 falcon_rpl,bench_sustained_cycles,10000
-falcon_rpl,cell_area_um2,11768.6
+falcon_rpl,cell_area_um2,12395.1
 falcon_rpl,core_area_um2,45916.5
 falcon_rpl,die_area_um2,47437.5
 falcon_rpl,egress_beats_per_cycle,1
-falcon_rpl,excepted_endpoints,3598
+falcon_rpl,excepted_endpoints,4556
 falcon_rpl,exceptions,11
-falcon_rpl,hold_slack_ns,0.009675
+falcon_rpl,hold_slack_ns,0.00417
 falcon_rpl,ingress_beats_per_cycle,1
 falcon_rpl,max_delays_ns,26.111
 falcon_rpl,period_ns,1.111
-falcon_rpl,power_mw,88.4189
-falcon_rpl,setup_slack_ns,0.013316
-falcon_rpl,synth_cells,70763
-falcon_rpl,timed_endpoints,66240
-falcon_rpl,wire_length_um,780199
+falcon_rpl,power_mw,89.5482
+falcon_rpl,setup_slack_ns,0.002137
+falcon_rpl,synth_cells,74799
+falcon_rpl,timed_endpoints,69982
+falcon_rpl,wire_length_um,791549

@@ -9,8 +9,8 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Placement by unit](doc/images/placement.png)
 
-The placed cells of run r19 after its second ECO round, the layout of the
-repaired RTL. They are coloured by unit, with the
+The placed cells of run r20 after its second ECO round, the layout of the
+RTL with the repairs of the fourth review. They are coloured by unit, with the
 eleven SRAM macros in grey and the pin sides as black bars: the ingress and
 copy-list pins on the west edge, the egress pins on the east edge, and the
 APB, clock, reset and scan pins on the north edge. Cells of the top level
@@ -18,55 +18,55 @@ APB, clock, reset and scan pins on the north edge. Cells of the top level
 LAYOUT_ODB=...` draws it from a database (`scripts/layout_picture.tcl`; the
 ECO database by default).
 
-![Routing of run r19 after its second ECO round](doc/images/layout.png)
+![Routing of run r20 after its second ECO round](doc/images/layout.png)
 
-The routed layout of run r19 after its second ECO round, as the final
+The routed layout of run r20 after its second ECO round, as the final
 report draws it (`make picture-final`): the bank macros along the south
 edge, the link RAM and the two copy-queue register files on the north edge.
 
 ## Targets and results
 
-The RTL at this commit carries the repairs of the third review
-(`doc/design_review.rst`, F1 to F7) and is signed off in run r19 after its
-second ECO round. r19 was built by `make grt NUM_CORES=12` and `make final
-NUM_CORES=12` from an empty build folder on the files of `83e13ac`; `make
-signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` at `1eba0ec` then went
-on from it in the same build folder (both ECO rounds had run under an
-earlier `make signoff` call on the same inputs) and gave SIGNOFF PASS, 28
-checks passed, in both modes and at SS, TT and FF, with the macro check
-derate (F7) in force (`runs/r19_registered_last.rst`). Of the project's
-own checks in the same call, scan shift, four-state reset, latency, SLVT
-and floorplan passed (utilization open, as listed), and `check-clock`
-failed on two goals (below). r18, the first layout of the repaired RTL, had
-missed setup at SS by 124.6 ps after global routing on a path from the
-copy-list entries to a clock gate of the write queue
-(`runs/r18_repairs.rst`); r19 registers that path's start and takes the
-write checks off the gate enables. `runs/signoff.csv` holds r19's figures.
-Timing that involves the macros rests on their typical-only Liberty and is
-an estimate.
+The RTL at this commit carries the repairs of the fourth review
+(`doc/design_review.rst`, G1 to G4) and is signed off in run r20 after its
+second ECO round, with two items open in `signoff/pending`. r20 was built
+from an empty build folder by `make grt NUM_CORES=12` and then `make
+signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` on the RTL,
+constraints and flow of `2c6df51` (`runs/r20_fourth_review.rst`). That one
+`make signoff` call routed the base, ran both ECO rounds and gave SIGNOFF
+PASS, 28 checks passed, in both modes and at SS, TT and FF, with the macro
+check derate in force. The project's own checks in the same call passed:
+scan shift through all 32 chains, four-state reset, latency, SLVT, clock
+latency, and the floorplan and chains check with two items open
+(utilization and chain length, below). `runs/signoff.csv` holds r20's
+figures. Timing that involves the macros rests on their typical-only
+Liberty and is an estimate.
 
-| Target | Specification | Measured, r19 after its second ECO round | Run |
+| Target | Specification | Measured, r20 after its second ECO round | Run |
 |---|---|---|---|
-| Function | every rule of the interface guide | 13 of 13 bench runs pass at `WINDOW_BYTES` 64 and 96; the `directed` run plays the eleven newer cases, among them the six of the third review, each of which fails on release 1.1's RTL | bench, `python3 tb/run_bench.py` |
-| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | pass: +13.3 ps at SS, `out_ready` to `u_egress/out_data[61]`; +88.6 ps at TT, +125.3 ps at FF; the flow's final report +14.0 ps | r19 second ECO round, sign-off |
-| Hold at SS, TT and FF | >= 0 | pass: +9.7 ps at FF (`u_egress/g_entry[1].beat[232]` to a scan input of `g_entry[3]`), +12.6 ps at TT, +14.0 ps at SS | r19 second ECO round, sign-off |
-| Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.2939 ns at SS (limit 0.32), worst load 22.77 fF at FF (limit 23.04) | r19 second ECO round, sign-off |
-| Clock slew, port skew | 60 ps; 55.6 ps | pass: 47.6 ps at TT; port skew on `core_clk` 42.3 ps at SS | r19 second ECO round, sign-off |
-| Register clock latency spread on `core_clk` | 80 ps (project goal) | fail: 84.9 ps at SS (391.8 to 476.7 ps), 65.4 ps at FF; region means of banks 2 and 3 moved +22.6 and +24.6 ps from the tree to the global routes (goal 20) | r19 second ECO round, `make check-clock` |
-| Hold buffers | 1,200 (project goal, design review R9) | pass: 851 (52 on scan inputs, 791 on port inputs, 8 on data paths) | r19 second ECO round, `make check-clock` |
-| Clock-domain crossings | every crossing listed | pass (396 crossings) | r19 second ECO round, sign-off |
-| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r19 second ECO round, `make check-slvt` |
-| Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles) | sign-off, bench `test=workload` |
+| Function | every rule of the interface guide | 13 of 13 bench runs pass at `WINDOW_BYTES` 64 and 96; the `directed` run plays fifteen newer cases, among them the four of the fourth review, each of which fails on r19's RTL | bench, `python3 tb/run_bench.py` |
+| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | pass: +2.1 ps at SS; +91.4 ps at TT, +141.0 ps at FF; the flow's final report +0.2 ps | r20 second ECO round, sign-off |
+| Hold at SS, TT and FF | >= 0 | pass: +4.2 ps at FF, +10.4 ps at TT, +20.4 ps at SS | r20 second ECO round, sign-off |
+| Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.3172 ns at SS (limit 0.32, `u_realigner/_16175_/B`), worst load 16.64 fF (limit 23.04) | r20 second ECO round, sign-off |
+| Clock slew, port skew | 60 ps; 55.6 ps | pass: 47.2 ps; port skew 28.2 ps | r20 second ECO round, sign-off |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | pass: 73.0 ps at SS (385.2 to 458.2 ps), 47.3 ps at FF; region means moved 9.7 to 17.5 ps from the tree to the global routes (goal 20) | r20 second ECO round, `make check-clock` |
+| Hold buffers | 1,200 (project goal, design review R9) | pass: 821 (69 on scan inputs, 737 on port inputs, 15 on data paths) | r20 second ECO round, `make check-clock` |
+| Clock-domain crossings | every crossing listed | pass (395 crossings) | r20 second ECO round, sign-off |
+| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r20 second ECO round, `make check-slvt` |
+| Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles), and in the rounds of `tail_release` and `read_run` | sign-off, bench |
 | Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases; 17 cycles from the last beat or list entry to the first beat at the port | `make check-latency`; interface guide, section Latency |
-| Scan chains | 32, at most 500 flops | 31 of at most 498 flops on `core_clk`, 1 of 276 on `apb_clk`; all 32 shift a pattern through in the final netlist | r19 second ECO round, `make check-scan-shift`, `make check-floorplan` |
-| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r19, `make check-four-state` |
-| Placed instances | about 50,000 planned | 75,857 placed cells by the sign-off command (70,763 cells after synthesis) | r19 second ECO round, sign-off |
-| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (the freeze's, 47,437 um2), core 262.44 x 174.96 um; starting utilization 47.54%, open (`signoff/pending`) | r19, `check_floorplan` |
-| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 780,199 um of wire, 913,565 vias | r19 second ECO round, sign-off |
-| Static IR drop | 2.5% per rail | pass: 2.29% on VDD (16.0 mV) and 1.85% on VSS | r19 second ECO round, sign-off |
-| Power | | 88.4 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r19 second ECO round, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | r19 second ECO round, sign-off |
-| Line and branch coverage | 90% | pass; 99.4% of lines and 97.9% of branches | r19 second ECO round, sign-off |
+| Scan chains | 32, at most 500 flops | open: 31 chains of 520 and 521 flops on `core_clk`, 1 of 499 on `apb_clk`; all 32 shift a pattern through in the final netlist (`signoff/pending`) | r20 second ECO round, `make check-scan-shift`, `make check-floorplan` |
+| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r20, `make check-four-state` |
+| Placed instances | about 50,000 planned | 80,018 placed cells by the sign-off command (74,799 cells after synthesis) | r20 second ECO round, sign-off |
+| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um; starting utilization 48.69%, open (`signoff/pending`) | r20, `check_floorplan` |
+| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 791,549 um of wire, 953,641 vias | r20 second ECO round, sign-off |
+| Static IR drop | 2.5% per rail | pass: 2.28% on VDD (16.0 mV) | r20 second ECO round, sign-off |
+| Power | | 89.5 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r20 second ECO round, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | r20 second ECO round, sign-off |
+| Line and branch coverage | 90% | pass; 99.5% of lines and 98.3% of branches | r20 second ECO round, sign-off |
+
+r19 (`runs/r19_registered_last.rst`) was the layout of the RTL before the
+fourth review. It gave SIGNOFF PASS, but `check-clock` failed on it (spread
+84.9 ps at SS).
 
 Release 1.1 (run r16) is the last release, of the RTL before the repairs,
 which rebuilds at `74332a1`. At `016264c`, `make signoff NUM_CORES=12
@@ -123,7 +123,7 @@ Changes made since:
 
 The outline stays at the core of the freeze (`flow/floorplan.py`), since the
 die area is a locked target. The repairs added 475 um2 of cells, so the
-starting utilization is 47.54% against 46 +/- 1% (run r19), an open item.
+starting utilization is 48.69% against 46 +/- 1% (run r20), an open item.
 Runs r06 and r07 carry the frozen RTL.
 
 ## Layout of the repository
@@ -197,32 +197,24 @@ committed files.
 
 ## Sign-off
 
-- Design of record: run r19 after its second ECO round
-  (`runs/r19_registered_last.rst`). The base was built by `make grt
-  NUM_CORES=12` and `make final NUM_CORES=12` from an empty build folder on
-  the files of `83e13ac` (the base took about 2 h 20 min by the stage logs: synthesis and
-  placement 9 min, the tree 10 min, the global-route stage 35 min, detailed
-  routing 1 h 17 min, the final report 5 min). `make signoff NUM_CORES=12
-  SIGNOFF_ARGS="-j 12"` ran both ECO rounds (70 and 56 min) and the
-  sign-off command, and was stopped by hand once `crossings` had failed on
-  one crossing that the repairs had added and the configuration did not
-  list; `d983eb4` lists it. A second call at `d983eb4` failed `record`
-  alone, against r16's figures in `runs/signoff.csv`.
-- Verdict of `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` at
-  `1eba0ec` in the same build folder, where every stage was up to date:
-  SIGNOFF PASS, 28 checks passed (`slack` 42 of 42 items); not applicable:
-  frozen, antenna, rebuilt, levels, faults, record (18 figures written to
-  `runs/signoff.csv`). The project's own checks in the same call: scan
-  shift through all 32 chains, four-state reset, latency, SLVT and
-  floorplan passed (utilization open under `signoff/pending`);
-  `check-clock` failed on its spread and region-drift goals, so the call
-  exited with an error.
-- Not run on r19: `make handoff` and `make handoff-check`, and the release
-  run (`signoff run --release`). The hand-off views and the integration
-  notes' figures are those of release 1.1 (r16).
-- The whole chain has not been run as one `make signoff` from an empty
-  build folder. r19's base and ECO rounds together took about 4 h 30 min,
-  and the sign-off command and checks about 25 min, on this machine.
+- Design of record: run r20 after its second ECO round
+  (`runs/r20_fourth_review.rst`), built from an empty build folder by `make
+  grt NUM_CORES=12` and then one `make signoff NUM_CORES=12
+  SIGNOFF_ARGS="--record -j 12"` on the files of `2c6df51`. That call ran
+  detailed routing (1 h 16 min), both ECO rounds, the sign-off command
+  (22 min) and the project's own checks.
+- Verdict: SIGNOFF PASS, 28 checks passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record (figures written to
+  `runs/signoff.csv`). Own checks: scan shift through all 32 chains,
+  four-state reset, latency, SLVT and clock latency passed; the floorplan
+  and chains check passed 18 items with 2 open (`utilization`,
+  `chain_length` in `signoff/pending`). The block is therefore not signed
+  off in full while those two rows stand.
+- `make handoff` wrote the views of r20 after its second ECO round, and
+  `make handoff-check` failed on 31 faults, each a `core_clk` chain over
+  500 flops (the `chain_length` row); it found no other fault.
+- Not run on r20: the release run (`signoff run --release`). The
+  integration notes' clock and port figures are still release 1.1's.
 
 ## Release 1.1
 
@@ -272,25 +264,24 @@ committed files.
 
 ## Open items
 
-`signoff/pending` holds one row, `utilization`. The records in `runs/` say
-what each class needs next; `runs/r19_registered_last.rst` is the latest.
+`signoff/pending` holds two rows, `utilization` and `chain_length`. The
+records in `runs/` say what each class needs next;
+`runs/r20_fourth_review.rst` is the latest.
 
-- `check-clock` fails on r19 after its second ECO round: the register
-  clock latency spread at SS is 84.9 ps against the 80 ps goal, and the
-  region means of banks 2 and 3 moved +22.6 and +24.6 ps from the tree's
-  estimate to the global routes against 20 ps. The latest registers
-  (476.7 ps) are in the realigner, whose slot-clock leaves took
-  useful-skew pads in the first ECO round; that they are the padded ones
-  was not read. The tree was not changed for r19.
-- ECO round 1 of r19 lost 32.5 ps of setup at SS from its repair's
-  estimate to its route, on the `out_ready` tree: a resized buffer and
-  load put its first net back to the router, whose new route is 27 ps
-  slower to the second stage (`runs/r19_registered_last.rst`). The repair
-  judges changed nets on placement estimates; round 2 closed the miss.
-- Not run on r19: the hand-off views and their read-back, and a release
-  run.
-- Starting utilization is 47.54% against 46 +/- 1%: the outline stays at
-  the freeze's (a locked die area), and the repairs added 475 um2 of cells.
+- Scan chains: the repairs of the fourth review put 16,135 scan flops on
+  `core_clk`, so its 31 chains hold 520 and 521 flops against 500. The 32
+  scan ports of the port list carry at most 16,000 flops, one chain of
+  them on `apb_clk` (499 flops). Meeting the limit needs about 640 fewer
+  `core_clk` flops or more scan ports; neither was done.
+- ECO round 1 of r20 lost 10.3 ps of setup at SS from its repair's
+  estimate to its route, again on the `out_ready` tree, and round 2
+  closed it. Setup at SS is +2.1 ps and hold at FF +4.2 ps at sign-off,
+  thin margins.
+- Not run on r20: the release run, and the update of the integration
+  notes' figures from the read-back of r20's views.
+- Starting utilization is 48.69% against 46 +/- 1%: the outline stays at
+  the freeze's (a locked die area), and the repairs added 1,004 um2 of
+  cells.
 - The finished queue of 16 is sized on one shape of traffic, the rounds of
   `read_run`, in which 14 was the least depth that refused no beat. It is
   not derived from a bound over every input that meets the throughput
