@@ -90,6 +90,13 @@ r19    83e13ac   final       -26.7     -313.2     -1.7      0         0      n/a
 r19    83e13ac   ECO1 final  -29.4     -2,234.2   2.3       n/a       0      n/a         out_ready net rerouted
 r19    83e13ac   ECO2 final  14.0      0.0        9.7       n/a       0      n/a         45 skew pads on top_e
 r19    1eba0ec   sign-off    13.3      0.0        9.7       n/a       0      11,769      PASS; check-clock fails
+r20    a5497c8   clock tree  n/a       n/a        n/a       n/a       n/a    n/a         apb gate untreed, stopped
+r20    2c6df51   clock tree  0.6       0.0        8.2       n/a       n/a    n/a         719 hold buffers
+r20    2c6df51   global rte  -0.2      -0.2       10.0      0         n/a    n/a         791 hold buffers
+r20    2c6df51   final       -32.7     -4,351.0   -2.4      0         0      n/a         realigner path
+r20    2c6df51   ECO1 final  -0.1      -0.1       5.9       n/a       0      n/a         out_ready tree again
+r20    2c6df51   ECO2 final  0.2       0.0        4.4       n/a       0      n/a         821 hold buffers
+r20    2c6df51   sign-off    2.1       0.0        4.2       n/a       0      12,395      PASS; 2 items open
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
