@@ -6,25 +6,20 @@ places 16 copies of it, each between its filter stage on the west side and
 its MAC cluster on the east side. This guide tells you how to place, power,
 clock and test the block, and what each hand-off view holds.
 
-The figures on this page come from run r16 after its second ECO round,
-release 1.1 (run record "Run r16: the base from an empty build folder, both
-ECO rounds and sign-off"). ``make handoff`` wrote the views from
-that database. The outline, pins and supply straps below are those of the
-r16 abstract, and the clock arrivals, port slacks and clock-to-output delays
-are those of the read-back of ``make handoff-check``, which passes.
-``make handoff-check-bad`` passes as well, because the read-back fails on
-both faulty abstracts.
+The figures on this page come from run r20 after its second ECO round
+(run record "Run r20: the repairs of the fourth review, from synthesis"),
+which gives SIGNOFF PASS with 28 checks passed, setup at SS +2.1 ps and hold
+at FF +4.2 ps. ``make handoff`` wrote the views from that database. The
+outline, pins and supply straps below are those of the r20 abstract, and the
+clock arrivals, port slacks and clock-to-output delays are those of the
+read-back of ``make handoff-check``.
 
-Release 1.1 carries the RTL before the repairs of the third and fourth
-design reviews. The design of record is now run r20 after its second ECO
-round (run record "Run r20: the repairs of the fourth review, from
-synthesis"), which gives SIGNOFF PASS with 28 checks passed, setup at SS
-+2.1 ps and hold at FF +4.2 ps. It keeps the outline, the pins and the port
-list. ``make handoff`` has written its views, and their read-back found no
-fault other than the 31 ``core_clk`` scan chains of 520 and 521 flops,
-over the 500-flop limit. Its clock arrivals, port slacks and
-clock-to-output delays have not been copied into this page yet, so the
-figures below remain those of release 1.1.
+The read-back of r20 fails on 31 faults, and each of them is the length of
+a ``core_clk`` scan chain: 520 or 521 flops against the limit of 500 (see
+Test). The views are otherwise well formed, so the read-back still times
+the netlist and both models, and every port meets its budget.
+``make handoff-check-bad`` passes, because the read-back fails on both
+faulty abstracts.
 
 Hand-off views
 --------------
@@ -69,12 +64,14 @@ and resets instead.
 ``make handoff-check`` reads every view back in a fresh session. OpenROAD
 reads the abstract, KLayout reads the GDS, and OpenSTA reads the netlist
 with its parasitics and ``func`` constraints, and each timing model, one
-corner a session. It fails on a missing, truncated or inconsistent view.
-``make handoff-check-bad`` shows that on two copies of the views, one with
-the abstract cut short and one whose supply pins lack their M8 straps. The
+corner a session. It fails on a missing, truncated or inconsistent view,
+and then times nothing. ``make handoff-check-bad`` shows that on two copies
+of the views, one with the abstract cut short and one whose supply pins
+lack their M8 straps. A chain over 500 flops fails the read-back too, but
+the views are then well formed, so the timing sessions still run. The
 read-back reads the GDS for its top cell and extent only, and reads the
 ``shift`` constraints without timing them. DRC, LVS and the timing of both
-modes were judged by the sign-off command on the routed database of r16.
+modes were judged by the sign-off command on the routed database of r20.
 
 The models list ``VDD`` and ``VSS`` as plain input pins without arcs, as
 OpenSTA writes them. Leave them unconnected in the chip's netlist.
@@ -154,8 +151,8 @@ assumes a 40 um bump grid centred on the block, VDD and VSS alternating as
 a checkerboard, with 16 um pads. Each pad feeds the M9 straps of its own
 rail that it covers, and sign-off takes those points as ideal sources.
 With 3 mW for each bank macro and 1 mW for each other macro at full load,
-the sign-off of run r16 after its second ECO round reads a drop of 2.30% on
-VDD (16.1 mV) and 1.86% on VSS (13.0 mV), against the specification's 2.5%
+the sign-off of run r20 after its second ECO round reads a drop of 2.28% on
+VDD (16.0 mV) and 1.83% on VSS (12.8 mV), against the specification's 2.5%
 per rail. In the chip the drops of the levels add: the drop from the bumps
 down to those points, in the package and in the bump pads, comes on top of
 the block's figure and must be budgeted at the chip level. A bump grid that
@@ -178,17 +175,17 @@ hold uncertainty, and ``apb_clk`` has no phase relation to it. The port
 budgets count from the mean clock arrival at the block's registers. Your
 clock tree must therefore balance the block's clock pin so that the
 neighbours' registers are clocked with that mean. The read-back of
-``make handoff-check`` measured the arrivals below on the netlist of r16
+``make handoff-check`` measured the arrivals below on the netlist of r20
 with its parasitics, midway between early and late (5% OCV), over every
 register other than the macros and clock gates.
 
 ==============  ======  ============  ================  =========
 Clock           Corner  Mean arrival  Range             Registers
 ==============  ======  ============  ================  =========
-``core_clk``    SS      398.1 ps      347.5 to 468.8    15,134
-``core_clk``    FF      233.5 ps      201.1 to 286.0    15,134
-``apb_clk``     SS      102.8 ps      88.4 to 119.1     276
-``apb_clk``     FF      61.3 ps       51.1 to 73.1      276
+``core_clk``    SS      385.2 ps      327.9 to 458.2    16,137
+``core_clk``    FF      225.2 ps      193.7 to 271.5    16,137
+``apb_clk``     SS      168.6 ps      148.6 to 187.6    501
+``apb_clk``     FF      99.2 ps       85.1 to 112.9     501
 ==============  ======  ============  ================  =========
 
 Both resets are asynchronous and active low, and each is synchronized
@@ -230,72 +227,73 @@ every port                        5 ns        scan shift at 100 MHz
 selects the load of the egress output registers. Keep the wire from the MAC
 cluster on the repeater channel within its 720 ps.
 
-The read-back of ``make handoff-check`` on r16 timed each model in OpenSTA
+The read-back of ``make handoff-check`` on r20 timed each model in OpenSTA
 around a wrapper of the block, with the neighbours' registers on a clock
 delayed by the mean arrival above, and the same ports on the netlist with
 its parasitics and the ``func`` constraints. The table gives the worst slack
 of each group in ps. Every figure meets its budget. The closest on the
-netlist are the hold of the scan inputs at FF (2.9 ps, ``scan_in[11]``) and
-of the ``in_*`` inputs at FF (3.4 ps, ``in_data[193]``). Sign-off reads the
-hold of the same ``scan_in[11]`` path at FF as +1.38 ps. At SS the smallest
-setup slack is that of the ``out_*`` outputs (14.2 ps, ``out_data[248]``).
+netlist are the setup of ``out_ready`` at SS (2.1 ps), the hold of the scan
+inputs at FF (3.1 ps, ``scan_in[19]``) and the hold of ``scan_in[16]`` at FF
+(5.8 ps). The ``out_*`` outputs have 16.6 ps of setup slack at SS
+(``out_data[32]``).
 
 ======================  ======  =========  =========  =========  =========
 Ports                   Check   SS model   SS netl.   FF model   FF netl.
 ======================  ======  =========  =========  =========  =========
-``in_*`` inputs         setup   418.8      372.7      528.2      498.8
-                        hold    84.1       15.8       34.8       3.4
-``in_ready``            setup   295.8      283.0      457.1      454.7
-                        hold    326.5      232.5      156.6      103.3
-``cl_*`` inputs         setup   431.3      384.6      536.6      505.6
-                        hold    110.8      39.9       43.8       9.8
-``cl_ready``            setup   292.0      276.4      454.9      451.6
-                        hold    328.2      190.1      155.9      83.1
-``out_ready``           setup   114.9      26.3       200.2      147.5
-                        hold    88.6       53.0       40.1       22.8
-``out_*`` outputs       setup   12.1       14.2       193.4      198.1
-                        hold    182.1      150.0      84.6       65.0
-``apb_p*`` inputs       setup   4249.6     4215.1     4605.0     4583.8
-                        hold    98.5       68.5       40.0       26.7
-``apb_p*`` outputs      setup   4667.0     4650.2     4810.7     4804.5
-                        hold    132.6      124.8      58.5       52.4
-``scan_in`` but 16      setup   195.1      91.6       323.1      270.9
-                        hold    39.5       13.1       20.1       2.9
-``scan_out`` but 16     setup   224.9      209.5      341.7      336.7
-                        hold    121.6      106.1      46.1       36.8
-``scan_in[16]``         setup   9294.2     9250.3     9356.7     9336.9
-                        hold    64.3       57.6       20.9       17.3
-``scan_out[16]``        setup   9161.0     9144.7     9289.7     9284.2
-                        hold    223.0      215.4      110.3      103.6
+``in_*`` inputs         setup   414.6      357.4      526.0      497.8
+                        hold    82.7       31.4       39.1       10.2
+``in_ready``            setup   296.2      282.8      448.0      440.9
+                        hold    316.1      256.9      164.1      116.8
+``cl_*`` inputs         setup   439.5      393.4      540.0      515.4
+                        hold    105.3      41.1       42.7       9.5
+``cl_ready``            setup   276.1      262.0      434.9      427.3
+                        hold    333.8      174.4      172.1      86.2
+``out_ready``           setup   91.8       2.1        191.4      142.2
+                        hold    81.6       47.4       44.5       24.9
+``out_*`` outputs       setup   13.5       16.6       196.9      196.9
+                        hold    166.6      138.2      76.4       62.4
+``apb_p*`` inputs       setup   4137.0     4086.0     4522.4     4496.4
+                        hold    99.0       63.2       42.9       19.8
+``apb_p*`` outputs      setup   4562.7     4539.2     4743.3     4728.7
+                        hold    136.6      131.6      62.6       61.8
+``scan_in`` but 16      setup   212.2      125.9      331.9      289.3
+                        hold    57.6       20.4       30.3       3.1
+``scan_out`` but 16     setup   158.7      140.1      318.9      308.4
+                        hold    152.9      137.6      66.6       59.9
+``scan_in[16]``         setup   9321.0     9252.5     9361.3     9339.5
+                        hold    33.1       28.5       15.6       5.8
+``scan_out[16]``        setup   9263.0     9252.6     9336.3     9328.3
+                        hold    136.1      131.7      64.0       63.1
 ======================  ======  =========  =========  =========  =========
 
-The models of r16 give these clock-to-output delays in ps, the latest at
+The models of r20 give these clock-to-output delays in ps, the latest at
 SS and the earliest at FF, as the read-back of ``make handoff-check`` times
 them with the loads above:
 
 ======================  ==========  ===========
 Outputs                 SS latest   FF earliest
 ======================  ==========  ===========
-``in_ready``            733.3       398.1
-``cl_ready``            737.1       397.3
-``out_*`` outputs       742.0       326.1
-``apb_p*`` outputs      400.8       127.8
-``scan_out`` but 16     694.2       287.6
-``scan_out[16]``        351.8       179.6
+``in_ready``            720.0       397.3
+``cl_ready``            740.1       405.3
+``out_*`` outputs       727.8       309.6
+``apb_p*`` outputs      571.0       169.9
+``scan_out`` but 16     747.6       299.8
+``scan_out[16]``        315.6       171.3
 ======================  ==========  ===========
 
 The models are fixed arcs, while the netlist carries 5% OCV on its own
 cells and wires and times the budgets from a register's early or late
-arrival. The models of r16 therefore read up to 138.1 ps better than the
+arrival. The models of r20 therefore read up to 159.4 ps better than the
 netlist (``cl_ready`` hold at SS). They read worse only for the setup of the
-``out_*`` outputs, by 2.1 ps at SS and 4.7 ps at FF. Judge a port that is
+``out_*`` outputs at SS, by 3.1 ps, and equal at FF. Judge a port that is
 close to its budget on the netlist with its parasitics.
 
 The hold of the scan and data inputs rests on the input transition of the
 BUFx2 driver that the constraints give every input. The models are written
-without driving cells, and the sessions that write them read the hold of a
-scan input in the ingress (``scan_in[11]``) at -33.4 ps at SS and -17.5 ps at
-FF on the netlist. Drive these ports with at least the transition of that
+without driving cells, and the sessions that write them read the hold at
+the first flop of a ``core_clk`` chain at -12.7 ps at SS and -7.8 ps at FF
+on the netlist, and at the first flop of the ``apb_clk`` chain at -12.1 ps
+and -7.0 ps. Drive these ports with at least the transition of that
 driver, or add hold delay on your side.
 
 No port path passes through a macro, but the clock tree also drives the
@@ -319,14 +317,20 @@ clock domains, so no lockup latches are used.
 =====================  ============  ===========
 Chains                 Clock         Flops
 =====================  ============  ===========
-0 to 15 and 17 to 31   ``core_clk``  488 or 489
-16                     ``apb_clk``   274
+0 to 15 and 17 to 31   ``core_clk``  520 or 521
+16                     ``apb_clk``   499
 =====================  ============  ===========
+
+The ``core_clk`` chains of r20 are over the limit of 500 flops that the
+requirements set. The 16,135 ``core_clk`` scan flops need 33 chains of at
+most 500, and the port list gives them 31. The miss stands in
+``signoff/pending`` until a layout with fewer flops or more scan ports.
 
 Time ``scan_in[16]`` and ``scan_out[16]`` against ``apb_clk`` and the other
 scan ports against ``core_clk``. Scan flops are ``SDFHx*`` cells, whose only
 output is inverted, so a chain of odd length inverts the shifted data. In
-r16, chains 7, 19, 21 and 31 have 489 flops and invert.
+r20, chain 16 and the 15 chains of 521 flops (0, 1, 6, 8, 9, 11, 13, 15,
+18, 20, 21, 24, 25, 27 and 31) invert.
 ``falcon_rpl_chains.txt`` gives each chain's ports, length, clock and
 inversion, and ``scan_chains.txt`` its flops in shift order. Reset
 synchronizer flops are not scanned.

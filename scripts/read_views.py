@@ -36,11 +36,18 @@ STRAP_PITCH = 10.8
 MAX_CHAIN = 500
 
 failures = []
+misses = []
 
 
 def fail(message):
     failures.append(message)
     print(f"read_views: FAIL {message}")
+
+
+def miss(message):
+    """A view that is well formed but misses a limit: the timing sessions still run."""
+    misses.append(message)
+    fail(message)
 
 
 def note(message):
@@ -269,7 +276,7 @@ def read_chains(views):
         if (scan_in, scan_out) != (f"scan_in[{number}]", f"scan_out[{number}]"):
             fail(f"chain {number} runs from {scan_in} to {scan_out}")
         if length > MAX_CHAIN:
-            fail(f"chain {number} has {length} flops, over {MAX_CHAIN}")
+            miss(f"chain {number} has {length} flops, over {MAX_CHAIN}")
         if listed.get(number) != (length, clock):
             fail(f"chain {number} is {length} flops on {clock} in the summary, {listed.get(number)} in scan_chains.txt")
     lengths = [entry[2] for entry in summary.values()]
@@ -322,9 +329,11 @@ def main():
     if outline:
         check_gds(views, *outline)
     summary = read_chains(views)
-    if failures:
+    if len(failures) > len(misses):
         note("the views are malformed, so no timing session is started")
         return finish(work)
+    if misses:
+        note(f"{len(misses)} limits missed in well-formed views; the timing sessions still run")
 
     # Shift constraints
     note("reading the netlist with the shift constraints")
@@ -361,7 +370,7 @@ def main():
             else:
                 mean, least, most, count = latency[(corner, clock)]
                 note(f"{corner}: {clock} reaches {count} registers at {least:.1f} to {most:.1f} ps, mean {mean:.1f} ps")
-    if failures:
+    if len(failures) > len(misses):
         return finish(work)
 
     # Timing models at each corner against the port budgets
