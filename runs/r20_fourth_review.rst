@@ -127,5 +127,18 @@ flops, and on nothing else. ``tests/cases/scan_bad_chains.txt`` was
 written again from r20's stitch, and ``make check-scan-shift-bad`` failed
 on it as it should (31 passed, 1 failed).
 
-Not run: the release run, and the copy of the read-back's figures into the
-integration notes.
+The read-back then stopped before its timing sessions, since any fault
+stopped them. It now counts a chain over 500 flops as a miss in views that
+are otherwise well formed and times them still (``2f8a58c``): it failed
+again on the same 31 chains, and every port met its budget on the netlist
+and both models, closest the setup of ``out_ready`` at SS on the netlist
+(2.1 ps). The integration notes carry these figures.
+
+The release run, ``signoff run signoff/falcon_rpl.toml --release -j 4`` on
+the results of round 2, read at ``2f8a58c`` (45 min beside other runs)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS falcon_rpl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The two rows of ``signoff/pending`` are the project's own, which the
+command does not judge, so r20 is not a release while they stand.

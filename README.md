@@ -216,8 +216,15 @@ committed files.
   port met its budget on the netlist and on both models. The integration
   notes (`doc/integration.rst`) carry its clock arrivals, port slacks and
   clock-to-output delays.
-- Not run on r20: the release run (`signoff run --release`). The
-  integration notes' clock and port figures are still release 1.1's.
+- Release run: `signoff run signoff/falcon_rpl.toml --release -j 4` on
+  the same results, read at `2f8a58c`: SIGNOFF PASS, 29 checks passed,
+  `record` included (20 of 20 items against `runs/signoff.csv`); not
+  applicable: frozen, antenna, rebuilt, levels, faults. The GDS it judged
+  has the SHA-256
+  `65f778fe8a576886e0fafcd38682bb812003cc8aeefe3f3266fd7bbf1df3cf2c`.
+  The release bars of the command pass, but the project's own
+  `utilization` and `chain_length` rows stay open, so r20 is not a
+  release.
 
 ## Release 1.1
 
@@ -280,8 +287,6 @@ records in `runs/` say what each class needs next;
   estimate to its route, again on the `out_ready` tree, and round 2
   closed it. Setup at SS is +2.1 ps and hold at FF +4.2 ps at sign-off,
   thin margins.
-- Not run on r20: the release run, and the update of the integration
-  notes' figures from the read-back of r20's views.
 - Starting utilization is 48.69% against 46 +/- 1%: the outline stays at
   the freeze's (a locked die area), and the repairs added 1,004 um2 of
   cells.
