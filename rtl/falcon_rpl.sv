@@ -39,8 +39,8 @@ module falcon_rpl #(
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [31:0]  scan_in,
-  output logic [31:0]  scan_out
+  input  logic [33:0]  scan_in,
+  output logic [33:0]  scan_out
 );
 
   // Synchronize both resets

@@ -21,7 +21,7 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 RESET_SYNC = re.compile(r"reset_sync|rst_sync", re.IGNORECASE)
 SYNC_FIRST_STAGE = re.compile(r"_sync/meta")
-SCAN_CHAINS = 32
+SCAN_CHAINS = 34
 CHAIN_LIMIT = 500
 
 results = []

@@ -16,8 +16,8 @@ VIEWS = [
     "east_pin_order.txt", "libset.py", "integration.rst",
 ]
 
-CORE_SCAN_IN = " ".join(f"scan_in[{index}]" for index in range(32) if index != 16)
-CORE_SCAN_OUT = " ".join(f"scan_out[{index}]" for index in range(32) if index != 16)
+CORE_SCAN_IN = " ".join(f"scan_in[{index}]" for index in range(34) if index != 16)
+CORE_SCAN_OUT = " ".join(f"scan_out[{index}]" for index in range(34) if index != 16)
 
 # Port budgets by interface in the func mode (ps, and the output load in fF)
 BUDGETS = [
@@ -270,7 +270,7 @@ def read_chains(views):
             match = re.match(r"chain (\d+) clock (\S+) length (\d+)", line)
             if match:
                 listed[int(match[1])] = (int(match[3]), match[2])
-    if sorted(summary) != list(range(32)):
+    if sorted(summary) != list(range(34)):
         fail(f"the chain summary has chains {sorted(summary)}, not 0 to 31")
     for number, (scan_in, scan_out, length, clock) in sorted(summary.items()):
         if (scan_in, scan_out) != (f"scan_in[{number}]", f"scan_out[{number}]"):

@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 TOP = "scan_shift_tb"
 LIB_KINDS = ["SEQ", "SIMPLE", "INVBUF", "AO", "OA"]
 LIB_VTS = ["RVT", "LVT"]
-SCAN_PORTS = 32
+SCAN_PORTS = 34
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
 
 ICG_MODEL = ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_R.sv"

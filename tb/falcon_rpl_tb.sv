@@ -107,8 +107,8 @@ module falcon_rpl_tb;
   logic         apb_pslverr;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [31:0]  scan_in = '0;
-  logic [31:0]  scan_out;
+  logic [33:0]  scan_in = '0;
+  logic [33:0]  scan_out;
 
   falcon_rpl dut (
     .core_clk    (core_clk),

@@ -34,7 +34,7 @@ module latency_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [31:0]  scan_out;
+  logic [33:0]  scan_out;
 
   falcon_rpl dut (
     .core_clk    (core_clk),
@@ -68,7 +68,7 @@ module latency_tb;
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (32'h0),
+    .scan_in     (34'h0),
     .scan_out    (scan_out)
   );
 

@@ -6,8 +6,8 @@ module scan_shift_tb;
 
   // Ports, in shift mode with both clocks on one 10 ns clock
   logic         clock = 1'b0;
-  logic [31:0]  scan_in = '0;
-  logic [31:0]  scan_out;
+  logic [33:0]  scan_in = '0;
+  logic [33:0]  scan_out;
   logic         in_ready;
   logic         cl_ready;
   logic         out_valid;
@@ -59,7 +59,7 @@ module scan_shift_tb;
   `include "scan_flops.svh"
 
   // Chain table, read at run time: lengths, inversions, first entries, then flop numbers
-  localparam int CHAINS = 32;
+  localparam int CHAINS = 34;
   localparam int TABLE_WORDS = 3 * CHAINS + FLOPS;
 
   int               table_words [TABLE_WORDS];

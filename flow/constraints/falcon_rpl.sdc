@@ -27,7 +27,7 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 # Port pair 16 carries the apb_clk scan chain, the others core_clk chains
 set test_inputs [get_ports {scan_en test_mode}]
 set test_outputs {}
-for {set index 0} {$index < 32} {incr index} {
+for {set index 0} {$index < 34} {incr index} {
   if {$index != 16} {
     lappend test_inputs {*}[get_ports "scan_in\[$index\]"]
     lappend test_outputs {*}[get_ports "scan_out\[$index\]"]

@@ -2,7 +2,14 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set chain_count 32
+# One chain for each scan_in port of the RTL
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+if {$chain_count == 0} {
+  utl::error FLW 958 "The block has no scan_in ports."
+}
 set chain_limit 500
 
 # Return the clock port behind a clock net, through buffers, inverters and clock gates
