@@ -355,8 +355,52 @@ that RTL and passes on the repaired one at both window sizes.
        a full bank queue still refused the beat that arrived in the cycle of
        its first write.
      - fails (234 of 4,095 ingress beats refused)
-     - 16 finished entries, 14 being the least that passed these rounds,
-       and a full bank queue takes a beat in the cycle in which its oldest
-       entry is written (specification, sections Write queue and Descriptor
-       push).
-     - ``read_run``
+     - 21 finished entries, the longest stay of a packet in the queue
+       (see H1), and a full bank queue takes a beat in the cycle in which
+       its oldest entry is written (specification, sections Write queue and
+       Descriptor push).
+     - ``read_run``, ``bank_read_wait``
+
+Fifth review
+------------
+
+A reading of run r20 against the interface guide and the targets found three
+more cases. H1 was run on the RTL of run r20 with ``WINDOW_BYTES`` of 64 and
+96, with the same result, and has a bench run of ``python3 tb/run_bench.py``
+that fails on that RTL and passes on the repaired one at both window sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 14 28 23
+
+   * - ID
+     - Case
+     - On r20's RTL
+     - Resolution
+     - Covered by
+   * - H1
+     - A packet with eight copies whose last beat waits in its bank's write
+       queue through a run of 15 reads. Its descriptors wait at the last
+       build stage, and the one-beat packets behind it end one a cycle.
+     - fails (H1_RESULT)
+     - The queue holds 21 finished packets, the longest stay of a packet
+       under the Throughput conditions: all writes are done within 16 cycles
+       of its last beat, and at most five of its descriptors are left then
+       (specification, section Descriptor push).
+     - ``bank_read_wait``
+   * - H2
+     - The Throughput condition allowed a bank to be read on 15 of every 16
+       cycles while its queue takes every fourth beat, which no queue holds.
+     - condition not met by the design
+     - The condition is at most 15 of any 20 consecutive cycles, and every
+       beat is then written within 16 cycles (specification, section Write
+       queue).
+     - the derivation in Write queue, ``read_run``, ``bank_read_wait``
+   * - H3
+     - The finished queue and the tail map added 709 ``core_clk`` flops,
+       and the 31 ``core_clk`` chains of the 32 scan port pairs held 520 and
+       521 flops, over the 500 of the targets.
+     - fails (31 chains over 500 in r20)
+     - 34 scan port pairs, 33 of them for ``core_clk``, and the chain count
+       taken from the ports (specification, section Test).
+     - ``make handoff-check`` and the chain table of the integration notes

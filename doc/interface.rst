@@ -44,8 +44,8 @@ Port              Dir    Bits   Clock      Meaning
 ``apb_pslverr``   out    1      apb_clk    transfer ends with an error
 ``scan_en``       in     1      both       scan shift enable, 0 in use
 ``test_mode``     in     1      static     test mode, 0 in use
-``scan_in``       in     32     both       scan chain inputs
-``scan_out``      out    32     both       scan chain outputs
+``scan_in``       in     34     both       scan chain inputs
+``scan_out``      out    34     both       scan chain outputs
 ================  =====  =====  =========  =======================================
 
 Every input drives a register, and every output comes from a register, with
@@ -73,11 +73,11 @@ Copy list
 Every packet has a copy list of 1 to 8 entries, the last one marked by
 ``cl_last``. The n-th list belongs to the n-th packet. Lists may be sent
 before, during or after their packets, and the block holds 16 entries.
-``cl_valid`` may also rise or fall at any edge. Up to 16 finished packets
+``cl_valid`` may also rise or fall at any edge. Up to 21 finished packets
 can wait for their lists. A finished packet whose list is not complete waits
-for it, and ``in_ready`` can then fall at a later packet's last beat. The filter stage must send a list without waiting for any
-later beat to be accepted, because ``in_ready`` can stay low until the list is
-complete.
+for it, and ``in_ready`` can then fall at a later packet's last beat. The
+filter stage must send a list without waiting for any later beat to be
+accepted, because ``in_ready`` can stay low until the list is complete.
 
 Lists and packets are counted afresh from a core reset, so the first list
 accepted after the reset belongs to the first packet accepted after it. The
@@ -107,15 +107,14 @@ Throughput
 With ``out_ready`` high, the block takes one ingress beat and sends one egress
 beat in every cycle, as long as the copies of the accepted packets need as
 many egress beats as the packets bring, every list arrives no later than its
-packet, every packet has at least as many beats as copies, the copies
-never need a bank on more than 15 cycles in a row, and the packets held at
-once, from their first beat to the end of their last copy, fit in the
-buffer's 256 cells. A beat that was also read
-in the cycle before does not need the bank, so the copies of one packet that
-each read only its first beat need the bank once. This holds for every packet
-length, including 32-byte and 64-byte packets with several short copies and
-packets of equal length whose copies are all sliced to 32 bytes, and for every
-strip profile.
+packet, every packet has at least as many beats as copies, the copies never
+need a bank on more than 15 of any 20 consecutive cycles, and the packets
+held at once, from their first beat to the end of their last copy, fit in the
+buffer's 256 cells. A beat that was also read in the cycle before does not
+need the bank, so the copies of one packet that each read only its first beat
+need the bank once. This holds for every packet length, including 32-byte and
+64-byte packets with several short copies and packets of equal length whose
+copies are all sliced to 32 bytes, and for every strip profile.
 
 Latency
 ~~~~~~~

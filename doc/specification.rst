@@ -411,10 +411,16 @@ the first cycle in which the bank has no macro read. The steps of short
 packets with several copies can read the same bank on many consecutive
 cycles, but a beat that was also read in the cycle before needs no macro
 access (see `Read reuse`_). A full queue takes the next beat in the cycle in
-which its oldest entry is written. A queue that is empty when a run of macro
-reads starts therefore holds every beat for its bank during a run of up to 15
-cycles, including one that arrived in the cycle before the run, so ingress
-does not stop. ``in_ready`` is low for the next cycle in any of
+which its oldest entry is written.
+
+When the copies need a bank on at most 15 of any 20 consecutive cycles, every
+beat is written by the 16th cycle after the one that took it. The ``m``-th
+beat since the queue was last empty, at cycle ``u``, is taken no earlier than
+cycle ``u + 4(m - 1)`` and is written in the ``m``-th cycle after ``u`` that
+has no macro read of the bank. The ``4m + 12`` cycles from ``u + 1`` have at
+least ``m`` such cycles, since every 20 of them have 5 and every 16 have one.
+A queue therefore holds at most the four beats taken in the last 16 cycles,
+and ingress does not stop. ``in_ready`` is low for the next cycle in any of
 these cases:
 
 * the queue of the next beat's bank will still be full;
@@ -437,7 +443,7 @@ checks above are long paths.
 Descriptor push
 ~~~~~~~~~~~~~~~
 
-When a packet's last beat is accepted, it joins a queue of 16 finished
+When a packet's last beat is accepted, it joins a queue of 21 finished
 packets, whether or not its copy list is complete. With it the writer records
 how many entries each bank's write queue and the link-word queue hold after
 that edge, the packet's own last writes included, and it decrements each
@@ -446,23 +452,42 @@ when all the counts are 0 every beat and link word of the packet is written.
 That includes a first beat that waited behind reads of its bank while the
 later beats went to other banks.
 
-The oldest finished packet issues its descriptors into the build stages, one
-a cycle, once its list is complete. Its copy count is taken when the first
-descriptor is issued and sets the reference count with that descriptor. The
-entry marked ``cl_last`` ends the packet; the ``cl_last`` bit of the oldest
-list entry is kept in a register, so that the pop of the finished queue
-takes no select over the 16 list entries. The counts travel with each
-descriptor through the build stages, so the build can start before the last
-writes land. The writer accepts the next packets' beats meanwhile.
+The oldest finished packet issues its descriptors into the three build
+stages, one a cycle, once its list is complete. Its copy count is taken when
+the first descriptor is issued and sets the reference count with that
+descriptor. The entry marked ``cl_last`` ends the packet; the ``cl_last`` bit
+of the oldest list entry is kept in a register, so that the pop of the
+finished queue takes no select over the 16 list entries. The counts travel
+with each descriptor through the build stages, and the last stage holds a
+descriptor until they are 0. The writer accepts the next packets' beats
+meanwhile.
 
 Descriptors are issued in packet order, so a packet whose writes are still
-pending holds back every packet behind it. A one-beat packet whose beat waits
-in its bank's write queue through a run of 15 macro reads is the worst such
-case, since the one-beat packets behind it end one a cycle. In rounds of one
-288-byte packet with six copies, fourteen 128-byte packets that start in one
-bank and forty one-beat packets, at one beat per cycle in and out, a queue of
-14 packets was the least that refused no beat. The queue holds 16. The
-copy-list FIFO holds 16 entries, and ``cl_ready`` is low when it is full.
+pending holds back every packet behind it, while one-beat packets can end
+one a cycle. The queue depth follows from the longest stay of a packet in the
+queue, under the conditions of the interface guide's Throughput and with room
+in the copy queue:
+
+* A beat is written within 16 cycles of being taken (see `Write queue`_). The
+  scheduler has at most one link read in flight, so the link RAM is free at
+  least every other cycle and a link word is written within 8 cycles. A packet
+  ``P`` whose last beat is taken in cycle ``t`` thus has all its writes done
+  in cycle ``t + 16``, and so has every packet before it.
+* Let ``s`` be the last cycle before ``t + 17`` in which the last stage held a
+  descriptor of a packet ``Q`` with ``c`` copies, whose last beat was taken in
+  cycle ``t_Q``, so ``s <= t_Q + 16``. The three stages then held issued
+  descriptors of ``Q`` or later packets. The packets after ``Q`` up to ``P``
+  have no more copies than the beats taken in cycles ``t_Q + 1`` to ``t``, and
+  a descriptor is issued in every cycle from ``s + 1``. At the start of cycle
+  ``t + 17`` at most ``c - 3 + (t - t_Q) - (t + 16 - s)`` descriptors up to
+  ``P`` are left, which is ``c - 3`` or fewer, 5 for eight copies.
+* ``P`` therefore leaves the queue by cycle ``t + 21``. In a cycle without a
+  pop, the queue holds only packets that ended in the 20 cycles before, and
+  one more can end in that cycle, so 21 entries never refuse a beat.
+
+A packet with eight copies whose last beat waits through a run of 15 macro
+reads of its bank, followed by one-beat packets, stays the full 21 cycles.
+The copy-list FIFO holds 16 entries, and ``cl_ready`` is low when it is full.
 
 The core keeps two configuration sets, the current one and the one before
 it, and a 1-bit epoch. Each accepted beat is tagged with the epoch, and a
@@ -627,7 +652,9 @@ ever.
 Test
 ----
 
-Full scan uses 32 chains of at most 500 flops. Chains never mix clock
+Full scan uses 34 chains of at most 500 flops, one for each pair of scan
+ports. The RTL has 16,417 ``core_clk`` and 499 ``apb_clk`` scan flops, so
+``core_clk`` needs 33 chains and ``apb_clk`` one. Chains never mix clock
 domains. The flow swaps flops for ``SDFHx*`` and stitches the chains after
 the clock tree is built, in the order of a walk of the tree: the flops of one
 clock leaf stay together, the leaves below one tree net stay together, and at

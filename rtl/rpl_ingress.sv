@@ -59,8 +59,15 @@ module rpl_ingress (
 );
 
   // Queue sizes
+  // A packet's writes are all done within 16 cycles of its last beat, and the
+  // build's last stage holds its descriptors until then. A packet with eight
+  // copies so ends its issue 21 cycles after its last beat, while one-beat
+  // packets end one a cycle behind it (specification, Descriptor push).
   localparam int BANK_QUEUE_DEPTH = 4;
-  localparam int FINISHED_DEPTH = 16;
+  localparam int WRITE_WAIT = 16;
+  localparam int MAX_COPIES = 8;
+  localparam int BUILD_STAGES = 3;
+  localparam int FINISHED_DEPTH = WRITE_WAIT + MAX_COPIES - BUILD_STAGES;
   localparam int QUEUE_COUNT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
   localparam int QUEUE_POINTER_BITS = $clog2(BANK_QUEUE_DEPTH);
   localparam int FINISHED_COUNT_BITS = $clog2(FINISHED_DEPTH + 1);
