@@ -1121,6 +1121,36 @@ def read_run():
     return run
 
 
+def bank_read_wait():
+    rng = random.Random(1031)
+    run = Run("bank_read_wait", 1031, "One-beat packets that end behind a 15-cycle bank read run, with eight-copy packets ahead of them.")
+
+    # Both sides need 127 beats a round, so a round moves the start bank by 3. The bound
+    # leaves the first round out of the egress measure.
+    segment = run.segment(Config(), checks=LISTS_FIRST | NO_REFUSED | QUEUED_GAPLESS, bound=60)
+    for _ in range(32):
+        # Sliced copies of a 512-byte packet, then a one-beat packet
+        run.packet(segment, 512, [Entry(port, slice_length, 0) for port, slice_length
+                                  in enumerate([512, 512, 512, 192, 32, 32, 32, 32])])
+        run.packet(segment, 32, [Entry(rng.randrange(PORTS), 32, 0)])
+
+        # Fifteen packets that start in one bank, so their one-beat copies read it on 15 cycles in a row
+        for _ in range(14):
+            run.packet(segment, 128, [Entry(rng.randrange(PORTS), 32, 0)])
+        run.packet(segment, 32, [Entry(rng.randrange(PORTS), 32, 0)])
+
+        # Copies of one first beat, which need the bank once
+        run.packet(segment, 128, [Entry(port, 32, 0) for port in rng.sample(range(PORTS), 4)])
+        run.packet(segment, rng.randint(1, 32), [Entry(rng.randrange(PORTS), 0, 0)])
+        run.packet(segment, 256, [Entry(port, 32, 0) for port in range(PORTS)])
+
+        # One-beat packets, which end one a cycle
+        for _ in range(40):
+            run.packet(segment, rng.randint(1, 32), [Entry(rng.randrange(PORTS), 0, 0)])
+    check_rounds(segment, 127 * 32, 38)
+    return run
+
+
 def check_rounds(segment, beats, cells):
     """Assert the throughput conditions that a sustained segment must meet by construction."""
     model = Model(0, segment.config)
@@ -1168,6 +1198,7 @@ RUNS = {
     "config_write_wait": config_write_wait,
     "tail_release": tail_release,
     "read_run": read_run,
+    "bank_read_wait": bank_read_wait,
 }
 
 
