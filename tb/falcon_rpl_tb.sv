@@ -2087,7 +2087,7 @@ module falcon_rpl_tb;
       "same_bank", "directed", "queued_read", "short_reset", "reset_midpacket", "empty_copy": ;
       "config_at_end", "late_lists", "finish_queue", "long_release", "empty_lists", "packet_count",
       "drop_merge": ;
-      "apb_reset_wait", "config_write_wait", "tail_release", "read_run": ;
+      "apb_reset_wait", "config_write_wait", "tail_release", "read_run", "bank_read_wait": ;
       "test_mode": begin
         test_mode = 1'b1;
         out_random = 1;
