@@ -397,9 +397,10 @@ def fullbuf():
     for _ in range(80):
         run.packet(segment, 512, [Entry(rng.choice([0, 3, 5, 7]), 0, rng.randrange(PROFILES))])
 
-    # Eight copies per packet until the copy queue is full
+    # Eight copies per packet until the copy queue and then the finished queue are full.
+    # Ingress stalls on packet 43 with 21 finished packets held, so 64 leave a margin.
     segment = run.segment(config, FILL, trigger=1)
-    for _ in range(40):
+    for _ in range(64):
         length = rng.randint(1, 64)
         run.packet(segment, length, random_entries(rng, length, 8))
     return run
