@@ -900,9 +900,10 @@ def packet_count():
     segment = run.segment(Config(), checks=LIST_HOLD | COUNT_EXACT)
     run.packet(segment, 100, [Entry(1, 0, 0)])
 
-    # Eight copies per packet until the copy queue is full, with egress held
+    # Eight copies per packet until the copy queue and then the finished queue are full,
+    # with egress held. Ingress stalls on packet 41, so 64 leave a margin.
     segment = run.segment(Config(), FILL, trigger=1, checks=COUNT_EXACT)
-    for _ in range(40):
+    for _ in range(64):
         length = rng.randint(1, 64)
         run.packet(segment, length, random_entries(rng, length, 8))
     return run
