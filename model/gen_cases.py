@@ -1123,6 +1123,28 @@ def read_run():
     return run
 
 
+def add_read_wait_round(run, segment, rng, singles, gap=0):
+    """A round of 87 + singles beats each way, with singles one-beat packets at its end."""
+    # Sliced copies of a 512-byte packet, then a one-beat packet
+    run.packet(segment, 512, [Entry(port, slice_length, 0) for port, slice_length
+                              in enumerate([512, 512, 512, 192, 32, 32, 32, 32])], gap=gap)
+    run.packet(segment, 32, [Entry(rng.randrange(PORTS), 32, 0)])
+
+    # Fifteen packets that start in one bank, so their one-beat copies read it on 15 cycles in a row
+    for _ in range(14):
+        run.packet(segment, 128, [Entry(rng.randrange(PORTS), 32, 0)])
+    run.packet(segment, 32, [Entry(rng.randrange(PORTS), 32, 0)])
+
+    # Copies of one first beat, which need the bank once
+    run.packet(segment, 128, [Entry(port, 32, 0) for port in rng.sample(range(PORTS), 4)])
+    run.packet(segment, rng.randint(1, 32), [Entry(rng.randrange(PORTS), 0, 0)])
+    run.packet(segment, 256, [Entry(port, 32, 0) for port in range(PORTS)])
+
+    # One-beat packets, which end one a cycle
+    for _ in range(singles):
+        run.packet(segment, rng.randint(1, 32), [Entry(rng.randrange(PORTS), 0, 0)])
+
+
 def bank_read_wait():
     rng = random.Random(1031)
     run = Run("bank_read_wait", 1031, "One-beat packets that end behind a 15-cycle bank read run, with eight-copy packets ahead of them.")
@@ -1131,24 +1153,7 @@ def bank_read_wait():
     # leaves the first round out of the egress measure.
     segment = run.segment(Config(), checks=LISTS_FIRST | NO_REFUSED | QUEUED_GAPLESS, bound=60)
     for _ in range(32):
-        # Sliced copies of a 512-byte packet, then a one-beat packet
-        run.packet(segment, 512, [Entry(port, slice_length, 0) for port, slice_length
-                                  in enumerate([512, 512, 512, 192, 32, 32, 32, 32])])
-        run.packet(segment, 32, [Entry(rng.randrange(PORTS), 32, 0)])
-
-        # Fifteen packets that start in one bank, so their one-beat copies read it on 15 cycles in a row
-        for _ in range(14):
-            run.packet(segment, 128, [Entry(rng.randrange(PORTS), 32, 0)])
-        run.packet(segment, 32, [Entry(rng.randrange(PORTS), 32, 0)])
-
-        # Copies of one first beat, which need the bank once
-        run.packet(segment, 128, [Entry(port, 32, 0) for port in rng.sample(range(PORTS), 4)])
-        run.packet(segment, rng.randint(1, 32), [Entry(rng.randrange(PORTS), 0, 0)])
-        run.packet(segment, 256, [Entry(port, 32, 0) for port in range(PORTS)])
-
-        # One-beat packets, which end one a cycle
-        for _ in range(40):
-            run.packet(segment, rng.randint(1, 32), [Entry(rng.randrange(PORTS), 0, 0)])
+        add_read_wait_round(run, segment, rng, 40)
     check_rounds(segment, 127 * 32, 38)
     return run
 
