@@ -1158,6 +1158,26 @@ def bank_read_wait():
     return run
 
 
+def pending_counts():
+    rng = random.Random(1032)
+    run = Run("pending_counts", 1032, "Rounds of bank_read_wait after a pause, so that every finished-queue entry counts down each bank from 2 or more.")
+
+    # A pause of 4 cycles before each round lets egress catch up, so that every round
+    # meets the read run as the first one does and the finished queue peaks at 19.
+    # Without it the queue peaks at 12 from the third round on. Egress loses about
+    # 3 cycles a round at that peak, so the egress measure is left out.
+    segment = run.segment(Config(), checks=LISTS_FIRST | NO_REFUSED)
+
+    # A round is 143 beats and 76 packets, so the read run moves back one bank and the
+    # next round starts 13 entries on. The one-beat packets that end during the run
+    # take 14 entries, each with 2 to 4 beats counted for the run's bank. That bank
+    # comes back every fourth round, 10 entries on.
+    for _ in range(16):
+        add_read_wait_round(run, segment, rng, 56, gap=4)
+    check_rounds(segment, 143 * 16, 38)
+    return run
+
+
 def check_rounds(segment, beats, cells):
     """Assert the throughput conditions that a sustained segment must meet by construction."""
     model = Model(0, segment.config)
@@ -1206,6 +1226,7 @@ RUNS = {
     "tail_release": tail_release,
     "read_run": read_run,
     "bank_read_wait": bank_read_wait,
+    "pending_counts": pending_counts,
 }
 
 
