@@ -65,7 +65,7 @@
       "+test=random",
       "+test=test_mode",
       "+test=same_bank",
-      "+test=directed +then=config_at_end,late_lists,finish_queue,long_release,empty_lists,packet_count,drop_merge,release_walkers,link_pause,held_beat_config,walker_stall,apb_reset_wait,config_write_wait,tail_release,read_run,bank_read_wait"
+      "+test=directed +then=config_at_end,late_lists,finish_queue,long_release,empty_lists,packet_count,drop_merge,release_walkers,link_pause,held_beat_config,walker_stall,apb_reset_wait,config_write_wait,tail_release,read_run,bank_read_wait,pending_counts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2087,7 +2087,8 @@ module falcon_rpl_tb;
       "same_bank", "directed", "queued_read", "short_reset", "reset_midpacket", "empty_copy": ;
       "config_at_end", "late_lists", "finish_queue", "long_release", "empty_lists", "packet_count",
       "drop_merge": ;
-      "apb_reset_wait", "config_write_wait", "tail_release", "read_run", "bank_read_wait": ;
+      "apb_reset_wait", "config_write_wait", "tail_release", "read_run", "bank_read_wait",
+      "pending_counts": ;
       "test_mode": begin
         test_mode = 1'b1;
         out_random = 1;
