@@ -382,12 +382,13 @@ that fails on that RTL and passes on the repaired one at both window sizes.
      - A packet with eight copies whose last beat waits in its bank's write
        queue through a run of 15 reads. Its descriptors wait at the last
        build stage, and the one-beat packets behind it end one a cycle.
-     - fails (H1_RESULT)
+     - fails (96 of 4,064 ingress beats refused, three a round)
      - The queue holds 21 finished packets, the longest stay of a packet
        under the Throughput conditions: all writes are done within 16 cycles
        of its last beat, and at most five of its descriptors are left then
        (specification, section Descriptor push).
-     - ``bank_read_wait``
+     - ``bank_read_wait``, and ``pending_counts`` for the count of every
+       entry and bank
    * - H2
      - The Throughput condition allowed a bank to be read on 15 of every 16
        cycles while its queue takes every fourth beat, which no queue holds.
