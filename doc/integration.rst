@@ -6,20 +6,14 @@ places 16 copies of it, each between its filter stage on the west side and
 its MAC cluster on the east side. This guide tells you how to place, power,
 clock and test the block, and what each hand-off view holds.
 
-The figures on this page come from run r20 after its second ECO round
-(run record "Run r20: the repairs of the fourth review, from synthesis"),
-which gives SIGNOFF PASS with 28 checks passed, setup at SS +2.1 ps and hold
-at FF +4.2 ps. ``make handoff`` wrote the views from that database. The
-outline, pins and supply straps below are those of the r20 abstract, and the
+The figures on this page come from run r22 after its second ECO round
+(run record "Run r22: the finished queue of 21 and 34 scan port pairs, from
+synthesis"). ``make handoff`` wrote the views from that database. The
+outline, pins and supply straps below are those of the r22 abstract, and the
 clock arrivals, port slacks and clock-to-output delays are those of the
-read-back of ``make handoff-check``.
-
-The read-back of r20 fails on 31 faults, and each of them is the length of
-a ``core_clk`` scan chain: 520 or 521 flops against the limit of 500 (see
-Test). The views are otherwise well formed, so the read-back still times
-the netlist and both models, and every port meets its budget.
-``make handoff-check-bad`` passes, because the read-back fails on both
-faulty abstracts.
+read-back of ``make handoff-check``, which passes. The block's internal
+setup at SS misses by 5.5 ps on one register path inside the realigner
+(``signoff/pending``), and no port path is on it.
 
 Hand-off views
 --------------
@@ -71,7 +65,7 @@ lack their M8 straps. A chain over 500 flops fails the read-back too, but
 the views are then well formed, so the timing sessions still run. The
 read-back reads the GDS for its top cell and extent only, and reads the
 ``shift`` constraints without timing them. DRC, LVS and the timing of both
-modes were judged by the sign-off command on the routed database of r20.
+modes were judged by the sign-off command on the routed database of r22.
 
 The models list ``VDD`` and ``VSS`` as plain input pins without arcs, as
 OpenSTA writes them. Leave them unconnected in the chip's netlist.
@@ -89,7 +83,7 @@ Edge     Pins   Layer   Span of pin centres              Ports
 =======  =====  ======  ===============================  ======================
 west     288    M4      y = 93.18 to 172.14 um           ``in_*``, ``cl_*``
 east     268    M4      y = 93.18 to 172.14 um           ``out_*``
-north    151    M5      x = 51.90 to 231.90 um, 1.2 um   APB, clocks, resets,
+north    155    M5      x = 47.10 to 231.90 um, 1.2 um   APB, clocks, resets,
                         apart                            test
 south    none
 =======  =====  ======  ===============================  ======================
@@ -112,9 +106,9 @@ instead, each with its filter stage to the west. Two arrangements work:
   have no pins. The north edges of neighbouring pairs then face each other
   across a channel shared by both copies' north pins.
 
-The channel must carry the 151 north nets of each copy that faces it. At
-half of the M4 and M6 tracks (0.048 and 0.064 um pitch), 151 nets take about
-8.3 um, so plan 10.8 um (one strap pitch) for one copy and 21.6 um for a
+The channel must carry the 155 north nets of each copy that faces it. At
+half of the M4 and M6 tracks (0.048 and 0.064 um pitch), 155 nets take about
+8.5 um, so plan 10.8 um (one strap pitch) for one copy and 21.6 um for a
 shared channel. These widths and the halo below are derived from the
 abstract and have not been tried in a chip run.
 
@@ -151,7 +145,7 @@ assumes a 40 um bump grid centred on the block, VDD and VSS alternating as
 a checkerboard, with 16 um pads. Each pad feeds the M9 straps of its own
 rail that it covers, and sign-off takes those points as ideal sources.
 With 3 mW for each bank macro and 1 mW for each other macro at full load,
-the sign-off of run r20 after its second ECO round reads a drop of 2.28% on
+the sign-off of run r22 after its second ECO round reads a drop of 2.29% on
 VDD (16.0 mV) and 1.83% on VSS (12.8 mV), against the specification's 2.5%
 per rail. In the chip the drops of the levels add: the drop from the bumps
 down to those points, in the package and in the bump pads, comes on top of
@@ -175,17 +169,17 @@ hold uncertainty, and ``apb_clk`` has no phase relation to it. The port
 budgets count from the mean clock arrival at the block's registers. Your
 clock tree must therefore balance the block's clock pin so that the
 neighbours' registers are clocked with that mean. The read-back of
-``make handoff-check`` measured the arrivals below on the netlist of r20
+``make handoff-check`` measured the arrivals below on the netlist of r22
 with its parasitics, midway between early and late (5% OCV), over every
 register other than the macros and clock gates.
 
 ==============  ======  ============  ================  =========
 Clock           Corner  Mean arrival  Range             Registers
 ==============  ======  ============  ================  =========
-``core_clk``    SS      385.2 ps      327.9 to 458.2    16,137
-``core_clk``    FF      225.2 ps      193.7 to 271.5    16,137
-``apb_clk``     SS      168.6 ps      148.6 to 187.6    501
-``apb_clk``     FF      99.2 ps       85.1 to 112.9     501
+``core_clk``    SS      386.9 ps      332.2 to 465.9    16,419
+``core_clk``    FF      227.5 ps      191.8 to 287.0    16,419
+``apb_clk``     SS      167.6 ps      149.1 to 189.2    501
+``apb_clk``     FF      98.4 ps       85.3 to 111.6     501
 ==============  ======  ============  ================  =========
 
 Both resets are asynchronous and active low, and each is synchronized
@@ -227,70 +221,69 @@ every port                        5 ns        scan shift at 100 MHz
 selects the load of the egress output registers. Keep the wire from the MAC
 cluster on the repeater channel within its 720 ps.
 
-The read-back of ``make handoff-check`` on r20 timed each model in OpenSTA
+The read-back of ``make handoff-check`` on r22 timed each model in OpenSTA
 around a wrapper of the block, with the neighbours' registers on a clock
 delayed by the mean arrival above, and the same ports on the netlist with
 its parasitics and the ``func`` constraints. The table gives the worst slack
-of each group in ps. Every figure meets its budget. The closest on the
-netlist are the setup of ``out_ready`` at SS (2.1 ps), the hold of the scan
-inputs at FF (3.1 ps, ``scan_in[19]``) and the hold of ``scan_in[16]`` at FF
-(5.8 ps). The ``out_*`` outputs have 16.6 ps of setup slack at SS
-(``out_data[32]``).
+of each group in ps. Every figure meets its budget. The closest are the
+setup of the ``out_*`` outputs at SS (1.0 ps on the model and 2.5 ps on the
+netlist, ``out_data[28]``), the hold of ``in_valid`` at FF (3.6 ps) and the
+hold of the scan inputs at FF (4.2 ps, ``scan_in[5]``).
 
 ======================  ======  =========  =========  =========  =========
 Ports                   Check   SS model   SS netl.   FF model   FF netl.
 ======================  ======  =========  =========  =========  =========
-``in_*`` inputs         setup   414.6      357.4      526.0      497.8
-                        hold    82.7       31.4       39.1       10.2
-``in_ready``            setup   296.2      282.8      448.0      440.9
-                        hold    316.1      256.9      164.1      116.8
-``cl_*`` inputs         setup   439.5      393.4      540.0      515.4
-                        hold    105.3      41.1       42.7       9.5
-``cl_ready``            setup   276.1      262.0      434.9      427.3
-                        hold    333.8      174.4      172.1      86.2
-``out_ready``           setup   91.8       2.1        191.4      142.2
-                        hold    81.6       47.4       44.5       24.9
-``out_*`` outputs       setup   13.5       16.6       196.9      196.9
-                        hold    166.6      138.2      76.4       62.4
-``apb_p*`` inputs       setup   4137.0     4086.0     4522.4     4496.4
-                        hold    99.0       63.2       42.9       19.8
-``apb_p*`` outputs      setup   4562.7     4539.2     4743.3     4728.7
-                        hold    136.6      131.6      62.6       61.8
-``scan_in`` but 16      setup   212.2      125.9      331.9      289.3
-                        hold    57.6       20.4       30.3       3.1
-``scan_out`` but 16     setup   158.7      140.1      318.9      308.4
-                        hold    152.9      137.6      66.6       59.9
-``scan_in[16]``         setup   9321.0     9252.5     9361.3     9339.5
-                        hold    33.1       28.5       15.6       5.8
-``scan_out[16]``        setup   9263.0     9252.6     9336.3     9328.3
-                        hold    136.1      131.7      64.0       63.1
+``in_*`` inputs         setup   393.6      343.7      517.4      486.5
+                        hold    70.9       15.0       32.8       3.6
+``in_ready``            setup   278.0      264.1      446.0      441.4
+                        hold    341.4      286.1      167.9      128.9
+``cl_*`` inputs         setup   440.8      396.0      540.7      512.2
+                        hold    103.9      31.1       43.1       7.9
+``cl_ready``            setup   269.9      253.8      439.2      434.4
+                        hold    353.1      190.7      170.8      88.3
+``out_ready``           setup   106.3      21.7       204.2      153.6
+                        hold    85.2       54.9       54.0       35.2
+``out_*`` outputs       setup   1.0        2.5        180.8      183.2
+                        hold    158.0      133.1      72.3       57.2
+``apb_p*`` inputs       setup   4302.9     4264.3     4642.3     4617.9
+                        hold    108.7      66.6       44.9       26.7
+``apb_p*`` outputs      setup   4691.3     4671.1     4824.3     4816.8
+                        hold    140.5      135.0      66.2       60.3
+``scan_in`` but 16      setup   220.5      127.0      340.7      292.0
+                        hold    39.4       10.9       24.1       4.2
+``scan_out`` but 16     setup   230.4      218.3      334.1      327.0
+                        hold    150.3      137.8      67.6       58.8
+``scan_in[16]``         setup   9251.2     9227.8     9335.2     9319.8
+                        hold    102.2      62.5       41.3       24.4
+``scan_out[16]``        setup   9232.6     9217.6     9320.8     9316.6
+                        hold    163.0      153.8      79.6       71.5
 ======================  ======  =========  =========  =========  =========
 
-The models of r20 give these clock-to-output delays in ps, the latest at
+The models of r22 give these clock-to-output delays in ps, the latest at
 SS and the earliest at FF, as the read-back of ``make handoff-check`` times
 them with the loads above:
 
 ======================  ==========  ===========
 Outputs                 SS latest   FF earliest
 ======================  ==========  ===========
-``in_ready``            720.0       397.3
-``cl_ready``            740.1       405.3
-``out_*`` outputs       727.8       309.6
-``apb_p*`` outputs      571.0       169.9
-``scan_out`` but 16     747.6       299.8
-``scan_out[16]``        315.6       171.3
+``in_ready``            739.8       403.4
+``cl_ready``            748.0       406.3
+``out_*`` outputs       741.9       307.9
+``apb_p*`` outputs      441.3       172.6
+``scan_out`` but 16     677.5       303.2
+``scan_out[16]``        345.0       186.0
 ======================  ==========  ===========
 
 The models are fixed arcs, while the netlist carries 5% OCV on its own
 cells and wires and times the budgets from a register's early or late
-arrival. The models of r20 therefore read up to 159.4 ps better than the
+arrival. The models of r22 therefore read up to 162.4 ps better than the
 netlist (``cl_ready`` hold at SS). They read worse only for the setup of the
-``out_*`` outputs at SS, by 3.1 ps, and equal at FF. Judge a port that is
+``out_*`` outputs, by 1.5 ps at SS and 2.4 ps at FF. Judge a port that is
 close to its budget on the netlist with its parasitics.
 
 The hold of the scan and data inputs rests on the input transition of the
 BUFx2 driver that the constraints give every input. The models are written
-without driving cells, and the sessions that write them read the hold at
+without driving cells, and in run r20 the sessions that write them read the hold at
 the first flop of a ``core_clk`` chain at -12.7 ps at SS and -7.8 ps at FF
 on the netlist, and at the first flop of the ``apb_clk`` chain at -12.1 ps
 and -7.0 ps. Drive these ports with at least the transition of that
@@ -311,26 +304,21 @@ gate, and ``test_mode`` bypasses both reset synchronizers, so the reset ports
 drive the resets directly. Shift runs at 100 MHz on both clocks, with every
 port budgeted at 5 ns.
 
-32 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains never mix
-clock domains, so no lockup latches are used.
+34 chains run from ``scan_in[i]`` to ``scan_out[i]``, each of at most 500
+flops. Chains never mix clock domains, so no lockup latches are used.
 
 =====================  ============  ===========
 Chains                 Clock         Flops
 =====================  ============  ===========
-0 to 15 and 17 to 31   ``core_clk``  520 or 521
+0 to 15 and 17 to 33   ``core_clk``  497 or 498
 16                     ``apb_clk``   499
 =====================  ============  ===========
-
-The ``core_clk`` chains of r20 are over the limit of 500 flops that the
-requirements set. The 16,135 ``core_clk`` scan flops need 33 chains of at
-most 500, and the port list gives them 31. The miss stands in
-``signoff/pending`` until a layout with fewer flops or more scan ports.
 
 Time ``scan_in[16]`` and ``scan_out[16]`` against ``apb_clk`` and the other
 scan ports against ``core_clk``. Scan flops are ``SDFHx*`` cells, whose only
 output is inverted, so a chain of odd length inverts the shifted data. In
-r20, chain 16 and the 15 chains of 521 flops (0, 1, 6, 8, 9, 11, 13, 15,
-18, 20, 21, 24, 25, 27 and 31) invert.
+r22, chain 16 and the 17 chains of 497 flops (0, 1, 2, 4, 6, 9, 10, 11, 13,
+18, 19, 21, 22, 24, 27, 30 and 33) invert.
 ``falcon_rpl_chains.txt`` gives each chain's ports, length, clock and
 inversion, and ``scan_chains.txt`` its flops in shift order. Reset
 synchronizer flops are not scanned.

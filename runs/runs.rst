@@ -97,6 +97,13 @@ r20    2c6df51   final       -32.7     -4,351.0   -2.4      0         0      n/a
 r20    2c6df51   ECO1 final  -0.1      -0.1       5.9       n/a       0      n/a         out_ready tree again
 r20    2c6df51   ECO2 final  0.2       0.0        4.4       n/a       0      n/a         821 hold buffers
 r20    2c6df51   sign-off    2.1       0.0        4.2       n/a       0      12,395      PASS; 2 items open
+r21    77662d7   global rte  -11.6     -27.4      10.1      0         n/a    n/a         34 scan pairs, not routed
+r22    82672b2   clock tree  -0.4      -0.5       9.0       n/a       n/a    n/a         771 hold buffers
+r22    82672b2   global rte  -93.9     -1,563.4   10.1      0         n/a    n/a         recovery stopped, pass 1
+r22    82672b2   final       -77.0     -1,688.3   1.5       0         0      n/a         realigner rotation tree
+r22    82672b2   ECO1 final  -12.2     -34.0      8.5       n/a       0      n/a         same tree
+r22    82672b2   ECO2 final  -5.5      -5.5       9.7       n/a       0      n/a         798 hold buffers
+r22    82672b2   sign-off    -5.5      -5.5       2.2       n/a       0      12,601      FAIL on slack; 3 open
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -203,3 +210,9 @@ chains lengthened to 508 flops, stopped in global routing; ``r18`` after it.
 
 ``r19`` is the repaired RTL with registered write- and link-queue gate
 enables, from an empty build folder (``runs/r19_registered_last.rst``).
+
+``r21`` is the RTL of r20 with 34 scan port pairs (the RTL, constraints and
+flow of ``77662d7``), stopped after global
+routing, which is recorded in ``runs/r22_finished_queue.rst``. ``r22`` adds
+the finished queue of 21, from an empty build folder
+(``runs/r22_finished_queue.rst``).

@@ -9,8 +9,8 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Placement by unit](doc/images/placement.png)
 
-The placed cells of run r20 after its second ECO round, the layout of the
-RTL with the repairs of the fourth review. They are coloured by unit, with the
+The placed cells of run r22 after its second ECO round, the layout of the
+RTL with the finished queue of 21 and 34 scan port pairs. They are coloured by unit, with the
 eleven SRAM macros in grey and the pin sides as black bars: the ingress and
 copy-list pins on the west edge, the egress pins on the east edge, and the
 APB, clock, reset and scan pins on the north edge. Cells of the top level
@@ -18,55 +18,56 @@ APB, clock, reset and scan pins on the north edge. Cells of the top level
 LAYOUT_ODB=...` draws it from a database (`scripts/layout_picture.tcl`; the
 ECO database by default).
 
-![Routing of run r20 after its second ECO round](doc/images/layout.png)
+![Routing of run r22 after its second ECO round](doc/images/layout.png)
 
-The routed layout of run r20 after its second ECO round, as the final
+The routed layout of run r22 after its second ECO round, as the final
 report draws it (`make picture-final`): the bank macros along the south
 edge, the link RAM and the two copy-queue register files on the north edge.
 
 ## Targets and results
 
-The RTL at this commit carries the repairs of the fourth review
-(`doc/design_review.rst`, G1 to G4) and is signed off in run r20 after its
-second ECO round, with two items open in `signoff/pending`. r20 was built
-from an empty build folder by `make grt NUM_CORES=12` and then `make
-signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` on the RTL,
-constraints and flow of `2c6df51` (`runs/r20_fourth_review.rst`). That one
-`make signoff` call routed the base, ran both ECO rounds and gave SIGNOFF
-PASS, 28 checks passed, in both modes and at SS, TT and FF, with the macro
-check derate in force. The project's own checks in the same call passed:
-scan shift through all 32 chains, four-state reset, latency, SLVT, clock
-latency, and the floorplan and chains check with two items open
-(utilization and chain length, below). `runs/signoff.csv` holds r20's
-figures. Timing that involves the macros rests on their typical-only
-Liberty and is an estimate.
+The RTL at this commit carries the repairs of the fifth review
+(`doc/design_review.rst`, H1 to H3): a finished queue of 21 and 34 scan port
+pairs. Its layout is run r22 after its second ECO round, built from an empty
+build folder by one `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j
+12"` on the RTL, constraints and flow of `82672b2`
+(`runs/r22_finished_queue.rst`). That call gave SIGNOFF FAIL: 27 checks
+passed, and `slack` failed on one item, setup at SS in `func`, which misses
+by 5.5 ps on one of 35,217 endpoints inside the realigner. Of the project's
+own checks in the same call, scan shift through all 34 chains, four-state
+reset, latency, SLVT and the floorplan and chains check passed (one item
+open, utilization), and `check-clock` failed on its region-move goal. The
+three misses stand in `signoff/pending`, so the block is not signed off.
+`runs/signoff.csv` holds r22's figures. Timing that involves the macros
+rests on their typical-only Liberty and is an estimate.
 
-| Target | Specification | Measured, r20 after its second ECO round | Run |
+| Target | Specification | Measured, r22 after its second ECO round | Run |
 |---|---|---|---|
-| Function | every rule of the interface guide | 13 of 13 bench runs pass at `WINDOW_BYTES` 64 and 96; the `directed` run plays fifteen newer cases, among them the four of the fourth review, each of which fails on r19's RTL | bench, `python3 tb/run_bench.py` |
-| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | pass: +2.1 ps at SS; +91.4 ps at TT, +141.0 ps at FF; the flow's final report +0.2 ps | r20 second ECO round, sign-off |
-| Hold at SS, TT and FF | >= 0 | pass: +4.2 ps at FF, +10.4 ps at TT, +20.4 ps at SS | r20 second ECO round, sign-off |
-| Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.3172 ns at SS (limit 0.32, `u_realigner/_16175_/B`), worst load 16.64 fF (limit 23.04) | r20 second ECO round, sign-off |
-| Clock slew, port skew | 60 ps; 55.6 ps | pass: 47.2 ps; port skew 28.2 ps | r20 second ECO round, sign-off |
-| Register clock latency spread on `core_clk` | 80 ps (project goal) | pass: 73.0 ps at SS (385.2 to 458.2 ps), 47.3 ps at FF; region means moved 9.7 to 17.5 ps from the tree to the global routes (goal 20) | r20 second ECO round, `make check-clock` |
-| Hold buffers | 1,200 (project goal, design review R9) | pass: 821 (69 on scan inputs, 737 on port inputs, 15 on data paths) | r20 second ECO round, `make check-clock` |
-| Clock-domain crossings | every crossing listed | pass (395 crossings) | r20 second ECO round, sign-off |
-| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r20 second ECO round, `make check-slvt` |
-| Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles), and in the rounds of `tail_release` and `read_run` | sign-off, bench |
-| Latency, read request to first byte | <= 7 cycles | 6 cycles in each of 3 cases; 17 cycles from the last beat or list entry to the first beat at the port | `make check-latency`; interface guide, section Latency |
-| Scan chains | 32, at most 500 flops | open: 31 chains of 520 and 521 flops on `core_clk`, 1 of 499 on `apb_clk`; all 32 shift a pattern through in the final netlist (`signoff/pending`) | r20 second ECO round, `make check-scan-shift`, `make check-floorplan` |
-| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r20, `make check-four-state` |
-| Placed instances | about 50,000 planned | 80,018 placed cells by the sign-off command (74,799 cells after synthesis) | r20 second ECO round, sign-off |
-| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um; starting utilization 48.69%, open (`signoff/pending`) | r20, `check_floorplan` |
-| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 791,549 um of wire, 953,641 vias | r20 second ECO round, sign-off |
-| Static IR drop | 2.5% per rail | pass: 2.28% on VDD (16.0 mV) | r20 second ECO round, sign-off |
-| Power | | 89.5 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r20 second ECO round, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | r20 second ECO round, sign-off |
-| Line and branch coverage | 90% | pass; 99.5% of lines and 98.3% of branches | r20 second ECO round, sign-off |
+| Function | every rule of the interface guide | 13 of 13 bench runs pass at `WINDOW_BYTES` 64 and 96; the `directed` run plays seventeen newer cases, among them `bank_read_wait`, which fails on r20's RTL, and `pending_counts` | bench, `python3 tb/run_bench.py` |
+| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | open: -5.5 ps at SS in `func`, 1 of 35,217 endpoints (`u_realigner/rotation[1]` to `g_slot[0].data[69]`); +108.8 ps at TT, +155.0 ps at FF; `shift` +4.26 ns (`signoff/pending`) | r22 second ECO round, sign-off |
+| Hold at SS, TT and FF | >= 0 | pass: +2.2 ps at FF, +7.7 ps at TT, +10.9 ps at SS | r22 second ECO round, sign-off |
+| Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.2915 ns at SS (limit 0.32, `u_realigner/_15016_/B`), worst load 19.53 fF (limit 23.04) | r22 second ECO round, sign-off |
+| Clock slew, port skew | 60 ps; 55.6 ps | pass: 44.7 ps; port skew 35.5 ps | r22 second ECO round, sign-off |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | pass: 75.6 ps at SS (390.3 to 465.9 ps), 65.4 ps at FF; open: region means moved up to +33.9 ps from the tree to the global routes (goal 20; bank 0, 2, 3 and the realigner over) | r22 second ECO round, `make check-clock` |
+| Hold buffers | 1,200 (project goal, design review R9) | pass: 798 (55 on scan inputs, 736 on port inputs, 7 on data paths) | r22 second ECO round, `make check-clock` |
+| Clock-domain crossings | every crossing listed | pass (395 crossings) | r22 second ECO round, sign-off |
+| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r22 second ECO round, `make check-slvt` |
+| Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles), and no beat refused in the rounds of `read_run`, `bank_read_wait` and `pending_counts` | sign-off, bench |
+| Latency, read request to first byte | <= 7 cycles | within 7 cycles in every case; 17 cycles from the last beat or list entry to the first beat at the port | `make check-latency`; interface guide, section Latency |
+| Scan chains | at most 500 flops | pass: 33 chains of 497 and 498 flops on `core_clk`, 1 of 499 on `apb_clk`; all 34 shift a pattern through in the final netlist | r22 second ECO round, `make check-scan-shift`, `make check-floorplan` |
+| Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r22, `make check-four-state` |
+| Placed instances | about 50,000 planned | 81,092 placed cells by the sign-off command (75,940 cells after synthesis) | r22 second ECO round, sign-off |
+| Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um; starting utilization 49.14%, open (`signoff/pending`) | r22, `check_floorplan` |
+| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 793,405 um of wire, 964,861 vias | r22 second ECO round, sign-off |
+| Static IR drop | 2.5% per rail | pass: 2.29% on VDD (16.0 mV), 1.83% on VSS | r22 second ECO round, sign-off |
+| Power | | 89.6 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r22 second ECO round, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | r22 second ECO round, sign-off |
+| Line and branch coverage | 90% | pass; 99.5% of lines and 98.3% of branches | r22 second ECO round, sign-off |
 
-r19 (`runs/r19_registered_last.rst`) was the layout of the RTL before the
-fourth review. It gave SIGNOFF PASS, but `check-clock` failed on it (spread
-84.9 ps at SS).
+r20 (`runs/r20_fourth_review.rst`) was the layout of the RTL before the
+fifth review. It gave SIGNOFF PASS with 28 checks (setup at SS +2.1 ps), but
+its 31 `core_clk` chains held 520 and 521 flops, and its finished queue of 16
+refuses beats in the rounds of `bank_read_wait`.
 
 Release 1.1 (run r16) is the last release, of the RTL before the repairs,
 which rebuilds at `74332a1`. At `016264c`, `make signoff NUM_CORES=12
@@ -120,10 +121,12 @@ Changes made since:
 | `fe0be14` | constraints | check derates on the macros (F7) | r18, r19 |
 | `eee69fd` | ingress | the oldest list entry's last bit is registered, and the write- and link-queue gate enables leave out the write checks: r18 missed setup at SS by 124.6 ps after global routing from `list_last[7]` to a write-queue gate enable | r19, r20 |
 | `a5497c8` | register file, scheduler, ingress | the cases of the fourth review (`doc/design_review.rst`, G1 to G4), each with a case in the `directed` bench run that fails on r19's RTL: a transfer copy of the configuration, the tail map in place of the release claims, 16 finished entries, and a bank queue that takes a beat at its write | r20 |
+| `77662d7` | top, constraints, stitch | 34 scan port pairs, 33 of them for `core_clk`, since its flops need 33 chains of at most 500 (`doc/design_review.rst`, H3) | r22 |
+| `82672b2` | ingress | a finished queue of 21, derived from the longest stay of a packet (H1); `bank_read_wait` fails on r20's RTL | r22 |
 
 The outline stays at the core of the freeze (`flow/floorplan.py`), since the
-die area is a locked target. The repairs added 475 um2 of cells, so the
-starting utilization is 48.69% against 46 +/- 1% (run r20), an open item.
+die area is a locked target. The repairs added 1,208 um2 of cells, so the
+starting utilization is 49.14% against 46 +/- 1% (run r22), an open item.
 Runs r06 and r07 carry the frozen RTL.
 
 ## Layout of the repository
@@ -197,34 +200,27 @@ committed files.
 
 ## Sign-off
 
-- Design of record: run r20 after its second ECO round
-  (`runs/r20_fourth_review.rst`), built from an empty build folder by `make
-  grt NUM_CORES=12` and then one `make signoff NUM_CORES=12
-  SIGNOFF_ARGS="--record -j 12"` on the files of `2c6df51`. That call ran
-  detailed routing (1 h 16 min), both ECO rounds, the sign-off command
-  (22 min) and the project's own checks.
-- Verdict: SIGNOFF PASS, 28 checks passed; not applicable: frozen,
-  antenna, rebuilt, levels, faults, record (figures written to
-  `runs/signoff.csv`). Own checks: scan shift through all 32 chains,
-  four-state reset, latency, SLVT and clock latency passed; the floorplan
-  and chains check passed 18 items with 2 open (`utilization`,
-  `chain_length` in `signoff/pending`). The block is therefore not signed
-  off in full while those two rows stand.
-- `make handoff` wrote the views of r20 after its second ECO round, and
-  `make handoff-check` failed on 31 faults, each a `core_clk` chain over
-  500 flops (the `chain_length` row); it found no other fault, and every
-  port met its budget on the netlist and on both models. The integration
-  notes (`doc/integration.rst`) carry its clock arrivals, port slacks and
-  clock-to-output delays.
-- Release run: `signoff run signoff/falcon_rpl.toml --release -j 4` on
-  the same results, read at `2f8a58c`: SIGNOFF PASS, 29 checks passed,
-  `record` included (20 of 20 items against `runs/signoff.csv`); not
-  applicable: frozen, antenna, rebuilt, levels, faults. The GDS it judged
-  has the SHA-256
-  `65f778fe8a576886e0fafcd38682bb812003cc8aeefe3f3266fd7bbf1df3cf2c`.
-  The release bars of the command pass, but the project's own
-  `utilization` and `chain_length` rows stay open, so r20 is not a
-  release.
+- Design of record: run r22 after its second ECO round
+  (`runs/r22_finished_queue.rst`), built from an empty build folder by one
+  `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` on the files of
+  `82672b2`. That call ran every stage (detailed routing 1 h 18 min), both
+  ECO rounds, the sign-off command (15 min) and the project's own checks.
+- Verdict: SIGNOFF FAIL, 27 checks passed, `slack` failed on setup at SS in
+  `func` (-5.5 ps, one endpoint); not applicable: frozen, antenna, rebuilt,
+  levels, faults, record (figures written to `runs/signoff.csv`). Own
+  checks: scan shift through all 34 chains, four-state reset, latency,
+  SLVT and the floorplan and chains check (19 passed, 1 open) passed;
+  `check-clock` failed on its region-move goal. The three misses stand in
+  `signoff/pending`, and the block is not signed off while they stand.
+- `make handoff` wrote the views of r22 after its second ECO round, and
+  `make handoff-check` passed: 34 chains of 497 to 499 flops, and every
+  port met its budget on the netlist and on both models (closest: the
+  `out_*` setup at SS, 1.0 ps on the model and 2.5 ps on the netlist). The
+  integration notes (`doc/integration.rst`) carry its figures.
+- r20 (`2c6df51`) was signed off by the command (SIGNOFF PASS, release run
+  included, GDS SHA-256
+  `65f778fe8a576886e0fafcd38682bb812003cc8aeefe3f3266fd7bbf1df3cf2c`), with
+  the chain length and utilization rows of the project open.
 
 ## Release 1.1
 
@@ -274,26 +270,30 @@ committed files.
 
 ## Open items
 
-`signoff/pending` holds two rows, `utilization` and `chain_length`. The
-records in `runs/` say what each class needs next;
-`runs/r20_fourth_review.rst` is the latest.
+`signoff/pending` holds three rows: `falcon_rpl:slack:setup/func/SS`,
+`utilization` and `clock_region_move`. The records in `runs/` say what each
+class needs next; `runs/r22_finished_queue.rst` is the latest.
 
-- Scan chains: the repairs of the fourth review put 16,135 scan flops on
-  `core_clk`, so its 31 chains hold 520 and 521 flops against 500. The 32
-  scan ports of the port list carry at most 16,000 flops, one chain of
-  them on `apb_clk` (499 flops). Meeting the limit needs about 640 fewer
-  `core_clk` flops or more scan ports; neither was done.
-- ECO round 1 of r20 lost 10.3 ps of setup at SS from its repair's
-  estimate to its route, again on the `out_ready` tree, and round 2
-  closed it. Setup at SS is +2.1 ps and hold at FF +4.2 ps at sign-off,
-  thin margins.
-- Starting utilization is 48.69% against 46 +/- 1%: the outline stays at
-  the freeze's (a locked die area), and the repairs added 1,004 um2 of
+- Setup at SS misses by 5.5 ps on one realigner path in r22. Round 2 of
+  the ECO repaired it to +13.5 ps on its estimate and its route lost
+  19 ps on the `rotation` buffer tree. A third ECO round on the routed
+  database is the next step; it was not run.
+- The global-route stage of r22 stopped after one recovery pass that made
+  setup worse (-66.6 to -93.9 ps), and detailed routing started from
+  -93.9 ps. The region means of the clock moved up to 33.9 ps from the
+  tree to the global routes (goal 20), which `make check-clock` fails. Hold at FF is +2.2 ps, a thin
+  margin.
+- Starting utilization is 49.14% against 46 +/- 1%: the outline stays at
+  the freeze's (a locked die area), and the repairs added 1,208 um2 of
   cells.
-- The finished queue of 16 is sized on one shape of traffic, the rounds of
-  `read_run`, in which 14 was the least depth that refused no beat. It is
-  not derived from a bound over every input that meets the throughput
-  conditions.
+- The queue of 21 finished packets is derived assuming the copy queue
+  takes every descriptor (specification, section Descriptor push). The
+  interface's conditions do not bound the copy queue's wait in every case,
+  and `bank_read_wait` cannot tell 19 entries from 21 (18 refuse one beat).
+- In the rounds of `pending_counts`, which pause ingress for four cycles
+  before each round, egress idles about 3 cycles a round while a copy is
+  queued, since the descriptors behind a packet with pending writes wait at
+  the build's last stage. That case therefore checks refused beats only.
 - A configuration transfer that would need a third set waits until the
   packets that ended under the older set have their lists and room in the
   copy queue. Software that waits for CONFIG_BUSY = 0 before letting those
