@@ -114,5 +114,7 @@ handoff-check`` passed: 34 chains of 497 to 499 flops, every port within
 its budget on the netlist and on both models, closest the setup of
 ``out_data[28]`` at SS (1.0 ps on the slow model, 2.5 ps on the netlist).
 ``tests/cases/scan_bad_chains.txt`` was written again from this stitch.
-Not run on r22: the release run, and the sign-off command again with the
-new ``signoff/pending`` rows.
+``signoff run signoff/falcon_rpl.toml --only slack`` with the new row
+reads the item as open (``SIGNOFF PARTIAL ... open: slack``). Not run on
+r22: the release run, and the whole sign-off command again with the new
+rows.
