@@ -24,13 +24,21 @@ HANDOFF = build/handoff
 # and end at -75.1 ps (-36.2 ps without gate cloning) from -9.2 ps, and 10 ps ended at
 # +7.5 ps (runs/r16_rebuild.rst). The second repairs to 15 ps, as in r13. The last round
 # is the design of record; `make eco ECO_VARIANT=eco` stops after the first.
-ECO_ROUNDS = eco eco2
+# The third round (flow/scripts/eco_vt.tcl) only swaps RVT cells on the setup paths under
+# its margin at SS to their LVT twins, which share every shape but the threshold implant,
+# so it moves no cell and routes nothing, and its timing is the routed timing: the second
+# round of r22 gained 13.5 ps on its estimate and lost it to a buffer that it resized on a
+# placement estimate of a 45-load net (runs/r22_finished_queue.rst).
+ECO_ROUNDS = eco eco2 eco3
 ECO_FROM_eco = $(RESULTS)
 ECO_FROM_eco2 = $(WORK)/results/asap7/falcon_rpl/eco
 ECO_ARGS_eco = ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10 \
 	ECO_DROP_SCOPE=changed ECO_WIRE_SPLIT_PS=288
 ECO_ARGS_eco2 = ECO_SETUP_ITERATIONS=400 ECO_NEIGHBOUR_UM=1.0 ECO_SKEW_MARGIN=10 ECO_SETUP_MARGIN=15 \
 	ECO_DROP_SCOPE=changed ECO_WIRE_SPLIT_PS=288
+ECO_FROM_eco3 = $(WORK)/results/asap7/falcon_rpl/eco2
+ECO_ARGS_eco3 = ECO_VT_SETUP_MARGIN=10 ECO_VT_HOLD_MARGIN=10 ECO_VT_ROUNDS=8
+ECO_SCRIPT_eco3 = flow/scripts/eco_vt.tcl
 ECO_VARIANT = $(lastword $(ECO_ROUNDS))
 ECO_RESULTS = $(WORK)/results/asap7/falcon_rpl/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK)/reports/asap7/falcon_rpl/$(ECO_VARIANT)
@@ -72,6 +80,7 @@ INPUTS_final = flow/scripts/pre_final_report.tcl flow/scripts/post_final_report.
 INPUTS_eco = flow/scripts/eco.tcl flow/scripts/clock_split.tcl flow/scripts/timing_summary.tcl flow/scripts/slew_upsize.tcl \
 	flow/scripts/useful_skew.tcl flow/scripts/clock_latency.tcl flow/scripts/wire_split.tcl
 INPUTS_eco2 = $(INPUTS_eco)
+INPUTS_eco3 = flow/scripts/eco_vt.tcl flow/scripts/timing_summary.tcl
 
 # Settings section of flow/config.mk that follows each stage's own
 NEXT_synth = Floorplan
@@ -84,6 +93,7 @@ NEXT_fill = Finishing
 NEXT_final = End
 NEXT_eco = End
 NEXT_eco2 = End
+NEXT_eco3 = End
 
 # Hash each stage's inputs and its part of the settings. The stamp is rewritten only when
 # the hashes change, so a stage runs again when its inputs change, not when they are touched.
@@ -170,7 +180,7 @@ $(WORK)/results/asap7/falcon_rpl/$(1)/6_final.gds: $(ECO_FROM_$(1))/6_final.gds 
 		$(WORK)/logs/asap7/falcon_rpl/$(1) $(WORK)/objects/asap7/falcon_rpl/$(1)
 	mkdir -p $(WORK)/results/asap7/falcon_rpl/$(1)
 	$(ORFS_VARIANT)=$(1) ECO_FROM=$(ECO_FROM_$(1)) $(ECO_ARGS_$(1)) \
-		RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+		RUN_SCRIPT=$(or $(ECO_SCRIPT_$(1)),flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(WORK)/results/asap7/falcon_rpl/$(1)/6_1_fill.odb
 	cp $(ECO_FROM_$(1))/scan_chains.txt $(ECO_FROM_$(1))/mem.json $(ECO_FROM_$(1))/clock_period.txt \
 		$(WORK)/results/asap7/falcon_rpl/$(1)/

@@ -4,10 +4,11 @@ include = "signoff/falcon_rpl.limits.toml"
 design = "design.json"
 patience = 4
 
-# the design of record is the last round of the timing ECO; -D variant=eco judges the
-# first round's routed database, and -D variant=base the one before the ECO
+# the design of record is the last round of the timing ECO, the threshold swap of eco3;
+# -D variant=eco2 or eco judges an earlier round's routed database, and -D variant=base
+# the one before the ECO
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/asap7/falcon_rpl/base/1_2_yosys.v"
@@ -76,7 +77,7 @@ from = ["u_regs.transfer_offset", "u_regs.transfer_span", "u_regs.transfer_slice
 reason = "the transfer copy of the configuration, the counter index and the snapshot are held while their request or acknowledge is high, and are taken under the synchronized level"
 
 # bump feeds on the M9 straps, written by flow/scripts/power_sources.py
-# (40 um bump grid, VDD and VSS alternating, 16 um pads, from build/flow/results/asap7/falcon_rpl/eco2/6_final.odb)
+# (40 um bump grid, VDD and VSS alternating, 16 um pads, from build/flow/results/asap7/falcon_rpl/eco3/6_final.odb)
 [power]
 sources.VDD = [["M9", 20.09, 21.64], ["M9", 20.09, 29.64], ["M9", 20.09, 37.64], ["M9", 10.08, 21.64], ["M9", 10.08, 29.64], ["M9", 10.08, 37.64], ["M9", 20.09, 101.64], ["M9", 20.09, 109.64], ["M9", 20.09, 117.64], ["M9", 10.08, 101.64], ["M9", 10.08, 109.64], ["M9", 10.08, 117.64], ["M9", 53.28, 61.64], ["M9", 53.28, 69.64], ["M9", 53.28, 77.64], ["M9", 53.28, 141.64], ["M9", 53.28, 149.64], ["M9", 53.28, 157.64], ["M9", 96.48, 21.64], ["M9", 96.48, 29.64], ["M9", 96.48, 37.64], ["M9", 85.68, 21.64], ["M9", 85.68, 29.64], ["M9", 85.68, 37.64], ["M9", 96.48, 101.64], ["M9", 96.48, 109.64], ["M9", 96.48, 117.64], ["M9", 85.68, 101.64], ["M9", 85.68, 109.64], ["M9", 85.68, 117.64], ["M9", 139.49, 61.64], ["M9", 139.49, 69.64], ["M9", 139.49, 77.64], ["M9", 128.88, 61.64], ["M9", 128.88, 69.64], ["M9", 128.88, 77.64], ["M9", 139.49, 141.64], ["M9", 139.49, 149.64], ["M9", 139.49, 157.64], ["M9", 128.88, 141.64], ["M9", 128.88, 149.64], ["M9", 128.88, 157.64], ["M9", 172.08, 21.64], ["M9", 172.08, 29.64], ["M9", 172.08, 37.64], ["M9", 172.08, 101.64], ["M9", 172.08, 109.64], ["M9", 172.08, 117.64], ["M9", 215.28, 61.64], ["M9", 215.28, 69.64], ["M9", 215.28, 77.64], ["M9", 204.89, 61.64], ["M9", 204.89, 69.64], ["M9", 204.89, 77.64], ["M9", 215.28, 141.64], ["M9", 215.28, 149.64], ["M9", 215.28, 157.64], ["M9", 204.89, 141.64], ["M9", 204.89, 149.64], ["M9", 204.89, 157.64], ["M9", 258.48, 21.64], ["M9", 258.48, 29.64], ["M9", 258.48, 37.64], ["M9", 247.68, 21.64], ["M9", 247.68, 29.64], ["M9", 247.68, 37.64], ["M9", 258.48, 101.64], ["M9", 258.48, 109.64], ["M9", 258.48, 117.64], ["M9", 247.68, 101.64], ["M9", 247.68, 109.64], ["M9", 247.68, 117.64]]
 sources.VSS = [["M9", 16.88, 61.64], ["M9", 16.88, 69.64], ["M9", 16.88, 77.64], ["M9", 6.08, 61.64], ["M9", 6.08, 69.64], ["M9", 6.08, 77.64], ["M9", 16.88, 141.64], ["M9", 16.88, 149.64], ["M9", 16.88, 157.64], ["M9", 6.08, 141.64], ["M9", 6.08, 149.64], ["M9", 6.08, 157.64], ["M9", 59.69, 21.64], ["M9", 59.69, 29.64], ["M9", 59.69, 37.64], ["M9", 49.28, 21.64], ["M9", 49.28, 29.64], ["M9", 49.28, 37.64], ["M9", 59.69, 101.64], ["M9", 59.69, 109.64], ["M9", 59.69, 117.64], ["M9", 49.28, 101.64], ["M9", 49.28, 109.64], ["M9", 49.28, 117.64], ["M9", 92.48, 61.64], ["M9", 92.48, 69.64], ["M9", 92.48, 77.64], ["M9", 92.48, 141.64], ["M9", 92.48, 149.64], ["M9", 92.48, 157.64], ["M9", 135.68, 21.64], ["M9", 135.68, 29.64], ["M9", 135.68, 37.64], ["M9", 125.09, 21.64], ["M9", 125.09, 29.64], ["M9", 125.09, 37.64], ["M9", 135.68, 101.64], ["M9", 135.68, 109.64], ["M9", 135.68, 117.64], ["M9", 125.09, 101.64], ["M9", 125.09, 109.64], ["M9", 125.09, 117.64], ["M9", 178.88, 61.64], ["M9", 178.88, 69.64], ["M9", 178.88, 77.64], ["M9", 168.08, 61.64], ["M9", 168.08, 69.64], ["M9", 168.08, 77.64], ["M9", 178.88, 141.64], ["M9", 178.88, 149.64], ["M9", 178.88, 157.64], ["M9", 168.08, 141.64], ["M9", 168.08, 149.64], ["M9", 168.08, 157.64], ["M9", 211.28, 21.64], ["M9", 211.28, 29.64], ["M9", 211.28, 37.64], ["M9", 211.28, 101.64], ["M9", 211.28, 109.64], ["M9", 211.28, 117.64], ["M9", 254.48, 61.64], ["M9", 254.48, 69.64], ["M9", 254.48, 77.64], ["M9", 244.49, 61.64], ["M9", 244.49, 69.64], ["M9", 244.49, 77.64], ["M9", 254.48, 141.64], ["M9", 254.48, 149.64], ["M9", 254.48, 157.64], ["M9", 244.49, 141.64], ["M9", 244.49, 149.64], ["M9", 244.49, 157.64]]
