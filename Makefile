@@ -355,7 +355,7 @@ ci:
 # Placement picture for the README: the design of record's cells coloured by unit, with
 # its macros and pin sides. PICTURE_NOTE names the run, and is printed in the picture.
 LAYOUT_ODB ?= $(ECO_RESULTS)/6_final.odb
-PICTURE_NOTE ?= run r22 after its second ECO round
+PICTURE_NOTE ?= run r22 after its third ECO round
 PICTURE_WORK ?= build/picture
 .PHONY: picture picture-final
 picture:

@@ -6,20 +6,22 @@ places 16 copies of it, each between its filter stage on the west side and
 its MAC cluster on the east side. This guide tells you how to place, power,
 clock and test the block, and what each hand-off view holds.
 
-The figures on this page come from run r22 after its second ECO round
+The figures on this page come from run r22 after its third ECO round
 (run record "Run r22: the finished queue of 21 and 34 scan port pairs, from
 synthesis"). ``make handoff`` wrote the views from that database. The
 outline, pins and supply straps below are those of the r22 abstract, and the
 clock arrivals, port slacks and clock-to-output delays are those of the
-read-back of ``make handoff-check``, which passes. The block's internal
-setup at SS misses by 5.5 ps on one register path inside the realigner
-(``signoff/pending``), and no port path is on it.
+read-back of ``make handoff-check``, which passes. The sign-off command
+gives SIGNOFF PASS on that database. The third round only swapped cells to
+their LVT twins on register paths inside the block. Of the read-back's
+port figures, only the ``scan_out`` setup at FF moved against the second
+round, by 0.2 ps.
 
 Hand-off views
 --------------
 
 You write the views from the routed database of the last ECO round
-(``eco2``) with ``make handoff``, or from another variant with
+(``eco3``) with ``make handoff``, or from another variant with
 ``HANDOFF_RESULTS``. ``HANDOFF`` names the output folder (``build/handoff/``
 by default).
 
@@ -145,7 +147,7 @@ assumes a 40 um bump grid centred on the block, VDD and VSS alternating as
 a checkerboard, with 16 um pads. Each pad feeds the M9 straps of its own
 rail that it covers, and sign-off takes those points as ideal sources.
 With 3 mW for each bank macro and 1 mW for each other macro at full load,
-the sign-off of run r22 after its second ECO round reads a drop of 2.29% on
+the sign-off of run r22 after its third ECO round reads a drop of 2.29% on
 VDD (16.0 mV) and 1.83% on VSS (12.8 mV), against the specification's 2.5%
 per rail. In the chip the drops of the levels add: the drop from the bumps
 down to those points, in the package and in the bump pads, comes on top of
@@ -251,7 +253,7 @@ Ports                   Check   SS model   SS netl.   FF model   FF netl.
                         hold    140.5      135.0      66.2       60.3
 ``scan_in`` but 16      setup   220.5      127.0      340.7      292.0
                         hold    39.4       10.9       24.1       4.2
-``scan_out`` but 16     setup   230.4      218.3      334.1      327.0
+``scan_out`` but 16     setup   230.4      218.3      334.0      326.8
                         hold    150.3      137.8      67.6       58.8
 ``scan_in[16]``         setup   9251.2     9227.8     9335.2     9319.8
                         hold    102.2      62.5       41.3       24.4

@@ -5,7 +5,10 @@ Run ``r22`` is the layout of the RTL with a finished queue of 21 entries and
 34 scan port pairs, built by one ``make signoff NUM_CORES=12
 SIGNOFF_ARGS="--record -j 12"`` from an empty build folder, on the RTL,
 constraints and flow of ``82672b2`` (the bench cases came in while it ran).
-It replaces r20 as the design of record, and it is not signed off.
+A third ECO round, which swaps threshold voltages only, was added in a later
+commit and ran in the same build folder (`Round 3: threshold swap`_). It
+replaces r20 as the design of record, and after round 3 the sign-off
+command gives SIGNOFF PASS.
 
 The changes
 -----------
@@ -48,7 +51,9 @@ ECO 1, estimate    +10.1 ps    +13.6 ps    +10.1 ps    794       n/a
 ECO 1, routed      -12.2 ps    +13.9 ps    +8.5 ps     794       0
 ECO 2, estimate    +13.5 ps    +13.9 ps    +10.2 ps    n/a       n/a
 ECO 2, routed      -5.5 ps     +13.8 ps    +9.7 ps     798       0
-sign-off           -5.5 ps     +10.9 ps    +2.2 ps     798       0
+sign-off, ECO 2    -5.5 ps     +10.9 ps    +2.2 ps     798       0
+ECO 3 (routed)     +5.9 ps     +13.8 ps    +9.7 ps     798       0
+sign-off, ECO 3    +2.5 ps     +10.9 ps    +2.2 ps     798       0
 =================  ==========  ==========  ==========  ========  ============
 
 The scan flop swap counted 16,916 flops (16,417 on ``core_clk``, 499 on
@@ -118,3 +123,55 @@ its budget on the netlist and on both models, closest the setup of
 reads the item as open (``SIGNOFF PARTIAL ... open: slack``). Not run on
 r22: the release run, and the whole sign-off command again with the new
 rows.
+
+Round 3: threshold swap
+-----------------------
+
+Reading round 2's routed database in OpenSTA on its extracted parasitics,
+the path that misses is the same as on round 1's, with the same wires up to
+the realigner's rotation select, and ends 15.3 ps later: round 2 resized
+``u_realigner/place13445``, which drives 45 loads on the rotation tree, from
+BUFx6f to BUFx8. On the routed net the BUFx8 takes 100.0 ps against 90.4,
+and the BUFx3 behind it 77.0 ps against 71.4. The repair judged that resize
+on a placement estimate of the net, since the resizer estimates every net
+that it touches, so round 2's +13.5 ps was not the routed figure. Another
+round of the same kind would judge its own changes the same way.
+
+The kit's RVT and LVT cells differ only in the threshold implant layers of
+their LEF obstructions; sizes, pins and routing shapes are the same. Round 3
+(``flow/scripts/eco_vt.tcl``, ``ECO_ROUNDS = eco eco2 eco3`` in the
+Makefile) swaps the RVT combinational cells on the worst path to each
+endpoint under 10 ps at SS to their LVT twins, swaps back any that lie on a
+hold path under 10 ps at either corner, reads the extracted parasitics
+again and writes the database without moving a cell or a wire. Its estimate
+is therefore the routed timing. Run with ``make eco NUM_CORES=12``, then
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"``, in r22's build
+folder; the stages up to round 2 were up to date and did not run again::
+
+    [INFO FLW-0961] Vt ECO round 1: 73 endpoints under 10 ps at SS, 125 cells swapped to LVT; setup WNS at SS now 5.9 ps.
+    [INFO FLW-0961] Vt ECO round 2: 8 endpoints under 10 ps at SS, 0 cells swapped to LVT; setup WNS at SS now 5.9 ps.
+    [INFO FLW-0962] Vt ECO: 125 cells swapped to LVT; 0 swapped back for hold under 10 ps.
+    [INFO FLW-0980] Timing at slow: setup WNS 5.9 ps TNS 0.0 ps; hold WNS 13.8 ps TNS 0.0 ps;
+    [INFO FLW-0980] Timing at fast: setup WNS 144.2 ps TNS 0.0 ps; hold WNS 9.7 ps TNS 0.0 ps;
+
+93 of the 125 cells are in the realigner and 31 in the cell allocator. The
+round took 9 min 23 s with its final report and GDS, whose extraction read
+the same +5.9 ps. The eight endpoints left under 10 ps have no RVT
+combinational cell on their worst path.
+
+The first sign-off call after the round still listed the setup miss in
+``signoff/pending`` and failed the item on that row alone ("nothing fails
+under the pending row ... remove the row"). With the row removed, the next
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"`` in the same
+folder, every stage up to date, gave::
+
+    PASS  slack        42 of 42 items passed, 235 s
+    SIGNOFF PASS falcon_rpl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup at SS is +2.5 ps at the output port ``out_data[28]``, a
+register-to-port path within its budget, which round 3 did not touch (it
+read +2.5 ps after round 2 as well); the worst register path is +7.2 ps,
+``u_ingress/rc_cell[1]`` to ``u_cell_alloc/ref_count[551]``. Setup at TT
++108.8 ps and at FF +155.0 ps, hold at FF +2.2 ps, TT +7.7 ps and SS +10.9
+ps, 89.6 mW at TT, 81,092 placed cells and 793,405 um of wire, all as after
+round 2.

@@ -104,6 +104,8 @@ r22    82672b2   final       -77.0     -1,688.3   1.5       0         0      n/a
 r22    82672b2   ECO1 final  -12.2     -34.0      8.5       n/a       0      n/a         same tree
 r22    82672b2   ECO2 final  -5.5      -5.5       9.7       n/a       0      n/a         798 hold buffers
 r22    82672b2   sign-off    -5.5      -5.5       2.2       n/a       0      12,601      FAIL on slack; 3 open
+r22    e7e21d6   ECO3 final  5.9       0.0        9.7       n/a       n/a    n/a         125 cells to LVT
+r22    e7e21d6   sign-off    2.5       0.0        2.2       n/a       0      12,601      PASS; 2 items open
 =====  ========  ==========  ========  =========  ========  ========  =====  ==========  ======================
 
 Records: :doc:`r01_first_placement`, :doc:`r02_clock_tree_and_global_route`,
@@ -215,4 +217,6 @@ enables, from an empty build folder (``runs/r19_registered_last.rst``).
 flow of ``77662d7``), stopped after global
 routing, which is recorded in ``runs/r22_finished_queue.rst``. ``r22`` adds
 the finished queue of 21, from an empty build folder
-(``runs/r22_finished_queue.rst``).
+(``runs/r22_finished_queue.rst``); its ``e7e21d6`` rows are the third ECO
+round, a threshold swap, and the second ``make signoff`` call after it in
+the same build folder.

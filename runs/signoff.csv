@@ -12,8 +12,8 @@ falcon_rpl,hold_slack_ns,0.002154
 falcon_rpl,ingress_beats_per_cycle,1
 falcon_rpl,max_delays_ns,26.111
 falcon_rpl,period_ns,1.111
-falcon_rpl,power_mw,89.5742
-falcon_rpl,setup_slack_ns,-0.005547
+falcon_rpl,power_mw,89.5766
+falcon_rpl,setup_slack_ns,0.002548
 falcon_rpl,synth_cells,75940
 falcon_rpl,timed_endpoints,71114
 falcon_rpl,wire_length_um,793405

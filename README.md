@@ -9,7 +9,7 @@ its slice length. The block is built on ASAP7 with RVT and LVT cells only, for
 
 ![Placement by unit](doc/images/placement.png)
 
-The placed cells of run r22 after its second ECO round, the layout of the
+The placed cells of run r22 after its third ECO round, the layout of the
 RTL with the finished queue of 21 and 34 scan port pairs. They are coloured by unit, with the
 eleven SRAM macros in grey and the pin sides as black bars: the ingress and
 copy-list pins on the west edge, the egress pins on the east edge, and the
@@ -18,9 +18,9 @@ APB, clock, reset and scan pins on the north edge. Cells of the top level
 LAYOUT_ODB=...` draws it from a database (`scripts/layout_picture.tcl`; the
 ECO database by default).
 
-![Routing of run r22 after its second ECO round](doc/images/layout.png)
+![Routing of run r22 after its third ECO round](doc/images/layout.png)
 
-The routed layout of run r22 after its second ECO round, as the final
+The routed layout of run r22 after its third ECO round, as the final
 report draws it (`make picture-final`): the bank macros along the south
 edge, the link RAM and the two copy-queue register files on the north edge.
 
@@ -28,41 +28,48 @@ edge, the link RAM and the two copy-queue register files on the north edge.
 
 The RTL at this commit carries the repairs of the fifth review
 (`doc/design_review.rst`, H1 to H3): a finished queue of 21 and 34 scan port
-pairs. Its layout is run r22 after its second ECO round, built from an empty
-build folder by one `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j
-12"` on the RTL, constraints and flow of `82672b2`
-(`runs/r22_finished_queue.rst`). That call gave SIGNOFF FAIL: 27 checks
-passed, and `slack` failed on one item, setup at SS in `func`, which misses
-by 5.5 ps on one of 35,217 endpoints inside the realigner. Of the project's
-own checks in the same call, scan shift through all 34 chains, four-state
-reset, latency, SLVT and the floorplan and chains check passed (one item
-open, utilization), and `check-clock` failed on its region-move goal. The
-three misses stand in `signoff/pending`, so the block is not signed off.
-`runs/signoff.csv` holds r22's figures. Timing that involves the macros
-rests on their typical-only Liberty and is an estimate.
+pairs. Its layout is run r22 after its third ECO round
+(`runs/r22_finished_queue.rst`). r22 was built from an empty build folder
+by one `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` on the
+RTL, constraints and flow of `82672b2`, which ended after two ECO rounds
+with setup at SS missed by 5.5 ps on one realigner endpoint. The third
+round (`flow/scripts/eco_vt.tcl`, `e7e21d6`) swaps 125 RVT cells on the
+setup paths under 10 ps at SS to their LVT twins, which have the same
+shapes, so it moves no cell and no wire. `make signoff NUM_CORES=12
+SIGNOFF_ARGS="--record -j 12"` in r22's build folder ran that round, with
+the earlier stages up to date; its sign-off failed only because
+`signoff/pending` still listed the mended miss. With that row removed, a
+second call in the same folder, every stage up to date, gave SIGNOFF PASS:
+28 checks passed. Of the project's own checks in that call, scan shift
+through all 34 chains, four-state reset, latency, SLVT and the floorplan
+and chains check passed (one item open, utilization), and `check-clock`
+failed on its region-move goal. Those two project items stand in
+`signoff/pending`; every check of the sign-off command passes.
+`runs/signoff.csv` holds the figures of that call. Timing that involves
+the macros rests on their typical-only Liberty and is an estimate.
 
-| Target | Specification | Measured, r22 after its second ECO round | Run |
+| Target | Specification | Measured, r22 after its third ECO round | Run |
 |---|---|---|---|
 | Function | every rule of the interface guide | 13 of 13 bench runs pass at `WINDOW_BYTES` 64 and 96; the `directed` run plays seventeen newer cases, among them `bank_read_wait`, which fails on r20's RTL, and `pending_counts` | bench, `python3 tb/run_bench.py` |
-| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | open: -5.5 ps at SS in `func`, 1 of 35,217 endpoints (`u_realigner/rotation[1]` to `g_slot[0].data[69]`); +108.8 ps at TT, +155.0 ps at FF; `shift` +4.26 ns (`signoff/pending`) | r22 second ECO round, sign-off |
-| Hold at SS, TT and FF | >= 0 | pass: +2.2 ps at FF, +7.7 ps at TT, +10.9 ps at SS | r22 second ECO round, sign-off |
-| Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.2915 ns at SS (limit 0.32, `u_realigner/_15016_/B`), worst load 19.53 fF (limit 23.04) | r22 second ECO round, sign-off |
-| Clock slew, port skew | 60 ps; 55.6 ps | pass: 44.7 ps; port skew 35.5 ps | r22 second ECO round, sign-off |
-| Register clock latency spread on `core_clk` | 80 ps (project goal) | pass: 75.6 ps at SS (390.3 to 465.9 ps), 65.4 ps at FF; open: region means moved up to +33.9 ps from the tree to the global routes (goal 20; bank 0, 2, 3 and the realigner over) | r22 second ECO round, `make check-clock` |
-| Hold buffers | 1,200 (project goal, design review R9) | pass: 798 (55 on scan inputs, 736 on port inputs, 7 on data paths) | r22 second ECO round, `make check-clock` |
-| Clock-domain crossings | every crossing listed | pass (395 crossings) | r22 second ECO round, sign-off |
-| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r22 second ECO round, `make check-slvt` |
+| Setup at SS, `func` and `shift`, 1.111 ns | WNS >= 0 | pass: +2.5 ps at SS in `func` at the output port `out_data[28]` (within its budget), +7.2 ps on register paths (`u_ingress/rc_cell[1]` to `u_cell_alloc/ref_count[551]`); +108.8 ps at TT, +155.0 ps at FF; `shift` +4.26 ns. After round 2: -5.5 ps on one realigner path | r22 third ECO round, sign-off |
+| Hold at SS, TT and FF | >= 0 | pass: +2.2 ps at FF, +7.7 ps at TT, +10.9 ps at SS | r22 third ECO round, sign-off |
+| Slew and capacitance | Liberty and SDC limits | pass in both modes and every corner: worst slew 0.2915 ns at SS (limit 0.32, `u_realigner/_15016_/B`), worst load 19.53 fF (limit 23.04) | r22 third ECO round, sign-off |
+| Clock slew, port skew | 60 ps; 55.6 ps | pass: 44.7 ps; port skew 35.5 ps | r22 third ECO round, sign-off |
+| Register clock latency spread on `core_clk` | 80 ps (project goal) | pass: 75.6 ps at SS (390.3 to 465.9 ps), 65.4 ps at FF; open: region means moved up to +33.9 ps from the tree to the global routes (goal 20; bank 0, 2, 3 and the realigner over) | r22 third ECO round, `make check-clock` |
+| Hold buffers | 1,200 (project goal, design review R9) | pass: 798 (55 on scan inputs, 736 on port inputs, 7 on data paths) | r22 third ECO round, `make check-clock` |
+| Clock-domain crossings | every crossing listed | pass (395 crossings) | r22 third ECO round, sign-off |
+| SLVT instances | 0 | 0 in the synthesized netlist and in the final netlist and database | r22 third ECO round, `make check-slvt` |
 | Egress and ingress beats per cycle | >= 1.0 | 1.0 in the workload (10,000 in 10,000 cycles), and no beat refused in the rounds of `read_run`, `bank_read_wait` and `pending_counts` | sign-off, bench |
 | Latency, read request to first byte | <= 7 cycles | within 7 cycles in every case; 17 cycles from the last beat or list entry to the first beat at the port | `make check-latency`; interface guide, section Latency |
-| Scan chains | at most 500 flops | pass: 33 chains of 497 and 498 flops on `core_clk`, 1 of 499 on `apb_clk`; all 34 shift a pattern through in the final netlist | r22 second ECO round, `make check-scan-shift`, `make check-floorplan` |
+| Scan chains | at most 500 flops | pass: 33 chains of 497 and 498 flops on `core_clk`, 1 of 499 on `apb_clk`; all 34 shift a pattern through in the final netlist | r22 third ECO round, `make check-scan-shift`, `make check-floorplan` |
 | Control outputs after reset | never unknown | none unknown in 3 Icarus runs | r22, `make check-four-state` |
-| Placed instances | about 50,000 planned | 81,092 placed cells by the sign-off command (75,940 cells after synthesis) | r22 second ECO round, sign-off |
+| Placed instances | about 50,000 planned | 81,092 placed cells by the sign-off command (75,940 cells after synthesis) | r22 third ECO round, sign-off |
 | Outline | 3:2, 46% starting use; die area fixed at RTL freeze | die 264.60 x 179.28 um (47,437 um2), core 262.44 x 174.96 um; starting utilization 49.14%, open (`signoff/pending`) | r22, `check_floorplan` |
-| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 793,405 um of wire, 964,861 vias | r22 second ECO round, sign-off |
-| Static IR drop | 2.5% per rail | pass: 2.29% on VDD (16.0 mV), 1.83% on VSS | r22 second ECO round, sign-off |
-| Power | | 89.6 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r22 second ECO round, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | r22 second ECO round, sign-off |
-| Line and branch coverage | 90% | pass; 99.5% of lines and 98.3% of branches | r22 second ECO round, sign-off |
+| Routing | signals M2 to M7, DRC and LVS clean | pass: DRC, LVS and the routing rules clean; 793,405 um of wire, 964,861 vias | r22 third ECO round, sign-off |
+| Static IR drop | 2.5% per rail | pass: 2.29% on VDD (16.0 mV), 1.83% on VSS | r22 third ECO round, sign-off |
+| Power | | 89.6 mW in the workload, at TT (the sign-off command's default power corner), 60.0 mW of it in the macros | r22 third ECO round, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is the copy queue's read enable held at 1 | r22 third ECO round, sign-off |
+| Line and branch coverage | 90% | pass; 99.5% of lines and 98.3% of branches | r22 third ECO round, sign-off |
 
 r20 (`runs/r20_fourth_review.rst`) was the layout of the RTL before the
 fifth review. It gave SIGNOFF PASS with 28 checks (setup at SS +2.1 ps), but
@@ -185,7 +192,7 @@ Other targets:
 | `make floorplan` | floorplan with macros, pins, scan flops, taps and grid |
 | `make place` | placement with repair at SS and FF |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global and detailed routing, GDS |
-| `make eco` | timing ECO on the routed database, in two rounds, each a flow variant of its own (`eco`, then `eco2` from the routed results of `eco`; the last is the design of record, and `ECO_VARIANT=eco` stops after the first): clock nets with a slow register clock pin split; single-load nets of 50 um or more whose load is over 288 ps of slew at SS get a buffer at their middle outside the macros (`flow/scripts/wire_split.tcl`); leaves whose registers miss setup clocked later by balance pads where their timing allows (`flow/scripts/useful_skew.tcl`); slew and capacitance (20% margin), setup (10 ps margin in the first round, 15 ps in the second) and hold repaired on the extracted parasitics of the nets that the repair leaves alone and on placement estimates of the nets that it changes; the drivers of nets whose extracted slew stays over 90% of the limit upsized (`flow/scripts/slew_upsize.tcl`); then the nets that it changed routed again with the signal nets of unchanged cells within 1 um in the same or a neighbouring row of the changed instances, with every other wire kept (on DRT-1231, the named pin's instance and its neighbours too, up to three times; then every signal net but the unchanged clock nets, then every net); then its own final report and GDS |
+| `make eco` | timing ECO on the routed database, in three rounds, each a flow variant of its own (`eco`, then `eco2` from the routed results of `eco`, then `eco3` from those of `eco2`; the last is the design of record, and `ECO_VARIANT=eco` stops after the first). The third (`flow/scripts/eco_vt.tcl`) only swaps RVT cells on the worst path to each endpoint under 10 ps of setup at SS to their LVT twins, swaps back those on hold paths under 10 ps, and keeps every place and wire. The first two: clock nets with a slow register clock pin split; single-load nets of 50 um or more whose load is over 288 ps of slew at SS get a buffer at their middle outside the macros (`flow/scripts/wire_split.tcl`); leaves whose registers miss setup clocked later by balance pads where their timing allows (`flow/scripts/useful_skew.tcl`); slew and capacitance (20% margin), setup (10 ps margin in the first round, 15 ps in the second) and hold repaired on the extracted parasitics of the nets that the repair leaves alone and on placement estimates of the nets that it changes; the drivers of nets whose extracted slew stays over 90% of the limit upsized (`flow/scripts/slew_upsize.tcl`); then the nets that it changed routed again with the signal nets of unchanged cells within 1 um in the same or a neighbouring row of the changed instances, with every other wire kept (on DRT-1231, the named pin's instance and its neighbours too, up to three times; then every signal net but the unchanged clock nets, then every net); then its own final report and GDS |
 | `make handoff` | GDS, abstract with its M8 and M9 supply pins, SS and FF timing models, netlist, SPEF, the constraints of each mode, a chain summary, the east pin order, the library script and the integration notes in `build/handoff/`, from the ECO or from the variant that `HANDOFF_RESULTS` names |
 | `make handoff-check` | every hand-off view read back in a fresh session and held to the port budgets (`doc/integration.rst`) |
 | `make check-clock` | register clock latency by region at SS and FF on the final parasitics, the macro clock lead and the hold buffers by kind, held to an 80 ps spread and 1,200 hold buffers |
@@ -200,19 +207,24 @@ committed files.
 
 ## Sign-off
 
-- Design of record: run r22 after its second ECO round
-  (`runs/r22_finished_queue.rst`), built from an empty build folder by one
-  `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 12"` on the files of
-  `82672b2`. That call ran every stage (detailed routing 1 h 18 min), both
-  ECO rounds, the sign-off command (15 min) and the project's own checks.
-- Verdict: SIGNOFF FAIL, 27 checks passed, `slack` failed on setup at SS in
-  `func` (-5.5 ps, one endpoint); not applicable: frozen, antenna, rebuilt,
-  levels, faults, record (figures written to `runs/signoff.csv`). Own
-  checks: scan shift through all 34 chains, four-state reset, latency,
-  SLVT and the floorplan and chains check (19 passed, 1 open) passed;
-  `check-clock` failed on its region-move goal. The three misses stand in
-  `signoff/pending`, and the block is not signed off while they stand.
-- `make handoff` wrote the views of r22 after its second ECO round, and
+- Design of record: run r22 after its third ECO round
+  (`runs/r22_finished_queue.rst`). One `make signoff NUM_CORES=12
+  SIGNOFF_ARGS="--record -j 12"` from an empty build folder on the files
+  of `82672b2` ran every stage (detailed routing 1 h 18 min) and two ECO
+  rounds (SIGNOFF FAIL on setup at SS, -5.5 ps on one endpoint). The third
+  round came in at `e7e21d6`; `make signoff` with the same arguments in
+  that build folder ran it (9 min 23 s) and the checks, and a second call
+  after the mended miss's row left `signoff/pending` ran the sign-off
+  command (16 min) and the project's checks with every stage up to date.
+- Verdict of that call: SIGNOFF PASS, 28 checks passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record (figures written to
+  `runs/signoff.csv`). Own checks: scan shift through all 34 chains,
+  four-state reset, latency, SLVT and the floorplan and chains check (19
+  passed, 1 open) passed; `check-clock` failed on its region-move goal.
+  The two project items, utilization and the region move, stand in
+  `signoff/pending`, so `make signoff` still exits with an error. The
+  release run (`signoff run --release`) has not run on r22.
+- `make handoff` wrote the views of r22 after its third ECO round, and
   `make handoff-check` passed: 34 chains of 497 to 499 flops, and every
   port met its budget on the netlist and on both models (closest: the
   `out_*` setup at SS, 1.0 ps on the model and 2.5 ps on the netlist). The
@@ -270,19 +282,23 @@ committed files.
 
 ## Open items
 
-`signoff/pending` holds three rows: `falcon_rpl:slack:setup/func/SS`,
+`signoff/pending` holds two rows of the project's own checks:
 `utilization` and `clock_region_move`. The records in `runs/` say what each
 class needs next; `runs/r22_finished_queue.rst` is the latest.
 
-- Setup at SS misses by 5.5 ps on one realigner path in r22. Round 2 of
-  the ECO repaired it to +13.5 ps on its estimate and its route lost
-  19 ps on the `rotation` buffer tree. A third ECO round on the routed
-  database is the next step; it was not run.
 - The global-route stage of r22 stopped after one recovery pass that made
   setup worse (-66.6 to -93.9 ps), and detailed routing started from
   -93.9 ps. The region means of the clock moved up to 33.9 ps from the
-  tree to the global routes (goal 20), which `make check-clock` fails. Hold at FF is +2.2 ps, a thin
-  margin.
+  tree to the global routes (goal 20), which `make check-clock` fails. Only
+  a new global route from the clock tree can change that figure; it was not
+  run, since with detailed routing and the ECO rounds it takes about five
+  hours.
+- Setup at SS passes by 2.5 ps at the `out_data[28]` port and by 7.2 ps on
+  register paths, and hold at FF by 2.2 ps: thin margins. Round 3 left
+  eight endpoints under 10 ps whose worst paths hold no RVT combinational
+  cell. Rounds 1 and 2 size cells on placement estimates of the nets that
+  they touch, and their routed timing differed from their estimates by
+  19 to 22 ps in r22.
 - Starting utilization is 49.14% against 46 +/- 1%: the outline stays at
   the freeze's (a locked die area), and the repairs added 1,208 um2 of
   cells.
