@@ -175,3 +175,19 @@ read +2.5 ps after round 2 as well); the worst register path is +7.2 ps,
 +108.8 ps and at FF +155.0 ps, hold at FF +2.2 ps, TT +7.7 ps and SS +10.9
 ps, 89.6 mW at TT, 81,092 placed cells and 793,405 um of wire, all as after
 round 2.
+
+The release run on the same results at ``7b40ad7``, ``signoff run
+signoff/falcon_rpl.toml --release -j 6`` (36 min beside a CI rehearsal),
+gave::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS falcon_rpl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its GDS has the SHA-256
+``2c9028b5e3767d45d6cf48518be056b3a06a1391aa3dc722e6f8ae8da316fd94``.
+``make handoff`` wrote the views of round 3, and ``make handoff-check``
+passed with the figures of round 2 but one: the ``scan_out`` setup at FF
+reads 334.0 ps on the model and 326.8 ps on the netlist (334.1 and 327.0
+before). ``.ci/run`` from a clean clone of ``7b40ad7`` in an empty
+environment passed (12 passed, 628 s with ``NUM_CORES=6``, beside the
+release run).

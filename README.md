@@ -222,8 +222,13 @@ committed files.
   four-state reset, latency, SLVT and the floorplan and chains check (19
   passed, 1 open) passed; `check-clock` failed on its region-move goal.
   The two project items, utilization and the region move, stand in
-  `signoff/pending`, so `make signoff` still exits with an error. The
-  release run (`signoff run --release`) has not run on r22.
+  `signoff/pending`, so `make signoff` still exits with an error.
+- Release run: `signoff run signoff/falcon_rpl.toml --release -j 6` on the
+  same results, at `7b40ad7`, gave SIGNOFF PASS with 29 checks, `record`
+  included (20 of 20 items against `runs/signoff.csv`); not applicable:
+  frozen, antenna, rebuilt, levels, faults. The GDS that it judged has the
+  SHA-256
+  `2c9028b5e3767d45d6cf48518be056b3a06a1391aa3dc722e6f8ae8da316fd94`.
 - `make handoff` wrote the views of r22 after its third ECO round, and
   `make handoff-check` passed: 34 chains of 497 to 499 flops, and every
   port met its budget on the netlist and on both models (closest: the
