@@ -180,7 +180,8 @@ took 691 s with `NUM_CORES=6` from a clean clone in an empty environment
 (12 passed, among them the derate's bad input), 756 s with
 `NUM_CORES=3` at `456b93c` beside the global-route stage of run r18,
 589 s with `NUM_CORES=4` at `83e13ac` beside that of run r19, and 582 s
-with `NUM_CORES=3` at `1eba0ec` beside r19's sign-off (12 passed). Placement and the early sign-off after it make up the
+with `NUM_CORES=3` at `1eba0ec` beside r19's sign-off (12 passed), and
+628 s with `NUM_CORES=6` at `7b40ad7` beside r22's release run (12 passed). Placement and the early sign-off after it make up the
 longest path.
 
 Other targets:
